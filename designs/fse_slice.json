@@ -1,0 +1,26 @@
+{
+  "top": "fse_slice",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fse_top_tb",
+    "files": ["rtl/top/*.sv", "tb/fse_top_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload", "+test=aligned", "+test=random +seed=1", "+test=lockstep", "+test=backend",
+                 "+test=rst_core", "+test=rst_apb", "+test=mbist", "+test=resets", "+test=release", "+test=regs"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fse_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": ["flow/sdc/fse_slice_func.sdc"]},
+  "goal": {"figure": "bench_window_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

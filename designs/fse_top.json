@@ -1,0 +1,31 @@
+{
+  "top": "fse_top",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fse_top_tb",
+    "files": ["tb/fse_top_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=aligned", "+test=random +seed=1", "+test=lockstep", "+test=backend",
+                 "+test=rst_core", "+test=rst_apb", "+test=mbist", "+test=resets", "+test=release", "+test=regs"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fse_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "fse_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["flow/sdc/fse_top_func.sdc"]},
+  "goal": {"figure": "bench_window_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
