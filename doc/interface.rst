@@ -217,7 +217,9 @@ page slot beyond the command's count returns whatever that memory holds.
 
 The core releases window ``w`` with ``core_rel_valid`` and ``core_rel_win``.
 If the window is ready, the slice first lowers ``core_win_ready`` for it, and
-``core_rel_ready`` rises in the same cycle or later. ``core_rel_ready`` is
+``core_rel_ready`` rises for one cycle in the same cycle or later. A release
+counts as one of a ready window when ``core_win_ready`` of that window was high
+at the port in the cycle before ``core_rel_ready`` rose. ``core_rel_ready`` is
 therefore never high while ``core_win_ready`` of the released window is high,
 so a core that sees the window ready after a release sees a new fill. The
 window is free from the transfer on.
@@ -380,7 +382,8 @@ it only when idle and otherwise refuses it, and sets its refused bit. An
 accepted slice tests its nine macros one at a time with March C- at speed:
 2,560 cycles for each window macro and 640 for the scoreboard, 21,120 in all.
 During the run ``core_cmd_ready``, ``core_win_ready`` and ``core_rel_ready``
-are low, and afterwards both windows are free. A start clears the earlier
+are low, ``core_rd_data`` is undefined and a read counts as a read error.
+Afterwards both windows are free. A start clears the earlier
 results, and one during a run is ignored.
 
 10. Slice Partition Ports
@@ -426,6 +429,11 @@ Port                Dir  Width  Description
 ``stat_rd_err``     out  1      pulse for each read error
 ``stat_rel_err``    out  1      pulse for each release error
 ==================  ===  =====  =============================================
+
+The slice drives the slice field of its tags (``req_data[11:9]``) as zero,
+since the eight placements share one netlist, and the top inserts the slice
+number. The slice ignores ``beat_tag[11:9]``. ``bist_fail`` is cleared by an
+accepted start only, while the top's results are cleared by every start.
 
 ``req_valid`` and ``req_ready`` follow the valid/ready rule of section 1. The
 top answers each request on ``req_ack_valid`` within a bounded time and in

@@ -1,0 +1,268 @@
+// ============================================================================
+// slice_cmd.sv  Command queue, window states and release
+// ============================================================================
+
+module slice_cmd (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        req_enable,
+  input  logic        core_cmd_valid,
+  output logic        core_cmd_ready,
+  input  logic [63:0] core_cmd_data,
+  output logic [1:0]  core_win_ready,
+  input  logic        core_rel_valid,
+  output logic        core_rel_ready,
+  input  logic        core_rel_win,
+  output logic        stat_rel_err,
+  output logic        page_valid,
+  input  logic        page_ready,
+  output logic [19:0] page_lpn,
+  output logic [3:0]  page_namespace,
+  output logic [2:0]  page_slot,
+  output logic        page_first,
+  output logic [1:0]  window_start,
+  input  logic [7:0]  slot_done,
+  output logic [1:0]  window_ready,
+  input  logic        bist_hold,
+  input  logic        request_idle,
+  input  logic        scoreboard_idle,
+  output logic        slice_idle
+);
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] READY   = 2'd2;
+
+  // ==========================================================================
+  // Command input register
+  // ==========================================================================
+
+  logic        req_enable_q;
+  logic        cmd_take;
+  logic        cmd_in_valid;
+  logic [26:0] cmd_in;
+
+  assign cmd_take = core_cmd_valid & core_cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      req_enable_q <= 1'b0;
+      cmd_in_valid <= 1'b0;
+    end else begin
+      req_enable_q <= req_enable;
+      cmd_in_valid <= cmd_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      cmd_in <= core_cmd_data[26:0];
+    end
+  end
+
+  // ==========================================================================
+  // Queue and head selection
+  // ==========================================================================
+
+  logic [1:0][26:0] fifo;
+  logic             fifo_read;
+  logic             fifo_write;
+  logic [1:0]       fifo_count;
+  logic             fifo_empty;
+  logic             fifo_push;
+  logic             fifo_pop;
+
+  logic [1:0][1:0]  window_state;
+  logic [1:0][1:0]  window_last;
+
+  logic             split_active;
+  logic [19:0]      split_lpn;
+  logic [19:0]      split_lpn_next;
+  logic [1:0]       split_page;
+  logic [1:0]       split_last;
+  logic             split_window;
+  logic [3:0]       split_namespace;
+
+  logic             head_valid;
+  logic [26:0]      head;
+  logic             head_window;
+  logic             head_free;
+  logic             start;
+
+  assign fifo_empty  = fifo_count == 2'd0;
+  assign head_valid  = ~fifo_empty | cmd_in_valid;
+  assign head        = fifo_empty ? cmd_in : fifo[fifo_read];
+  assign head_window = head[22];
+  assign head_free   = window_state[head_window] == FREE;
+  assign start       = head_valid & head_free & ~split_active & page_ready;
+
+  assign fifo_push = cmd_in_valid & ~(start & fifo_empty);
+  assign fifo_pop  = start & ~fifo_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fifo_read  <= 1'b0;
+      fifo_write <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= ~fifo_write;
+      end
+      if (fifo_pop) begin
+        fifo_read <= ~fifo_read;
+      end
+      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo[fifo_write] <= cmd_in;
+    end
+  end
+
+  // ==========================================================================
+  // Page split
+  // ==========================================================================
+
+  logic split_end;
+
+  // The start page is stored unchanged and counted up for each later page.
+  // The adder then starts at a register instead of behind the queue mux.
+  assign split_end      = split_active & page_ready & (split_page == split_last);
+  assign split_lpn_next = split_lpn + 20'd1;
+
+  assign page_valid     = split_active | (head_valid & head_free);
+  assign page_lpn       = split_active ? split_lpn_next : head[19:0];
+  assign page_namespace = split_active ? split_namespace : head[26:23];
+  assign page_slot      = split_active ? {split_window, split_page} : {head_window, 2'd0};
+  assign page_first     = ~split_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      split_active <= 1'b0;
+      split_page   <= 2'd0;
+      split_last   <= 2'd0;
+      split_window <= 1'b0;
+    end else if (start) begin
+      split_active <= head[21:20] != 2'd0;
+      split_page   <= 2'd1;
+      split_last   <= head[21:20];
+      split_window <= head_window;
+    end else if (split_end) begin
+      split_active <= 1'b0;
+    end else if (split_active & page_ready) begin
+      split_page <= split_page + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      split_lpn       <= head[19:0];
+      split_namespace <= head[26:23];
+    end else if (split_active & page_ready) begin
+      split_lpn <= split_lpn_next;
+    end
+  end
+
+  // ==========================================================================
+  // Release handshake
+  // ==========================================================================
+
+  // A release is answered with a one-cycle core_rel_ready. The valid/ready
+  // rule keeps the valid high until then, and the pulse is always a transfer.
+  logic rel_in_valid;
+  logic rel_in_win;
+  logic rel_decide;
+  logic rel_good;
+  logic rel_free;
+
+  assign rel_decide = rel_in_valid & ~core_rel_ready & ~bist_hold;
+  assign rel_free   = core_rel_ready & rel_good;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      rel_in_valid   <= 1'b0;
+      rel_in_win     <= 1'b0;
+      rel_good       <= 1'b0;
+      core_rel_ready <= 1'b0;
+      stat_rel_err   <= 1'b0;
+    end else begin
+      rel_in_valid   <= core_rel_valid & ~core_rel_ready;
+      rel_in_win     <= core_rel_win;
+      core_rel_ready <= rel_decide;
+      stat_rel_err   <= core_rel_ready & ~rel_good;
+      if (rel_decide) begin
+        rel_good <= core_win_ready[rel_in_win];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window states
+  // ==========================================================================
+
+  logic [1:0] complete;
+  logic [1:0] suppress;
+
+  for (genvar w = 0; w < 2; w++) begin : gen_window
+    logic [3:0] used;
+
+    assign used            = ~(4'b1110 << window_last[w]);
+    assign complete[w]     = &(slot_done[4*w +: 4] | ~used);
+    assign window_start[w] = start & (head_window == w);
+    assign window_ready[w] = window_state[w] == READY;
+    assign suppress[w]     = (rel_decide | core_rel_ready) & (rel_in_win == w);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        window_state[w] <= FREE;
+        window_last[w]  <= 2'd0;
+      end else if (window_start[w]) begin
+        window_state[w] <= FILLING;
+        window_last[w]  <= head[21:20];
+      end else if ((window_state[w] == FILLING) & complete[w]) begin
+        window_state[w] <= READY;
+      end else if (rel_free & (rel_in_win == w)) begin
+        window_state[w] <= FREE;
+      end
+    end
+
+    // Ready is held low while a release of this window is answered, to keep
+    // core_rel_ready and core_win_ready of one window apart.
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        core_win_ready[w] <= 1'b0;
+      end else begin
+        core_win_ready[w] <= window_ready[w] & ~suppress[w];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Command ready and idle
+  // ==========================================================================
+
+  logic [2:0] occupancy;
+  logic [2:0] occupancy_next;
+
+  assign occupancy      = {1'b0, fifo_count} + {2'd0, cmd_in_valid};
+  assign occupancy_next = occupancy - {2'd0, start} + {2'd0, cmd_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      core_cmd_ready <= 1'b0;
+    end else begin
+      core_cmd_ready <= req_enable_q & ~bist_hold & (occupancy_next < 3'd2);
+    end
+  end
+
+  assign slice_idle = fifo_empty
+                    & ~cmd_in_valid
+                    & ~split_active
+                    & (window_state[0] == FREE)
+                    & (window_state[1] == FREE)
+                    & request_idle
+                    & scoreboard_idle;
+
+endmodule
