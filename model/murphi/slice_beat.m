@@ -1,0 +1,329 @@
+-- =============================================================================
+-- slice_beat.m  Slice beat pipeline, cycle by cycle
+-- =============================================================================
+
+const
+  NUM_WINDOWS : 2;
+  NUM_PAGES   : 2;
+  NUM_BEATS   : 2;
+  NUM_IDS     : 2;
+  QUEUE_DEPTH : 2;
+  READY_LIMIT : 6;
+
+type
+  WindowId    : 0..NUM_WINDOWS-1;
+  PageId      : 0..NUM_PAGES-1;
+  PageCount   : 1..NUM_PAGES;
+  BeatCount   : 0..NUM_BEATS;
+  RequestId   : 0..NUM_IDS-1;
+  Epoch       : 0..1;
+  Age         : 0..READY_LIMIT;
+  WindowState : enum { FREE, FILLING, READY };
+
+  Identity : record
+    epoch : Epoch;
+    id    : RequestId;
+  end;
+
+  Tag : record
+    window : WindowId;
+    slot   : PageId;
+    ident  : Identity;
+  end;
+
+  Command : record
+    window : WindowId;
+    count  : PageCount;
+  end;
+
+  SliceWindow : record
+    state : WindowState;
+    count : PageCount;
+    ident : array [PageId] of Identity;
+    beats : array [PageId] of BeatCount;
+  end;
+
+var
+  -- Command queue and slot table
+  queue_count : 0..QUEUE_DEPTH;
+  queue       : array [0..QUEUE_DEPTH-1] of Command;
+  next_id     : RequestId;
+  epoch       : Epoch;
+  windows     : array [WindowId] of SliceWindow;
+
+  -- Beat pipeline registers
+  in_valid    : boolean;
+  in_tag      : Tag;
+  in_genuine  : boolean;
+  done_valid  : boolean;
+  done_window : WindowId;
+  full_valid  : boolean;
+  full_window : WindowId;
+
+  -- Release handshake and port registers
+  win_ready   : array [WindowId] of boolean;
+  rel_valid   : boolean;
+  rel_window  : WindowId;
+  rel_ready   : boolean;
+  rel_taken   : boolean;
+
+  -- Ghost: beats sent by the top, previous slot identities, ready latency
+  sent        : array [WindowId] of array [PageId] of BeatCount;
+  previous    : array [WindowId] of array [PageId] of Identity;
+  waiting     : array [WindowId] of boolean;
+  last_age    : array [WindowId] of Age;
+
+-- -----------------------------------------------------------------------------
+-- Helpers
+-- -----------------------------------------------------------------------------
+
+function all_sent(w : WindowId) : boolean;
+begin
+  for p : PageId do
+    if p < windows[w].count & sent[w][p] != NUM_BEATS then return false endif;
+  endfor;
+  return true;
+end;
+
+function all_written(w : WindowId) : boolean;
+begin
+  for p : PageId do
+    if p < windows[w].count & windows[w].beats[p] != NUM_BEATS then return false endif;
+  endfor;
+  return true;
+end;
+
+procedure start_head();
+var w : WindowId;
+begin
+  w := queue[0].window;
+  previous[w] := windows[w].ident;
+  windows[w].state := FILLING;
+  windows[w].count := queue[0].count;
+  undefine windows[w].ident;
+  for p : PageId do
+    windows[w].beats[p] := 0;
+    sent[w][p] := 0;
+    if p < windows[w].count then
+      windows[w].ident[p].epoch := epoch;
+      windows[w].ident[p].id := next_id;
+      if next_id = NUM_IDS-1 then
+        next_id := 0;
+        epoch := 1 - epoch;
+      else
+        next_id := next_id + 1;
+      endif;
+    endif;
+  endfor;
+
+  for i : 0..QUEUE_DEPTH-1 do
+    if i = QUEUE_DEPTH-1 then
+      undefine queue[i];
+    else
+      queue[i] := queue[i+1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+end;
+
+-- -----------------------------------------------------------------------------
+-- One clock cycle
+-- -----------------------------------------------------------------------------
+
+-- beat: 0 none, 1 beat of a requested page, 2 leftover beat of the slot's
+-- previous fill.  command: 0 none, else a command for window w of n pages.
+-- release: 0 none, 1 raise core_rel_valid for window r.
+ruleset beat : 0..2; bw : WindowId; bp : PageId;
+        command : 0..1; cw : WindowId; cn : PageCount;
+        release : 0..1; rw : WindowId do
+  rule "clk"
+    (beat = 0 -> (bw = 0 & bp = 0))
+    & (beat = 1 -> (windows[bw].state = FILLING & bp < windows[bw].count
+                    & sent[bw][bp] < NUM_BEATS))
+    & (beat = 2 -> (!isundefined(previous[bw][bp].id)
+                    & (isundefined(windows[bw].ident[bp].id)
+                       | previous[bw][bp].epoch != windows[bw].ident[bp].epoch
+                       | previous[bw][bp].id != windows[bw].ident[bp].id)))
+    & (command = 0 -> (cw = 0 & cn = 1))
+    & (command = 1 -> queue_count < QUEUE_DEPTH)
+    & (release = 0 -> rw = 0)
+    & (release = 1 -> !rel_valid)
+  ==>
+  var
+    next_in_valid   : boolean;
+    next_in_tag     : Tag;
+    next_genuine    : boolean;
+    next_done_valid : boolean;
+    next_done_window : WindowId;
+    next_full_valid : boolean;
+    next_full_window : WindowId;
+    w : WindowId;
+    p : PageId;
+  begin
+
+    -- Port: beat into the input register
+    next_in_valid := beat != 0;
+    undefine next_in_tag;
+    next_genuine := false;
+    if beat = 1 then
+      next_in_tag.window := bw;
+      next_in_tag.slot := bp;
+      next_in_tag.ident := windows[bw].ident[bp];
+      next_genuine := true;
+      sent[bw][bp] := sent[bw][bp] + 1;
+      if all_sent(bw) then
+        waiting[bw] := true;
+        last_age[bw] := 0;
+      endif;
+    elsif beat = 2 then
+      next_in_tag.window := bw;
+      next_in_tag.slot := bp;
+      next_in_tag.ident := previous[bw][bp];
+    endif;
+
+    -- Stage 1: tag check, memory write and beat counter
+    next_done_valid := false;
+    undefine next_done_window;
+    if in_valid then
+      w := in_tag.window;
+      p := in_tag.slot;
+      if windows[w].state = FILLING & p < windows[w].count
+         & windows[w].ident[p].epoch = in_tag.ident.epoch
+         & windows[w].ident[p].id = in_tag.ident.id
+         & windows[w].beats[p] < NUM_BEATS then
+        if !in_genuine then error "leftover beat written" endif;
+        if win_ready[w] then error "beat written to a window shown ready" endif;
+        windows[w].beats[p] := windows[w].beats[p] + 1;
+        if windows[w].beats[p] = NUM_BEATS then
+          next_done_valid := true;
+          next_done_window := w;
+        endif;
+      elsif in_genuine then
+        error "beat of a requested page dropped";
+      endif;
+    endif;
+
+    -- Stage 2: page done, window complete check
+    next_full_valid := false;
+    undefine next_full_window;
+    -- Two pages that end on consecutive beats both see the window whole, so
+    -- only the first completion goes on.
+    if done_valid then
+      if all_written(done_window) & !(full_valid & full_window = done_window)
+         & windows[done_window].state = FILLING then
+        next_full_valid := true;
+        next_full_window := done_window;
+      endif;
+    endif;
+
+    -- Stage 3: window ready, then the port register
+    if full_valid then
+      if windows[full_window].state != FILLING then error "window completed twice" endif;
+      windows[full_window].state := READY;
+    endif;
+
+    -- Release: rel_ready rises with win_ready low at the port. A release that
+    -- finds win_ready low is an error and transfers in the next cycle, and a
+    -- window that turns ready just then shows win_ready one cycle later.
+    if rel_valid & rel_ready then
+      if rel_taken then
+        if windows[rel_window].state != READY then error "release of a window not ready" endif;
+        windows[rel_window].state := FREE;
+      endif;
+      rel_valid := false;
+      undefine rel_window;
+      rel_ready := false;
+      rel_taken := false;
+    elsif rel_valid then
+      rel_taken := windows[rel_window].state = READY & win_ready[rel_window];
+      rel_ready := true;
+    endif;
+    for x : WindowId do
+      win_ready[x] := windows[x].state = READY
+                      & !(rel_valid & rel_ready & rel_window = x);
+    endfor;
+
+    -- Command queue, then the head starts on a free window
+    if command = 1 then
+      queue[queue_count].window := cw;
+      queue[queue_count].count := cn;
+      queue_count := queue_count + 1;
+    endif;
+    if queue_count > 0 then
+      if windows[queue[0].window].state = FREE then start_head() endif;
+    endif;
+
+    if release = 1 then
+      rel_valid := true;
+      rel_window := rw;
+      rel_ready := false;
+      rel_taken := false;
+    endif;
+
+    -- Ready latency, counted from the last beat at the port
+    for x : WindowId do
+      if waiting[x] & win_ready[x] then
+        waiting[x] := false;
+        last_age[x] := 0;
+      elsif waiting[x] then
+        last_age[x] := last_age[x] + 1;
+        if last_age[x] = READY_LIMIT then error "window ready later than six cycles" endif;
+      endif;
+    endfor;
+
+    in_valid := next_in_valid;
+    in_tag := next_in_tag;
+    in_genuine := next_genuine;
+    done_valid := next_done_valid;
+    full_valid := next_full_valid;
+    if next_done_valid then done_window := next_done_window else undefine done_window endif;
+    if next_full_valid then full_window := next_full_window else undefine full_window endif;
+  end;
+endruleset;
+
+startstate "after reset"
+begin
+  queue_count := 0;
+  undefine queue;
+  next_id := 0;
+  epoch := 0;
+  for w : WindowId do
+    undefine windows[w];
+    windows[w].state := FREE;
+    win_ready[w] := false;
+    for p : PageId do
+      sent[w][p] := 0;
+    endfor;
+    waiting[w] := false;
+    last_age[w] := 0;
+  endfor;
+  undefine previous;
+  in_valid := false;
+  undefine in_tag;
+  in_genuine := false;
+  done_valid := false;
+  undefine done_window;
+  full_valid := false;
+  undefine full_window;
+  rel_valid := false;
+  undefine rel_window;
+  rel_ready := false;
+  rel_taken := false;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Invariants
+-- -----------------------------------------------------------------------------
+
+invariant "window ready never early"
+  forall w : WindowId do
+    win_ready[w] -> (windows[w].state = READY & all_written(w))
+  endforall;
+
+invariant "rel_ready only with win_ready low"
+  rel_valid & rel_ready -> !win_ready[rel_window];
+
+invariant "filling window takes no read"
+  forall w : WindowId do
+    windows[w].state != READY -> !win_ready[w]
+  endforall;
