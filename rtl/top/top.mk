@@ -1,0 +1,38 @@
+# ============================================================================
+# top.mk  Unit tests of the top request and return datapath
+# ============================================================================
+
+TOP_UNIT_DIR   := build/top_unit
+TOP_UNIT_FLAGS := --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
+
+TOP_UNIT_TESTS := sched xbar chan xlate
+
+TOP_UNIT_sched_SOURCES := rtl/top/top_rsp_sched.sv tests/cases/sched_tb.sv
+TOP_UNIT_xbar_SOURCES  := rtl/top/top_xbar.sv tests/cases/xbar_tb.sv
+TOP_UNIT_chan_SOURCES  := rtl/top/top_chan.sv tests/cases/chan_tb.sv
+TOP_UNIT_xlate_SOURCES := rtl/top/top_xlate.sv rtl/top/top_chan.sv tests/cases/xlate_tb.sv
+
+.PHONY: top-unit top-unit-reset $(addprefix top-unit-,$(TOP_UNIT_TESTS))
+
+top-unit: $(addprefix top-unit-,$(TOP_UNIT_TESTS)) top-unit-reset
+
+# A run passes only when its last line is BENCH PASS.
+define TOP_UNIT_RULE
+top-unit-$(1):
+	@mkdir -p $(TOP_UNIT_DIR)/$(1)
+	verilator $(TOP_UNIT_FLAGS) --top-module $(1)_tb --Mdir $(TOP_UNIT_DIR)/$(1) -o $(1)_tb $$(TOP_UNIT_$(1)_SOURCES) > $(TOP_UNIT_DIR)/$(1)/build.log 2>&1 || (tail -20 $(TOP_UNIT_DIR)/$(1)/build.log; false)
+	timeout 300 $(TOP_UNIT_DIR)/$(1)/$(1)_tb +verilator+seed+1 > $(TOP_UNIT_DIR)/$(1)/run.log 2>&1; status=$$$$?; cat $(TOP_UNIT_DIR)/$(1)/run.log; test $$$$status -eq 0
+	@! grep -q 'BENCH FAIL' $(TOP_UNIT_DIR)/$(1)/run.log && grep -v '^- ' $(TOP_UNIT_DIR)/$(1)/run.log | tail -1 | grep -qx 'BENCH PASS' || (echo "top-unit-$(1): FAIL"; false)
+endef
+
+$(foreach test,$(TOP_UNIT_TESTS),$(eval $(call TOP_UNIT_RULE,$(test))))
+
+# Four-state run, so it uses Icarus rather than Verilator.
+TOP_RESET_SOURCES := rtl/top/top_rsp_sched.sv rtl/top/top_xbar.sv rtl/top/top_chan.sv rtl/top/top_xlate.sv \
+                     tests/cases/datapath_reset_tb.sv
+
+top-unit-reset:
+	@mkdir -p $(TOP_UNIT_DIR)/reset
+	iverilog -g2012 -o $(TOP_UNIT_DIR)/reset/datapath_reset_tb $(TOP_RESET_SOURCES)
+	timeout 60 vvp -n $(TOP_UNIT_DIR)/reset/datapath_reset_tb > $(TOP_UNIT_DIR)/reset/run.log 2>&1; status=$$?; cat $(TOP_UNIT_DIR)/reset/run.log; test $$status -eq 0
+	@! grep -q 'BENCH FAIL' $(TOP_UNIT_DIR)/reset/run.log && grep -v 'finish called' $(TOP_UNIT_DIR)/reset/run.log | tail -1 | grep -qx 'BENCH PASS' || (echo "top-unit-reset: FAIL"; false)

@@ -1,0 +1,666 @@
+// ============================================================================
+// top_apb.sv  APB3 register file and its clk-side copies
+// ============================================================================
+
+module top_apb #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                     pclk,
+  input  logic                     pclk_rst_sync_n,
+  input  logic                     apb_psel,
+  input  logic                     apb_penable,
+  input  logic                     apb_pwrite,
+  input  logic [11:0]              apb_paddr,
+  input  logic [31:0]              apb_pwdata,
+  output logic [31:0]              apb_prdata,
+  output logic                     apb_pready,
+  output logic                     apb_pslverr,
+
+  input  logic                     clk,
+  input  logic                     rst_sync_n,
+  input  logic                     req_enable,
+  output logic [511:0]             ns_offset,
+  output logic [2:0]               die_bits,
+  output logic                     ns_loaded,
+  output logic                     bist_start,
+  input  logic                     bist_busy,
+  input  logic [NUM_SLICES-1:0]    bist_done,
+  input  logic [NUM_SLICES-1:0]    bist_refused,
+  input  logic [9*NUM_SLICES-1:0]  bist_fail,
+  input  logic [127:0]             chan_drop_count,
+  input  logic [NUM_SLICES-1:0]    stat_stale,
+  input  logic [NUM_SLICES-1:0]    stat_rd_err,
+  input  logic [NUM_SLICES-1:0]    stat_rel_err,
+  output logic [NUM_SLICES-1:0]    sb_rd_valid,
+  output logic [5:0]               sb_rd_index,
+  input  logic [NUM_SLICES-1:0]    sb_rd_done,
+  input  logic [28*NUM_SLICES-1:0] sb_rd_data
+);
+
+  localparam int CHANNELS   = 8;
+  localparam int NAMESPACES = 16;
+  localparam int SNAP_BITS  = 16 * CHANNELS + 32 * NUM_SLICES + 11 * NUM_SLICES + 1;
+
+  localparam logic [31:0] ID_VALUE = 32'h4653_4501;
+
+  // Register words, byte address divided by four
+  localparam logic [9:0] ADDR_ID        = 10'h000;
+  localparam logic [9:0] ADDR_CTRL      = 10'h001;
+  localparam logic [9:0] ADDR_DIE_BITS  = 10'h002;
+  localparam logic [9:0] ADDR_STATUS    = 10'h003;
+  localparam logic [9:0] ADDR_SNAP      = 10'h004;
+  localparam logic [9:0] ADDR_BIST      = 10'h008;
+  localparam logic [9:0] ADDR_FAIL0     = 10'h009;
+  localparam logic [9:0] ADDR_FAIL1     = 10'h00A;
+  localparam logic [9:0] ADDR_FAIL2     = 10'h00B;
+  localparam logic [9:0] ADDR_SB_CMD    = 10'h00C;
+  localparam logic [9:0] ADDR_SB_DATA   = 10'h00D;
+  localparam logic [9:0] ADDR_NS_OFF    = 10'h010;
+  localparam logic [9:0] ADDR_CHAN_DROP = 10'h020;
+  localparam logic [9:0] ADDR_SLICE_ERR = 10'h028;
+
+  // ==========================================================================
+  // clk-side handshake outputs
+  // ==========================================================================
+
+  logic                 ns_ack;
+  logic                 reload_request;
+  logic                 start_ack;
+  logic                 snap_ack;
+  logic [SNAP_BITS-1:0] snap_held;
+  logic                 sb_ack;
+  logic [27:0]          sb_data_held;
+  logic                 sb_sequence_held;
+
+  // ==========================================================================
+  // pclk reset and settle
+  // ==========================================================================
+
+  // The slave stays unready for three cycles after presetn, until every
+  // acknowledge synchronizer shows the clk side again.
+  logic [1:0] pclk_settle;
+  logic       pclk_settled;
+
+  assign pclk_settled = (pclk_settle == 2'd3);
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      pclk_settle <= 2'd0;
+    end else if (!pclk_settled) begin
+      pclk_settle <= pclk_settle + 2'd1;
+    end
+  end
+
+  assign apb_pready = pclk_settled;
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+
+  logic [9:0] word;
+  logic       access;
+  logic       write;
+  logic       hit_ns_off;
+  logic       hit_chan_drop;
+  logic       hit_slice_err;
+  logic       hit_fixed;
+  logic       address_error;
+  logic       die_bits_error;
+  logic       access_error;
+
+  assign word          = apb_paddr[11:2];
+  assign access        = apb_psel & apb_penable & apb_pready;
+  assign hit_ns_off    = (word[9:4] == ADDR_NS_OFF[9:4]);
+  assign hit_chan_drop = (word[9:3] == ADDR_CHAN_DROP[9:3]);
+  assign hit_slice_err = (word[9:3] == ADDR_SLICE_ERR[9:3]) && (32'(word[2:0]) < NUM_SLICES);
+
+  always_comb begin
+    case (word)
+      ADDR_ID,
+      ADDR_CTRL,
+      ADDR_DIE_BITS,
+      ADDR_STATUS,
+      ADDR_SNAP,
+      ADDR_BIST,
+      ADDR_FAIL0,
+      ADDR_FAIL1,
+      ADDR_FAIL2,
+      ADDR_SB_CMD,
+      ADDR_SB_DATA : hit_fixed = 1'b1;
+      default      : hit_fixed = 1'b0;
+    endcase
+  end
+
+  assign address_error  = ~(hit_fixed | hit_ns_off | hit_chan_drop | hit_slice_err);
+  assign die_bits_error = apb_pwrite & (word == ADDR_DIE_BITS) & (apb_pwdata[2:0] > 3'd4);
+  assign access_error   = address_error | die_bits_error;
+  assign write          = access & apb_pwrite & ~access_error;
+
+  // ==========================================================================
+  // Namespace registers
+  // ==========================================================================
+
+  logic [31:0] ns_offset_reg [NAMESPACES];
+  logic [2:0]  die_bits_reg;
+  logic        ns_write;
+
+  assign ns_write = write & (hit_ns_off | (word == ADDR_DIE_BITS));
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      for (int n = 0; n < NAMESPACES; n++) begin
+        ns_offset_reg[n] <= '0;
+      end
+      die_bits_reg <= '0;
+    end else if (write) begin
+      if (hit_ns_off) begin
+        ns_offset_reg[word[3:0]] <= apb_pwdata;
+      end
+      if (word == ADDR_DIE_BITS) begin
+        die_bits_reg <= apb_pwdata[2:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Namespace copy, pclk side
+  // ==========================================================================
+
+  logic         ns_req;
+  logic         ns_ack_sync;
+  logic         ns_stale;
+  logic         ns_launch;
+  logic         reload_sync;
+  logic [511:0] ns_held;
+  logic [2:0]   die_bits_held;
+  logic         reload_held;
+
+  // Updates repeat while the clk side asks for a reload, because one that
+  // reaches it during its reset or settle cycles is answered without a copy.
+  assign ns_launch = pclk_settled & (ns_stale | reload_sync) & ~ns_req & ~ns_ack_sync;
+
+  // ns_stale resets to one, so the reset values go across as one update.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      ns_req   <= 1'b0;
+      ns_stale <= 1'b1;
+    end else begin
+      if (ns_write) begin
+        ns_stale <= 1'b1;
+      end else if (ns_launch) begin
+        ns_stale <= 1'b0;
+      end
+      if (ns_launch) begin
+        ns_req <= 1'b1;
+      end else if (ns_ack_sync) begin
+        ns_req <= 1'b0;
+      end
+    end
+  end
+
+  // The held copy has no reset. presetn in mid-transfer then leaves it
+  // stable until the clk side has let go of the request.
+  always_ff @(posedge pclk) begin
+    if (ns_launch) begin
+      for (int n = 0; n < NAMESPACES; n++) begin
+        ns_held[32*n +: 32] <= ns_offset_reg[n];
+      end
+      die_bits_held <= die_bits_reg;
+      reload_held   <= reload_sync;
+    end
+  end
+
+  sync_2ff u_sync_ns_ack (
+    .clk        (pclk),
+    .rst_sync_n (pclk_rst_sync_n),
+    .async_in   (ns_ack),
+    .sync_out   (ns_ack_sync)
+  );
+
+  sync_2ff u_sync_ns_reload (
+    .clk        (pclk),
+    .rst_sync_n (pclk_rst_sync_n),
+    .async_in   (reload_request),
+    .sync_out   (reload_sync)
+  );
+
+  // ==========================================================================
+  // MBIST start, pclk side
+  // ==========================================================================
+
+  logic start_pending;
+  logic start_req;
+  logic start_ack_sync;
+  logic start_launch;
+
+  assign start_launch = start_pending & ~start_req & ~start_ack_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      start_pending <= 1'b0;
+      start_req     <= 1'b0;
+    end else begin
+      if (write && word == ADDR_CTRL && apb_pwdata[0]) begin
+        start_pending <= 1'b1;
+      end else if (start_launch) begin
+        start_pending <= 1'b0;
+      end
+      if (start_launch) begin
+        start_req <= 1'b1;
+      end else if (start_ack_sync) begin
+        start_req <= 1'b0;
+      end
+    end
+  end
+
+  sync_2ff u_sync_start_ack (
+    .clk        (pclk),
+    .rst_sync_n (pclk_rst_sync_n),
+    .async_in   (start_ack),
+    .sync_out   (start_ack_sync)
+  );
+
+  // ==========================================================================
+  // Snapshot, pclk side
+  // ==========================================================================
+
+  logic                 snap_pending;
+  logic                 snap_req;
+  logic                 snap_ack_sync;
+  logic                 snap_launch;
+  logic                 snap_busy;
+  logic [SNAP_BITS-1:0] snap_copy;
+
+  assign snap_launch = snap_pending & ~snap_req & ~snap_ack_sync;
+  assign snap_busy   = snap_pending | snap_req | snap_ack_sync;
+
+  // A SNAP write during a snapshot queues one more, so the values read once
+  // STATUS[1] is low were taken after the last SNAP write.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      snap_pending <= 1'b0;
+      snap_req     <= 1'b0;
+      snap_copy    <= '0;
+    end else begin
+      if (write && word == ADDR_SNAP) begin
+        snap_pending <= 1'b1;
+      end else if (snap_launch) begin
+        snap_pending <= 1'b0;
+      end
+      if (snap_launch) begin
+        snap_req <= 1'b1;
+      end else if (snap_req && snap_ack_sync) begin
+        snap_req  <= 1'b0;
+        snap_copy <= snap_held;
+      end
+    end
+  end
+
+  sync_2ff u_sync_snap_ack (
+    .clk        (pclk),
+    .rst_sync_n (pclk_rst_sync_n),
+    .async_in   (snap_ack),
+    .sync_out   (snap_ack_sync)
+  );
+
+  logic [15:0] drop_copy      [CHANNELS];
+  logic [15:0] stale_copy     [NUM_SLICES];
+  logic [7:0]  rd_err_copy    [NUM_SLICES];
+  logic [7:0]  rel_err_copy   [NUM_SLICES];
+  logic [95:0] fail_copy;
+  logic [7:0]  done_copy;
+  logic [7:0]  refused_copy;
+  logic        busy_copy;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      drop_copy[c] = snap_copy[16*c +: 16];
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      stale_copy[s]   = snap_copy[16*CHANNELS + 32*s      +: 16];
+      rd_err_copy[s]  = snap_copy[16*CHANNELS + 32*s + 16 +: 8];
+      rel_err_copy[s] = snap_copy[16*CHANNELS + 32*s + 24 +: 8];
+    end
+    fail_copy    = 96'(snap_copy[16*CHANNELS + 32*NUM_SLICES +: 9*NUM_SLICES]);
+    done_copy    = 8'(snap_copy[16*CHANNELS + 41*NUM_SLICES +: NUM_SLICES]);
+    refused_copy = 8'(snap_copy[16*CHANNELS + 42*NUM_SLICES +: NUM_SLICES]);
+    busy_copy    = snap_copy[SNAP_BITS-1];
+  end
+
+  // ==========================================================================
+  // Scoreboard read, pclk side
+  // ==========================================================================
+
+  logic        sb_req;
+  logic        sb_ack_sync;
+  logic        sb_busy;
+  logic        sb_launch;
+  logic        sb_sequence;
+  logic [2:0]  sb_slice_held;
+  logic [5:0]  sb_index_held;
+  logic [27:0] sb_data;
+  logic        sb_valid;
+
+  assign sb_busy   = sb_req | sb_ack_sync;
+  assign sb_launch = write & (word == ADDR_SB_CMD) & ~sb_busy;
+
+  // A read that meets rst_n is answered without data. Its sequence bit then
+  // differs from the request's, and SB_DATA stays invalid.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      sb_req      <= 1'b0;
+      sb_sequence <= 1'b0;
+      sb_data     <= '0;
+      sb_valid    <= 1'b0;
+    end else begin
+      if (sb_launch) begin
+        sb_req      <= 1'b1;
+        sb_sequence <= ~sb_sequence;
+        sb_data     <= '0;
+        sb_valid    <= 1'b0;
+      end else if (sb_req && sb_ack_sync) begin
+        sb_req   <= 1'b0;
+        sb_data  <= sb_data_held;
+        sb_valid <= (sb_sequence_held == sb_sequence);
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (sb_launch) begin
+      sb_slice_held <= apb_pwdata[2:0];
+      sb_index_held <= apb_pwdata[13:8];
+    end
+  end
+
+  sync_2ff u_sync_sb_ack (
+    .clk        (pclk),
+    .rst_sync_n (pclk_rst_sync_n),
+    .async_in   (sb_ack),
+    .sync_out   (sb_ack_sync)
+  );
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic [31:0] read_value;
+  logic        ns_current;
+
+  assign ns_current = ~ns_stale & ~reload_sync & ~ns_req & ~ns_ack_sync;
+
+  always_comb begin
+    read_value = '0;
+    if (hit_ns_off) begin
+      read_value = ns_offset_reg[word[3:0]];
+    end else if (hit_chan_drop) begin
+      read_value = {16'd0, drop_copy[word[2:0]]};
+    end else if (hit_slice_err) begin
+      read_value = {rel_err_copy[word[2:0]], rd_err_copy[word[2:0]], stale_copy[word[2:0]]};
+    end else begin
+      case (word)
+        ADDR_ID       : read_value = ID_VALUE;
+        ADDR_DIE_BITS : read_value = {29'd0, die_bits_reg};
+        ADDR_STATUS   : read_value = {29'd0, sb_busy, snap_busy, ns_current};
+        ADDR_BIST     : read_value = {15'd0, busy_copy, refused_copy, done_copy};
+        ADDR_FAIL0    : read_value = fail_copy[31:0];
+        ADDR_FAIL1    : read_value = fail_copy[63:32];
+        ADDR_FAIL2    : read_value = fail_copy[95:64];
+        ADDR_SB_DATA  : read_value = {sb_valid, 3'd0, sb_data};
+        default       : read_value = '0;
+      endcase
+    end
+  end
+
+  // Read data and the error flag are registered in every selected cycle, so
+  // the access phase returns the value of the cycle before it completes.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_sync_n) begin
+      apb_prdata  <= '0;
+      apb_pslverr <= 1'b0;
+    end else if (apb_psel) begin
+      apb_prdata  <= access_error ? 32'd0 : read_value;
+      apb_pslverr <= access_error;
+    end
+  end
+
+  // ==========================================================================
+  // clk reset and settle
+  // ==========================================================================
+
+  // For three cycles after rst_n every acknowledge copies its request, so a
+  // request pending through the reset is answered without acting on it.
+  logic [1:0] settle;
+  logic       settled;
+
+  assign settled = (settle == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      settle <= 2'd0;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Namespace copy, clk side
+  // ==========================================================================
+
+  logic ns_req_sync;
+  logic ns_take;
+
+  assign ns_take = settled & ns_req_sync & ~ns_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ns_ack         <= 1'b0;
+      ns_offset      <= '0;
+      die_bits       <= '0;
+      ns_loaded      <= 1'b0;
+      reload_request <= 1'b1;
+    end else begin
+      ns_ack <= ns_req_sync;
+      if (ns_take) begin
+        ns_offset <= ns_held;
+        die_bits  <= die_bits_held;
+        if (reload_held) begin
+          ns_loaded      <= 1'b1;
+          reload_request <= 1'b0;
+        end
+      end
+    end
+  end
+
+  sync_2ff u_sync_ns_req (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .async_in   (ns_req),
+    .sync_out   (ns_req_sync)
+  );
+
+  // ==========================================================================
+  // MBIST start, clk side
+  // ==========================================================================
+
+  logic start_req_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      start_ack  <= 1'b0;
+      bist_start <= 1'b0;
+    end else begin
+      start_ack  <= start_req_sync;
+      bist_start <= settled & start_req_sync & ~start_ack;
+    end
+  end
+
+  sync_2ff u_sync_start_req (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .async_in   (start_req),
+    .sync_out   (start_req_sync)
+  );
+
+  // ==========================================================================
+  // Slice error counters
+  // ==========================================================================
+
+  logic [NUM_SLICES-1:0] stale_pulse;
+  logic [NUM_SLICES-1:0] rd_err_pulse;
+  logic [NUM_SLICES-1:0] rel_err_pulse;
+  logic [15:0]           stale_count   [NUM_SLICES];
+  logic [7:0]            rd_err_count  [NUM_SLICES];
+  logic [7:0]            rel_err_count [NUM_SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stale_pulse   <= '0;
+      rd_err_pulse  <= '0;
+      rel_err_pulse <= '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        stale_count[s]   <= '0;
+        rd_err_count[s]  <= '0;
+        rel_err_count[s] <= '0;
+      end
+    end else begin
+      stale_pulse   <= stat_stale;
+      rd_err_pulse  <= stat_rd_err;
+      rel_err_pulse <= stat_rel_err;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (stale_pulse[s] && stale_count[s] != '1) begin
+          stale_count[s] <= stale_count[s] + 16'd1;
+        end
+        if (rd_err_pulse[s] && rd_err_count[s] != '1) begin
+          rd_err_count[s] <= rd_err_count[s] + 8'd1;
+        end
+        if (rel_err_pulse[s] && rel_err_count[s] != '1) begin
+          rel_err_count[s] <= rel_err_count[s] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot, clk side
+  // ==========================================================================
+
+  logic                 snap_req_sync;
+  logic [SNAP_BITS-1:0] snap_now;
+
+  always_comb begin
+    snap_now[16*CHANNELS-1:0] = chan_drop_count;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      snap_now[16*CHANNELS + 32*s +: 32] = {rel_err_count[s], rd_err_count[s], stale_count[s]};
+    end
+    snap_now[16*CHANNELS + 32*NUM_SLICES +: 11*NUM_SLICES + 1] = {bist_busy, bist_refused, bist_done, bist_fail};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      snap_ack <= 1'b0;
+    end else begin
+      snap_ack <= snap_req_sync;
+    end
+  end
+
+  // Held for the pclk side, so no reset.
+  always_ff @(posedge clk) begin
+    if (settled && snap_req_sync && !snap_ack) begin
+      snap_held <= snap_now;
+    end
+  end
+
+  sync_2ff u_sync_snap_req (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .async_in   (snap_req),
+    .sync_out   (snap_req_sync)
+  );
+
+  // ==========================================================================
+  // Scoreboard read, clk side
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    SB_IDLE,
+    SB_ISSUE,
+    SB_WAIT
+  } sb_state_t;
+
+  sb_state_t             sb_state;
+  logic                  sb_req_sync;
+  logic                  sb_enable;
+  logic [2:0]            sb_slice;
+  logic                  sb_sequence_seen;
+  logic [NUM_SLICES-1:0] sb_done_in;
+  logic [27:0]           sb_data_in;
+
+  // A read is issued only once req_enable is high, because a slice may
+  // leave its own reset synchronizer a cycle after the top.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      sb_state    <= SB_IDLE;
+      sb_ack      <= 1'b0;
+      sb_enable   <= 1'b0;
+      sb_rd_valid <= '0;
+      sb_done_in  <= '0;
+    end else begin
+      sb_enable   <= req_enable;
+      sb_rd_valid <= '0;
+      sb_done_in  <= sb_rd_done;
+      if (!settled) begin
+        sb_ack <= sb_req_sync;
+      end else if (!sb_req_sync) begin
+        sb_ack <= 1'b0;
+      end
+      case (sb_state)
+        SB_IDLE: begin
+          if (settled && sb_req_sync && !sb_ack) begin
+            sb_state <= SB_ISSUE;
+          end
+        end
+        SB_ISSUE: begin
+          if (sb_enable) begin
+            sb_rd_valid[sb_slice] <= 1'b1;
+            sb_state              <= SB_WAIT;
+          end
+        end
+        SB_WAIT: begin
+          if (sb_done_in[sb_slice]) begin
+            sb_ack   <= 1'b1;
+            sb_state <= SB_IDLE;
+          end
+        end
+        default: sb_state <= SB_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sb_state == SB_IDLE && settled && sb_req_sync && !sb_ack) begin
+      sb_slice         <= sb_slice_held;
+      sb_rd_index      <= sb_index_held;
+      sb_sequence_seen <= sb_sequence;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sb_data_in <= sb_rd_data[28*sb_slice +: 28];
+  end
+
+  always_ff @(posedge clk) begin
+    if (sb_state == SB_WAIT && sb_done_in[sb_slice]) begin
+      sb_data_held     <= sb_data_in;
+      sb_sequence_held <= sb_sequence_seen;
+    end
+  end
+
+  sync_2ff u_sync_sb_req (
+    .clk        (clk),
+    .rst_sync_n (rst_sync_n),
+    .async_in   (sb_req),
+    .sync_out   (sb_req_sync)
+  );
+
+endmodule

@@ -1,0 +1,271 @@
+// ============================================================================
+// top_rsp_sched.sv  Return scheduler for flash beat grants
+// ============================================================================
+
+module top_rsp_sched #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+
+  input  logic [63:0] flash_rsp_avail,
+  input  logic [7:0]  chan_flush,
+
+  input  logic [7:0]  req_sent,
+  input  logic [23:0] req_sent_slice,
+
+  input  logic [7:0]  idle_valid,
+  input  logic [23:0] idle_slice,
+
+  output logic [7:0]  flash_rsp_grant,
+  output logic [23:0] flash_rsp_grant_slice
+);
+
+  localparam int CHANNELS   = 8;
+  localparam int SLOTS      = 8;
+  localparam int PAIRS      = CHANNELS * SLOTS;
+  localparam int LEVELS     = SLOTS;
+  // A pair owing fewer than 16 beats counts as ending, one owing 128 or
+  // more as heavy.
+  localparam int SOON_BITS  = 4;
+  localparam int HEAVY_BITS = 7;
+
+  // First set bit at or after position start, wrapping
+  function automatic logic [7:0] first_from(input logic [7:0] vector, input int start);
+    logic [7:0] result;
+    logic       found;
+    logic [2:0] index;
+    result = '0;
+    found  = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      index = 3'((start + i) % 8);
+      if (vector[index] && !found) begin
+        result[index] = 1'b1;
+        found         = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [7:0] onehot);
+    logic [2:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        result = result | 3'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pair state
+  // --------------------------------------------------------------------------
+
+  // Pair vectors are indexed 8*channel + slice, and the transposed ones
+  // (suffix _t) 8*slice + channel.
+  logic [PAIRS-1:0] avail_q;
+  logic [PAIRS-1:0] owed_nz_q;
+  logic [PAIRS-1:0] owed_one_q;
+  logic [PAIRS-1:0] soon_q;
+  logic [PAIRS-1:0] heavy_q;
+  logic [PAIRS-1:0] match_q;
+  logic [PAIRS-1:0] eligible;
+  logic [PAIRS-1:0] live;
+  logic [PAIRS-1:0] paused;
+  logic [PAIRS-1:0] ending;
+  logic [PAIRS-1:0] staying_t;
+  logic [PAIRS-1:0] spare;
+  logic [PAIRS-1:0] spare_t;
+  logic [PAIRS-1:0] look_match;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_pairs
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slice_pairs
+      localparam int P = 8*c + s;
+
+      logic [11:0] owed_q;
+      logic [11:0] owed_next;
+      logic        owed_nz_next;
+      logic        owed_one_next;
+      logic        add;
+      logic        back;
+
+      assign add                = req_sent[c] && (req_sent_slice[3*c +: 3] == 3'(s));
+      assign back               = idle_valid[c] && (idle_slice[3*c +: 3] == 3'(s));
+      assign eligible[P]        = avail_q[P] && owed_nz_q[P] && !chan_flush[c];
+      assign live[P]            = match_q[P] && eligible[P];
+      assign paused[P]          = match_q[P] && !avail_q[P] && owed_nz_q[P] && !chan_flush[c];
+      assign spare[P]           = eligible[P] && !match_q[P];
+
+      assign ending[P]          = live[P] && owed_one_q[P] && !add && !back;
+      assign staying_t[8*s + c] = live[P] && !ending[P];
+      assign spare_t[8*s + c]   = spare[P];
+      assign look_match[P]      = match_q[P] && !soon_q[P] && !paused[P];
+
+      // The zero and one flags have their own flops, predicted from the
+      // adder inputs, because the push logic cannot wait for the 12-bit sum.
+      assign owed_next     = owed_q + {3'b000, add, 8'h00} + 12'(back) - 12'(live[P]);
+      assign owed_nz_next  = live[P] ? !(owed_q == 12'd1 && !add && !back)
+                                     : (owed_nz_q[P] || add || back);
+      assign owed_one_next = live[P] ? ((owed_q == 12'd2 && !add && !back) || (owed_q == 12'd1 && !add && back))
+                                     : ((owed_q == 12'd1 && !add && !back) || (!owed_nz_q[P] && !add && back));
+
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+          owed_q        <= '0;
+          owed_nz_q[P]  <= 1'b0;
+          owed_one_q[P] <= 1'b0;
+          avail_q[P]    <= 1'b0;
+          soon_q[P]     <= 1'b0;
+          heavy_q[P]    <= 1'b0;
+        end else begin
+          owed_q        <= owed_next;
+          owed_nz_q[P]  <= owed_nz_next;
+          owed_one_q[P] <= owed_one_next;
+          avail_q[P]    <= (s < NUM_SLICES) && flash_rsp_avail[P];
+          soon_q[P]     <= (owed_q[11:SOON_BITS] == '0);
+          heavy_q[P]    <= (owed_q[11:HEAVY_BITS] != '0);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Distance labels
+  // --------------------------------------------------------------------------
+
+  // Bit 8*k + s of reach is set when slice s has an alternating path of at
+  // most k + 1 slices to a free channel. Matched pairs close to their end
+  // are left out of this graph, so the labels already point past them when
+  // they end.
+  logic [CHANNELS-1:0]        look_free_chan;
+  logic [LEVELS*SLOTS-1:0]    reach_q;
+  logic [LEVELS*SLOTS-1:0]    reach_next;
+  logic [LEVELS*CHANNELS-1:0] chan_reach;
+  logic [LEVELS*CHANNELS-1:0] chan_reach_t;
+  logic [LEVELS*CHANNELS-1:0] chan_reach_t_q;
+  logic [LEVELS*SLOTS-1:0]    level_t;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_reach
+    assign look_free_chan[c] = !(|look_match[8*c +: 8]);
+    for (genvar k = 0; k < LEVELS; k++) begin : g_level
+      if (k == 0) begin : g_first
+        assign chan_reach[8*k + c] = look_free_chan[c];
+      end else begin : g_next
+        assign chan_reach[8*k + c] = look_free_chan[c] || (|(look_match[8*c +: 8] & reach_q[8*(k-1) +: 8]));
+      end
+      assign chan_reach_t[LEVELS*c + k] = chan_reach[8*k + c];
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slice_reach
+    for (genvar k = 0; k < LEVELS; k++) begin : g_level
+      assign reach_next[8*k + s] = |(spare_t[8*s +: 8] & chan_reach[8*k +: 8]);
+      if (k == 0) begin : g_first
+        assign level_t[LEVELS*s + k] = reach_q[8*k + s];
+      end else begin : g_next
+        assign level_t[LEVELS*s + k] = reach_q[8*k + s] && !reach_q[8*(k-1) + s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next hop of each slice
+  // --------------------------------------------------------------------------
+
+  logic [PAIRS-1:0] candidate_t;
+  logic [PAIRS-1:0] heavy_candidate_t;
+  logic [PAIRS-1:0] hop_next_t;
+  logic [PAIRS-1:0] hop_t_q;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_hop
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
+      assign candidate_t[8*s + c]       = spare[8*c + s] && (|(level_t[LEVELS*s +: LEVELS] & chan_reach_t_q[LEVELS*c +: LEVELS]));
+      assign heavy_candidate_t[8*s + c] = candidate_t[8*s + c] && heavy_q[8*c + s];
+    end
+    assign hop_next_t[8*s +: 8] = (|heavy_candidate_t[8*s +: 8]) ? first_from(heavy_candidate_t[8*s +: 8], s)
+                                                                 : first_from(candidate_t[8*s +: 8], s);
+  end
+
+  // --------------------------------------------------------------------------
+  // Pushes along the hops
+  // --------------------------------------------------------------------------
+
+  // A free slice takes the channel that its hop names and displaces the
+  // partner, which follows its own hop in the next cycle. A partner with few
+  // beats left is not displaced, to avoid leaving short remainders behind.
+  // A pair granting its last beat counts as free already, so that neither
+  // side loses a cycle at the end of a page.
+  //
+  // Hops are one or two cycles old when used. A stale hop only moves the
+  // free slice elsewhere and never shrinks the matching, and the labels
+  // settle within LEVELS cycles once the pairs stop changing.
+  logic [SLOTS-1:0]    slice_free;
+  logic [SLOTS-1:0]    slice_moving;
+  logic [PAIRS-1:0]    propose_t;
+  logic [CHANNELS-1:0] chan_blocked;
+  logic [CHANNELS-1:0] chan_taken;
+  logic [PAIRS-1:0]    propose;
+  logic [PAIRS-1:0]    accept;
+  logic [PAIRS-1:0]    match_next;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slice_free
+    assign slice_free[s] = !(|staying_t[8*s +: 8]);
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_push
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slice
+      assign propose[8*c + s]   = hop_t_q[8*s + c] && slice_free[s] && eligible[8*c + s];
+      assign propose_t[8*s + c] = propose[8*c + s];
+    end
+    assign chan_blocked[c]  = |(live[8*c +: 8] & ~ending[8*c +: 8] & soon_q[8*c +: 8]);
+    assign chan_taken[c]    = (|propose[8*c +: 8]) && !chan_blocked[c];
+    assign accept[8*c +: 8] = chan_blocked[c] ? 8'd0 : first_from(propose[8*c +: 8], c);
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slice_moving
+    assign slice_moving[s] = |propose_t[8*s +: 8];
+  end
+
+  // A pair whose channel has no ready beat for the moment is kept but not
+  // granted, so it resumes at once when the next page of the same pair is
+  // ready. Either side may leave it in the meantime.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_match
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slice
+      localparam int P = 8*c + s;
+
+      assign match_next[P] = accept[P] || (match_q[P] && !ending[P] && !chan_taken[c] && !slice_moving[s] && (eligible[P] || paused[P]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      match_q        <= '0;
+      reach_q        <= '0;
+      chan_reach_t_q <= '0;
+      hop_t_q        <= '0;
+    end else begin
+      match_q        <= match_next;
+      reach_q        <= reach_next;
+      chan_reach_t_q <= chan_reach_t;
+      hop_t_q        <= hop_next_t;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant outputs
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      flash_rsp_grant       <= '0;
+      flash_rsp_grant_slice <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        flash_rsp_grant[c]              <= |live[8*c +: 8];
+        flash_rsp_grant_slice[3*c +: 3] <= encode(live[8*c +: 8]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+// ============================================================================
+// xlate_tb.sv  Request translator unit testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module xlate_tb;
+
+  localparam int REQUESTS = 3000;
+
+  logic         clk = 1'b0;
+  logic         rst_sync_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [36:0]  req_data;
+  logic [511:0] ns_offset;
+  logic [2:0]   die_bits;
+  logic         ack_valid;
+  logic [5:0]   ack_id;
+  logic [2:0]   ack_chan;
+  logic [7:0]   offer_valid;
+  logic [7:0]   offer_ready;
+  logic [47:0]  offer_data;
+  logic [7:0]   flash_valid;
+  logic [383:0] flash_data;
+  logic [7:0]   flash_credit;
+  logic [7:0]   flash_flush;
+  logic [7:0]   flash_flush_done;
+
+  always #0.5 clk = ~clk;
+
+  top_xlate dut (
+    .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .ns_offset     (ns_offset),
+    .die_bits      (die_bits),
+    .req_ack_valid (ack_valid),
+    .req_ack_id    (ack_id),
+    .req_ack_chan  (ack_chan),
+    .offer_valid   (offer_valid),
+    .offer_ready   (offer_ready),
+    .offer_data    (offer_data)
+  );
+
+  // The translator's offer is lane 3 of every channel arbiter.
+  for (genvar c = 0; c < 8; c++) begin : g_chan
+    logic [7:0] ready_lanes;
+
+    top_chan #(
+      .NUM_SLICES (8)
+    ) u_chan (
+      .clk              (clk),
+      .rst_sync_n       (rst_sync_n),
+      .offer_valid      ({4'd0, offer_valid[c], 3'd0}),
+      .offer_ready      (ready_lanes),
+      .offer_data       ({192'd0, offer_data, 144'd0}),
+      .flash_req_valid  (flash_valid[c]),
+      .flash_req_data   (flash_data[48*c +: 48]),
+      .flash_req_credit (flash_credit[c]),
+      .flash_flush      (flash_flush[c]),
+      .flash_flush_done (flash_flush_done[c]),
+      .flushed          (),
+      .sent_valid       (),
+      .sent_slice       ()
+    );
+
+    assign offer_ready[c] = ready_lanes[3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Reference
+  // --------------------------------------------------------------------------
+
+  logic [31:0] offsets [16];
+  int          cmd_namespace;
+  logic [31:0] cmd_offset;
+  int          cmd_die_bits;
+  int          sent;
+  int          acked;
+  int          received [8];
+  int          expect_chan [$];
+  logic [11:0] expect_tag [$];
+  logic [47:0] expect_word [8][$];
+  int          sent_cycle [8][$];
+  int          cycle;
+  int          errors;
+  int          worst_latency;
+  int          last_issue;
+  bit          starve;
+  int          credit_due [8][$];
+  int          ready_low;
+
+  function automatic void translate(input logic [31:0] offset, input int bits, input logic [19:0] page,
+                                    input logic [11:0] tag, output int chan, output logic [47:0] word);
+    logic [31:0] sum;
+    logic [28:0] quotient;
+    logic [28:0] flash_page;
+    logic [3:0]  die;
+    sum        = offset + {12'd0, page};
+    quotient   = sum[31:3];
+    die        = 4'(quotient & ((29'd1 << bits) - 29'd1));
+    flash_page = quotient >> bits;
+    chan       = int'(sum[2:0]);
+    word       = {3'b000, flash_page, die, tag};
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    if (rst_sync_n && req_valid && !req_ready) begin
+      ready_low++;
+    end
+    if (rst_sync_n) begin
+      if (ack_valid) begin
+        if (expect_chan.size() == 0) begin
+          $display("BENCH FAIL answer without a request at cycle %0d", cycle);
+          errors++;
+        end else begin
+          if (int'(ack_chan) != expect_chan[0] || ack_id != expect_tag[0][5:0]) begin
+            $display("BENCH FAIL answer %0d/%0d, expected %0d/%0d", ack_id, ack_chan, expect_tag[0][5:0], expect_chan[0]);
+            errors++;
+          end
+          void'(expect_chan.pop_front());
+          void'(expect_tag.pop_front());
+          acked++;
+        end
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (flash_valid[c]) begin
+          if (expect_word[c].size() == 0) begin
+            $display("BENCH FAIL unexpected request on channel %0d", c);
+            errors++;
+          end else begin
+            if (flash_data[48*c +: 48] !== expect_word[c][0]) begin
+              $display("BENCH FAIL channel %0d: word %h, expected %h", c, flash_data[48*c +: 48], expect_word[c][0]);
+              errors++;
+            end
+            if (!starve && cycle - sent_cycle[c][0] > worst_latency) begin
+              worst_latency = cycle - sent_cycle[c][0];
+            end
+            void'(expect_word[c].pop_front());
+            void'(sent_cycle[c].pop_front());
+            credit_due[c].push_back($urandom_range(1, 20));
+            received[c]++;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+
+  // The back end has four request slots a channel and frees each one 1 to
+  // 20 cycles after its request, except on channel 6 while starve is set.
+  task automatic drive_credits();
+    starve = (cycle >= 2000 && cycle < 2600);
+    for (int c = 0; c < 8; c++) begin
+      flash_credit[c] = 1'b0;
+      for (int i = 0; i < credit_due[c].size(); i++) begin
+        credit_due[c][i]--;
+      end
+      if (credit_due[c].size() > 0 && credit_due[c][0] <= 0 && !(starve && c == 6)) begin
+        void'(credit_due[c].pop_front());
+        flash_credit[c] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic issue(input logic [19:0] page, input int namespace, input bit first, input logic [11:0] tag);
+    int          chan;
+    logic [47:0] word;
+    if (first) begin
+      cmd_namespace = namespace;
+      cmd_offset    = offsets[namespace];
+      cmd_die_bits  = int'(die_bits);
+    end
+    req_valid = 1'b1;
+    req_data  = {first, 4'(namespace), page, tag};
+    // Ready is a flop, so its value now decides the transfer at the next
+    // rising edge.
+    while (!req_ready) begin
+      @(negedge clk);
+      #0.1;
+      drive_credits();
+    end
+    translate(cmd_offset, cmd_die_bits, page, tag, chan, word);
+    expect_chan.push_back(chan);
+    expect_tag.push_back(tag);
+    expect_word[chan].push_back(word);
+    sent_cycle[chan].push_back(cycle);
+    sent++;
+    last_issue = cycle;
+    @(negedge clk);
+    #0.1;
+    drive_credits();
+    req_valid = 1'b0;
+    // Registers change between pages of a command, which must not matter.
+    if ($urandom_range(0, 3) == 0) begin
+      offsets[$urandom_range(0, 15)] = $urandom();
+      ns_offset = {offsets[15], offsets[14], offsets[13], offsets[12], offsets[11], offsets[10], offsets[9], offsets[8],
+                   offsets[7], offsets[6], offsets[5], offsets[4], offsets[3], offsets[2], offsets[1], offsets[0]};
+    end
+    if ($urandom_range(0, 7) == 0) begin
+      die_bits = 3'($urandom_range(0, 4));
+    end
+  endtask
+
+  task automatic idle_cycle();
+    req_valid = 1'b0;
+    @(negedge clk);
+    #0.1;
+    drive_credits();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    logic [19:0] page;
+    int          count;
+    int          namespace;
+    int          id;
+    int          lat;
+    errors        = 0;
+    ready_low     = 0;
+    cycle         = 0;
+    sent          = 0;
+    acked         = 0;
+    worst_latency = 0;
+    starve        = 1'b0;
+    id            = 0;
+    rst_sync_n    = 1'b0;
+    req_valid     = 1'b0;
+    req_data      = '0;
+    flash_credit  = '0;
+    flash_flush_done = '0;
+    die_bits      = 3'd2;
+    for (int c = 0; c < 8; c++) begin
+      received[c] = 0;
+      for (int i = 0; i < 4; i++) begin
+        credit_due[c].push_back(i + 1);
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      offsets[n] = $urandom();
+    end
+    offsets[1] = 32'hFFFF_FFF0;
+    ns_offset = {offsets[15], offsets[14], offsets[13], offsets[12], offsets[11], offsets[10], offsets[9], offsets[8],
+                 offsets[7], offsets[6], offsets[5], offsets[4], offsets[3], offsets[2], offsets[1], offsets[0]};
+    repeat (4) @(negedge clk);
+    #0.1;
+    rst_sync_n = 1'b1;
+    repeat (3) @(negedge clk);
+    #0.1;
+    flash_flush_done = 8'hFF;
+    repeat (3) @(negedge clk);
+    #0.1;
+    flash_flush_done = 8'h00;
+    repeat (4) idle_cycle();
+
+    // Lone request with credits in hand: four cycles to the flash port.
+    issue(20'h00012, 1, 1'b1, 12'h000);
+    lat = last_issue;
+    idle_cycle();
+    while (flash_valid == 8'd0 && cycle - lat < 20) begin
+      @(negedge clk);
+      #0.1;
+    end
+    if (cycle - lat != 4) begin
+      $display("BENCH FAIL lone request took %0d cycles to the flash port", cycle - lat);
+      errors++;
+    end else begin
+      $display("xlate: lone request at the flash port %0d cycles after the slice port", cycle - lat);
+    end
+    repeat (8) idle_cycle();
+
+    // Commands of one to four pages, back to back or with gaps, with the
+    // modulo 2^32 wrap of namespace 1 and one channel starved for a while.
+    while (sent < REQUESTS) begin
+      count     = $urandom_range(1, 4);
+      namespace = ($urandom_range(0, 7) == 0) ? 1 : $urandom_range(0, 15);
+      page      = ($urandom_range(0, 3) == 0) ? 20'hFFFFF - 20'($urandom_range(0, 3)) : 20'($urandom());
+      for (int p = 0; p < count; p++) begin
+        issue(page + 20'(p), namespace, p == 0, {3'd3, 1'b0, 2'(p), 6'(id)});
+        id = (id + 1) % 64;
+      end
+      if ($urandom_range(0, 2) == 0) begin
+        idle_cycle();
+      end
+    end
+    repeat (200) idle_cycle();
+
+    for (int c = 0; c < 8; c++) begin
+      if (expect_word[c].size() != 0) begin
+        $display("BENCH FAIL channel %0d: %0d requests never sent", c, expect_word[c].size());
+        errors++;
+      end
+    end
+    if (acked != sent) begin
+      $display("BENCH FAIL %0d answers for %0d requests", acked, sent);
+      errors++;
+    end
+    $display("xlate: %0d requests, %0d answers, per channel %0d %0d %0d %0d %0d %0d %0d %0d, longest request wait %0d cycles (channel 6 without credits for 600 cycles), %0d cycles with ready low",
+             sent, acked, received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7], worst_latency, ready_low);
+    if (ready_low == 0) begin
+      $display("BENCH FAIL back-pressure never reached the slice port");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
