@@ -274,19 +274,29 @@ may change between any two beats. A grant answered by an idle cycle costs
 only that cycle.
 
 A beat with no grant two cycles earlier, or whose tag names another slice than
-the grant, is dropped and counted in ``CHAN_DROP``. A slice drops a beat
-whose slot is not filling or whose epoch and request ID are not the slot's
-current ones, and counts it as stale.
+the grant, is dropped and counted in ``CHAN_DROP``, and the granted beat is
+owed again as after an idle answer. A slice drops a beat whose slot is not
+filling or whose epoch and request ID are not the slot's current ones, and
+counts it as stale. The top cannot see that drop, so a stale beat uses up the
+grant it answered and the page it was owed to never completes. A back end
+that keeps the rules of this section never sends one.
+
+The scheduler sees ``flash_rsp_avail`` through a register, so a grant follows
+the bit by two cycles, and up to two grants can follow its fall. The back end
+answers those with idle cycles. A pair that owes fewer than 16 beats is never
+taken apart by the search, so the next pairing is ready when a page ends.
 
 5.3 Flush
 ---------
 
 From ``rst_n`` until the flush ends, ``flash_flush[c]`` is high. The back end
 drops every request and beat of the channel and raises
-``flash_flush_done[c]``. The top lowers ``flash_flush[c]`` in reply, and the
-back end then lowers ``flash_flush_done[c]`` and returns its credits. While
-``flash_flush[c]`` is high the top sends no request or grant on the channel
-and ignores its beats and credits.
+``flash_flush_done[c]``. The top lowers ``flash_flush[c]`` two cycles after
+it sees the rise, and the back end then lowers ``flash_flush_done[c]`` and
+returns its credits. While ``flash_flush[c]`` is high the top sends no
+request or grant on the channel, and ignores its credits and its beats, which
+are not counted as drops. A credit beyond 63 is lost unless a request leaves
+in the same cycle.
 
 6. Resets
 =========
@@ -350,6 +360,19 @@ Address     Name           Type  Fields
                                  (snapshot)
 ==========  =============  ====  ============================================
 
+A write to a read-only register is ignored, and a read of a write-only
+register returns zero, both without an error. ``apb_pready`` stays low for
+three ``pclk`` cycles after the reset synchronizer releases, so that the
+acknowledge synchronizers settle. ``STATUS[0]`` is high when no write has
+been made since the last completed update, no update is in flight and no
+reload is pending. A write to ``SNAP`` during a snapshot queues one more, so
+when ``STATUS[1]`` falls the values were taken after the last write. A write
+to ``SB_CMD`` while a read runs is ignored, and ``SB_DATA`` reads zero with
+its valid bit low until the answer arrives. A read cut by ``rst_n`` ends with
+the valid bit low. An MBIST start made while the previous start is still
+crossing is held and sent afterwards. A start that meets ``rst_n`` on its way
+is dropped.
+
 MBIST fail bit ``9*s + m`` belongs to macro ``m`` of slice ``s``: macro
 ``4*w + p`` holds page ``p`` of window ``w``, and macro 8 is the scoreboard.
 
@@ -374,11 +397,18 @@ MBIST_STATUS   1001   89      [71:0] fail, [79:72] done, [87:80] refused,
 BYPASS         1111   1       bypass; every other code selects it too
 =============  =====  ======  ===============================================
 
+``jtag_tdo`` is zero outside Shift-IR and Shift-DR. MBIST_STATUS is taken from
+a copy of the ``clk`` side's status that is refreshed continuously by a
+four-phase handshake, so busy and the results always agree. The copy can be
+up to about nine ``tck`` cycles old, so the first capture after ``tck`` has
+been stopped can show an older status.
+
 9. MBIST
 ========
 
 A start from the TAP or from ``CTRL`` is sent to every slice. A slice accepts
-it only when idle and otherwise refuses it, and sets its refused bit. An
+it only when idle and otherwise refuses it, and sets its refused bit. The fail
+bits of a slice that refused read zero. An
 accepted slice tests its nine macros one at a time with March C- at speed:
 2,560 cycles for each window macro and 640 for the scoreboard, 21,120 in all.
 During the run ``core_cmd_ready``, ``core_win_ready`` and ``core_rel_ready``

@@ -116,6 +116,13 @@ counted as stale. Decode and bank enable finish in the cycle after the beat
 arrives, and the beat counter of the slot is the word address. The window
 becomes ready at most six cycles after its last beat enters the slice port.
 
+The identity ``{epoch, request ID}`` repeats after 64 requests, so it
+cannot by itself reject a beat left over from an earlier fill of the slot.
+Such a beat cannot reach the slice: every page's 256 beats are owed and
+counted, beats are granted only while owed, the top drops a beat without a
+grant, and ``rst_n`` flushes the back end. Completion of a window fires once
+for each fill, even when two pages complete on consecutive cycles.
+
 The page scoreboard on the 64x28 macro keeps, for each ``{epoch, request
 ID}``, the logical page, the channel, the slot and the status. It is written
 when the translator answers and when the page completes, and the firmware can
@@ -167,9 +174,14 @@ whose first page maps to channel ``s`` and the back end has every page ready
 within eight cycles of its request. Each channel then carries four pages of
 four different slices in every period, and a perfect matching exists in every
 cycle. When every core streams windows aligned to channel 0, window 0 of every
-slice uses channels 0 to 3 and window 1 uses channels 4 to 7, so each slice
-receives half a beat a cycle and the period is about 1,550 cycles. This is a
-property of fixed striping, not a fault of the scheduler.
+slice uses channels 0 to 3 and window 1 uses channels 4 to 7. If all slices
+fill the same window at once, only four channels can serve eight slices, and
+the period approaches 2 x 1,024 cycles. The slices drift out of phase, so the
+period in this workload depends on the scheduler's priority rule. The
+reference model gives 1,462 cycles with priority to the most beats owed and
+1,039 with priority to the fewest, against the plan's estimate of 1,550. The
+specification bounds the aligned period at 1,550 cycles, and the sustained
+workload carries the 1,040-cycle target.
 
 The figures measured by the reference model and by the testbench are given in
 section 10.
