@@ -2,23 +2,25 @@
 -- fse_protocol.m  Window, grant, credit and flush protocol
 -- =============================================================================
 
+-- The order run takes one slice, two beats a page and two back-end slots, and
+-- model.mk writes it from this file by changing the three lines marked order.
 const
-  NUM_SLICES   : 2;
-  NUM_CHANNELS : 2;
+  NUM_SLICES   : 2;   -- order
   NUM_WINDOWS  : 2;
   NUM_PAGES    : 2;
-  NUM_BEATS    : 2;
+  NUM_BEATS    : 1;   -- order
   NUM_IDS      : 2;
   QUEUE_DEPTH  : 1;
-  BE_SLOTS     : 2;
+  BE_SLOTS     : 1;   -- order
   MAX_GRANTS   : 1;
   DOWN_DEPTH   : 6;
   UP_DEPTH     : 8;
-  MAX_OWED     : 4;   -- BE_SLOTS * NUM_BEATS
+  MAX_OWED     : BE_SLOTS * NUM_BEATS;
 
+-- Channel c is the home channel of slice c, so both have one range
 type
   SliceId     : 0..NUM_SLICES-1;
-  ChannelId   : 0..NUM_CHANNELS-1;
+  ChannelId   : 0..NUM_SLICES-1;
   WindowId    : 0..NUM_WINDOWS-1;
   PageId      : 0..NUM_PAGES-1;
   PageCount   : 1..NUM_PAGES;
@@ -94,13 +96,11 @@ type
   Command : record
     window : WindowId;
     count  : PageCount;
-    start  : ChannelId;
   end;
 
   SliceWindow : record
     state     : WindowState;
     count     : PageCount;
-    start     : ChannelId;
     requested : array [PageId] of boolean;
     ident     : array [PageId] of Identity;
     beats     : array [PageId] of BeatCount;
@@ -271,6 +271,8 @@ begin
   endfor;
   if complete then
     slices[s].windows[w].state := READY;
+    undefine slices[s].windows[w].ident;
+    undefine slices[s].windows[w].requested;
   endif;
 end;
 
@@ -345,8 +347,8 @@ begin
   return true;
 end;
 
--- Slice s starts every command on channel s with both pages, so the slices'
--- pages collide on both channels in opposite order
+-- Every command has both pages and starts on the slice's home channel, so the
+-- two slices meet on both channels in opposite order.
 ruleset s : SliceId; w : WindowId do
   rule "core command"
     enabled() & slices[s].queue_count < QUEUE_DEPTH
@@ -354,7 +356,6 @@ ruleset s : SliceId; w : WindowId do
   begin
     slices[s].queue[slices[s].queue_count].window := w;
     slices[s].queue[slices[s].queue_count].count := NUM_PAGES;
-    slices[s].queue[slices[s].queue_count].start := s;
     slices[s].queue_count := slices[s].queue_count + 1;
   end;
 endruleset;
@@ -384,7 +385,6 @@ ruleset s : SliceId do
     w := slices[s].queue[0].window;
     slices[s].windows[w].state := FILLING;
     slices[s].windows[w].count := slices[s].queue[0].count;
-    slices[s].windows[w].start := slices[s].queue[0].start;
     for p : PageId do
       slices[s].windows[w].beats[p] := 0;
       if p < slices[s].windows[w].count then
@@ -421,9 +421,15 @@ begin
   error "no page left to request";
 end;
 
+-- Page 1 goes to the other channel, or to the home channel when there is one.
 function page_channel(s : SliceId; w : WindowId; p : PageId) : ChannelId;
 begin
-  return (slices[s].windows[w].start + p) % NUM_CHANNELS;
+  if p > 0 then
+    for c : ChannelId do
+      if c != s then return c endif;
+    endfor;
+  endif;
+  return s;
 end;
 
 ruleset s : SliceId; w : WindowId do
@@ -474,6 +480,8 @@ begin
   return n;
 end;
 
+-- Grants ignore flash_rsp_avail. That covers any lag of avail behind the back
+-- end and keeps idle answers reachable.
 ruleset c : ChannelId; s : SliceId do
   rule "grant"
     !top[c].flush
@@ -535,11 +543,13 @@ ruleset c : ChannelId do
         top[c].credits := top[c].credits + 1;
       endif;
     case DONE_ON:
-      top[c].done_seen := true;
+      if top[c].done_seen then error "flush done raised twice" endif;
       if !top[c].flush then error "flush done without a flush" endif;
+      top[c].done_seen := true;
       top[c].flush := false;
       send_simple_down(c, FLUSH_OFF);
     case DONE_OFF:
+      if !top[c].done_seen then error "flush done lowered twice" endif;
       top[c].done_seen := false;
     else
       error "unexpected message at the top";

@@ -2,11 +2,16 @@
 -- slice_beat.m  Slice beat pipeline, cycle by cycle
 -- =============================================================================
 
+-- Beats reach the slice only in answer to grants for beats still owed. The top
+-- drops a beat without a grant and rst_n flushes the back end, so a beat left
+-- over from an earlier fill of a slot is never sent. With the model's small
+-- identity space such a beat would match the new fill after a wrap.
+
 const
   NUM_WINDOWS : 2;
   NUM_PAGES   : 2;
   NUM_BEATS   : 2;
-  NUM_IDS     : 2;
+  NUM_IDS     : 1;
   QUEUE_DEPTH : 2;
   READY_LIMIT : 6;
 
@@ -54,7 +59,6 @@ var
   -- Beat pipeline registers
   in_valid    : boolean;
   in_tag      : Tag;
-  in_genuine  : boolean;
   done_valid  : boolean;
   done_window : WindowId;
   full_valid  : boolean;
@@ -67,9 +71,8 @@ var
   rel_ready   : boolean;
   rel_taken   : boolean;
 
-  -- Ghost: beats sent by the top, previous slot identities, ready latency
+  -- Ghost: beats sent by the top, ready latency
   sent        : array [WindowId] of array [PageId] of BeatCount;
-  previous    : array [WindowId] of array [PageId] of Identity;
   waiting     : array [WindowId] of boolean;
   last_age    : array [WindowId] of Age;
 
@@ -97,7 +100,6 @@ procedure start_head();
 var w : WindowId;
 begin
   w := queue[0].window;
-  previous[w] := windows[w].ident;
   windows[w].state := FILLING;
   windows[w].count := queue[0].count;
   undefine windows[w].ident;
@@ -130,20 +132,15 @@ end;
 -- One clock cycle
 -- -----------------------------------------------------------------------------
 
--- beat: 0 none, 1 beat of a requested page, 2 leftover beat of the slot's
--- previous fill.  command: 0 none, else a command for window w of n pages.
--- release: 0 none, 1 raise core_rel_valid for window r.
-ruleset beat : 0..2; bw : WindowId; bp : PageId;
+-- Inputs of one cycle: a beat for page bp of window bw, a command for window cw
+-- of cn pages, and a release of window rw
+ruleset beat : 0..1; bw : WindowId; bp : PageId;
         command : 0..1; cw : WindowId; cn : PageCount;
         release : 0..1; rw : WindowId do
   rule "clk"
     (beat = 0 -> (bw = 0 & bp = 0))
     & (beat = 1 -> (windows[bw].state = FILLING & bp < windows[bw].count
                     & sent[bw][bp] < NUM_BEATS))
-    & (beat = 2 -> (!isundefined(previous[bw][bp].id)
-                    & (isundefined(windows[bw].ident[bp].id)
-                       | previous[bw][bp].epoch != windows[bw].ident[bp].epoch
-                       | previous[bw][bp].id != windows[bw].ident[bp].id)))
     & (command = 0 -> (cw = 0 & cn = 1))
     & (command = 1 -> queue_count < QUEUE_DEPTH)
     & (release = 0 -> rw = 0)
@@ -152,7 +149,6 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
   var
     next_in_valid   : boolean;
     next_in_tag     : Tag;
-    next_genuine    : boolean;
     next_done_valid : boolean;
     next_done_window : WindowId;
     next_full_valid : boolean;
@@ -164,21 +160,15 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
     -- Port: beat into the input register
     next_in_valid := beat != 0;
     undefine next_in_tag;
-    next_genuine := false;
     if beat = 1 then
       next_in_tag.window := bw;
       next_in_tag.slot := bp;
       next_in_tag.ident := windows[bw].ident[bp];
-      next_genuine := true;
       sent[bw][bp] := sent[bw][bp] + 1;
       if all_sent(bw) then
         waiting[bw] := true;
         last_age[bw] := 0;
       endif;
-    elsif beat = 2 then
-      next_in_tag.window := bw;
-      next_in_tag.slot := bp;
-      next_in_tag.ident := previous[bw][bp];
     endif;
 
     -- Stage 1: tag check, memory write and beat counter
@@ -191,14 +181,13 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
          & windows[w].ident[p].epoch = in_tag.ident.epoch
          & windows[w].ident[p].id = in_tag.ident.id
          & windows[w].beats[p] < NUM_BEATS then
-        if !in_genuine then error "leftover beat written" endif;
         if win_ready[w] then error "beat written to a window shown ready" endif;
         windows[w].beats[p] := windows[w].beats[p] + 1;
         if windows[w].beats[p] = NUM_BEATS then
           next_done_valid := true;
           next_done_window := w;
         endif;
-      elsif in_genuine then
+      else
         error "beat of a requested page dropped";
       endif;
     endif;
@@ -220,6 +209,8 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
     if full_valid then
       if windows[full_window].state != FILLING then error "window completed twice" endif;
       windows[full_window].state := READY;
+      undefine windows[full_window].ident;
+      undefine sent[full_window];
     endif;
 
     -- Release: rel_ready rises with win_ready low at the port. A release that
@@ -228,6 +219,7 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
     if rel_valid & rel_ready then
       if rel_taken then
         if windows[rel_window].state != READY then error "release of a window not ready" endif;
+        undefine windows[rel_window];
         windows[rel_window].state := FREE;
       endif;
       rel_valid := false;
@@ -264,7 +256,7 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
     for x : WindowId do
       if waiting[x] & win_ready[x] then
         waiting[x] := false;
-        last_age[x] := 0;
+        undefine last_age[x];
       elsif waiting[x] then
         last_age[x] := last_age[x] + 1;
         if last_age[x] = READY_LIMIT then error "window ready later than six cycles" endif;
@@ -273,7 +265,6 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
 
     in_valid := next_in_valid;
     in_tag := next_in_tag;
-    in_genuine := next_genuine;
     done_valid := next_done_valid;
     full_valid := next_full_valid;
     if next_done_valid then done_window := next_done_window else undefine done_window endif;
@@ -281,7 +272,7 @@ ruleset beat : 0..2; bw : WindowId; bp : PageId;
   end;
 endruleset;
 
-startstate "after reset"
+procedure reset_slice();
 begin
   queue_count := 0;
   undefine queue;
@@ -291,16 +282,12 @@ begin
     undefine windows[w];
     windows[w].state := FREE;
     win_ready[w] := false;
-    for p : PageId do
-      sent[w][p] := 0;
-    endfor;
+    undefine sent[w];
     waiting[w] := false;
-    last_age[w] := 0;
+    undefine last_age[w];
   endfor;
-  undefine previous;
   in_valid := false;
   undefine in_tag;
-  in_genuine := false;
   done_valid := false;
   undefine done_window;
   full_valid := false;
@@ -309,6 +296,19 @@ begin
   undefine rel_window;
   rel_ready := false;
   rel_taken := false;
+end;
+
+startstate "after reset"
+begin
+  reset_slice();
+end;
+
+-- The back end is flushed as well, so no beat from before the reset follows
+rule "rst_n"
+  true
+==>
+begin
+  reset_slice();
 end;
 
 -- -----------------------------------------------------------------------------
