@@ -1,5 +1,5 @@
 // ============================================================================
-// icg_model.sv  Behavioural clock gate for unit simulation
+// ICGx1_ASAP7_75t_R.sv  Behavioural clock gate for own simulations
 // ============================================================================
 
 module ICGx1_ASAP7_75t_R (

@@ -1,0 +1,509 @@
+// ============================================================================
+// fse_tb_backend.svh  Model of the eight flash back-end channels
+// ============================================================================
+
+  // ==========================================================================
+  // Pages held by each channel
+  // ==========================================================================
+
+  bit          page_used       [C][PAGE_SLOTS];
+  int          page_slice      [C][PAGE_SLOTS];
+  logic [11:0] page_tag        [C][PAGE_SLOTS];
+  logic [3:0]  page_die        [C][PAGE_SLOTS];
+  logic [28:0] page_flash      [C][PAGE_SLOTS];
+  int          page_cmd        [C][PAGE_SLOTS];
+  int          page_slot       [C][PAGE_SLOTS];
+  longint      page_order      [C][PAGE_SLOTS];
+  longint      page_ready_at   [C][PAGE_SLOTS];
+  int          page_ready      [C][PAGE_SLOTS];
+  int          page_promised   [C][PAGE_SLOTS];
+  int          page_sent       [C][PAGE_SLOTS];
+  longint      page_order_next;
+
+  // ==========================================================================
+  // Channel state and settings
+  // ==========================================================================
+
+  int backend_slots       [C];
+  int backend_credits     [C];
+  int backend_credits_due [C];
+  int backend_used        [C];
+  int flush_state         [C];
+  int flush_count         [C];
+  bit flush_expected      [C];
+  int backend_latency_min;
+  int backend_latency_max;
+  int backend_chunk;
+  bit backend_hold;
+  bit backend_interleave;
+  int backend_extra       [S][2];
+  int backend_flush_delay;
+
+  int           pipe_kind  [C];
+  int           pipe_page  [C];
+  int           pipe_beat  [C];
+  logic [11:0]  pipe_tag   [C];
+  logic [127:0] pipe_data  [C];
+  bit           grant_prev [C];
+  int           gap_count  [C];
+
+  bit           drive_credit [C];
+  bit           drive_valid  [C];
+  logic [11:0]  drive_tag    [C];
+  logic [127:0] drive_data   [C];
+  bit           drive_done   [C];
+  bit           drive_avail  [C][S];
+  bit           avail_prev   [C][S];
+  bit           avail_prev2  [C][S];
+
+  // Error injection and the counts that the design must report
+  int inject_late           [C];
+  int inject_ungranted      [C];
+  int inject_wrong          [C];
+  int inject_stale          [C];
+  int expect_drop           [C];
+  int expect_stale          [S];
+  int expect_read_errors    [S];
+  int expect_release_errors [S];
+
+  // Activity seen at the ports
+  int grants_total;
+  int idle_answers;
+  int beats_total;
+  int reqs_total;
+  int full_grant_cycles;
+  bit count_full_grants;
+
+  localparam int PIPE_IDLE  = 0;
+  localparam int PIPE_BEAT  = 1;
+  localparam int PIPE_DROP  = 2;
+  localparam int PIPE_STALE = 3;
+
+  function automatic void backend_init();
+    page_order_next     = 0;
+    backend_latency_min = 1;
+    backend_latency_max = 8;
+    backend_chunk       = 0;
+    backend_hold        = 0;
+    backend_interleave  = 0;
+    backend_flush_delay = 3;
+    grants_total        = 0;
+    idle_answers        = 0;
+    beats_total         = 0;
+    reqs_total          = 0;
+    full_grant_cycles   = 0;
+    count_full_grants   = 0;
+    for (int c = 0; c < C; c++) begin
+      backend_slots[c]       = 8;
+      backend_credits[c]     = 0;
+      backend_credits_due[c] = 0;
+      backend_used[c]        = 0;
+      flush_state[c]         = 0;
+      flush_count[c]         = 0;
+      flush_expected[c]      = 1;
+      pipe_kind[c]           = PIPE_IDLE;
+      pipe_page[c]           = 0;
+      pipe_beat[c]           = 0;
+      pipe_tag[c]            = '0;
+      pipe_data[c]           = '0;
+      grant_prev[c]          = 0;
+      gap_count[c]           = 0;
+      drive_credit[c]        = 0;
+      drive_valid[c]         = 0;
+      drive_tag[c]           = '0;
+      drive_data[c]          = '0;
+      drive_done[c]          = 0;
+      inject_late[c]         = 0;
+      inject_ungranted[c]    = 0;
+      inject_wrong[c]        = 0;
+      inject_stale[c]        = 0;
+      expect_drop[c]         = 0;
+      for (int s = 0; s < S; s++) begin
+        drive_avail[c][s] = 0;
+        avail_prev[c][s]  = 0;
+        avail_prev2[c][s] = 0;
+      end
+      for (int k = 0; k < PAGE_SLOTS; k++) begin
+        page_used[c][k]     = 0;
+        page_slice[c][k]    = 0;
+        page_tag[c][k]      = '0;
+        page_die[c][k]      = '0;
+        page_flash[c][k]    = '0;
+        page_cmd[c][k]      = 0;
+        page_slot[c][k]     = 0;
+        page_order[c][k]    = 0;
+        page_ready_at[c][k] = 0;
+        page_ready[c][k]    = 0;
+        page_promised[c][k] = 0;
+        page_sent[c][k]     = 0;
+      end
+    end
+    for (int s = 0; s < S; s++) begin
+      backend_extra[s][0]      = 0;
+      backend_extra[s][1]      = 0;
+      expect_stale[s]          = 0;
+      expect_read_errors[s]    = 0;
+      expect_release_errors[s] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Flush
+  // ==========================================================================
+
+  function automatic void backend_drop_all(input int c);
+    for (int k = 0; k < PAGE_SLOTS; k++) page_used[c][k] = 0;
+    backend_used[c]        = 0;
+    backend_credits[c]     = 0;
+    backend_credits_due[c] = 0;
+    pipe_kind[c]           = PIPE_IDLE;
+    drive_valid[c]         = 0;
+    drive_credit[c]        = 0;
+    for (int s = 0; s < S; s++) drive_avail[c][s] = 0;
+  endfunction
+
+  // Returns 1 while the channel is flushing.
+  function automatic bit backend_flush(input int c);
+    bit flush;
+    flush = flash_flush[c];
+    if (!judge) return flush;
+    if (in_reset() && flush !== 1'b1) fail($sformatf("flash_flush[%0d] is low in reset", c));
+    case (flush_state[c])
+      0: begin
+        if (flush) begin
+          if (!flush_expected[c] && rst_low_edges == 0) fail($sformatf("flash_flush[%0d] rose without rst_n", c));
+          backend_drop_all(c);
+          if (trace && c == 0) note("flush seen on channel 0");
+          flush_state[c] = 1;
+          flush_count[c] = backend_flush_delay;
+        end
+      end
+      1: begin
+        if (!flush) fail($sformatf("flash_flush[%0d] fell before flash_flush_done", c));
+        if (flush_count[c] > 0) flush_count[c]--;
+        else begin
+          drive_done[c]  = 1;
+          flush_state[c] = 2;
+        end
+      end
+      2: begin
+        if (!flush && !in_reset()) begin
+          if (trace && c == 0) note("flush ended on channel 0");
+          drive_done[c]          = 0;
+          flush_state[c]         = 0;
+          flush_expected[c]      = 0;
+          backend_credits[c]     = 0;
+          backend_credits_due[c] = backend_slots[c];
+        end
+      end
+      default: ;
+    endcase
+    return flush_state[c] != 0 || flush;
+  endfunction
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  function automatic void backend_request(input int c, input logic [47:0] word);
+    logic [11:0] tag;
+    int          s;
+    int          w;
+    int          p;
+    int          id;
+    int          slot;
+    int          chan;
+    logic [3:0]  die;
+    logic [28:0] flash_page;
+    logic [63:0] keep;
+    int          top;
+
+    reqs_total++;
+    if (trace) note($sformatf("request ch %0d word %012h", c, word));
+    if (backend_credits[c] <= 0) fail($sformatf("request on channel %0d without a credit", c));
+    else backend_credits[c]--;
+    if (word[47:45] != 3'b000) fail($sformatf("request on channel %0d has reserved bits %b", c, word[47:45]));
+
+    tag = word[11:0];
+    s   = int'(tag[11:9]);
+    w   = int'(tag[8]);
+    p   = int'(tag[7:6]);
+
+    id = -1;
+    foreach (slice_cmds[s][k]) begin
+      int x;
+      x = slice_cmds[s][k];
+      if (id < 0 && cmd_win[x] == w && p < cmd_count[x] && !cmd_seen[x][p] && cmd_state[x] != CMD_RELEASED) id = x;
+    end
+    if (id < 0) begin
+      fail($sformatf("request on channel %0d with tag %03h matches no command of slice %0d", c, tag, s));
+      return;
+    end
+
+    if (int'(tag[5:0]) != (cmd_base[id] + p) % 64)
+      fail($sformatf("slice %0d page %0d: request ID %0d, expected %0d", s, p, tag[5:0], (cmd_base[id] + p) % 64));
+
+    // The first page of a command fixes which namespace version it used.
+    if (!cmd_candidates_set[id]) begin
+      top                    = version_high - cmd_version_low[id];
+      cmd_candidates[id]     = (top >= 63) ? '1 : ((64'd1 << (top + 1)) - 64'd1);
+      cmd_candidates_set[id] = 1;
+    end
+    keep = '0;
+    for (int k = 0; k < 64; k++) begin
+      if (cmd_candidates[id][k] && cmd_version_low[id] + k <= version_high) begin
+        xlate(cmd_version_low[id] + k, cmd_ns[id], cmd_start[id] + 20'(p), chan, die, flash_page);
+        if (chan == c && die == word[15:12] && flash_page == word[44:16]) keep[k] = 1'b1;
+      end
+    end
+    if (keep == '0) begin
+      xlate(cmd_version(id), cmd_ns[id], cmd_start[id] + 20'(p), chan, die, flash_page);
+      fail($sformatf("slice %0d page %0d (logical %05h ns %0d): request on channel %0d die %0d page %0h, expected channel %0d die %0d page %0h",
+                     s, p, cmd_start[id] + 20'(p), cmd_ns[id], c, word[15:12], word[44:16], chan, die, flash_page));
+    end else begin
+      cmd_candidates[id] = keep;
+    end
+
+    if (cmd_state[id] == CMD_QUEUED) cmd_state[id] = CMD_FILLING;
+    cmd_seen[id][p] = 1'b1;
+
+    if (p == 0 && check_latency && cmd_quiet[id]) begin
+      if (cycle - cmd_transfer_cycle[id] > 6)
+        fail($sformatf("slice %0d: first request %0d cycles after the command, limit 6", s, cycle - cmd_transfer_cycle[id]));
+      if (int'(cycle - cmd_transfer_cycle[id]) > worst_latency) worst_latency = int'(cycle - cmd_transfer_cycle[id]);
+    end
+
+    slot = -1;
+    for (int k = 0; k < PAGE_SLOTS; k++) if (slot < 0 && !page_used[c][k]) slot = k;
+    if (slot < 0 || backend_used[c] >= backend_slots[c]) begin
+      fail($sformatf("channel %0d has no free request slot", c));
+      return;
+    end
+    backend_used[c]++;
+    page_used[c][slot]     = 1;
+    page_slice[c][slot]    = s;
+    page_tag[c][slot]      = tag;
+    page_die[c][slot]      = word[15:12];
+    page_flash[c][slot]    = word[44:16];
+    page_cmd[c][slot]      = id;
+    page_slot[c][slot]     = p;
+    page_order[c][slot]    = page_order_next++;
+    page_ready_at[c][slot] = cycle + longint'(random_range(backend_latency_min, backend_latency_max) + backend_extra[s][w]);
+    page_ready[c][slot]    = 0;
+    page_promised[c][slot] = 0;
+    page_sent[c][slot]     = 0;
+  endfunction
+
+  // ==========================================================================
+  // Grants and answers
+  // ==========================================================================
+
+  function automatic int pick_page(input int c, input int s);
+    int     found;
+    int     count;
+    longint oldest;
+    found  = -1;
+    count  = 0;
+    oldest = 0;
+    for (int k = 0; k < PAGE_SLOTS; k++) begin
+      if (page_used[c][k] && page_slice[c][k] == s && page_ready[c][k] > page_promised[c][k]) begin
+        count++;
+        if (backend_interleave) begin
+          if (random_range(1, count) == 1) found = k;
+        end else if (found < 0 || page_order[c][k] < oldest) begin
+          found  = k;
+          oldest = page_order[c][k];
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void backend_grant(input int c, input int s);
+    int k;
+    int other;
+    grants_total++;
+    // A grant may follow the offer by up to two cycles, since the top registers flash_rsp_avail and its matching.
+    if (!drive_avail[c][s] && !avail_prev[c][s] && !avail_prev2[c][s])
+      fail($sformatf("grant of channel %0d to slice %0d, which the channel did not offer", c, s));
+    k = pick_page(c, s);
+    pipe_kind[c] = PIPE_IDLE;
+    if (k < 0) begin
+      idle_answers++;
+      return;
+    end
+
+    if (inject_stale[c] > 0) begin
+      inject_stale[c]--;
+      expect_stale[s]++;
+      pipe_kind[c] = PIPE_STALE;
+      pipe_tag[c]  = page_tag[c][k] ^ 12'h001;
+      pipe_data[c] = {4{$urandom}};
+      return;
+    end
+
+    if (inject_wrong[c] > 0) begin
+      other = -1;
+      for (int j = 0; j < PAGE_SLOTS; j++) if (other < 0 && page_used[c][j] && page_slice[c][j] != s) other = j;
+      inject_wrong[c]--;
+      expect_drop[c]++;
+      pipe_kind[c] = PIPE_DROP;
+      pipe_tag[c]  = (other >= 0) ? page_tag[c][other] : {3'(s ^ 1), page_tag[c][k][8:0]};
+      pipe_data[c] = {4{$urandom}};
+      return;
+    end
+
+    pipe_kind[c] = PIPE_BEAT;
+    pipe_page[c] = k;
+    pipe_beat[c] = page_promised[c][k];
+    page_promised[c][k]++;
+  endfunction
+
+  function automatic void backend_drive(input int c, input bit grant_now);
+    int k;
+    drive_valid[c] = 0;
+    case (pipe_kind[c])
+      PIPE_BEAT: begin
+        k = pipe_page[c];
+        // A late answer is sent one cycle after its slot, which is free only if nothing was granted now.
+        if (inject_late[c] > 0 && !grant_now) begin
+          inject_late[c]--;
+          expect_drop[c]++;
+          page_promised[c][k]--;
+          drive_valid[c] = 0;
+          pipe_kind[c]   = PIPE_DROP;
+          pipe_tag[c]    = page_tag[c][k];
+          pipe_data[c]   = beat_word(c, page_die[c][k], page_flash[c][k], pipe_beat[c]);
+          return;
+        end
+        if (page_sent[c][k] != pipe_beat[c]) fail($sformatf("bench: channel %0d beat order", c));
+        drive_valid[c] = 1;
+        drive_tag[c]   = page_tag[c][k];
+        drive_data[c]  = beat_word(c, page_die[c][k], page_flash[c][k], pipe_beat[c]);
+        beats_total++;
+        page_sent[c][k]++;
+        if (page_sent[c][k] == 256) begin
+          int id;
+          id                            = page_cmd[c][k];
+          cmd_done[id][page_slot[c][k]] = 1'b1;
+          if (cycle + 1 > cmd_last[id]) cmd_last[id] = cycle + 1;
+          page_used[c][k] = 0;
+          backend_used[c]--;
+          backend_credits_due[c]++;
+        end
+      end
+      PIPE_DROP, PIPE_STALE: begin
+        drive_valid[c] = 1;
+        drive_tag[c]   = pipe_tag[c];
+        drive_data[c]  = pipe_data[c];
+      end
+      default: begin
+        if (inject_ungranted[c] > 0 && !grant_prev[c]) begin
+          k = -1;
+          for (int j = 0; j < PAGE_SLOTS; j++) if (k < 0 && page_used[c][j]) k = j;
+          if (k >= 0) begin
+            inject_ungranted[c]--;
+            expect_drop[c]++;
+            drive_valid[c] = 1;
+            drive_tag[c]   = page_tag[c][k];
+            drive_data[c]  = {4{$urandom}};
+          end
+        end
+      end
+    endcase
+    pipe_kind[c] = PIPE_IDLE;
+  endfunction
+
+  // ==========================================================================
+  // One clock edge of the back end
+  // ==========================================================================
+
+  function automatic void backend_step();
+    bit [S-1:0] granted_slices;
+    int         grant_count;
+    granted_slices = '0;
+    grant_count    = 0;
+
+    for (int c = 0; c < C; c++) begin
+      bit          grant;
+      int          s;
+      bit          flushing;
+      logic [47:0] word;
+
+      grant    = flash_rsp_grant[c];
+      s        = int'(flash_rsp_grant_slice[3*c +: 3]);
+      word     = flash_req_data[48*c +: 48];
+      flushing = backend_flush(c);
+
+      if (judge && in_reset() && (flash_req_valid[c] || grant))
+        fail($sformatf("channel %0d: request or grant while rst_n holds the design in reset", c));
+
+      if (flushing || !judge) begin
+        if (judge && (flash_req_valid[c] || grant)) fail($sformatf("channel %0d: request or grant during flush", c));
+        drive_valid[c]  = 0;
+        drive_credit[c] = 0;
+        pipe_kind[c]    = PIPE_IDLE;
+        grant_prev[c]   = 0;
+        for (int t = 0; t < S; t++) begin
+          drive_avail[c][t] = 0;
+          avail_prev[c][t]  = 0;
+          avail_prev2[c][t] = 0;
+        end
+        continue;
+      end
+
+      if (flush_expected[c] && (flash_req_valid[c] || grant))
+        fail($sformatf("channel %0d: request or grant before the flush after rst_n", c));
+
+      // Request of the cycle that just ended
+      if (flash_req_valid[c] === 1'b1) backend_request(c, word);
+      else if (flash_req_valid[c] !== 1'b0) fail($sformatf("flash_req_valid[%0d] is unknown", c));
+
+      // Credit pulse of the cycle that just ended
+      if (drive_credit[c]) backend_credits[c]++;
+      if (backend_credits[c] > 63) fail($sformatf("channel %0d: bench credit count over 63", c));
+
+      // Grant of the cycle that just ended, answered two cycles later
+      backend_drive(c, grant);
+      if (grant === 1'b1) begin
+        if (trace > 1) note($sformatf("grant ch %0d slice %0d avail %b", c, s, drive_avail[c][s]));
+        if (granted_slices[s]) fail($sformatf("slice %0d granted by two channels in one cycle", s));
+        granted_slices[s] = 1'b1;
+        grant_count++;
+        if (pipe_kind[c] != PIPE_IDLE) fail("bench: answer slot taken twice");
+        else backend_grant(c, s);
+      end else if (grant !== 1'b0) begin
+        fail($sformatf("flash_rsp_grant[%0d] is unknown", c));
+      end
+      grant_prev[c] = (grant === 1'b1);
+
+      // Credits and readiness for the next cycle
+      drive_credit[c] = 0;
+      if (backend_credits_due[c] > 0) begin
+        drive_credit[c] = 1;
+        backend_credits_due[c]--;
+      end
+      for (int k = 0; k < PAGE_SLOTS; k++) begin
+        if (page_used[c][k] && !backend_hold && cycle >= page_ready_at[c][k] && page_ready[c][k] < 256) begin
+          if (backend_chunk == 0) page_ready[c][k] = 256;
+          else if (random_range(0, 3) != 0) page_ready[c][k] = (page_ready[c][k] + random_range(1, backend_chunk) > 256) ? 256
+                                                         : page_ready[c][k] + random_range(1, backend_chunk);
+        end
+      end
+      for (int t = 0; t < S; t++) begin
+        avail_prev2[c][t] = avail_prev[c][t];
+        avail_prev[c][t]  = drive_avail[c][t];
+        drive_avail[c][t] = 0;
+      end
+      for (int k = 0; k < PAGE_SLOTS; k++)
+        if (page_used[c][k] && page_ready[c][k] > page_sent[c][k]) drive_avail[c][page_slice[c][k]] = 1;
+
+      // A pause in the offers leaves free answer slots for late and ungranted beats.
+      if (gap_count[c] == 0 && inject_late[c] + inject_ungranted[c] > 0 && cycle % 61 == 7 * c) gap_count[c] = 6;
+      if (gap_count[c] > 0) begin
+        gap_count[c]--;
+        for (int t = 0; t < S; t++) drive_avail[c][t] = 0;
+      end
+    end
+    if (count_full_grants && grant_count == C) full_grant_cycles++;
+  endfunction
