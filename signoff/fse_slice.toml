@@ -6,6 +6,22 @@ synth = "build/slice/synth/fse_slice.v"
 odb = "build/slice/final.odb"
 gds = "build/slice/final.gds"
 
+# Partition budgets, derived from the top's wire lengths in the constraints
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/fse_slice_func.sdc"]

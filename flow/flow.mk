@@ -1,0 +1,203 @@
+# ============================================================================
+# flow.mk  Slice implementation targets
+# ============================================================================
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_BUILD   := $(FLOW_ROOT)/build/slice
+SLICE_FLOW    := $(FLOW_ROOT)/flow/slice
+SLICE_THREADS := 8
+
+SLICE_MODES   := func shift capture bist
+SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
+SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-groute slice-timing slice-views \
+        slice-layout-check slice-picture ci-slice-place check-layout-cases slice-force
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the digest of its inputs changes, so a
+# fresh checkout, which touches every file time, reruns nothing.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out slice-force,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SLICE_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv))
+
+$(SLICE_BUILD)/stamp/rtl.md5: $(SLICE_RTL) slice-force
+	$(content_stamp)
+
+$(SLICE_BUILD)/stamp/synth.md5: $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/synth_keep.tcl $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
+$(SLICE_BUILD)/stamp/netlist.md5: $(SLICE_BUILD)/synth/fse_slice.v slice-force
+	$(content_stamp)
+
+$(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
+$(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
+$(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
+slice-force:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DONT_USE_CELLS is given here, because the platform overwrites it. DFFHQx4
+# has no scan twin, so flops are mapped to DFFHQN.
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(SLICE_FLOW)/config.mk \
+             WORK_HOME=$(SLICE_BUILD)/orfs FLOW_VARIANT=base \
+             NUM_CORES=$(SLICE_THREADS) \
+             DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ORFS_SLICE_OUT = $(SLICE_BUILD)/orfs
+
+$(SLICE_BUILD)/synth/fse_slice.v: $(SLICE_BUILD)/stamp/rtl.md5 $(SLICE_BUILD)/stamp/synth.md5
+	@mkdir -p $(SLICE_BUILD)/logs $(dir $@)
+	$(ORFS_SLICE) clean_synth > $(SLICE_BUILD)/logs/1_synth.log 2>&1
+	/usr/bin/time -f "%e" -o $(SLICE_BUILD)/logs/1_synth.time $(ORFS_SLICE) synth >> $(SLICE_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_SLICE_OUT)/results/asap7/fse_slice/base/1_2_yosys.v $@
+	cp $(ORFS_SLICE_OUT)/reports/asap7/fse_slice/base/synth_stat.txt $(SLICE_BUILD)/synth/synth_stat.txt
+	@awk '$$NF ~ /_ASAP7_75t_/ { cells += $$1 } $$NF ~ /_SL$$/ { slvt += $$1 } \
+	  END { printf "synth: %d cells, SLVT %.1f%%\n", cells, 100 * slvt / cells; if (slvt > 0.35 * cells) exit 1 }' \
+	  $(SLICE_BUILD)/synth/synth_stat.txt
+
+slice-synth: $(SLICE_BUILD)/synth/fse_slice.v
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own.
+define slice_stage
+	@mkdir -p $(SLICE_BUILD)/logs
+	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) $(2) \
+	  /usr/bin/time -f "%e" -o $(SLICE_BUILD)/logs/$(1).time \
+	  openroad -no_init -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/$(1).tcl \
+	  > $(SLICE_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(SLICE_BUILD)/logs/$(1).time) s"
+endef
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/stamp/netlist.md5 $(SLICE_BUILD)/stamp/floorplan.md5
+	$(call slice_stage,floorplan)
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/stamp/pdn.md5
+	$(call slice_stage,pdn)
+
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_BUILD)/stamp/scan_swap.md5
+	$(call slice_stage,scan_swap)
+
+$(SLICE_BUILD)/5_gplace.odb: $(SLICE_BUILD)/4_scan.odb $(SLICE_BUILD)/stamp/gplace.md5
+	$(call slice_stage,gplace)
+
+$(SLICE_BUILD)/6_dplace.odb: $(SLICE_BUILD)/5_gplace.odb $(SLICE_BUILD)/stamp/dplace.md5
+	$(call slice_stage,dplace)
+	$(call slice_stage,repair_mode,REPAIR_MODE=capture)
+
+$(SLICE_BUILD)/7_groute.odb: $(SLICE_BUILD)/6_dplace.odb $(SLICE_BUILD)/stamp/groute.md5
+	$(call slice_stage,groute)
+
+slice-floorplan: $(SLICE_BUILD)/3_pdn.odb
+slice-place: $(SLICE_BUILD)/6_dplace.odb
+slice-groute: $(SLICE_BUILD)/7_groute.odb
+
+# ----------------------------------------------------------------------------
+# Timing by mode
+# ----------------------------------------------------------------------------
+
+# Every mode is timed at SS on the database named by SLICE_TIMING_STAGE. A
+# constraint that matches nothing or a check_setup warning fails the target.
+SLICE_TIMING_STAGE ?= 6_dplace
+
+slice-timing: $(SLICE_BUILD)/$(SLICE_TIMING_STAGE).odb
+	@rm -f $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).modes
+	@status=0; \
+	for mode in $(SLICE_MODES); do \
+	  log=$(SLICE_BUILD)/logs/timing_$(SLICE_TIMING_STAGE)_$$mode.log; \
+	  FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) TIMING_STAGE=$(SLICE_TIMING_STAGE) TIMING_MODE=$$mode \
+	    openroad -no_init -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/timing.tcl > $$log 2>&1 \
+	    || { echo "$$mode: timing run failed, see $$log"; status=1; continue; }; \
+	  if grep -E "STA-[0-9]+\].*(not found|matches no)" $$log; then echo "$$mode: unmatched constraint"; status=1; fi; \
+	  if [ -s $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).$$mode.check_setup.rpt ]; then \
+	    echo "$$mode: check_setup:"; head -3 $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).$$mode.check_setup.rpt; status=1; fi; \
+	done; \
+	cat $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).modes; exit $$status
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+SLICE_VIEW_DB ?= $(SLICE_BUILD)/7_groute.odb
+
+# One session a corner, so each view keeps its own clock-to-output.
+slice-views: $(SLICE_VIEW_DB) $(SLICE_FLOW)/views.tcl $(SLICE_SDCS)
+	@mkdir -p $(SLICE_BUILD)/views
+	@for corner in slow typical fast; do \
+	  FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) VIEW_DB=$(SLICE_VIEW_DB) VIEW_CORNER=$$corner \
+	    openroad -no_init -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/views.tcl \
+	    > $(SLICE_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(SLICE_BUILD)/views
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+SLICE_CHECK_DB ?= $(SLICE_BUILD)/6_dplace.odb
+
+slice-layout-check: $(SLICE_CHECK_DB)
+	openroad -python -exit $(FLOW_ROOT)/scripts/check_layout.py --level slice $(SLICE_CHECK_DB)
+
+# Every fixture must fail with the rule it is named after (a crash of the
+# reader also counts as a failure), and pass.def must pass.
+LAYOUT_CASES := $(FLOW_ROOT)/tests/cases/check_layout
+
+check-layout-cases:
+	@status=0; \
+	for case in $(LAYOUT_CASES)/slice/*.def $(LAYOUT_CASES)/top/*.def $(LAYOUT_CASES)/slice/missing.odb; do \
+	  level=$$(basename $$(dirname $$case)); rule=$$(basename $$case | sed 's/\..*//; s/_truncated//; s/_empty//; s/missing/input/'); \
+	  output=$$(openroad -python -exit $(FLOW_ROOT)/scripts/check_layout.py --level $$level $$case 2>&1); code=$$?; \
+	  if [ $$rule = pass ]; then \
+	    if [ $$code -eq 0 ] && echo "$$output" | grep -qx "LAYOUT PASS"; then echo "pass  $$level/$$rule"; \
+	    else echo "MISS  $$level/$$rule: should pass"; status=1; fi; \
+	  elif [ $$code -ne 0 ] && ! echo "$$output" | grep -q "LAYOUT PASS" && \
+	       { echo "$$output" | grep -q "^FAIL $$rule:" || [ $$code -ge 128 ]; }; then \
+	    echo "fails $$level/$$rule (exit $$code)"; \
+	  else \
+	    echo "MISS  $$level/$$rule: exit $$code"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# CI path
+# ----------------------------------------------------------------------------
+
+# Synthesis and placement through global placement, then the checks: the
+# constraints in every mode (unmatched names, check_setup), macro legality
+# and supply connection, and the floorplan and scan targets.
+ci-slice-place: $(SLICE_BUILD)/5_gplace.odb
+	$(call slice_stage,ci_checks)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk slice-timing SLICE_TIMING_STAGE=5_gplace
+	openroad -python -exit $(FLOW_ROOT)/scripts/check_layout.py --level slice $(SLICE_BUILD)/5_gplace.odb
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+slice-picture: $(SLICE_BUILD)/6_dplace.odb $(SLICE_FLOW)/picture.py
+	echo "read_db $(SLICE_BUILD)/6_dplace.odb; write_def $(SLICE_BUILD)/6_dplace.def" > $(SLICE_BUILD)/write_def.tcl
+	openroad -no_init -exit $(SLICE_BUILD)/write_def.tcl > $(SLICE_BUILD)/logs/write_def.log 2>&1
+	klayout -zz -rd layout_def=$(SLICE_BUILD)/6_dplace.def -rd image=$(SLICE_BUILD)/6_dplace.png \
+	  -r $(SLICE_FLOW)/picture.py

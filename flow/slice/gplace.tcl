@@ -1,0 +1,46 @@
+# ============================================================================
+# gplace.tcl  Global placement, scan stitching and design repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/views.tcl
+
+set build $::env(SLICE_BUILD)
+read_db $build/4_scan.odb
+read_corner_libraries
+read_flow_constraints
+set_flow_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven mode is left off, because its rebuffering stopped this
+# build with RSZ-2008 (wire step options empty). Setup is repaired after
+# detailed placement instead.
+global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/slice/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports passes over scan_mode, which the flow holds at 0.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_port_buffer
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+global_connect
+report_stage gplace
+write_db $build/5_gplace.odb

@@ -1,0 +1,35 @@
+# ============================================================================
+# timing.tcl  Slack of one mode of a slice database at SS
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/views.tcl
+
+set build $::env(SLICE_BUILD)
+set stage $::env(TIMING_STAGE)
+set mode  $::env(TIMING_MODE)
+
+read_db $build/$stage.odb
+read_corner_libraries slow
+read_sdc $::env(FLOW_ROOT)/flow/sdc/fse_slice_$mode.sdc
+set_flow_parasitics
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+set prefix $build/reports/$stage.$mode
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold.rpt
+check_setup -verbose > $prefix.check_setup.rpt
+
+set line [format "%-8s %9.1f %11.1f %9.1f %8d" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::endpoint_violation_count max]]
+set summary [open $build/reports/$stage.modes a]
+puts $summary $line
+close $summary
+puts $line
