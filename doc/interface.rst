@@ -252,7 +252,8 @@ The cases below are where two requests can meet on one resource.
 ------------------------
 
 A channel sends a request on ``flash_req_valid`` only while it holds a
-credit, and uses one a request. Credits are zero after ``rst_n``. The back end
+credit, and uses one a request. ``flash_req_data`` is zero in cycles without
+a request. Credits are zero after ``rst_n``. The back end
 returns one ``flash_req_credit`` pulse for each request slot that it frees,
 and after a flush one for each slot that it has. The top counts at most 63
 credits a channel. Each channel takes requests from the slices in round robin.
@@ -309,11 +310,13 @@ at least 40 ns, which covers four ``pclk`` cycles, 45 ``clk`` cycles and one
 ==============  ===========================================================
 Reset           Effect of that reset alone
 ==============  ===========================================================
-``rst_n``       every ``clk`` register returns to its reset value: queues,
+``rst_n``       the ``clk`` side returns to its reset state: queues,
                 windows, scoreboard state, credits, beats owed, MBIST state
                 and results, and counters. Each channel is flushed. The
-                ``clk`` side then asks for the namespace registers, and
-                ``core_cmd_ready`` rises once both are done.
+                ``clk`` copy of the namespace registers is not cleared, but
+                it is marked stale, the ``clk`` side asks for a reload, and
+                ``core_cmd_ready`` rises once the reload and the flush are
+                done.
 ``presetn``     the APB registers return to their reset values.
                 ``apb_pready`` is low until the ``pclk`` domain leaves reset.
                 The reset values then reach the ``clk`` side as one update.
@@ -361,7 +364,14 @@ Address     Name           Type  Fields
 ==========  =============  ====  ============================================
 
 A write to a read-only register is ignored, and a read of a write-only
-register returns zero, both without an error. ``apb_pready`` stays low for
+register returns zero, both without an error. A write to ``NS_OFF`` or
+``DIE_BITS`` is held with ``apb_pready`` low while an update of the ``clk``
+copy is on its way (a few ``pclk`` cycles, or as long as ``rst_n`` holds the
+``clk`` side in reset during an update), and after ``presetn`` until the
+registers have been cleared. A read of ``BIST``, ``FAIL0`` to ``FAIL2``,
+``CHAN_DROP`` or ``SLICE_ERR`` is held while a snapshot can land, so it
+returns either the old or the new snapshot, never a mix. Snapshot registers
+read zero until the first snapshot after ``presetn``. ``apb_pready`` stays low for
 three ``pclk`` cycles after the reset synchronizer releases, so that the
 acknowledge synchronizers settle. ``STATUS[0]`` is high when no write has
 been made since the last completed update, no update is in flight and no
@@ -474,5 +484,6 @@ The slice's latencies at its own ports are: command transfer in cycle ``t``
 to ``req_valid`` in ``t + 2``; beat at ``beat_valid`` in ``t`` to the memory
 write at the end of ``t + 1``; last beat in ``t`` to ``core_win_ready`` by
 ``t + 6``; read address in ``t`` to data in ``t + 3``. In the top, a request
-at the slice port in ``t`` reaches ``flash_req_valid`` by ``t + 4``, and a
+at the slice port in ``t`` reaches ``flash_req_valid`` by ``t + 4`` (the
+design takes three cycles), and a
 beat at ``flash_rsp_data`` in ``t`` reaches the slice port in ``t + 2``.

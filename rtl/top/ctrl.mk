@@ -9,7 +9,7 @@ CTRL_COMMON  := rtl/common/sync_2ff.sv rtl/common/reset_sync.sv
 CTRL_RTL     := rtl/top/top_apb.sv rtl/top/top_tap.sv rtl/top/top_bist.sv
 CTRL_OWN     := $(CTRL_RTL) rtl/top/fse_top.sv
 CTRL_TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) \
-                tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x28.sv tests/cases/asap7_icg_model.v
+                tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x28.sv tests/cases/ICGx1_ASAP7_75t_R.sv
 CTRL_VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 --x-initial unique --x-assign unique --build-jobs $(CTRL_JOBS) -j $(CTRL_JOBS)
 
@@ -55,7 +55,7 @@ ctrl-unit: $(foreach test,$(CTRL_TESTS),$(CTRL_BUILD)/$(test)/sim)
 # ----------------------------------------------------------------------------
 
 # Each entry names a bench and one edit that breaks a behaviour it checks.
-CTRL_BREAKS := tap_idcode apb_sequence apb_held bist_busy smoke_tag
+CTRL_BREAKS := tap_idcode apb_sequence apb_held apb_snap bist_busy smoke_tag
 
 CTRL_BREAK_BENCH_tap_idcode   := ctrl_tap
 CTRL_BREAK_FILE_tap_idcode    := top_tap.sv
@@ -65,7 +65,10 @@ CTRL_BREAK_FILE_apb_sequence  := top_apb.sv
 CTRL_BREAK_EDIT_apb_sequence  := s/(sb_sequence_held == sb_sequence)/1/
 CTRL_BREAK_BENCH_apb_held     := ctrl_apb
 CTRL_BREAK_FILE_apb_held      := top_apb.sv
-CTRL_BREAK_EDIT_apb_held      := /The held copy has no reset/,/^  end$$/ s/if (ns_launch)/if (ns_stale)/
+CTRL_BREAK_EDIT_apb_held      := s/ns_hit & ~ns_open;/ns_hit \& ~pclk_settled;/
+CTRL_BREAK_BENCH_apb_snap     := ctrl_apb
+CTRL_BREAK_FILE_apb_snap      := top_apb.sv
+CTRL_BREAK_EDIT_apb_snap      := s/~(snap_stable & snap_stable_q);/~pclk_settled;/
 CTRL_BREAK_BENCH_bist_busy    := ctrl_bist
 CTRL_BREAK_FILE_bist_busy     := top_bist.sv
 CTRL_BREAK_EDIT_bist_busy     := s/ & ~busy;/;/

@@ -91,8 +91,6 @@ module top_apb #(
     end
   end
 
-  assign apb_pready = pclk_settled;
-
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -137,28 +135,68 @@ module top_apb #(
   assign write          = access & apb_pwrite & ~access_error;
 
   // ==========================================================================
+  // Wait states
+  // ==========================================================================
+
+  // The namespace registers and the snapshot are the held data of their
+  // crossings. A namespace write waits while the clk side may still take
+  // an update, and a snapshot read waits until the value registered for it
+  // in the cycle before was taken with no snapshot landing.
+  logic ns_hit;
+  logic snap_hit;
+  logic ns_open;
+  logic snap_stable;
+  logic snap_stable_q;
+  logic ns_wait;
+  logic snap_wait;
+
+  assign ns_hit     = hit_ns_off | (word == ADDR_DIE_BITS);
+  assign snap_hit   = hit_chan_drop | hit_slice_err | (word == ADDR_BIST) | (word == ADDR_FAIL0)
+                    | (word == ADDR_FAIL1) | (word == ADDR_FAIL2);
+  assign ns_wait    = apb_psel & apb_pwrite & ns_hit & ~ns_open;
+  assign snap_wait  = apb_psel & ~apb_pwrite & snap_hit & ~(snap_stable & snap_stable_q);
+  assign apb_pready = pclk_settled & ~ns_wait & ~snap_wait;
+
+  // ==========================================================================
   // Namespace registers
   // ==========================================================================
 
-  logic [31:0] ns_offset_reg [NAMESPACES];
-  logic [2:0]  die_bits_reg;
-  logic        ns_write;
+  logic         ns_req;
+  logic         ns_ack_sync;
+  logic         ns_stale;
+  logic         ns_launch;
+  logic         ns_clear;
+  logic         ns_clear_pending;
+  logic         ns_write;
+  logic         reload_sync;
+  logic [31:0]  ns_offset_reg [NAMESPACES];
+  logic [2:0]   die_bits_reg;
+  logic         reload_held;
 
-  assign ns_write = write & (hit_ns_off | (word == ADDR_DIE_BITS));
+  // The clk side copies these registers directly, so they change only while
+  // no update is waiting to be taken: from a launch until the acknowledge is
+  // seen, writes wait. presetn does not clear them at once, because it may
+  // fall in mid-transfer. It sets ns_clear_pending instead, reads return
+  // zero, and the clear follows once the acknowledge synchronizer has
+  // settled and shows no update waiting.
+  assign ns_open  = pclk_settled & ~(ns_req & ~ns_ack_sync) & ~ns_clear_pending;
+  assign ns_clear = pclk_settled & ~(ns_req & ~ns_ack_sync) & ns_clear_pending;
+  assign ns_write = write & ns_hit;
+
+  // The clear goes through the write port as a write of zero to every
+  // register, so it costs no gate per bit.
+  logic [31:0] ns_data;
+
+  assign ns_data = ns_clear ? 32'd0 : apb_pwdata;
 
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_sync_n) begin
-      for (int n = 0; n < NAMESPACES; n++) begin
-        ns_offset_reg[n] <= '0;
+    for (int n = 0; n < NAMESPACES; n++) begin
+      if (ns_clear || (ns_write && hit_ns_off && word[3:0] == 4'(n))) begin
+        ns_offset_reg[n] <= ns_data;
       end
-      die_bits_reg <= '0;
-    end else if (write) begin
-      if (hit_ns_off) begin
-        ns_offset_reg[word[3:0]] <= apb_pwdata;
-      end
-      if (word == ADDR_DIE_BITS) begin
-        die_bits_reg <= apb_pwdata[2:0];
-      end
+    end
+    if (ns_clear || (ns_write && word == ADDR_DIE_BITS)) begin
+      die_bits_reg <= ns_data[2:0];
     end
   end
 
@@ -166,24 +204,16 @@ module top_apb #(
   // Namespace copy, pclk side
   // ==========================================================================
 
-  logic         ns_req;
-  logic         ns_ack_sync;
-  logic         ns_stale;
-  logic         ns_launch;
-  logic         reload_sync;
-  logic [511:0] ns_held;
-  logic [2:0]   die_bits_held;
-  logic         reload_held;
-
   // Updates repeat while the clk side asks for a reload, because one that
   // reaches it during its reset or settle cycles is answered without a copy.
-  assign ns_launch = pclk_settled & (ns_stale | reload_sync) & ~ns_req & ~ns_ack_sync;
+  assign ns_launch = ns_open & (ns_stale | reload_sync) & ~ns_req & ~ns_ack_sync;
 
   // ns_stale resets to one, so the reset values go across as one update.
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
-      ns_req   <= 1'b0;
-      ns_stale <= 1'b1;
+      ns_req           <= 1'b0;
+      ns_stale         <= 1'b1;
+      ns_clear_pending <= 1'b1;
     end else begin
       if (ns_write) begin
         ns_stale <= 1'b1;
@@ -195,18 +225,15 @@ module top_apb #(
       end else if (ns_ack_sync) begin
         ns_req <= 1'b0;
       end
+      if (ns_clear) begin
+        ns_clear_pending <= 1'b0;
+      end
     end
   end
 
-  // The held copy has no reset. presetn in mid-transfer then leaves it
-  // stable until the clk side has let go of the request.
   always_ff @(posedge pclk) begin
     if (ns_launch) begin
-      for (int n = 0; n < NAMESPACES; n++) begin
-        ns_held[32*n +: 32] <= ns_offset_reg[n];
-      end
-      die_bits_held <= die_bits_reg;
-      reload_held   <= reload_sync;
+      reload_held <= reload_sync;
     end
   end
 
@@ -269,19 +296,23 @@ module top_apb #(
   logic                 snap_ack_sync;
   logic                 snap_launch;
   logic                 snap_busy;
+  logic                 snap_valid;
   logic [SNAP_BITS-1:0] snap_copy;
 
   assign snap_launch = snap_pending & ~snap_req & ~snap_ack_sync;
   assign snap_busy   = snap_pending | snap_req | snap_ack_sync;
+  assign snap_stable = ~(snap_req & ~snap_ack_sync);
 
   // A SNAP write during a snapshot queues one more, so the values read once
   // STATUS[1] is low were taken after the last SNAP write.
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
-      snap_pending <= 1'b0;
-      snap_req     <= 1'b0;
-      snap_copy    <= '0;
+      snap_pending  <= 1'b0;
+      snap_req      <= 1'b0;
+      snap_valid    <= 1'b0;
+      snap_stable_q <= 1'b1;
     end else begin
+      snap_stable_q <= snap_stable;
       if (write && word == ADDR_SNAP) begin
         snap_pending <= 1'b1;
       end else if (snap_launch) begin
@@ -290,11 +321,16 @@ module top_apb #(
       if (snap_launch) begin
         snap_req <= 1'b1;
       end else if (snap_req && snap_ack_sync) begin
-        snap_req  <= 1'b0;
-        snap_copy <= snap_held;
+        snap_req   <= 1'b0;
+        snap_valid <= 1'b1;
       end
     end
   end
+
+  // The clk side's held copy is read in place. Until the first snapshot
+  // after presetn completes it reads as zero, which also hides a copy that
+  // the clk side took while presetn cut its request.
+  assign snap_copy = snap_held;
 
   sync_2ff u_sync_snap_ack (
     .clk        (pclk),
@@ -389,18 +425,44 @@ module top_apb #(
 
   assign ns_current = ~ns_stale & ~reload_sync & ~ns_req & ~ns_ack_sync;
 
+  // Register arrays are read through one-hot selects, which map to fewer
+  // gates than mux trees.
+  logic [15:0] ns_select;
+  logic [7:0]  entry_select;
+  logic [31:0] ns_read;
+  logic [15:0] drop_read;
+  logic [31:0] slice_err_read;
+
+  always_comb begin
+    ns_select      = 16'(1) << word[3:0];
+    entry_select   = 8'(1) << word[2:0];
+    ns_read        = '0;
+    drop_read      = '0;
+    slice_err_read = '0;
+    for (int n = 0; n < NAMESPACES; n++) begin
+      ns_read = ns_read | (ns_offset_reg[n] & {32{ns_select[n]}});
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      drop_read = drop_read | (drop_copy[c] & {16{entry_select[c]}});
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      slice_err_read = slice_err_read
+                     | ({rel_err_copy[s], rd_err_copy[s], stale_copy[s]} & {32{entry_select[s]}});
+    end
+  end
+
   always_comb begin
     read_value = '0;
     if (hit_ns_off) begin
-      read_value = ns_offset_reg[word[3:0]];
+      read_value = ns_clear_pending ? 32'd0 : ns_read;
     end else if (hit_chan_drop) begin
-      read_value = {16'd0, drop_copy[word[2:0]]};
+      read_value = {16'd0, drop_read};
     end else if (hit_slice_err) begin
-      read_value = {rel_err_copy[word[2:0]], rd_err_copy[word[2:0]], stale_copy[word[2:0]]};
+      read_value = slice_err_read;
     end else begin
       case (word)
         ADDR_ID       : read_value = ID_VALUE;
-        ADDR_DIE_BITS : read_value = {29'd0, die_bits_reg};
+        ADDR_DIE_BITS : read_value = ns_clear_pending ? 32'd0 : {29'd0, die_bits_reg};
         ADDR_STATUS   : read_value = {29'd0, sb_busy, snap_busy, ns_current};
         ADDR_BIST     : read_value = {15'd0, busy_copy, refused_copy, done_copy};
         ADDR_FAIL0    : read_value = fail_copy[31:0];
@@ -409,6 +471,9 @@ module top_apb #(
         ADDR_SB_DATA  : read_value = {sb_valid, 3'd0, sb_data};
         default       : read_value = '0;
       endcase
+    end
+    if (snap_hit && !snap_valid) begin
+      read_value = '0;
     end
   end
 
@@ -452,22 +517,27 @@ module top_apb #(
 
   assign ns_take = settled & ns_req_sync & ~ns_ack;
 
+  // The copy itself has no reset. Commands are refused until ns_loaded
+  // rises, so no translation reads it before the reload after rst_n.
+  always_ff @(posedge clk) begin
+    if (ns_take) begin
+      for (int n = 0; n < NAMESPACES; n++) begin
+        ns_offset[32*n +: 32] <= ns_offset_reg[n];
+      end
+      die_bits <= die_bits_reg;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ns_ack         <= 1'b0;
-      ns_offset      <= '0;
-      die_bits       <= '0;
       ns_loaded      <= 1'b0;
       reload_request <= 1'b1;
     end else begin
       ns_ack <= ns_req_sync;
-      if (ns_take) begin
-        ns_offset <= ns_held;
-        die_bits  <= die_bits_held;
-        if (reload_held) begin
-          ns_loaded      <= 1'b1;
-          reload_request <= 1'b0;
-        end
+      if (ns_take && reload_held) begin
+        ns_loaded      <= 1'b1;
+        reload_request <= 1'b0;
       end
     end
   end

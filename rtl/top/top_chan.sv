@@ -23,26 +23,25 @@ module top_chan #(
   output logic [2:0]                 sent_slice
 );
 
-  localparam int DEPTH = 4;
-
   logic                  flushing_q;
   logic                  flush_done_q;
   logic                  credit_in_q;
   logic [5:0]            credit_q;
-  logic [2:0]            count_q;
-  logic [47:0]           queue_q [DEPTH];
   logic [NUM_SLICES-1:0] above_q;
 
   // --------------------------------------------------------------------------
   // Round robin over the translators
   // --------------------------------------------------------------------------
 
+  // An offer is taken only with a credit in hand and goes straight to the
+  // port register, so the channel holds no queue of its own. The translator
+  // queues absorb the back-pressure.
   logic [NUM_SLICES-1:0] upper;
   logic [NUM_SLICES-1:0] pool;
   logic [NUM_SLICES-1:0] pick;
   logic [NUM_SLICES-1:0] above_next;
-  logic                  accept_ok;
-  logic                  accepted;
+  logic                  can_send;
+  logic                  send;
   logic [47:0]           offer_word;
 
   always_comb begin
@@ -50,9 +49,9 @@ module top_chan #(
     pool  = (|upper) ? upper : offer_valid;
     pick  = pool & (~pool + NUM_SLICES'(1));
 
-    accept_ok   = !flushing_q && (count_q != 3'(DEPTH));
-    offer_ready = accept_ok ? pick : '0;
-    accepted    = |offer_ready;
+    can_send    = !flushing_q && (credit_q != 6'd0);
+    offer_ready = can_send ? pick : '0;
+    send        = can_send && (|offer_valid);
 
     offer_word = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -66,46 +65,29 @@ module top_chan #(
   end
 
   // --------------------------------------------------------------------------
-  // Request queue and send
+  // Request port
   // --------------------------------------------------------------------------
 
-  logic       send;
-  logic [2:0] slot;
-
-  always_comb begin
-    send = !flushing_q && (credit_q != 6'd0) && (count_q != 3'd0);
-    slot = count_q - 3'(send);
-  end
+  // The word is zero in cycles without a request, so it needs no enable.
+  // It is held inverted, because the kit's flip-flop has only an inverted
+  // output and the inversion then folds into the select gates.
+  logic [47:0] req_data_n_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (accepted && slot == 3'(i)) begin
-        queue_q[i] <= offer_word;
-      end else if (send && i < DEPTH - 1) begin
-        queue_q[i] <= queue_q[i+1];
-      end
-    end
+    req_data_n_q <= ~offer_word;
   end
+
+  assign flash_req_data = ~req_data_n_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      count_q         <= 3'd0;
       above_q         <= '0;
       flash_req_valid <= 1'b0;
-      flash_req_data  <= '0;
     end else begin
-      if (flushing_q) begin
-        count_q <= 3'd0;
-      end else begin
-        count_q <= count_q + 3'(accepted) - 3'(send);
-      end
-      if (accepted) begin
+      if (send) begin
         above_q <= above_next;
       end
       flash_req_valid <= send;
-      if (send) begin
-        flash_req_data <= queue_q[0];
-      end
     end
   end
 

@@ -29,6 +29,9 @@ module top_rsp_sched #(
   // more as heavy.
   localparam int SOON_BITS  = 4;
   localparam int HEAVY_BITS = 7;
+  // The pages of one command fall on distinct channels, so a pair holds at
+  // most one page of each window and owes at most 512 beats.
+  localparam int OWED_BITS  = 10;
 
   // First set bit at or after position start, wrapping
   function automatic logic [7:0] first_from(input logic [7:0] vector, input int start);
@@ -83,8 +86,9 @@ module top_rsp_sched #(
     for (genvar s = 0; s < SLOTS; s++) begin : g_slice_pairs
       localparam int P = 8*c + s;
 
-      logic [11:0] owed_q;
-      logic [11:0] owed_next;
+      logic [OWED_BITS-1:0] owed_q;
+      logic [OWED_BITS-1:0] owed_step;
+      logic [OWED_BITS-1:0] owed_next;
       logic        owed_nz_next;
       logic        owed_one_next;
       logic        add;
@@ -104,11 +108,25 @@ module top_rsp_sched #(
 
       // The zero and one flags have their own flops, predicted from the
       // adder inputs, because the push logic cannot wait for the 12-bit sum.
-      assign owed_next     = owed_q + {3'b000, add, 8'h00} + 12'(back) - 12'(live[P]);
-      assign owed_nz_next  = live[P] ? !(owed_q == 12'd1 && !add && !back)
+      // One adder with a selected step: 256 a page sent, plus one for a
+      // beat given back, less one for a beat granted.
+      always_comb begin
+        case ({add, back, live[P]})
+          3'b010  : owed_step = OWED_BITS'(1);
+          3'b001  : owed_step = '1;
+          3'b110  : owed_step = OWED_BITS'(257);
+          3'b101  : owed_step = OWED_BITS'(255);
+          3'b100,
+          3'b111  : owed_step = OWED_BITS'(256);
+          default : owed_step = '0;
+        endcase
+      end
+
+      assign owed_next     = owed_q + owed_step;
+      assign owed_nz_next  = live[P] ? !(owed_q == OWED_BITS'(1) && !add && !back)
                                      : (owed_nz_q[P] || add || back);
-      assign owed_one_next = live[P] ? ((owed_q == 12'd2 && !add && !back) || (owed_q == 12'd1 && !add && back))
-                                     : ((owed_q == 12'd1 && !add && !back) || (!owed_nz_q[P] && !add && back));
+      assign owed_one_next = live[P] ? ((owed_q == OWED_BITS'(2) && !add && !back) || (owed_q == OWED_BITS'(1) && !add && back))
+                                     : ((owed_q == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[P] && !add && back));
 
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -123,8 +141,8 @@ module top_rsp_sched #(
           owed_nz_q[P]  <= owed_nz_next;
           owed_one_q[P] <= owed_one_next;
           avail_q[P]    <= (s < NUM_SLICES) && flash_rsp_avail[P];
-          soon_q[P]     <= (owed_q[11:SOON_BITS] == '0);
-          heavy_q[P]    <= (owed_q[11:HEAVY_BITS] != '0);
+          soon_q[P]     <= (owed_q[OWED_BITS-1:SOON_BITS] == '0);
+          heavy_q[P]    <= (owed_q[OWED_BITS-1:HEAVY_BITS] != '0);
         end
       end
     end

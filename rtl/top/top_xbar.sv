@@ -117,10 +117,26 @@ module top_xbar #(
   end
 
   // Tag and data follow the select, which is zero in reset, so they are
-  // known after the first clock of reset.
+  // known after the first clock of reset. A delivered beat always names
+  // its own slice, so the slice field of the tag is a constant.
+  //
+  // The kit's flip-flop has only an inverted output. These registers hold
+  // the complement, so that the inversion folds into the steering gates
+  // instead of costing an inverter on each of the 1,096 slice pins.
+  logic [8:0]                beat_tag_n_q [NUM_SLICES];
+  logic [128*NUM_SLICES-1:0] beat_data_n_q;
+
   always_ff @(posedge clk) begin
-    beat_tag  <= steer_tag;
-    beat_data <= steer_data;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      beat_tag_n_q[s] <= ~steer_tag[12*s +: 9];
+    end
+    beat_data_n_q <= ~steer_data;
+  end
+
+  assign beat_data = ~beat_data_n_q;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_beat_tag
+    assign beat_tag[12*s +: 12] = {3'(s), ~beat_tag_n_q[s]};
   end
 
   always_ff @(posedge clk) begin

@@ -248,10 +248,9 @@ module chan_tb;
       errors++;
     end
     step(1'b1);
-    step(1'b1);
     @(negedge clk);
     if (!req_valid || req_data[11:9] != 3'd5) begin
-      $display("BENCH FAIL lone offer not at the port two cycles after it was taken");
+      $display("BENCH FAIL lone offer not at the port in the cycle after it was taken");
       errors++;
     end
     repeat (40) step(1'b1);

@@ -112,9 +112,11 @@ module ctrl_apb_tb;
   // Clocks, watchdog and start counter
   // ==========================================================================
 
+  real clk_half = CLK_HALF;
+
   initial begin
     clk = 1'b0;
-    forever #(CLK_HALF) clk = ~clk;
+    forever #(clk_half) clk = ~clk;
   end
 
   initial begin
@@ -288,35 +290,69 @@ module ctrl_apb_tb;
     sb_command_held_changed = 0;
   end
 
-  always @(dut.ns_held or dut.die_bits_held or dut.reload_held) begin
-    ns_held_changed = $realtime;
+  // The pclk registers are the held data of the namespace crossing.
+  logic [511:0] ns_regs;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      ns_regs[32*n +: 32] = dut.ns_offset_reg[n];
+    end
   end
 
-  always @(dut.snap_held) begin
-    snap_held_changed = $realtime;
+  // Each held value is sampled half a cycle after the edges of the domain
+  // that writes it, and a change is dated back to that edge.
+  logic [515:0] ns_seen;
+  logic [472:0] snap_seen;
+  logic [28:0]  sb_data_seen;
+  logic [9:0]   sb_command_seen;
+
+  always @(negedge pclk) begin
+    if ({dut.reload_held, dut.die_bits_reg, ns_regs} !== ns_seen) begin
+      ns_held_changed = $realtime - PCLK_HALF;
+      ns_seen         = {dut.reload_held, dut.die_bits_reg, ns_regs};
+    end
+    if ({dut.sb_sequence, dut.sb_slice_held, dut.sb_index_held} !== sb_command_seen) begin
+      sb_command_held_changed = $realtime - PCLK_HALF;
+      sb_command_seen         = {dut.sb_sequence, dut.sb_slice_held, dut.sb_index_held};
+    end
   end
 
-  always @(dut.sb_data_held or dut.sb_sequence_held) begin
-    sb_data_held_changed = $realtime;
-  end
-
-  always @(dut.sb_slice_held or dut.sb_index_held or dut.sb_sequence) begin
-    sb_command_held_changed = $realtime;
+  always @(negedge clk) begin
+    if (dut.snap_held !== snap_seen) begin
+      snap_held_changed = $realtime - clk_half;
+      snap_seen         = dut.snap_held;
+    end
+    if ({dut.sb_sequence_held, dut.sb_data_held} !== sb_data_seen) begin
+      sb_data_held_changed = $realtime - clk_half;
+      sb_data_seen         = {dut.sb_sequence_held, dut.sb_data_held};
+    end
   end
 
   always @(posedge clk) begin
-    if (dut.ns_take === 1'b1 && $realtime - ns_held_changed < 4 * CLK_HALF) begin
+    if (dut.ns_take === 1'b1 && $realtime - ns_held_changed < 4 * clk_half) begin
       $display("ERROR namespace copy taken %0.3f ns after the held data changed", $realtime - ns_held_changed);
       errors = errors + 1;
     end
     if (dut.sb_state == dut.SB_IDLE && dut.settled && dut.sb_req_sync && !dut.sb_ack
-        && $realtime - sb_command_held_changed < 4 * CLK_HALF) begin
+        && $realtime - sb_command_held_changed < 4 * clk_half) begin
       $display("ERROR scoreboard command taken %0.3f ns after it changed", $realtime - sb_command_held_changed);
       errors = errors + 1;
     end
   end
 
-  // Held data changes only when its handshake is idle.
+  // Copies taken by the clk side
+  int takes;
+  int takes_before;
+
+  initial takes = 0;
+
+  always @(posedge clk) begin
+    if (dut.ns_take === 1'b1) begin
+      takes = takes + 1;
+    end
+  end
+
+  // Held data changes only when no take can be under way.
   logic [515:0] ns_held_last;
   logic         ns_busy_last;
   logic [9:0]   sb_command_last;
@@ -325,7 +361,7 @@ module ctrl_apb_tb;
   logic         sb_ack_last;
 
   always @(posedge pclk) begin
-    if ({dut.reload_held, dut.die_bits_held, dut.ns_held} !== ns_held_last && ns_busy_last) begin
+    if ({dut.reload_held, dut.die_bits_reg, ns_regs} !== ns_held_last && ns_busy_last) begin
       $display("ERROR namespace held data changed during an update at %0t", $time);
       errors = errors + 1;
     end
@@ -333,8 +369,8 @@ module ctrl_apb_tb;
       $display("ERROR scoreboard command changed during a read");
       errors = errors + 1;
     end
-    ns_held_last    <= {dut.reload_held, dut.die_bits_held, dut.ns_held};
-    ns_busy_last    <= dut.ns_req | dut.ns_ack_sync;
+    ns_held_last    <= {dut.reload_held, dut.die_bits_reg, ns_regs};
+    ns_busy_last    <= dut.ns_req & ~dut.ns_ack_sync;
     sb_command_last <= {dut.sb_sequence, dut.sb_slice_held, dut.sb_index_held};
     sb_busy_last    <= dut.sb_req | dut.sb_ack_sync;
   end
@@ -360,9 +396,23 @@ module ctrl_apb_tb;
     sb_ack_last  <= dut.sb_ack;
   end
 
+  // A snapshot read returns the value registered one pclk cycle before it
+  // completes. No snapshot may have been able to land in the cycle that
+  // registered it, and the value must postdate the last change.
+  logic snap_open_last;
+
   always @(posedge pclk) begin
-    if (dut.snap_req === 1'b1 && dut.snap_ack_sync === 1'b1 && $realtime - snap_held_changed < 4 * PCLK_HALF) begin
-      $display("ERROR snapshot copied %0.3f ns after the held data changed", $realtime - snap_held_changed);
+    if (psel && penable && pready && !pwrite && dut.snap_hit && snap_open_last) begin
+      $display("ERROR snapshot read registered while a snapshot could land");
+      errors = errors + 1;
+    end
+    snap_open_last <= dut.snap_req & ~dut.snap_ack_sync;
+  end
+
+  always @(posedge pclk) begin
+    if (psel && penable && pready && !pwrite && dut.snap_hit && dut.snap_valid
+        && $realtime - snap_held_changed < 2 * PCLK_HALF + 1.0) begin
+      $display("ERROR snapshot read completed %0.3f ns after the held data changed", $realtime - snap_held_changed);
       errors = errors + 1;
     end
     if (dut.sb_req === 1'b1 && dut.sb_ack_sync === 1'b1 && $realtime - sb_data_held_changed < 4 * PCLK_HALF) begin
@@ -469,9 +519,10 @@ module ctrl_apb_tb;
       rst_n = 1'b0;
       #50;
       check(ns_loaded === 1'b0, "loaded during rst_n");
-      check(ns_offset === '0, "copy not cleared by rst_n");
+      takes_before = takes;
       rst_n = 1'b1;
       wait (ns_loaded === 1'b1);
+      check(takes > takes_before, "no copy taken after rst_n");
       check_copy($sformatf("after rst_n, round %0d", round));
     end
 
@@ -574,9 +625,43 @@ module ctrl_apb_tb;
     pulse_stat(2, 0, 1);
     expect_reg(SLICE_ERR + 12'h8, 32'h0000_0005);
     write_reg(SNAP, 32'd0);
+    read_reg(SLICE_ERR + 12'h8, data);
+    check(data === 32'h0000_0005 || data === 32'h0000_0006, $sformatf("read during a snapshot gave %h", data));
     wait_status(1, 1'b0);
     expect_reg(SLICE_ERR + 12'h8, 32'h0000_0006);
     expect_reg(BIST, 32'h0000_815A);
+
+    $display("INFO %0t snapshot reads in every phase with clk slower than pclk", $time);
+    clk_half = 7.0;
+    for (int delay = 0; delay < 8; delay++) begin
+      pulse_stat(4, 2, 1);
+      write_reg(SNAP, 32'd0);
+      repeat (delay) @(posedge pclk);
+      read_reg(SLICE_ERR + 12'h10, data);
+      wait_status(1, 1'b0);
+    end
+    expect_reg(SLICE_ERR + 12'h10, 32'h0800_0000);
+    clk_half = CLK_HALF;
+
+    $display("INFO %0t presetn hides the snapshot until the next one", $time);
+    write_reg(SNAP, 32'd0);
+    repeat (2) @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    #40;
+    presetn = 1'b1;
+    expect_reg(CHAN_DROP + 12'h1C, 32'd0);
+    expect_reg(SLICE_ERR + 12'h8, 32'd0);
+    write_reg(SNAP, 32'd0);
+    wait_status(1, 1'b0);
+    expect_reg(CHAN_DROP + 12'h1C, 32'hFFFF);
+    expect_reg(SLICE_ERR + 12'h8, 32'h0000_0006);
+    for (int n = 0; n < 16; n++) begin
+      ns_model[n] = '0;
+    end
+    die_model = '0;
+    wait_status(0, 1'b1);
+    check_copy("after presetn during a snapshot");
 
     $display("INFO %0t scoreboard reads", $time);
     write_reg(SB_CMD, {18'd0, 6'h2A, 5'd0, 3'd5});

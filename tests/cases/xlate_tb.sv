@@ -226,6 +226,7 @@ module xlate_tb;
     int          namespace;
     int          id;
     int          lat;
+    int          burst_low;
     errors        = 0;
     ready_low     = 0;
     cycle         = 0;
@@ -263,7 +264,8 @@ module xlate_tb;
     flash_flush_done = 8'h00;
     repeat (4) idle_cycle();
 
-    // Lone request with credits in hand: four cycles to the flash port.
+    // Lone request with credits in hand: three cycles to the flash port,
+    // inside the four that the interface allows.
     issue(20'h00012, 1, 1'b1, 12'h000);
     lat = last_issue;
     idle_cycle();
@@ -271,13 +273,26 @@ module xlate_tb;
       @(negedge clk);
       #0.1;
     end
-    if (cycle - lat != 4) begin
+    if (cycle - lat != 3) begin
       $display("BENCH FAIL lone request took %0d cycles to the flash port", cycle - lat);
       errors++;
     end else begin
       $display("xlate: lone request at the flash port %0d cycles after the slice port", cycle - lat);
     end
     repeat (8) idle_cycle();
+
+    // Eight pages in a row land on eight channels with credits in hand, so
+    // they must be taken at one a cycle.
+    burst_low = ready_low;
+    for (int p = 0; p < 8; p++) begin
+      issue(20'h00100 + 20'(p), 2, p == 0, {3'd3, 1'b0, 2'(p % 4), 6'(id)});
+      id = (id + 1) % 64;
+    end
+    if (ready_low != burst_low) begin
+      $display("BENCH FAIL eight requests in a row saw ready low for %0d cycles", ready_low - burst_low);
+      errors++;
+    end
+    repeat (20) idle_cycle();
 
     // Commands of one to four pages, back to back or with gaps, with the
     // modulo 2^32 wrap of namespace 1 and one channel starved for a while.
