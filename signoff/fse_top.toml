@@ -6,6 +6,46 @@ synth = "build/top/synth/fse_top.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
+# Clock and reset inputs: driver and load only, since resets are asynchronous
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan ports outside shift keep the tester's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/fse_top_func.sdc"]
