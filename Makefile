@@ -7,7 +7,7 @@ BUILD        := build
 JOBS         ?= 8
 SIGNOFF      ?= signoff
 
-.PHONY: all ci ci-signoff ci-early ci-layout model signoff clean
+.PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff clean
 
 all: ci
 
@@ -15,22 +15,36 @@ all: ci
 # Fragments
 # ----------------------------------------------------------------------------
 
--include rtl/rtl.mk
--include rtl/top/top.mk
--include rtl/top/ctrl.mk
--include tb/tb.mk
--include model/model.mk
--include flow/flow.mk
--include flow/top.mk
+include rtl/rtl.mk
+include rtl/top/top.mk
+include rtl/top/ctrl.mk
+include tb/tb.mk
+include model/model.mk
+include flow/flow.mk
+include flow/top.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
 # ----------------------------------------------------------------------------
 
+# Three groups side by side: own tests, sign-off of the sources, and the
+# flow of both levels. Each group pins its own thread count.
+ci:
+	$(MAKE) --no-print-directory -j3 -O ci-tests ci-signoff ci-flow
+
+ci-tests: rtl-unit top-unit ctrl-unit xcheck ci-model
+
+ci-model:
+	python3 -m pytest -q tests/cases/test_model.py
+
 ci-signoff:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/fse_slice.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/ci/signoff_slice
-	$(SIGNOFF) run signoff/fse_top.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/ci/signoff_top
+	$(SIGNOFF) run signoff/fse_slice.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_slice
+	$(SIGNOFF) run signoff/fse_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_top
+
+ci-flow: ci-slice-place check-layout-cases
+	$(SIGNOFF) run signoff/fse_slice.toml --early $(BUILD)/slice/5_gplace.odb -j 4 --out $(BUILD)/ci/early_slice
+	$(MAKE) --no-print-directory ci-top
 
 clean:
 	rm -rf $(BUILD)/*
