@@ -35,7 +35,8 @@ Slices                          8, each with 8 x ``fakeram_256x128`` and
 Channels                        8
 Window                          4 pages of 256 beats of 128 bits (16 KB)
 Sustained rate                  one window a slice every 1,040 cycles or less
-Planned size                    about 208,000 cells and 72 macros
+Size at first synthesis         about 142,000 cells and 72 macros
+                                (section 6.3)
 ==============================  ==============================================
 
 2. Function
@@ -351,6 +352,32 @@ south-east corner) is a placement blockage and a routing blockage on M1 to M6.
 The east test band lies north and west of it, and no east pin lies beside it.
 Flash channel pins are on the west edge, APB, JTAG and scan pins on the east
 edge, and compute pins on the north and south edges, each facing its row.
+
+6.3 Measured size
+-----------------
+
+The first syntheses replaced the estimates. A slice has about half the cells
+planned, and the top about three times, because the return crossbar, the
+scheduler, eight translators and eight channel arbiters are larger than the
+plan assumed. The requirements accept six to eight slices, with throughput
+scaling with the count. Eight comes nearest to the planned 208,000 cells, so
+``NUM_SLICES`` stays 8, and the planned size is corrected to the figures
+below.
+
+=========================================  ============  ============
+Item                                       Plan          Measured
+=========================================  ============  ============
+slice cells (ORFS synthesis)               24,000        11,889
+top cells of its own (logic cells)         16,000        41,698
+top cells with buffers and ties            16,000        47,288
+design cells (8 slices and the top)        208,000       about 142,400
+slice outline (um)                         159 x 191     152.9 x 183.3
+top outline (um)                           780 x 400     725.6 x 386.1
+=========================================  ============  ============
+
+The slice outline keeps the macro stack's 182 um or more, so with fewer cells
+the routed utilization is expected below 52% (48.3% placed). The top outline
+follows from the slice's and the plan's bands and channels.
 
 7. Clock Structure
 ==================
