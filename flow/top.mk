@@ -30,7 +30,7 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -98,6 +98,22 @@ TOP_EARLY_INPUT = $(firstword $(wildcard $(TOP_BUILD)/4_place.odb) $(TOP_BUILD)/
 
 top-early:
 	cd $(PROJECT_ROOT) && signoff run -j $(TOP_THREADS) signoff/fse_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff_early_top
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# Synthesis, then the early sign-off on the netlist. The early run's best
+# verdict is SIGNOFF PARTIAL, so the target fails on any other verdict line
+# and on a non-zero exit.
+TOP_CI_OUT := $(TOP_BUILD)/ci_early
+
+ci-top: $(TOP_BUILD)/synth/fse_top.v
+	rm -rf $(TOP_CI_OUT)
+	cd $(PROJECT_ROOT) && signoff run -j $(TOP_THREADS) signoff/fse_top.toml --early $(TOP_BUILD)/synth/fse_top.v \
+	  --out $(TOP_CI_OUT) > $(TOP_BUILD)/ci_early.log 2>&1 || { cat $(TOP_BUILD)/ci_early.log; exit 1; }
+	cat $(TOP_BUILD)/ci_early.log
+	grep -q '^SIGNOFF PARTIAL ' $(TOP_BUILD)/ci_early.log
 
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log

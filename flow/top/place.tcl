@@ -20,13 +20,12 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The free area is the bands and channels, about a fifth of the core. In
-# these narrow strips the placer diverges once overflow falls near 0.2 and
-# returns to its best snapshot, which detailed placement then legalizes.
-# A coarser bin grid and a target of 0.65 gave the lowest wire length there.
-# Timing-driven mode is left off: its virtual repair of 65,000 nets took over
-# ten minutes an iteration, and the repair below does that work once.
-global_placement -density 0.65 -bin_grid_count 256
+# The free area is the bands and channels, about a sixth of the core. With
+# 256 bins a side the placer diverged near an overflow of 0.24 and left
+# 4,900 cells over the slices. At 128 bins it converges to 0.10. Timing-driven
+# mode is left off, since the repair below does that work once.
+global_placement -density 0.65 -bin_grid_count 128
+write_db $top_build/4_1_global.odb
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -40,44 +39,18 @@ source flow/top/scan.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin 20 -cap_margin 20
+# The flops are scan flops from here on, so scan_en (about 8,000 SE pins) is
+# buffered here like the reset.
+repair_design -slew_margin 10 -cap_margin 10
+write_db $top_build/4_2_repair.odb
 
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-# Repeaters on wires that cross the slices land over them, up to 76 um from
-# the nearest row. The legalizer fails on them with its default window
-# (DPL-0036) and takes over twenty minutes with a window of the whole die,
-# so each one is first moved just outside the nearest slice edge.
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fse_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set clearance [ord::microns_to_dbu 0.5]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  foreach box $slice_boxes {
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set choices [list \
-      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width - $clearance}] $y] \
-      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $clearance}] $y] \
-      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $height - $clearance}]] \
-      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $clearance}]]]
-    set nearest [lindex [lsort -integer -stride 2 -index 0 $choices] 1]
-    $inst setLocation {*}$nearest
-    incr moved
-    break
-  }
-}
-puts "moved $moved cells off the slices"
-
+# Repeaters that repair put over a slice are legalized from where they are,
+# up to 80 um. Moving them to the slice edges first piled them up there, and
+# the legalizer failed (DPL-0036).
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose
@@ -86,8 +59,16 @@ check_placement -verbose
 # Setup repair
 # ----------------------------------------------------------------------------
 
+# Paths to and from the slices are cut in this session only. The slice views
+# carry the clock latency of an unbuilt tree, so their boundary misses by up
+# to 1.5 ns are not real, and repair spent its passes on them. The report
+# stage reads the full constraints again.
+set slices [get_cells -filter "ref_name == fse_slice" *]
+set_false_path -from $slices
+set_false_path -to $slices
+
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 2
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
 

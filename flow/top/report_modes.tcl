@@ -20,3 +20,16 @@ check_setup -verbose
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# ----------------------------------------------------------------------------
+# Top register to register
+# ----------------------------------------------------------------------------
+
+# Paths to and from the slices are left out here, because the slice views
+# carry the clock latency of an unbuilt tree.
+set top_registers [get_cells -filter "ref_name != fse_slice" [all_registers -cells]]
+puts "top registers: [llength $top_registers]"
+report_checks -path_delay max -from $top_registers -to $top_registers \
+  -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -from $top_registers -to $top_registers -format end -group_path_count 100000 \
+  > $top_build/reports/${stage}_${mode}_reg2reg_ends.rpt

@@ -74,8 +74,9 @@ proc serpentine {names} {
     set key [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $key $name]
   }
+  # lsort is stable, so the outer sort (by column) is the primary key
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
