@@ -7,6 +7,10 @@ BUILD        := build
 JOBS         ?= 8
 SIGNOFF      ?= signoff
 
+# Tool locations of the machine image, for shells that lack them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 .PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff clean
 
 all: ci

@@ -12,7 +12,8 @@ SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-groute slice-timing slice-views \
-        slice-layout-check slice-picture ci-slice-place check-layout-cases slice-force
+        slice-layout-check slice-picture ci-slice-place check-layout-cases check-timing-cases \
+        slice-force
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,7 +42,7 @@ $(SLICE_BUILD)/stamp/netlist.md5: $(SLICE_BUILD)/synth/fse_slice.v slice-force
 $(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
@@ -117,22 +118,59 @@ slice-groute: $(SLICE_BUILD)/7_groute.odb
 # ----------------------------------------------------------------------------
 
 # Every mode is timed at SS on the database named by SLICE_TIMING_STAGE. A
-# constraint that matches nothing or a check_setup warning fails the target.
+# constraint that matches nothing fails the target, and check_modes.py judges
+# the check_setup reports of all modes together.
 SLICE_TIMING_STAGE ?= 6_dplace
+SLICE_SDC_DIR      ?= $(FLOW_ROOT)/flow/sdc
+SLICE_REPORTS      ?= $(SLICE_BUILD)/reports
 
 slice-timing: $(SLICE_BUILD)/$(SLICE_TIMING_STAGE).odb
-	@rm -f $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).modes
+	@mkdir -p $(SLICE_REPORTS)
+	@rm -f $(SLICE_REPORTS)/$(SLICE_TIMING_STAGE).modes
 	@status=0; \
 	for mode in $(SLICE_MODES); do \
-	  log=$(SLICE_BUILD)/logs/timing_$(SLICE_TIMING_STAGE)_$$mode.log; \
+	  log=$(SLICE_REPORTS)/timing_$(SLICE_TIMING_STAGE)_$$mode.log; \
 	  FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) TIMING_STAGE=$(SLICE_TIMING_STAGE) TIMING_MODE=$$mode \
+	  TIMING_SDC_DIR=$(SLICE_SDC_DIR) TIMING_REPORTS=$(SLICE_REPORTS) \
 	    openroad -no_init -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/timing.tcl > $$log 2>&1 \
 	    || { echo "$$mode: timing run failed, see $$log"; status=1; continue; }; \
 	  if grep -E "STA-[0-9]+\].*(not found|matches no)" $$log; then echo "$$mode: unmatched constraint"; status=1; fi; \
-	  if [ -s $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).$$mode.check_setup.rpt ]; then \
-	    echo "$$mode: check_setup:"; head -3 $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).$$mode.check_setup.rpt; status=1; fi; \
 	done; \
-	cat $(SLICE_BUILD)/reports/$(SLICE_TIMING_STAGE).modes; exit $$status
+	cat $(SLICE_REPORTS)/$(SLICE_TIMING_STAGE).modes; \
+	python3 $(FLOW_ROOT)/scripts/check_modes.py $(SLICE_REPORTS) $(SLICE_TIMING_STAGE) $(SLICE_MODES) || status=1; \
+	exit $$status
+
+# The judge must fail on reports that a mode leaves open, and on a func SDC
+# whose copy drops the input delay of core_rel_win.
+MODE_CASES := $(FLOW_ROOT)/tests/cases/check_modes
+CASE_BUILD := $(SLICE_BUILD)/cases
+
+check-timing-cases:
+	@status=0; \
+	for case in $(MODE_CASES)/*/; do \
+	  name=$$(basename $$case); expect=$$(cat $$case/expect); \
+	  output=$$(python3 $(FLOW_ROOT)/scripts/check_modes.py $$case case $(SLICE_MODES) 2>&1); code=$$?; \
+	  if [ "$$expect" = pass ]; then \
+	    if [ $$code -eq 0 ]; then echo "pass  $$name"; else echo "MISS  $$name: should pass"; echo "$$output"; status=1; fi; \
+	  elif [ $$code -ne 0 ] && echo "$$output" | grep -q "^FAIL $$expect"; then \
+	    echo "fails $$name ($$expect)"; \
+	  else \
+	    echo "MISS  $$name: exit $$code"; echo "$$output"; status=1; \
+	  fi; \
+	done; \
+	rm -rf $(CASE_BUILD); mkdir -p $(CASE_BUILD)/sdc; \
+	cp $(SLICE_SDCS) $(CASE_BUILD)/sdc/; \
+	sed -i 's/ core_rel_valid core_rel_win}\]/ core_rel_valid}]/' $(CASE_BUILD)/sdc/fse_slice_func.sdc; \
+	if cmp -s $(CASE_BUILD)/sdc/fse_slice_func.sdc $(FLOW_ROOT)/flow/sdc/fse_slice_func.sdc; then \
+	  echo "MISS  sdc_input_delay: the copy did not change"; exit 1; fi; \
+	output=$$($(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk slice-timing \
+	  SLICE_TIMING_STAGE=$(SLICE_TIMING_STAGE) SLICE_SDC_DIR=$(CASE_BUILD)/sdc SLICE_REPORTS=$(CASE_BUILD)/reports 2>&1); code=$$?; \
+	if [ $$code -ne 0 ] && echo "$$output" | grep -q "^FAIL func: .*input"; then \
+	  echo "fails sdc_input_delay"; \
+	else \
+	  echo "MISS  sdc_input_delay: exit $$code"; echo "$$output" | tail -5; status=1; \
+	fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -185,8 +223,8 @@ check-layout-cases:
 # ----------------------------------------------------------------------------
 
 # Synthesis and placement through global placement, then the checks: the
-# constraints in every mode (unmatched names, check_setup), macro legality
-# and supply connection, and the floorplan and scan targets.
+# constraints in every mode (unmatched names, check_setup across modes),
+# macro legality and supply connection, and the floorplan and scan targets.
 ci-slice-place: $(SLICE_BUILD)/5_gplace.odb
 	$(call slice_stage,ci_checks)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk slice-timing SLICE_TIMING_STAGE=5_gplace

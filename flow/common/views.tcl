@@ -67,6 +67,35 @@ proc read_flow_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Held clock gates
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
+# by case analysis, so the scan bypass flops go untimed in shift and capture.
+# Such a gate gets a clock of its own on GCLK, with the core clock's period,
+# waveform and uncertainty. A generated clock there made report_checks and
+# check_setup run without end.
+proc clock_held_gates {} {
+  set period [get_property [get_clocks clk] period]
+  set count 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set name   [get_full_name $gate]
+    set enable [sta::pin_sim_logic_value [get_pins $name/ENA]]
+    set test   [sta::pin_sim_logic_value [get_pins $name/SE]]
+    if {$enable ne "1" && $test ne "1"} continue
+    set clock held_gate_$count
+    create_clock -name $clock -period $period [get_pins $name/GCLK]
+    set_clock_uncertainty -setup 27 [get_clocks $clock]
+    set_clock_uncertainty -hold  8  [get_clocks $clock]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [get_clocks $clock]
+    }
+    incr count
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 

@@ -14,8 +14,12 @@ set_flow_parasitics
 # Route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M5 -clock M4-M5
+# With M5 as its top layer the router gives M5 no capacity over the macros,
+# whose LEF blocks only M1 to M4. M6 is therefore listed and given no
+# capacity, so M5 over the macros counts and no wire lands on M6.
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 1.0
 
 set congestion_file $build/reports/7_groute.congestion.rpt
 file delete $congestion_file

@@ -10,6 +10,7 @@ set mode  $::env(REPAIR_MODE)
 read_db $build/6_dplace.odb
 read_corner_libraries
 read_sdc $::env(FLOW_ROOT)/flow/sdc/fse_slice_$mode.sdc
+clock_held_gates
 set_max_fanout 20 [current_design]
 set_flow_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
