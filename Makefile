@@ -46,7 +46,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/fse_slice.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_slice
 	$(SIGNOFF) run signoff/fse_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_top
 
-ci-flow: ci-slice-place check-layout-cases
+ci-flow: ci-slice-place check-layout-cases check-timing-cases
 	$(SIGNOFF) run signoff/fse_slice.toml --early $(BUILD)/slice/5_gplace.odb -j 4 --out $(BUILD)/ci/early_slice
 	$(MAKE) --no-print-directory ci-top
 
