@@ -1,0 +1,100 @@
+.. ============================================================================
+.. README.rst  Implementation runs of Cinclodes-FSE
+.. ============================================================================
+
+=======================
+Cinclodes-FSE Run Table
+=======================
+
+1. Runs
+=======
+
+Each row is one run of a level's flow. Slack is at the slow corner (SS) in
+``func`` unless stated, with ideal clocks before the clock tree. The SRAM
+views are typical only, so every figure that includes a macro path is an
+estimate. DRC was not run at this stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 18 10 10 10 10 8 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - S1
+     - slice
+     - detailed placement
+     - +83.2
+     - 0
+     - +9.5
+     - not run
+     - not run
+     - cells 1,874; core 28,036
+   * - S1g
+     - slice
+     - global route
+     - -636.0
+     - -90.1
+     - not read
+     - 14,508
+     - not run
+     - as S1
+   * - S2
+     - slice
+     - global placement (CI path), column repeaters
+     - +61.8
+     - 0
+     - not read
+     - not run
+     - not run
+     - core 28,036; utilization 48.3%
+   * - S2g
+     - slice
+     - global route, M2 to M6 capacity
+     - -1,021
+     - not read
+     - not read
+     - 9,042
+     - not run
+     - as S2
+   * - T1
+     - top
+     - global placement, not legalized
+     - -1,409.5
+     - -1,307.8
+     - -1,207.8
+     - not run
+     - not run
+     - core 280,154
+   * - T2
+     - top
+     - detailed placement
+     - -294 (own paths)
+     - -62.0
+     - -1,209
+     - not run
+     - not run
+     - core 280,154; 59,479 cells
+
+2. Records
+==========
+
+The runs that decided something have a record each.
+
+============================  ================================================
+Record                        Subject
+============================  ================================================
+``top_synth_area.rst``        top synthesis over its cell limit, and the fix
+``bench_aligned.rst``         aligned workload against the planned figure
+``slice_groute.rst``          slice global-route congestion (S1g, S2g)
+``top_place.rst``             top placement flooded with repeaters (T1, T2)
+============================  ================================================
+
+``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
+placed top (T2).
