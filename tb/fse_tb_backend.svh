@@ -38,6 +38,7 @@
   bit backend_interleave;
   int backend_extra       [S][2];
   int backend_flush_delay;
+  bit flush_junk;
 
   int           pipe_kind  [C];
   int           pipe_page  [C];
@@ -66,6 +67,11 @@
   int expect_read_errors    [S];
   int expect_release_errors [S];
 
+  logic [11:0] stale_tags [S][$];
+
+  // Beats that the top owes each pair, as the back end sees them
+  int owed [C][S];
+
   // Activity seen at the ports
   int grants_total;
   int idle_answers;
@@ -87,6 +93,7 @@
     backend_hold        = 0;
     backend_interleave  = 0;
     backend_flush_delay = 3;
+    flush_junk          = 0;
     grants_total        = 0;
     idle_answers        = 0;
     beats_total         = 0;
@@ -122,6 +129,7 @@
         drive_avail[c][s] = 0;
         avail_prev[c][s]  = 0;
         avail_prev2[c][s] = 0;
+        owed[c][s]        = 0;
       end
       for (int k = 0; k < PAGE_SLOTS; k++) begin
         page_used[c][k]     = 0;
@@ -144,7 +152,12 @@
       expect_stale[s]          = 0;
       expect_read_errors[s]    = 0;
       expect_release_errors[s] = 0;
+      stale_tags[s].delete();
     end
+  endfunction
+
+  function automatic logic [11:0] slot_tag(input int s, input int id, input int p);
+    return {3'(s), 1'(cmd_win[id]), 2'(p), 6'((cmd_base[id] + p) % 64)};
   endfunction
 
   // ==========================================================================
@@ -159,7 +172,10 @@
     pipe_kind[c]           = PIPE_IDLE;
     drive_valid[c]         = 0;
     drive_credit[c]        = 0;
-    for (int s = 0; s < S; s++) drive_avail[c][s] = 0;
+    for (int s = 0; s < S; s++) begin
+      drive_avail[c][s] = 0;
+      owed[c][s]        = 0;
+    end
   endfunction
 
   // Returns 1 while the channel is flushing.
@@ -280,6 +296,7 @@
       return;
     end
     backend_used[c]++;
+    owed[c][s] += 256;
     page_used[c][slot]     = 1;
     page_slice[c][slot]    = s;
     page_tag[c][slot]      = tag;
@@ -326,10 +343,22 @@
     // A grant may follow the offer by up to two cycles, since the top registers flash_rsp_avail and its matching.
     if (!drive_avail[c][s] && !avail_prev[c][s] && !avail_prev2[c][s])
       fail($sformatf("grant of channel %0d to slice %0d, which the channel did not offer", c, s));
+    if (owed[c][s] <= 0) fail($sformatf("grant of channel %0d to slice %0d, which is owed no beat", c, s));
+    owed[c][s]--;
     k = pick_page(c, s);
     pipe_kind[c] = PIPE_IDLE;
     if (k < 0) begin
       idle_answers++;
+      owed[c][s]++;
+      return;
+    end
+
+    // Stale beats with a chosen tag, each in place of a beat of the granted page
+    if (stale_tags[s].size() > 0) begin
+      expect_stale[s]++;
+      pipe_kind[c] = PIPE_STALE;
+      pipe_tag[c]  = stale_tags[s].pop_front();
+      pipe_data[c] = {4{$urandom}};
       return;
     end
 
@@ -347,6 +376,7 @@
       for (int j = 0; j < PAGE_SLOTS; j++) if (other < 0 && page_used[c][j] && page_slice[c][j] != s) other = j;
       inject_wrong[c]--;
       expect_drop[c]++;
+      owed[c][s]++;
       pipe_kind[c] = PIPE_DROP;
       pipe_tag[c]  = (other >= 0) ? page_tag[c][other] : {3'(s ^ 1), page_tag[c][k][8:0]};
       pipe_data[c] = {4{$urandom}};
@@ -369,6 +399,7 @@
         if (inject_late[c] > 0 && !grant_now) begin
           inject_late[c]--;
           expect_drop[c]++;
+          owed[c][page_slice[c][k]]++;
           page_promised[c][k]--;
           drive_valid[c] = 0;
           pipe_kind[c]   = PIPE_DROP;
@@ -441,6 +472,12 @@
       if (flushing || !judge) begin
         if (judge && (flash_req_valid[c] || grant)) fail($sformatf("channel %0d: request or grant during flush", c));
         drive_valid[c]  = 0;
+        // Beats sent before flash_flush_done are ignored by the top and never counted.
+        if (judge && flush_junk && flush_state[c] == 1 && flush_count[c] > 0) begin
+          drive_valid[c] = 1;
+          drive_tag[c]   = 12'($urandom);
+          drive_data[c]  = {4{$urandom}};
+        end
         drive_credit[c] = 0;
         pipe_kind[c]    = PIPE_IDLE;
         grant_prev[c]   = 0;

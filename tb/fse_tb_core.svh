@@ -46,6 +46,7 @@
   logic [127:0] last_rd       [S];
   bit           last_rd_valid [S];
 
+  longint first_release [S][2];
   longint rise_times    [S][$];
   int     rise_windows  [S][$];
   int     reads_checked;
@@ -77,6 +78,7 @@
       auto_read[s]      = 1;
       last_rd[s]        = '0;
       last_rd_valid[s]  = 0;
+      first_release[s]  = '{0, 0};
       for (int k = 0; k < 8; k++) begin
         expect_kind[s][k] = 0;
         expect_cmd[s][k]  = 0;
@@ -348,6 +350,7 @@
           fail($sformatf("slice %0d: core_rel_ready high while window %0d is still ready", s, w));
         id = window_cmd(s, w, CMD_READY);
         if (trace) note($sformatf("slice %0d: release of window %0d, command %0d", s, w, id));
+        if (first_release[s][w] < 0) first_release[s][w] = cycle;
         if (id >= 0) begin
           cmd_state[id] = CMD_RELEASED;
           foreach (slice_cmds[s][k]) if (slice_cmds[s][k] == id) begin

@@ -236,8 +236,8 @@
     start_traffic(TRAFFIC_WORKLOAD, 4);
     wait_cycles(300);
     for (int c = 0; c < C; c++) begin
-      inject_late[c]      = 2;
-      inject_ungranted[c] = 2;
+      inject_late[c]      = 5;
+      inject_ungranted[c] = 6;
     end
     wait_drain(8000, "late and ungranted beats");
     if (injections_left() != 0) fail("not every late or ungranted beat was sent");
@@ -260,6 +260,81 @@
     start_traffic(TRAFFIC_WORKLOAD, 2);
     wait_drain(6000, "after wrong-slice and stale beats");
     check_counters();
+
+    for (int w = 0; w < 2; w++) stale_slots(w);
+    start_traffic(TRAFFIC_WORKLOAD, 1);
+    wait_drain(4000, "after stale beats at every slot");
+    check_counters();
+  endtask
+
+  task automatic wait_stale_sent(input int limit, input string what);
+    bit left;
+    for (int k = 0; k < limit; k++) begin
+      left = 0;
+      for (int s = 0; s < S; s++) if (stale_tags[s].size() > 0) left = 1;
+      if (!left) return;
+      @(posedge clk);
+    end
+    fail($sformatf("%s: not every stale beat was sent", what));
+  endtask
+
+  // Beats carrying the tags of a ready window, of the same window once free,
+  // and of the filling window with the other epoch. Each takes a grant of the
+  // filling window, which therefore stays short until rst_n.
+  task automatic stale_slots(input int ready_window);
+    int    kept    [S];
+    int    filling [S];
+    bit    done;
+    string what;
+
+    what = $sformatf("stale beats around window %0d", ready_window);
+
+    // Ready window, unread
+    backend_chunk = 2;
+    for (int s = 0; s < S; s++) begin
+      auto_read[s] = 0;
+      feed_push(s, 8 * (traffic_base + 400 + ready_window) + s, 4, ready_window, 0);
+    end
+    for (int s = 0; s < S; s++) wait_window(s, ready_window, 4000);
+    for (int s = 0; s < S; s++) kept[s] = window_cmd(s, ready_window, CMD_READY);
+
+    // Other window filling, stale beats aimed at the ready one
+    for (int s = 0; s < S; s++) feed_push(s, 8 * (traffic_base + 410 + ready_window) + s, 4, 1 - ready_window, 0);
+    for (int s = 0; s < S; s++)
+      if (kept[s] >= 0) for (int p = 0; p < 4; p++) stale_tags[s].push_back(slot_tag(s, kept[s], p));
+    wait_stale_sent(3000, what);
+    backend_hold = 1;
+    wait_cycles(20);
+
+    // Read the ready window in full, then release it
+    for (int s = 0; s < S; s++) begin
+      filling[s]   = window_cmd(s, 1 - ready_window, CMD_FILLING);
+      auto_read[s] = 1;
+      if (kept[s] >= 0) ready_q[s].push_back(kept[s]);
+    end
+    for (int k = 0; k < 3000; k++) begin
+      done = 1;
+      for (int s = 0; s < S; s++) if (kept[s] >= 0 && cmd_state[kept[s]] != CMD_RELEASED) done = 0;
+      if (done) break;
+      @(posedge clk);
+    end
+    if (!done) fail($sformatf("%s: ready window not released", what));
+
+    // Free window and stale epoch
+    for (int s = 0; s < S; s++) begin
+      if (kept[s] >= 0) for (int p = 0; p < 4; p++) stale_tags[s].push_back(slot_tag(s, kept[s], p));
+      if (filling[s] >= 0) for (int p = 0; p < 4; p++) stale_tags[s].push_back(slot_tag(s, filling[s], p) ^ 12'h020);
+      else fail($sformatf("%s: slice %0d has no filling window", what, s));
+    end
+    backend_hold = 0;
+    wait_stale_sent(3000, what);
+    wait_cycles(40);
+    check_counters();
+
+    #0.3;
+    pulse_rst_n();
+    backend_chunk = 0;
+    reset_recover(what);
   endtask
 
   // ==========================================================================
@@ -297,6 +372,7 @@
 
   task automatic test_rst_core();
     int channel;
+    flush_junk = 1;
     random_namespaces();
     ns_sync();
 
@@ -324,6 +400,15 @@
       wait_drain(12000, $sformatf("after reset %0d cycles after a grant", offset + 1));
     end
     check_latency = 0;
+
+    // Beats during a flush that outlasts rst_n are neither taken nor counted
+    backend_flush_delay = 80;
+    start_traffic(TRAFFIC_WORKLOAD, 2);
+    wait_cycles(400);
+    #0.2;
+    pulse_rst_n();
+    reset_recover("reset with a long flush");
+    wait_drain(8000, "after a long flush");
     check_counters();
   endtask
 
@@ -336,6 +421,8 @@
   endtask
 
   task automatic test_rst_apb();
+    logic [31:0] offsets [16];
+
     // rst_n alone after odd and even numbers of writes
     for (int writes = 1; writes <= 4; writes++) begin
       for (int k = 0; k < writes; k++) ns_write(5, $urandom);
@@ -376,6 +463,25 @@
     end
     ns_sync();
     wait_drain(12000, "namespace updates in traffic");
+    check_counters();
+
+    // Every namespace on every slice, each offset bit at both values, and
+    // every slice on every channel
+    die_bits_write(random_range(0, 4));
+    for (int n = 0; n < 16; n++) offsets[n] = $urandom;
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      for (int n = 0; n < 16; n++) ns_write(n, polarity ? ~offsets[n] : offsets[n]);
+      ns_sync();
+      for (int s = 0; s < S; s++)
+        for (int n = 0; n < 16; n++) begin
+          int          ns;
+          logic [31:0] offset;
+          ns     = (n + s) % 16;
+          offset = ns_offset_history[version_high % HISTORY][ns];
+          feed_push(s, 8 * random_range(0, 32'h1FFFF) + int'(3'(s + n) - offset[2:0]), 1, n % 2, ns);
+        end
+      wait_drain(14000, $sformatf("every namespace, polarity %0d", polarity));
+    end
     check_counters();
   endtask
 
@@ -464,6 +570,75 @@
     expect_bist_apb(8'hFF, 8'h00);
     expect_bist_tap(8'hFF, 8'h00);
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // mbist_fault
+  // ==========================================================================
+
+  localparam string FAULT_SCOREBOARD = "g_slice[0].u_slice.u_mem_sb:13:0";
+  localparam string FAULT_WINDOW     = "g_slice[5].u_slice.u_mem_w1_p2:77:1";
+
+  task automatic watch_no_mbist(input int count, input string what);
+    for (int k = 0; k < count; k++) begin
+      @(posedge clk);
+      if (core_cmd_ready !== 8'hFF) begin
+        fail($sformatf("%s: core_cmd_ready %b, an MBIST run started", what, core_cmd_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_fail_bits(input logic [71:0] fails, input string what);
+    logic [88:0] status;
+    tap_mbist_status(status);
+    if (status !== {1'b0, 8'h00, 8'hFF, fails})
+      fail($sformatf("%s: MBIST_STATUS %023h, expected %023h", what, status, {1'b0, 8'h00, 8'hFF, fails}));
+    snapshot();
+    apb_expect(A_BIST, 32'h0000_00FF);
+    apb_expect(A_FAIL0, fails[31:0]);
+    apb_expect(A_FAIL1, fails[63:32]);
+    apb_expect(A_FAIL2, {24'h0, fails[71:64]});
+  endtask
+
+  // One bit stuck in the scoreboard macro of slice 0 and in window 1 page 2
+  // of slice 5, set by the macro models from the run's plusargs.
+  task automatic test_mbist_fault();
+    string        fault0;
+    string        fault1;
+    logic [71:0]  fails;
+    logic [127:0] out;
+
+    if (!$value$plusargs("mem_fault0=%s", fault0)) fault0 = "";
+    if (!$value$plusargs("mem_fault1=%s", fault1)) fault1 = "";
+    if (fault0 != FAULT_SCOREBOARD || fault1 != FAULT_WINDOW)
+      fail($sformatf("run needs +mem_fault0=%s +mem_fault1=%s", FAULT_SCOREBOARD, FAULT_WINDOW));
+    fails             = '0;
+    fails[9 * 0 + 8]  = 1'b1;
+    fails[9 * 5 + 6]  = 1'b1;
+
+    // Run from the TAP
+    tap_reset();
+    bist_mask = 8'hFF;
+    tap_mbist_start();
+    wait_mbist(8'hFF, MBIST_CYCLES + 2000, "faulty macros");
+    expect_fail_bits(fails, "faulty macros");
+
+    // The Update-DR that started the run must not start another
+    watch_no_mbist(1500, "after the TAP run");
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 128'h0, out);
+    watch_no_mbist(600, "MBIST_START with a 0 shifted in");
+
+    // trst_n right after the launch edge, before the clk side can sample it
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 128'h1, out);
+    @(posedge tck);
+    #0.001;
+    pulse_trst_n();
+    tap_idle();
+    watch_no_mbist(2000, "start request cut by trst_n");
+    expect_fail_bits(fails, "after trst_n");
   endtask
 
   // ==========================================================================
@@ -589,8 +764,70 @@
     wait_cycles(5);
   endtask
 
+  // Both windows held, then three commands: the queue takes two in
+  // consecutive cycles and the third waits for a release.
+  task automatic queue_full();
+    int mark;
+    int taken [S][$];
+    bit all;
+
+    // One command per window, both held while filling
+    backend_hold = 1;
+    for (int s = 0; s < S; s++) begin
+      feed_push(s, 8 * (traffic_base + 300) + s, 1, 0, 0);
+      feed_push(s, 8 * (traffic_base + 301) + s, 1, 1, 0);
+    end
+    for (int k = 0; k < 400; k++) begin
+      all = 1;
+      for (int s = 0; s < S; s++)
+        if (window_cmd(s, 0, CMD_FILLING) < 0 || window_cmd(s, 1, CMD_FILLING) < 0) all = 0;
+      if (all) break;
+      @(posedge clk);
+    end
+    if (!all) fail("queue case: windows not filling");
+    wait_cycles(4);
+
+    // Two queued, the third waits
+    mark = cmd_next;
+    for (int s = 0; s < S; s++) begin
+      feed_push(s, 8 * (traffic_base + 302) + s, 1, 0, 0);
+      feed_push(s, 8 * (traffic_base + 303) + s, 1, 1, 0);
+      feed_push(s, 8 * (traffic_base + 304) + s, 1, 0, 0);
+    end
+    wait_cycles(60);
+    for (int id = mark; id < cmd_next; id++) taken[cmd_slice[id % POOL]].push_back(id % POOL);
+    for (int s = 0; s < S; s++) begin
+      if (taken[s].size() != 2)
+        fail($sformatf("queue case: slice %0d took %0d commands with both windows busy, expected 2", s, taken[s].size()));
+      else if (cmd_transfer_cycle[taken[s][1]] != cmd_transfer_cycle[taken[s][0]] + 1)
+        fail($sformatf("queue case: slice %0d took its second queued command %0d cycles after the first, expected 1",
+                       s, cmd_transfer_cycle[taken[s][1]] - cmd_transfer_cycle[taken[s][0]]));
+      if (core_cmd_ready[s] !== 1'b0) fail($sformatf("queue case: slice %0d core_cmd_ready high with the queue full", s));
+      first_release[s][0] = -1;
+      first_release[s][1] = -1;
+    end
+
+    // A release lets the head start, and the third follows
+    backend_hold = 0;
+    wait_drain(6000, "queue case");
+    for (int s = 0; s < S; s++) taken[s].delete();
+    for (int id = mark; id < cmd_next; id++) taken[cmd_slice[id % POOL]].push_back(id % POOL);
+    for (int s = 0; s < S; s++) begin
+      if (taken[s].size() != 3 || first_release[s][0] < 0) begin
+        fail($sformatf("queue case: slice %0d took %0d commands, window 0 released at %0d", s, taken[s].size(),
+                       first_release[s][0]));
+      end else if (cmd_transfer_cycle[taken[s][2]] <= first_release[s][0]) begin
+        fail($sformatf("queue case: slice %0d took a third command before the head's window was released", s));
+      end else if (cmd_transfer_cycle[taken[s][2]] > first_release[s][0] + 12) begin
+        fail($sformatf("queue case: slice %0d took its third command %0d cycles after the release, limit 12",
+                       s, cmd_transfer_cycle[taken[s][2]] - first_release[s][0]));
+      end
+    end
+  endtask
+
   task automatic test_release();
     int s;
+    queue_full();
     s = 2;
     auto_read[s] = 0;
 
@@ -635,6 +872,16 @@
     rel_manual[s].push_back(1);
     wait_released(s, 200);
 
+    // Reads and releases of free windows on every slice
+    for (int t = 0; t < S; t++) begin
+      rel_expect_err[t] = 1;
+      for (int k = 0; k < 13; k++) rd_list[t].push_back(((k % 2) << 10) | random_range(0, 1023) | (READ_ZERO << 12));
+      for (int k = 0; k < 7; k++) rel_manual[t].push_back(k % 2);
+    end
+    for (int t = 0; t < S; t++) wait_released(t, 400);
+    wait_cycles(10);
+    for (int t = 0; t < S; t++) rel_expect_err[t] = 0;
+
     // Other slices stream meanwhile, with the release rule checked on each
     auto_read[s] = 1;
     start_traffic(TRAFFIC_WORKLOAD, 2);
@@ -645,6 +892,110 @@
   // ==========================================================================
   // regs
   // ==========================================================================
+
+  task automatic sb_expect(input int s, input int id, input int p, input int status);
+    int          chan;
+    logic [3:0]  die;
+    logic [28:0] flash_page;
+    logic [31:0] data;
+    logic [31:0] want;
+    int          index;
+    index = (cmd_base[id] + p) % 64;
+    xlate(cmd_version(id), cmd_ns[id], cmd_start[id] + 20'(p), chan, die, flash_page);
+    want = {1'b1, 3'b0, 2'(status), 1'(cmd_win[id]), 2'(p), 3'(chan), cmd_start[id] + 20'(p)};
+    sb_read(s, index, data);
+    if (data !== want)
+      fail($sformatf("slice %0d scoreboard entry %0d: %08h, expected %08h", s, index, data, want));
+  endtask
+
+  // Both windows of every slice with four pages each, so that every slot
+  // meets every channel over the slices. Entries are read while sent and
+  // again when complete.
+  task automatic sb_sweep(input logic [1:0] high, input int shift);
+    int requests;
+    int ids [S][2];
+
+    backend_hold = 1;
+    requests     = reqs_total;
+    for (int s = 0; s < S; s++) begin
+      auto_read[s] = 0;
+      for (int w = 0; w < 2; w++) begin
+        int          ns;
+        logic [31:0] offset;
+        int          low;
+        ns     = random_range(0, 15);
+        offset = ns_offset_history[version_high % HISTORY][ns];
+        low    = 8 * random_range(0, 32'h7FFD) + int'(3'(s + 4 * w + shift) - offset[2:0]);
+        feed_push(s, {high, 18'(low)}, 4, w, ns);
+      end
+    end
+    for (int k = 0; k < 800 && reqs_total < requests + 64; k++) @(posedge clk);
+    if (reqs_total != requests + 64) fail($sformatf("scoreboard sweep: %0d of 64 requests sent", reqs_total - requests));
+    wait_cycles(30);
+
+    // Sent
+    for (int s = 0; s < S; s++)
+      for (int w = 0; w < 2; w++) begin
+        ids[s][w] = window_cmd(s, w, CMD_FILLING);
+        if (ids[s][w] < 0) fail($sformatf("scoreboard sweep: slice %0d window %0d not filling", s, w));
+        else for (int p = 0; p < 4; p++) sb_expect(s, ids[s][w], p, 1);
+      end
+
+    // Complete
+    backend_hold = 0;
+    for (int s = 0; s < S; s++)
+      for (int w = 0; w < 2; w++) if (ids[s][w] >= 0) wait_window(s, w, 6000);
+    for (int s = 0; s < S; s++)
+      for (int w = 0; w < 2; w++) if (ids[s][w] >= 0) for (int p = 0; p < 4; p++) sb_expect(s, ids[s][w], p, 2);
+
+    for (int s = 0; s < S; s++) begin
+      auto_read[s] = 1;
+      for (int w = 0; w < 2; w++) if (ids[s][w] >= 0 && cmd_state[ids[s][w]] == CMD_READY) ready_q[s].push_back(ids[s][w]);
+    end
+    wait_drain(6000, "scoreboard sweep");
+  endtask
+
+  // Each slot in turn holds the last request of its slice, whose ID then
+  // stays on the answer port, and the entry is read once complete.
+  task automatic sb_last_slot();
+    int ids [S];
+    for (int w = 0; w < 2; w++)
+      for (int count = 1; count <= 4; count++) begin
+        for (int s = 0; s < S; s++) begin
+          auto_read[s] = 0;
+          feed_push(s, random_range(0, 32'hFFFFF), count, w, random_range(0, 15));
+        end
+        for (int s = 0; s < S; s++) wait_window(s, w, 3000);
+        for (int s = 0; s < S; s++) begin
+          ids[s] = window_cmd(s, w, CMD_READY);
+          if (ids[s] >= 0) sb_expect(s, ids[s], count - 1, 2);
+        end
+        for (int s = 0; s < S; s++) begin
+          auto_read[s] = 1;
+          if (ids[s] >= 0) ready_q[s].push_back(ids[s]);
+        end
+        wait_drain(3000, $sformatf("last request in slot %0d", 4 * w + count - 1));
+      end
+  endtask
+
+  // A SNAP write while a snapshot runs: once STATUS[1] falls, the read
+  // error count of slice 1 must be no older than that write.
+  task automatic snap_twice();
+    int          low;
+    int          high;
+    logic [31:0] data;
+    for (int k = 0; k < 240; k++) rd_list[1].push_back(random_range(0, 2047) | (READ_ZERO << 12));
+    wait_cycles(20);
+    apb_write(A_SNAP, 32'h1);
+    apb_write(A_SNAP, 32'h1);
+    low = expect_read_errors[1];
+    apb_poll(A_STATUS, 32'h2, 32'h0, 200, "second snapshot");
+    high = expect_read_errors[1];
+    apb_read(A_SLICE_ERR + 12'h4, data);
+    if (int'(data[23:16]) < low - 8 || int'(data[23:16]) > high)
+      fail($sformatf("snapshot after a second SNAP write: %0d read errors, expected %0d to %0d", data[23:16], low - 8, high));
+    wait_cycles(260);
+  endtask
 
   task automatic test_regs();
     logic [31:0]  data;
@@ -717,6 +1068,10 @@
       ready_q[3].push_back(id);
     end
     wait_drain(3000, "scoreboard case");
+    sb_sweep(2'b11, 0);
+    sb_sweep(2'b00, 3);
+    sb_last_slot();
+    snap_twice();
 
     // TAP: IDCODE after Test-Logic-Reset, IDCODE, BYPASS and unused codes
     tap_reset();
@@ -799,20 +1154,21 @@
     end
 
     power_on();
-    if (test_name == "mbist" || test_name == "resets") watchdog_us = 150.0;
+    if (test_name inside {"mbist", "mbist_fault", "resets", "regs"}) watchdog_us = 150.0;
     case (test_name)
-      "workload": test_workload();
-      "aligned":  test_aligned();
-      "random":   test_random();
-      "lockstep": test_lockstep();
-      "backend":  test_backend();
-      "rst_core": test_rst_core();
-      "rst_apb":  test_rst_apb();
-      "mbist":    test_mbist();
-      "resets":   test_resets();
-      "release":  test_release();
-      "regs":     test_regs();
-      default:    fail($sformatf("unknown run %s", test_name));
+      "workload":    test_workload();
+      "aligned":     test_aligned();
+      "random":      test_random();
+      "lockstep":    test_lockstep();
+      "backend":     test_backend();
+      "rst_core":    test_rst_core();
+      "rst_apb":     test_rst_apb();
+      "mbist":       test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "resets":      test_resets();
+      "release":     test_release();
+      "regs":        test_regs();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
     print_summary();
     finish_run();
