@@ -32,7 +32,8 @@ include flow/top.mk
 # ----------------------------------------------------------------------------
 
 # Three groups side by side: own tests, sign-off of the sources, and the
-# flow of both levels. Each group pins its own thread count.
+# flow of both levels. Each group pins its own thread count. The top is
+# synthesized against views of the slice written from its global placement.
 ci:
 	$(MAKE) --no-print-directory -j3 -O ci-tests ci-signoff ci-flow
 
@@ -44,10 +45,11 @@ ci-model:
 ci-signoff:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/fse_slice.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_slice
-	$(SIGNOFF) run signoff/fse_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff_top
+	$(SIGNOFF) run signoff/fse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/signoff_top
 
 ci-flow: ci-slice-place check-layout-cases check-timing-cases
 	$(SIGNOFF) run signoff/fse_slice.toml --early $(BUILD)/slice/5_gplace.odb -j 4 --out $(BUILD)/ci/early_slice
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_DB=$(CURDIR)/$(BUILD)/slice/5_gplace.odb
 	$(MAKE) --no-print-directory ci-top
 
 clean:
