@@ -326,7 +326,9 @@ Reset           Effect of that reset alone
                 untouched.
 ==============  ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The top's
+``clk`` side leaves reset one cycle after the slices, and holds its outputs to
+the slices at their reset values in that cycle.
 
 7. APB Registers
 ================

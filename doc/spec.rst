@@ -235,7 +235,12 @@ From, to            Signals                          Scheme
 Each domain has its own active-low reset. ``rst_n`` and ``presetn`` pass
 through a synchronizer in each domain and in each slice, and the flops behind
 them use a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. In ``scan_mode`` the synchronizers are bypassed from the reset port. The
+one. In ``scan_mode`` the synchronizers are bypassed from the reset port. In the
+top, the ``clk`` synchronizer feeds 27 reset flops, one for each translator,
+channel and crossbar channel and one each for the scheduler, the MBIST and
+TAP crossing and the APB unit, so that no reset net spans the die. They
+assert with ``rst_n`` and release one cycle after the synchronizer. They are
+not scanned and not bypassed in ``scan_mode``. The
 TAP is cleared asynchronously by ``trst_n``, even with ``tck`` stopped, and its
 flops are not scanned.
 

@@ -68,6 +68,33 @@ module fse_top #(
     .rst_sync_n (rst_sync_n)
   );
 
+  // The synchronized reset fans out through one flop per unit, or per
+  // channel in the crossbar, so that no net carries it across the die in a
+  // cycle. The keep attribute stops synthesis from merging the copies.
+  // Assertion stays asynchronous, so the units enter reset at the first
+  // clock as before. Release comes one cycle after the synchronizer. These
+  // flops have an asynchronous clear and stay off the scan chains.
+  localparam int RESET_XLATE  = 0;
+  localparam int RESET_CHAN   = NUM_SLICES;
+  localparam int RESET_SCHED  = NUM_SLICES + CHANNELS;
+  localparam int RESET_XBAR   = RESET_SCHED + 1;
+  localparam int RESET_BIST   = RESET_XBAR + CHANNELS;
+  localparam int RESET_APB    = RESET_BIST + 1;
+  localparam int RESET_GROUPS = RESET_APB + 1;
+
+  logic [RESET_GROUPS-1:0] rst_group_n;
+
+  for (genvar g = 0; g < RESET_GROUPS; g++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        rst_group_n[g] <= 1'b0;
+      end else begin
+        rst_group_n[g] <= 1'b1;
+      end
+    end
+  end
+
   reset_sync u_reset_sync_pclk (
     .clk        (pclk),
     .rst_n      (presetn),
@@ -84,7 +111,7 @@ module fse_top #(
   logic                req_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_group_n[RESET_APB]) begin
       req_enable <= 1'b0;
     end else begin
       req_enable <= (&chan_flushed) & ns_loaded;
@@ -106,6 +133,7 @@ module fse_top #(
   logic [2:0]            slice_ack_chan [NUM_SLICES];
 
   logic [CHANNELS-1:0]      xlate_offer_valid [NUM_SLICES];
+  logic [CHANNELS-1:0]      xlate_offer_next  [NUM_SLICES];
   logic [CHANNELS-1:0]      xlate_offer_ready [NUM_SLICES];
   logic [48*NUM_SLICES-1:0] xlate_offer_data;
 
@@ -179,7 +207,7 @@ module fse_top #(
 
     top_xlate u_xlate (
       .clk           (clk),
-      .rst_sync_n    (rst_sync_n),
+      .rst_sync_n    (rst_group_n[RESET_XLATE + s]),
       .req_valid     (slice_req_valid[s]),
       .req_ready     (slice_req_ready[s]),
       .req_data      (req_data_tagged),
@@ -189,6 +217,7 @@ module fse_top #(
       .req_ack_id    (slice_ack_id[s]),
       .req_ack_chan  (slice_ack_chan[s]),
       .offer_valid   (xlate_offer_valid[s]),
+      .offer_next    (xlate_offer_next[s]),
       .offer_ready   (xlate_offer_ready[s]),
       .offer_data    (xlate_offer_data[48*s +: 48])
     );
@@ -202,6 +231,7 @@ module fse_top #(
   // ==========================================================================
 
   logic [NUM_SLICES-1:0] chan_offer_valid [CHANNELS];
+  logic [NUM_SLICES-1:0] chan_offer_next  [CHANNELS];
   logic [NUM_SLICES-1:0] chan_offer_ready [CHANNELS];
   logic [CHANNELS-1:0]   chan_sent_valid;
   logic [3*CHANNELS-1:0] chan_sent_slice;
@@ -210,6 +240,7 @@ module fse_top #(
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         chan_offer_valid[c][s] = xlate_offer_valid[s][c];
+        chan_offer_next[c][s]  = xlate_offer_next[s][c];
         xlate_offer_ready[s][c] = chan_offer_ready[c][s];
       end
     end
@@ -220,8 +251,9 @@ module fse_top #(
       .NUM_SLICES (NUM_SLICES)
     ) u_chan (
       .clk              (clk),
-      .rst_sync_n       (rst_sync_n),
+      .rst_sync_n       (rst_group_n[RESET_CHAN + c]),
       .offer_valid      (chan_offer_valid[c]),
+      .offer_next       (chan_offer_next[c]),
       .offer_ready      (chan_offer_ready[c]),
       .offer_data       (xlate_offer_data),
       .flash_req_valid  (flash_req_valid[c]),
@@ -247,7 +279,7 @@ module fse_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_rsp_sched (
     .clk                   (clk),
-    .rst_sync_n            (rst_sync_n),
+    .rst_sync_n            (rst_group_n[RESET_SCHED]),
     .flash_rsp_avail       (flash_rsp_avail),
     .chan_flush            (flash_flush),
     .req_sent              (chan_sent_valid),
@@ -262,7 +294,8 @@ module fse_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_xbar (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_chan_n      (rst_group_n[RESET_XBAR +: CHANNELS]),
+    .rst_slice_n     (rst_group_n[RESET_XLATE +: NUM_SLICES]),
     .flash_rsp_valid (flash_rsp_valid),
     .flash_rsp_tag   (flash_rsp_tag),
     .flash_rsp_data  (flash_rsp_data),
@@ -292,7 +325,7 @@ module fse_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_bist (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (rst_group_n[RESET_BIST]),
     .tap_start     (tap_bist_start),
     .apb_start     (apb_bist_start),
     .bist_start    (bist_start),
@@ -315,7 +348,7 @@ module fse_top #(
     .jtag_tdi     (jtag_tdi),
     .jtag_tdo     (jtag_tdo),
     .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
+    .rst_sync_n   (rst_group_n[RESET_BIST]),
     .bist_start   (tap_bist_start),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
@@ -341,7 +374,7 @@ module fse_top #(
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (rst_group_n[RESET_APB]),
     .req_enable      (req_enable),
     .ns_offset       (ns_offset),
     .die_bits        (die_bits),

@@ -662,12 +662,13 @@ module top_apb #(
   logic                  sb_req_sync;
   logic                  sb_enable;
   logic [2:0]            sb_slice;
+  logic [NUM_SLICES-1:0] sb_pick;
   logic                  sb_sequence_seen;
   logic [NUM_SLICES-1:0] sb_done_in;
   logic [27:0]           sb_data_in;
 
-  // A read is issued only once req_enable is high, because a slice may
-  // leave its own reset synchronizer a cycle after the top.
+  // A read is issued only once req_enable is high, because the slices and
+  // the top leave reset through different synchronizers.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       sb_state    <= SB_IDLE;
@@ -710,13 +711,25 @@ module top_apb #(
   always_ff @(posedge clk) begin
     if (sb_state == SB_IDLE && settled && sb_req_sync && !sb_ack) begin
       sb_slice         <= sb_slice_held;
+      sb_pick          <= NUM_SLICES'(1) << sb_slice_held;
       sb_rd_index      <= sb_index_held;
       sb_sequence_seen <= sb_sequence;
     end
   end
 
+  // The data select is one hot, one flop per slice, so that each flop can
+  // sit near its slice and the read data crosses the die only once.
+  logic [27:0] sb_picked;
+
+  always_comb begin
+    sb_picked = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sb_picked = sb_picked | (sb_rd_data[28*s +: 28] & {28{sb_pick[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    sb_data_in <= sb_rd_data[28*sb_slice +: 28];
+    sb_data_in <= sb_picked;
   end
 
   always_ff @(posedge clk) begin

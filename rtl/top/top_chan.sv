@@ -9,6 +9,7 @@ module top_chan #(
   input  logic                       rst_sync_n,
 
   input  logic [NUM_SLICES-1:0]      offer_valid,
+  input  logic [NUM_SLICES-1:0]      offer_next,
   output logic [NUM_SLICES-1:0]      offer_ready,
   input  logic [48*NUM_SLICES-1:0]   offer_data,
 
@@ -27,40 +28,63 @@ module top_chan #(
   logic                  flush_done_q;
   logic                  credit_in_q;
   logic [5:0]            credit_q;
+  logic [5:0]            credit_next;
+  logic                  can_send_next;
   logic [NUM_SLICES-1:0] above_q;
 
   // --------------------------------------------------------------------------
   // Round robin over the translators
   // --------------------------------------------------------------------------
 
-  // An offer is taken only with a credit in hand and goes straight to the
-  // port register, so the channel holds no queue of its own. The translator
-  // queues absorb the back-pressure.
+  // The grant for the next cycle is registered in offer_ready, so neither
+  // side of the handshake waits on the other's logic. A grant is given only
+  // with a credit set aside for it.
+  //
+  // A slice may also be granted on its next entry, when its head leaves now
+  // or is offered to another channel. Standing offers go first, and a guess
+  // that misses costs only an idle grant.
+  logic [NUM_SLICES-1:0] take;
+  logic [NUM_SLICES-1:0] certain;
+  logic [NUM_SLICES-1:0] guess;
+  logic [NUM_SLICES-1:0] candidates;
   logic [NUM_SLICES-1:0] upper;
   logic [NUM_SLICES-1:0] pool;
   logic [NUM_SLICES-1:0] pick;
   logic [NUM_SLICES-1:0] above_next;
-  logic                  can_send;
   logic                  send;
   logic [47:0]           offer_word;
 
   always_comb begin
-    upper = offer_valid & above_q;
-    pool  = (|upper) ? upper : offer_valid;
-    pick  = pool & (~pool + NUM_SLICES'(1));
-
-    can_send    = !flushing_q && (credit_q != 6'd0);
-    offer_ready = can_send ? pick : '0;
-    send        = can_send && (|offer_valid);
+    take = offer_valid & offer_ready;
+    send = |take;
 
     offer_word = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      offer_word = offer_word | (offer_data[48*s +: 48] & {48{offer_ready[s]}});
+      offer_word = offer_word | (offer_data[48*s +: 48] & {48{take[s]}});
     end
+
+    certain    = (offer_valid & ~take) | (offer_next & take);
+    guess      = offer_next & ~offer_valid;
+    candidates = (|certain) ? certain : guess;
+    upper      = candidates & above_q;
+    pool       = (|upper) ? upper : candidates;
+    pick       = pool & (~pool + NUM_SLICES'(1));
 
     above_next = '0;
     for (int s = 1; s < NUM_SLICES; s++) begin
       above_next[s] = above_next[s-1] | pick[s-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      offer_ready <= '0;
+      above_q     <= '0;
+    end else begin
+      offer_ready <= can_send_next ? pick : '0;
+      if (can_send_next && |pick) begin
+        above_q <= above_next;
+      end
     end
   end
 
@@ -81,12 +105,8 @@ module top_chan #(
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      above_q         <= '0;
       flash_req_valid <= 1'b0;
     end else begin
-      if (send) begin
-        above_q <= above_next;
-      end
       flash_req_valid <= send;
     end
   end
@@ -98,6 +118,18 @@ module top_chan #(
   // Credits and flush
   // --------------------------------------------------------------------------
 
+  // Credits stop at 63, the most the interface allows. A grant is given only
+  // when the count after this cycle's request is not zero, which also keeps
+  // grants out of the flush.
+  always_comb begin
+    if (flushing_q) begin
+      credit_next = 6'd0;
+    end else begin
+      credit_next = credit_q + 6'(credit_in_q && (credit_q != 6'd63 || send)) - 6'(send);
+    end
+    can_send_next = (credit_next != 6'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       flushing_q   <= 1'b1;
@@ -107,14 +139,9 @@ module top_chan #(
     end else begin
       flush_done_q <= flash_flush_done;
       credit_in_q  <= flash_req_credit;
+      credit_q     <= credit_next;
       if (flushing_q && flush_done_q) begin
         flushing_q <= 1'b0;
-      end
-      // Credits stop at 63, the most the interface allows.
-      if (flushing_q) begin
-        credit_q <= 6'd0;
-      end else begin
-        credit_q <= credit_q + 6'(credit_in_q && (credit_q != 6'd63 || send)) - 6'(send);
       end
     end
   end

@@ -6,7 +6,8 @@ module top_xbar #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
-  input  logic                        rst_sync_n,
+  input  logic [7:0]                  rst_chan_n,
+  input  logic [NUM_SLICES-1:0]       rst_slice_n,
 
   input  logic [7:0]                  flash_rsp_valid,
   input  logic [95:0]                 flash_rsp_tag,
@@ -31,8 +32,9 @@ module top_xbar #(
   // Input register and grant delay
   // --------------------------------------------------------------------------
 
-  // Bit 8*c + s of select is set when channel c was granted to slice s
-  // three cycles before.
+  // Bit 8*c + s of select_next is set when channel c was granted to slice s
+  // two cycles before, which is the grant that the beat now at the port
+  // answers.
   logic [CHANNELS-1:0]     in_valid_q;
   logic [12*CHANNELS-1:0]  in_tag_q;
   logic [128*CHANNELS-1:0] in_data_q;
@@ -42,8 +44,8 @@ module top_xbar #(
   logic [3*CHANNELS-1:0]   slice_d1_q;
   logic [3*CHANNELS-1:0]   slice_d2_q;
   logic [3*CHANNELS-1:0]   slice_d3_q;
-  logic [8*CHANNELS-1:0]   select_q;
   logic [8*CHANNELS-1:0]   select_next;
+  logic [8*CHANNELS-1:0]   hit_next;
 
   // The data flops load in every cycle, so they need no reset.
   always_ff @(posedge clk) begin
@@ -54,30 +56,32 @@ module top_xbar #(
   for (genvar c = 0; c < CHANNELS; c++) begin : g_select
     for (genvar s = 0; s < 8; s++) begin : g_slice
       assign select_next[8*c + s] = grant_d2_q[c] && (slice_d2_q[3*c +: 3] == 3'(s)) && (s < NUM_SLICES);
+      assign hit_next[8*c + s]    = select_next[8*c + s] && flash_rsp_valid[c] &&
+                                    (flash_rsp_tag[12*c + 9 +: 3] == 3'(s));
     end
   end
 
-  // A grant at the port in cycle t meets its beat in the input register in
-  // cycle t + 3, hence three stages here.
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      in_valid_q <= '0;
-      grant_d1_q <= '0;
-      grant_d2_q <= '0;
-      grant_d3_q <= '0;
-      slice_d1_q <= '0;
-      slice_d2_q <= '0;
-      slice_d3_q <= '0;
-      select_q   <= '0;
-    end else begin
-      in_valid_q <= flash_rsp_valid;
-      grant_d1_q <= grant_valid;
-      grant_d2_q <= grant_d1_q;
-      grant_d3_q <= grant_d2_q;
-      slice_d1_q <= grant_slice;
-      slice_d2_q <= slice_d1_q;
-      slice_d3_q <= slice_d2_q;
-      select_q   <= select_next;
+  // A grant at the port in cycle t meets its beat at the port in cycle t + 2.
+  // Each channel and each slice has its own reset flop, placed near it.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_delay
+    always_ff @(posedge clk) begin
+      if (!rst_chan_n[c]) begin
+        in_valid_q[c]        <= 1'b0;
+        grant_d1_q[c]        <= 1'b0;
+        grant_d2_q[c]        <= 1'b0;
+        grant_d3_q[c]        <= 1'b0;
+        slice_d1_q[3*c +: 3] <= 3'd0;
+        slice_d2_q[3*c +: 3] <= 3'd0;
+        slice_d3_q[3*c +: 3] <= 3'd0;
+      end else begin
+        in_valid_q[c]        <= flash_rsp_valid[c];
+        grant_d1_q[c]        <= grant_valid[c];
+        grant_d2_q[c]        <= grant_d1_q[c];
+        grant_d3_q[c]        <= grant_d2_q[c];
+        slice_d1_q[3*c +: 3] <= grant_slice[3*c +: 3];
+        slice_d2_q[3*c +: 3] <= slice_d1_q[3*c +: 3];
+        slice_d3_q[3*c +: 3] <= slice_d2_q[3*c +: 3];
+      end
     end
   end
 
@@ -85,33 +89,41 @@ module top_xbar #(
   // Steering
   // --------------------------------------------------------------------------
 
-  logic [8*CHANNELS-1:0]     hit;
-  logic [8*CHANNELS-1:0]     hit_t;
+  // The hit is decided at the port and registered with the beat.
+  logic [8*CHANNELS-1:0]     hit_q;
   logic [CHANNELS-1:0]       delivered;
   logic [NUM_SLICES-1:0]     steer_valid;
   logic [12*NUM_SLICES-1:0]  steer_tag;
   logic [128*NUM_SLICES-1:0] steer_data;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_hit
-    for (genvar s = 0; s < 8; s++) begin : g_slice
-      assign hit[8*c + s]   = select_q[8*c + s] && in_valid_q[c] && (in_tag_q[12*c + 9 +: 3] == 3'(s));
-      assign hit_t[8*s + c] = hit[8*c + s];
+    always_ff @(posedge clk) begin
+      if (!rst_chan_n[c]) begin
+        hit_q[8*c +: 8] <= 8'd0;
+      end else begin
+        hit_q[8*c +: 8] <= hit_next[8*c +: 8];
+      end
     end
-    assign delivered[c] = |hit[8*c +: 8];
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_delivered
+    assign delivered[c] = |hit_q[8*c +: 8];
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_steer
     logic [11:0]  tag_or  [CHANNELS+1];
     logic [127:0] data_or [CHANNELS+1];
+    logic [7:0]   hit_any;
 
     assign tag_or[0]  = '0;
     assign data_or[0] = '0;
     for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
-      assign tag_or[c+1]  = tag_or[c] | (in_tag_q[12*c +: 12] & {12{hit[8*c + s]}});
-      assign data_or[c+1] = data_or[c] | (in_data_q[128*c +: 128] & {128{hit[8*c + s]}});
+      assign hit_any[c]   = hit_q[8*c + s];
+      assign tag_or[c+1]  = tag_or[c] | (in_tag_q[12*c +: 12] & {12{hit_q[8*c + s]}});
+      assign data_or[c+1] = data_or[c] | (in_data_q[128*c +: 128] & {128{hit_q[8*c + s]}});
     end
 
-    assign steer_valid[s]           = |hit_t[8*s +: 8];
+    assign steer_valid[s]           = |hit_any;
     assign steer_tag[12*s +: 12]    = tag_or[CHANNELS];
     assign steer_data[128*s +: 128] = data_or[CHANNELS];
   end
@@ -139,11 +151,13 @@ module top_xbar #(
     assign beat_tag[12*s +: 12] = {3'(s), ~beat_tag_n_q[s]};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      beat_valid <= '0;
-    end else begin
-      beat_valid <= steer_valid;
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_beat_valid
+    always_ff @(posedge clk) begin
+      if (!rst_slice_n[s]) begin
+        beat_valid[s] <= 1'b0;
+      end else begin
+        beat_valid[s] <= steer_valid[s];
+      end
     end
   end
 
@@ -157,7 +171,7 @@ module top_xbar #(
     logic [15:0] count_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!rst_chan_n[c]) begin
         count_q <= 16'd0;
       end else if (in_valid_q[c] && !delivered[c] && !chan_flush[c] && count_q != 16'hFFFF) begin
         count_q <= count_q + 16'd1;
@@ -167,13 +181,15 @@ module top_xbar #(
     assign drop_count[16*c +: 16] = count_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      idle_valid <= '0;
-      idle_slice <= '0;
-    end else begin
-      idle_valid <= grant_d3_q & ~delivered;
-      idle_slice <= slice_d3_q;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_idle
+    always_ff @(posedge clk) begin
+      if (!rst_chan_n[c]) begin
+        idle_valid[c]        <= 1'b0;
+        idle_slice[3*c +: 3] <= 3'd0;
+      end else begin
+        idle_valid[c]        <= grant_d3_q[c] & ~delivered[c];
+        idle_slice[3*c +: 3] <= slice_d3_q[3*c +: 3];
+      end
     end
   end
 

@@ -18,6 +18,7 @@ module top_xlate (
   output logic [2:0]   req_ack_chan,
 
   output logic [7:0]   offer_valid,
+  output logic [7:0]   offer_next,
   input  logic [7:0]   offer_ready,
   output logic [47:0]  offer_data
 );
@@ -35,11 +36,12 @@ module top_xlate (
 
   logic        s1_valid_q;
   logic        s1_new_q;
-  logic        s1_free;
   logic [11:0] s1_tag_q;
   logic [19:0] s1_page_q;
   logic [31:0] s1_offset_q;
   logic [2:0]  s1_die_bits_q;
+  logic [2:0]  s1_chan_q;
+  logic [2:0]  offset_low;
 
   assign take         = req_valid && req_ready;
   assign first_page   = req_data[36];
@@ -56,14 +58,22 @@ module top_xlate (
     end
   end
 
-  // The offset and die bits load only with the first page of a command, so
-  // the later pages reuse the values sampled for it. These registers carry
-  // no reset, because a slice's first request after reset is always the
-  // first page of a command and s1_valid_q qualifies the rest.
+  // A transfer always finds the stage free, because ready is set only when
+  // the stage will be empty or will push. The offset and die bits load only
+  // with the first page of a command, so the later pages reuse the values
+  // sampled for it. These registers carry no reset, because a slice's first
+  // request after reset is always the first page of a command and
+  // s1_valid_q qualifies the rest.
+  //
+  // The channel is taken from the low three bits a cycle ahead of the sum,
+  // so that a channel can grant the request before it reaches the head.
+  assign offset_low = first_page ? ns_value[2:0] : s1_offset_q[2:0];
+
   always_ff @(posedge clk) begin
-    if (s1_free) begin
+    if (take) begin
       s1_tag_q  <= req_data[11:0];
       s1_page_q <= req_data[31:12];
+      s1_chan_q <= offset_low + req_data[14:12];
     end
     if (take && first_page) begin
       s1_offset_q   <= ns_value;
@@ -72,35 +82,14 @@ module top_xlate (
   end
 
   // --------------------------------------------------------------------------
-  // Sum, die and flash page
+  // Sum
   // --------------------------------------------------------------------------
 
   logic [31:0] sum;
-  logic [28:0] quotient;
-  logic [3:0]  die_mask;
-  logic [3:0]  die;
-  logic [28:0] flash_page;
-  logic [47:0] word;
   logic [7:0]  chan_onehot;
 
   assign sum         = s1_offset_q + {12'd0, s1_page_q};
-  assign quotient    = sum[31:3];
-  assign die_mask    = (s1_die_bits_q >= 3'd4) ? 4'hF : (4'(1) << s1_die_bits_q) - 4'd1;
-  assign die         = quotient[3:0] & die_mask;
-
-  // DIE_BITS refuses values above four, so the shift has five cases.
-  always_comb begin
-    case (s1_die_bits_q)
-      3'd0    : flash_page = quotient;
-      3'd1    : flash_page = quotient >> 1;
-      3'd2    : flash_page = quotient >> 2;
-      3'd3    : flash_page = quotient >> 3;
-      default : flash_page = quotient >> 4;
-    endcase
-  end
-
-  assign word        = {3'b000, flash_page, die, s1_tag_q};
-  assign chan_onehot = 8'(1) << sum[2:0];
+  assign chan_onehot = 8'(1) << s1_chan_q;
 
   // --------------------------------------------------------------------------
   // Offer queue
@@ -109,8 +98,13 @@ module top_xlate (
   // Entry 0 is the offer to the channels. Each entry carries its channel one
   // hot, all zero when empty, so offer_valid comes straight from a flop. The
   // translation stage waits while the queue is full and nothing leaves.
-  logic [47:0] queue_word_q [DEPTH];
-  logic [7:0]  queue_chan_q [DEPTH];
+  //
+  // An entry holds the quotient and die bits, and the die and flash page are
+  // formed at the head, which keeps the add and the shift in separate cycles.
+  logic [28:0] queue_quotient_q [DEPTH];
+  logic [2:0]  queue_die_bits_q [DEPTH];
+  logic [11:0] queue_tag_q      [DEPTH];
+  logic [7:0]  queue_chan_q     [DEPTH];
   logic [1:0]  count_q;
   logic        push;
   logic        pop;
@@ -123,19 +117,46 @@ module top_xlate (
     push          = s1_valid_q && (count_q != 2'(DEPTH) || pop);
     slot          = count_q - 2'(pop);
     count_next    = count_q + 2'(push) - 2'(pop);
-    s1_free       = !s1_valid_q || push;
     s1_valid_next = take || (s1_valid_q && !push);
   end
 
-  // The words carry no reset, since an empty entry has no channel bit set.
+  // The entries carry no reset, since an empty entry has no channel bit set.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && slot == 2'(i)) begin
-        queue_word_q[i] <= word;
+        queue_quotient_q[i] <= sum[31:3];
+        queue_die_bits_q[i] <= s1_die_bits_q;
+        queue_tag_q[i]      <= s1_tag_q;
       end else if (pop && i < DEPTH - 1) begin
-        queue_word_q[i] <= queue_word_q[i+1];
+        queue_quotient_q[i] <= queue_quotient_q[i+1];
+        queue_die_bits_q[i] <= queue_die_bits_q[i+1];
+        queue_tag_q[i]      <= queue_tag_q[i+1];
       end
     end
+  end
+
+  // The next offer is entry 1, or the request in translation while the queue
+  // holds at most the head. It is registered from the next state, like the
+  // offer itself, so that the channels see only flops.
+  logic [7:0] queue_chan_next [DEPTH];
+  logic [7:0] chan_onehot_next;
+  logic [7:0] offer_next_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && slot == 2'(i)) begin
+        queue_chan_next[i] = chan_onehot;
+      end else if (pop && i < DEPTH - 1) begin
+        queue_chan_next[i] = queue_chan_q[i+1];
+      end else if (pop) begin
+        queue_chan_next[i] = 8'd0;
+      end else begin
+        queue_chan_next[i] = queue_chan_q[i];
+      end
+    end
+
+    chan_onehot_next = take ? 8'(1) << 3'(offset_low + req_data[14:12]) : chan_onehot;
+    offer_next_next  = queue_chan_next[1] | ((s1_valid_next && count_next <= 2'd1) ? chan_onehot_next : 8'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -143,6 +164,7 @@ module top_xlate (
       count_q    <= 2'd0;
       s1_valid_q <= 1'b0;
       s1_new_q   <= 1'b0;
+      offer_next <= 8'd0;
       for (int i = 0; i < DEPTH; i++) begin
         queue_chan_q[i] <= 8'd0;
       end
@@ -150,20 +172,42 @@ module top_xlate (
       count_q    <= count_next;
       s1_valid_q <= s1_valid_next;
       s1_new_q   <= take;
+      offer_next <= offer_next_next;
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && slot == 2'(i)) begin
-          queue_chan_q[i] <= chan_onehot;
-        end else if (pop && i < DEPTH - 1) begin
-          queue_chan_q[i] <= queue_chan_q[i+1];
-        end else if (pop) begin
-          queue_chan_q[i] <= 8'd0;
-        end
+        queue_chan_q[i] <= queue_chan_next[i];
       end
     end
   end
 
   assign offer_valid = queue_chan_q[0];
-  assign offer_data  = queue_word_q[0];
+
+  // --------------------------------------------------------------------------
+  // Die and flash page of the head
+  // --------------------------------------------------------------------------
+
+  logic [28:0] head_quotient;
+  logic [2:0]  head_die_bits;
+  logic [3:0]  die_mask;
+  logic [3:0]  die;
+  logic [28:0] flash_page;
+
+  assign head_quotient = queue_quotient_q[0];
+  assign head_die_bits = queue_die_bits_q[0];
+  assign die_mask      = (head_die_bits >= 3'd4) ? 4'hF : (4'(1) << head_die_bits) - 4'd1;
+  assign die           = head_quotient[3:0] & die_mask;
+
+  // DIE_BITS refuses values above four, so the shift has five cases.
+  always_comb begin
+    case (head_die_bits)
+      3'd0    : flash_page = head_quotient;
+      3'd1    : flash_page = head_quotient >> 1;
+      3'd2    : flash_page = head_quotient >> 2;
+      3'd3    : flash_page = head_quotient >> 3;
+      default : flash_page = head_quotient >> 4;
+    endcase
+  end
+
+  assign offer_data = {3'b000, flash_page, die, queue_tag_q[0]};
 
   // --------------------------------------------------------------------------
   // Ready and answer to the slice
@@ -184,7 +228,7 @@ module top_xlate (
       req_ack_valid <= s1_new_q;
       if (s1_new_q) begin
         req_ack_id   <= s1_tag_q[5:0];
-        req_ack_chan <= sum[2:0];
+        req_ack_chan <= s1_chan_q;
       end
     end
   end

@@ -9,6 +9,7 @@ module chan_tb;
   logic         clk = 1'b0;
   logic         rst_sync_n;
   logic [7:0]   offer_valid;
+  logic [7:0]   offer_next;
   logic [7:0]   offer_ready;
   logic [383:0] offer_data;
   logic         req_valid;
@@ -28,6 +29,7 @@ module chan_tb;
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
     .offer_valid      (offer_valid),
+    .offer_next       (offer_next),
     .offer_ready      (offer_ready),
     .offer_data       (offer_data),
     .flash_req_valid  (req_valid),
@@ -54,6 +56,8 @@ module chan_tb;
   int   since_accept [8];
   int   worst_wait;
   bit   traffic [8];
+  bit   elsewhere [8];
+  bit   full_load;
   logic [7:0] handshake;
   int   return_delay [$];
 
@@ -111,14 +115,29 @@ module chan_tb;
   end
 
   // Offers follow the valid/ready rule: a word stays until it is taken.
+  // Each lane models a translator queue. Its head is offered here or to
+  // another channel (elsewhere), and offer_next shows that the entry behind
+  // the head is for this channel. A head elsewhere leaves at random.
   task automatic drive_offers();
     for (int s = 0; s < 8; s++) begin
       if (handshake[s]) begin
         next_seq[s]++;
-        offer_valid[s] = 1'b0;
+        offer_valid[s] = offer_next[s];
+        offer_next[s]  = 1'b0;
+      end else if (elsewhere[s] && (full_load || $urandom_range(0, 2) == 0)) begin
+        elsewhere[s]   = 1'b0;
+        offer_valid[s] = offer_next[s];
+        offer_next[s]  = 1'b0;
       end
-      if (!offer_valid[s] && traffic[s] && $urandom_range(0, 3) != 0) begin
-        offer_valid[s] = 1'b1;
+      if (traffic[s] && !offer_valid[s] && !elsewhere[s]) begin
+        case (full_load ? 1 : $urandom_range(0, 3))
+          0       : ;
+          1       : offer_valid[s] = 1'b1;
+          default : elsewhere[s] = 1'b1;
+        endcase
+      end
+      if (traffic[s] && (offer_valid[s] || elsewhere[s]) && !offer_next[s] && (full_load || $urandom_range(0, 1) == 0)) begin
+        offer_next[s] = 1'b1;
       end
       offer_data[48*s +: 48] = offer_word(s, next_seq[s]);
     end
@@ -170,15 +189,18 @@ module chan_tb;
     worst_wait     = 0;
     rst_sync_n     = 1'b0;
     offer_valid    = '0;
+    offer_next     = '0;
     offer_data     = '0;
     req_credit     = 1'b0;
     flush_done     = 1'b0;
     handshake      = '0;
+    full_load      = 1'b0;
     for (int s = 0; s < 8; s++) begin
       next_seq[s]     = 0;
       expect_seq[s]   = 0;
       since_accept[s] = 0;
       traffic[s]      = 1'b0;
+      elsewhere[s]    = 1'b0;
     end
     repeat (4) @(posedge clk);
     #0.1;
@@ -229,6 +251,24 @@ module chan_tb;
     give_credits(6);
     repeat (4000) step(1'b1);
 
+    // Every lane offers in every cycle, and 63 credits cover the return
+    // delay, so one request must leave in every cycle.
+    full_load = 1'b1;
+    repeat (100) step(1'b1);
+    give_credits(63 - credits);
+    repeat (40) step(1'b1);
+    begin
+      int sent_before;
+      sent_before = sent_total;
+      repeat (400) step(1'b1);
+      $display("chan: %0d requests in 400 cycles at full load", sent_total - sent_before);
+      if (sent_total - sent_before < 400) begin
+        $display("BENCH FAIL full load gave %0d requests in 400 cycles", sent_total - sent_before);
+        errors++;
+      end
+    end
+    full_load = 1'b0;
+
     // Latency of a lone offer with a credit in hand.
     for (int s = 0; s < 8; s++) begin
       traffic[s] = 1'b0;
@@ -243,8 +283,14 @@ module chan_tb;
     offer_valid[5]        = 1'b1;
     offer_data[240 +: 48] = offer_word(5, next_seq[5]);
     @(negedge clk);
+    if (offer_ready[5]) begin
+      $display("BENCH FAIL grant before the offer was seen");
+      errors++;
+    end
+    step(1'b1);
+    @(negedge clk);
     if (!offer_ready[5]) begin
-      $display("BENCH FAIL lone offer not taken at once");
+      $display("BENCH FAIL lone offer not taken in the cycle after it appeared");
       errors++;
     end
     step(1'b1);

@@ -23,6 +23,7 @@ module datapath_reset_tb;
   logic [5:0]     xlate_ack_id;
   logic [2:0]     xlate_ack_chan;
   logic [7:0]     xlate_offer_valid;
+  logic [7:0]     xlate_offer_next;
   logic [47:0]    xlate_offer_data;
 
   logic [7:0]     grant;
@@ -45,6 +46,7 @@ module datapath_reset_tb;
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
     .offer_valid      (8'bx),
+    .offer_next       (8'bx),
     .offer_ready      (chan_offer_ready),
     .offer_data       (384'bx),
     .flash_req_valid  (chan_req_valid),
@@ -69,6 +71,7 @@ module datapath_reset_tb;
     .req_ack_id    (xlate_ack_id),
     .req_ack_chan  (xlate_ack_chan),
     .offer_valid   (xlate_offer_valid),
+    .offer_next    (xlate_offer_next),
     .offer_ready   (8'bx),
     .offer_data    (xlate_offer_data)
   );
@@ -92,7 +95,8 @@ module datapath_reset_tb;
     .NUM_SLICES (8)
   ) u_xbar (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_chan_n      ({8{rst_sync_n}}),
+    .rst_slice_n     ({8{rst_sync_n}}),
     .flash_rsp_valid (8'bx),
     .flash_rsp_tag   (96'bx),
     .flash_rsp_data  (1024'bx),
@@ -137,6 +141,7 @@ module datapath_reset_tb;
     check("top_xlate req_ack_id", 1024'(xlate_ack_id), 6);
     check("top_xlate req_ack_chan", 1024'(xlate_ack_chan), 3);
     check("top_xlate offer_valid", 1024'(xlate_offer_valid), 8);
+    check("top_xlate offer_next", 1024'(xlate_offer_next), 8);
     check("top_rsp_sched flash_rsp_grant", 1024'(grant), 8);
     check("top_rsp_sched flash_rsp_grant_slice", 1024'(grant_slice), 24);
     check("top_xbar beat_valid", 1024'(beat_valid), 8);

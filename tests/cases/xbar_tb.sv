@@ -30,7 +30,8 @@ module xbar_tb;
     .NUM_SLICES (8)
   ) dut (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_chan_n      ({8{rst_sync_n}}),
+    .rst_slice_n     ({8{rst_sync_n}}),
     .flash_rsp_valid (rsp_valid),
     .flash_rsp_tag   (rsp_tag),
     .flash_rsp_data  (rsp_data),

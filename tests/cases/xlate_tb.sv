@@ -19,6 +19,7 @@ module xlate_tb;
   logic [5:0]   ack_id;
   logic [2:0]   ack_chan;
   logic [7:0]   offer_valid;
+  logic [7:0]   offer_next;
   logic [7:0]   offer_ready;
   logic [47:0]  offer_data;
   logic [7:0]   flash_valid;
@@ -41,6 +42,7 @@ module xlate_tb;
     .req_ack_id    (ack_id),
     .req_ack_chan  (ack_chan),
     .offer_valid   (offer_valid),
+    .offer_next    (offer_next),
     .offer_ready   (offer_ready),
     .offer_data    (offer_data)
   );
@@ -55,6 +57,7 @@ module xlate_tb;
       .clk              (clk),
       .rst_sync_n       (rst_sync_n),
       .offer_valid      ({4'd0, offer_valid[c], 3'd0}),
+      .offer_next       ({4'd0, offer_next[c], 3'd0}),
       .offer_ready      (ready_lanes),
       .offer_data       ({192'd0, offer_data, 144'd0}),
       .flash_req_valid  (flash_valid[c]),
