@@ -81,6 +81,15 @@ estimate. DRC was not run at this stage.
      - not run
      - not run
      - core 280,154; 59,479 cells
+   * - T3
+     - top
+     - detailed placement, reset distribution and registered grant
+     - -79.5 (own paths)
+     - -1.84
+     - not repaired
+     - not run
+     - not run
+     - core 280,154; 42,504 logic cells
 
 2. Records
 ==========
@@ -93,7 +102,8 @@ Record                        Subject
 ``top_synth_area.rst``        top synthesis over its cell limit, and the fix
 ``bench_aligned.rst``         aligned workload against the planned figure
 ``slice_groute.rst``          slice global-route congestion (S1g, S2g)
-``top_place.rst``             top placement flooded with repeaters (T1, T2)
+``top_place.rst``             top placement flooded with repeaters, then the
+                              RTL fixes of its long paths (T1 to T3)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

@@ -56,3 +56,30 @@ from the slices are cut during repair only, because the slice's views carry
 the latency of an unbuilt clock tree. Hold was not repaired, and the east
 band holds almost none of the APB, TAP and MBIST logic, which the placer
 pulled into the channels.
+
+5. Follow-up in the RTL (T3)
+============================
+
+The ``clk`` reset synchronizer now feeds 27 kept reset flops, one for each
+group of units, instead of about 7,400 flops. The channel's grant to the
+translators is a register, and each translator shows the channel of its next
+request, so the handshake no longer closes a loop across the die in one
+cycle while a request still reaches ``flash_req_valid`` three cycles after
+the slice port. The crossbar decides a beat's slice at the input port.
+
+=======================================  ===========  ===========
+Figure                                   T2           T3
+=======================================  ===========  ===========
+func WNS, own paths (ps)                 -293.6       -79.5
+func TNS, own paths (ns)                 -62.04       -1.84
+failing endpoints                        1,037        82
+capture WNS (ps)                         -153.9       -79.5
+logic cells                              41,698       42,504
+``window_cycles``                        1037.0       1037.5
+=======================================  ===========  ===========
+
+61 of the 82 endpoints are the wire from a channel's input register to a
+slice's crossbar register, about 520 ps of wire. Near-identical RTL gave
+-33 ps and -206 ps in two placements, because the translator's adder path
+depends on where its offset register lands, so one placement is not yet a
+reliable figure.

@@ -21,8 +21,8 @@ ideal clocks and typical-only SRAM views, so it is an estimate.
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice placed: func +61.8 ps, capture +118.1, bist +61.8, shift +892.3 | S2 | met at placement; no tree, no FF corner |
-| | top placed, own paths: func -294 ps (TNS -62.0 ns), capture -154, shift +8,958 | T2 | missed |
-| window every 1,040 cycles or less (sustained workload) | 1037.0 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
+| | top placed, own paths: func -79.5 ps (TNS -1.84 ns, 82 endpoints), capture -79.5, shift +9,032 | T3 | missed |
+| window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
 | SLVT at most 35% of cells | slice 24.7%, top 21.7% at synthesis | slice-synth, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S2 | met |
 | slice utilization 52% | 48.3% placed | S2 | missed: outline at its minimum for the macro stack, cells half the plan |
@@ -31,7 +31,7 @@ ideal clocks and typical-only SRAM views, so it is an estimate.
 | pins by side; fuse keep-out 40 x 60 um | checked on the placed databases | S2, T2 | met at placement |
 | at most 36 scan chains, slice chains within 2% | 32 slice chains of 513 (0.0%), top 3 x 2,463 and 1 x 610 | S2, T2 | met; not simulated yet |
 | MBIST of 72 macros, March C- | 21,127 cycles in RTL simulation; faults flag exactly their macro | bench `mbist`, `mbist_fault` | RTL only; netlist run open |
-| top size (limit 1.5 x 32,000) | 41,698 logic cells | top-synth | met |
+| top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
 | slice size (limit 1.5 x 48,000) | 11,889 cells | slice-synth | met |
 | testbench, coverage 90% | 12 runs pass; lines 98.9%, branches 95.7% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 26 and 18; top 25 and 20 | `signoff --only mutants` | top one short |
