@@ -108,8 +108,9 @@ The rows of the first review are listed below.
      - Merged into O2.
      - moderate
      - As O2.
-     - MBIST simulation on the final netlist with one stuck bit in one macro
-       flags exactly that macro
+     - Run ``mbist_fault`` (one stuck bit in a window macro of one slice and
+       in the scoreboard macro of another flags exactly those two macros);
+       the same on the final netlist
    * - B1
      - A read mux in the logic column needs about 930 wires through the 12 um
        bus strip, which has about 420 usable tracks.
