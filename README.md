@@ -34,7 +34,7 @@ ideal clocks and typical-only SRAM views, so it is an estimate.
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
 | slice size (limit 1.5 x 48,000) | 11,889 cells | slice-synth | met |
 | testbench, coverage 90% | 12 runs pass; lines 98.9%, branches 95.7% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 26 and 18; top 25 and 20 | `signoff --only mutants` | top one short |
+| mutants (26 of 30, 14 of 20) | slice 26 and 18; top 24 and 20 | `signoff --only mutants` | top two short |
 | static IR drop, modes at FF, DRC, LVS, hand-off views | not run | | open |
 
 ## Documents
