@@ -34,8 +34,25 @@ include flow/top.mk
 # Three groups side by side: own tests, sign-off of the sources, and the
 # flow of both levels. Each group pins its own thread count. The top is
 # synthesized against views of the slice written from its global placement.
+# The groups run as separate makes without a shared job server, because the
+# makes inside signoff and Verilator took its tokens and starved the flow's
+# own sub-makes. Each group's log is printed when all have ended.
+CI_GROUPS := ci-tests ci-signoff ci-flow
+
 ci:
-	$(MAKE) --no-print-directory -j3 -O ci-tests ci-signoff ci-flow
+	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/*.status
+	@for group in $(CI_GROUPS); do \
+	  ( env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory $$group \
+	      > $(BUILD)/ci/$$group.log 2>&1; echo $$? > $(BUILD)/ci/$$group.status ) & \
+	done; wait
+	@status=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "==== $$group"; cat $(BUILD)/ci/$$group.log; \
+	  code=$$(cat $(BUILD)/ci/$$group.status 2>/dev/null || echo missing); \
+	  echo "==== $$group: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 ci-tests: rtl-unit top-unit ctrl-unit xcheck ci-model
 
