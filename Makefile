@@ -23,6 +23,7 @@ include rtl/rtl.mk
 include rtl/top/top.mk
 include rtl/top/ctrl.mk
 include tb/tb.mk
+include tb/netlist.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
