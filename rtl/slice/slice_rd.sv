@@ -44,8 +44,10 @@ module slice_rd (
   logic       read_ok;
   logic       select_valid;
   logic       select_zero;
-  logic       select_window;
-  logic [1:0] select_page;
+  logic       next_window;
+  logic [1:0] next_page;
+  logic [3:0] select_w0;
+  logic [3:0] select_w1;
 
   assign read_window = read_addr[10];
   assign read_page   = read_addr[9:8];
@@ -58,25 +60,37 @@ module slice_rd (
 
   // An MBIST read of a window macro goes through the same chain and output
   // register, where the engine compares it. Core reads are then all errors.
+  assign next_window = bist_sel ? bist_macro[2]   : read_window;
+  assign next_page   = bist_sel ? bist_macro[1:0] : read_page;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      select_valid  <= 1'b0;
-      select_zero   <= 1'b0;
-      select_window <= 1'b0;
-      select_page   <= 2'd0;
-      stat_rd_err   <= 1'b0;
+      select_valid <= 1'b0;
+      select_zero  <= 1'b0;
+      stat_rd_err  <= 1'b0;
     end else begin
       stat_rd_err <= read_valid & ~window_ready[read_window];
       if (bist_sel) begin
-        select_valid  <= bist_read;
-        select_zero   <= 1'b0;
-        select_window <= bist_macro[2];
-        select_page   <= bist_macro[1:0];
+        select_valid <= bist_read;
+        select_zero  <= 1'b0;
       end else begin
-        select_valid  <= read_valid;
-        select_zero   <= ~read_ok;
-        select_window <= read_window;
-        select_page   <= read_page;
+        select_valid <= read_valid;
+        select_zero  <= ~read_ok;
+      end
+    end
+  end
+
+  // Each column has its own one-hot select pair, registered next to its
+  // gates in the pin channel. A shared select reached the far column and
+  // came back through the chain in one cycle, 600 ps over at the slow corner.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      select_w0 <= 4'b0001;
+      select_w1 <= 4'b0000;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        select_w0[p] <= (next_page == p) & ~next_window;
+        select_w1[p] <= (next_page == p) & next_window;
       end
     end
   end
@@ -85,8 +99,9 @@ module slice_rd (
   // Read mux chain
   // ==========================================================================
 
-  // The chain follows the macro columns. Each column picks its window and
-  // merges with the word from the east, and one word crosses each channel.
+  // The chain follows the macro columns. Each column gates its selected
+  // window and merges with the word from the east, and one word crosses each
+  // channel. Exactly one select bit of the eight is set.
   logic [4:0][127:0] column_word;
 
   assign column_word[4] = 128'd0;
@@ -94,8 +109,8 @@ module slice_rd (
   for (genvar p = 3; p >= 0; p--) begin : gen_column
     logic [127:0] window_word;
 
-    assign window_word    = select_window ? mem_rdata[4+p] : mem_rdata[p];
-    assign column_word[p] = (select_page == p) ? window_word : column_word[p+1];
+    assign window_word    = ({128{select_w1[p]}} & mem_rdata[4+p]) | ({128{select_w0[p]}} & mem_rdata[p]);
+    assign column_word[p] = window_word | column_word[p+1];
   end
 
   // ==========================================================================
