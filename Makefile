@@ -11,7 +11,7 @@ SIGNOFF      ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff clean
+.PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff own-checks routed-layout-check clean
 
 all: ci
 
@@ -69,6 +69,39 @@ ci-flow: ci-slice-place check-layout-cases check-timing-cases
 	$(SIGNOFF) run signoff/fse_slice.toml --early $(BUILD)/slice/5_gplace.odb -j 4 --out $(BUILD)/ci/early_slice
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_DB=$(CURDIR)/$(BUILD)/slice/5_gplace.odb
 	$(MAKE) --no-print-directory ci-top
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# The levels are built in order, since the top reads the views of the routed
+# slice. Each sign-off run and each own check is run even when one before it
+# fails, and the target fails at the end if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	$(MAKE) --no-print-directory slice-gds
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-gds
+	@status=0; \
+	for level in fse_slice fse_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final databases and netlists
+own-checks:
+	@status=0; \
+	for check in xcheck netlist-sim flat-timing routed-layout-check; do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "==== $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+routed-layout-check:
+	openroad -python -exit scripts/check_layout.py --level slice --routed $(BUILD)/slice/final.odb
+	openroad -python -exit scripts/check_layout.py --level top --routed $(BUILD)/top/final.odb
 
 clean:
 	rm -rf $(BUILD)/*

@@ -314,17 +314,24 @@ Core at 52% utilization                    30,430
 
 With a height of 1.2 times the width, the core is about 159 um wide and 191 um
 tall. The macro stack needs 2 x 84 um plus a 12 um bus strip, 180 um in all,
-and four macro columns with their 11 um pin channels need about 111 um, so
-with a logic column of 43 um the slice is at least 154 um wide.
+so the slice is at least 150 um wide. Four macro columns with their 14.75 um
+pin channels take 126 um of that width, and the logic column takes the
+remaining 25 um. The channel width is set by routing rather than by cells.
+At its busiest height about 340 nets run upright through a channel, and an
+11 um channel offers about 400 tracks of M3 and M5 after derating, which
+global routing could not use without detours.
 
 In the north-row view, the logic column runs along the west side and the macro
 field lies east of it. The field has two rows of four 256x128 macros, window 1
-above window 0, with page ``p`` in column ``p``. Every macro is placed R0, so
-its pins face west into its pin channel. The channel holds the wrapper's MBIST
-and bypass muxes and one stage of the read mux chain: each channel selects its
-window and merges with the word arriving from the east. Only one 128-bit read
-word and one 128-bit write word therefore cross the bus strip between the
-rows. The 64x28 macro sits in the logic column beside the request logic.
+above window 0, with page ``p`` in column ``p``. Window 1 macros are placed R0
+and window 0 macros MX, so every macro's pins face west into its pin channel
+and the read pins of both rows lie next to the bus strip. The channel holds the wrapper's MBIST
+and bypass muxes and one stage of the read chain: each channel gates its
+selected window with its own registered one-hot select pair and ORs the result
+into the word arriving from the east. Only one 128-bit read word and one
+128-bit write word therefore cross the bus strip between the rows. The select
+registers stand in the channels, because a shared select in the logic column
+reached the far column and came back through the chain in one cycle. The 64x28 macro sits in the logic column beside the request logic.
 
 The ``beat_`` and ``req_`` pins are spread over about 60 um of the west edge,
 centred on the bus strip, in the top's bus order. The ``core_``, ``bist_`` and

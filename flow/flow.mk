@@ -11,7 +11,7 @@ SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-groute slice-timing slice-views \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-gds slice-timing slice-views \
         slice-layout-check slice-picture ci-slice-place check-layout-cases check-timing-cases \
         slice-force
 
@@ -106,12 +106,46 @@ $(SLICE_BUILD)/6_dplace.odb: $(SLICE_BUILD)/5_gplace.odb $(SLICE_BUILD)/stamp/dp
 	$(call slice_stage,dplace)
 	$(call slice_stage,repair_mode,REPAIR_MODE=capture)
 
-$(SLICE_BUILD)/7_groute.odb: $(SLICE_BUILD)/6_dplace.odb $(SLICE_BUILD)/stamp/groute.md5
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_BUILD)/6_dplace.odb $(SLICE_BUILD)/stamp/cts.md5
+	$(call slice_stage,cts)
+
+$(SLICE_BUILD)/8_groute.odb: $(SLICE_BUILD)/7_cts.odb $(SLICE_BUILD)/stamp/groute.md5
 	$(call slice_stage,groute)
+
+$(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_groute.odb $(SLICE_BUILD)/stamp/route.md5
+	$(call slice_stage,route)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/finish.md5
+	$(call slice_stage,finish,FINISH_INPUT=9_route)
+
+# GDS: the platform's cells merged into the routed DEF. The fakerams come
+# with LEF only, so they stream as their abstracts.
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_64x28.lef
+SLICE_GDS_IN := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD) \
+	  --map-files $(wildcard $(ASAP7_DIR)/*map) > $(SLICE_BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fse_slice \
+	  -rd in_def=$(SLICE_BUILD)/final.def -rd in_files="$(SLICE_GDS_IN)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	@if grep -q "ERROR" $(SLICE_BUILD)/logs/gds.log; then grep "ERROR" $(SLICE_BUILD)/logs/gds.log; rm -f $@; exit 1; fi
+
+slice-gds: $(SLICE_BUILD)/final.gds
 
 slice-floorplan: $(SLICE_BUILD)/3_pdn.odb
 slice-place: $(SLICE_BUILD)/6_dplace.odb
-slice-groute: $(SLICE_BUILD)/7_groute.odb
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+slice-groute: $(SLICE_BUILD)/8_groute.odb
+slice-route: $(SLICE_BUILD)/9_route.odb
+slice-final: $(SLICE_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Timing by mode
@@ -176,7 +210,7 @@ check-timing-cases:
 # Views for the top
 # ----------------------------------------------------------------------------
 
-SLICE_VIEW_DB ?= $(SLICE_BUILD)/7_groute.odb
+SLICE_VIEW_DB ?= $(SLICE_BUILD)/final.odb
 
 # One session a corner, so each view keeps its own clock-to-output.
 slice-views: $(SLICE_VIEW_DB) $(SLICE_FLOW)/views.tcl $(SLICE_SDCS)
@@ -206,7 +240,8 @@ check-layout-cases:
 	@status=0; \
 	for case in $(LAYOUT_CASES)/slice/*.def $(LAYOUT_CASES)/top/*.def $(LAYOUT_CASES)/slice/missing.odb; do \
 	  level=$$(basename $$(dirname $$case)); rule=$$(basename $$case | sed 's/\..*//; s/_truncated//; s/_empty//; s/missing/input/'); \
-	  output=$$(openroad -python -exit $(FLOW_ROOT)/scripts/check_layout.py --level $$level $$case 2>&1); code=$$?; \
+	  routed=$$(case $$case in *.routed.def) echo --routed;; esac); \
+	  output=$$(openroad -python -exit $(FLOW_ROOT)/scripts/check_layout.py --level $$level $$routed $$case 2>&1); code=$$?; \
 	  if [ $$rule = pass ]; then \
 	    if [ $$code -eq 0 ] && echo "$$output" | grep -qx "LAYOUT PASS"; then echo "pass  $$level/$$rule"; \
 	    else echo "MISS  $$level/$$rule: should pass"; status=1; fi; \

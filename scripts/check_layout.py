@@ -20,7 +20,7 @@ TARGETS = {
     "slice": {
         "utilization": 52.0,
         "aspect": 1.2,
-        "orient": {"north": "R0", "south": "R0"},
+        "orient": {"north": "R0", "south": "MX"},
         "sides": {"beat_": "W", "req_": "W", "core_": "N", "bist_": "N", "sb_": "N",
                   "stat_": "N", "scan_": "N", "clk": "S", "rst_n": "S"},
         "top_layer": "M5",
@@ -44,6 +44,7 @@ TARGETS = {
 # which add up to six points (the design review, B4).
 PLACED_ALLOWANCE = 6.0
 ROUTED_TOLERANCE = 1.0
+SLVT_LIMIT_PCT = 35.0
 
 PLATFORM_LEFS = [
     "lef/asap7_tech_1x_201209.lef",
@@ -131,6 +132,19 @@ def check_orientation(block, target, report):
         if inst.getOrient() != target[row]:
             wrong.append(f"{inst.getName()} {inst.getOrient()}")
     report.rule("macro_orientation", not wrong, "; ".join(wrong[:5]) or "every block as planned")
+
+
+def check_slvt(block, limit_pct, report):
+    physical = ("FILLER", "DECAP", "TAPCELL")
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical)]
+    if not cells:
+        report.rule("slvt_share", False, "no standard cells to count")
+        return
+    slvt = sum(1 for name in cells if name.endswith("_SL"))
+    value = 100.0 * slvt / len(cells)
+    report.rule("slvt_share", value <= limit_pct,
+                f"{slvt} of {len(cells)} cells SLVT ({value:.1f}%), at most {limit_pct:.0f}%")
 
 
 def pin_side(block, bterm):
@@ -347,6 +361,8 @@ def main():
             check_keepout(block, target["keepout_um"], target["keepout_top_layer"], report)
         check_channels(block, target["channel_um"], report)
         check_chains(block, target, report)
+        if args.routed:
+            check_slvt(block, SLVT_LIMIT_PCT, report)
     except Exception as error:
         report.rule("input", False, f"{type(error).__name__}: {error}")
     print("LAYOUT FAIL" if report.failed else "LAYOUT PASS")

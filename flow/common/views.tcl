@@ -56,8 +56,9 @@ proc read_corner_libraries {{corners {slow fast}}} {
 proc read_flow_constraints {} {
   read_sdc $::env(FLOW_ROOT)/flow/sdc/fse_slice_func.sdc
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk -max 400 [get_ports scan_en]
-  set_input_delay -clock clk -min 0   [get_ports scan_en]
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0   [get_ports scan_en]
 
   # A fanout limit makes repair_design build trees for scan_en and the
   # synchronous reset. Repairing their slew alone chained about 40 buffers

@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict set column_left $page [$box xMin]
+  set macro_width [expr {[$box xMax] - [$box xMin]}]
   if {$window == 0} { set strip_bottom [$box yMax] } else { set strip_top [$box yMin] }
 }
-set channel_width [expr {int(11.0 * $dbu)}]
+set channel_width [expr {[dict get $column_left 1] - [dict get $column_left 0] - $macro_width}]
 
 # ----------------------------------------------------------------------------
 # Shared nets

@@ -70,9 +70,13 @@ set core_margin        0.54
 # The window stack is two macro rows and the 12 um bus strip, with 2 um
 # spare above it so that the slice stays at least 182 um tall. The width
 # holds the logic column and four macro columns, each with its pin channel.
+# About 340 nets run upright through a pin channel at its busiest height.
+# With 11 um channels they met about 400 tracks of M3 and M5 and global
+# routing overflowed by 9,042, so the channels take 14.75 um from the
+# logic column, which needs about 25 um.
 set bus_strip      12.0
-set pin_channel    11.0
-set logic_column   40.0
+set pin_channel    14.75
+set logic_column   25.0
 set stack_height   [expr {2 * $macro_height + $bus_strip + 2 * $core_margin + 2.0}]
 set field_width    [expr {4 * ($macro_width + $pin_channel) + $logic_column + 2 * $core_margin}]
 
@@ -97,7 +101,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Window w, page p sits in row w (window 1 above) and column p (page 0 to
-# the west). The field is flush with the east and south core edges, so no
+# the west). The window 0 row is mirrored, so the read pins of both rows
+# face the bus strip, where each column merges its word into the chain. The field is flush with the east and south core edges, so no
 # sliver rows are left there. Origins sit on the M4 track pitch so that the
 # macro pins line up with the tracks.
 set core_right  [expr {$width - $core_margin}]
@@ -111,7 +116,8 @@ foreach inst $window_macros {
   set y [expr {$core_margin + $window * $row_step}]
   set x [expr {floor($x / 0.048) * 0.048}]
   set y [expr {ceil($y / 0.048) * 0.048}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  set orientation [expr {$window == 0 ? "MX" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 set field_left [expr {$core_right - 4 * $macro_width - 3 * $pin_channel}]
 

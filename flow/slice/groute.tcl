@@ -5,8 +5,9 @@
 source $::env(FLOW_ROOT)/flow/common/views.tcl
 
 set build $::env(SLICE_BUILD)
-read_db $build/6_dplace.odb
+read_db $build/7_cts.odb
 read_corner_libraries
+set ::clock_tree_built 1
 read_flow_constraints
 set_flow_parasitics
 
@@ -14,14 +15,10 @@ set_flow_parasitics
 # Route
 # ----------------------------------------------------------------------------
 
-# With M5 as its top layer the router gives M5 no capacity over the macros,
-# whose LEF blocks only M1 to M4. M6 is therefore listed and given no
-# capacity, so M5 over the macros counts and no wire lands on M6.
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 1.0
 
-set congestion_file $build/reports/7_groute.congestion.rpt
+set congestion_file $build/reports/8_groute.congestion.rpt
 file delete $congestion_file
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $congestion_file -verbose
 
@@ -43,6 +40,7 @@ foreach inst [$block getInsts] {
   set macro_width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
 }
 set columns [lsort -real -unique $columns]
+set channel [expr {[lindex $columns 1] - [lindex $columns 0] - $macro_width}]
 set rows    [lsort -real -index 0 -unique $rows]
 set strip_bottom [lindex $rows 0 1]
 set strip_top    [lindex $rows end 0]
@@ -57,11 +55,11 @@ if {[file exists $congestion_file]} {
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
     set region elsewhere
-    if {$y > $strip_bottom && $y < $strip_top && $x > [lindex $columns 0] - 11.0} {
+    if {$y > $strip_bottom && $y < $strip_top && $x > [lindex $columns 0] - $channel} {
       set region bus_strip
     } elseif {$y > $field_bottom && $y < $field_top} {
       foreach left $columns {
-        if {$x > $left - 11.0 && $x < $left} { set region pin_channels }
+        if {$x > $left - $channel && $x < $left} { set region pin_channels }
       }
     }
     dict incr regions $region
@@ -69,14 +67,35 @@ if {[file exists $congestion_file]} {
   close $report
 }
 
-set summary [open $build/reports/7_groute.overflow w]
+set summary [open $build/reports/8_groute.overflow w]
 dict for {region count} $regions {
   puts $summary [format "%-13s %6d" $region $count]
 }
 close $summary
 puts "congested gcells by region:"
-puts [exec cat $build/reports/7_groute.overflow]
+puts [exec cat $build/reports/8_groute.overflow]
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+# The placement estimate takes one average layer. In the strip the read
+# chain runs on M2 and M4 over 30 um hops, so it is repaired again on the
+# routed wires, and the changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -max_passes 10
+set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use [get_lib_cells {*/*xp*_ASAP7*}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/8_groute.incremental.rpt
 
 estimate_parasitics -global_routing
 report_stage groute
-write_db $build/7_groute.odb
+write_db $build/8_groute.odb

@@ -13,6 +13,15 @@ file mkdir $views
 read_db $::env(VIEW_DB)
 read_corner_libraries $corner
 
+# Clocks are propagated once the tree exists, so the view carries the
+# slice's insertion delay.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+
 # write_timing_model counts the port driving cell into every arc, so the
 # view is written from a copy of the func constraints without it.
 set source [open $::env(FLOW_ROOT)/flow/sdc/fse_slice_func.sdc]
@@ -26,7 +35,10 @@ close $copy
 read_sdc $views/fse_slice_views.sdc
 
 set_flow_parasitics
-if {[grt::have_routes]} {
+set spef [file rootname $::env(VIEW_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -8,16 +8,16 @@ DIEAREA ( 0 0 ) ( 152928 183330 ) ;
 ROW ROW_0 asap7sc7p5t 540 540 N DO 2812 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 540 182520 FS DO 2812 BY 1 STEP 54 0 ;
 COMPONENTS 22 ;
-    - u_mem_w0_p0.u_macro fakeram_256x128 + FIXED ( 52464 576 ) N ;
-    - u_mem_w0_p1.u_macro fakeram_256x128 + FIXED ( 80208 576 ) N ;
-    - u_mem_w0_p2.u_macro fakeram_256x128 + FIXED ( 107952 576 ) N ;
-    - u_mem_w0_p3.u_macro fakeram_256x128 + FIXED ( 135696 576 ) N ;
+    - u_mem_w0_p0.u_macro fakeram_256x128 + FIXED ( 52464 576 ) FS ;
+    - u_mem_w0_p1.u_macro fakeram_256x128 + FIXED ( 80208 576 ) FS ;
+    - u_mem_w0_p2.u_macro fakeram_256x128 + FIXED ( 107952 576 ) FS ;
+    - u_mem_w0_p3.u_macro fakeram_256x128 + FIXED ( 135696 576 ) FS ;
     - u_mem_w1_p0.u_macro fakeram_256x128 + FIXED ( 52464 96576 ) N ;
     - u_mem_w1_p1.u_macro fakeram_256x128 + FIXED ( 80208 96576 ) N ;
     - u_mem_w1_p2.u_macro fakeram_256x128 + FIXED ( 107952 96576 ) N ;
     - u_mem_w1_p3.u_macro fakeram_256x128 + FIXED ( 135696 96576 ) N ;
     - u_mem_sb.u_macro fakeram7_64x28 + FIXED ( 14496 92544 ) N ;
-    - logic_stand_in fakeram7_256x256 + FIXED ( 3024 2160 ) N ;
+    - logic_stand_in fakeram7_256x256 + FIXED ( 3024 2160 ) FS ;
     - chain0_flop0 SDFHx1_ASAP7_75t_L + PLACED ( 37800 120000 ) N ;
     - chain0_flop1 SDFHx1_ASAP7_75t_L + PLACED ( 37800 122160 ) N ;
     - chain0_lockup DLLx1_ASAP7_75t_L + PLACED ( 37800 175000 ) N ;

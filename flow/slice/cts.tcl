@@ -1,0 +1,103 @@
+# ============================================================================
+# cts.tcl  Slice clock tree, then hold and setup repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/common/views.tcl
+
+set build $::env(SLICE_BUILD)
+read_db $build/6_dplace.odb
+read_corner_libraries
+read_flow_constraints
+set_flow_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# A fakeram clock pin loads 25 fF, which the wrapper's ICGx1 drove with a
+# 390 ps slew, and the tree builder then delayed every register by 180 ps to
+# match. Each gate that drives a macro alone becomes an ICGx5 placed beside
+# the macro's clock pin.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $inst} { lappend sinks $iterm }
+    }
+  }
+  if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} continue
+  set pin_box [[lindex $sinks 0] getBBox]
+  $inst swapMaster $strong_gate
+  set x [expr {[$pin_box xMin] - [$strong_gate getWidth] - int(0.5 * $dbu)}]
+  set y [expr {[$pin_box yMin] - [$strong_gate getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr macro_gates
+}
+puts "macro clock gates placed at their pins: $macro_gates"
+if {$macro_gates != 9} {
+  error "expected nine macro clock gates, found $macro_gates"
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers keep the SLVT share for the data paths. The macro clocks are
+# leaves of their own clock gates, so the builder balances them with the
+# registers.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+detailed_placement
+write_db $build/7_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree exists.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency -include_internal_latency > $build/reports/cts.latency.rpt
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Hold and setup repair
+# ----------------------------------------------------------------------------
+
+# Every fakeram input needs 50 ps of hold, or 55 ps with the typical-only
+# derate. The delay cells (HB*xp67) are freed for hold alone, since a BUFx2
+# gives a third of their delay in the same area.
+set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use [get_lib_cells {*/*xp*_ASAP7*}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -setup -setup_margin 10 -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_stage cts
+write_db $build/7_cts.odb
