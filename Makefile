@@ -11,7 +11,7 @@ SIGNOFF      ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff own-checks routed-layout-check clean
+.PHONY: all ci ci-tests ci-model ci-signoff ci-flow signoff own-checks routed-layout-check handoff clean
 
 all: ci
 
@@ -102,6 +102,25 @@ own-checks:
 routed-layout-check:
 	openroad -python -exit scripts/check_layout.py --level slice --routed $(BUILD)/slice/final.odb
 	openroad -python -exit scripts/check_layout.py --level top --routed $(BUILD)/top/final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
+# each level, with the scan chain description traced from the netlists.
+HANDOFF := $(BUILD)/handoff
+
+handoff: scan-sim-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fse_slice $(HANDOFF)/fse_top
+	cp $(BUILD)/slice/final.gds $(BUILD)/slice/final.v $(BUILD)/slice/final.spef \
+	   $(BUILD)/slice/views/fse_slice.lef $(BUILD)/slice/views/fse_slice_*.lib \
+	   flow/sdc/fse_slice_*.sdc $(HANDOFF)/fse_slice/
+	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final.spef \
+	   $(BUILD)/top/views/fse_top.lef $(BUILD)/top/views/fse_top_*.lib \
+	   flow/sdc/fse_top_*.sdc $(HANDOFF)/fse_top/
+	cp $(TOP_SIM_DIR)/fse_top_chains.csv $(TOP_SIM_DIR)/fse_top_chain_cells.csv $(HANDOFF)/fse_top/
+	@ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf $(BUILD)/*

@@ -11,7 +11,7 @@ SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-gds slice-timing slice-views \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-timing slice-views \
         slice-layout-check slice-picture ci-slice-place check-layout-cases check-timing-cases \
         slice-force
 
@@ -115,8 +115,11 @@ $(SLICE_BUILD)/8_groute.odb: $(SLICE_BUILD)/7_cts.odb $(SLICE_BUILD)/stamp/grout
 $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_groute.odb $(SLICE_BUILD)/stamp/route.md5
 	$(call slice_stage,route)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/finish.md5
-	$(call slice_stage,finish,FINISH_INPUT=9_route)
+$(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.md5
+	$(call slice_stage,eco)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
+	$(call slice_stage,finish,FINISH_INPUT=10_eco)
 
 # GDS: the platform's cells merged into the routed DEF. The fakerams come
 # with LEF only, so they stream as their abstracts.
@@ -145,6 +148,7 @@ slice-place: $(SLICE_BUILD)/6_dplace.odb
 slice-cts: $(SLICE_BUILD)/7_cts.odb
 slice-groute: $(SLICE_BUILD)/8_groute.odb
 slice-route: $(SLICE_BUILD)/9_route.odb
+slice-eco: $(SLICE_BUILD)/10_eco.odb
 slice-final: $(SLICE_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ TARGETS = {
         "sides": {"beat_": "W", "req_": "W", "core_": "N", "bist_": "N", "sb_": "N",
                   "stat_": "N", "scan_": "N", "clk": "S", "rst_n": "S"},
         "top_layer": "M5",
-        "channel_um": 12.0,
+        "channel_um": 15.0,          # pin channels, sized by routing; 12 um is the top's
         "chains": 4,
         "balance_pct": 2.0,
     },

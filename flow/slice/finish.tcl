@@ -26,6 +26,15 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
@@ -35,11 +44,3 @@ write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 report_stage final
-
-# ----------------------------------------------------------------------------
-# Outputs
-# ----------------------------------------------------------------------------
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v

@@ -1,4 +1,4 @@
-# The page 0 column sits 3 um further west, leaving a 14 um channel.
+# The page 0 column sits 7 um further west, leaving an 18 um channel.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -8,11 +8,11 @@ DIEAREA ( 0 0 ) ( 152928 183330 ) ;
 ROW ROW_0 asap7sc7p5t 540 540 N DO 2812 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 540 182520 FS DO 2812 BY 1 STEP 54 0 ;
 COMPONENTS 22 ;
-    - u_mem_w0_p0.u_macro fakeram_256x128 + FIXED ( 49440 576 ) FS ;
+    - u_mem_w0_p0.u_macro fakeram_256x128 + FIXED ( 45488 576 ) FS ;
     - u_mem_w0_p1.u_macro fakeram_256x128 + FIXED ( 80208 576 ) FS ;
     - u_mem_w0_p2.u_macro fakeram_256x128 + FIXED ( 107952 576 ) FS ;
     - u_mem_w0_p3.u_macro fakeram_256x128 + FIXED ( 135696 576 ) FS ;
-    - u_mem_w1_p0.u_macro fakeram_256x128 + FIXED ( 49440 96576 ) N ;
+    - u_mem_w1_p0.u_macro fakeram_256x128 + FIXED ( 45488 96576 ) N ;
     - u_mem_w1_p1.u_macro fakeram_256x128 + FIXED ( 80208 96576 ) N ;
     - u_mem_w1_p2.u_macro fakeram_256x128 + FIXED ( 107952 96576 ) N ;
     - u_mem_w1_p3.u_macro fakeram_256x128 + FIXED ( 135696 96576 ) N ;
