@@ -27,6 +27,7 @@ include tb/netlist.mk
 include model/model.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/flat.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing
@@ -116,7 +117,7 @@ handoff: scan-sim-top
 	cp $(BUILD)/slice/final.gds $(BUILD)/slice/final.v $(BUILD)/slice/final.spef \
 	   $(BUILD)/slice/views/fse_slice.lef $(BUILD)/slice/views/fse_slice_*.lib \
 	   flow/sdc/fse_slice_*.sdc $(HANDOFF)/fse_slice/
-	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final.spef \
+	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final_*.spef \
 	   $(BUILD)/top/views/fse_top.lef $(BUILD)/top/views/fse_top_*.lib \
 	   flow/sdc/fse_top_*.sdc $(HANDOFF)/fse_top/
 	cp $(TOP_SIM_DIR)/fse_top_chains.csv $(TOP_SIM_DIR)/fse_top_chain_cells.csv $(HANDOFF)/fse_top/

@@ -25,6 +25,27 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Every cell must drive a load or a port
+set dead {}
+foreach inst [$block getInsts] {
+  set loads 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$outputs > 0 && $loads == 0} {
+    lappend dead [$inst getName]
+  }
+}
+if {[llength $dead] > 0} {
+  error "[llength $dead] cells drive no load, for example [lrange $dead 0 4]"
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
