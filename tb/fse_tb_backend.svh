@@ -62,6 +62,7 @@
   int inject_ungranted      [C];
   int inject_wrong          [C];
   int inject_stale          [C];
+  int answer_idle           [C];
   int expect_drop           [C];
   int expect_stale          [S];
   int expect_read_errors    [S];
@@ -124,6 +125,7 @@
       inject_ungranted[c]    = 0;
       inject_wrong[c]        = 0;
       inject_stale[c]        = 0;
+      answer_idle[c]         = 0;
       expect_drop[c]         = 0;
       for (int s = 0; s < S; s++) begin
         drive_avail[c][s] = 0;
@@ -347,6 +349,10 @@
     owed[c][s]--;
     k = pick_page(c, s);
     pipe_kind[c] = PIPE_IDLE;
+    if (k >= 0 && answer_idle[c] > 0) begin
+      answer_idle[c]--;
+      k = -1;
+    end
     if (k < 0) begin
       idle_answers++;
       owed[c][s]++;

@@ -218,6 +218,135 @@
     if (full_grant_cycles != 200)
       fail($sformatf("matching case: all eight channels granted in only %0d of 200 cycles", full_grant_cycles));
     wait_drain(3000, "matching case");
+
+    // Augmenting paths over two to eight slices, each slice at the head once
+    for (int r = 0; r < S; r++) augmenting_path(r, (r + 2) % 7 + 1, (5 * r + 1) % C);
+
+    // Page ends with the next slice waiting on the channel
+    page_handover(0, 6);
+    page_handover(4, 6);
+    page_handover(0, 2);
+    page_handover(4, 2);
+
+    // Requests that meet idle answers of their own pair
+    request_in_idle(7);
+    request_in_idle(3);
+  endtask
+
+  // Logical page of namespace 0 on channel c
+  function automatic int page_on(input int c, input int k);
+    logic [31:0] offset;
+    offset = ns_offset_history[version_high % HISTORY][0];
+    return 8 * (traffic_base + k) + int'(3'(c) - offset[2:0]);
+  endfunction
+
+  // The head slice wants only the first channel of the path. Each later
+  // slice holds the channel before its own and has a second page waiting on
+  // its own, and the last channel is free. Only the whole path, over
+  // length + 1 slices, gives every channel a slice.
+  task automatic augmenting_path(input int head, input int length, input int first_chan);
+    int    slice_at [S];
+    int    chan_at  [C];
+    bit    offered;
+    int    settle;
+    string what;
+
+    what = $sformatf("path of %0d slices from slice %0d", length + 1, head);
+    for (int j = 0; j < S; j++) begin
+      slice_at[j]                   = (head + j) % S;
+      chan_at[j]                    = (first_chan + j) % C;
+      backend_extra[slice_at[j]][1] = 60;
+    end
+    for (int j = 1; j < S; j++) feed_push(slice_at[j], page_on(j <= length ? chan_at[j - 1] : chan_at[j], 500 + j), 1, 0, 0);
+    feed_push(head, page_on(chan_at[0], 510), 1, 1, 0);
+    for (int j = 1; j <= length; j++) feed_push(slice_at[j], page_on(chan_at[j], 520 + j), 1, 1, 0);
+
+    // Every second page offered
+    offered = 0;
+    for (int k = 0; k < 400 && !offered; k++) begin
+      @(posedge clk);
+      offered = 1;
+      for (int j = 0; j <= length; j++) if (!drive_avail[chan_at[j]][slice_at[j]]) offered = 0;
+    end
+    if (!offered) fail($sformatf("%s: second pages never offered", what));
+
+    // Perfect within 40 cycles, then held
+    settle = -1;
+    for (int k = 0; k < 40 && settle < 0; k++) begin
+      @(posedge clk);
+      if (flash_rsp_grant === 8'hFF) settle = k;
+    end
+    wait_cycles(40 - settle);
+    full_grant_cycles = 0;
+    count_full_grants = 1;
+    wait_cycles(120);
+    count_full_grants = 0;
+    note($sformatf("%s: all eight channels granted %0d cycles after the offer", what, settle));
+    if (settle < 0 || full_grant_cycles != 120)
+      fail($sformatf("%s: all eight channels granted in only %0d of 120 cycles", what, full_grant_cycles));
+    wait_drain(3000, what);
+    for (int s = 0; s < S; s++) backend_extra[s][1] = 0;
+  endtask
+
+  // Two slices on each of four channels, the second page offered while the
+  // first streams. The channel passes to the second slice at the page end
+  // without a lost cycle, so its 512 grants follow in a row.
+  task automatic page_handover(input int first_chan, input int shift);
+    int     granted [C];
+    longint first   [C];
+    longint last    [C];
+    bit     done;
+
+    for (int c = first_chan; c < first_chan + 4; c++) begin
+      backend_extra[(c + shift + 4) % S][0] = 60;
+      feed_push((c + shift) % S, page_on(c, 600 + c), 1, 0, 0);
+      feed_push((c + shift + 4) % S, page_on(c, 610 + c), 1, 0, 0);
+      granted[c] = 0;
+      first[c]   = 0;
+      last[c]    = 0;
+    end
+
+    done = 0;
+    for (int k = 0; k < 1500 && !done; k++) begin
+      @(posedge clk);
+      done = 1;
+      for (int c = first_chan; c < first_chan + 4; c++) begin
+        if (flash_rsp_grant[c] === 1'b1 && granted[c] < 512) begin
+          if (granted[c] == 0) first[c] = cycle;
+          last[c] = cycle;
+          granted[c]++;
+        end
+        if (granted[c] < 512) done = 0;
+      end
+    end
+    for (int c = first_chan; c < first_chan + 4; c++)
+      if (granted[c] != 512 || last[c] - first[c] != 511)
+        fail($sformatf("handover on channel %0d from slice %0d to %0d: %0d grants over %0d cycles, expected 512 in a row",
+                       c, (c + shift) % S, (c + shift + 4) % S, granted[c], last[c] - first[c] + 1));
+    wait_drain(3000, "page handover");
+    for (int s = 0; s < S; s++) backend_extra[s][0] = 0;
+  endtask
+
+  // Slice s streams a page from channel s + shift when a second page of the
+  // same pair is requested, and the back end answers the pair's grants idle
+  // meanwhile. A request, an idle answer and a grant of one pair then meet
+  // in one cycle, and both pages must still arrive whole.
+  task automatic request_in_idle(input int shift);
+    bit streaming;
+
+    for (int s = 0; s < S; s++) feed_push(s, page_on((s + shift) % C, 700 + s), 1, 0, 0);
+    streaming = 0;
+    for (int k = 0; k < 400 && !streaming; k++) begin
+      @(posedge clk);
+      streaming = (flash_rsp_grant === 8'hFF);
+    end
+    if (!streaming) fail("idle answers case: not every channel streams");
+    wait_cycles(20);
+
+    for (int c = 0; c < C; c++) answer_idle[c] = 24;
+    for (int s = 0; s < S; s++) feed_push(s, page_on((s + shift) % C, 710 + s), 1, 1, 0);
+    wait_drain(3000, $sformatf("requests in idle answers, channel s + %0d", shift));
+    for (int c = 0; c < C; c++) if (answer_idle[c] != 0) fail($sformatf("channel %0d: %0d idle answers not given", c, answer_idle[c]));
   endtask
 
   // ==========================================================================
@@ -735,6 +864,26 @@
       feed_push(offset % S, random_range(0, 32'hFFFFF), 1, 1, 7);
       wait_drain(2000, "command after presetn in a namespace transfer");
     end
+
+    // scan_mode with rst_n high bypasses the reset synchronizers to rst_n, so
+    // no state is lost, and the macros are not accessed meanwhile
+    for (int s = 0; s < S; s++) begin
+      auto_read[s] = 0;
+      feed_push(s, random_range(0, 32'hFFFFF), 4, 0, random_range(0, 15));
+    end
+    for (int s = 0; s < S; s++) wait_window(s, 0, 3000);
+    wait_cycles(10);
+    scan_mode = 1'b1;
+    wait_cycles(30);
+    scan_mode = 1'b0;
+    wait_cycles(10);
+    for (int s = 0; s < S; s++) begin
+      int id;
+      id           = window_cmd(s, 0, CMD_READY);
+      auto_read[s] = 1;
+      if (id >= 0) ready_q[s].push_back(id);
+    end
+    wait_drain(3000, "windows kept through scan_mode");
     check_counters();
   endtask
 
@@ -997,6 +1146,27 @@
     wait_cycles(260);
   endtask
 
+  // clk stops after the first snapshot and six more read errors of slice 2,
+  // before the clk side sees the request fall, as with a clk much slower
+  // than pclk. The snapshot of a SNAP write made meanwhile must hold all six.
+  task automatic snap_clk_held();
+    logic [31:0] data;
+
+    apb_write(A_SNAP, 32'h1);
+    #18.0;
+    for (int k = 0; k < 6; k++) rd_list[2].push_back(random_range(0, 2047) | (READ_ZERO << 12));
+    wait_cycles(14);
+    clk_held = 1;
+    apb_write(A_SNAP, 32'h1);
+    repeat (10) @(posedge pclk);
+    clk_held = 0;
+    apb_poll(A_STATUS, 32'h2, 32'h0, 200, "snapshot with clk held");
+    apb_read(A_SLICE_ERR + 12'h8, data);
+    if (int'(data[23:16]) != expect_read_errors[2])
+      fail($sformatf("snapshot after a SNAP write with clk held: %0d read errors of slice 2, expected %0d",
+                     data[23:16], expect_read_errors[2]));
+  endtask
+
   task automatic test_regs();
     logic [31:0]  data;
     logic [127:0] out;
@@ -1072,6 +1242,7 @@
     sb_sweep(2'b00, 3);
     sb_last_slot();
     snap_twice();
+    snap_clk_held();
 
     // TAP: IDCODE after Test-Logic-Reset, IDCODE, BYPASS and unused codes
     tap_reset();

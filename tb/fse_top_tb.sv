@@ -146,12 +146,17 @@ module fse_top_tb;
 
   real period_ns;
   bit  tck_run;
+  bit  clk_held = 1'b0;
 
+  // clk_held stops clk low after its next falling edge.
   initial begin
     period_ns = 0.8888;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_held) clk = ~clk;
+    end
   end
 
   // pclk and tck start at odd offsets so that no edge lines up with clk.
