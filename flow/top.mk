@@ -8,6 +8,13 @@ TOP_BUILD    ?= $(PROJECT_ROOT)/build/top
 SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/slice/views
 TOP_THREADS  ?= 4
 
+# Latency from a slice's clk pin to its registers, in ps. Empty reads it
+# from the slice's slow Liberty view.
+SLICE_CLOCK_LATENCY ?=
+
+# Detailed routing starts only at or below this global-route overflow
+TOP_MAX_OVERFLOW ?= 1000
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out of mapping.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -22,6 +29,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_OPENROAD = cd $(PROJECT_ROOT) && \
                env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) \
+                   SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) TOP_MAX_OVERFLOW=$(TOP_MAX_OVERFLOW) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -30,7 +38,8 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early ci-top top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-eco top-final top-gds \
+        top-report top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -67,27 +76,100 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PROJECT_ROOT)/flow/top/place.
 	$(call top_stage,place,4_place)
 
 # ----------------------------------------------------------------------------
-# Placed timing per mode
+# Clock tree
 # ----------------------------------------------------------------------------
 
-# One session a mode, since a session holds one set of constraints. The four
-# can run together (make -j4 top-report) within the thread budget.
-TOP_MODES := func shift capture bist
+top-cts: $(TOP_BUILD)/5_cts.odb
 
-top-report: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/4_place_$(mode).rpt)
+$(TOP_BUILD)/5_1_tree.odb: $(TOP_BUILD)/4_place.odb $(PROJECT_ROOT)/flow/top/cts.tcl \
+                           $(PROJECT_ROOT)/flow/top/clock_report.tcl $(SLICE_VIEWS)/fse_slice_SS.lib
+	$(call top_stage,cts,5_1_tree)
 
-$(TOP_BUILD)/reports/4_place_%.rpt: $(TOP_BUILD)/4_place.odb $(PROJECT_ROOT)/flow/sdc/fse_top_%.sdc \
-                                    $(PROJECT_ROOT)/flow/top/report_modes.tcl
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_1_tree.odb $(PROJECT_ROOT)/flow/top/cts_repair.tcl \
+                        $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc $(SLICE_VIEWS)/fse_slice_FF.lib
+	$(call top_stage,cts_repair,5_cts)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+top-groute: $(TOP_BUILD)/6_groute.odb
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(PROJECT_ROOT)/flow/top/groute.tcl
+	mkdir -p $(TOP_BUILD)/reports
+	$(call top_stage,groute,6_groute)
+
+top-droute: $(TOP_BUILD)/7_route.odb
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/droute.tcl
+	$(call top_stage,droute,7_route)
+
+# ----------------------------------------------------------------------------
+# ECO and hand-off
+# ----------------------------------------------------------------------------
+
+top-eco:   $(TOP_BUILD)/8_eco.odb
+top-final: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(PROJECT_ROOT)/flow/top/eco.tcl \
+                        $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
+	$(call top_stage,eco,8_eco)
+
+# Also writes final.def, final.v and final_SS.spef, final_FF.spef
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb $(PROJECT_ROOT)/flow/top/final.tcl
+	$(call top_stage,final,final)
+
+# The slice's GDS is merged once it exists. Until then the slice is
+# streamed as its abstract.
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS  ?= $(PROJECT_ROOT)/build/slice/final.gds
+TOP_LEFS   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(SLICE_VIEWS)/fse_slice.lef
+TOP_GDS    := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PROJECT_ROOT)/flow/top/gds.py $(wildcard $(SLICE_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	cd $(TOP_BUILD) && klayout -zz -rd tech_file=klayout.lyt -rd in_def=final.def \
+	  -rd gds_files="$(TOP_GDS)" -rd slice_gds="$(wildcard $(SLICE_GDS))" -rd out_file=final.gds \
+	  -r $(PROJECT_ROOT)/flow/top/gds.py > final_gds.log 2>&1 || { tail -20 final_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing per mode and corner
+# ----------------------------------------------------------------------------
+
+# One session a mode and corner, since a session holds one set of
+# constraints and the slice views are read one corner at a time. All eight
+# can run together (make -j8 top-report) within the thread budget.
+# TOP_STAGE names the database: 4_place, 5_cts, 6_groute, 7_route, 8_eco
+# or final.
+TOP_MODES   := func shift capture bist
+TOP_CORNERS := SS FF
+TOP_STAGE   ?= 4_place
+
+top-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_STAGE)_$(mode)_$(corner).rpt))
+
+$(TOP_BUILD)/reports/$(TOP_STAGE)_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT_ROOT)/flow/top/report_modes.tcl \
+                                         $(PROJECT_ROOT)/flow/top/clock_report.tcl \
+                                         $(wildcard $(PROJECT_ROOT)/flow/sdc/fse_top_*.sdc)
 	mkdir -p $(dir $@)
-	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_MODE=$* TOP_STAGE=4_place \
+	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) \
+	  TOP_STAGE=$(TOP_STAGE) TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -no_splash -threads 1 -exit flow/top/report_modes.tcl > $@ 2>&1
+	  openroad -no_init -no_splash -threads 1 -exit flow/top/report_modes.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
 
-top-image: $(TOP_BUILD)/4_place.png
+# TOP_IMAGE=congestion draws the placement's routing demand instead
+TOP_IMAGE     ?=
+TOP_IMAGE_PNG := $(TOP_BUILD)/$(TOP_STAGE)$(if $(TOP_IMAGE),_$(TOP_IMAGE)).png
 
-$(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb $(PROJECT_ROOT)/flow/top/image.tcl
-	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) TOP_STAGE=4_place QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads 1 -exit flow/top/image.tcl > $(TOP_BUILD)/4_place_image.log 2>&1
+top-image: $(TOP_IMAGE_PNG)
+
+$(TOP_IMAGE_PNG): $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT_ROOT)/flow/top/image.tcl
+	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) TOP_STAGE=$(TOP_STAGE) TOP_IMAGE=$(TOP_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit flow/top/image.tcl > $(basename $@)_image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Early sign-off
@@ -116,4 +198,5 @@ ci-top: $(TOP_BUILD)/synth/fse_top.v
 	grep -q '^SIGNOFF PARTIAL ' $(TOP_BUILD)/ci_early.log
 
 top-clean:
-	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log \
+	  $(TOP_BUILD)/final.* $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.png $(TOP_BUILD)/klayout.lyt

@@ -21,8 +21,8 @@ set block [ord::get_db_block]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Every size below is snapped to the row (0.27 um) or site (0.054 um) grid,
-# so slice edges and row ends coincide.
+# Every size below is snapped to the row (0.27 um) or site (0.054 um) grid.
+# The slices are then moved onto the routing tracks, by less than a track.
 proc snap {value step} {
   return [expr {round(floor($value / $step + 1e-6)) * $step}]
 }
@@ -44,9 +44,15 @@ set channel_x   [snap [expr {12.0 - ($slice_span_x - $slice_width)}] $site_width
 set channel_y   [snap [expr {12.0 - ($slice_span_y - $slice_height)}] $row_height]
 set edge_margin [snap 4.0 $row_height]
 
-set pitch_x    [expr {$slice_span_x + $channel_x}]
-set die_width  [expr {$west_band + 3 * $pitch_x + $slice_span_x + $east_band}]
-set die_height [expr {2 * $edge_margin + 2 * $slice_span_y + $channel_y}]
+# The slice's pins lie on its own M4 and M5 tracks, and a pin that misses
+# the top's tracks has no access point (DRT-0073). The column pitch is
+# therefore a whole number of M5 tracks, and the die keeps one track pitch
+# spare for the shift that puts the first column on track.
+set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+set pitch_x     [expr {$track_pitch * floor(($slice_width + $channel_x) / $track_pitch + 1e-6)}]
+set channel_x   [expr {$pitch_x - $slice_width}]
+set die_width   [expr {$west_band + 3 * $pitch_x + $slice_span_x + $east_band + $track_pitch}]
+set die_height  [expr {2 * $edge_margin + 2 * $slice_span_y + $channel_y}]
 
 # The rows stop two rows short of the die edge, so the outer rails lie
 # wholly inside it.
@@ -69,6 +75,44 @@ puts [format "outline %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_heig
 # and its clock pins to the middle channel.
 set south_y $edge_margin
 set north_y [expr {$edge_margin + $slice_span_y + $channel_y}]
+
+# Each position moves to the next one that puts the slice's first M4 pin on
+# an M4 track and its first M5 pin on an M5 track. The west column moves
+# east and the south row north, the north row south, so no channel grows.
+set tech [ord::get_db_tech]
+foreach layer {M4 M5} {
+  set pin_box($layer) ""
+  foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_box($layer) eq "" && [[$box getTechLayer] getName] eq $layer} {
+          set pin_box($layer) $box
+        }
+      }
+    }
+  }
+  if {$pin_box($layer) eq ""} {
+    error "fse_slice has no pin on $layer"
+  }
+}
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] track_x0 - track_dx
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_y0 - track_dy
+set pin_x [expr {([$pin_box(M5) xMin] + [$pin_box(M5) xMax]) / 2}]
+set pin_y [expr {([$pin_box(M4) yMin] + [$pin_box(M4) yMax]) / 2}]
+
+# The distance in dbu from an origin to the next one on track, upwards
+proc to_track {origin pin track step} {
+  set offset [expr {($origin + $pin - $track) % $step}]
+  return [expr {$offset == 0 ? 0 : $step - $offset}]
+}
+
+set west_dbu  [ord::microns_to_dbu $west_band]
+set south_dbu [ord::microns_to_dbu $south_y]
+set north_dbu [ord::microns_to_dbu $north_y]
+set height    [$slice_master getHeight]
+set west_band [ord::dbu_to_microns [expr {$west_dbu + [to_track $west_dbu $pin_x $track_x0 $track_dx]}]]
+set south_y   [ord::dbu_to_microns [expr {$south_dbu + [to_track $south_dbu [expr {$height - $pin_y}] $track_y0 $track_dy]}]]
+set north_y   [ord::dbu_to_microns [expr {$north_dbu - ($track_dy - [to_track $north_dbu $pin_y $track_y0 $track_dy]) % $track_dy}]]
 
 set slices {}
 foreach inst [$block getInsts] {

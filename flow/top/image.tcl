@@ -1,27 +1,61 @@
 # ============================================================================
-# image.tcl  Placement picture of a top database
+# image.tcl  Layout or congestion picture of a top database
 # ============================================================================
 
 set top_build $::env(TOP_BUILD)
 set stage     $::env(TOP_STAGE)
+set view      layout
+if {[info exists ::env(TOP_IMAGE)] && $::env(TOP_IMAGE) ne ""} {
+  set view $::env(TOP_IMAGE)
+}
 
 read_db $top_build/$stage.odb
 
-# Supply and signal wiring is hidden, so the cells in the bands and
-# channels, the slices, the keep-out and the pins remain.
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Supply wiring and the supply-only layers are hidden in every picture. A
+# placed database also hides its signal wiring, so the cells in the bands
+# and channels, the slices, the keep-out and the pins remain.
 set hidden {
-  "Shape Types/Routing/*"
   "Nets/Power"
   "Nets/Ground"
-  "Layers/M6"
-  "Layers/M7"
   "Layers/M8"
   "Layers/M9"
 }
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  lappend hidden "Shape Types/Routing/*" "Layers/M6" "Layers/M7"
+}
+set shown {"Misc/Detailed view"}
+set resolution 0.25
+set image $top_build/$stage.png
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# The placement's routing demand (RUDY) alone, over an empty outline
+if {$view eq "congestion"} {
+  set hidden {"Nets/*" "Layers/*" "Shape Types/*" "Instances/StdCells/*" "Tracks/*"}
+  set shown {"Heat Maps/Estimated Congestion (RUDY)"}
+  set resolution 2.0
+  set image $top_build/${stage}_congestion.png
+}
+
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-lappend options -display_option [list "Misc/Detailed view" true]
+foreach control $shown {
+  lappend options -display_option [list $control true]
+}
 
-save_image -resolution 0.25 {*}$options $top_build/$stage.png
+save_image -resolution $resolution {*}$options $image

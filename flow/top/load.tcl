@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl  Slow-corner Liberty for the top stages
+# load.tcl  Liberty of the top stages, one corner or two
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -7,15 +7,88 @@ set top_build    $::env(TOP_BUILD)
 set slice_views  $::env(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Liberty, slow corner
+# Corners
 # ----------------------------------------------------------------------------
 
-# The placement stages time the slow corner alone. The fast corner enters
-# with hold repair after the clock tree.
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_*.lib*] 0]
+# A report session times the one corner that TOP_CORNER names (SS when
+# unset). A stage that repairs hold sets top_corners to {SS FF} before it
+# sources this file.
+if {![info exists top_corners]} {
+  set top_corners SS
+  if {[info exists ::env(TOP_CORNER)] && $::env(TOP_CORNER) ne ""} {
+    set top_corners $::env(TOP_CORNER)
   }
 }
-read_liberty $slice_views/fse_slice_SS.lib
+if {[llength $top_corners] > 1} {
+  define_corners {*}$top_corners
+}
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+# The file dates are those of the platform's own lists. The FF SIMPLE RVT
+# file is a later release whose XOR and half-adder arcs differ from SS
+# (STA-1111), which matters only to a session with both corners.
+set liberty_groups {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz
+                    SIMPLE_%_211120.lib.gz SEQ_%_220123.lib}
+
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach corner $top_corners {
+  set corner_option {}
+  if {[llength $top_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach group $liberty_groups {
+      set name [string map [list % ${vt}_${corner}_nldm] $group]
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  read_liberty {*}$corner_option $slice_views/fse_slice_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Slice clock latency
+# ----------------------------------------------------------------------------
+
+# The latency from a slice's clk pin to its registers, in ps, which the
+# top's own registers must match. It is the mean of the view's shortest and
+# longest clock tree path. SLICE_CLOCK_LATENCY overrides it at every corner.
+#
+# A view written with an ideal clock reports the tree but leaves it out of
+# its clock-to-output arcs, so its shortest arc is faster than the tree.
+# Such a view is refused unless the override is given, because balancing
+# the top to its tree would skew every boundary path by that tree.
+proc slice_clock_latency {corner} {
+  if {[info exists ::env(SLICE_CLOCK_LATENCY)] && $::env(SLICE_CLOCK_LATENCY) ne ""} {
+    return $::env(SLICE_CLOCK_LATENCY)
+  }
+
+  set path $::slice_views/fse_slice_$corner.lib
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)}]
+    if {![regexp $pattern $text -> tree($side)]} {
+      error "$path: no ${side}_clock_tree_path arc on the clock pin"
+    }
+  }
+
+  set pattern {timing_type : rising_edge;\s*cell_rise\([^)]*\) \{\s*index_1\([^)]*\);\s*values\("([-0-9.eE+]+)}
+  set arcs [regexp -all -inline $pattern $text]
+  if {[llength $arcs] == 0} {
+    error "$path: no clock-to-output arc"
+  }
+  set fastest Inf
+  foreach {match value} $arcs {
+    set fastest [expr {min($fastest, $value)}]
+  }
+  if {$fastest < $tree(min)} {
+    error [format "%s: clock-to-output from %.1f ps, below the shortest tree path of %.1f ps. The view was written with an ideal clock; give SLICE_CLOCK_LATENCY." $path $fastest $tree(min)]
+  }
+  return [expr {($tree(min) + $tree(max)) / 2.0}]
+}

@@ -20,11 +20,39 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The middle channel filled to 51% with crossbar and repair cells, and its
+# wires then overflowed onto M6 over the slices on both sides (global route
+# overflow 1.1 million). A partial blockage holds the channel to 40% during
+# global placement, and the cells go to the vertical channels instead. It
+# is removed before legalization, which would treat it as a hard one.
+set south_top    0
+set north_bottom [[$block getDieArea] yMax]
+set slice_spans  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fse_slice"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+  lappend slice_spans [list [$box xMin] [$box xMax]]
+}
+set channel_blockages {}
+foreach span [lsort -unique $slice_spans] {
+  set blockage [odb::dbBlockage_create $block [lindex $span 0] $south_top [lindex $span 1] $north_bottom]
+  $blockage setMaxDensity 40
+  lappend channel_blockages $blockage
+}
+
 # The free area is the bands and channels, about a sixth of the core. With
 # 256 bins a side the placer diverged near an overflow of 0.24 and left
 # 4,900 cells over the slices. At 128 bins it converges to 0.10. Timing-driven
 # mode is left off, since the repair below does that work once.
 global_placement -density 0.65 -bin_grid_count 128
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 write_db $top_build/4_1_global.odb
 
 # ----------------------------------------------------------------------------

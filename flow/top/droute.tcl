@@ -1,0 +1,60 @@
+# ============================================================================
+# droute.tcl  Detailed route, antenna check and filler cells
+# ============================================================================
+
+set top_build $::env(TOP_BUILD)
+
+read_db $top_build/6_groute.odb
+set platform_dir $::env(PLATFORM_DIR)
+
+if {![grt::have_routes]} {
+  error "6_groute.odb holds no global routes"
+}
+
+# Detailed routing of a congested global route runs for hours and ends in
+# thousands of violations, so it starts only when the last congestion
+# report of the global route stage shows at most TOP_MAX_OVERFLOW.
+set handle [open $top_build/6_groute.log]
+set text [read $handle]
+close $handle
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+if {[llength $totals] == 0} {
+  error "6_groute.log holds no congestion report"
+}
+set overflow [lindex $totals end]
+puts "global route overflow $overflow, limit $::env(TOP_MAX_OVERFLOW)"
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  error "global route overflow $overflow is above $::env(TOP_MAX_OVERFLOW)"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $top_build/reports/7_route_drc.rpt \
+  -output_maze          $top_build/reports/7_route_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose              1
+
+# The kit's LEF has no antenna rules, so this finds nothing to check
+check_antennas -report_file $top_build/reports/7_route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+# Decap first, largest to smallest, then plain filler for the last gaps
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+report_design_area
+write_db $top_build/7_route.odb

@@ -1,0 +1,82 @@
+# ============================================================================
+# groute.tcl  Global route and repair on routed parasitics
+# ============================================================================
+
+set top_build $::env(TOP_BUILD)
+set top_corners {SS FF}
+
+read_db $top_build/5_cts.odb
+source flow/top/load.tcl
+source $platform_dir/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/fse_top_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
+
+# The slice views give their inputs no slew limit, so a net from one buffer
+# to four slices reached 2.3 ns at the far pins unrepaired. The limit of
+# the kit's own cells (320 ps) is applied to every pin for repair.
+set_max_transition 320 [current_design]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply mesh. Over the slices M6 and M7 are the
+# only routing layers, and their supply straps are already blockages, so
+# they keep their full capacity. The lower layers keep the platform's 25%.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Each rip-up pass over the congested channels took one to three minutes,
+# so the route stops after a few and reports what overflow is left.
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -verbose \
+  -congestion_report_file $top_build/reports/6_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+puts "after global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $top_build/reports/6_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $top_build/reports/6_groute_congestion_timing.rpt
+
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# The kit's LEF has no antenna rules, so this finds nothing to check
+check_antennas -report_file $top_build/reports/6_groute_antennas.rpt
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db $top_build/6_groute.odb
