@@ -33,7 +33,7 @@ SLICE_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) \
 $(SLICE_BUILD)/stamp/rtl.md5: $(SLICE_RTL) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/synth.md5: $(SLICE_FLOW)/config.mk $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/synth.md5: $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/synth_keep.tcl $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 $(SLICE_BUILD)/stamp/netlist.md5: $(SLICE_BUILD)/synth/fse_slice.v slice-force

@@ -44,4 +44,5 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
 export SYNTH_HIERARCHICAL     = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/slice/synth_keep.tcl
 export SKIP_REPORT_METRICS    = 1

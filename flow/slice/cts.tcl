@@ -54,9 +54,13 @@ detailed_placement
 # LVT buffers keep the SLVT share for the data paths. The macro clocks are
 # leaves of their own clock gates, so the builder balances them with the
 # registers.
+# The root nets' double-spacing rule did not fit through the pin channels.
+# Global route dropped it net by net, each time after another 20 rounds of
+# rip-up, so the tree is built without it.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
+  -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
@@ -84,15 +88,13 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # Hold and setup repair
 # ----------------------------------------------------------------------------
 
-# Every fakeram input needs 50 ps of hold, or 55 ps with the typical-only
-# derate. The delay cells (HB*xp67) are freed for hold alone, since a BUFx2
-# gives a third of their delay in the same area.
-set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
-set_dont_use [get_lib_cells {*/*xp*_ASAP7*}]
+# Setup first, since its resizing undid part of the hold repair. Every
+# fakeram input needs 50 ps of hold, or 55 ps with the typical-only derate.
+# The delay cells (HB*xp67) are freed for hold alone, since a BUFx2 gives a
+# third of their delay in the same area.
+repair_timing -setup -setup_margin 10 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -setup -setup_margin 10 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,26 +25,48 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Every cell must drive a load or a port
-set dead {}
-foreach inst [$block getInsts] {
-  set loads 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    incr outputs
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+# Dead cells
+# The kept chain wires of synth_keep.tcl end ABC's cones at each column, but
+# ABC also leaves a driver on each kept wire that it did not use. Cells that
+# drive no load or port are removed until none is left.
+proc dead_cells {block} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set loads 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$outputs > 0 && $loads == 0 && ![[$inst getMaster] isBlock]} {
+      lappend dead $inst
     }
   }
-  if {$outputs > 0 && $loads == 0} {
-    lappend dead [$inst getName]
+  return $dead
+}
+set removed 0
+while {[llength [set dead [dead_cells $block]]] > 0} {
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
   }
 }
-if {[llength $dead] > 0} {
-  error "[llength $dead] cells drive no load, for example [lrange $dead 0 4]"
-}
+puts "dead cells removed: $removed"
 
 # ----------------------------------------------------------------------------
 # Outline
