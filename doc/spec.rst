@@ -376,16 +376,16 @@ scaling with the count. Eight comes nearest to the planned 208,000 cells, so
 ``NUM_SLICES`` stays 8, and the planned size is corrected to the figures
 below.
 
-=========================================  ============  ============
-Item                                       Plan          Measured
-=========================================  ============  ============
-slice cells (ORFS synthesis)               24,000        11,889
-top cells of its own (logic cells)         16,000        41,698
-top cells with buffers and ties            16,000        47,288
-design cells (8 slices and the top)        208,000       about 142,400
-slice outline (um)                         159 x 191     152.9 x 183.3
-top outline (um)                           780 x 400     725.6 x 386.1
-=========================================  ============  ============
+============================================  ==========  ============
+Item                                          Plan        Measured
+============================================  ==========  ============
+slice cells (ORFS synthesis, no dead cells)   24,000      11,201
+top cells of its own (logic cells)            16,000      41,698
+top cells with buffers and ties               16,000      47,288
+design cells (8 slices and the top)           208,000     about 137,000
+slice outline (um)                            159 x 191   152.9 x 183.3
+top outline (um)                              780 x 400   725.5 x 386.1
+============================================  ==========  ============
 
 The slice outline keeps the macro stack's 182 um or more, so with fewer cells
 the routed utilization is expected below 52% (48.3% placed). The top outline

@@ -91,6 +91,35 @@ estimate. DRC was not run at this stage.
      - not run
      - core 280,154; 42,504 logic cells
 
+   * - S3
+     - slice
+     - global route with repair, no tree (experiments B to D; B also
+       routed in detail)
+     - +11.0 (D)
+     - not read
+     - not read
+     - 4 (D)
+     - 0 (B, routed)
+     - core 27,674
+   * - S4
+     - slice
+     - clock tree, then global route without repair
+     - -291.8
+     - -32.8
+     - -246.5
+     - 113
+     - not run
+     - cells and macros 13,405
+   * - T4
+     - top
+     - clock tree, then global route (5 passes)
+     - -325.0 (tree, placement estimate)
+     - -46.90
+     - +9.1
+     - 238,394
+     - not run
+     - 725.538 x 386.1 um
+
 2. Records
 ==========
 
@@ -104,6 +133,10 @@ Record                        Subject
 ``slice_groute.rst``          slice global-route congestion (S1g, S2g)
 ``top_place.rst``             top placement flooded with repeaters, then the
                               RTL fixes of its long paths (T1 to T3)
+``slice_route.rst``           slice pin channels, read chain and routing
+                              (S3, S4)
+``top_route.rst``             top clock trunk, band trees and the crossbar's
+                              global-route overflow (T4)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

@@ -80,8 +80,61 @@ check found no net or pin violation. The M6 setting that ``slice_groute.rst``
 introduced is no longer needed, and was dropped, because its guides put a
 few nets on M6, which the detailed router refuses (DRT-0155).
 
-4. Open Items
+4. Main Flow With the Tree
+==========================
+
+The main flow took the configuration of run D through the clock tree
+(``cts.tcl``). Four faults followed, each found on its own run.
+
+* The macro clock pins load 25 fF. The wrapper's ICGx1 drove them with a
+  390 ps slew, and the tree builder delayed every register by 180 ps with a
+  chain of 12 buffers to match. The stage now swaps each macro's gate to an
+  ICGx5 placed at the macro's clock pin. Latency at SS fell from 196 to
+  451 ps to 275 to 298 ps at the registers and macros alike.
+* The root nets' double-spacing rule made global route drop it net by net,
+  each time after another 20 rounds of rip-up (GRT-0273, over 40 minutes).
+  The tree is now built with ``-apply_ndr none``.
+* Without the kept read-chain wires of ``synth_keep.tcl``, ABC merged the
+  columns' gating into wide cells fed from several channels, and global
+  route overflowed by 50,077. The keep attributes stay, and the 768 drivers
+  that ABC leaves on unused kept wires are removed at the floorplan.
+* Mirrored about its 84 um height, a window 0 macro's pins lie half an M4
+  pitch off the tracks, which the global router does not see. The detailed
+  router stopped on them:
+
+  .. code-block:: text
+
+     [ERROR DRT-0255] Maze Route cannot find path of net u_mem_w0_p0.macro_clk
+     in worker of routeBox ( 39900 0 ) ( 43890 3990 ).
+
+  The mirrored row now sits 24 nm higher, which puts its pins on track.
+
+Repair on global-route parasitics, followed by an incremental route of the
+changed nets, ran for over an hour without ending, and a full second route
+after the repair left WNS at -920.6 ps. Repair at that stage was therefore
+dropped, and the remaining misses go to the ECO stage (``eco.tcl``) on
+extracted parasitics.
+
+The table gives the main flow's figures at SS (ps; hold at the worse corner
+of the session).
+
+==================================  ==========  ==========
+Figure                              Value       Stage
+==================================  ==========  ==========
+setup WNS, placement estimate       +10.9       7_cts
+hold WNS, placement estimate        +8.0        7_cts
+global-route overflow               113         8_groute
+setup WNS, global route             -291.8      8_groute
+hold WNS, global route              -246.5      8_groute
+==================================  ==========  ==========
+
+The hold figure at global route is the scoreboard macro, whose clock the
+estimate put 340 ps after the registers. Its 67 pins on a 6 um edge crowd
+the gcells around it.
+
+5. Open Items
 =============
 
-Runs B to D have no clock tree. The figures of the main flow, with the tree,
-are in the run table.
+The detailed route of the main flow with the tree, the ECO and the final
+database are listed in the run table once made. Runs B to D have no clock
+tree.

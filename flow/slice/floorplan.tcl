@@ -160,6 +160,13 @@ foreach inst $window_macros {
   set x [expr {floor($x / 0.048) * 0.048}]
   set y [expr {ceil($y / 0.048) * 0.048}]
   set orientation [expr {$window == 0 ? "MX" : "R0"}]
+
+  # Mirrored about its 84 um height, a macro's pins land half an M4 pitch
+  # off the tracks, and the router found no path to them (DRT-0255), so the
+  # mirrored row moves up by that half pitch.
+  if {$orientation eq "MX"} {
+    set y [expr {$y + 0.024}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 set field_left [expr {$core_right - 4 * $macro_width - 3 * $pin_channel}]

@@ -76,26 +76,12 @@ puts "congested gcells by region:"
 puts [exec cat $build/reports/8_groute.overflow]
 
 # ----------------------------------------------------------------------------
-# Repair on routed wires
+# Timing on routed wires
 # ----------------------------------------------------------------------------
 
-# The placement estimate takes one average layer. In the strip the read
-# chain runs on M2 and M4 over 30 um hops, so it is repaired again on the
-# routed wires, and the changed nets are routed again incrementally.
-estimate_parasitics -global_routing
-report_stage groute_before_repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -max_passes 10
-set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
-set_dont_use [get_lib_cells {*/*xp*_ASAP7*}]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/8_groute.incremental.rpt
-
+# Repair here, followed by an incremental route of the changed nets, ran for
+# over an hour without ending, so the remaining misses go to the ECO on
+# extracted parasitics after detailed routing.
 estimate_parasitics -global_routing
 report_stage groute
 write_db $build/8_groute.odb

@@ -11,31 +11,31 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Placed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans; no level has a clock tree or routing yet,
-and no full `signoff` run has been made. The table gives the measured figures,
-each with the run that made it (run names as in `runs/README.rst`; bench
-figures from `make bench` and `signoff run --only bench`). Timing is at SS with
-ideal clocks and typical-only SRAM views, so it is an estimate.
+The design is **not signed off**. The slice has its clock tree and global route, and a detailed route of its floorplan without the tree ended with no violation; the top has its clock tree and global route, which still overflows. No full `signoff` run has been made. The table gives the
+measured figures, each with the run that made it (run names as in
+`runs/README.rst`; bench figures from `make bench` and `signoff run --only
+bench`). Every figure that includes an SRAM path rests on the typical-only
+SRAM views and is an estimate.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice placed: func +61.8 ps, capture +118.1, bist +61.8, shift +892.3 | S2 | met at placement; no tree, no FF corner |
-| | top placed, own paths: func -79.5 ps (TNS -1.84 ns, 82 endpoints), capture -79.5, shift +9,032 | T3 | missed |
+| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice at the clock tree: func +10.9 ps, hold +8.0 ps (placement estimate) | S4 | met at the tree |
+| | slice global route, before repair: -291.8 ps setup, -246.5 ps hold | S4 | missed |
+| | top at the clock tree: func -325.0 ps at SS (TNS -46.9 ns), -77.9 ps at FF; hold +9.1 ps | T4 | missed |
 | window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
-| SLVT at most 35% of cells | slice 24.7%, top 21.7% at synthesis | slice-synth, top-synth | met |
-| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S2 | met |
-| slice utilization 52% | 48.3% placed | S2 | missed: outline at its minimum for the macro stack, cells half the plan |
-| slice routing M1 to M5, global route without overflow in strip and channels | overflow 9,042 (strip 15 and channels 173 congested gcells) | S2g | missed |
-| top: two equal rows, channels at most 12 um | 725.6 x 386.1 um, channels 11.99 um | T2 | met |
-| pins by side; fuse keep-out 40 x 60 um | checked on the placed databases | S2, T2 | met at placement |
-| at most 36 scan chains, slice chains within 2% | 32 slice chains of 513 (0.0%), top 3 x 2,463 and 1 x 610 | S2, T2 | met; not simulated yet |
-| MBIST of 72 macros, March C- | 21,127 cycles in RTL simulation; faults flag exactly their macro | bench `mbist`, `mbist_fault` | RTL only; netlist run open |
+| SLVT at most 35% of cells | slice 22.7%, top 21.7% at synthesis | slice-synth, top-synth | met at synthesis |
+| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S4 | met |
+| slice utilization 52% | 47.9% placed (cells, taps and macros over the core) | S4 | missed: outline at its minimum for the macro stack, cells half the plan |
+| slice routing M1 to M5 | global route overflow 113 with the tree (was 9,042); detailed route with no violation on the floorplan without the tree (run B) | S3, S4 | detailed route of the final slice open |
+| top: two equal rows, channels at most 12 um, routing to M7 | 725.538 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 238,394 | T4 | routing missed |
+| pins by side; fuse keep-out 40 x 60 um | checked on the placed databases | S4, T4 | met at placement |
+| at most 36 scan chains, slice chains within 2% | 36 chains: slices 4 x 514 each (513 flops and a lockup latch), top 3 x 2,503 and 610; every chain shifts in simulation | netlist-sim on the placed netlists | met on placed netlists |
+| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | netlist-sim on the placed netlists; bench `mbist`, `mbist_fault` | met on placed netlists, final netlist open |
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
-| slice size (limit 1.5 x 48,000) | 11,889 cells | slice-synth | met |
-| testbench, coverage 90% | 12 runs pass; lines 98.9%, branches 95.7% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 26 and 18; top 24 and 20 | `signoff --only mutants` | top two short |
-| static IR drop, modes at FF, DRC, LVS, hand-off views | not run | | open |
+| slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
+| testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
+| mutants (26 of 30, 14 of 20) | slice 27 and 18; top 28 and 20 | `signoff --only mutants` (CI) | met |
+| static IR drop, modes at FF, DRC, LVS, full sign-off | not run | | open |
 
 ## Documents
 
@@ -52,24 +52,31 @@ ideal clocks and typical-only SRAM views, so it is an estimate.
 
 The flow needs the tools of the `chip` machine image: `signoff` (the project's
 sign-off command), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-Yosys with read_slang, Verilator 5, Icarus Verilog 13 and Python 3.11 with
-pytest. `make model` also needs Debian's `rumur`.
+OpenSTA (`sta`), KLayout, Yosys with read_slang, Verilator 5, Icarus Verilog 13
+and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench at both levels, unit tests, reference model tests, the slice flow through global placement with its layout check, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, unit tests, reference model tests, the slice flow through global placement with its layout and constraint checks, and the early sign-off of both levels |
 | `make bench` | the top-level testbench, every run |
 | `make xcheck` | the four-state reset simulation (Icarus) |
 | `make model` | the Murphi models (outside CI) |
-| `make slice-place`, `make top-place` | the flow of each level through placement |
-| `make signoff` | every level from a clean checkout, then the full sign-off |
+| `make slice-final`, `make slice-gds`, `make slice-views` | the slice through routing, ECO, fill and extraction, its GDS, and its abstract and Liberty views (one session a corner) |
+| `make top-place`, `make top-groute`, `make top-final`, `make top-gds` | the top through placement, global route, its final database and GDS |
+| `make netlist-sim` | scan shift through every chain and MBIST from the TAP and APB, on the final netlists |
+| `make flat-timing` | both levels' netlists timed flat in `sta`, every mode at SS and FF |
+| `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the scan chain description of both levels |
 
 ## Open items
 
-`signoff/pending` lists every miss that sign-off sees, with its figure. The
-layout misses above (top timing, slice utilization and congestion) are the
-project's own and are recorded in `runs/`. The next stages are the clock trees,
-routing, the full `signoff` run in every mode, and the own scripts of scan shift,
-MBIST on the final netlist and flat timing.
+`signoff/pending` lists every miss that sign-off sees, with its figure; it is
+empty, since the sign-off runs so far (`--only lock,design,bench,coverage,mutants`
+and `--early`) pass. The misses above are the project's own and are recorded in
+`runs/`. Next in order: the slice's detailed route with the tree, its ECO and
+views; the top's placement with the return crossbar's steering held in the west
+band, so that its 1,024-bit input bus no longer runs past every slice; then the
+full `signoff` run of both levels, the own checks on the final netlists, and
+RTL freeze.
