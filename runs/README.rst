@@ -110,6 +110,15 @@ estimate. DRC was not run at this stage.
      - 113
      - not run
      - cells and macros 13,405
+   * - S5
+     - slice
+     - detailed route, fill and extraction (final.odb; ECO not applied)
+     - -249.3
+     - -17.1
+     - -76.6
+     - 48
+     - 0 (router)
+     - utilization 48.5%; wire 264,793 um
    * - T4
      - top
      - clock tree, then global route (5 passes)
@@ -119,6 +128,15 @@ estimate. DRC was not run at this stage.
      - 238,394
      - not run
      - 725.538 x 386.1 um
+   * - T5
+     - top
+     - crossbar fenced in the west band, clock tree (not kept)
+     - -694.7 (tree, both corners)
+     - not read
+     - +8.7
+     - 296,495
+     - not run
+     - as T4
 
 2. Records
 ==========
@@ -137,7 +155,10 @@ Record                        Subject
                               (S3, S4)
 ``top_route.rst``             top clock trunk, band trees and the crossbar's
                               global-route overflow (T4)
+``top_xbar_region.rst``       the crossbar fenced in the west band (T5),
+                              which made the overflow worse
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
-placed top (T2).
+placed top (T2), ``slice_route.png`` the routed slice (S5), and
+``top_cts_congestion.png`` the top's global-route congestion (T4).

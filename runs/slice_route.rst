@@ -132,9 +132,35 @@ The hold figure at global route is the scoreboard macro, whose clock the
 estimate put 340 ps after the registers. Its 67 pins on a 6 um edge crowd
 the gcells around it.
 
+The run after the mirrored-row fix (S5 in the run table) routed in detail
+with no violation after 8.6 minutes, and the antenna check found nothing.
+Its figures at SS with extracted parasitics, from ``finish.tcl`` (ps):
+
+==================================  ==========  ==========
+Figure                              Value       Stage
+==================================  ==========  ==========
+setup WNS, placement estimate       +4.0        7_cts
+hold WNS, placement estimate        +10.2       7_cts
+global-route overflow               48          8_groute
+setup WNS, global route             -364.4      8_groute
+hold WNS, global route              -126.5      8_groute
+router violations                   0           9_route
+setup WNS, extracted                -249.3      final
+setup TNS, extracted (ns)           -17.1       final
+hold WNS, extracted                 -76.6       final
+utilization (routed)                48.5%       final
+==================================  ==========  ==========
+
+The worst setup path runs from the read pins of the far column (window 0,
+page 3) through the OR chain to ``core_rd_data``, on x1 and x2 gates that
+drive 30 um hops.
+
 5. Open Items
 =============
 
-The detailed route of the main flow with the tree, the ECO and the final
-database are listed in the run table once made. Runs B to D have no clock
-tree.
+The ECO stage on the routed slice did not finish. Its first session found
+no setup violation and 52 hold violations, because it timed the extraction
+without reading it back per corner (``finish.tcl`` does, and reads
+-249.3 ps), and its incremental detailed route then ended with
+``[ERROR DRT-0206] checkConnectivity error``. ``final.odb`` is therefore the
+routed database without the ECO, and its setup and hold misses stand.

@@ -211,3 +211,26 @@ pin slew, and no sign-off run was made.
 ``top_cts_congestion.png`` shows the routing demand of the clock-tree
 database (``make top-image TOP_STAGE=5_cts TOP_IMAGE=congestion``), hottest
 in the west band and along the middle channel out to the second column.
+
+6. Crossbar Fence (T5)
+======================
+
+The crossbar's port registers, steering and beat registers (8,808 cells) were
+then fenced in the west band next to ``u_xbar.in_data_q``, and the middle
+channel's partial blockage was removed, as described in the Run Record: Top
+Crossbar Fence. The floorplan, power grid and slice views were those of P3.
+
+=============================================  ==============  ==============
+Figure                                         P3              T5
+=============================================  ==============  ==============
+placement WNS, own paths (ps)                  -238.2          -315.2
+middle channel cell area, placed               41.1%           61.6%
+nets across x = 100 um, tree before repair     2,826           2,994
+after the tree repair, setup and hold (ps)     -325.0, +7.9    -694.7, +8.7
+global route overflow, 5 passes                238,394         296,495
+=============================================  ==============  ==============
+
+The overflow did not fall. The beats of the slices east of column 0 still
+cross it, the fence pushed other logic into the middle channel, and the
+fence's own wiring overflows in the west band. Detailed route and the later
+stages were not run.

@@ -9,9 +9,9 @@ credit-based requests, and schedules the returning beats onto a crossbar so that
 each slice takes one beat a cycle. Control is APB3 on its own clock, and test
 access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
-![Placed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_place.png)
+![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice has its clock tree and global route, and a detailed route of its floorplan without the tree ended with no violation; the top has its clock tree and global route, which still overflows. No full `signoff` run has been made. The table gives the
+The design is **not signed off**. The slice is routed with its clock tree (no router violation) and has its GDS and views, but misses setup and hold after extraction; its timing ECO did not finish. The top has its clock tree and global route, which still overflows, so it is not routed. No full `signoff` run of either level has finished. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -19,16 +19,16 @@ SRAM views and is an estimate.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice at the clock tree: func +10.9 ps, hold +8.0 ps (placement estimate) | S4 | met at the tree |
-| | slice global route, before repair: -291.8 ps setup, -246.5 ps hold | S4 | missed |
+| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice at the clock tree: func +4.0 ps, hold +10.2 ps (placement estimate) | S5 | met at the tree |
+| | slice routed and extracted: func -249.3 ps at SS (TNS -17.1 ns), hold -76.6 ps; no ECO | S5 | missed |
 | | top at the clock tree: func -325.0 ps at SS (TNS -46.9 ns), -77.9 ps at FF; hold +9.1 ps | T4 | missed |
 | window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
-| SLVT at most 35% of cells | slice 22.7%, top 21.7% at synthesis | slice-synth, top-synth | met at synthesis |
-| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S4 | met |
-| slice utilization 52% | 47.9% placed (cells, taps and macros over the core) | S4 | missed: outline at its minimum for the macro stack, cells half the plan |
-| slice routing M1 to M5 | global route overflow 113 with the tree (was 9,042); detailed route with no violation on the floorplan without the tree (run B) | S3, S4 | detailed route of the final slice open |
+| SLVT at most 35% of cells | slice 20.6% routed; top 21.7% at synthesis | S5, top-synth | met |
+| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S5 | met |
+| slice utilization 52% | 48.5% routed (cells, taps and macros over the core) | S5 | missed: outline at its minimum for the macro stack, cells half the plan |
+| slice routing M1 to M5 | global route overflow 48 (was 9,042); detailed route with no violation, 264,793 um of wire | S5 | met: 0 router violations, 0 antenna violations, nothing above M5 |
 | top: two equal rows, channels at most 12 um, routing to M7 | 725.538 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 238,394 | T4 | routing missed |
-| pins by side; fuse keep-out 40 x 60 um | checked on the placed databases | S4, T4 | met at placement |
+| pins by side; fuse keep-out 40 x 60 um | slice checked routed, top placed | S5, T4 | met |
 | at most 36 scan chains, slice chains within 2% | 36 chains: slices 4 x 514 each (513 flops and a lockup latch), top 3 x 2,503 and 610; every chain shifts in simulation | netlist-sim on the placed netlists | met on placed netlists |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | netlist-sim on the placed netlists; bench `mbist`, `mbist_fault` | met on placed netlists, final netlist open |
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
@@ -75,8 +75,8 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 `signoff/pending` lists every miss that sign-off sees, with its figure; it is
 empty, since the sign-off runs so far (`--only lock,design,bench,coverage,mutants`
 and `--early`) pass. The misses above are the project's own and are recorded in
-`runs/`. Next in order: the slice's detailed route with the tree, its ECO and
-views; the top's placement with the return crossbar's steering held in the west
-band, so that its 1,024-bit input bus no longer runs past every slice; then the
-full `signoff` run of both levels, the own checks on the final netlists, and
-RTL freeze.
+`runs/`. Next in order: the slice's timing ECO on the routed database (its
+incremental detailed route stopped with DRT-0206); the top's crossbar, whose
+1,024-bit input bus still runs past every slice (a fence in the west band made
+the overflow worse, `runs/top_xbar_region.rst`); then the full `signoff` run of
+both levels, the own checks on the final netlists, and RTL freeze.
