@@ -115,10 +115,12 @@ The rows of the first review are listed below.
      - A read mux in the logic column needs about 930 wires through the 12 um
        bus strip, which has about 420 usable tracks.
      - serious
-     - The read mux is chained through the pin channels, widened to about
-       11 um, and the logic column narrows to about 43 um.
-     - Global route of the placed slice with no overflow in the strip and
-       channels; routed slice with no violations
+     - The read chain runs through the pin channels, each column gating its
+       word with its own registered select. The channels are 14.75 um wide,
+       since about 340 nets run upright through each, and the logic column
+       narrows to 25 um.
+     - Run S5 (runs/slice_route.rst): global-route overflow 48, detailed
+       route with no violation
    * - B2
      - Sign-off adds the full-rate macro figures to the Liberty power, so the
        macro power is about twice the plan's first basis.
