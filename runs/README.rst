@@ -157,6 +157,8 @@ Record                        Subject
                               global-route overflow (T4)
 ``top_xbar_region.rst``       the crossbar fenced in the west band (T5),
                               which made the overflow worse
+``signoff_slice.rst``         first full sign-off run of the routed slice
+                              (S5)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with its clock tree (no router violation) and has its GDS and views, but misses setup and hold after extraction; its timing ECO did not finish. The top has its clock tree and global route, which still overflows, so it is not routed. No full `signoff` run of either level has finished. The table gives the
+The design is **not signed off**. The slice is routed with its clock tree (no router violation) and has its GDS and views, but misses setup and hold after extraction; its timing ECO did not finish. The top has its clock tree and global route, which still overflows, so it is not routed. The slice's first full `signoff` run ended SIGNOFF FAIL (`runs/signoff_slice.rst`); the top's has not been made. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -35,7 +35,8 @@ SRAM views and is an estimate.
 | slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
 | testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 18; top 28 and 20 | `signoff --only mutants` (CI) | met |
-| static IR drop, modes at FF, DRC, LVS, full sign-off | not run | | open |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | SIGNOFF FAIL: 22 checks pass (DRC, LVS, routing, equivalence, crossings, gate simulation, bench, mutants, coverage, power 47.1 mW); slack, electrical, clocks (port skew 69 ps), IR drop 0.89% against 0.6%, record fail | S5, `runs/signoff_slice.rst` | missed, in `signoff/pending` |
+| full sign-off of the top | not run: the top is not routed | T4 | open |
 
 ## Documents
 
@@ -72,9 +73,8 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-`signoff/pending` lists every miss that sign-off sees, with its figure; it is
-empty, since the sign-off runs so far (`--only lock,design,bench,coverage,mutants`
-and `--early`) pass. The misses above are the project's own and are recorded in
+`signoff/pending` lists every miss of the slice's first full sign-off run,
+with its figure. The misses above are the project's own and are recorded in
 `runs/`. Next in order: the slice's timing ECO on the routed database (its
 incremental detailed route stopped with DRT-0206); the top's crossbar, whose
 1,024-bit input bus still runs past every slice (a fence in the west band made
