@@ -112,7 +112,7 @@ routed-layout-check:
 # each level, with the scan chain description traced from the netlists.
 HANDOFF := $(BUILD)/handoff
 
-handoff: scan-sim-top
+handoff: scan-sim-top top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fse_slice $(HANDOFF)/fse_top
 	cp $(BUILD)/slice/final.gds $(BUILD)/slice/final.v $(BUILD)/slice/final.spef \
 	   $(BUILD)/slice/views/fse_slice.lef $(BUILD)/slice/views/fse_slice_*.lib \

@@ -189,3 +189,33 @@ The second review found four cases.
      - ``core_rel_ready`` rises only once ``core_win_ready`` of the released
        window is low at the port.
      - Run ``release`` (assertion on every release)
+
+4. Floorplan Change
+===================
+
+The top's first floorplan was changed after its global route. The row below
+gives the case and the fix, in the form of the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Each beat bit ORs the same bit of all eight channels. With a 30 um
+       west band and the flash pins placed together at mid-height, the
+       placer put the steering and beat registers beside each slice, so the
+       whole 1,024-bit input bus ran past every slice, and the translators
+       and APB unit settled in the middle channel. Global route overflow
+       238,394 (run T4).
+     - serious
+     - West band widened to 100 um. Each flash channel has its own slot of
+       the west edge, in bus order. The crossbar is fenced over the band's
+       full height, the translators, channel arbiters and scheduler beside
+       it, and the APB, TAP and MBIST units in the east band, for global
+       placement.
+     - Top global route (runs T6 and T7); the routed top

@@ -343,27 +343,46 @@ centred on the bus strip, in the top's bus order. The ``core_``, ``bist_`` and
 
 The top holds two rows of four slices. North-row slices are placed R0 and
 south-row slices MX, so their compute pins face the top's north and south
-edges and their clock pins face the middle channel.
+edges and their clock pins face the middle channel. The table gives the
+widths and heights that make up the outline.
 
 ==============================  ============================================
 Item                            Width or height (um)
 ==============================  ============================================
-west data band                  30
-four slices                     4 x 159
+west data band                  100
+four slices                     4 x 152.9
 three vertical channels         3 x 12 or less
 east test band                  48
-outline width                   about 780
-two slice rows                  2 x 191
+outline width                   795.5
+two slice rows                  2 x 183.3
 middle channel                  12 or less
-outline height                  about 400
+outline height                  386.1
 ==============================  ============================================
 
-The crossbar and request wires run over the slices on M6 and M7, with
-repeaters in the vertical channels. The fuse keep-out (40 x 60 um at the
-south-east corner) is a placement blockage and a routing blockage on M1 to M6.
-The east test band lies north and west of it, and no east pin lies beside it.
-Flash channel pins are on the west edge, APB, JTAG and scan pins on the east
-edge, and compute pins on the north and south edges, each facing its row.
+The west band holds the return crossbar and the flash logic in two fences.
+Each flash channel has its own slot of the west edge, one eighth of its
+height, channel 0 to the north, with the return pins first and the request
+pins after them in bus order. Every beat bit ORs the same bit of all eight
+channels, so the crossbar needs about 1,024 upright wires at every height of
+the band. Its fence (port registers, steering and beat registers) therefore
+spans the full height and about 63 um of the width. The translators, channel
+arbiters and return scheduler fill the 29 um between that fence and the
+slices, and the APB unit, TAP and MBIST controller are fenced in the east
+band above the keep-out. A 6 um strip along each edge is left for the port
+buffers. The channels then hold only repeaters and the clock trunk.
+
+A 30 um band, as first planned, left the crossbar's steering and beat
+registers to the placer, which put them beside the slices. The whole
+1,024-bit input bus then ran past every slice, and the translators and APB
+unit settled in the middle channel between their ports (global route
+overflow 238,394). The run record of the top's routing gives the figures.
+
+The beat and request wires run over the slices on M6 and M7, with repeaters
+in the channels. The fuse keep-out (40 x 60 um at the south-east corner) is a
+placement blockage and a routing blockage on M1 to M6. The east test band
+lies north and west of it, and no east pin lies beside it. Flash channel
+pins are on the west edge, APB, JTAG and scan pins on the east edge, and
+compute pins on the north and south edges, each facing its row.
 
 6.3 Measured size
 -----------------
@@ -384,12 +403,13 @@ top cells of its own (logic cells)            16,000      41,698
 top cells with buffers and ties               16,000      47,288
 design cells (8 slices and the top)           208,000     about 137,000
 slice outline (um)                            159 x 191   152.9 x 183.3
-top outline (um)                              780 x 400   725.5 x 386.1
+top outline (um)                              780 x 400   795.5 x 386.1
 ============================================  ==========  ============
 
 The slice outline keeps the macro stack's 182 um or more, so with fewer cells
 the routed utilization is expected below 52% (48.3% placed). The top outline
-follows from the slice's and the plan's bands and channels.
+follows from the slice's, and from a west band widened for the crossbar's
+wiring (section 6.2).
 
 7. Clock Structure
 ==================

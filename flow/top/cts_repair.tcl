@@ -7,6 +7,7 @@ set top_corners {SS FF}
 
 read_db $top_build/5_1_tree.odb
 source flow/top/load.tcl
+source flow/top/fence.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -54,12 +55,14 @@ foreach master [lsort -unique $tie_masters] {
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+join_fence
 detailed_placement -max_displacement {200 100}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 10
 
+join_fence
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose

@@ -31,9 +31,8 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $top_build/reports/7_route_drc.rpt \
   -output_maze          $top_build/reports/7_route_maze.log \
   -drc_report_iter_step 10 \

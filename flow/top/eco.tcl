@@ -135,8 +135,6 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $top_build/reports/8_eco_drc.rpt \
   -verbose              1
 

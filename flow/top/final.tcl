@@ -5,7 +5,14 @@
 set top_build $::env(TOP_BUILD)
 set platform_dir $::env(PLATFORM_DIR)
 
-read_db $top_build/8_eco.odb
+# The routed database without its ECO can be finished by naming it in
+# TOP_FINAL_INPUT (7_route).
+set final_input 8_eco
+if {[info exists ::env(TOP_FINAL_INPUT)] && $::env(TOP_FINAL_INPUT) ne ""} {
+  set final_input $::env(TOP_FINAL_INPUT)
+}
+read_db $top_build/$final_input.odb
+puts "final: from $final_input.odb"
 set block [ord::get_db_block]
 
 global_connect

@@ -37,8 +37,10 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set slice_span_x [expr {$site_width * ceil($slice_width / $site_width - 1e-6)}]
 set slice_span_y [expr {$row_height * ceil($slice_height / $row_height - 1e-6)}]
 
-# A channel is the gap between slice edges, at most 12 um
-set west_band   [snap 30.0 $site_width]
+# A channel is the gap between slice edges, at most 12 um. The west band
+# holds the return crossbar, whose steering needs about 1,024 upright wires
+# at every height (30 um overflowed), and the rest of the flash logic.
+set west_band   [snap 100.0 $site_width]
 set east_band   [snap 48.0 $site_width]
 set channel_x   [snap [expr {12.0 - ($slice_span_x - $slice_width)}] $site_width]
 set channel_y   [snap [expr {12.0 - ($slice_span_y - $slice_height)}] $row_height]
@@ -225,7 +227,6 @@ dict for {slice names} $core_pins {
   set_io_pin_constraint -pin_names $names -region $edge:$x1-$x2
 }
 
-set_io_pin_constraint -pin_names $flash_pins -region left:*
 
 # The east band is the only side for test and control. Nothing is placed
 # beside the keep-out, so the pins start above it with a 4 um margin.
@@ -237,7 +238,47 @@ set clock_y [expr {$die_height / 2.0}]
 place_pin -pin_name clk -layer M4 -location [list $die_width $clock_y] \
   -pin_size {0.2 0.024} -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+# Each flash channel gets one slot of the west edge, channel 0 to the north,
+# with its pins in bus order: the return side first, then the request side.
+# The crossbar's input registers then stand at their channel's height.
+set flash_buses {
+  flash_rsp_valid 1 flash_rsp_tag 12 flash_rsp_data 128 flash_rsp_avail 8
+  flash_rsp_grant 1 flash_rsp_grant_slice 3 flash_req_credit 1 flash_req_valid 1
+  flash_req_data 48 flash_flush 1 flash_flush_done 1
+}
+set channel_pins {}
+foreach channel {0 1 2 3 4 5 6 7} {
+  foreach {bus width} $flash_buses {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set name "$bus\[[expr {$channel * $width + $bit}]\]"
+      if {[$block findBTerm $name] eq "NULL"} {
+        error "flash pin $name not found"
+      }
+      dict lappend channel_pins $channel $name
+    }
+  }
+}
+if {[llength [concat {*}[dict values $channel_pins]]] != [llength $flash_pins]} {
+  error "flash pins: [llength $flash_pins] ports, [llength [concat {*}[dict values $channel_pins]]] in the channel slots"
+}
+
+set m4_pitch  [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
+set slot      [expr {($die_height - 2 * $edge_margin) / 8.0}]
+set pin_pitch [expr {$m4_pitch * floor($slot / ([llength [dict get $channel_pins 0]] + 1) / $m4_pitch)}]
+set track_y   [ord::dbu_to_microns $track_y0]
+dict for {channel names} $channel_pins {
+  set slot_top [expr {$die_height - $edge_margin - $channel * $slot}]
+  set y [expr {$slot_top - ($slot - ([llength $names] - 1) * $pin_pitch) / 2.0}]
+  foreach name $names {
+    set y_track [expr {$track_y + $m4_pitch * round(($y - $track_y) / $m4_pitch)}]
+    place_pin -pin_name $name -layer M4 -location [list 0 $y_track] -pin_size {0.2 0.024} -force_to_die_boundary
+    set y [expr {$y - $pin_pitch}]
+  }
+}
+puts [format "flash pins: 8 slots of %.3f um, pitch %.3f um" $slot $pin_pitch]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:*
 
 # ----------------------------------------------------------------------------
 # Save

@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl  Global route and repair on routed parasitics
+# groute.tcl  Global route of the top
 # ============================================================================
 
 set top_build $::env(TOP_BUILD)
@@ -31,10 +31,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# Each rip-up pass over the congested channels took one to three minutes,
-# so the route stops after a few and reports what overflow is left.
+# With the crossbar fenced, five rip-up passes left an overflow of 7,946,
+# spread thinly over M6 (at most 3 a gcell), so the router gets more
+# passes. It reports what overflow is left.
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $top_build/reports/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -43,22 +44,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $top_build/reports/6_groute_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $top_build/reports/6_groute_congestion_timing.rpt
-
+# Repair on global-route parasitics is left to the ECO on the routed
+# database. At 77,000 nets its first pass of repair_design had not ended
+# after 25 minutes, as at the slice.
 check_placement -verbose
 global_connect
 
@@ -68,12 +56,6 @@ global_connect
 
 # The kit's LEF has no antenna rules, so this finds nothing to check
 check_antennas -report_file $top_build/reports/6_groute_antennas.rpt
-
-estimate_parasitics -global_routing
-puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # ----------------------------------------------------------------------------
 # Save

@@ -20,29 +20,23 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The middle channel filled to 51% with crossbar and repair cells, and its
-# wires then overflowed onto M6 over the slices on both sides (global route
-# overflow 1.1 million). A partial blockage holds the channel to 40% during
-# global placement, and the cells go to the vertical channels instead. It
-# is removed before legalization, which would treat it as a hard one.
-set south_top    0
-set north_bottom [[$block getDieArea] yMax]
-set slice_spans  {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fse_slice"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-  lappend slice_spans [list [$box xMin] [$box xMax]]
-}
-set channel_blockages {}
-foreach span [lsort -unique $slice_spans] {
-  set blockage [odb::dbBlockage_create $block [lindex $span 0] $south_top [lindex $span 1] $north_bottom]
-  $blockage setMaxDensity 40
-  lappend channel_blockages $blockage
+# The crossbar's steering and beat registers, placed near each slice, drew
+# the whole 1,024-bit in_data_q bus past every slice along the middle
+# channel. They are fenced in the west band, next to in_data_q, so that each
+# slice gets only its own registered beat.
+source flow/top/xbar_region.tcl
+
+# The global placer counts every placement blockage as fixed area inside the
+# fence, wherever it lies. The keep-out alone made the fence 163% full
+# (GPL-0301), and the middle channel's partial blockage, used before the
+# fence, stopped the fence from converging, so it was dropped. The keep-out
+# is lifted during global placement and restored for legalization. Its rows
+# are cut, so no cell is placed there.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
 }
 
 # The free area is the bands and channels, about a sixth of the core. With
@@ -50,9 +44,10 @@ foreach span [lsort -unique $slice_spans] {
 # 4,900 cells over the slices. At 128 bins it converges to 0.10. Timing-driven
 # mode is left off, since the repair below does that work once.
 global_placement -density 0.65 -bin_grid_count 128
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
+foreach box $keepouts {
+  odb::dbBlockage_create $block {*}$box
 }
+
 write_db $top_build/4_1_global.odb
 
 # ----------------------------------------------------------------------------
@@ -60,6 +55,17 @@ write_db $top_build/4_1_global.odb
 # ----------------------------------------------------------------------------
 
 source flow/top/scan.tcl
+
+# The swap rebuilt every flop, so the crossbar's flops rejoin their fence
+dict for {name -} $xbar_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "crossbar cell $name is gone after the scan swap"
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    $xbar_group addInst $inst
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -1,0 +1,38 @@
+# ============================================================================
+# fence.tcl  Repair buffers inside the crossbar fence join it
+# ============================================================================
+
+# Repair and hold buffers join no group, so the legalizer moves each one
+# that repair put inside the fence out of it. The hold buffers of
+# flash_rsp_data then crowded the strip between the fence and the pins, and
+# legalization did not end. Every ungrouped cell inside the fence joins it
+# before each legalization.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup xbar_fence]
+  if {$group eq "NULL"} {
+    error "the database holds no xbar_fence group"
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {100.0 * $area / ([$box getDX] * double([$box getDY]))}]
+  puts [format "xbar fence: %d cells joined, %d in all, %.1f%% full" $joined [llength [$group getInsts]] $utilization]
+  if {$utilization > 90.0} {
+    error [format "xbar fence is %.1f%% full" $utilization]
+  }
+}

@@ -1,0 +1,154 @@
+# ============================================================================
+# xbar_region.tcl  Fence for the return crossbar in the west band
+# ============================================================================
+
+# Sourced by place.tcl before global placement, with the design loaded.
+# Leaves xbar_group and xbar_names for the scan swap, which rebuilds flops.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Port and beat registers
+# ----------------------------------------------------------------------------
+
+# Flat synthesis keeps the register names. The hit register is the
+# g_steer hit_any flop, and the slice field of in_tag_q is swept.
+set port_patterns {u_xbar.in_data_q* u_xbar.in_tag_q* u_xbar.in_valid_q* u_xbar.g_steer*hit_any*
+                   u_xbar.grant_d?_q* u_xbar.slice_d?_q*}
+set beat_patterns {u_xbar.beat_data_n_q* u_xbar.beat_tag_n_q* u_xbar.beat_valid*}
+set expected      {u_xbar.in_data_q* 1024 u_xbar.beat_data_n_q* 1024 u_xbar.g_steer*hit_any* 64
+                   u_xbar.beat_valid* 8}
+
+set xbar_names {}
+set port_regs  {}
+set beat_regs  {}
+dict for {pattern count} $expected {
+  dict set found $pattern 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern [concat $port_patterns $beat_patterns] {
+    if {![string match $pattern $name]} continue
+    if {![[$inst getMaster] isSequential]} {
+      error "crossbar register $name is not a flop"
+    }
+    dict set xbar_names $name 1
+    if {$pattern in $beat_patterns} {
+      lappend beat_regs $inst
+    } else {
+      dict set port_regs $name 1
+    }
+    if {[dict exists $found $pattern]} {
+      dict incr found $pattern
+    }
+    break
+  }
+}
+dict for {pattern count} $expected {
+  if {[dict get $found $pattern] != $count} {
+    error "crossbar: [dict get $found $pattern] registers match $pattern, expected $count"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Steering cone
+# ----------------------------------------------------------------------------
+
+# Every gate between a data or tag beat register's D pin and the port
+# registers. The walk must end only on port registers, so a cone that
+# reaches a port or any other register is an error. The beat_valid cone is
+# left out, since it holds the slice reset's gating.
+set pending {}
+foreach inst $beat_regs {
+  if {![string match u_xbar.beat_valid* [$inst getName]]} {
+    lappend pending [$inst findITerm D]
+  }
+}
+set steering {}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "crossbar: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is unconnected"
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "crossbar: steering net [$net getName] has no driving cell"
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  if {[dict exists $port_regs $name] || [dict exists $steering $name]} continue
+  if {[[$inst getMaster] isSequential]} {
+    error "crossbar: steering cone reaches register $name"
+  }
+  dict set steering $name 1
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend pending $input
+    }
+  }
+}
+if {[dict size $steering] == 0} {
+  error "crossbar: no steering gates found"
+}
+set xbar_names [dict merge $xbar_names $steering]
+
+# ----------------------------------------------------------------------------
+# Region
+# ----------------------------------------------------------------------------
+
+# Each beat bit ORs one bit of every channel, and the channels' pins follow
+# each other down the west edge, so the steering needs about 1,024 upright
+# wires at every height of the band. The fence therefore spans the band's
+# full height and most of its width, for routing rather than for cell area.
+# A strip along the die edge is left for the port buffers and the hold
+# buffers of flash_rsp_data, which repair adds outside every group, and a
+# strip next to the slices for the rest of the top's west logic.
+set edge_strip  6.0
+set logic_strip 30.0
+
+set west_end [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fse_slice"} {
+    set west_end [expr {min($west_end, [[$inst getBBox] xMin])}]
+  }
+}
+set core     [$block getCoreArea]
+set site     [[[lindex [$block getRows] 0] getSite] getWidth]
+set fence_x1 [expr {[$core xMin] + $site * int(ceil([ord::microns_to_dbu $edge_strip] / double($site)))}]
+set fence_x2 [expr {$west_end - $site * int(ceil([ord::microns_to_dbu $logic_strip] / double($site)))}]
+set fence_y1 [$core yMin]
+set fence_y2 [$core yMax]
+if {$fence_x2 - $fence_x1 < [ord::microns_to_dbu 20.0]} {
+  error "crossbar: the west band leaves a fence of [ord::dbu_to_microns [expr {$fence_x2 - $fence_x1}]] um"
+}
+
+# Flops are counted at the size of their scan twin, which replaces them
+# after global placement.
+set area 0.0
+dict for {name -} $xbar_names {
+  set master [[$block findInst $name] getMaster]
+  if {[regexp {DFFHQNx(\d)_ASAP7_75t_(\w+)} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+  }
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Fence
+# ----------------------------------------------------------------------------
+
+set region [odb::dbRegion_create $block xbar_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_x1 $fence_y1 $fence_x2 $fence_y2
+set xbar_group [odb::dbGroup_create $region xbar_fence]
+dict for {name -} $xbar_names {
+  $xbar_group addInst [$block findInst $name]
+}
+
+puts [format "crossbar fence: %d registers, %d steering cells, %.1f um2, (%.3f %.3f) (%.3f %.3f) um" \
+  [expr {[dict size $xbar_names] - [dict size $steering]}] [dict size $steering] $area \
+  [ord::dbu_to_microns $fence_x1] [ord::dbu_to_microns $fence_y1] \
+  [ord::dbu_to_microns $fence_x2] [ord::dbu_to_microns $fence_y2]]
