@@ -17,6 +17,9 @@ SLICE_CLOCK_LATENCY ?=
 # at up to 11 a gcell, 0.02% of the resources.
 TOP_MAX_OVERFLOW ?= 4000
 
+# Passes of the detailed router; empty runs it until it converges
+TOP_DROUTE_END_ITER ?=
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out of mapping.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -32,6 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_OPENROAD = cd $(PROJECT_ROOT) && \
                env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) \
                    SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) TOP_MAX_OVERFLOW=$(TOP_MAX_OVERFLOW) \
+                   TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 

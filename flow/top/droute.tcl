@@ -31,12 +31,22 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# TOP_DROUTE_END_ITER stops the router after that many passes and keeps
+# whatever violations are left. The first full route of the fenced top
+# (T6) went from 106,894 violations after pass 0 to 63,876 and 60,115 in
+# 84 minutes, too slowly to end within a working session.
+set end_iter {}
+if {[info exists ::env(TOP_DROUTE_END_ITER)] && $::env(TOP_DROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc           $top_build/reports/7_route_drc.rpt \
   -output_maze          $top_build/reports/7_route_maze.log \
   -drc_report_iter_step 10 \
-  -verbose              1
+  -verbose              1 \
+  {*}$end_iter
 
 # The kit's LEF has no antenna rules, so this finds nothing to check
 check_antennas -report_file $top_build/reports/7_route_antennas.rpt
