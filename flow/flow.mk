@@ -5,7 +5,7 @@
 FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SLICE_BUILD   := $(FLOW_ROOT)/build/slice
 SLICE_FLOW    := $(FLOW_ROOT)/flow/slice
-SLICE_THREADS := 8
+SLICE_THREADS := 6
 
 SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
@@ -48,6 +48,9 @@ $(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_r
 $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
+$(SLICE_BUILD)/stamp/eco.md5: $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
 slice-force:
 
 # ----------------------------------------------------------------------------
@@ -81,13 +84,14 @@ slice-synth: $(SLICE_BUILD)/synth/fse_slice.v
 # ----------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and writes its own.
+# A third argument names a stage that runs one script more than once.
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs
 	cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) $(2) \
-	  /usr/bin/time -f "%e" -o $(SLICE_BUILD)/logs/$(1).time \
+	  /usr/bin/time -f "%e" -o $(SLICE_BUILD)/logs/$(or $(3),$(1)).time \
 	  openroad -no_init -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/$(1).tcl \
-	  > $(SLICE_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
-	@echo "$(1): $$(cat $(SLICE_BUILD)/logs/$(1).time) s"
+	  > $(SLICE_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
+	@echo "$(or $(3),$(1)): $$(cat $(SLICE_BUILD)/logs/$(or $(3),$(1)).time) s"
 endef
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/stamp/netlist.md5 $(SLICE_BUILD)/stamp/floorplan.md5
@@ -115,8 +119,20 @@ $(SLICE_BUILD)/8_groute.odb: $(SLICE_BUILD)/7_cts.odb $(SLICE_BUILD)/stamp/grout
 $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_groute.odb $(SLICE_BUILD)/stamp/route.md5
 	$(call slice_stage,route)
 
+# Three rounds of repair and full route, each on the parasitics of the
+# routes before it. The routed parasitics are extracted in a session of
+# their own, which keeps the router's patches out of the extraction's reach.
 $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.md5
-	$(call slice_stage,eco)
+	@mkdir -p $(SLICE_BUILD)/eco
+	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/9_route.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/9_route.spef,extract1)
+	$(call slice_stage,eco,ECO_INPUT=9_route ECO_ROUND=1,eco1)
+	$(call slice_stage,eco_route,ECO_ROUND=1 ECO_OUTPUT=eco/round1,eco1_route)
+	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round1.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round1.spef,extract2)
+	$(call slice_stage,eco,ECO_INPUT=eco/round1 ECO_ROUND=2,eco2)
+	$(call slice_stage,eco_route,ECO_ROUND=2 ECO_OUTPUT=eco/round2,eco2_route)
+	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round2.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round2.spef,extract3)
+	$(call slice_stage,eco,ECO_INPUT=eco/round2 ECO_ROUND=3,eco3)
+	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco,eco3_route)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
 	$(call slice_stage,finish,FINISH_INPUT=10_eco)

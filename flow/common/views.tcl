@@ -10,6 +10,37 @@ set ::macro_names  {fakeram_256x128 fakeram7_64x28}
 # Liberty
 # ----------------------------------------------------------------------------
 
+# OpenSTA passes no clock edge through an ICG whose arc condition is held
+# or unknown, so the scan bypass flops went untimed and the tree builder
+# found no path to them (CTS-0179). The flow reads a copy of each SEQ view
+# whose ICG GCLK fall arc has no condition, as sign-off does.
+set ::liberty_copy_dir [file normalize [file dirname [info script]]/../../build/slice/liberty]
+if {[info exists ::env(SLICE_BUILD)]} {
+  set ::liberty_copy_dir $::env(SLICE_BUILD)/liberty
+}
+
+proc gate_arc_copy {source} {
+  set copy_dir $::liberty_copy_dir
+  set copy $copy_dir/[file tail $source]
+  if {[file exists $copy] && [file mtime $copy] >= [file mtime $source]} {
+    return $copy
+  }
+  file mkdir $copy_dir
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {(timing_type : combinational_fall;\s*\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+    $text {\1} text]
+  if {$count == 0} {
+    error "no ICG fall arc condition found in $source"
+  }
+  set handle [open $copy.new w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.new $copy
+  return $copy
+}
+
 proc asap7_liberty_files {corner} {
   set lib_dir $::platform_dir/lib/NLDM
   set files {}
@@ -20,7 +51,7 @@ proc asap7_liberty_files {corner} {
       $lib_dir/asap7sc7p5t_AO_${stem}_211120.lib.gz \
       $lib_dir/asap7sc7p5t_INVBUF_${stem}_220122.lib.gz \
       $lib_dir/asap7sc7p5t_OA_${stem}_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${stem}_220123.lib \
+      [gate_arc_copy $lib_dir/asap7sc7p5t_SEQ_${stem}_220123.lib] \
       $lib_dir/asap7sc7p5t_SIMPLE_${stem}_211120.lib.gz
   }
   foreach name $::macro_names {

@@ -57,12 +57,22 @@ detailed_placement
 # The root nets' double-spacing rule did not fit through the pin channels.
 # Global route dropped it net by net, each time after another 20 rounds of
 # rip-up, so the tree is built without it.
+# scan_mode is freed while the tree is built. Held at 0, it stops the clock
+# at each bypass gate, the balancer found no path to the bypass flops
+# (CTS-0179), and it put 16 to 20 delay buffers ahead of every bypass gate,
+# which clocked those flops 350 ps after the registers.
+# The logic column holds most registers, so with the default cluster balance
+# the last tree level fed its leaves from up to 90 um away, and the west-edge
+# port registers arrived 70 ps after the mean once routed. A ratio of 1.0
+# lets each branch take the leaves around it.
+unset_case_analysis [get_ports scan_mode]
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -clustering_unbalance_ratio 1.0 \
   -dont_use_dummy_load \
   -repair_clock_nets
 detailed_placement
@@ -88,10 +98,13 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # Hold and setup repair
 # ----------------------------------------------------------------------------
 
+# scan_mode is left free here, so the bypass flops, which are clocked only
+# in shift and capture, get their hold and setup repair with the rest.
 # Setup first, since its resizing undid part of the hold repair. Every
 # fakeram input needs 50 ps of hold, or 55 ps with the typical-only derate.
 # The delay cells (HB*xp67) are freed for hold alone, since a BUFx2 gives a
 # third of their delay in the same area.
+unset_case_analysis [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

@@ -5,87 +5,134 @@
 source $::env(FLOW_ROOT)/flow/common/views.tcl
 
 set build $::env(SLICE_BUILD)
-read_db $build/9_route.odb
+set input $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+read_db $build/$input.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_flow_constraints
 set_flow_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# scan_mode is left free, as in the repair after the tree, so that one
+# session covers the shift and capture paths of the bypass flops as well as
+# func. Hold does not depend on the period, and the capture paths run at the
+# func period, so no repair in one mode can break setup in another.
+unset_case_analysis [get_ports scan_mode]
+
+# With scan_mode free the bypass clock gates are timed, and scan_en, held in
+# every sign-off mode, met their test enables at the core clock's period.
+# Those gates are clocked ahead of the registers, and the check is not real
+# in any mode, so it is not repaired.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+set_false_path -setup -from [get_ports scan_en] -to $gate_enables
 
 set block [ord::get_db_block]
+
+# Guides of the changed nets
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Net state
+# ----------------------------------------------------------------------------
+
+# Each net is recorded with the master, place and orientation of every
+# cell on it, so that a net loses its wires when any of its pins changed,
+# moved, flipped or went away.
+proc net_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set before [net_state $block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage eco_before
+# extract.tcl has written the parasitics of the input, since extraction in
+# this session would drop the router's patches from the routed nets. They
+# are read once for each corner. Read without -corner, the fast corner kept
+# estimated wires and the first ECO saw no setup miss.
+# The placement estimate comes first and is then overwritten by the
+# extraction, so that a net the repair changes is estimated again instead
+# of falling back to wire load models (EST-0027). A global-route estimate
+# would see more, but its routes miss some macro and repeater pins, and
+# repair_design stopped on them (RSZ-0074), even after a fresh global route.
+# A changed net routed over the top of the macro rows is thus estimated at
+# a fraction of its length, which is why the flow runs this ECO three times.
+set spef $build/eco/[file tail $input].spef
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_stage eco${round}_before
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells are recorded first, so that only the nets of new, resized or moved
-# cells lose their wires and are routed again.
-proc cell_state {block} {
-  set state {}
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $state
-}
-set before [cell_state $block]
-
-set_routing_layers -signal M2-M5 -clock M4-M5
-global_route -start_incremental
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -setup_margin 5 -max_passes 5 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+# Slew and capacitance first, then setup, then hold with the delay cells
+# freed. Buffers are not removed, since a removed buffer merges two nets.
+repair_design
+repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+report_stage eco${round}_repaired
 
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# ----------------------------------------------------------------------------
+# Legalize new and resized cells
+# ----------------------------------------------------------------------------
 
-set touched {}
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $old_cells $name]} continue
+  if {[dict get $old_cells $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Guides for the changed nets
+# ----------------------------------------------------------------------------
+
+# The changed nets lose their wires and get new guides. eco_route.tcl then
+# routes the slice again in full.
+set after [net_state $block]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed [$block findNet $name]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-
-# ----------------------------------------------------------------------------
-# Route the changed nets
-# ----------------------------------------------------------------------------
-
-dict for {name net} $touched {
+puts "eco: [llength $changed] nets changed"
+foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-if {[dict size $touched] > 0} {
-  detailed_route \
-    -output_drc $build/reports/10_eco.drc.rpt \
-    -droute_end_iter 32 \
-    -verbose 1
-  check_antennas -report_file $build/reports/10_eco.antenna.rpt
-}
 
 global_connect
-write_db $build/10_eco.odb
+write_db $build/eco/round${round}_placed.odb

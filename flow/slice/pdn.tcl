@@ -28,6 +28,49 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# Channel row ends
+# The 5.4 um straps fall up to 5 um short of some channel rows' ends, and
+# the column repeaters at those ends, beside the bus strip, then dropped
+# 0.89% on M1 and M2 rails fed from one side. A pair is added 0.6 um inside
+# each row end that lies more than 1.6 um from the strap grid. Only rows in
+# the macro field are treated, since no signal pin lies over it.
+set block      [ord::get_db_block]
+set dbu        [$block getDefUnits]
+set core_left  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set grid_pitch 5.4
+set grid_first [expr {$core_left + 0.3}]
+set pair_width 0.312
+set pair_inset 0.6
+
+set field_left 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set field_left [expr {min($field_left, [[$inst getBBox] xMin] / double($dbu))}]
+  }
+}
+
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left  [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  if {$left > $field_left} { lappend row_ends [list $left 1 [expr {$left + $pair_inset}]] }
+  if {$right > $field_left} { lappend row_ends [list $right -1 [expr {$right - $pair_inset - $pair_width}]] }
+}
+
+set added_straps {}
+foreach end [lsort -unique -real -index 0 $row_ends] {
+  lassign $end edge inward position
+  set phase    [expr {fmod($edge - $grid_first + 100 * $grid_pitch, $grid_pitch)}]
+  set distance [expr {$inward > 0 ? $grid_pitch - $phase : $phase}]
+  if {$distance <= 1.6} continue
+  set offset [expr {round(($position - $core_left) / 0.048) * 0.048}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_pitch \
+    -offset $offset -number_of_straps 1 -extend_to_boundary
+  lappend added_straps [format %.3f [expr {$core_left + $offset}]]
+}
+puts "channel straps added at: $added_straps"
+
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
