@@ -138,6 +138,53 @@ estimate. DRC was not run at this stage.
      - not run
      - as T4
 
+   * - S6
+     - slice
+     - tree with scan_mode free, strap pairs at the row ends, one ECO round
+     - -260.4
+     - -7.6
+     - +9.9
+     - 16
+     - 0 (router)
+     - as S5
+   * - S7
+     - slice
+     - as S6, two ECO rounds
+     - -159.8
+     - -2.96
+     - +7.8
+     - 16
+     - 0 (router, sign-off drc)
+     - wire 264,739 um
+   * - S8
+     - slice
+     - as S6, three ECO rounds (final.odb)
+     - -117.1
+     - -0.94
+     - +9.7 (FF)
+     - 16
+     - 0 (router, sign-off drc)
+     - wire 264,175 um
+   * - T6
+     - top
+     - 100 um west band, flash pins in channel slots, crossbar fenced over
+       the band; tree, global route (20 passes), detailed route (3 passes)
+     - -476.5 (tree, placement estimate)
+     - -36.6
+     - +16.3
+     - 3,535 (7,946 after 5 passes)
+     - see top_droute.rst
+     - 795.522 x 386.1 um
+   * - T7
+     - top
+     - T6 with the translators and APB unit fenced (not kept)
+     - -561.4 (tree)
+     - -143.1
+     - +5.7
+     - 232,303 (20 passes)
+     - not run
+     - as T6
+
 2. Records
 ==========
 
@@ -159,6 +206,11 @@ Record                        Subject
                               which made the overflow worse
 ``signoff_slice.rst``         first full sign-off run of the routed slice
                               (S5)
+``slice_eco.rst``             slice tree, power grid and ECO rounds (S6 to
+                              S8)
+``top_floorplan.rst``         the top's wider west band, flash pin slots and
+                              crossbar fence (T6), and unit fences (T7)
+``top_droute.rst``            the top's detailed route (T6)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

@@ -89,12 +89,18 @@ the east band now feed every translator and slice across the die:
    g_slice[4].u_slice/sb_rd_index[4] (fse_slice)  755.07 1978.17 -1223.10 (VIOLATED)
    g_xlate[7].u_xlate.s1_offset_q[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  831.18 1509.08 -677.90 (VIOLATED)
 
+Its global route, with the same 20 passes, was far worse. The demand on M2
+to M5 rose by about half, from the translators, arbiters and scheduler
+packed into the 29 um strip and from the long nets between the fences.
+
 ===================================  ============  ============
 Figure                               T6            T7
 ===================================  ============  ============
 placement WNS, slices cut            -449.6        -654.9
 after the tree repair, setup         -476.5        -561.4
 after the tree repair, TNS           -36.6         -143.1
+global route overflow, 20 passes     3,535         232,303
+global route demand (all layers)     3,833,939     5,851,153
 ===================================  ============  ============
 
 T6 was taken on to detailed routing. T7's scripts were not kept.

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with its clock tree (no router violation) and has its GDS and views, but misses setup and hold after extraction; its timing ECO did not finish. The top has its clock tree and global route, which still overflows, so it is not routed. The slice's first full `signoff` run ended SIGNOFF FAIL (`runs/signoff_slice.rst`); the top's has not been made. The table gives the
+The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top was re-floorplanned for its crossbar (a 100 um west band, each flash channel in its own slot of the west edge, the crossbar fenced over the band), which brought its global-route overflow from 238,394 to 3,535 (run T6); its detailed route was stopped after three passes with violations left, and its timing misses by about 0.5 ns. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -19,24 +19,23 @@ SRAM views and is an estimate.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice at the clock tree: func +4.0 ps, hold +10.2 ps (placement estimate) | S5 | met at the tree |
-| | slice routed and extracted: func -249.3 ps at SS (TNS -17.1 ns), hold -76.6 ps; no ECO | S5 | missed |
-| | top at the clock tree: func -325.0 ps at SS (TNS -46.9 ns), -77.9 ps at FF; hold +9.1 ps | T4 | missed |
+| core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
+| | top at the clock tree: func -476.5 ps at SS (TNS -36.6 ns), hold +16.3 ps (placement estimate) | T6 | missed |
 | window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
-| SLVT at most 35% of cells | slice 20.6% routed; top 21.7% at synthesis | S5, top-synth | met |
-| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S5 | met |
-| slice utilization 52% | 48.5% routed (cells, taps and macros over the core) | S5 | missed: outline at its minimum for the macro stack, cells half the plan |
-| slice routing M1 to M5 | global route overflow 48 (was 9,042); detailed route with no violation, 264,793 um of wire | S5 | met: 0 router violations, 0 antenna violations, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 725.538 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 238,394 | T4 | routing missed |
-| pins by side; fuse keep-out 40 x 60 um | slice checked routed, top placed | S5, T4 | met |
-| at most 36 scan chains, slice chains within 2% | 36 chains: slices 4 x 514 each (513 flops and a lockup latch), top 3 x 2,503 and 610; every chain shifts in simulation | netlist-sim on the placed netlists | met on placed netlists |
+| SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
+| slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
+| slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
+| slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 3,535 (was 238,394); detailed route stopped after three passes | T6 | routing missed |
+| pins by side; fuse keep-out 40 x 60 um | slice checked routed, top placed | S8, T6 | met |
+| at most 36 scan chains, slice chains within 2% | 36 chains: slices 515, 515, 515 and 516 (flops and a lockup latch), shifting in simulation of the final slice netlist; top 3 x 2,503 and 610 on its placed netlist | scan-sim-slice on S8; netlist-sim on the placed top | met |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | netlist-sim on the placed netlists; bench `mbist`, `mbist_fault` | met on placed netlists, final netlist open |
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
 | slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
 | testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 18; top 28 and 20 | `signoff --only mutants` (CI) | met |
-| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | SIGNOFF FAIL: 22 checks pass (DRC, LVS, routing, equivalence, crossings, gate simulation, bench, mutants, coverage, power 47.1 mW); slack, electrical, clocks (port skew 69 ps), IR drop 0.89% against 0.6%, record fail | S5, `runs/signoff_slice.rst` | missed, in `signoff/pending` |
-| full sign-off of the top | not run: the top is not routed | T4 | open |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | see `runs/signoff_slice.rst`: slack (setup -117.1 ps) and electrical (76 slew pins at SS, worst 510 ps) stay open in `signoff/pending`; port skew 41.5 ps, static drop 0.490% VDD and 0.41% VSS | S8 | missed |
+| full sign-off of the top | see `runs/top_droute.rst` | T6 | missed |
 
 ## Documents
 
@@ -73,10 +72,12 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 
 ## Open items
 
-`signoff/pending` lists every miss of the slice's first full sign-off run,
-with its figure. The misses above are the project's own and are recorded in
-`runs/`. Next in order: the slice's timing ECO on the routed database (its
-incremental detailed route stopped with DRT-0206); the top's crossbar, whose
-1,024-bit input bus still runs past every slice (a fence in the west band made
-the overflow worse, `runs/top_xbar_region.rst`); then the full `signoff` run of
-both levels, the own checks on the final netlists, and RTL freeze.
+`signoff/pending` lists every miss of the last full sign-off runs, with its
+figure. The misses above are the project's own and are recorded in `runs/`.
+Next in order: the slice's read chain, whose column hops route over the
+macro rows because the paths between the pin channels and the bus strip are
+full (setup -117.1 ps, `runs/slice_eco.rst`); the top's detailed route to
+convergence, then its ECO; the top's translators, whose request handshake
+runs out to each slice and back (-476.5 ps), and the APB unit's broadcast to
+the slices; then the own checks on the final netlists and RTL freeze, which
+is not declared.
