@@ -91,3 +91,24 @@ Structure passes with the allowances now in ``signoff/fse_slice.toml``
 for the ECO stage, which did not finish. The drop exceeds the slice's 0.6%
 share, and the grid (M5 straps every 5.4 um) has not been revised. Each miss
 stands in ``signoff/pending``.
+
+Second Run (S8)
+===============
+
+``signoff run signoff/fse_slice.toml -j 5 --record`` on the slice of run S8
+(Run Record: Slice Closure), with the pending rows of clocks and ir removed
+and those of slack and electrical given the new figures. The verdict was
+SIGNOFF OPEN: every check that failed is on the pending list, and the run
+wrote the first row of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 414 s
+   OPEN  slack        81 of 84 items passed, 414 s
+   PASS  clocks       20 of 20 items passed, 737 s
+   PASS  ir           2 of 2 items passed, 805 s
+   PASS  drc          3 of 3 items passed, 1068 s
+   PASS  mutants      2 of 2 items passed, 1231 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=2004.6 wire_length_um=2.6418e+05 power_mw=46.407 period_ns=0.8888 setup_slack_ns=-0.11714 hold_slack_ns=0.0097 ...
+   SIGNOFF OPEN fse_slice (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
