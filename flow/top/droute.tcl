@@ -51,13 +51,23 @@ detailed_route \
 # The kit's LEF has no antenna rules, so this finds nothing to check
 check_antennas -report_file $top_build/reports/7_route_antennas.rpt
 
+# The routes are saved before the fill, which once stopped the stage after
+# a 70-minute route (DPL-0050, no RVT filler in the list).
+write_db $top_build/7_route_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
 
-# Decap first, largest to smallest, then plain filler for the last gaps
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap first, largest to smallest, then plain filler for the last gaps.
+# Each Vt flavour has its own implant, so every flavour brings its fillers.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 

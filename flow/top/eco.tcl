@@ -138,8 +138,13 @@ detailed_route \
   -output_drc           $top_build/reports/8_eco_drc.rpt \
   -verbose              1
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_antennas -report_file $top_build/reports/8_eco_antennas.rpt
