@@ -24,6 +24,7 @@ TARGETS = {
         "sides": {"beat_": "W", "req_": "W", "core_": "N", "bist_": "N", "sb_": "N",
                   "stat_": "N", "scan_": "N", "clk": "S", "rst_n": "S"},
         "top_layer": "M5",
+        "supply_top_layer": "M5",
         "channel_um": 15.0,          # pin channels, sized by routing; 12 um is the top's
         "chains": 4,
         "balance_pct": 2.0,
@@ -33,6 +34,7 @@ TARGETS = {
         "sides": {"core_": "NS", "flash_": "W", "apb_": "E", "jtag_": "E", "scan_": "E",
                   "pclk": "E", "presetn": "E", "tck": "E", "trst_n": "E", "clk": "E", "rst_n": "E"},
         "top_layer": "M7",
+        "supply_top_layer": "M9",    # M8 and M9 carry only the supply mesh
         "keepout_um": (40.0, 60.0),
         "keepout_top_layer": "M7",
         "channel_um": 12.0,
@@ -189,19 +191,22 @@ def check_pin_sides(block, sides, keepout, report):
                 "; ".join(wrong[:5]) or f"{matched} pins on their edges")
 
 
-def check_layers(block, top_layer, report):
+def check_layers(block, top_layer, supply_top_layer, report):
     limit = layer_number(block, top_layer)
+    supply_limit = layer_number(block, supply_top_layer)
     wrong = []
     setting = block.getMaxRoutingLayer()
     if setting > limit:
         wrong.append(f"max routing layer setting {setting}")
     for bterm in block.getBTerms():
+        pin_limit = supply_limit if bterm.getSigType() in ("POWER", "GROUND") else limit
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
-                if box.getTechLayer().getRoutingLevel() > limit:
+                if box.getTechLayer().getRoutingLevel() > pin_limit:
                     wrong.append(f"pin {bterm.getName()} on {box.getTechLayer().getName()}")
     for net in block.getNets():
         special = net.getSigType() in ("POWER", "GROUND")
+        net_limit = supply_limit if special else limit
         shapes = []
         for swire in net.getSWires():
             shapes += [box.getTechLayer() for box in swire.getWires() if box.getTechLayer()]
@@ -214,10 +219,11 @@ def check_layers(block, top_layer, report):
         for guide in net.getGuides():
             shapes.append(guide.getLayer())
         for layer in shapes:
-            if layer.getRoutingLevel() > limit:
+            if layer.getRoutingLevel() > net_limit:
                 wrong.append(f"{'supply' if special else 'net'} {net.getName()} on {layer.getName()}")
                 break
-    report.rule("routing_layers", not wrong, "; ".join(wrong[:5]) or f"nothing above {top_layer}")
+    report.rule("routing_layers", not wrong,
+                "; ".join(wrong[:5]) or f"no signal above {top_layer}, no supply above {supply_top_layer}")
 
 
 def crosses(box, zone):
@@ -356,7 +362,7 @@ def main():
             check_aspect(block, target["aspect"], report)
         check_orientation(block, target["orient"], report)
         check_pin_sides(block, target["sides"], target.get("keepout_um"), report)
-        check_layers(block, target["top_layer"], report)
+        check_layers(block, target["top_layer"], target["supply_top_layer"], report)
         if "keepout_um" in target:
             check_keepout(block, target["keepout_um"], target["keepout_top_layer"], report)
         check_channels(block, target["channel_um"], report)
