@@ -173,7 +173,7 @@ estimate. DRC was not run at this stage.
      - -36.6
      - +16.3
      - 3,535 (7,946 after 5 passes)
-     - see top_droute.rst
+     - 106,894 after pass 0 (router)
      - 795.522 x 386.1 um
    * - T7
      - top
@@ -214,5 +214,6 @@ Record                        Subject
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
-placed top (T2), ``slice_route.png`` the routed slice (S5), and
-``top_cts_congestion.png`` the top's global-route congestion (T4).
+placed top (T2), ``slice_route.png`` the routed slice (S5),
+``top_cts_congestion.png`` the top's global-route congestion (T4), and
+``top_route.png`` the top of T6 after one pass of detailed routing.

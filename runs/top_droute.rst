@@ -48,11 +48,63 @@ was written, and its routes were lost:
 The filler list named only the LVT flavour. It now names the decap and
 filler cells of all three flavours, as the slice's does, and the stage
 writes ``7_route_unfilled.odb`` before the fill. A third run, limited to
-pass 0 for time (``TOP_DROUTE_END_ITER=0``), was started from the same
-global route.
+pass 0 for time (``TOP_DROUTE_END_ITER=0``), routed the same global route.
 
-3. Not Done
+3. Final Database (pass 0)
+==========================
+
+The third run stopped after pass 0 with 106,894 violations and 2,195,213 um
+of wire (21.4 minutes on 14 threads), was filled and written, and the final
+stage took it (``TOP_FINAL_INPUT=7_route``, no ECO): extraction of 76,324
+nets in 83 s, SPEF for SS and FF, netlist and DEF. The GDS merged the
+slice's GDS of run S8 with 0 errors. The slice abstract in the top's
+database is that of run S5, whose signal pins and obstructions on the
+routing layers are those of S8.
+
+The table lists what ran on it.
+
+===============================  =============================================
+Check                            Result
+===============================  =============================================
+routed layout check              FAIL keepout (nets net1902 on M1 and
+                                 net14548 on M2 inside the keep-out, left by
+                                 the unconverged route); routing layers,
+                                 pins, orientation, channels, 36 chains and
+                                 SLVT share (16.9%) pass
+scan shift, final netlists       SCAN PASS, 36 chains: slices 514 or 515
+                                 flops and a lockup latch, top 3 x 2,503
+                                 (clk) and 610 (pclk)
+MBIST, final netlists            MBIST PASS from the TAP and from APB, 21,127
+                                 cycles; one stuck bit in
+                                 g_slice[6].u_mem_w0_p3 flags that macro
+flat timing (sta)                every session FAIL, see below
+===============================  =============================================
+
+Flat timing (``make flat-timing``, both netlists, slice SPEF of S8, top
+SPEF of this database), in ps and ns:
+
+.. code-block:: text
+
+   mode     corner  setup WNS    setup TNS   hold WNS     hold TNS  bnd setup   bnd hold  verdict
+   func     SS        -1993.7     -1241.43     -423.5      -401.48    -1993.7     -423.5  FAIL
+   func     FF        -1273.0      -384.75     -365.8      -483.34    -1273.0     -365.8  FAIL
+   shift    SS           89.1         0.00     -423.5      -458.75       89.1     -423.5  FAIL
+   shift    FF          265.9         0.00     -365.7      -522.48      265.9     -365.7  FAIL
+   capture  SS        -1993.7     -2124.15     -423.5      -458.75    -1993.7     -423.5  FAIL
+   capture  FF        -1273.0      -756.13     -365.8      -522.48    -1273.0     -365.8  FAIL
+   bist     SS        -1993.7     -1241.43     -423.5      -401.48    -1993.7     -423.5  FAIL
+   bist     FF        -1273.0      -384.75     -365.8      -483.34    -1273.0     -365.8  FAIL
+
+The worst setup and hold paths cross the boundary (the beat registers in
+the west band to the slices of the east column, the slices' request ports
+to the translators). The global route's 20 passes had already made the
+boundary nets long: its own estimate was -1,508.7 ps of setup and -436.9 ps
+of hold, against -311.7 and -57.0 after 5 passes. No repair ran after the
+tree.
+
+4. Not Done
 ===========
 
 The detailed route did not converge, so the top has no clean routed
-database. Its ECO was not run.
+database, and its ECO was not run. Repair after the global route is the
+next step, once it can run in reasonable time at this size.

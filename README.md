@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top was re-floorplanned for its crossbar (a 100 um west band, each flash channel in its own slot of the west edge, the crossbar fenced over the band), which brought its global-route overflow from 238,394 to 3,535 (run T6); its detailed route was stopped after three passes with violations left, and its timing misses by about 0.5 ns. The table gives the
+The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top was re-floorplanned for its crossbar (a 100 um west band, each flash channel in its own slot of the west edge, the crossbar fenced over the band), which brought its global-route overflow from 238,394 to 3,535 (run T6); its detailed route does not converge in a working session, so its final database, GDS and sign-off run come from a route stopped after one pass (106,894 router violations), and its flat timing misses setup by 2.0 ns at SS. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -21,15 +21,16 @@ SRAM views and is an estimate.
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
 | | top at the clock tree: func -476.5 ps at SS (TNS -36.6 ns), hold +16.3 ps (placement estimate) | T6 | missed |
+| | flat, both levels, extracted (top route stopped after one pass): func -1,993.7 ps at SS, -1,273.0 at FF; hold -423.5 ps | T6, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
 | slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 3,535 (was 238,394); detailed route stopped after three passes | T6 | routing missed |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 3,535 (was 238,394); detailed route 106,894 violations after pass 0 and 60,115 after pass 2, not converged | T6, `runs/top_droute.rst` | routing missed |
 | pins by side; fuse keep-out 40 x 60 um | slice checked routed, top placed | S8, T6 | met |
-| at most 36 scan chains, slice chains within 2% | 36 chains: slices 515, 515, 515 and 516 (flops and a lockup latch), shifting in simulation of the final slice netlist; top 3 x 2,503 and 610 on its placed netlist | scan-sim-slice on S8; netlist-sim on the placed top | met |
-| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | netlist-sim on the placed netlists; bench `mbist`, `mbist_fault` | met on placed netlists, final netlist open |
+| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 3 x 2,503 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T6 | met |
+| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T6); bench `mbist`, `mbist_fault` | met |
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
 | slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
 | testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
