@@ -1,0 +1,72 @@
+.. ============================================================================
+.. signoff_top.rst  First full sign-off run of the top
+.. ============================================================================
+
+===================================
+Run Record: Top Sign-off, First Run
+===================================
+
+1. Run
+======
+
+``signoff run signoff/fse_top.toml -j 8`` on the top of run T6 (detailed
+route stopped after pass 0, no ECO; Run Record: Top Detailed Route), with
+the slice views and GDS of run S8. The configuration had no crossing or
+allow entries yet. The lines below are those that the run had printed when
+this record was written, as the tool printed them.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  design       14 of 14 items passed, 74 s
+   FAIL  structure    4 of 6 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  bench        17 of 17 items passed, 189 s
+   FAIL  crossings    3 of 6 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  grid         7 of 7 items passed, 204 s
+   FAIL  macros       6 of 7 items passed, 399 s
+   PASS  gatesim      24 of 24 items passed, 640 s
+   PASS  rtl          6 of 6 items passed, 774 s
+   PASS  power        5 of 5 items passed, 851 s
+   PASS  parasitics   3 of 3 items passed, 940 s
+   FAIL  electrical   1 of 25 items passed, 942 s
+   PASS  corners      17 of 17 items passed, 944 s
+   FAIL  slack        33 of 78 items passed, 945 s
+   FAIL  lvs          6 of 7 items passed, 1178 s
+   PASS  ir           2 of 2 items passed, 1534 s
+   PASS  mutants      2 of 2 items passed, 1778 s
+
+   fail lef/fse_slice: 13 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   fail slew/func/SS: 4240 pins over; worst _71122_/A1 2.125 ns (at most 0.32), _65979_/B2 2.125 ns (at most 0.32)
+   fail capacitance/func/SS: 50 pins over; worst _54983_/Y 153.7 fF (at most 92.16), ...
+   fail setup/func/SS: -1.4863 ns (at least 0), u_xbar.beat_data_n_q[947]$_DFF_P_/QN to g_slice[7].u_slice/beat_data[51]; 3544 of 18056 endpoints miss, by 850.6 ns in all
+   fail hold/func/SS: -0.40352 ns (at least 0), g_slice[6].u_slice/req_data[8] to g_xlate[6].u_xlate.s1_tag_q[8]$_DFFE_PP_/D; 1850 of 18072 endpoints miss, by 154 ns in all
+   fail output_hold/func/SS: -0.2403 ns (at least 0), g_slice[3].u_slice/core_win_ready[0] to core_win_ready[6]; 1046 of 1535 endpoints miss, by 131.3 ns in all
+   fail recovery/func/SS: -0.12945 ns (at least 0), rst_n to u_reset_sync_clk.stage[0]$_DFF_PN0_/RESETN; 2 of 237 endpoints miss, by 0.2554 ns in all
+   fail shorts: 2384 shorts: VDD to VSS to _00001_ to _00004_, core_rd_addr[55] to net7961, ...
+
+The static drop was 1.54% on VDD and 1.64% on VSS (limit 1.8%), with the
+bumps as sources, at 0.424 W. The routing, drc, clocks, exceptions,
+constrained and sdc checks had not ended when this record was written (about
+60 minutes into the run, with the DRC deck running).
+
+2. Diagnosis
+============
+
+- structure and crossings: the configuration lacked the top's entries. They
+  were added (reset synchronizers and their scan bypass, the APB and TAP
+  handshakes and their held data, ``trst_n``, ``scan_in``, the slices'
+  resets, the reserved request bits and the APB byte offset), and
+  ``--only crossings,structure`` then passed 13 of 13 and 7 of 7 items.
+- macros: the top was placed and routed on the slice abstract of run S5,
+  before the slice's power grid gained its strap pairs (S6).
+- slack and electrical: no repair ran after the clock tree, and the global
+  route's 20 passes detoured the boundary nets. The worst paths run from the
+  beat registers in the west band to the slices of the east column and from
+  the slices' request ports to the translators.
+- lvs: the shorts are those of the unconverged detailed route.
+
+Each failing check has a row in ``signoff/pending``.
