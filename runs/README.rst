@@ -211,6 +211,7 @@ Record                        Subject
 ``top_floorplan.rst``         the top's wider west band, flash pin slots and
                               crossbar fence (T6), and unit fences (T7)
 ``top_droute.rst``            the top's detailed route (T6)
+``signoff_top.rst``           first full sign-off run of the top (T6)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
