@@ -38,6 +38,8 @@ this record was written, as the tool printed them.
    FAIL  lvs          6 of 7 items passed, 1178 s
    PASS  ir           2 of 2 items passed, 1534 s
    PASS  mutants      2 of 2 items passed, 1778 s
+   FAIL  routing      4 of 46 items passed, 4976 s
+   FAIL  drc          3 of 25 items passed, 5343 s
 
    fail lef/fse_slice: 13 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
    fail slew/func/SS: 4240 pins over; worst _71122_/A1 2.125 ns (at most 0.32), _65979_/B2 2.125 ns (at most 0.32)
@@ -49,9 +51,11 @@ this record was written, as the tool printed them.
    fail shorts: 2384 shorts: VDD to VSS to _00001_ to _00004_, core_rd_addr[55] to net7961, ...
 
 The static drop was 1.54% on VDD and 1.64% on VSS (limit 1.8%), with the
-bumps as sources, at 0.424 W. The routing, drc, clocks, exceptions,
-constrained and sdc checks had not ended when this record was written (about
-60 minutes into the run, with the DRC deck running).
+bumps as sources, at 0.424 W. Routing failed on the router's own
+violations (cut shorts, cut spacing, end-of-line) and DRC on the same. The
+clocks, exceptions, constrained and sdc checks had not ended when this
+record was written, about 95 minutes into the run, so the run has no verdict
+line.
 
 2. Diagnosis
 ============
@@ -67,6 +71,7 @@ constrained and sdc checks had not ended when this record was written (about
   route's 20 passes detoured the boundary nets. The worst paths run from the
   beat registers in the west band to the slices of the east column and from
   the slices' request ports to the translators.
-- lvs: the shorts are those of the unconverged detailed route.
+- lvs, routing and drc: the shorts and spacing errors are those of the
+  unconverged detailed route.
 
 Each failing check has a row in ``signoff/pending``.
