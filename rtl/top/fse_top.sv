@@ -118,6 +118,23 @@ module fse_top #(
     end
   end
 
+  // Each slice gets its own copy, in the same cycle, so that the flop can
+  // stand beside the slice's pins: one flop for all eight reached the east
+  // column's req_enable 156 ps late at the slow corner. The keep attribute
+  // stops synthesis from merging the copies.
+  logic [NUM_SLICES-1:0] slice_req_enable;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_req_enable
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_group_n[RESET_XLATE + s]) begin
+        slice_req_enable[s] <= 1'b0;
+      end else begin
+        slice_req_enable[s] <= (&chan_flushed) & ns_loaded;
+      end
+    end
+  end
+
   // ==========================================================================
   // Slices and translators
   // ==========================================================================
@@ -163,7 +180,7 @@ module fse_top #(
       .scan_en        (scan_en),
       .scan_in        (scan_in[4*s +: 4]),
       .scan_out       (scan_out[4*s +: 4]),
-      .req_enable     (req_enable),
+      .req_enable     (slice_req_enable[s]),
       .req_valid      (slice_req_valid[s]),
       .req_ready      (slice_req_ready[s]),
       .req_data       (slice_req_data[s]),
