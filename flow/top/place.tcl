@@ -43,7 +43,16 @@ foreach blockage [$block getBlockages] {
 # 256 bins a side the placer diverged near an overflow of 0.24 and left
 # 4,900 cells over the slices. At 128 bins it converges to 0.10. Timing-driven
 # mode is left off, since the repair below does that work once.
-global_placement -density 0.65 -bin_grid_count 128
+#
+# At a target density of 0.65 and no padding, the detailed router left
+# 106,894 violations after its first pass (run T6), most of them end-of-line
+# keep-outs, shorts and spacing on M2 to M4 where the cells stood densest:
+# the middle channel and the west band at mid-height. The slice, placed at
+# 0.60 with a site of padding on each side, routed clean. The top takes the
+# same padding. With a density of 0.50 as well, the placer diverged (the
+# wire length rose tenfold by iteration 440 and the overflow stayed above
+# 0.40 after 4,400 iterations), so the density stays 0.65.
+global_placement -density 0.65 -bin_grid_count 128 -pad_left 1 -pad_right 1
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }
