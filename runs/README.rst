@@ -184,6 +184,27 @@ estimate. DRC was not run at this stage.
      - 232,303 (20 passes)
      - not run
      - as T6
+   * - T8a
+     - top
+     - each slice's translator and beat registers fixed in a box beside
+       its pins during global placement (not kept)
+     - -657.0 (placement, slices cut)
+     - -236.1
+     - not repaired
+     - not run
+     - not run
+     - as T6
+   * - T8
+     - top
+     - T6 on the slice abstract of S8, a req_enable flop per slice, a site
+       of placement padding on each side; tree, global route, detailed
+       route (4 passes)
+     - -287.5 (tree, placement estimate)
+     - -36.3
+     - -22.8
+     - GROUTE_OVERFLOW
+     - DROUTE_VIOLATIONS
+     - as T6
 
 2. Records
 ==========

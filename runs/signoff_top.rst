@@ -75,3 +75,63 @@ line.
   unconverged detailed route.
 
 Each failing check has a row in ``signoff/pending``.
+
+3. Second Run, to a Verdict
+===========================
+
+The same top (T6) was run again, whole, from a checkout of the commit of
+the first run's record (d6b9c50) with its own copies of the top's and the
+slice's files, so that the next top run could use the build folder:
+``signoff run signoff/fse_top.toml -j 6``, 12:39 to 14:45 (about 126
+minutes; the clocks check ended at 6,878 s and drc at 7,363 s). The run was not
+recorded (``--record`` was not given), and the checkout had no slice run of
+its own, so ``record`` and ``levels`` fail for those reasons alone. The
+configuration now holds the crossing and allow entries, and ``structure``
+and ``crossings`` pass. Its lines:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  bench        17 of 17 items passed, 225 s
+   PASS  crossings    13 of 13 items passed, 266 s
+   PASS  grid         7 of 7 items passed, 379 s
+   PASS  coverage     3 of 3 items passed, 416 s
+   OPEN  macros       6 of 7 items passed, 418 s
+   PASS  power        5 of 5 items passed, 902 s
+   PASS  rtl          6 of 6 items passed, 1142 s
+   PASS  gatesim      24 of 24 items passed, 1393 s
+   PASS  parasitics   3 of 3 items passed, 1416 s
+   OPEN  electrical   1 of 25 items passed, 1420 s
+   OPEN  slack        33 of 78 items passed, 1423 s
+   PASS  corners      17 of 17 items passed, 1423 s
+   OPEN  lvs          6 of 7 items passed, 1528 s
+   PASS  ir           2 of 2 items passed, 1793 s
+   OPEN  routing      4 of 46 items passed, 4531 s
+   PASS  mutants      2 of 2 items passed, 5237 s
+   FAIL  clocks       31 of 44 items passed, 6878 s
+   PASS  constrained  33 of 33 items passed, 6879 s
+   PASS  exceptions   3 of 3 items passed, 6879 s
+   PASS  sdc          40 of 40 items passed, 6885 s
+   OPEN  drc          3 of 25 items passed, 7363 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL fse_top (not signed off): 20 passed; failed: clocks, levels, record; open: macros, routing, drc, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   fail port_skew/func/SS/clk: 0.11978 ns (at most 0.04444), u_xbar.in_data_q[485]$_DFF_P_/CLK at 1.777, mean 1.658; 925 of 1656 port registers over
+   fail slew/func/TT: 138.95 ps (at most 60), u_apb.sb_rd_valid[4]$_SDFF_PN0_/CLK; 13 of 8360 pins over
+   fail levels fse_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   error run: runs/signoff.csv has no row for fse_top: run once with --record, and commit it
+   figures: ... power_mw=53.092 period_ns=0.8888 setup_slack_ns=-1.4863 hold_slack_ns=-0.40352 timed_endpoints=79228
+
+``clocks`` fails on the port registers' spread (119.8 ps at SS against
+44.4 ps: the flash input registers in the crossbar fence arrive 119 ps
+after the mean of the port registers) and on 13 clock pins with over 60 ps
+of slew at TT (worst ``u_apb.sb_rd_valid[4]``, 139 ps). The T6 tree
+balances its taps, not the registers behind them, and the crossbar fence's
+band tree (4,796 registers in T8) is the deepest. It has a pending row. The slack, electrical, lvs, routing and drc figures are those of the
+first run; the first run's ``macros`` FAIL is now OPEN against its pending
+row.

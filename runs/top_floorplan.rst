@@ -104,3 +104,96 @@ global route demand (all layers)     3,833,939     5,851,153
 ===================================  ============  ============
 
 T6 was taken on to detailed routing. T7's scripts were not kept.
+
+4. Port Boxes (T8a, not kept)
+=============================
+
+The worst paths of T6 ran inside the translator of slice 7, whose cells the
+placer had spread from x = 75 to 589 um: ``req_ready`` at x = 254.8 um in
+the middle channel, the gate that ANDs it with ``req_valid`` at 584.8 um
+beside the slice, and ``s1_tag_q`` at 587.7 um. T8a placed each slice's
+translator (its registers and the gates of their fan-in cones) and its
+beat registers with their inverters in a box of the
+channel west of the slice, 11 um wide and 120 um tall, centred on the
+slice's beat and request pins, and held them fixed during global
+placement. It ran on the slice abstract of S8 and the T6 netlist.
+
+.. code-block:: text
+
+   port box 3: 1539 cells, (583.686 229.500) (593.122 349.500) um, 20% full
+   port boxes: 12802 cells, 10194 from cones and beat inverters
+
+The translators' request side became local, but every other path of the
+translators crossed the die in one cycle with logic at its end: the
+channel arbiters' pick logic behind the offers of all eight translators,
+the translators' queue shift behind the arbiters' ``offer_ready``, the
+channels' request words behind the offer data, and the beat registers
+behind the steering gates in the west band. Placement timing, func SS,
+slices cut in repair (``4_place.log``) and with the full constraints
+(``report_modes.tcl``):
+
+.. code-block:: text
+
+   final | 368 | 5931 | 569 | 10 | 300 | +0.0% | -648.183 | -209273.8 | -219510.9 | 1630 | g_xlate\[5\].u_xlate.offer_next\[4\]$_SDFF_PN0_/D
+   g_slice[7].u_slice/sb_rd_index[1] (fse_slice)  707.21 1639.36 -932.16 (VIOLATED)
+   endpoints failing: u_xbar.beat_data_n_q 419, g_chan.u_chan.req_data_n_q 302,
+                      g_xlate.u_xlate.queue_quotient_q 290, ... g_chan.u_chan.above_q 56
+
+===================================  ============  ============
+Figure                               T6            T8a
+===================================  ============  ============
+placement WNS, slices cut (ps)       -449.6        -657.0
+placement TNS, slices cut (ns)       -40.7         -236.1
+===================================  ============  ============
+
+The placement estimate uses the platform's mean wire resistance (0.032 ohm
+a um), nearly three times that of M6 and M7, where the long nets are meant
+to run, so long paths read slow at this stage. T8a was judged against T6 on
+the same estimate and not kept. Each translator sits between two
+handshakes that cross the die (the slice's request and the channels'
+offers), so one of them must become latency tolerant in the RTL (a
+registered request link with credits) before placement alone can close the
+translators.
+
+5. Padding and Per-Slice req_enable (T8)
+========================================
+
+T8 is T6 rebuilt on the slice abstract of S8 (the routed slice with its
+four M5 strap pairs), with two changes that the T6 reports called for:
+
+- ``req_enable`` gets one flop per slice in the RTL (one flop for all eight
+  reached the east column 156.2 ps late at the tree).
+- Global placement pads each cell by a site on either side, as the slice
+  does, since the detailed router's violations of T6 lay where the cells
+  stood densest (the middle channel and the west band at mid-height).
+
+A first attempt also lowered the target density from 0.65 to 0.50. The
+placer diverged: the wire length rose tenfold by iteration 440 and the
+overflow was still 0.41 after 4,440 iterations, when it was stopped. At
+0.65 with the padding it converged in about 400 iterations.
+
+.. code-block:: text
+
+      440 |   0.5220 |  2.003431e+07 |   +9.07% |  3.50e-05 |      (density 0.50)
+     4440 |   0.4055 |  2.544582e+07 |   +0.56% |  1.41e+15 |      (density 0.50, stopped)
+      300 |   0.3341 |  1.438690e+06 |   +1.40% |  2.03e-06 |      (density 0.65)
+
+===========================================  ============  ============
+Figure (func SS)                             T6            T8
+===========================================  ============  ============
+placement, full constraints, WNS (ps)        -449.6        -363.7
+placement, full constraints, TNS (ns)        -40.7         -45.2
+after the tree repair, setup (ps)            -476.5        -287.5
+after the tree repair, TNS (ns)              -36.6         -36.3
+after the tree repair, hold (ps)             +16.3         -22.8
+top register insertion (ps)                  709-785       659-871
+slices' insertion with latency (ps)          not recorded  745.2-752.0
+===========================================  ============  ============
+
+The worst paths after placement are still the translators' (``s1_tag_q``
+of slice 3 behind ``req_valid`` and ``req_ready``, -363.7 ps, and
+``offer_next`` behind the arbiters' ``offer_ready``), then the beat pins of
+the slices and the namespace offsets. Hold repair after the tree inserted
+9,132 buffers and left -22.8 ps (RSZ-0064). The tree's spread grew from
+76 ps to 212 ps, with the latest registers in the crossbar fence; its cause
+was not looked into in this run.
