@@ -198,12 +198,12 @@ estimate. DRC was not run at this stage.
      - top
      - T6 on the slice abstract of S8, a req_enable flop per slice, a site
        of placement padding on each side; tree, global route, detailed
-       route (4 passes)
+       route (2 passes), final database and GDS
      - -287.5 (tree, placement estimate)
      - -36.3
      - -22.8
-     - GROUTE_OVERFLOW
-     - DROUTE_VIOLATIONS
+     - 4,863 (20 passes)
+     - 62,980 after pass 1 (router; 101,610 after pass 0)
      - as T6
 
 2. Records
@@ -230,12 +230,13 @@ Record                        Subject
 ``slice_eco.rst``             slice tree, power grid and ECO rounds (S6 to
                               S8)
 ``top_floorplan.rst``         the top's wider west band, flash pin slots and
-                              crossbar fence (T6), and unit fences (T7)
-``top_droute.rst``            the top's detailed route (T6)
-``signoff_top.rst``           first full sign-off run of the top (T6)
+                              crossbar fence (T6), unit fences (T7), port
+                              boxes (T8a) and placement padding (T8)
+``top_droute.rst``            the top's detailed route (T6, T8)
+``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
 placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4), and
-``top_route.png`` the top of T6 after one pass of detailed routing.
+``top_route.png`` the top of T8 after two passes of detailed routing.

@@ -108,3 +108,90 @@ tree.
 The detailed route did not converge, so the top has no clean routed
 database, and its ECO was not run. Repair after the global route is the
 next step, once it can run in reasonable time at this size.
+
+5. Run T8
+=========
+
+T8 (Run Record: Top Floorplan Change, section 5) was taken to a final
+database with the slice views of S8. Its global route of 20 passes took 90
+minutes and ended at 4,863 overflow, above the stage's limit of 4,000, so
+the detailed route was started with ``TOP_MAX_OVERFLOW=5000`` for this run
+only (the default stays 4,000) and limited to two passes
+(``TOP_DROUTE_END_ITER=1``, 14 threads).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2191855        612826           27.96%             5 /  0 / 102
+   M3             2786390        849241           30.48%             1 /  7 / 218
+   M4             2143991        493842           23.03%             6 /  1 / 275
+   M5             2048304        500886           24.45%             1 /  7 / 409
+   M6             4157636        867726           20.87%            14 /  1 / 2846
+   M7             7459927        628569            8.43%             2 /  9 / 1013
+   Total         20788103       3953090           19.02%            29 / 25 / 4863
+   after global route: worst slack max -1169.42, worst slack min -280.40
+
+=======  ======================  ======================  ===========
+Pass     Violations T8           Violations T6           Time T8
+=======  ======================  ======================  ===========
+0        101,610                 106,894                 20.4 min
+1        62,980                  63,876                  23.1 min
+=======  ======================  ======================  ===========
+
+The padding changed the violations by 5% at pass 0 and 1% at pass 1, so
+cell density at the pins is not their cause. Of the 38,592 violations in
+the router's report (which keeps at most 10,000 of each kind), 33,293 lie
+between y = 150 and 200 um, in the middle channel and the west band at its
+height (counts by 100 um of x and 50 um of y, the row named by its lower
+edge):
+
+.. code-block:: text
+
+   y \ x     0    100    200    300    400    500    600    700
+   200    2767      0    658      1     93      0      0      0
+   150   12033   1645  14739   3933    871     72      0      0
+   100     860      0     11      2      0      0      0      0
+
+The middle channel is 11.8 um tall between the slice rows. The slices
+obstruct M1 to M5 on either side, so the cells placed in it (the APB unit
+and parts of the translators, section 2 of the floorplan record) are
+reached on M2 to M5 only within its height. Keeping the channel for the
+clock trunk and repeaters is the next placement change; it was not tried
+here.
+
+The final stage took the route (``TOP_FINAL_INPUT=7_route``, no ECO),
+extracted it and wrote the SPEF for SS and FF, the netlist and the DEF; the
+GDS merged the slice's GDS of S8 with 0 errors. Wire 2,261,159 um.
+
+===============================  =============================================
+Check on T8's final database     Result
+===============================  =============================================
+routed layout check (top)        FAIL keepout (net1903 on M1, net15226 on
+                                 M2); pins, orientation, routing layers,
+                                 channels, 36 chains and SLVT share (16.0%)
+                                 pass
+scan shift, final netlists       SCAN PASS, 36 chains: slices 514 or 515
+                                 flops and a lockup latch, top 2,506, 2,506
+                                 and 2,505 (clk) and 610 (pclk)
+MBIST, final netlists            MBIST PASS from the TAP and from APB, 21,127
+                                 cycles; one stuck bit in
+                                 g_slice[6].u_mem_w0_p3 flags that macro
+four-state reset simulation      XCHECK PASS
+flat timing (sta)                every session FAIL, below
+===============================  =============================================
+
+Flat timing (``make flat-timing``, slice SPEF of S8, top SPEF of T8):
+
+.. code-block:: text
+
+   mode     corner  setup WNS    setup TNS   hold WNS     hold TNS  bnd setup   bnd hold  verdict time
+   func     SS        -2046.0     -1031.12     -376.6      -118.99    -2046.0     -237.7  FAIL    220
+   func     FF        -1349.2      -183.49     -320.5      -202.71    -1349.2     -215.9  FAIL    210
+   shift    SS         -119.1        -0.12     -376.6      -122.02     -119.1     -237.7  FAIL    200
+   shift    FF           72.6         0.00     -320.5      -211.03       72.6     -215.9  FAIL    216
+   capture  SS        -2046.0     -1699.93     -376.6      -122.02    -2046.0     -237.7  FAIL    228
+   capture  FF        -1349.2      -360.11     -320.5      -211.03    -1349.2     -215.9  FAIL    242
+   bist     SS        -2046.0     -1031.12     -376.6      -118.99    -2046.0     -237.7  FAIL    233
+   bist     FF        -1349.2      -183.49     -320.5      -202.71    -1349.2     -215.9  FAIL    243
+
+``runs/top_route.png`` shows T8 after the two passes.

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top was re-floorplanned for its crossbar (a 100 um west band, each flash channel in its own slot of the west edge, the crossbar fenced over the band), which brought its global-route overflow from 238,394 to 3,535 (run T6); its detailed route does not converge in a working session, so its final database, GDS and sign-off run come from a route stopped after one pass (106,894 router violations), and its flat timing misses setup by 2.0 ns at SS. The table gives the
+The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top (run T8, on the routed slice's abstract) is placed with the crossbar fenced in a 100 um west band, routed globally with 4,863 overflow and in detail for two passes (62,980 router violations, most of them in the 11.8 um middle channel between the slice rows), so its final database and GDS are dirty and its flat timing misses setup by 2.0 ns at SS. The RTL is frozen (section RTL freeze). The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -20,17 +20,17 @@ SRAM views and is an estimate.
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
-| | top at the clock tree: func -476.5 ps at SS (TNS -36.6 ns), hold +16.3 ps (placement estimate) | T6 | missed |
-| | flat, both levels, extracted (top route stopped after one pass): func -1,993.7 ps at SS, -1,273.0 at FF; hold -423.5 ps | T6, S8, `make flat-timing` | missed |
+| | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate) | T8 | missed |
+| | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
 | slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 3,535 (was 238,394); detailed route 106,894 violations after pass 0 and 60,115 after pass 2, not converged | T6, `runs/top_droute.rst` | routing missed |
-| pins by side; fuse keep-out 40 x 60 um | slice checked routed, top placed | S8, T6 | met |
-| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 3 x 2,503 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T6 | met |
-| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T6); bench `mbist`, `mbist_fault` | met |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged | T8, `runs/top_droute.rst` | routing missed |
+| pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1903 on M1, net15226 on M2) | S8, T8 | keep-out missed |
+| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 2,506, 2,506 and 2,505 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T8 | met |
+| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
 | top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
 | slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
 | testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
@@ -71,14 +71,30 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the scan chain description of both levels |
 
+## RTL freeze
+
+The RTL is frozen at commit b8b057f ("Top: one req_enable flop per slice").
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
+
+The top's translators already call for one. Each sits between two
+handshakes that cross the die in one cycle: the slice's request (out to the
+slice's pins and back, -476.5 ps at the tree in run T6) and the channel
+arbiters' offers in the west band (-657.0 ps at placement when the
+translators were held beside their slices, run T8a). One of them must
+become latency tolerant, for example a registered request link with
+credits between each slice and its translator. That adds two cycles to the
+request path, against the plan's six from command to first request, and
+about one cycle to the window period (1037.5 now, limit 1,040), so it waits
+for that decision.
+
 ## Open items
 
 `signoff/pending` lists every miss of the last full sign-off runs, with its
 figure. The misses above are the project's own and are recorded in `runs/`.
-Next in order: the slice's read chain, whose column hops route over the
-macro rows because the paths between the pin channels and the bus strip are
-full (setup -117.1 ps, `runs/slice_eco.rst`); the top's detailed route to
-convergence, then its ECO; the top's translators, whose request handshake
-runs out to each slice and back (-476.5 ps), and the APB unit's broadcast to
-the slices; then the own checks on the final netlists and RTL freeze, which
-is not declared.
+Next in order: the translators' request link (above); the top's clock tree,
+which balances its taps rather than the registers behind them (spread 212 ps
+in T8, port register spread 119.8 ps at sign-off in T6); the top's detailed
+route to convergence, then its ECO; the slice's read chain, whose column
+hops route over the macro rows because the paths between the pin channels
+and the bus strip are full (setup -117.1 ps, `runs/slice_eco.rst`).
