@@ -14,3 +14,19 @@ fse_slice,setup_slack_ns,-0.117141
 fse_slice,synth_cells,11969
 fse_slice,timed_endpoints,15366
 fse_slice,wire_length_um,264175
+fse_top,bench_aligned_window_cycles,1152.4
+fse_top,bench_lockstep_window_cycles,1301.9
+fse_top,bench_window_cycles,1037.5
+fse_top,cell_area_um2,10686.7
+fse_top,core_area_um2,305858
+fse_top,die_area_um2,307151
+fse_top,excepted_endpoints,7976
+fse_top,exceptions,46
+fse_top,hold_slack_ns,-0.376551
+fse_top,max_delays_ns,50.8888
+fse_top,period_ns,0.8888
+fse_top,power_mw,425.414
+fse_top,setup_slack_ns,-1.25054
+fse_top,synth_cells,47497
+fse_top,timed_endpoints,79292
+fse_top,wire_length_um,2.26116e+06

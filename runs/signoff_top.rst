@@ -135,3 +135,82 @@ balances its taps, not the registers behind them, and the crossbar fence's
 band tree (4,796 registers in T8) is the deepest. It has a pending row. The slack, electrical, lvs, routing and drc figures are those of the
 first run; the first run's ``macros`` FAIL is now OPEN against its pending
 row.
+
+4. Run on T8
+============
+
+``signoff run signoff/fse_top.toml -j 8 --record`` on the top of run T8
+(detailed route stopped after two passes, no ECO; Run Record: Top Detailed
+Route, section 5), with the slice views and GDS of S8, 16:10 to 17:55
+(6,243 s). Its lines, as the tool printed them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 79 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  bench        17 of 17 items passed, 206 s
+   PASS  grid         7 of 7 items passed, 233 s
+   PASS  coverage     3 of 3 items passed, 308 s
+   FAIL  macros       7 of 8 items passed, 490 s
+   PASS  gatesim      24 of 24 items passed, 848 s
+   PASS  rtl          6 of 6 items passed, 1009 s
+   PASS  crossings    13 of 13 items passed, 1049 s
+   PASS  power        5 of 5 items passed, 1138 s
+   PASS  mutants      2 of 2 items passed, 1218 s
+   PASS  parasitics   3 of 3 items passed, 1238 s
+   OPEN  electrical   1 of 25 items passed, 1243 s
+   OPEN  slack        43 of 78 items passed, 1247 s
+   PASS  corners      17 of 17 items passed, 1248 s
+   OPEN  lvs          6 of 7 items passed, 1764 s
+   FAIL  ir           1 of 2 items passed, 2083 s
+   OPEN  routing      4 of 43 items passed, 5713 s
+   OPEN  clocks       31 of 44 items passed, 6181 s
+   PASS  exceptions   3 of 3 items passed, 6182 s
+   PASS  constrained  33 of 33 items passed, 6182 s
+   PASS  sdc          40 of 40 items passed, 6190 s
+   OPEN  drc          3 of 22 items passed, 6243 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL fse_top (not signed off): 20 passed; failed: macros, ir, levels; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail pending/*: nothing fails under the pending row fse_top:macros: remove the row
+   fail setup/func/SS: -1.2505 ns (at least 0), u_xbar.beat_data_n_q[457]$_DFF_P_/QN to g_slice[3].u_slice/beat_data[73]; 3512 of 18072 endpoints miss, by 772.5 ns in all
+   fail hold/func/SS: -0.37655 ns (at least 0), u_bist.bist_start$_SDFF_PN0_/QN to u_bist.guard[0]$_SDFFE_PP0P_/SI; 1004 of 18088 endpoints miss, by 108.6 ns in all
+   fail removal/func/SS: -0.15821 ns (at least 0), u_reset_sync_clk.stage[1]$_DFF_PN0_/QN to rst_group_n[18]$_DFF_PN0_/RESETN; 1 of 27 endpoints miss, by 0.1582 ns in all
+   fail output_setup/shift/SS: -0.09019 ns (at least 0), g_slice[4].u_slice/scan_out[1] to scan_out[17]; 1 of 1535 endpoints miss, by 0.09019 ns in all
+   fail slew/func/SS: 6311 pins over; worst _66475_/A1 2.454 ns (at most 0.32), _64748_/A1 2.423 ns (at most 0.32)
+   fail capacitance/func/SS: 129 pins over; worst _52879_/Y 174.8 fF (at most 92.16), _53561_/Y 153.6 fF (at most 92.16)
+   fail shorts: 974 shorts: VDD to VSS to _00018_ to _00045_, flash_rsp_data[410] to net22635, ...
+   fail drop/VSS: 3.3993 % (at most 1.8), 23.8 mV at wire11598 (172.098, 382.86)
+   fail port_skew/func/SS/clk: 0.056864 ns (at most 0.04444), u_xbar.g_steer[1].hit_any[1]$_SDFF_PN0_/CLK at 1.434, mean 1.378; 28 of 1656 port registers over
+   fail slew/func/TT: 88.949 ps (at most 60), g_xlate[3].u_xlate.req_ack_id[0]$_SDFFE_PN0P_/CLK; 19 of 8368 pins over
+   fail fse_slice: build/signoff/fse_slice/report.json says OPEN, but changed since: rtl/top/fse_top.sv
+   figures: ... cell_area_um2=10687 wire_length_um=2.2612e+06 power_mw=425.41 period_ns=0.8888 setup_slack_ns=-1.2505 hold_slack_ns=-0.37655 timed_endpoints=79292
+
+Diagnosis:
+
+- macros passes on T8's own abstract; only the stale pending row failed it,
+  and the row is removed.
+- ir: VDD passes; VSS drops 3.40% (limit 1.8%) at a buffer in the rows
+  between the north slice row and the die edge, where 1,258 logic cells
+  stand. How the grid feeds those rows was not examined. The row was added
+  to ``signoff/pending`` after the check had run, so this run reports it as
+  failed; it has a pending row now.
+- levels: the slice's own sign-off run (S8) predates the RTL change of
+  b8b057f, and that run read ``rtl/top/fse_top.sv`` too (the slice is
+  tested where it stands, in the top's bench), so the check takes it as
+  stale. The slice's layout did not change; its run is to be made
+  again on the frozen RTL.
+- slack, electrical, clocks, lvs, routing, drc: the unconverged route with
+  no repair after the global route, and the translators' handshakes; the
+  pending rows carry the figures. drc fails 19 of 22 deck items, nearly all
+  on M4 to M7 spacing and bends (M4.S.2 3,034, M5.S.2 930, M4.AUX.3 758,
+  M4.S.1 654, M6.S.2 346).
+- power: 425.4 mW at the top, each slice counted with the 46.41 mW of its
+  own run (T6's second run, made from a checkout without the slice's run,
+  counted the slices by their Liberty only and reported 53.1 mW).
+- The run wrote its figures to ``runs/signoff.csv`` (``--record``).
