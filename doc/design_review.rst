@@ -219,3 +219,36 @@ gives the case and the fix, in the form of the rows above.
        it, and the APB, TAP and MBIST units in the east band, for global
        placement.
      - Top global route (runs T6 and T7); the routed top
+
+5. Request Link
+===============
+
+The translator's request handshake was changed after the top's placement
+timing (RTL change after the freeze). The row below gives the case and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - Each translator sat between two handshakes that cross the die in one
+       cycle, the slice's request (``req_valid`` out to the translator and
+       ``req_ready`` back) and the channel arbiters' offers in the west
+       band. Placed beside the arbiters, the translator of slice 3 missed
+       setup by 363.7 ps at SS (run T8), and placed beside the slices the
+       offers missed by 657.0 ps (run T8a).
+     - serious
+     - The request crosses in a registered link with three credits, whose
+       count and ready are registered at the slice's pins. The request path
+       in the top takes four cycles, the most that the interface allows,
+       and command to first request stays at six.
+     - Unit test ``xlate`` (four cycles to the flash port, eight requests
+       at one a cycle); bench runs ``lockstep`` and ``rst_core`` (first
+       request six cycles after the command) and ``workload``
+       (1039.2 cycles)

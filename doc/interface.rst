@@ -487,5 +487,5 @@ to ``req_valid`` in ``t + 2``; beat at ``beat_valid`` in ``t`` to the memory
 write at the end of ``t + 1``; last beat in ``t`` to ``core_win_ready`` by
 ``t + 6``; read address in ``t`` to data in ``t + 3``. In the top, a request
 at the slice port in ``t`` reaches ``flash_req_valid`` by ``t + 4`` (the
-design takes three cycles), and a
+design takes all four), and a
 beat at ``flash_rsp_data`` in ``t`` reaches the slice port in ``t + 2``.

@@ -67,6 +67,13 @@ the sum select the channel, and the quotient ``q = sum >> 3`` gives the die
 offsets and ``die_bits`` are sampled once for each command, when its first
 page is translated, so the pages of one command never mix two settings.
 
+A slice can stand a die width from the channel arbiters, so its requests
+reach the translator through a registered link with three credits. The
+credit count and ``req_ready`` are registered beside the slice's pins, and
+each request taken from the link returns its credit one cycle later. The
+link adds one cycle to the request path and still passes one request a
+cycle.
+
 Consecutive logical pages fall on consecutive channels. A four-page window
 whose first page maps to channel ``c`` therefore uses channels ``c`` to
 ``c + 3`` (modulo 8).

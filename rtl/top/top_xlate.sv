@@ -23,13 +23,75 @@ module top_xlate (
   output logic [47:0]  offer_data
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH      = 2;
+  localparam int LINK_DEPTH = 3;
+
+  // --------------------------------------------------------------------------
+  // Request link
+  // --------------------------------------------------------------------------
+
+  // A slice can stand a die width from the channel arbiters, so its request
+  // crosses in a registered link with credits rather than in one cycle out
+  // and back. The credit count and req_ready sit at the slice's pins, the
+  // link entries between, and each entry taken returns its credit through
+  // one flop. Three credits cover that loop, so one request a cycle still
+  // flows.
+  logic        link_take;
+  logic [1:0]  link_credit_q;
+  logic [1:0]  link_credit_next;
+  logic        credit_return_q;
+
+  assign link_take        = req_valid && req_ready;
+  assign link_credit_next = link_credit_q + 2'(credit_return_q) - 2'(link_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      link_credit_q <= 2'(LINK_DEPTH);
+      req_ready     <= 1'b0;
+    end else begin
+      link_credit_q <= link_credit_next;
+      req_ready     <= link_credit_next != 2'd0;
+    end
+  end
+
+  // The entries carry no reset, because link_count_q qualifies them.
+  logic [36:0] link_data_q [LINK_DEPTH];
+  logic [1:0]  link_count_q;
+  logic [1:0]  link_slot;
+  logic        link_valid;
+  logic [36:0] link_data;
+  logic        stage_ready_q;
+  logic        take;
+
+  assign link_valid = link_count_q != 2'd0;
+  assign link_data  = link_data_q[0];
+  assign take       = link_valid && stage_ready_q;
+  assign link_slot  = link_count_q - 2'(take);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (link_take && link_slot == 2'(i)) begin
+        link_data_q[i] <= req_data;
+      end else if (take && i < LINK_DEPTH - 1) begin
+        link_data_q[i] <= link_data_q[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      link_count_q    <= 2'd0;
+      credit_return_q <= 1'b0;
+    end else begin
+      link_count_q    <= link_count_q + 2'(link_take) - 2'(take);
+      credit_return_q <= take;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Offset select
   // --------------------------------------------------------------------------
 
-  logic        take;
   logic        first_page;
   logic [3:0]  namespace_id;
   logic [31:0] ns_value;
@@ -43,9 +105,8 @@ module top_xlate (
   logic [2:0]  s1_chan_q;
   logic [2:0]  offset_low;
 
-  assign take         = req_valid && req_ready;
-  assign first_page   = req_data[36];
-  assign namespace_id = req_data[35:32];
+  assign first_page   = link_data[36];
+  assign namespace_id = link_data[35:32];
 
   // One-hot select, which maps to fewer gates than a mux tree
   logic [15:0] namespace_onehot;
@@ -71,9 +132,9 @@ module top_xlate (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      s1_tag_q  <= req_data[11:0];
-      s1_page_q <= req_data[31:12];
-      s1_chan_q <= offset_low + req_data[14:12];
+      s1_tag_q  <= link_data[11:0];
+      s1_page_q <= link_data[31:12];
+      s1_chan_q <= offset_low + link_data[14:12];
     end
     if (take && first_page) begin
       s1_offset_q   <= ns_value;
@@ -155,7 +216,7 @@ module top_xlate (
       end
     end
 
-    chan_onehot_next = take ? 8'(1) << 3'(offset_low + req_data[14:12]) : chan_onehot;
+    chan_onehot_next = take ? 8'(1) << 3'(offset_low + link_data[14:12]) : chan_onehot;
     offer_next_next  = queue_chan_next[1] | ((s1_valid_next && count_next <= 2'd1) ? chan_onehot_next : 8'd0);
   end
 
@@ -210,21 +271,21 @@ module top_xlate (
   assign offer_data = {3'b000, flash_page, die, queue_tag_q[0]};
 
   // --------------------------------------------------------------------------
-  // Ready and answer to the slice
+  // Stage ready and answer to the slice
   // --------------------------------------------------------------------------
 
-  // Ready is a flop. It is set when the next cycle will find the translation
-  // stage empty or the queue with room, so one request a cycle flows while
-  // the offers are taken. The answer leaves two cycles after the request,
-  // whether or not the translation stage then waits.
+  // The stage's ready is a flop. It is set when the next cycle will find the
+  // translation stage empty or the queue with room, so one request a cycle
+  // flows while the offers are taken. The answer leaves two cycles after the
+  // link entry is taken, whether or not the translation stage then waits.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      req_ready     <= 1'b0;
+      stage_ready_q <= 1'b0;
       req_ack_valid <= 1'b0;
       req_ack_id    <= 6'd0;
       req_ack_chan  <= 3'd0;
     end else begin
-      req_ready     <= !s1_valid_next || (count_next != 2'(DEPTH));
+      stage_ready_q <= !s1_valid_next || (count_next != 2'(DEPTH));
       req_ack_valid <= s1_new_q;
       if (s1_new_q) begin
         req_ack_id   <= s1_tag_q[5:0];

@@ -95,6 +95,8 @@ module xlate_tb;
   bit          starve;
   int          credit_due [8][$];
   int          ready_low;
+  bit          first_open;
+  logic [5:0]  first_id;
 
   function automatic void translate(input logic [31:0] offset, input int bits, input logic [19:0] page,
                                     input logic [11:0] tag, output int chan, output logic [47:0] word);
@@ -124,6 +126,9 @@ module xlate_tb;
           if (int'(ack_chan) != expect_chan[0] || ack_id != expect_tag[0][5:0]) begin
             $display("BENCH FAIL answer %0d/%0d, expected %0d/%0d", ack_id, ack_chan, expect_tag[0][5:0], expect_chan[0]);
             errors++;
+          end
+          if (first_open && ack_id == first_id) begin
+            first_open = 1'b0;
           end
           void'(expect_chan.pop_front());
           void'(expect_tag.pop_front());
@@ -180,6 +185,8 @@ module xlate_tb;
       cmd_namespace = namespace;
       cmd_offset    = offsets[namespace];
       cmd_die_bits  = int'(die_bits);
+      first_open    = 1'b1;
+      first_id      = tag[5:0];
     end
     req_valid = 1'b1;
     req_data  = {first, 4'(namespace), page, tag};
@@ -202,12 +209,14 @@ module xlate_tb;
     drive_credits();
     req_valid = 1'b0;
     // Registers change between pages of a command, which must not matter.
-    if ($urandom_range(0, 3) == 0) begin
+    // The settings are sampled when the first page is translated, which the
+    // answer to that page marks, so they hold still until then.
+    if (!first_open && $urandom_range(0, 3) == 0) begin
       offsets[$urandom_range(0, 15)] = $urandom();
       ns_offset = {offsets[15], offsets[14], offsets[13], offsets[12], offsets[11], offsets[10], offsets[9], offsets[8],
                    offsets[7], offsets[6], offsets[5], offsets[4], offsets[3], offsets[2], offsets[1], offsets[0]};
     end
-    if ($urandom_range(0, 7) == 0) begin
+    if (!first_open && $urandom_range(0, 7) == 0) begin
       die_bits = 3'($urandom_range(0, 4));
     end
   endtask
@@ -237,6 +246,8 @@ module xlate_tb;
     acked         = 0;
     worst_latency = 0;
     starve        = 1'b0;
+    first_open    = 1'b0;
+    first_id      = 6'd0;
     id            = 0;
     rst_sync_n    = 1'b0;
     req_valid     = 1'b0;
@@ -267,8 +278,8 @@ module xlate_tb;
     flash_flush_done = 8'h00;
     repeat (4) idle_cycle();
 
-    // Lone request with credits in hand: three cycles to the flash port,
-    // inside the four that the interface allows.
+    // Lone request with credits in hand: four cycles to the flash port, the
+    // most that the interface allows.
     issue(20'h00012, 1, 1'b1, 12'h000);
     lat = last_issue;
     idle_cycle();
@@ -276,7 +287,7 @@ module xlate_tb;
       @(negedge clk);
       #0.1;
     end
-    if (cycle - lat != 3) begin
+    if (cycle - lat != 4) begin
       $display("BENCH FAIL lone request took %0d cycles to the flash port", cycle - lat);
       errors++;
     end else begin
