@@ -60,10 +60,20 @@ puts [format "slice columns %d, middle channel %.3f to %.3f um" $column_count \
 # south edge rows along one slice column. The edge rows hold only a few
 # registers each, but from a vertical band's tree they arrived up to 80 ps
 # late, so they get trees of their own.
+#
+# The west band is cut into quarters of the die height. As one tree of
+# 4,796 registers it was seven levels deep and spread 105 ps (run T8).
+set die_height [[$block getDieArea] yMax]
+
+proc quarter_of {y} {
+  global die_height
+  return [expr {min(3, int(4.0 * $y / $die_height))}]
+}
+
 proc band_of {x y} {
   global columns column_count south_edge north_edge
   if {$x < [lindex $columns 0 0]} {
-    return west
+    return west_[quarter_of $y]
   }
   if {$x >= [lindex $columns end 1]} {
     return east
@@ -91,6 +101,50 @@ proc band_of {x y} {
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 
+# The registers behind the flash inputs get trees of their own, which
+# arrive early by input_lead. Their inputs count from the mean arrival with
+# no minimum delay, so at the band's late end (up to 68 ps past the mean
+# in run T8) hold repair put 7,431 buffers on flash_rsp_data alone, in the
+# crowded west band. The lead stays well inside the port register spread
+# that the specification allows (5% of the period, 44.4 ps).
+#
+# A register counts when a flash input reaches its D pin through at most
+# three cells (the port buffer and the enable mux): 1,223 registers in
+# run T8, 1,096 of them in_data_q and in_tag_q.
+set input_lead 25.0
+set input_registers {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match flash_* [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set traced {}
+for {set depth 0} {$depth <= 3 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set input_registers [$inst getName] 1
+        }
+        continue
+      }
+      if {[[$inst getMaster] getType] ne "CORE" || [dict exists $traced [$inst getName]]} continue
+      dict set traced [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts [format "flash input registers %d" [dict size $input_registers]]
+
 set bands {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -98,7 +152,11 @@ foreach iterm [$clock_net getITerms] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend bands [band_of $x $y] [list $iterm $x]
+  set band [band_of $x $y]
+  if {[dict exists $input_registers [$inst getName]] && [string match west_* $band]} {
+    set band input_[quarter_of $y]
+  }
+  dict lappend bands $band [list $iterm $x $y]
 }
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
@@ -136,6 +194,11 @@ dict for {band sinks} $bands {
     incr total [lindex $sink 1]
   }
   dict set taps clk_tap_$band [expr {$total / [llength $sinks]}]
+  set total 0
+  foreach sink $sinks {
+    incr total [lindex $sink 2]
+  }
+  set tap_y(clk_tap_$band) [expr {$total / [llength $sinks]}]
 }
 dict for {index iterm} $slice_pins {
   dict set taps clk_tap_slice_$index [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
@@ -232,17 +295,28 @@ proc spine_net_at {spine x} {
   error "no $spine leaf holds x $x"
 }
 
-# Slice taps stand in the middle channel beside their pin
+# Slice taps stand in the middle channel beside their pin. A tap of the
+# west band stands at the middle of its registers and is fed up or down the
+# band from the spine. Standing on the spine, the quarters' trees began
+# with up to 190 um of wire and spread 57 ps inside.
 set tap_offset [ord::microns_to_dbu 2.5]
 dict for {tap x} $taps {
   set y $middle_y
-  set spine bands
   if {[regexp {slice_(\d+)$} $tap -> index]} {
     set pin_y [[[dict get $slice_pins $index] getBBox] yMin]
     set y [expr {$pin_y > $middle_y ? $middle_y + $tap_offset : $middle_y - $tap_offset}]
-    set spine slices
+    set input [spine_net_at slices $x]
+  } else {
+    set input [spine_net_at bands $x]
   }
-  set tap_net($tap) [add_clock_buffer $tap $trunk_cell [spine_net_at $spine $x] $x $y]
+  if {[regexp {_(west|input)_\d$} $tap]} {
+    set y $tap_y($tap)
+    set step 0
+    foreach point [run_points $middle_y $y] {
+      set input [add_clock_buffer ${tap}_feed_[incr step] $trunk_cell $input $x $point]
+    }
+  }
+  set tap_net($tap) [add_clock_buffer $tap $trunk_cell $input $x $y]
 }
 
 dict for {band sinks} $bands {
@@ -275,6 +349,7 @@ clock_tree_synthesis \
   -buf_list         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf         BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -balance_levels \
   -apply_ndr        none
 
 # A band of one register in an edge row had 190 um of bare wire from its
@@ -338,14 +413,62 @@ proc pads_for {time target} {
   return [expr {max(0, int(floor(($target - $time) / $pad_delay + 0.5)))}]
 }
 
+proc lead_of {tap} {
+  global input_lead
+  return [expr {[string match clk_tap_input_* $tap] ? $input_lead : 0.0}]
+}
+
 set pad_count {}
 set pad_delay 20.0
+
+# Inside a band the tree builder left its leaves up to 57 ps apart at equal
+# depth (run T8's placement), the latest at the band's far corners. Each
+# leaf that is early against the band's third quartile gets pads in front
+# of it first, so that the taps below balance bands whose registers agree.
+# Brought to the latest leaf instead, the band followed its one outlier.
+# A pad in front of a leaf drives a larger buffer than at a tap (about
+# 30 ps), so the count is rounded down.
+estimate_parasitics -placement
+set leaf_times {}
+set leaf_band {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] getName] eq "fse_slice"} continue
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  if {[string match clk_tap_* [$leaf getName]]} continue
+  dict lappend leaf_times [$leaf getName] [clock_arrival $pin]
+  dict set leaf_band [$leaf getName] [clock_tap_of $iterm]
+}
+set band_means {}
+dict for {leaf times} $leaf_times {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set leaf_times $leaf $mean
+  dict lappend band_means [dict get $leaf_band $leaf] $mean
+}
+set band_target {}
+dict for {band means} $band_means {
+  set means [lsort -real $means]
+  dict set band_target $band [lindex $means [expr {(3 * [llength $means]) / 4}]]
+}
+set leaf_pads 0
+dict for {leaf mean} $leaf_times {
+  set count [expr {max(0, int(floor(([dict get $band_target [dict get $leaf_band $leaf]] - $mean) / 30.0)))}]
+  if {$count > 0} {
+    add_pads $leaf $count
+    incr leaf_pads $count
+  }
+}
+puts [format "leaf balance: %d leaves, %d pads" [dict size $leaf_times] $leaf_pads]
+global_connect
+detailed_placement -max_displacement {200 100}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   set before [tap_arrivals]
   set latest {}
   dict for {tap time} $before {
     set spine [expr {[string match clk_tap_slice_* $tap] ? "slices" : "bands"}]
+    set time [expr {$time + [lead_of $tap]}]
     if {![dict exists $latest $spine] || $time > [dict get $latest $spine]} {
       dict set latest $spine $time
     }
@@ -363,7 +486,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   dict for {tap time} $before {
     set spine [expr {[string match clk_tap_slice_* $tap] ? "slices" : "bands"}]
-    set count [pads_for $time [dict get $latest $spine]]
+    set count [pads_for [expr {$time + [lead_of $tap]}] [dict get $latest $spine]]
     if {$count > 0} {
       add_pads $tap $count
       dict set added $tap $count

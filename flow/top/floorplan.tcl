@@ -180,13 +180,18 @@ foreach row [$block getRows] {
 # Rows, taps
 # ----------------------------------------------------------------------------
 
-cut_rows -halo_width_x 1.0 -halo_width_y 0.54
+# The grid's M5 straps stop 0.54 um short of a slice, and the VSS rail of
+# the row nearest the north and south slice rows lay too close to that
+# edge for a via. Over each slice it was fed only from the channels, 165 um
+# apart, and its cells saw 3.40% of drop (run T8). The rows keep 0.81 um
+# from the slices, so every rail left has its vias.
+cut_rows -halo_width_x 1.0 -halo_width_y 0.81
 tapcell \
   -distance          25 \
   -tapcell_master    TAPCELL_ASAP7_75t_L \
   -endcap_master     TAPCELL_ASAP7_75t_L \
   -halo_width_x      1.0 \
-  -halo_width_y      0.54
+  -halo_width_y      0.81
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -22,7 +22,7 @@ SRAM views and is an estimate.
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
 | | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate) | T8 | missed |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
-| window every 1,040 cycles or less (sustained workload) | 1037.5 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
+| window every 1,040 cycles or less (sustained workload) | 1039.2 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
 | slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
@@ -77,16 +77,13 @@ The RTL is frozen at commit b8b057f ("Top: one req_enable flop per slice").
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
-The top's translators already call for one. Each sits between two
-handshakes that cross the die in one cycle: the slice's request (out to the
-slice's pins and back, -476.5 ps at the tree in run T6) and the channel
-arbiters' offers in the west band (-657.0 ps at placement when the
-translators were held beside their slices, run T8a). One of them must
-become latency tolerant, for example a registered request link with
-credits between each slice and its translator. That adds two cycles to the
-request path, against the plan's six from command to first request, and
-about one cycle to the window period (1037.5 now, limit 1,040), so it waits
-for that decision.
+One change has been made since, at commit 0716865: each slice's request now
+reaches its translator through a registered link with three credits
+(design review row F2). The translator of slice 3 had missed setup by
+363.7 ps at placement (run T8), because the slice's request crossed the die
+to the translator and its ready came back in one cycle. The top's request
+path now takes four cycles, the interface's limit, and the window period is
+1039.2 cycles (was 1037.5).
 
 ## Open items
 
