@@ -118,10 +118,12 @@ module fse_top #(
     end
   end
 
-  // Each slice gets its own copy, in the same cycle, so that the flop can
-  // stand beside the slice's pins: one flop for all eight reached the east
-  // column's req_enable 156 ps late at the slow corner. The keep attribute
-  // stops synthesis from merging the copies.
+  // Each slice gets its own copy of req_enable, one cycle later, so that
+  // the flop can stand beside the slice's pins. One flop for all eight
+  // reached the east column 156 ps late (run T6), and copies that formed
+  // the flush and load condition themselves missed by 290.2 ps (run T9).
+  // The copies rise with the APB unit's own delayed copy, which holds back
+  // scoreboard reads. The keep attribute stops synthesis from merging them.
   logic [NUM_SLICES-1:0] slice_req_enable;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_req_enable
@@ -130,7 +132,7 @@ module fse_top #(
       if (!rst_group_n[RESET_XLATE + s]) begin
         slice_req_enable[s] <= 1'b0;
       end else begin
-        slice_req_enable[s] <= (&chan_flushed) & ns_loaded;
+        slice_req_enable[s] <= req_enable;
       end
     end
   end
@@ -172,6 +174,32 @@ module fse_top #(
   logic [NUM_SLICES-1:0]    stat_rd_err;
   logic [NUM_SLICES-1:0]    stat_rel_err;
 
+  // The MBIST start and the scoreboard read are broadcast to every slice.
+  // From one flop they missed setup at the far slices by up to 315.6 ps
+  // (run T9), so each slice gets a register stage of its own. Both sides
+  // wait for the slices' answers, so the extra cycle changes no result.
+  logic [NUM_SLICES-1:0] slice_bist_start;
+  logic [NUM_SLICES-1:0] slice_sb_rd_valid;
+  logic [5:0]            slice_sb_rd_index [NUM_SLICES];
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_broadcast
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_group_n[RESET_XLATE + s]) begin
+        slice_bist_start[s]  <= 1'b0;
+        slice_sb_rd_valid[s] <= 1'b0;
+      end else begin
+        slice_bist_start[s]  <= bist_start;
+        slice_sb_rd_valid[s] <= sb_rd_valid[s];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_sb_rd_index[s] <= sb_rd_index;
+    end
+  end
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
     fse_slice u_slice (
       .clk            (clk),
@@ -190,13 +218,13 @@ module fse_top #(
       .beat_valid     (beat_valid[s]),
       .beat_tag       (beat_tag[12*s +: 12]),
       .beat_data      (beat_data[128*s +: 128]),
-      .bist_start     (bist_start),
+      .bist_start     (slice_bist_start[s]),
       .bist_busy      (slice_bist_busy[s]),
       .bist_done      (slice_bist_done[s]),
       .bist_refused   (slice_bist_refused[s]),
       .bist_fail      (slice_bist_fail[9*s +: 9]),
-      .sb_rd_valid    (sb_rd_valid[s]),
-      .sb_rd_index    (sb_rd_index),
+      .sb_rd_valid    (slice_sb_rd_valid[s]),
+      .sb_rd_index    (slice_sb_rd_index[s]),
       .sb_rd_done     (sb_rd_done[s]),
       .sb_rd_data     (sb_rd_data[28*s +: 28]),
       .stat_stale     (stat_stale[s]),

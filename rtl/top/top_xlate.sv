@@ -99,7 +99,7 @@ module top_xlate (
   logic        s1_valid_q;
   logic        s1_new_q;
   logic [11:0] s1_tag_q;
-  logic [19:0] s1_page_q;
+  logic [31:0] s1_sum_q;
   logic [31:0] s1_offset_q;
   logic [2:0]  s1_die_bits_q;
   logic [2:0]  s1_chan_q;
@@ -126,14 +126,19 @@ module top_xlate (
   // request after reset is always the first page of a command and
   // s1_valid_q qualifies the rest.
   //
-  // The channel is taken from the low three bits a cycle ahead of the sum,
-  // so that a channel can grant the request before it reaches the head.
-  assign offset_low = first_page ? ns_value[2:0] : s1_offset_q[2:0];
+  // The sum is formed here, beside the slice's link, and the queue in the
+  // west band receives it from a flop. Added after the crossing, it missed
+  // setup by 138.7 ps (run T9). The channel is the sum's low three bits,
+  // kept apart so that the offer's one-hot channel comes from a short path.
+  logic [31:0] offset_now;
+
+  assign offset_now = first_page ? ns_value : s1_offset_q;
+  assign offset_low = offset_now[2:0];
 
   always_ff @(posedge clk) begin
     if (take) begin
       s1_tag_q  <= link_data[11:0];
-      s1_page_q <= link_data[31:12];
+      s1_sum_q  <= offset_now + {12'd0, link_data[31:12]};
       s1_chan_q <= offset_low + link_data[14:12];
     end
     if (take && first_page) begin
@@ -142,14 +147,8 @@ module top_xlate (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Sum
-  // --------------------------------------------------------------------------
+  logic [7:0] chan_onehot;
 
-  logic [31:0] sum;
-  logic [7:0]  chan_onehot;
-
-  assign sum         = s1_offset_q + {12'd0, s1_page_q};
   assign chan_onehot = 8'(1) << s1_chan_q;
 
   // --------------------------------------------------------------------------
@@ -185,7 +184,7 @@ module top_xlate (
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && slot == 2'(i)) begin
-        queue_quotient_q[i] <= sum[31:3];
+        queue_quotient_q[i] <= s1_sum_q[31:3];
         queue_die_bits_q[i] <= s1_die_bits_q;
         queue_tag_q[i]      <= s1_tag_q;
       end else if (pop && i < DEPTH - 1) begin
