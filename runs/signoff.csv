@@ -1,7 +1,7 @@
 name,figure,value
-fse_slice,bench_aligned_window_cycles,1152.4
-fse_slice,bench_lockstep_window_cycles,1301.9
-fse_slice,bench_window_cycles,1037.5
+fse_slice,bench_aligned_window_cycles,1156
+fse_slice,bench_lockstep_window_cycles,1300
+fse_slice,bench_window_cycles,1039.2
 fse_slice,cell_area_um2,2004.6
 fse_slice,core_area_um2,27674.3
 fse_slice,die_area_um2,28036.3
@@ -9,7 +9,7 @@ fse_slice,excepted_endpoints,12
 fse_slice,exceptions,15
 fse_slice,hold_slack_ns,0.0097
 fse_slice,period_ns,0.8888
-fse_slice,power_mw,46.4071
+fse_slice,power_mw,46.4079
 fse_slice,setup_slack_ns,-0.117141
 fse_slice,synth_cells,11969
 fse_slice,timed_endpoints,15366
