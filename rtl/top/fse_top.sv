@@ -182,21 +182,20 @@ module fse_top #(
   logic [NUM_SLICES-1:0] slice_sb_rd_valid;
   logic [5:0]            slice_sb_rd_index [NUM_SLICES];
 
+  // The index copies take their slice's reset as well. Without one, the
+  // eight equal copies were merged into one register in synthesis.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_broadcast
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_group_n[RESET_XLATE + s]) begin
         slice_bist_start[s]  <= 1'b0;
         slice_sb_rd_valid[s] <= 1'b0;
+        slice_sb_rd_index[s] <= 6'd0;
       end else begin
         slice_bist_start[s]  <= bist_start;
         slice_sb_rd_valid[s] <= sb_rd_valid[s];
+        slice_sb_rd_index[s] <= sb_rd_index;
       end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      slice_sb_rd_index[s] <= sb_rd_index;
     end
   end
 
