@@ -197,3 +197,120 @@ the slices and the namespace offsets. Hold repair after the tree inserted
 9,132 buffers and left -22.8 ps (RSZ-0064). The tree's spread grew from
 76 ps to 212 ps, with the latest registers in the crossbar fence; its cause
 was not looked into in this run.
+
+6. Request Link, Tree by Quarters, Rows off the Slices (T9)
+============================================================
+
+T9 is T8 with three changes that its reports called for:
+
+- Each slice's request reaches its translator through a registered link
+  with three credits (design review row F2), so no handshake runs out to a
+  slice's pins and back in one cycle.
+- The clock tree builds the west band as four trees by height, each with
+  its tap at the middle of its registers, gives the 1,216 registers behind
+  the flash inputs trees of their own 25 ps ahead of the rest, and pads the
+  leaves that are early against their band's third quartile. In T8 the one
+  west tree of 4,796 registers was seven levels deep and spread 105 ps.
+- The rows keep 0.81 um from the slices. The VSS rail of the row next to
+  the north and south slice rows had lain too close to the end of the M5
+  straps for a via, so over each slice it was fed only from the channels
+  (6 vias against 120 on every other rail), and T8's VSS drop peak of
+  3.40% sat in that row.
+
+===========================================  ============  ============
+Figure (func SS)                             T8            T9
+===========================================  ============  ============
+placement, full constraints, WNS (ps)        -363.7        -315.6
+placement, full constraints, TNS (ns)        -45.2         -16.5
+after the tree repair, setup (ps)            -287.5        -310.6
+after the tree repair, TNS (ns)              -36.3         -16.6
+after the tree repair, hold (ps)             -22.8         +7.1
+hold buffers                                 9,132         5,842
+top register insertion (ps)                  708.5-813.8   714.4-795.2
+skew of the top's registers (ps)             105.3         80.8
+slice mean less register mean (ps)           2.1           1.9
+===========================================  ============  ============
+
+The translators left the list of worst paths. The worst after placement
+were now broadcasts from one flop to every slice, ``bist_start``
+(-315.6 ps at slice 4), ``sb_rd_index`` (-309.3 ps) and the per-slice
+``req_enable`` copies, which formed the flush and load condition from the
+eight channels themselves (-290.2 ps), then the translator's sum, which the
+placer left beside the slice while the queue stood in the west band
+(-138.7 ps). These became the RTL changes of T10.
+
+Hold repair still met 1,802 endpoints, the worst at ``in_data_q`` (-71.6 ps
+at SS before repair). The input's minimum delay counts from the registers'
+mean arrival with the early derate (717.1 ps) while the register is
+captured with the late one (811.7 ps), so the 5% derates alone ask about
+75 ps of every input path at SS and 50 ps at FF, however well the tree is
+balanced. The early input trees took about a third of the buffers away.
+
+7. Broadcast Registers, Translators in the West Band (T10, T11)
+===============================================================
+
+T10 took the RTL changes that T9's reports called for (a register stage of
+its own for each slice's ``bist_start``, ``sb_rd_valid`` and
+``sb_rd_index``, ``req_enable`` copied from one flop a cycle later, and the
+translator's sum formed in its first stage). Its global placement then
+diverged with the settings that had served since T6, as the trial at a
+density of 0.50 had in T8. Three trials on T10's netlist, each stopped
+after the placer ended or clearly diverged, decided the fix:
+
+==========================================  ==============  ===========
+Global placement settings                   Iterations      Wire (um)
+==========================================  ==============  ===========
+density 0.65, 128 bins (as T9)              4,550, stopped  2.92e7
+density 0.70, 128 bins                      1,630, stopped  2.97e7
+density 0.65, 64 bins                       407             1.50e6
+density 0.65, 128 bins, phi step 1.02       1,080           1.45e6
+==========================================  ==============  ===========
+
+The flow now caps the density penalty's step at 1.02. With it, a density
+of 0.50 converged too (T10d), but its repair ended at -700.9 ps on the
+top's own paths, against -299.4 ps at 0.65 (T10), and was not kept.
+
+The reports of T10 and the runs after it showed where each translator's
+parts had gone, with the placer driven by wire length alone:
+
+- T10: the link's entries and the translation stage were split across the
+  die, so the link's read (entry valid against stage ready) ran out and
+  back in one cycle (``s1_tag_q`` of slice 2, -299.4 ps). The translators'
+  registers other than the credit count and ``req_ready`` joined the
+  crossbar's region in the west band, and the region became inclusive, so
+  that the arbiters, the scheduler and their buffers may share its room
+  (T10f, -266.9 ps).
+- T10f: the namespace select stood between the clk-side copy of the
+  offsets in the middle channel and the translators, and the namespace
+  bits ran out to it and back (``s1_sum_q``, -266.9 ps). The copy joined
+  the region (T10i): the top's own paths improved to -152.1 ps (TNS
+  -2.73 ns), and with the slices -414.5 ps.
+- T10i: the eight ``sb_rd_index`` copies had been merged into one set of
+  flops in synthesis (equal inputs, no reset), so one register still fed
+  every slice (-414.5 ps at slice 7). They take their slice's reset in
+  T11's RTL.
+- T10j: each register that drives a slice pin was placed beside it, but
+  not the inverter that follows a QN flop, which stayed where the placer
+  had put it (-1,040.4 ps through it). The inverter now moves with its
+  register. A translator's ``req_ready`` is left free: held beside the
+  slice, its own input from the west band missed by 306.9 ps, and left
+  free it misses by 184.1 ps at the slice's pin.
+
+==========================================  ==========  ==========  ==========
+Figure (func SS, placement)                 T9          T10         T10i
+==========================================  ==========  ==========  ==========
+full constraints, WNS (ps)                  -315.6      -300.0      -414.5
+full constraints, TNS (ns)                  -16.5       -35.4       -21.3
+top's own paths, WNS (ps)                   -290.2      -299.4      -152.1
+top's own paths, TNS (ns)                   -5.2        -23.5       -2.7
+==========================================  ==========  ==========  ==========
+
+T11 is T10i with all eight ``sb_rd_index`` copies and with the registers
+that drive slice pins placed beside them, inverters included. At placement
+the top's own paths reach -65.2 ps (TNS -1.05 ns) and the full constraints
+-178.2 ps (TNS -14.1 ns). What is left crosses the die in one cycle by
+itself: the credit count's ``req_ready`` into slices 3 and 7 (-178.2 ps at
+the pin, whose slice-side path takes about 320 ps), the request words of
+slices 3 and 7 into their link entries in the west band (-165.5 ps), and
+the beat pins of slices 3 and 7. A register stage in either direction
+would cost a cycle that the request path's four does not have.

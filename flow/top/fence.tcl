@@ -2,11 +2,11 @@
 # fence.tcl  Repair buffers inside the crossbar fence join it
 # ============================================================================
 
-# Repair and hold buffers join no group, so the legalizer moves each one
-# that repair put inside the fence out of it. The hold buffers of
-# flash_rsp_data then crowded the strip between the fence and the pins, and
-# legalization did not end. Every ungrouped cell inside the fence joins it
-# before each legalization.
+# Repair and hold buffers join no group. While the fence was exclusive,
+# the legalizer moved each one that repair put inside it out, the hold
+# buffers of flash_rsp_data crowded the strip between the fence and the
+# pins, and legalization did not end. Every ungrouped cell inside the fence
+# still joins it before each legalization, which keeps it there.
 proc join_fence {} {
   set block [ord::get_db_block]
   set group [$block findGroup xbar_fence]

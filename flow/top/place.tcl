@@ -52,10 +52,83 @@ foreach blockage [$block getBlockages] {
 # same padding. With a density of 0.50 as well, the placer diverged (the
 # wire length rose tenfold by iteration 440 and the overflow stayed above
 # 0.40 after 4,400 iterations), so the density stays 0.65.
-global_placement -density 0.65 -bin_grid_count 128 -pad_left 1 -pad_right 1
+#
+# After the request link went in (run T10), the same settings diverged
+# like the 0.50 trial above (wire length 2.0e7 by iteration 440). With the
+# density penalty's step capped at 1.02 rather than 1.05, the placer
+# converged in about 1,080 iterations to a wire length of 1.45e6, where
+# 64 bins gave 1.50e6 and a density of 0.70 still diverged.
+global_placement -density 0.65 -bin_grid_count 128 -pad_left 1 -pad_right 1 -max_phi_coef 1.02
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }
+
+# A register whose output drives a slice pin, directly or through the
+# inverter that synthesis puts after a QN flop, stands beside that pin with
+# the inverter. The per-slice copies of the broadcasts were placed by wire
+# length between their shared source and their slice, and sb_rd_index
+# still reached slice 4 300.0 ps late (run T10). Fenced registers keep
+# their fence. A translator's req_ready is left to the placer, since its
+# own input comes from the west band: held beside the slice, it missed by
+# 306.9 ps at placement (run T10j), left free by 184.1 ps at the slice's
+# pin (run T10i).
+proc slice_load {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set cell [$load getInst]
+    if {[[$cell getMaster] getName] eq "fse_slice"} {
+      return [list $load ""]
+    }
+    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach far [[$output getNet] getITerms] {
+        if {[$far isInputSignal] && [[[$far getInst] getMaster] getName] eq "fse_slice"} {
+          return [list $far $cell]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc place_beside {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+set pin_offset [ord::microns_to_dbu 2.0]
+set pin_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || ![$master isSequential]} continue
+  if {[string match *u_xlate.req_ready* [$inst getName]]} continue
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set found [slice_load [$output getNet]]
+    if {[llength $found] == 0} continue
+    lassign $found load via
+    set box [[$load getInst] getBBox]
+    set pin [$load getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - $pin_offset}] }
+      1 { set x [expr {[$box xMax] + $pin_offset}] }
+      2 { set y [expr {[$box yMin] - $pin_offset}] }
+      3 { set y [expr {[$box yMax] + $pin_offset}] }
+    }
+    place_beside $inst $x $y
+    if {$via ne ""} {
+      place_beside $via $x $y
+    }
+    incr pin_registers
+    break
+  }
+}
+puts "registers beside slice pins: $pin_registers"
 
 write_db $top_build/4_1_global.odb
 

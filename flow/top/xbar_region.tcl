@@ -96,6 +96,46 @@ if {[dict size $steering] == 0} {
 set xbar_names [dict merge $xbar_names $steering]
 
 # ----------------------------------------------------------------------------
+# Translators
+# ----------------------------------------------------------------------------
+
+# A translator's request link is cut between its credit count, beside the
+# slice's pins, and its entries. The entries, the translation stage and the
+# queue join the fence, beside the channel arbiters that take the offers.
+# Placed by wire length alone, the entries and the translation stage were
+# split across the die, and the link's read (entry valid and stage ready)
+# ran out and back in one cycle (-299.4 ps, run T10).
+set xlate_regs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match g_xlate* $name] || ![[$inst getMaster] isSequential]} continue
+  if {[string match *link_credit_q* $name] || [string match *u_xlate.req_ready* $name]} continue
+  dict set xbar_names $name 1
+  incr xlate_regs
+}
+if {$xlate_regs == 0} {
+  error "crossbar: no translator registers found"
+}
+
+# The clk-side copy of the namespace offsets and die bits feeds every
+# translator's select, so it joins them. Left to the placer, the select
+# stood between the copy in the middle channel and the translators, and
+# the namespace bits ran out to it and back in one cycle (-266.9 ps, run
+# T10). The pclk registers stay with the APB unit, and only the held
+# crossing runs the long way.
+set copy_regs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_apb\.(ns_offset|die_bits)\\?\[} $name] || ![[$inst getMaster] isSequential]} continue
+  dict set xbar_names $name 1
+  incr copy_regs
+}
+if {$copy_regs != 515} {
+  error "crossbar: $copy_regs namespace copy registers, expected 515"
+}
+puts [format "crossbar fence: %d translator registers, %d namespace copy registers" $xlate_regs $copy_regs]
+
+# ----------------------------------------------------------------------------
 # Region
 # ----------------------------------------------------------------------------
 
@@ -140,8 +180,13 @@ dict for {name -} $xbar_names {
 # Fence
 # ----------------------------------------------------------------------------
 
+# The region holds its members in, and no longer keeps other cells out.
+# Exclusive, it left the channel arbiters, the scheduler and their repair
+# buffers to the 30 um strip beside the slices, whose 10 um bins reached
+# 0.89 of their rows after the tree (run T9). The translators now join
+# that logic in the west band.
 set region [odb::dbRegion_create $block xbar_fence]
-$region setRegionType EXCLUSIVE
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region $fence_x1 $fence_y1 $fence_x2 $fence_y2
 set xbar_group [odb::dbGroup_create $region xbar_fence]
 dict for {name -} $xbar_names {
