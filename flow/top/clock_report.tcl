@@ -12,7 +12,9 @@ proc clock_arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
-# The clk_tap_ instance that a clock pin hangs from, or "" for none
+# The clk_tap_ instance that a clock pin hangs from, or "" for none. The
+# tree builder can clone a tap (clone_1_clk_tap_channel_2 in run T11), and
+# the clone counts as a tap of its own.
 proc clock_tap_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -21,7 +23,7 @@ proc clock_tap_of {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[string match clk_tap_* [$inst getName]]} {
+    if {[regexp {^(clone_\d+_)?clk_tap_} [$inst getName]]} {
       return [$inst getName]
     }
     set input [$inst findITerm A]

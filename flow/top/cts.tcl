@@ -381,7 +381,11 @@ proc tap_arrivals {} {
     if {[[[$iterm getInst] getMaster] getName] eq "fse_slice"} {
       set time [expr {$time + $slice_latency}]
     }
-    dict lappend arrivals [clock_tap_of $iterm] $time
+    set tap [clock_tap_of $iterm]
+    if {$tap eq ""} {
+      error "clock pin of [[$iterm getInst] getName] hangs from no tap"
+    }
+    dict lappend arrivals $tap $time
   }
   set means {}
   dict for {tap times} $arrivals {
@@ -415,7 +419,7 @@ proc pads_for {time target} {
 
 proc lead_of {tap} {
   global input_lead
-  return [expr {[string match clk_tap_input_* $tap] ? $input_lead : 0.0}]
+  return [expr {[string match *clk_tap_input_* $tap] ? $input_lead : 0.0}]
 }
 
 set pad_count {}
@@ -435,7 +439,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] getName] eq "fse_slice"} continue
   set leaf [[[$iterm getNet] getFirstOutput] getInst]
-  if {[string match clk_tap_* [$leaf getName]]} continue
+  if {[regexp {^(clone_\d+_)?clk_tap_} [$leaf getName]]} continue
   dict lappend leaf_times [$leaf getName] [clock_arrival $pin]
   dict set leaf_band [$leaf getName] [clock_tap_of $iterm]
 }
@@ -467,7 +471,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set before [tap_arrivals]
   set latest {}
   dict for {tap time} $before {
-    set spine [expr {[string match clk_tap_slice_* $tap] ? "slices" : "bands"}]
+    set spine [expr {[string match *clk_tap_slice_* $tap] ? "slices" : "bands"}]
     set time [expr {$time + [lead_of $tap]}]
     if {![dict exists $latest $spine] || $time > [dict get $latest $spine]} {
       dict set latest $spine $time
@@ -485,7 +489,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     puts [format "pass %d  %-24s %7.1f ps, %2d pads" $pass clk_trunk_$spine $time $count]
   }
   dict for {tap time} $before {
-    set spine [expr {[string match clk_tap_slice_* $tap] ? "slices" : "bands"}]
+    set spine [expr {[string match *clk_tap_slice_* $tap] ? "slices" : "bands"}]
     set count [pads_for [expr {$time + [lead_of $tap]}] [dict get $latest $spine]]
     if {$count > 0} {
       add_pads $tap $count
@@ -503,7 +507,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set pads 0
   dict for {tap time} $after {
     set count 0
-    foreach name [list $tap clk_trunk_[expr {[string match clk_tap_slice_* $tap] ? "slices" : "bands"}]] {
+    foreach name [list $tap clk_trunk_[expr {[string match *clk_tap_slice_* $tap] ? "slices" : "bands"}]] {
       if {[dict exists $added $name]} {
         incr count [dict get $added $name]
       }
