@@ -205,6 +205,28 @@ estimate. DRC was not run at this stage.
      - 4,863 (20 passes)
      - 62,980 after pass 1 (router; 101,610 after pass 0)
      - as T6
+   * - T9
+     - top
+     - T8 with the request link in the RTL, the west band's tree in
+       quarters with early flash input trees, rows 0.81 um off the slices;
+       tree, global route
+     - -310.6 (tree, placement estimate)
+     - -16.6
+     - +7.1
+     - 2,701 (20 passes)
+     - not run
+     - as T6
+   * - T10
+     - top
+     - T9 with register stages for the slice broadcasts and the sum formed
+       beside the link; global placement diverged (stopped), then placed
+       with the penalty step capped (variants T10d to T10j, not kept)
+     - -300.0 (placement, full constraints)
+     - -35.4
+     - not repaired
+     - not run
+     - not run
+     - as T6
 
 2. Records
 ==========

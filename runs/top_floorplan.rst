@@ -314,3 +314,40 @@ the pin, whose slice-side path takes about 320 ps), the request words of
 slices 3 and 7 into their link entries in the west band (-165.5 ps), and
 the beat pins of slices 3 and 7. A register stage in either direction
 would cost a cycle that the request path's four does not have.
+
+After the tree, T11's repair ended at -333.6 ps (TNS -52.8 ns) with hold
++4.9 ps and 8,004 hold buffers. Setup repair alone had reached -263.4 ps;
+the hold buffers on the flash inputs took the rest. The worst path after
+the tree was ``flash_rsp_data[607]`` into ``in_data_q[607]`` (-323.8 ps):
+600 ps from the pin through eight buffers spread along the input wire.
+
+.. code-block:: text
+
+   hold21780/Y (BUFx2_ASAP7_75t_R)     16.6 fF   134.4 ps slew    72.7 ps
+   input1344/Y (BUFx2_ASAP7_75t_L)     19.9 fF   128.5 ps slew    62.8 ps
+   hold21782/Y (BUFx2_ASAP7_75t_R)     13.7 fF   112.8 ps slew   137.2 ps
+   u_xbar.in_data_q[607]$_DFF_P_/D     arrival 1867.4, required 1543.6
+
+T12 (not kept) placed the 1,096 registers behind the flash inputs at their
+pins' height on the west edge of the crossbar's region. The top's own
+paths were unchanged at placement (-60.7 ps), but hold repair then needed
+10,691 buffers beside that one column of registers, and the legalizer
+spread them so far that setup fell to -1,071.4 ps after the tree. The
+registers are placed by wire length again, and hold repair may now use
+the kit's delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
+pattern had barred (T11b).
+
+===========================================  ============  ============
+Figure (func SS, after the tree repair)      T11           T11b
+===========================================  ============  ============
+setup WNS (ps)                               -333.6        -271.5
+setup TNS (ns)                               -52.8         -63.2
+hold WNS (ps)                                +4.9          -11.1
+hold cells                                   8,004         2,921
+===========================================  ============  ============
+
+The delay cells cut the hold cells to about a third and the worst setup
+path by 62 ps, but each of them costs more setup at SS than the buffers
+did, so TNS grew, and repair left 12.2 ps of hold at ``in_data_q[902]``
+(RSZ-0064). Whether the smaller cell count pays at routing is judged at
+global route.

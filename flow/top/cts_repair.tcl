@@ -60,6 +60,13 @@ detailed_placement -max_displacement {200 100}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+
+# Hold repair may use the kit's delay cells, which the platform's *xp*
+# pattern bars. The flash inputs need about 50 ps each at FF (the 5%
+# derates on about 480 ps of clock path), and with plain buffers repair
+# put in 8,004 cells, spread along the input wires, whose delay at SS then
+# broke setup on the same inputs by 323.8 ps (run T11).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10
 
 join_fence
