@@ -227,6 +227,35 @@ estimate. DRC was not run at this stage.
      - not run
      - not run
      - as T6
+   * - T11
+     - top
+     - T10 with the translators and the namespace copy in the west
+       region (inclusive), registers beside the slice pins they drive,
+       all eight sb_rd_index copies; tree, global route
+     - -178.2 (placement); -333.6 (tree)
+     - -14.1; -52.8
+     - +4.9 (8,004 hold buffers)
+     - global route running when this row was written
+     - not run
+     - as T6
+   * - T12
+     - top
+     - T11 with the flash input registers at their pins (not kept)
+     - -1,071.4 (tree)
+     - -87.7
+     - -3.3 (10,691 hold buffers)
+     - not run
+     - not run
+     - as T6
+   * - T11b
+     - top
+     - T11's tree with hold repair on the kit's delay cells; global route
+     - -271.5 (tree)
+     - -63.2
+     - -11.1 (2,921 hold cells)
+     - global route running when this row was written
+     - not run
+     - as T6
 
 2. Records
 ==========
@@ -253,12 +282,16 @@ Record                        Subject
                               S8)
 ``top_floorplan.rst``         the top's wider west band, flash pin slots and
                               crossbar fence (T6), unit fences (T7), port
-                              boxes (T8a) and placement padding (T8)
+                              boxes (T8a), placement padding (T8), request
+                              link and tree by quarters (T9), broadcast
+                              registers and translators in the west band
+                              (T10 to T12)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
 placed top (T2), ``slice_route.png`` the routed slice (S5),
-``top_cts_congestion.png`` the top's global-route congestion (T4), and
-``top_route.png`` the top of T8 after two passes of detailed routing.
+``top_cts_congestion.png`` the top's global-route congestion (T4),
+``top_route.png`` the top of T8 after two passes of detailed routing, and
+``top_tree.png`` the top of T11b after its tree.

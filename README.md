@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top (run T8, on the routed slice's abstract) is placed with the crossbar fenced in a 100 um west band, routed globally with 4,863 overflow and in detail for two passes (62,980 router violations, most of them in the 11.8 um middle channel between the slice rows), so its final database and GDS are dirty and its flat timing misses setup by 2.0 ns at SS. The RTL is frozen (section RTL freeze). The table gives the
+The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top's only routed database (run T8) is dirty (62,980 router violations after two passes, flat setup -2.0 ns at SS) and predates three RTL changes made after the freeze for its timing (section RTL freeze). The top on the current RTL (runs T11 and T11b) stands at global route: placement -178.2 ps at SS against T8's -363.7 ps, and -271.5 ps after its tree (T11b). The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -20,7 +20,8 @@ SRAM views and is an estimate.
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
-| | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate) | T8 | missed |
+| | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate, RTL of the freeze commit) | T8 | missed |
+| | top on the current RTL: placement -178.2 ps at SS (TNS -14.1 ns); after the tree -271.5 ps (TNS -63.2 ns), hold -11.1 ps (placement estimates) | T11, T11b | missed |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1039.2 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
@@ -77,21 +78,35 @@ The RTL is frozen at commit b8b057f ("Top: one req_enable flop per slice").
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
-One change has been made since, at commit 0716865: each slice's request now
-reaches its translator through a registered link with three credits
-(design review row F2). The translator of slice 3 had missed setup by
-363.7 ps at placement (run T8), because the slice's request crossed the die
-to the translator and its ready came back in one cycle. The top's request
-path now takes four cycles, the interface's limit, and the window period is
-1039.2 cycles (was 1037.5).
+Three changes have been made since, each for a path that the top's
+placement reports showed crossing the die in one cycle:
+
+| Commit | Change | Report line it answers |
+|---|---|---|
+| 0716865 | each slice's request reaches its translator through a registered link with three credits (design review row F2); the top's request path takes four cycles, the interface's limit, and the window period is 1039.2 cycles (was 1037.5) | translator of slice 3, -363.7 ps (T8) |
+| 35390f7 | `bist_start`, `sb_rd_valid` and `sb_rd_index` reach each slice through a register of its own, the per-slice `req_enable` copies one flop a cycle later, and the translator forms its sum beside the link | `bist_start` -315.6 ps, `sb_rd_index` -309.3 ps, `req_enable` -290.2 ps, translator queue -138.7 ps (T9) |
+| c10b648 | the `sb_rd_index` copies take their slice's reset, since synthesis had merged the eight into one | `sb_rd_index` -300.0 ps (T10) |
 
 ## Open items
 
 `signoff/pending` lists every miss of the last full sign-off runs, with its
 figure. The misses above are the project's own and are recorded in `runs/`.
-Next in order: the translators' request link (above); the top's clock tree,
-which balances its taps rather than the registers behind them (spread 212 ps
-in T8, port register spread 119.8 ps at sign-off in T6); the top's detailed
-route to convergence, then its ECO; the slice's read chain, whose column
-hops route over the macro rows because the paths between the pin channels
-and the bus strip are full (setup -117.1 ps, `runs/slice_eco.rst`).
+Next in order:
+
+1. The top on the current RTL through detailed routing, its ECO and a
+   full sign-off run (T11b stands at global route; its placement misses
+   by 178.2 ps).
+2. The paths that still cross the die in one cycle: `req_ready` into
+   slices 3 and 7 and their request words into the link entries in the
+   west band, and the beat pins of slices 3 and 7. A register stage on
+   either would cost a cycle that the request path (four of four) and the
+   window period (1039.2 of 1,040 cycles) do not have, so it needs a
+   change of the plan's latency budget and its review.
+3. Hold on the flash inputs: their minimum delay counts from the
+   registers' mean arrival, so the 5% derates on about 770 ps of clock
+   path ask about 75 ps of every input path at SS and 50 ps at FF, and
+   the cells that give it cost setup on the same paths
+   (`runs/top_floorplan.rst`, section 7).
+4. The slice's read chain, whose column hops route over the macro rows
+   because the paths between the pin channels and the bus strip are full
+   (setup -117.1 ps, `runs/slice_eco.rst`).
