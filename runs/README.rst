@@ -235,7 +235,7 @@ estimate. DRC was not run at this stage.
      - -178.2 (placement); -333.6 (tree)
      - -14.1; -52.8
      - +4.9 (8,004 hold buffers)
-     - global route running when this row was written
+     - 70,146 (20 passes; -1,512.2 ps setup after the route)
      - not run
      - as T6
    * - T12

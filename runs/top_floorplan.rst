@@ -351,3 +351,22 @@ path by 62 ps, but each of them costs more setup at SS than the buffers
 did, so TNS grew, and repair left 12.2 ps of hold at ``in_data_q[902]``
 (RSZ-0064). Whether the smaller cell count pays at routing is judged at
 global route.
+
+T11's global route ended with an overflow of 70,146 after 20 passes
+(T9 2,701, T8 4,863), 69,652 of it within 20 um of the west edge, where the
+flash pins, their input buffers and hold cells meet the region's west edge,
+and most of it on M2 to M5. Its estimate after the route was -1,512.2 ps
+setup and -515.2 ps hold at SS. The inclusive region and the translators
+and namespace copy in the west band gained placement timing at the cost
+of the band's routing, so T11 is no candidate for detailed routing.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2189584        609195           27.82%            16 /  1 / 9531
+   M3             2787004        917409           32.92%             1 / 24 / 29097
+   M4             2144219        551709           25.73%            12 /  1 / 7785
+   M5             2048901        573426           27.99%             1 / 11 / 12905
+   M6             4157636        936443           22.52%            12 /  1 / 6454
+   M7             7459927        335670            4.50%             1 /  7 / 4374
+   Total         20787271       3923852           18.88%            43 / 45 / 70146

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top's only routed database (run T8) is dirty (62,980 router violations after two passes, flat setup -2.0 ns at SS) and predates three RTL changes made after the freeze for its timing (section RTL freeze). The top on the current RTL (runs T11 and T11b) stands at global route: placement -178.2 ps at SS against T8's -363.7 ps, and -271.5 ps after its tree (T11b). The table gives the
+The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top's only routed database (run T8) is dirty (62,980 router violations after two passes, flat setup -2.0 ns at SS) and predates three RTL changes made after the freeze for its timing (section RTL freeze). On the current RTL the top's placement reaches -178.2 ps at SS against T8's -363.7 ps (run T11), but with the translators and the namespace copy moved into the crossbar's west band its global route overflows by 70,146, nearly all within 20 um of the flash pins, where T9's arrangement routed with 2,701. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -28,7 +28,7 @@ SRAM views and is an estimate.
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
 | slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged | T8, `runs/top_droute.rst` | routing missed |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged; on the current RTL global route overflow 2,701 (T9) and 70,146 (T11) | T8, T9, T11, `runs/top_droute.rst` | routing missed |
 | pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1903 on M1, net15226 on M2) | S8, T8 | keep-out missed |
 | at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 2,506, 2,506 and 2,505 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T8 | met |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
@@ -93,9 +93,10 @@ placement reports showed crossing the die in one cycle:
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The top on the current RTL through detailed routing, its ECO and a
-   full sign-off run (T11b stands at global route; its placement misses
-   by 178.2 ps).
+1. A west band that keeps T11's placement timing and T9's routing: the
+   crossbar's region exclusive again and the translators and namespace
+   copy in a region of their own beside it, then the top on the current
+   RTL through detailed routing, its ECO and a full sign-off run.
 2. The paths that still cross the die in one cycle: `req_ready` into
    slices 3 and 7 and their request words into the link entries in the
    west band, and the beat pins of slices 3 and 7. A register stage on
