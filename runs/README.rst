@@ -253,7 +253,8 @@ estimate. DRC was not run at this stage.
      - -271.5 (tree)
      - -63.2
      - -11.1 (2,921 hold cells)
-     - global route running when this row was written
+     - not read (global route stopped in its pass 19 of 20 at the end of
+       the session)
      - not run
      - as T6
 

@@ -370,3 +370,7 @@ of the band's routing, so T11 is no candidate for detailed routing.
    M6             4157636        936443           22.52%            12 /  1 / 6454
    M7             7459927        335670            4.50%             1 /  7 / 4374
    Total         20787271       3923852           18.88%            43 / 45 / 70146
+
+T11b's global route was stopped in its pass 19 of 20, after 107 minutes,
+when the working session ended, so its overflow was not read. Its
+placement is T11's, so the same crowding at the flash pins is expected.
