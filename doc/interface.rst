@@ -18,7 +18,7 @@ Once valid is high it stays high, with its data stable, until the transfer.
 Reserved fields are written as zero and ignored on input.
 
 Every port is timed against the clock of its interface, as given in the
-specification, section 2.
+specification, section 4.1.
 
 2. Top Ports
 ============
@@ -62,7 +62,8 @@ Port                 Dir  Width   Description
 ``core_win_ready``   out  2*S     window ready, bit ``2*s + w``
 ``core_rd_en``       in   S       read enable
 ``core_rd_addr``     in   11*S    read address ``{window, page[1:0], word[7:0]}``
-``core_rd_data``     out  128*S   read data, 3 cycles after the address
+``core_rd_data``     out  128*S   read data, at the read latency of the
+                                     specification, section 3.1
 ``core_rel_valid``   in   S       release valid
 ``core_rel_ready``   out  S       release ready
 ``core_rel_win``     in   S       window released
@@ -80,10 +81,12 @@ Port                       Dir  Width    Description
 ``flash_req_valid``        out  C        request valid, one cycle a request
 ``flash_req_data``         out  48*C     request word (section 3.3)
 ``flash_req_credit``       in   C        one request slot freed
-``flash_rsp_avail``        in   8*C      bit ``8*c + s``: channel ``c`` holds a
-                                         ready beat for slice ``s``
+``flash_rsp_avail``        in   16*C     bit ``16*c + 2*s + w``: channel ``c``
+                                         holds a ready beat of slice ``s``,
+                                         window ``w``
 ``flash_rsp_grant``        out  C        grant of one beat
-``flash_rsp_grant_slice``  out  3*C      slice granted
+``flash_rsp_grant_slice``  out  3*C      slice granted, zero without a grant
+``flash_rsp_grant_win``    out  C        window granted, zero without a grant
 ``flash_rsp_valid``        in   C        beat valid
 ``flash_rsp_tag``          in   12*C     beat tag (section 3.2)
 ``flash_rsp_data``         in   128*C    beat data
@@ -180,33 +183,50 @@ after the update has reached the ``clk`` side.
 4.1 Commands and windows
 ------------------------
 
-A slice has two windows, and each is free, filling or ready. The core drains
-a ready window by reading it and then releases it.
+A slice has two windows. Each is free, filling, ready, or ready with its next
+command requested, as given in the specification, section 2.1.
+``core_win_ready[2*s + w]`` is high while window ``w`` is ready, with or
+without its next command requested. The core drains a ready window by reading
+it and then releases it.
 
 A command transfers on ``core_cmd_valid`` and ``core_cmd_ready``. The slice
-queues up to two commands and starts them in order. The head command waits
-until its window is free. The window is then filling, and its pages are
-requested at one a cycle. When every page of the window has all 256 beats,
-the window is ready and ``core_win_ready[2*s + w]`` is high, at most six
-cycles after the last beat enters the slice port.
+queues up to two commands and starts them in order. A command starts when it
+is at the head of the queue and its window owes no page, that is, when the
+window is free or ready. It then sends its page requests at one a cycle while
+the slice holds link credits, and the window moves as below.
+
+====================  ===================================================
+Window when the       Window after the start
+command starts
+====================  ===================================================
+free                  filling. The top grants the command's beats once
+                      they are ready and the window is open at the top,
+                      which it is from reset and from the arrival of the
+                      window's last release.
+ready                 ready with its next command requested. The core
+                      still reads the window's data, and the top grants no
+                      beat of the command until the release of the window
+                      has reached it.
+====================  ===================================================
+
+A command at the head for a window that is filling, or ready with its next
+command requested, waits, and the command behind it waits too. When every page
+of the window has all 256 beats, the window is ready.
 
 ``core_cmd_ready`` is low while the queue is full, while ``rst_n`` or its
 synchronizer holds the slice in reset, until every channel has been flushed
 and the namespace registers have reached the ``clk`` side after ``rst_n``, and
 while an MBIST run or its start holds the slice.
 
-With no contention, the first ``flash_req_valid`` of a command rises at most
-six cycles after the cycle in which the command transferred: two in the slice
-and four in the top.
-
 4.2 Reads
 ---------
 
-A read of word ``a = {w, p, i}`` with ``core_rd_en`` high in cycle ``t``
-returns word ``i`` of page ``p`` of window ``w`` on ``core_rd_data`` in cycle
-``t + 3``. ``core_rd_data`` holds its value in the cycles after a read until
-the next read's data. The core may read a ready window in any order, at one
-word a cycle.
+A read of word ``a = {w, p, i}`` with ``core_rd_en`` high returns word ``i``
+of page ``p`` of window ``w`` on ``core_rd_data`` after the read latency of
+the specification, section 3.1. ``core_rd_data`` holds its value in the
+cycles after a read until the next read's data. The core may read a ready
+window in any order, at one word a cycle, whether or not its next command has
+been requested.
 
 A read of a window that is not ready returns zero, leaves the window's
 memories untouched, and counts as a read error (``SLICE_ERR``). A read of a
@@ -221,29 +241,100 @@ If the window is ready, the slice first lowers ``core_win_ready`` for it, and
 counts as one of a ready window when ``core_win_ready`` of that window was high
 at the port in the cycle before ``core_rel_ready`` rose. ``core_rel_ready`` is
 therefore never high while ``core_win_ready`` of the released window is high,
-so a core that sees the window ready after a release sees a new fill. The
-window is free from the transfer on.
+so a core that sees the window ready after a release sees a new fill. From the
+transfer on, a window that was ready is free, and one that was ready with its
+next command requested is filling.
 
-A release of a window that is free or filling transfers, has no effect, and
-counts as a release error.
+In the cycle of the transfer the slice raises ``win_release[w]`` toward the
+top for one cycle. Its arrival at the top opens the window there (section
+5.2), and the beats of the window's next command can then be granted.
+
+A release of a window that is free or filling transfers, has no effect, sends
+nothing to the top, and counts as a release error.
 
 4.4 Order where requests meet
 -----------------------------
 
-The cases below are where two requests can meet on one resource.
+The cases in which two requests meet on one window, one macro or one link are
+listed below with their outcomes. Idle, for an MBIST start, means no queued
+command (including one that has transferred but not yet reached the queue), no
+page owed, no request or translation answer in flight, and both windows free.
 
-* A read and a beat on one macro cannot meet: beats go only to a filling
-  window, and reads act only on a ready one.
-* A command for a window that is not free waits. Two queued commands for the
-  same window run in order, and the second starts after the release of the
-  first.
-* A release and a command for the same window in one cycle: the release acts
-  first, and the command then finds the window free.
-* A release in the cycle in which a window becomes ready is taken as a release
-  of a ready window only if the slice has raised ``core_win_ready`` before it.
-  Otherwise it is a release error.
-* An MBIST start while the slice is not idle is refused. Idle means no queued
-  command, both windows free and no page owed.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A read and a beat on one macro
+     - Cannot meet. Beats of window ``w`` are granted only while ``w`` is
+       open at the top, from reset or from the arrival of its release, so
+       they reach the slice only while ``w`` is filling, and reads act only
+       on a ready window. A beat that arrives
+       for a window that is not filling is dropped as stale.
+   * - A command and its window filling, or ready with its next command
+       requested
+     - The command waits at the head of the queue, and the command behind it
+       waits too.
+   * - A command and its window ready
+     - The command starts as soon as it is at the head and is requested
+       ahead. The window stays ready, its data untouched, until the core
+       releases it.
+   * - Two queued commands for the same window
+     - They run in order. The second is requested ahead once the first's fill
+       is ready, and its beats are granted after the release of that fill.
+   * - A command and the window becoming ready, in one cycle
+     - The command starts in a later cycle, with the window ready, and is
+       requested ahead.
+   * - A command start and a release of its window, in one cycle
+     - The release acts first. The command finds the window free and starts a
+       fill that is not ahead. The release still reaches the top and opens
+       the window there.
+   * - A release and the window becoming ready, in one cycle
+     - The release counts as one of a ready window only if the slice has
+       raised ``core_win_ready`` before it. Otherwise it is a release error
+       and nothing is sent to the top.
+   * - A release of a window that is ready with its next command requested
+     - A release of a ready window. The window is filling from the transfer,
+       and ``win_release`` opens it at the top.
+   * - A release and the window's state at the top
+     - The release always finds the window closed at the top, because the
+       window became ready only after every beat of its command had arrived
+       there. The top opens it. The count of beats to arrive and the window
+       open are independent, so the next command's first page may reach the
+       top before or after the release.
+   * - A flush and commands requested ahead
+     - A flush follows only ``rst_n``, which has already cleared every
+       command and window. The back end drops every request of the channel,
+       pages requested ahead included, and ``core_cmd_ready`` stays low until
+       the flush is done.
+   * - ``rst_n`` alone and commands requested ahead
+     - Queued and started commands, those requested ahead included, are lost,
+       and the core issues them again once ``core_cmd_ready`` rises. Their
+       pages are dropped by the flush. Releases, credits, answers and beats
+       in the channel stages are dropped. After the reset both windows are
+       free in the slice and open at the top with no beat to arrive, and each
+       slice holds all its link credits.
+   * - An epoch change and pages requested ahead
+     - Request IDs are given in request order, pages requested ahead
+       included, and the epoch toggles when the ID wraps, whatever the window
+       state. A slot requested ahead takes its new ID while its window is
+       still ready. At most eight pages of a slice are owed at once, four a
+       window, so no two owed pages share ``{epoch, request ID}``.
+   * - An MBIST start and a command
+     - A command or release that transfers by the cycle after ``bist_start``
+       at the slice pin is taken into the idle check. From the second cycle
+       after it, the slice takes neither until the run ends or the start is
+       refused. A command so taken, whether queued, started or requested
+       ahead, makes the slice not idle, and the start is refused.
+   * - An MBIST start and a release
+     - A release taken into the idle check that frees the last ready window
+       lets the start be accepted. Its ``win_release`` still reaches the top
+       and opens the window there during the run.
+   * - An MBIST start and a window that is filling, ready, or ready with its
+       next command requested
+     - Refused. MBIST is therefore refused while a command is requested
+       ahead.
 
 5. Flash Channel Behaviour
 ==========================
@@ -261,31 +352,65 @@ credits a channel. Each channel takes requests from the slices in round robin.
 5.2 Return grants
 -----------------
 
-A page is 256 beats of 128 bits, sent in order. The top grants beats: in
-cycle ``t`` it raises ``flash_rsp_grant[c]`` with ``flash_rsp_grant_slice``
-naming slice ``s``. The back end answers in cycle ``t + 2`` with one beat of a
-ready page of slice ``s`` (``flash_rsp_valid`` high) or with an idle cycle. A
-channel is granted to at most one slice and each slice to at most one channel
-in a cycle.
+A page is 256 beats of 128 bits, sent in order. The top grants beats. In cycle
+``t`` it raises ``flash_rsp_grant[c]`` with ``flash_rsp_grant_slice`` naming
+slice ``s`` and ``flash_rsp_grant_win`` naming window ``w``. After the grant
+latency of the specification, section 3.1, the back end answers with one beat
+of a ready page of slice ``s``, window ``w`` (``flash_rsp_valid`` high), or
+with an idle cycle. A channel is granted to at most one slice and each slice
+to at most one channel in a cycle.
 
-The top grants only pairs ``(c, s)`` with ``flash_rsp_avail[8*c + s]`` high
-and beats still owed on channel ``c`` to slice ``s``. It keeps a maximum
-matching of such pairs, so a perfect one is found whenever it exists. Pairs
-may change between any two beats. A grant answered by an idle cycle costs
-only that cycle.
+The top keeps, for each slice and window, an open state and a count of the
+beats still to arrive. They change on the events below.
 
-A beat with no grant two cycles earlier, or whose tag names another slice than
-the grant, is dropped and counted in ``CHAN_DROP``, and the granted beat is
-owed again as after an idle answer. A slice drops a beat whose slot is not
-filling or whose epoch and request ID are not the slot's current ones, and
-counts it as stale. The top cannot see that drop, so a stale beat uses up the
-grant it answered and the page it was owed to never completes. A back end
-that keeps the rules of this section never sends one.
+=================================================  ============================
+Event                                              Effect
+=================================================  ============================
+``rst_n``                                          open, count zero
+the first page of a command for the window is      count set to 256 times the
+taken by its translator                            page count carried with the
+                                                   page (``req_data[38:37]``
+                                                   plus one)
+a beat of the window, answering a grant of its     count less one; the window
+slice and window, enters the top's input register  closes when the count
+                                                   reaches zero
+``win_release[w]`` of the slice reaches the        open
+window-open register
+=================================================  ============================
+
+A window that is open with a count of zero, after reset or after a release
+with no command behind it, stays open. Idle answers and dropped beats leave
+the count unchanged, so their beats are still awaited. A command's first page
+always reaches the top after every beat of the window's previous command, so
+a count is never set while beats of an earlier command are awaited.
+
+The top grants window ``w`` of slice ``s`` on channel ``c`` only while the
+window is open, ``flash_rsp_avail[16*c + 2*s + w]`` is high and beats of the
+window are owed on the channel. The beats owed are counted for each channel,
+slice and window: 256 for each request of the window sent on the channel,
+less one for each grant, plus one for each grant answered idle or by a dropped
+beat. A pair ``(c, s)`` is eligible when one of its windows can be granted.
+The top keeps a maximum matching of eligible pairs, so a perfect one is found
+whenever it exists, and pairs may change between any two beats. When both
+windows of a matched pair can be granted, the grant names the one with fewer
+beats still to arrive, window 0 on a tie. Eligibility, the end-of-page rule
+below and the priority by beats owed count open windows only. A grant
+answered by an idle cycle costs only that cycle.
+
+A beat that answers no grant, or whose tag names another slice or another
+window than the grant that it answers, is dropped and counted in
+``CHAN_DROP``, and the granted beat is owed again as after an idle answer. A
+slice drops a beat whose window is not filling, or whose epoch and request ID
+are not the slot's current ones, and counts it as stale. The top cannot see
+that drop, so a stale beat uses up the grant it answered and the page it was
+owed to never completes. A back end that keeps the rules of this section
+never sends one.
 
 The scheduler sees ``flash_rsp_avail`` through a register, so a grant follows
-the bit by two cycles, and up to two grants can follow its fall. The back end
-answers those with idle cycles. A pair that owes fewer than 16 beats is never
-taken apart by the search, so the next pairing is ready when a page ends.
+the bit by the latency of the specification, section 3.1, and up to two grants
+can follow its fall. The back end answers those with idle cycles. A pair whose
+open windows owe fewer than 16 beats is never taken apart by the search, so
+the next pairing is ready when a page ends.
 
 5.3 Flush
 ---------
@@ -296,7 +421,8 @@ drops every request and beat of the channel and raises
 it sees the rise, and the back end then lowers ``flash_flush_done[c]`` and
 returns its credits. While ``flash_flush[c]`` is high the top sends no
 request or grant on the channel, and ignores its credits and its beats, which
-are not counted as drops. A credit beyond 63 is lost unless a request leaves
+are not counted as drops. A flush drops pages requested ahead like any other
+request. A credit beyond 63 is lost unless a request leaves
 in the same cycle.
 
 6. Resets
@@ -312,7 +438,11 @@ Reset           Effect of that reset alone
 ==============  ===========================================================
 ``rst_n``       the ``clk`` side returns to its reset state: queues,
                 windows, scoreboard state, credits, beats owed, MBIST state
-                and results, and counters. Each channel is flushed. The
+                and results, and counters. Commands requested ahead are
+                lost with the others, and each slice holds all its link
+                credits. Both windows of every slice are free in the slice
+                and open at the top with no beat to arrive. Each channel is
+                flushed, which drops the pages requested ahead. The
                 ``clk`` copy of the namespace registers is not cleared, but
                 it is marked stale, the ``clk`` side asks for a reload, and
                 ``core_cmd_ready`` rises once the reload and the flush are
@@ -419,7 +549,8 @@ been stopped can show an older status.
 ========
 
 A start from the TAP or from ``CTRL`` is sent to every slice. A slice accepts
-it only when idle and otherwise refuses it, and sets its refused bit. The fail
+it only when idle (section 4.4) and otherwise refuses it, and sets its refused
+bit. The fail
 bits of a slice that refused read zero. An
 accepted slice tests its nine macros one at a time with March C- at speed:
 2,560 cycles for each window macro and 640 for the scoreboard, 21,120 in all.
@@ -432,8 +563,13 @@ results, and one during a run is ignored.
 =========================
 
 ``fse_slice`` is hardened and placed eight times. Its compute ports carry the
-top's names at one slice's width, and every port is registered inside the
-slice. The ports below face the top.
+top's names at one slice's width. Every input of the slice goes to a flop at
+its pin and every output comes from a flop at its pin, the clock, reset and
+scan ports aside. In the top, the ``core_`` ports are wires from the top's
+pins to the slice's pins, with no register and no logic. The ``req_``,
+``beat_`` and ``win_release`` ports cross the channel stage (specification,
+section 6.2), and the other top-facing ports keep their registers in the top.
+The ports below face the top.
 
 ==================  ===  =====  =============================================
 Port                Dir  Width  Description
@@ -446,17 +582,21 @@ Port                Dir  Width  Description
 ``scan_out``        out  4      chain outputs
 ``req_enable``      in   1      the top takes commands (flush and namespace
                                 load done)
-``req_valid``       out  1      page request valid
-``req_ready``       in   1      page request ready
-``req_data``        out  37     [11:0] tag, [31:12] logical page,
+``req_valid``       out  1      page request, one cycle a request
+``req_credit``      in   1      one request-link credit returned, one cycle
+                                a credit
+``req_data``        out  39     [11:0] tag, [31:12] logical page,
                                 [35:32] namespace, [36] first page of a
-                                command
+                                command, [38:37] the command's page count
+                                minus one
 ``req_ack_valid``   in   1      translation answer, one per request
 ``req_ack_id``      in   6      ``{epoch, request ID}`` answered
 ``req_ack_chan``    in   3      channel of that request
 ``beat_valid``      in   1      beat valid
 ``beat_tag``        in   12     beat tag
 ``beat_data``       in   128    beat data
+``win_release``     out  2      bit ``w``: one-cycle pulse when a release of
+                                ready window ``w`` transfers
 ``bist_start``      in   1      one-cycle MBIST start
 ``bist_busy``       out  1      run in progress, including the idle check
 ``bist_done``       out  1      one-cycle pulse at the end of an accepted run
@@ -472,20 +612,30 @@ Port                Dir  Width  Description
 ``stat_rel_err``    out  1      pulse for each release error
 ==================  ===  =====  =============================================
 
+Request ahead changed four ports. ``req_credit`` replaces ``req_ready``,
+``req_data`` gains the page count in bits 38:37, ``win_release`` is new, and
+``core_rd_data`` follows its address by one cycle more.
+
 The slice drives the slice field of its tags (``req_data[11:9]``) as zero,
 since the eight placements share one netlist, and the top inserts the slice
-number. The slice ignores ``beat_tag[11:9]``. ``bist_fail`` is cleared by an
-accepted start only, while the top's results are cleared by every start.
+number. The slice ignores ``beat_tag[11:9]``. ``req_data[38:37]`` is the same
+on every page of a command, and the top reads it on the first page.
+``bist_fail`` is cleared by an accepted start only, while the top's results
+are cleared by every start.
 
-``req_valid`` and ``req_ready`` follow the valid/ready rule of section 1. The
-top answers each request on ``req_ack_valid`` within a bounded time and in
-request order. ``beat_valid`` is a one-cycle strobe, and the slice takes one
-beat in every cycle.
+The request link runs on credits. The slice holds all the link's credits
+(specification, section 3.1) after ``rst_n``, raises ``req_valid`` for one
+cycle for each request, only with a credit in hand, and spends that credit.
+Each cycle with ``req_credit`` high returns one credit. The top's end of the
+link holds as many requests as there are credits and returns a credit for
+each request that its translator takes. The top answers each
+request on ``req_ack_valid`` in request order. ``beat_valid`` is a one-cycle
+strobe, and the slice takes one beat in every cycle.
 
-The slice's latencies at its own ports are: command transfer in cycle ``t``
-to ``req_valid`` in ``t + 2``; beat at ``beat_valid`` in ``t`` to the memory
-write at the end of ``t + 1``; last beat in ``t`` to ``core_win_ready`` by
-``t + 6``; read address in ``t`` to data in ``t + 3``. In the top, a request
-at the slice port in ``t`` reaches ``flash_req_valid`` by ``t + 4`` (the
-design takes all four), and a
-beat at ``flash_rsp_data`` in ``t`` reaches the slice port in ``t + 2``.
+``win_release[w]`` is high for one cycle, in the cycle in which
+``core_rel_ready`` rises for a release of window ``w`` that counts as one of a
+ready window (section 4.3). At most one bit is high in a cycle, and a release
+error raises neither.
+
+The latencies at these ports, and through the top between them and the flash
+ports, are given in the specification, section 3.1.

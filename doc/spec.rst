@@ -34,7 +34,8 @@ Slices                          8, each with 8 x ``fakeram_256x128`` and
                                 1 x ``fakeram7_64x28``
 Channels                        8
 Window                          4 pages of 256 beats of 128 bits (16 KB)
-Sustained rate                  one window a slice every 1,040 cycles or less
+Sustained rate                  one window a slice every 1,036 cycles or less
+                                (section 3.2)
 Size at first synthesis         about 142,000 cells and 72 macros
                                 (section 6.3)
 ==============================  ==============================================
@@ -46,16 +47,42 @@ Size at first synthesis         about 142,000 cells and 72 macros
 ------------------------
 
 A command names a logical start page, a page count of one to four, a window
-and a namespace. The slice queues two commands and starts the head command
-once its window is free. Page ``p`` of the command lands in the window's page
-slot ``p``, which is one 256x128 macro, so the pages of a window fill at the
-same time. When every page of the window has all its beats, the slice raises
-the window's ready bit. The core reads the window at one 128-bit word a cycle
-and then releases it.
+and a namespace. The slice queues two commands and starts them in order. Page
+``p`` of the command lands in the window's page slot ``p``, which is one
+256x128 macro, so the pages of a window fill at the same time. When every page
+of the window has all its beats, the slice raises the window's ready bit. The
+core reads the window at one 128-bit word a cycle and then releases it.
 
-Each window is free, filling or ready. The command queue, the release rule and
-the cases where requests meet are given in the interface specification,
-section 4.
+Commands are requested ahead. The head command sends its page requests as soon
+as its window owes no page, that is, while the window is free and also while
+it is ready and still being read. The back end fetches those pages during the
+drain, and the top grants their beats only once the core has released the
+window (section 2.4). The request round trip is therefore outside the window
+period, and the paths between the top and the slices can take register stages.
+
+Each window is in one of the four states below.
+
+=====================  ======  ==================  ===========================
+State                  Ready   Pages owed          Leaves for
+=====================  ======  ==================  ===========================
+free                   low     none                filling, when a command
+                                                   starts
+filling                low     its command's       ready, when every page is
+                                                   complete
+ready                  high    none                free, on a release; ready
+                                                   with its next command
+                                                   requested, when a command
+                                                   starts
+ready with its next    high    the next            filling, on a release
+command requested              command's
+=====================  ======  ==================  ===========================
+
+A page is owed from its request until its last beat has reached the slice. A
+command for a window that is filling, or ready with its next command
+requested, waits at the head of the queue, so a window never owes pages of
+two commands. The command
+queue, the release and the cases where requests meet are given in the
+interface specification, section 4.
 
 2.2 Translation
 ---------------
@@ -68,11 +95,23 @@ offsets and ``die_bits`` are sampled once for each command, when its first
 page is translated, so the pages of one command never mix two settings.
 
 A slice can stand a die width from the channel arbiters, so its requests
-reach the translator through a registered link with three credits. The
-credit count and ``req_ready`` are registered beside the slice's pins, and
-each request taken from the link returns its credit one cycle later. The
-link adds one cycle to the request path and still passes one request a
-cycle.
+reach the translator through a link with credits, which crosses the register
+stage of section 6.2 in each direction. The slice holds the link's six credits
+and sends a request only with a credit in hand. The translator returns one
+credit for each request that it takes from the link. Six credits cover the
+round trip, so the link passes one request a cycle.
+
+The round trip has six registers, each of one cycle: the slice's request
+register, the channel stage, the link entry in the west band, the translator's
+credit register, the channel stage, and the slice's credit input register.
+A credit spent on a request is therefore in hand again six cycles later, and
+one request a cycle needs six credits. A ready acted on by the slice in the
+cycle of its arrival would take one register out of the loop and leave five
+credits, but every slice input is registered at its pin (interface
+specification, section 10).
+
+The first page of a command carries the command's page count, from which the
+top knows how many beats the window awaits (section 2.4).
 
 Consecutive logical pages fall on consecutive channels. A four-page window
 whose first page maps to channel ``c`` therefore uses channels ``c`` to
@@ -93,10 +132,24 @@ by the back end after it has been flushed.
 A slice takes one beat a cycle, and the eight channels together deliver one
 beat a cycle to each slice in the sustained workload. An input-queued crossbar
 would lose about a third of that rate to head-of-line blocking, so the top
-schedules the return path instead. The scheduler counts the beats still owed
-for each channel and slice pair (256 for each request sent, less one for each
-grant) and reads ``flash_rsp_avail``, which tells it for which slices each
-channel has a ready beat. A pair is eligible when both are non-zero.
+schedules the return path instead.
+
+The top grants beats of a window only while the window is open. A window is
+open from reset, and from the arrival of its release at the top, until every
+beat of its command has arrived at the top's input register. The number of
+beats comes from the page count carried with the command's first page. The top
+counts arrivals rather than grants, so a beat answered idle or dropped is
+still awaited. The pages of a command requested ahead therefore wait in the
+back end, ready, until the core releases the window that they will fill.
+
+The scheduler counts the beats still owed for each channel, slice and window
+(256 for each request sent, less one for each grant, plus one for each grant
+answered idle or by a dropped beat) and reads ``flash_rsp_avail``, which tells
+it for which slices and windows each channel has a ready beat. A channel and
+slice pair is eligible when an open window of the slice has beats both owed
+and ready on the channel. Every figure that the matching reads (eligibility,
+the end of a page and the beats owed that set priority) counts open windows
+only, so a page requested ahead never delays the end of the page before it.
 
 The scheduler keeps a matching of eligible pairs in which each channel serves
 at most one slice and each slice at most one channel. Pairs that stop being
@@ -104,10 +157,12 @@ eligible are dropped at once. An augmenting-path search then grows the
 matching again, starting from the unmatched slice with the most beats owed, so
 the matching is maximum and perfect whenever a perfect one exists. Pairs can
 change between any two beats, because each page slot of a slice has its own
-beat counter. Every matched pair is granted one beat a cycle. The back end
-answers each grant exactly two cycles later with one beat of that slice or an
-idle cycle, so the crossbar select is known in advance and no beat waits in
-the top.
+beat counter. Every matched pair is granted one beat a cycle, and the grant
+names the window. When both windows of the slice are eligible on the channel,
+the grant names the one with fewer beats still to arrive, window 0 on a tie.
+The back end answers each grant at a fixed delay with one beat of that slice
+and window or an idle cycle, so the crossbar select is known in advance and no
+beat waits in the top.
 
 A grant for a page that is not ready is never issued, because the back end
 reports ready beats. A channel whose first page for a slice is still being
@@ -118,17 +173,19 @@ ready pages from other channels meanwhile.
 ----------------------
 
 The beat's tag selects its page slot directly. The slot's current epoch and
-request ID are held in flops and compared with the tag, and a beat that does
-not match, or that arrives for a slot that is not filling, is dropped and
-counted as stale. Decode and bank enable finish in the cycle after the beat
-arrives, and the beat counter of the slot is the word address. The window
-becomes ready at most six cycles after its last beat enters the slice port.
+request ID are held in flops and compared with the tag. A beat that does not
+match, or that arrives for a slot of a window that is not filling, is dropped
+and counted as stale. A slot requested ahead takes its new request ID while
+its window is still ready, and its beats can arrive only after the release.
+Decode and bank enable finish in the cycle after the beat arrives, and the
+beat counter of the slot is the word address.
 
 The identity ``{epoch, request ID}`` repeats after 64 requests, so it
 cannot by itself reject a beat left over from an earlier fill of the slot.
 Such a beat cannot reach the slice: every page's 256 beats are owed and
-counted, beats are granted only while owed, the top drops a beat without a
-grant, and ``rst_n`` flushes the back end. Completion of a window fires once
+counted, beats are granted only while owed and only for an open window, the
+top drops a beat without a grant of its slice and window, and ``rst_n``
+flushes the back end. Completion of a window fires once
 for each fill, even when two pages complete on consecutive cycles.
 
 The page scoreboard on the 64x28 macro keeps, for each ``{epoch, request
@@ -151,18 +208,221 @@ IDCODE, BYPASS and the MBIST registers. The block has no boundary register.
 3.1 Latencies
 -------------
 
-The pipeline latencies, in ``clk`` cycles, are listed below.
+Every signal between the top's logic and a slice is registered at both ends.
+Each slice input goes to a flop at its pin, each slice output comes from a
+flop at its pin, and each path between the west band and a slice has one
+register stage in between, the channel stage (section 6.2). The channel stage
+is the same for every slice, so every latency below holds for every slice.
+The ``core_`` ports are wires from the top's pins to the slice's pins and
+carry only the slice's registers.
 
-==================================================  ==========  ==============
-Path                                                Cycles      Set by
-==================================================  ==========  ==============
-beat at slice port to macro write                   1           architecture
-last beat at slice port to window ready             6 or less   architecture
-top input register to slice input register          2           plan
-grant at the port to beat at the port               2           interface rule
-command accepted to first request, no contention    6 or less   plan
-read address to read data at the slice port         3           plan
-==================================================  ==========  ==============
+The registers on each path are listed below, in ``clk`` cycles from the event
+in the first row of the path. A register is named in the cycle in which it
+holds the request, credit, release or beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 46 28
+
+   * - Path
+     - Cycle
+     - Register or event
+     - Unit, place
+   * - Request
+     - 0
+     - command transfers at the core port
+     - ``core_`` pins
+   * -
+     - 1
+     - command input register
+     - ``slice_cmd``
+   * -
+     - 2
+     - request register, ``req_valid`` at the slice pin
+     - ``slice_req``, slice west edge
+   * -
+     - 3
+     - channel stage
+     - ``top_cross``, channel
+   * -
+     - 4
+     - link entry, taken by the translator
+     - ``top_xlate``, west band
+   * -
+     - 5
+     - translation stage
+     - ``top_xlate``, west band
+   * -
+     - 6
+     - offer queue head
+     - ``top_xlate``, west band
+   * -
+     - 7
+     - ``flash_req_valid``
+     - ``top_chan``, west band
+   * - Credit of the request link
+     - 4
+     - link entry taken
+     - ``top_xlate``, west band
+   * -
+     - 5
+     - credit register
+     - ``top_xlate``, west band
+   * -
+     - 6
+     - channel stage, ``req_credit`` at the slice pin
+     - ``top_cross``, channel
+   * -
+     - 7
+     - credit input register
+     - ``slice_req``
+   * -
+     - 8
+     - next request on that credit, at ``req_valid``
+     - ``slice_req``
+   * - Translation answer
+     - 5
+     - translation stage
+     - ``top_xlate``, west band
+   * -
+     - 6
+     - answer register
+     - ``top_xlate``, west band
+   * -
+     - 7
+     - channel stage, ``req_ack_valid`` at the slice pin
+     - ``top_cross``, channel
+   * -
+     - 8
+     - answer input register
+     - ``slice_req``
+   * - Release
+     - 0
+     - ``core_rel_valid`` at the core port
+     - ``core_`` pins
+   * -
+     - 1
+     - release input register
+     - ``slice_cmd``
+   * -
+     - 2
+     - ``core_rel_ready`` and ``win_release`` at the slice pins
+     - ``slice_cmd``
+   * -
+     - 3
+     - channel stage
+     - ``top_cross``, channel
+   * -
+     - 4
+     - window-open register, the window is open
+     - ``top_rsp_sched``, west band
+   * -
+     - 8
+     - first grant of the window at ``flash_rsp_grant``
+     - ``top_rsp_sched``, west band
+   * - Beat
+     - 0
+     - ``flash_rsp_grant``
+     - ``top_rsp_sched``, west band
+   * -
+     - 2
+     - beat at ``flash_rsp_valid``
+     - back end
+   * -
+     - 3
+     - input register, grant check, arrival count
+     - ``top_xbar``, west band
+   * -
+     - 4
+     - beat register, steered to its slice
+     - ``top_xbar``, west band
+   * -
+     - 5
+     - channel stage, ``beat_valid`` at the slice pin
+     - ``top_cross``, channel
+   * -
+     - 6
+     - beat input register, macro write at the end of the cycle
+     - ``slice_beat``
+   * - Window ready
+     - 0
+     - last beat of a window at the slice pin
+     - ``beat_`` pins
+   * -
+     - 1
+     - beat input register, macro write
+     - ``slice_beat``
+   * -
+     - 2
+     - page done
+     - ``slice_beat``
+   * -
+     - 3
+     - window state ready
+     - ``slice_cmd``
+   * -
+     - 4
+     - ``core_win_ready`` at the slice pin
+     - ``slice_cmd``
+   * - Read
+     - 0
+     - ``core_rd_en`` at the core port
+     - ``core_`` pins
+   * -
+     - 1
+     - read input register, macro access at the end of the cycle
+     - ``slice_rd``
+   * -
+     - 2
+     - column selects, macro output
+     - ``slice_rd``, pin channels
+   * -
+     - 3
+     - register within the read chain
+     - ``slice_rd``, pin channels
+   * -
+     - 4
+     - ``core_rd_data``
+     - ``slice_rd``
+
+The first grant of a released window in cycle 8 of the release path assumes
+that a page of the window is ready on the channel and that the channel and the
+slice are free. The read takes four cycles. With three, the slice's read chain
+missed setup by 117 ps at SS, and the fourth cycle costs half a cycle of the
+window period.
+
+The latencies that verification checks are listed below. Each is exact unless
+given as a bound.
+
+=============================================================  ==============
+Path                                                           Cycles
+=============================================================  ==============
+command transfer to ``req_valid`` at the slice pin, queue      2
+empty, window owing no page, link credit in hand
+command transfer to the first ``flash_req_valid``, no          10 or less
+contention
+request at ``req_valid`` to its credit at ``req_credit``       4
+credit at ``req_credit`` to a request on it at ``req_valid``   2
+credits of each request link                                   6
+request at ``req_valid`` to its answer at ``req_ack_valid``,   5
+no contention
+``flash_rsp_avail`` at the port to the first grant that can    2
+follow it
+grant at ``flash_rsp_grant`` to beat at ``flash_rsp_valid``    2
+beat at ``flash_rsp_valid`` to ``beat_valid`` at the slice     3
+pin
+``beat_valid`` at the slice pin to the macro write (end of     1
+that cycle)
+last beat at the slice pin to ``core_win_ready``               4
+``core_rd_en`` to ``core_rd_data``                             4
+``core_rel_valid`` to ``core_rel_ready``, ready window         2
+``core_rel_ready`` to ``win_release`` at the slice pin         0
+``win_release`` at the slice pin to the window open at the     2
+top
+window open to its first grant at ``flash_rsp_grant``, page    4 or less
+ready and pair free
+window loop of section 3.2, sustained workload                 24 or less
+=============================================================  ==============
 
 3.2 Window period
 -----------------
@@ -171,25 +431,62 @@ Fill and drain overlap, so a slice's window period is
 
 .. math::
 
-   T = 1024 + (t_{ready} + t_{release} + t_{request}) / 2
+   T = 1024 + L / 2
 
-where the three terms are the window-ready latency, the release handshake and
-the request round trip from the release to the first beat of the next fill.
-The target of 1,040 cycles leaves 32 cycles for the three terms together.
+where the loop ``L`` counts the cycles of one window's round in which the
+window is neither filled nor drained. With request ahead the pages of the next
+fill are ready in the back end before the release, so the loop is the
+window-ready latency, the core's read and release, and the path from the
+release to the first beat of the next fill. Its budget is 24 cycles, so the
+period is at most 1,036 cycles in the sustained workload, four cycles inside
+the 1,040-cycle target.
+
+The loop in the sustained workload is broken down below, cycle by cycle, from
+the last beat of one fill of a window to the first beat of its next fill. The
+core reads from the cycle after ``core_win_ready`` rises, one word a cycle, and
+raises ``core_rel_valid`` in the cycle after the data of its last read. The
+loop cycles of a row are the cycles since the row before in which the window
+is neither filled nor drained.
+
+=====  ===================================================  =================
+Cycle  Event                                                Loop cycles
+=====  ===================================================  =================
+0      last beat of the fill at the slice pin               0
+4      ``core_win_ready`` at the slice pin                  4
+5      first ``core_rd_en``, the drain begins               0
+1028   last ``core_rd_en`` (1,024 reads)                    0
+1032   data of the last read at ``core_rd_data``            4
+1033   ``core_rel_valid``                                   1
+1035   ``core_rel_ready`` and ``win_release``               2
+1036   release in the channel stage                         1
+1037   window open at the top                               1
+1041   first grant of the window at ``flash_rsp_grant``     4
+1043   beat at ``flash_rsp_valid``                          2
+1044   beat in the top's input register                     1
+1045   beat in the top's beat register                      1
+1046   beat at the slice pin, the next fill begins          0
+=====  ===================================================  =================
+
+The loop is 21 cycles, so the period is 1,034.5 cycles, and three cycles of
+the budget are left. The next fill's last beat reaches the slice pin in cycle
+1046 + 1023 = 2069, which is two periods. With a three-cycle read the loop
+would be 20 cycles. Any stage added later on these paths must fit the 24-cycle
+budget.
 
 The sustained workload is the one in which core ``s`` reads four-page windows
-whose first page maps to channel ``s`` and the back end has every page ready
-within eight cycles of its request. Each channel then carries four pages of
-four different slices in every period, and a perfect matching exists in every
+whose first page maps to channel ``s``, keeps its command queue full, and the
+back end has every page ready within eight cycles of its request and eight
+request slots a channel. Each channel then carries four pages of four
+different slices in every period, and a perfect matching exists in every
 cycle. When every core streams windows aligned to channel 0, window 0 of every
 slice uses channels 0 to 3 and window 1 uses channels 4 to 7. If all slices
 fill the same window at once, only four channels can serve eight slices, and
 the period approaches 2 x 1,024 cycles. The slices drift out of phase, so the
-period in this workload depends on the scheduler's priority rule. The
-reference model gives 1,462 cycles with priority to the most beats owed and
-1,039 with priority to the fewest, against the plan's estimate of 1,550. The
-specification bounds the aligned period at 1,550 cycles, and the sustained
-workload carries the 1,040-cycle target.
+period in this workload depends on the scheduler's priority rule. Before
+request ahead, the reference model gave 1,462 cycles with priority to the
+most beats owed and 1,039 with priority to the fewest, against the plan's
+estimate of 1,550. The specification bounds the aligned period at 1,550
+cycles, and the sustained workload carries the 1,036-cycle bound.
 
 The figures measured by the reference model and by the testbench are given in
 section 10.
@@ -245,7 +542,8 @@ them use a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one. In ``scan_mode`` the synchronizers are bypassed from the reset port. In the
 top, the ``clk`` synchronizer feeds 27 reset flops, one for each translator,
 channel and crossbar channel and one each for the scheduler, the MBIST and
-TAP crossing and the APB unit, so that no reset net spans the die. They
+TAP crossing and the APB unit, so that no reset net spans the die. The
+channel stage of each slice takes its translator's reset flop. They
 assert with ``rst_n`` and release one cycle after the synchronizer. They are
 not scanned and not bypassed in ``scan_mode``. The
 TAP is cleared asynchronously by ``trst_n``, even with ``tck`` stopped, and its
@@ -376,13 +674,23 @@ spans the full height and about 63 um of the width. The translators, channel
 arbiters and return scheduler fill the 29 um between that fence and the
 slices, and the APB unit, TAP and MBIST controller are fenced in the east
 band above the keep-out. A 6 um strip along each edge is left for the port
-buffers. The channels then hold only repeaters and the clock trunk.
+buffers. The channels then hold only repeaters, the clock trunk and the
+channel stages.
 
 A 30 um band, as first planned, left the crossbar's steering and beat
 registers to the placer, which put them beside the slices. The whole
 1,024-bit input bus then ran past every slice, and the translators and APB
 unit settled in the middle channel between their ports (global route
 overflow 238,394). The run record of the top's routing gives the figures.
+
+Each path between the west band and a slice has one register stage, the
+channel stage. The channel stage of slice ``s`` is one ``top_cross``
+instance (``g_cross[s].u_cross``) and holds the stage's registers of every
+path of that slice, about 190 bits: the request word and its valid, the link
+credit, the translation answer, the beat with its tag and valid, and the
+release. It is placed in the vertical channel nearest the midpoint of the
+path, so that no segment is much longer than 300 um. The slices of the west
+column, whose pins face the band, have theirs at the band's east edge.
 
 The beat and request wires run over the slices on M6 and M7, with repeaters
 in the channels. The fuse keep-out (40 x 60 um at the south-east corner) is a
@@ -422,9 +730,12 @@ wiring (section 6.2).
 ==================
 
 The core clock enters on the east edge at mid-height. A placed, balanced trunk
-along the middle channel taps each slice's clock pin and each band. The band
-trees are built to arrive with the slice's internal insertion delay, so paths
-between the top and a slice see only skew. Inside the slice, each macro's
+along the middle channel taps each slice's clock pin and each band. Both
+levels' trees are built for the lowest insertion delay that meets skew, since
+the 5% derates act on the whole clock path that two registers do not share.
+The top's registers that face a slice, the channel stages included, are
+balanced to the slices' port registers rather than to their internal mean, so
+paths between the top and a slice see only skew. Inside the slice, each macro's
 clock is gated by its chip enable, and the gated branches are balanced with
 the register tree.
 
@@ -483,4 +794,6 @@ and the measured figures are listed in the project's README with the run and
 commit that produced them. The reference model (``model/fse_model.py``)
 computes the window period of the scheduler for the sustained, aligned and
 random workloads, and two Murphi models check the window, grant, credit and
-flush protocol and the slice's beat pipeline.
+flush protocol and the slice's beat pipeline. The reference model and the
+protocol model include request ahead, the window-open state at the top and the
+release path to it.
