@@ -400,8 +400,9 @@ answered by an idle cycle costs only that cycle.
 A beat that answers no grant, or whose tag names another slice or another
 window than the grant that it answers, is dropped and counted in
 ``CHAN_DROP``, and the granted beat is owed again as after an idle answer. A
-slice drops a beat whose window is not filling, or whose epoch and request ID
-are not the slot's current ones, and counts it as stale. The top cannot see
+slice drops a beat whose slot is not filling (its window is not filling, or
+its page is already complete), or whose epoch and request ID are not the
+slot's current ones, and counts it as stale. The top cannot see
 that drop, so a stale beat uses up the grant it answered and the page it was
 owed to never completes. A back end that keeps the rules of this section
 never sends one.

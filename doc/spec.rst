@@ -174,8 +174,8 @@ ready pages from other channels meanwhile.
 
 The beat's tag selects its page slot directly. The slot's current epoch and
 request ID are held in flops and compared with the tag. A beat that does not
-match, or that arrives for a slot of a window that is not filling, is dropped
-and counted as stale. A slot requested ahead takes its new request ID while
+match, or that arrives for a slot that is not filling (its window is not
+filling, or its page is already complete), is dropped and counted as stale. A slot requested ahead takes its new request ID while
 its window is still ready, and its beats can arrive only after the release.
 Decode and bank enable finish in the cycle after the beat arrives, and the
 beat counter of the slot is the word address.
