@@ -401,7 +401,8 @@ command transfer to ``req_valid`` at the slice pin, queue      2
 empty, window owing no page, link credit in hand
 command transfer to the first ``flash_req_valid``, no          10 or less
 contention
-request at ``req_valid`` to its credit at ``req_credit``       4
+request at ``req_valid`` to its credit at ``req_credit``, no   4
+contention
 credit at ``req_credit`` to a request on it at ``req_valid``   2
 credits of each request link                                   6
 request at ``req_valid`` to its answer at ``req_ack_valid``,   5
