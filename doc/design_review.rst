@@ -252,3 +252,169 @@ fix.
        at one a cycle); bench runs ``lockstep`` and ``rst_core`` (first
        request six cycles after the command) and ``workload``
        (1039.2 cycles)
+
+6. Request Ahead and Pipelined Crossings
+========================================
+
+The change to request ahead, with one register stage on every path between
+the west band and a slice, was reviewed in two steps. Rows A1 to A5 were
+found in the plan and fixed before the specification was changed. Rows R1 to
+R5 were found in the changed specification, by working the sustained, aligned
+and random workloads, the resets, MBIST and the back-end rules through it
+cycle by cycle and recomputing its budgets. The tests that cover these rows
+are not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With one count of beats owed per channel and slice, a page of window 0
+       requested ahead on channel 1 adds 256 beats to the pair that is
+       finishing a page of window 1. The pair never owes fewer than 16 beats,
+       never counts as ending, and is matched again late at every page end,
+       which costs 2 to 6 cycles of the window period.
+     - serious
+     - Beats owed are counted per channel, slice and window. Eligibility, the
+       end-of-page rule and the priority by beats owed read open windows only
+       (specification, section 2.4, and interface specification, section
+       5.2).
+     - open
+   * - A2
+     - A register at the top end of the ``core_`` ports puts a third register
+       in the loop of ``core_cmd_valid`` and ``core_cmd_ready``. The core can
+       transfer two commands after the queue fills, so one is lost, a release
+       is seen twice, and window-ready and read data arrive a cycle late.
+     - serious
+     - The ``core_`` ports are wires from the top's pins to the slice's pins
+       and keep only the slice's registers (specification, section 3.1, and
+       interface specification, section 10).
+     - open
+   * - A3
+     - A window counted down by grants: the two grants that follow a fall of
+       ``flash_rsp_avail`` are answered idle and owed again, but the grant
+       count reaches zero and the window closes with beats still owed. The
+       slice then waits for them until ``rst_n``.
+     - serious
+     - The count is loaded with 256 times the page count carried by the
+       command's first page and falls on each beat of the window that enters
+       the top's input register. Idle answers and dropped beats leave it
+       unchanged, and the window closes at zero (interface specification,
+       section 5.2).
+     - open
+   * - A4
+     - The top checked only the slice field of a beat's tag. A beat of window
+       1 that answers a grant of window 0 reaches the slice and is dropped
+       there as stale, no drop is counted, and both windows wait for ever.
+     - moderate
+     - Grants name the window (``flash_rsp_grant_win``) and
+       ``flash_rsp_avail`` reports each slice and window. A beat whose window
+       bit differs from the grant is dropped, counted in ``CHAN_DROP`` and
+       owed again, and the integration notes add the window to the answer
+       rule.
+     - open
+   * - A5
+     - A page requested ahead holds its back-end slot from its window's
+       previous ready until its last beat, so a channel of the sustained
+       workload holds eight pages at once, two for each of four slices. With
+       fewer slots the requests wait for credits.
+     - moderate
+     - The integration notes ask for at least two request slots for each
+       slice that a channel serves, eight a channel in the sustained workload,
+       which is defined with eight. Fewer slots cost throughput and lose no
+       beat.
+     - open
+   * - R1
+     - Several windows that become eligible in one cycle. In run ``lockstep``
+       the first pages of all eight slices become available together, and in
+       the rounds after the start all eight releases reach the top together
+       (cycle 1037 of the loop table in section 3.2) with every channel free.
+       The latency table asks for each first grant four cycles after the open
+       (cycle 1041), but the specification does not say how many pairs the
+       augmenting-path search adds in a cycle, and its wording ("starting
+       from the unmatched slice with the most beats owed") reads as one. With
+       one pair a cycle the first grants fall in cycles 1041 to 1048, seven
+       slices break the four-cycle row, the loops are 21 to 28 cycles (four
+       over the 24-cycle row), and the mean period of that round is 1,036.25
+       cycles, over the 1,036-cycle bound. "Pair free" is not defined.
+     - moderate
+     - Specification, section 2.4, after "perfect whenever a perfect one
+       exists", add: "The search restores a maximum matching in the cycle
+       after any change of eligibility, adding up to eight pairs in that
+       cycle. A pair is free when neither its channel nor its slice is
+       matched." If the search is to add fewer pairs a cycle, the row "window
+       open to its first grant" reads "4 + k or less, where k is the number of
+       slices that became eligible in the same cycle and were matched before
+       it", and the lockstep period is shown by the reference model before
+       the 1,036-cycle bound is kept.
+     - open
+   * - R2
+     - The slice registers ``core_cmd_valid`` at its pin and drives
+       ``core_cmd_ready`` from a flop, so ready in cycle t+1 is set before
+       the slice has seen a transfer made in cycle t. With one command queued
+       and ready high, a core transfers in cycles t and t+1. The first fills
+       the queue in cycle t+2, and the second reaches the input register with
+       no place left. Read as "high whenever the queue is not full", the rule
+       of the interface specification, section 4.1, either loses that
+       command or needs a third place that the specification does not give.
+       A slice that lowers ready a cycle early is correct, but the testbench
+       has no rule against which to check it.
+     - moderate
+     - Interface specification, section 4.1, replace "``core_cmd_ready`` is
+       low while the queue is full" by: "``core_cmd_ready`` is high in cycle
+       t+1 exactly when n(t) + r(t) is at most one and no other condition
+       below holds, where n(t) counts the commands held in cycle t that have
+       not started (queued or in the command input register) and r(t) is one
+       when ``core_cmd_ready`` was high in cycle t."
+     - open
+   * - R3
+     - Section 3.2 says that in the sustained workload a perfect matching
+       exists in every cycle. With a loop of 21 cycles a slice has no open
+       window with beats owed for 10.5 cycles of every period (1,034.5 less
+       1,024), from the last grant of one fill to the first grant of the
+       next (about cycles 1030 to 1040 of the loop table). In those cycles
+       at most seven pairs can be matched, so a bench assertion of eight
+       grants in every steady-state cycle fails.
+     - moderate
+     - Section 3.2, replace "and a perfect matching exists in every cycle"
+       by "and a perfect matching exists in every cycle in which every slice
+       has an open window with beats owed. Each slice has none for L / 2
+       cycles of a period, 10.5 with the loop of 21 cycles."
+     - open
+   * - R4
+     - Section 6.1 places the ``beat_`` and ``req_`` pins on the west edge
+       and the ``core_``, ``bist_`` and ``scan_`` pins on the north edge, but
+       the new ``win_release`` port belongs to neither group, so the pin-side
+       check of the placed slice has no rule for it. On the north edge above
+       the logic column, its segment from slice 3 to a channel stage in the
+       first vertical channel is about 340 um across and 90 um down, against
+       the 300 um of section 6.2. The ``sb_rd_`` and ``stat_`` ports have no
+       side either.
+     - moderate
+     - Section 6.1, first sentence of the pin paragraph: "The ``beat_``,
+       ``req_`` and ``win_release`` pins are spread over about 60 um of the
+       west edge, centred on the bus strip, in the top's bus order." Give
+       the ``sb_rd_`` and ``stat_`` pins a side in the same paragraph.
+     - open
+   * - R5
+     - Section 10 says that the reference model and the protocol model
+       include request ahead, the window-open state and the release path.
+       Neither does in this revision. The reference model has no window-open
+       state and no counts per window, and the protocol model has a one-entry
+       queue and grants whenever beats are owed, so it cannot reach the case
+       of A3. The period of 1,034.5 cycles rests on the hand count of
+       section 3.2, and the aligned bound of 1,550 cycles on figures taken
+       before request ahead.
+     - moderate
+     - Extend both models before the RTL: request ahead with the four window
+       states, the window-open state and count at the top, owed counts per
+       window, the window bit of the grant, and the six-credit link. Section
+       3.2 then gives the sustained, aligned and random periods that the
+       reference model measures. Until then, section 10 says that the models
+       cover the design as it was before request ahead.
+     - open
