@@ -157,7 +157,7 @@ The second review found four cases.
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - P1
      - The scheduler grants pages without knowing whether they are ready. A
        channel paired with a slice whose page needs another 20,000 cycles
        idles while another slice's page waits.
@@ -166,7 +166,7 @@ The second review found four cases.
        and only available pairs are granted. The rule is an obligation on
        the back end.
      - Runs ``random`` (random ready times) and ``backend``
-   * - R2
+   * - P2
      - Keeping a pair until its page ends: with pages ending one cycle apart
        in slice order 7, 1, 2, 3, 4, 5, 6, 0, slice 0 and channel 5 idle for
        about 250 cycles.
@@ -175,14 +175,14 @@ The second review found four cases.
        a maximum matching after every change.
      - Reference model (the case above); scheduler unit test; run
        ``workload``
-   * - R3
+   * - P3
      - A namespace update in the middle of a four-page command fills one
        window from two flash regions.
      - moderate
      - Offsets and ``die_bits`` are sampled once for each command, at its
        first page.
      - Run ``rst_apb`` (update during a command)
-   * - R4
+   * - P4
      - ``core_win_ready`` is still high in the cycle after a release, so a
        core that waits for its next fill reads the old window.
      - moderate
@@ -258,8 +258,8 @@ fix.
 
 The change to request ahead, with one register stage on every path between
 the west band and a slice, was reviewed in two steps. Rows A1 to A5 were
-found in the plan and fixed before the specification was changed. Rows R1 to
-R5 were found in the changed specification, by working the sustained, aligned
+found in the plan and fixed before the specification was changed. Rows P1 to
+P5 were found in the changed specification, by working the sustained, aligned
 and random workloads, the resets, MBIST and the back-end rules through it
 cycle by cycle and recomputing its budgets. The tests that cover these rows
 are not yet written.
@@ -329,7 +329,7 @@ are not yet written.
        which is defined with eight. Fewer slots cost throughput and lose no
        beat.
      - open
-   * - R1
+   * - P1
      - Several windows that become eligible in one cycle. In run ``lockstep``
        the first pages of all eight slices become available together, and in
        the rounds after the start all eight releases reach the top together
@@ -353,7 +353,7 @@ are not yet written.
        it", and the lockstep period is shown by the reference model before
        the 1,036-cycle bound is kept.
      - open
-   * - R2
+   * - P2
      - The slice registers ``core_cmd_valid`` at its pin and drives
        ``core_cmd_ready`` from a flop, so ready in cycle t+1 is set before
        the slice has seen a transfer made in cycle t. With one command queued
@@ -372,7 +372,7 @@ are not yet written.
        not started (queued or in the command input register) and r(t) is one
        when ``core_cmd_ready`` was high in cycle t."
      - open
-   * - R3
+   * - P3
      - Section 3.2 says that in the sustained workload a perfect matching
        exists in every cycle. With a loop of 21 cycles a slice has no open
        window with beats owed for 10.5 cycles of every period (1,034.5 less
@@ -386,7 +386,7 @@ are not yet written.
        has an open window with beats owed. Each slice has none for L / 2
        cycles of a period, 10.5 with the loop of 21 cycles."
      - open
-   * - R4
+   * - P4
      - Section 6.1 places the ``beat_`` and ``req_`` pins on the west edge
        and the ``core_``, ``bist_`` and ``scan_`` pins on the north edge, but
        the new ``win_release`` port belongs to neither group, so the pin-side
@@ -401,7 +401,7 @@ are not yet written.
        west edge, centred on the bus strip, in the top's bus order." Give
        the ``sb_rd_`` and ``stat_`` pins a side in the same paragraph.
      - open
-   * - R5
+   * - P5
      - Section 10 says that the reference model and the protocol model
        include request ahead, the window-open state and the release path.
        Neither does in this revision. The reference model has no window-open

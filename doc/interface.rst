@@ -213,7 +213,10 @@ A command at the head for a window that is filling, or ready with its next
 command requested, waits, and the command behind it waits too. When every page
 of the window has all 256 beats, the window is ready.
 
-``core_cmd_ready`` is low while the queue is full, while ``rst_n`` or its
+``core_cmd_ready`` comes from a register. It is high in cycle ``t + 1`` only
+if at most one command is held at the end of cycle ``t`` without having
+started, counting the queue, the command input register and a command that
+transfers in cycle ``t``. It is also low while ``rst_n`` or its
 synchronizer holds the slice in reset, until every channel has been flushed
 and the namespace registers have reached the ``clk`` side after ``rst_n``, and
 while an MBIST run or its start holds the slice.

@@ -155,7 +155,9 @@ The scheduler keeps a matching of eligible pairs in which each channel serves
 at most one slice and each slice at most one channel. Pairs that stop being
 eligible are dropped at once. An augmenting-path search then grows the
 matching again, starting from the unmatched slice with the most beats owed, so
-the matching is maximum and perfect whenever a perfect one exists. Pairs can
+the matching is maximum and perfect whenever a perfect one exists. Every free
+channel can take one slice in a cycle, so several pairs can form in the same
+cycle. A pair is free when neither its channel nor its slice is matched. Pairs can
 change between any two beats, because each page slot of a slice has its own
 beat counter. Every matched pair is granted one beat a cycle, and the grant
 names the window. When both windows of the slice are eligible on the channel,
@@ -387,7 +389,10 @@ holds the request, credit, release or beat.
 
 The first grant of a released window in cycle 8 of the release path assumes
 that a page of the window is ready on the channel and that the channel and the
-slice are free. The read takes four cycles. With three, the slice's read chain
+slice are free. Where several windows open in the same cycle and want the same
+channel (run ``lockstep``), all but one wait for a channel, so the row for the
+first grant and the loop bound of 24 cycles hold for the sustained workload
+only. The read takes four cycles. With three, the slice's read chain
 missed setup by 117 ps at SS, and the fourth cycle costs half a cycle of the
 window period.
 
@@ -479,7 +484,8 @@ whose first page maps to channel ``s``, keeps its command queue full, and the
 back end has every page ready within eight cycles of its request and eight
 request slots a channel. Each channel then carries four pages of four
 different slices in every period, and a perfect matching exists in every
-cycle. When every core streams windows aligned to channel 0, window 0 of every
+cycle in which every slice has an open window with beats owed. Each slice has
+none for half the loop in every period (10.5 cycles with the loop of 21). When every core streams windows aligned to channel 0, window 0 of every
 slice uses channels 0 to 3 and window 1 uses channels 4 to 7. If all slices
 fill the same window at once, only four channels can serve eight slices, and
 the period approaches 2 x 1,024 cycles. The slices drift out of phase, so the
@@ -639,9 +645,10 @@ into the word arriving from the east. Only one 128-bit read word and one
 registers stand in the channels, because a shared select in the logic column
 reached the far column and came back through the chain in one cycle. The 64x28 macro sits in the logic column beside the request logic.
 
-The ``beat_`` and ``req_`` pins are spread over about 60 um of the west edge,
-centred on the bus strip, in the top's bus order. The ``core_``, ``bist_`` and
-``scan_`` pins sit on the north edge above the logic column, and ``clk`` and
+The ``beat_``, ``req_`` and ``win_release`` pins are spread over about 60 um
+of the west edge, centred on the bus strip, in the top's bus order. The
+``core_``, ``bist_``, ``sb_rd_``, ``stat_`` and ``scan_`` pins sit on the north
+edge above the logic column, and ``clk`` and
 ``rst_n`` on the south edge above it. The slice routes on M1 to M5.
 
 6.2 Top
