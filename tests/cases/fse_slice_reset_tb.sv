@@ -9,7 +9,7 @@ module fse_slice_reset_tb;
   logic         clk = 1'b0;
   logic         rst_n;
   logic         req_enable;
-  logic         req_ready;
+  logic         req_credit;
   logic         req_ack_valid;
   logic         beat_valid;
   logic         bist_start;
@@ -19,7 +19,8 @@ module fse_slice_reset_tb;
   logic         core_rel_valid;
   logic [3:0]   scan_out;
   logic         req_valid;
-  logic [36:0]  req_data;
+  logic [38:0]  req_data;
+  logic [1:0]   win_release;
   logic         bist_busy;
   logic         bist_done;
   logic         bist_refused;
@@ -48,7 +49,7 @@ module fse_slice_reset_tb;
     .scan_out       (scan_out),
     .req_enable     (req_enable),
     .req_valid      (req_valid),
-    .req_ready      (req_ready),
+    .req_credit     (req_credit),
     .req_data       (req_data),
     .req_ack_valid  (req_ack_valid),
     .req_ack_id     (6'bx),
@@ -56,6 +57,7 @@ module fse_slice_reset_tb;
     .beat_valid     (beat_valid),
     .beat_tag       (12'bx),
     .beat_data      (128'bx),
+    .win_release    (win_release),
     .bist_start     (bist_start),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
@@ -80,15 +82,15 @@ module fse_slice_reset_tb;
     .core_rel_win   (1'bx)
   );
 
-  assign outputs = {scan_out, req_valid, req_data, bist_busy, bist_done, bist_refused,
-                    bist_fail, sb_rd_done, sb_rd_data, stat_stale, stat_rd_err,
-                    stat_rel_err, core_cmd_ready, core_win_ready, core_rd_data,
-                    core_rel_ready, 17'd0};
+  assign outputs = {scan_out, req_valid, req_data, win_release, bist_busy, bist_done,
+                    bist_refused, bist_fail, sb_rd_done, sb_rd_data, stat_stale,
+                    stat_rd_err, stat_rel_err, core_cmd_ready, core_win_ready,
+                    core_rd_data, core_rel_ready, 13'd0};
 
   initial begin
     rst_n          = 1'bx;
     req_enable     = 1'bx;
-    req_ready      = 1'bx;
+    req_credit     = 1'bx;
     req_ack_valid  = 1'bx;
     beat_valid     = 1'bx;
     bist_start     = 1'bx;
@@ -101,7 +103,7 @@ module fse_slice_reset_tb;
     // minimum reset length, control inputs idle
     rst_n          = 1'b0;
     req_enable     = 1'b0;
-    req_ready      = 1'b0;
+    req_credit     = 1'b0;
     req_ack_valid  = 1'b0;
     beat_valid     = 1'b0;
     bist_start     = 1'b0;

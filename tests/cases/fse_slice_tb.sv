@@ -1,24 +1,28 @@
 // ============================================================================
-// fse_slice_tb.sv  Directed slice test of fill, read, release and MBIST
+// fse_slice_tb.sv  Slice test of request ahead, fill, read, release, MBIST
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module fse_slice_tb;
 
+  localparam int LINK_CREDITS = 6;
+  localparam int STREAM_CMDS  = 36;
+
   logic         clk = 1'b0;
   logic         rst_n;
   logic [3:0]   scan_out;
   logic         req_enable;
   logic         req_valid;
-  logic         req_ready;
-  logic [36:0]  req_data;
+  logic         req_credit;
+  logic [38:0]  req_data;
   logic         req_ack_valid;
   logic [5:0]   req_ack_id;
   logic [2:0]   req_ack_chan;
   logic         beat_valid;
   logic [11:0]  beat_tag;
   logic [127:0] beat_data;
+  logic [1:0]   win_release;
   logic         bist_start;
   logic         bist_busy;
   logic         bist_done;
@@ -53,7 +57,7 @@ module fse_slice_tb;
     .scan_out       (scan_out),
     .req_enable     (req_enable),
     .req_valid      (req_valid),
-    .req_ready      (req_ready),
+    .req_credit     (req_credit),
     .req_data       (req_data),
     .req_ack_valid  (req_ack_valid),
     .req_ack_id     (req_ack_id),
@@ -61,6 +65,7 @@ module fse_slice_tb;
     .beat_valid     (beat_valid),
     .beat_tag       (beat_tag),
     .beat_data      (beat_data),
+    .win_release    (win_release),
     .bist_start     (bist_start),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
@@ -89,36 +94,160 @@ module fse_slice_tb;
   // Shared state
   // ==========================================================================
 
-  // Inputs change at the falling edge, and the values seen at the falling
-  // edge of cycle n are those of cycle n at the ports.
+  // Everything runs in one process at the falling edge: the outputs of cycle
+  // n are read first, then the inputs of cycle n are driven. A transfer in
+  // cycle n is therefore known in the same pass. The sequence acts 0.2 ns
+  // after the edge, so its requests take effect from the next cycle.
+  localparam int FREE       = 0;
+  localparam int FILLING    = 1;
+  localparam int READY      = 2;
+  localparam int READY_NEXT = 3;
+
+  typedef struct {
+    logic        window;
+    logic [19:0] lpn;
+    int          count;
+    logic [3:0]  space;
+    int          late;
+    int          transfer;
+    int          first_req;
+    int          last_req;
+    int          sent;
+    int          done;
+    int          expect_first;
+    logic [11:0] first_tag;
+  } command_t;
+
+  typedef struct {
+    int          cmd;
+    int          page;
+    logic [11:0] tag;
+    logic [19:0] lpn;
+    logic        window;
+    int          ready_at;
+    int          granted;
+    int          delivered;
+  } page_t;
+
+  typedef struct {
+    logic        window;
+    logic [19:0] lpn;
+    int          count;
+    logic [3:0]  space;
+    int          late;
+  } request_t;
+
+  typedef struct {
+    logic        window;
+    logic [1:0]  page;
+    logic [7:0]  word;
+  } read_t;
+
   int           cycle = 0;
   int           errors = 0;
-  int           cmd_cycle = -1;
-  logic         expect_first = 1'b0;
-  logic [19:0]  window_lpn [0:7];
-  int           last_beat_cycle [0:1];
-  logic [1:0]   win_ready_seen = 2'b00;
-  logic [1:0]   fill_ending = 2'b00;
+
+  command_t     cmds [$];
+  page_t        pages [$];
+  request_t     cmd_fifo [$];
+  logic         rel_fifo [$];
+  read_t        read_fifo [$];
+  logic [11:0]  inject_tag [$];
+  logic [127:0] inject_data [$];
+
+  int           state [2];
+  int           filling_cmd [2];
+  int           ahead_cmd [2];
+  int           ready_cmd [2];
+  int           ready_due [2];
+  int           last_beat [2];
+  int           state_prev [2];
+
+  int           next_start = 0;
+  int           next_page_cmd = 0;
+  logic [5:0]   next_id = 6'd0;
+  int           requests_total = 0;
+  int           req_cycles [$];
+  int           in_hand = LINK_CREDITS;
+  bit           credit_driven [16];
+  int           credit_due [$];
+  bit           credit_hold = 1'b0;
+  int           credits_held = 0;
+  int           first_free_credit = -1;
+  int           ack_due [$];
+  logic [5:0]   ack_id_queue [$];
+  logic [2:0]   ack_chan_queue [$];
+
+  bit           top_open [2];
+  int           top_count [2];
+  int           load_due [2];
+  int           load_value [2];
+  int           open_due [2];
+  bit           pipe_valid [16];
+  logic [11:0]  pipe_tag [16];
+  logic [7:0]   pipe_word [16];
+  logic [19:0]  pipe_lpn [16];
+  bit           arrive_valid [16];
+  logic         arrive_win [16];
+  int           grant_rotor = 0;
+
+  bit           rel_active = 1'b0;
+  logic         rel_window;
+  int           rel_first;
+  bit           rel_check_latency;
+  bit           rel_good_expect;
+  int           cmd_present_from = 0;
+
+  bit           rd_expect_valid [16];
+  logic [127:0] rd_expect [16];
+
+  bit           enable_hist [16];
+  bit           bist_hist [16];
+  int           bist_at = -1;
+  int           bist_start_cycle = -1;
+  int           bist_end_cycle = -1;
+  bit           bist_hold_check = 1'b0;
+
   int           stale_count = 0;
   int           rd_err_count = 0;
   int           rel_err_count = 0;
   int           refused_count = 0;
-  logic         drop_next_beat = 1'b0;
-
-  typedef struct {
-    logic [11:0] tag;
-    logic [19:0] lpn;
-    int          due;
-    int          beats;
-  } page_t;
-
-  page_t        acks [$];
-  page_t        pages [$];
-  logic [127:0] read_expect [$];
-  int           read_due [$];
+  int           done_count = 0;
+  int           release_count [2];
+  int           transfers = 0;
+  int           firsts = 0;
+  int           p2_checked = 0;
+  int           p2_ambiguous = 0;
+  int           refused_base = 0;
+  int           done_base = 0;
+  logic [1:0]   core_win_ready_prev = 2'b00;
+  bit           transfer_prev = 1'b0;
+  bit           cmd_ready_prev = 1'b0;
+  bit           bist_window_seen = 1'b0;
 
   function automatic logic [127:0] word_of(input logic [19:0] lpn, input int word);
     return {12'hC1C, lpn, 24'(word), 8'h5A, ~lpn, 12'd0, 32'(word * 3 + 1)};
+  endfunction
+
+  function automatic string state_name(input int value);
+    case (value)
+      FREE    : return "free";
+      FILLING : return "filling";
+      READY   : return "ready";
+      default : return "ready with its next command requested";
+    endcase
+  endfunction
+
+  function automatic bit owes_none(input int value);
+    return value == FREE || value == READY;
+  endfunction
+
+  function automatic bit recent(input bit history [16], input int span);
+    for (int i = 0; i < span; i++) begin
+      if (history[(cycle - i + 16) % 16]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   task automatic fail(input string text);
@@ -127,158 +256,591 @@ module fse_slice_tb;
   endtask
 
   // ==========================================================================
-  // Top and back-end model
+  // Outputs of cycle n
   // ==========================================================================
+
+  task automatic check_release();
+    logic [1:0] expected;
+    expected = 2'b00;
+    if (core_rel_ready && rel_active) begin
+      rel_good_expect = core_win_ready_prev[rel_window];
+      if (rel_check_latency && cycle - rel_first != 2) begin
+        fail($sformatf("core_rel_ready %0d cycles after core_rel_valid of a ready window", cycle - rel_first));
+      end
+      if (rel_good_expect) begin
+        expected = rel_window ? 2'b10 : 2'b01;
+        release_count[rel_window]++;
+        case (state[rel_window])
+          READY      : state[rel_window] = FREE;
+          READY_NEXT : begin
+            state[rel_window]       = FILLING;
+            filling_cmd[rel_window] = ahead_cmd[rel_window];
+          end
+          default    : fail($sformatf("window %0d released while %s", rel_window, state_name(state[rel_window])));
+        endcase
+      end
+    end
+    if (win_release !== expected) begin
+      fail($sformatf("win_release %b, expected %b", win_release, expected));
+    end
+  endtask
+
+  task automatic check_windows();
+    for (int w = 0; w < 2; w++) begin
+      if (core_win_ready[w] && !core_win_ready_prev[w]) begin
+        if (state[w] != FILLING || ready_due[w] < 0) begin
+          fail($sformatf("window %0d ready while %s with its fill incomplete", w, state_name(state[w])));
+        end else if (cycle != ready_due[w]) begin
+          fail($sformatf("window %0d ready %0d cycles after its last beat", w, cycle - last_beat[w]));
+        end
+        state[w]     = READY;
+        ready_cmd[w] = filling_cmd[w];
+        ready_due[w] = -1;
+      end else if (ready_due[w] == cycle && !core_win_ready[w]) begin
+        fail($sformatf("window %0d not ready 4 cycles after its last beat", w));
+      end
+      if (core_win_ready[w] && !(state[w] == READY || state[w] == READY_NEXT)) begin
+        fail($sformatf("core_win_ready of window %0d high while %s", w, state_name(state[w])));
+      end
+      if (!core_win_ready[w] && core_win_ready_prev[w] && (state[w] == READY || state[w] == READY_NEXT) &&
+          !(rel_active && rel_window == w) && !recent(bist_hist, 8)) begin
+        fail($sformatf("window %0d lowered its ready bit without a release", w));
+      end
+    end
+    if (core_rel_ready && rel_active && core_win_ready[rel_window]) begin
+      fail("core_rel_ready high with core_win_ready of the released window");
+    end
+  endtask
+
+  task automatic check_request();
+    int in_hand_before;
+
+    in_hand += int'(credit_driven[(cycle - 2 + 16) % 16]);
+    credit_driven[(cycle - 2 + 16) % 16] = 1'b0;
+
+    // pages of a started command leave at one a cycle with a credit in hand
+    if (next_page_cmd < cmds.size() && cmds[next_page_cmd].sent > 0 &&
+        cmds[next_page_cmd].sent < cmds[next_page_cmd].count &&
+        cmds[next_page_cmd].last_req == cycle - 1 && in_hand > 0 && !req_valid) begin
+      fail($sformatf("page %0d of a command not requested in the cycle after page %0d", cmds[next_page_cmd].sent, cmds[next_page_cmd].sent - 1));
+    end
+
+    in_hand_before = in_hand;
+    if (req_valid) begin
+      take_request();
+    end
+
+    for (int i = 0; i < cmds.size(); i++) begin
+      if (cmds[i].expect_first == cycle && cmds[i].first_req != cycle && in_hand_before > 0 && !recent(bist_hist, 8)) begin
+        fail($sformatf("first request of a command not 2 cycles after its transfer in cycle %0d", cmds[i].transfer));
+      end
+    end
+  endtask
+
+  task automatic take_request();
+    command_t    command;
+    int          index;
+    logic [11:0] tag;
+    page_t       page;
+
+    req_cycles.push_back(cycle);
+    requests_total++;
+    if (in_hand < 1) begin
+      fail("request without a link credit in hand");
+    end
+    in_hand--;
+    credit_due.push_back(cycle + 4);
+    tag = req_data[11:0];
+
+    if (next_page_cmd >= cmds.size()) begin
+      fail($sformatf("request %h with no command", req_data));
+      return;
+    end
+    index   = next_page_cmd;
+    command = cmds[index];
+
+    if (tag[11:9] != 3'd0) begin
+      fail("slice bits of the tag are not zero");
+    end
+    if (tag[5:0] != next_id) begin
+      fail($sformatf("request ID %0d, expected %0d", tag[5:0], next_id));
+    end
+    next_id = next_id + 6'd1;
+    if (req_data[36] != (command.sent == 0) || req_data[38:37] != 2'(command.count - 1) ||
+        req_data[35:32] != command.space || req_data[31:12] != command.lpn + 20'(command.sent) ||
+        tag[8] != command.window || tag[7:6] != 2'(command.sent)) begin
+      fail($sformatf("request %h, expected page %0d of window %0d at %h, count %0d", req_data, command.sent, command.window, command.lpn, command.count));
+    end
+
+    if (command.sent == 0) begin
+      if (!owes_none(state[command.window])) begin
+        fail($sformatf("command for window %0d started while %s", command.window, state_name(state[command.window])));
+      end
+      if (state[command.window] == READY) begin
+        state[command.window]     = READY_NEXT;
+        ahead_cmd[command.window] = index;
+      end else begin
+        state[command.window]       = FILLING;
+        filling_cmd[command.window] = index;
+      end
+      command.first_req = cycle;
+      command.first_tag = tag;
+      next_start++;
+      firsts++;
+      load_due[command.window]   = cycle + 2;
+      load_value[command.window] = 256 * command.count;
+    end
+
+    page.cmd       = index;
+    page.page      = command.sent;
+    page.tag       = tag;
+    page.lpn       = req_data[31:12];
+    page.window    = command.window;
+    page.ready_at  = cycle + 8 + ((command.sent == 1) ? command.late : 0);
+    page.granted   = 0;
+    page.delivered = 0;
+    pages.push_back(page);
+
+    ack_due.push_back(cycle + 5);
+    ack_id_queue.push_back(tag[5:0]);
+    ack_chan_queue.push_back(req_data[14:12]);
+
+    command.sent++;
+    command.last_req = cycle;
+    cmds[index] = command;
+    if (command.sent == command.count) begin
+      next_page_cmd++;
+    end
+  endtask
+
+  // core_cmd_ready in cycle n is checked against the commands held at the
+  // end of cycle n - 1. A command counts as started in the cycle before its
+  // first request. The head command may count as started earlier while its
+  // window owes no page but the request port is still busy, so in that case
+  // the check allows either count. Ready must be high when the commands held
+  // before cycle n - 1, plus one if ready was high in it, are at most one.
+  task automatic check_cmd_ready();
+    int  held;
+    int  held_before;
+    bit  ambiguous;
+    bit  quiet;
+    held        = transfers - firsts;
+    held_before = held - int'(transfer_prev) + int'(cmd_ready_prev);
+    ambiguous = 1'b0;
+    if (next_start < cmds.size() && cmds[next_start].transfer <= cycle - 2 &&
+        (owes_none(state[cmds[next_start].window]) || owes_none(state_prev[cmds[next_start].window]))) begin
+      ambiguous = 1'b1;
+      p2_ambiguous++;
+    end
+    if (!enable_hist[(cycle - 2 + 16) % 16] && core_cmd_ready) begin
+      fail("core_cmd_ready high two cycles after req_enable low");
+    end
+    if (core_cmd_ready && held - int'(ambiguous) >= 2) begin
+      fail($sformatf("core_cmd_ready high with %0d commands held that have not started", held));
+    end
+    quiet = !recent(bist_hist, 8);
+    for (int i = 2; i < 6; i++) begin
+      quiet &= enable_hist[(cycle - i + 16) % 16];
+    end
+    if (quiet) begin
+      p2_checked++;
+      if (!core_cmd_ready && held_before <= 1) begin
+        fail($sformatf("core_cmd_ready low with %0d command held that has not started and ready low", held_before));
+      end
+    end
+  endtask
+
+  task automatic check_read();
+    if (rd_expect_valid[cycle % 16]) begin
+      if (core_rd_data !== rd_expect[cycle % 16]) begin
+        fail($sformatf("read data %h, expected %h", core_rd_data, rd_expect[cycle % 16]));
+      end
+      rd_expect_valid[cycle % 16] = 1'b0;
+    end
+  endtask
+
+  task automatic check_bist_hold();
+    if (bist_start_cycle >= 0 && cycle >= bist_start_cycle + 2 && bist_end_cycle < 0) begin
+      if (bist_refused || bist_done) begin
+        bist_end_cycle = cycle;
+        if (bist_done && bist_window_seen) begin
+          fail("core_win_ready high during the MBIST run");
+        end
+      end else if (core_cmd_ready || core_rel_ready) begin
+        fail("command or release taken from the second cycle after bist_start");
+      end else if (bist_busy && (|core_win_ready)) begin
+        bist_window_seen = 1'b1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Inputs of cycle n: top, back end and core
+  // ==========================================================================
+
+  task automatic drive_link();
+    req_credit = 1'b0;
+    if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      if (credit_hold) begin
+        credits_held++;
+      end else begin
+        req_credit = 1'b1;
+      end
+    end else if (!credit_hold && credits_held > 0) begin
+      credits_held--;
+      req_credit = 1'b1;
+      if (first_free_credit < 0) begin
+        first_free_credit = cycle;
+      end
+    end
+    credit_driven[cycle % 16] = req_credit;
+
+    req_ack_valid = 1'b0;
+    if (ack_due.size() != 0 && ack_due[0] <= cycle) begin
+      void'(ack_due.pop_front());
+      req_ack_valid = 1'b1;
+      req_ack_id    = ack_id_queue.pop_front();
+      req_ack_chan  = ack_chan_queue.pop_front();
+    end
+  endtask
+
+  // The top's window state: open from reset and two cycles after
+  // win_release, closed when its last beat reaches the input register,
+  // three cycles after the grant. A beat reaches the slice pin five cycles
+  // after its grant.
+  task automatic drive_beats();
+    int slot;
+    int found;
+    slot = cycle % 16;
+
+    for (int w = 0; w < 2; w++) begin
+      if (load_due[w] == cycle) begin
+        if (top_count[w] != 0) begin
+          fail($sformatf("window %0d count loaded with %0d beats still awaited", w, top_count[w]));
+        end
+        top_count[w] = load_value[w];
+        load_due[w]  = -1;
+      end
+    end
+    if (arrive_valid[slot]) begin
+      top_count[arrive_win[slot]]--;
+      if (top_count[arrive_win[slot]] == 0) begin
+        top_open[arrive_win[slot]] = 1'b0;
+      end
+      arrive_valid[slot] = 1'b0;
+    end
+    for (int w = 0; w < 2; w++) begin
+      if (open_due[w] == cycle) begin
+        top_open[w] = 1'b1;
+        open_due[w] = -1;
+      end
+      if (win_release[w]) begin
+        open_due[w] = cycle + 2;
+      end
+    end
+
+    // grant one beat of a ready page of an open window
+    found = -1;
+    for (int i = 0; i < pages.size() && found < 0; i++) begin
+      int k;
+      k = (grant_rotor + i) % pages.size();
+      if (top_open[pages[k].window] && pages[k].ready_at <= cycle && pages[k].granted < 256) begin
+        found = k;
+      end
+    end
+    if (found >= 0) begin
+      grant_rotor                       = found + 1;
+      pipe_valid[(cycle + 5) % 16]      = 1'b1;
+      pipe_tag[(cycle + 5) % 16]        = pages[found].tag;
+      pipe_word[(cycle + 5) % 16]       = 8'(pages[found].granted);
+      pipe_lpn[(cycle + 5) % 16]        = pages[found].lpn;
+      arrive_valid[(cycle + 3) % 16]    = 1'b1;
+      arrive_win[(cycle + 3) % 16]      = pages[found].window;
+      pages[found].granted++;
+    end
+
+    // deliver the beat granted five cycles ago, or an injected one
+    beat_valid = 1'b0;
+    beat_tag   = 12'($urandom());
+    beat_data  = {4{$urandom()}};
+    if (pipe_valid[slot]) begin
+      beat_valid       = 1'b1;
+      beat_tag         = pipe_tag[slot];
+      beat_tag[11:9]   = 3'($urandom());
+      beat_data        = word_of(pipe_lpn[slot], int'(pipe_word[slot]));
+      pipe_valid[slot] = 1'b0;
+      for (int i = 0; i < pages.size(); i++) begin
+        if (pages[i].tag == pipe_tag[slot]) begin
+          pages[i].delivered++;
+          if (pages[i].delivered == 256) begin
+            cmds[pages[i].cmd].done++;
+            if (cmds[pages[i].cmd].done == cmds[pages[i].cmd].count) begin
+              last_beat[pages[i].window] = cycle;
+              ready_due[pages[i].window] = cycle + 4;
+            end
+            pages.delete(i);
+          end
+          break;
+        end
+      end
+    end else if (inject_tag.size() != 0) begin
+      beat_valid = 1'b1;
+      beat_tag   = inject_tag.pop_front();
+      beat_data  = inject_data.pop_front();
+    end
+  endtask
+
+  task automatic drive_core();
+    request_t request;
+    read_t    read;
+    bit       clear;
+
+    core_cmd_valid = cmd_fifo.size() != 0 && cycle >= cmd_present_from;
+    if (core_cmd_valid) begin
+      request       = cmd_fifo[0];
+      core_cmd_data = {37'd0, request.space, request.window, 2'(request.count - 1), request.lpn};
+      if (core_cmd_ready) begin
+        command_t command;
+        command.window       = request.window;
+        command.lpn          = request.lpn;
+        command.count        = request.count;
+        command.space        = request.space;
+        command.late         = request.late;
+        command.transfer     = cycle;
+        command.first_req    = -1;
+        command.last_req     = -1;
+        command.sent         = 0;
+        command.done         = 0;
+        command.expect_first = -1;
+        command.first_tag    = 12'd0;
+        // no command ahead of it, every earlier page sent, window owing none
+        clear = next_start == cmds.size() && owes_none(state[request.window]);
+        for (int i = 0; i < cmds.size(); i++) begin
+          clear &= cmds[i].sent == cmds[i].count;
+        end
+        if (clear) begin
+          command.expect_first = cycle + 2;
+        end
+        cmds.push_back(command);
+        void'(cmd_fifo.pop_front());
+        transfers++;
+        transfer_prev = 1'b1;
+      end
+    end
+
+    // valid stays high through the transfer cycle and falls after it
+    if (rel_active && core_rel_ready) begin
+      rel_active = 1'b0;
+    end else if (rel_active) begin
+      core_rel_valid = 1'b1;
+    end else begin
+      core_rel_valid = 1'b0;
+      if (rel_fifo.size() != 0 && !core_rel_ready) begin
+        rel_active        = 1'b1;
+        rel_window        = rel_fifo.pop_front();
+        rel_first         = cycle;
+        rel_check_latency = (state[rel_window] == READY || state[rel_window] == READY_NEXT) && !recent(bist_hist, 8);
+        core_rel_valid    = 1'b1;
+        core_rel_win      = rel_window;
+      end
+    end
+
+    core_rd_en = 1'b0;
+    if (read_fifo.size() != 0) begin
+      read         = read_fifo.pop_front();
+      core_rd_en   = 1'b1;
+      core_rd_addr = {read.window, read.page, read.word};
+      rd_expect_valid[(cycle + 4) % 16] = 1'b1;
+      if (state[read.window] == READY || state[read.window] == READY_NEXT) begin
+        rd_expect[(cycle + 4) % 16] = word_of(cmds[ready_cmd[read.window]].lpn + 20'(read.page), int'(read.word));
+      end else begin
+        rd_expect[(cycle + 4) % 16] = 128'd0;
+      end
+    end
+
+    bist_start = (cycle == bist_at);
+    if (bist_start) begin
+      bist_start_cycle = cycle;
+      bist_end_cycle   = -1;
+      refused_base     = refused_count;
+      done_base        = done_count;
+      bist_window_seen = 1'b0;
+    end
+    bist_hist[cycle % 16] = bist_start | bist_busy | bist_done | bist_refused;
+  endtask
 
   always @(negedge clk) begin
     cycle++;
-
-    req_ready     = (cycle % 17) != 3;
-    req_ack_valid = 1'b0;
-    beat_valid    = 1'b0;
-
-    // command to request latency, checked only without contention
-    if (req_valid & req_data[36] & expect_first) begin
-      expect_first = 1'b0;
-      if (cycle != cmd_cycle + 2) begin
-        fail($sformatf("first request in cycle %0d, command in %0d", cycle, cmd_cycle));
-      end
+    enable_hist[(cycle - 1) % 16] = req_enable;
+    if (rst_n) begin
+      check_release();
+      check_windows();
+      check_request();
+      check_cmd_ready();
+      check_read();
+      check_bist_hold();
+      stale_count   += int'(stat_stale);
+      rd_err_count  += int'(stat_rd_err);
+      rel_err_count += int'(stat_rel_err);
+      refused_count += int'(bist_refused);
+      done_count    += int'(bist_done);
     end
+    core_win_ready_prev = core_win_ready;
+    cmd_ready_prev      = core_cmd_ready;
+    transfer_prev       = 1'b0;
+    drive_link();
+    drive_beats();
+    drive_core();
+    state_prev = state;
+  end
 
-    if (req_valid & req_ready) begin
-      page_t page;
-      page.tag   = req_data[11:0];
-      page.lpn   = req_data[31:12];
-      page.due   = cycle + 3;
-      page.beats = 0;
-      if (req_data[11:9] != 3'd0) begin
-        fail("slice bits of the tag are not zero");
-      end
-      window_lpn[req_data[8:6]] = req_data[31:12];
-      acks.push_back(page);
-      page.due = cycle + 8;
-      pages.push_back(page);
+  // Every output comes from a flop, so none may move between clock edges
+  // while the inputs change at the falling edge.
+  logic [255:0] outputs;
+  logic [255:0] outputs_early;
+
+  assign outputs = {scan_out, req_valid, req_data, win_release, bist_busy, bist_done, bist_refused,
+                    bist_fail, sb_rd_done, sb_rd_data, stat_stale, stat_rd_err, stat_rel_err,
+                    core_cmd_ready, core_win_ready, core_rd_data, core_rel_ready, 34'd0};
+
+  always @(posedge clk) begin
+    #0.3;
+    outputs_early = outputs;
+    #0.6;
+    if (rst_n && outputs !== outputs_early) begin
+      fail($sformatf("outputs moved between clock edges: %h", outputs ^ outputs_early));
     end
-
-    if ((acks.size() != 0) && (acks[0].due <= cycle)) begin
-      req_ack_valid = 1'b1;
-      req_ack_id    = acks[0].tag[5:0];
-      req_ack_chan  = acks[0].lpn[2:0];
-      void'(acks.pop_front());
-    end
-
-    // one beat a cycle, rotating over the pages in flight
-    if ((pages.size() != 0) && (pages[0].due <= cycle)) begin
-      page_t page;
-      page = pages.pop_front();
-      beat_valid = 1'b1;
-      beat_tag   = page.tag;
-      beat_data  = word_of(page.lpn, page.beats);
-      if (drop_next_beat) begin
-        beat_tag[5:0]  = beat_tag[5:0] + 6'd1;
-        drop_next_beat = 1'b0;
-      end else begin
-        page.beats++;
-      end
-      if (page.beats == 256) begin
-        last_beat_cycle[page.tag[8]] = cycle;
-        fill_ending[page.tag[8]]     = 1'b1;
-      end else begin
-        pages.push_back(page);
-      end
-    end
-
-    // window ready latency
-    for (int w = 0; w < 2; w++) begin
-      if (core_win_ready[w] & ~win_ready_seen[w] & fill_ending[w]) begin
-        fill_ending[w] = 1'b0;
-        if (cycle - last_beat_cycle[w] > 6) begin
-          fail($sformatf("window %0d ready %0d cycles after its last beat", w, cycle - last_beat_cycle[w]));
-        end
-      end
-    end
-    win_ready_seen = core_win_ready;
-
-    // reads
-    if ((read_due.size() != 0) && (read_due[0] == cycle)) begin
-      if (core_rd_data !== read_expect[0]) begin
-        fail($sformatf("read data %h, expected %h", core_rd_data, read_expect[0]));
-      end
-      void'(read_due.pop_front());
-      void'(read_expect.pop_front());
-    end
-
-    // release ordering
-    if (core_rel_ready & core_win_ready[core_rel_win]) begin
-      fail("core_rel_ready high with core_win_ready of the released window");
-    end
-
-    stale_count   += int'(stat_stale);
-    rd_err_count  += int'(stat_rd_err);
-    rel_err_count += int'(stat_rel_err);
-    refused_count += int'(bist_refused);
   end
 
   // ==========================================================================
   // Core actions
   // ==========================================================================
 
-  task automatic command(input logic window, input logic [19:0] lpn, input int count, input logic check);
-    @(negedge clk);
-    #0.1;
-    core_cmd_valid = 1'b1;
-    core_cmd_data  = {37'd0, 4'd3, window, 2'(count - 1), lpn};
-    while (!core_cmd_ready) begin
+  task automatic step(input int count = 1);
+    repeat (count) begin
       @(negedge clk);
-      #0.1;
+      #0.2;
     end
-    cmd_cycle    = cycle;
-    expect_first = check;
-    @(negedge clk);
-    #0.1;
-    core_cmd_valid = 1'b0;
   endtask
 
-  task automatic read_window(input logic window, input int count, input logic zero);
+  task automatic command(input logic window, input logic [19:0] lpn, input int count, input int late = 0);
+    request_t request;
+    request.window = window;
+    request.lpn    = lpn;
+    request.count  = count;
+    request.space  = 4'(3 + count);
+    request.late   = late;
+    cmd_fifo.push_back(request);
+  endtask
+
+  task automatic inject(input logic [11:0] tag, input logic [127:0] data);
+    int limit;
+    inject_tag.push_back(tag);
+    inject_data.push_back(data);
+    limit = cycle + 400;
+    while (inject_tag.size() != 0 && cycle < limit) begin
+      step();
+    end
+    step(6);
+  endtask
+
+  task automatic wait_transfers(input int total);
+    int limit;
+    limit = cycle + 200;
+    while (transfers < total && cycle < limit) begin
+      step();
+    end
+    if (transfers < total) begin
+      fail($sformatf("%0d commands transferred, expected %0d", transfers, total));
+    end
+  endtask
+
+  task automatic read_window(input logic window, input int count);
+    read_t read;
     for (int p = 0; p < count; p++) begin
       for (int i = 0; i < 256; i++) begin
-        @(negedge clk);
-        #0.1;
-        core_rd_en   = 1'b1;
-        core_rd_addr = {window, 2'(p), 8'(i)};
-        read_due.push_back(cycle + 3);
-        read_expect.push_back(zero ? 128'd0 : word_of(window_lpn[{window, 2'(p)}], i));
+        read.window = window;
+        read.page   = 2'(p);
+        read.word   = 8'(i);
+        read_fifo.push_back(read);
       end
     end
-    @(negedge clk);
-    #0.1;
-    core_rd_en = 1'b0;
-    repeat (4) @(negedge clk);
+    while (read_fifo.size() != 0) begin
+      step();
+    end
+    step(5);
   endtask
 
   task automatic release_window(input logic window);
-    @(negedge clk);
-    #0.1;
-    core_rel_valid = 1'b1;
-    core_rel_win   = window;
-    while (!core_rel_ready) begin
-      @(negedge clk);
-      #0.1;
+    int limit;
+    rel_fifo.push_back(window);
+    limit = cycle + 100;
+    while ((rel_fifo.size() != 0 || rel_active) && cycle < limit) begin
+      step();
     end
-    @(negedge clk);
-    #0.1;
-    core_rel_valid = 1'b0;
+    if (rel_active) begin
+      fail($sformatf("release of window %0d not taken", window));
+    end
   endtask
 
   task automatic wait_ready(input logic window);
     int limit;
     limit = cycle + 4000;
-    while (!core_win_ready[window] && (cycle < limit)) begin
-      @(negedge clk);
+    while (!core_win_ready[window] && cycle < limit) begin
+      step();
     end
     if (!core_win_ready[window]) begin
       fail($sformatf("window %0d never ready", window));
     end
+  endtask
+
+  task automatic wait_started(input int index);
+    int limit;
+    limit = cycle + 200;
+    while ((index >= cmds.size() || cmds[index].first_req < 0) && cycle < limit) begin
+      step();
+    end
+    if (index >= cmds.size() || cmds[index].first_req < 0) begin
+      fail($sformatf("command %0d never requested", index));
+    end
+  endtask
+
+  task automatic expect_count(input string name, input int value, input int expected);
+    if (value != expected) begin
+      fail($sformatf("%s %0d, expected %0d", name, value, expected));
+    end
+  endtask
+
+  // bist_start in cycle at. The outcome is checked against what transferred
+  // by the cycle after it.
+  task automatic run_bist(input int at, input bit expect_refused);
+    int limit;
+    bist_at = at;
+    limit   = at + 22000;
+    while (cycle < at) begin
+      step();
+    end
+    while (refused_count == refused_base && done_count == done_base && cycle < limit) begin
+      step();
+    end
+    if (expect_refused && (refused_count != refused_base + 1 || done_count != done_base)) begin
+      fail("MBIST start not refused");
+    end
+    if (!expect_refused) begin
+      if (done_count != done_base + 1 || refused_count != refused_base) begin
+        fail("MBIST start not accepted");
+      end else begin
+        $display("MBIST start to done: %0d cycles", cycle - at);
+        if (cycle - at < 21120 || cycle - at > 21140) begin
+          fail("MBIST run length");
+        end
+        if (bist_fail != 9'd0) begin
+          fail($sformatf("MBIST fail bits %b", bist_fail));
+        end
+      end
+    end
+    step(4);
   endtask
 
   // ==========================================================================
@@ -286,11 +848,44 @@ module fse_slice_tb;
   // ==========================================================================
 
   initial begin
-    int bist_cycles;
+    int base;
+    int at;
     int expected;
+    int index;
+    bit taken;
+
+    for (int w = 0; w < 2; w++) begin
+      state[w]         = FREE;
+      state_prev[w]    = FREE;
+      filling_cmd[w]   = -1;
+      ahead_cmd[w]     = -1;
+      ready_cmd[w]     = -1;
+      ready_due[w]     = -1;
+      last_beat[w]     = -1;
+      top_open[w]      = 1'b1;
+      top_count[w]     = 0;
+      load_due[w]      = -1;
+      open_due[w]      = -1;
+      release_count[w] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      credit_driven[i]   = 1'b0;
+      pipe_valid[i]      = 1'b0;
+      arrive_valid[i]    = 1'b0;
+      rd_expect_valid[i] = 1'b0;
+      enable_hist[i]     = 1'b0;
+      bist_hist[i]       = 1'b0;
+    end
 
     rst_n          = 1'b0;
     req_enable     = 1'b0;
+    req_credit     = 1'b0;
+    req_ack_valid  = 1'b0;
+    req_ack_id     = 6'd0;
+    req_ack_chan   = 3'd0;
+    beat_valid     = 1'b0;
+    beat_tag       = 12'd0;
+    beat_data      = 128'd0;
     bist_start     = 1'b0;
     sb_rd_valid    = 1'b0;
     sb_rd_index    = 6'd0;
@@ -300,60 +895,125 @@ module fse_slice_tb;
     core_rd_addr   = 11'd0;
     core_rel_valid = 1'b0;
     core_rel_win   = 1'b0;
-    req_ack_id     = 6'd0;
-    req_ack_chan   = 3'd0;
-    beat_tag       = 12'd0;
-    beat_data      = 128'd0;
     repeat (50) @(negedge clk);
+    #0.2;
     rst_n = 1'b1;
-    repeat (80) @(negedge clk);
+    step(80);
+    if (core_cmd_ready) begin
+      fail("core_cmd_ready high before req_enable");
+    end
     req_enable = 1'b1;
+    step(10);
 
-    // fill both windows, read and release
-    command(1'b0, 20'h12345, 4, 1'b1);
-    command(1'b1, 20'hFFFFE, 2, 1'b0);
+    // ------------------------------------------------------------------------
+    // Six link credits after reset, next request two cycles after a credit
+    // ------------------------------------------------------------------------
+
+    credit_hold = 1'b1;
+    command(1'b0, 20'h12345, 4);
+    command(1'b1, 20'hFFFFE, 4);
+    step(60);
+    expect_count("requests on the credits held after reset", requests_total, LINK_CREDITS);
+    credit_hold = 1'b0;
+    step(20);
+    if (requests_total < LINK_CREDITS + 1) begin
+      fail("no request after credits returned");
+    end else if (req_cycles[LINK_CREDITS] != first_free_credit + 2) begin
+      fail($sformatf("request %0d cycles after the first returned credit", req_cycles[LINK_CREDITS] - first_free_credit));
+    end
     wait_ready(1'b0);
-    read_window(1'b0, 4, 1'b0);
     wait_ready(1'b1);
-    read_window(1'b1, 2, 1'b0);
-    release_window(1'b0);
-    if (core_win_ready[0]) begin
-      fail("window 0 still ready after release");
-    end
 
-    // refill window 0, so a plain write is needed for correct data
-    command(1'b0, 20'h00777, 1, 1'b1);
+    // ------------------------------------------------------------------------
+    // Request ahead on a ready window
+    // ------------------------------------------------------------------------
+
+    // The command is requested while window 0 is still ready. A beat for its
+    // slot before the release is stale and must leave the data untouched.
+    command(1'b0, 20'h00777, 1);
+    wait_started(2);
+    if (state[0] != READY_NEXT || !core_win_ready[0]) begin
+      fail("window 0 not ready with its next command requested");
+    end
+    inject(cmds[2].first_tag, 128'hBAD0);
+    expect_count("stale beats after a beat for a slot requested ahead", stale_count, 1);
+
+    // Both windows owe pages now or hold the next command, so the two
+    // commands behind wait, and the second waits behind the first.
+    base = requests_total;
+    command(1'b0, 20'h00300, 2, 400);
+    command(1'b1, 20'h00500, 1);
+    wait_transfers(5);
+    step(40);
+    expect_count("requests while the head command waits", requests_total, base);
+    read_window(1'b0, 4);
+    read_window(1'b1, 4);
+    expect_count("requests while the head command waits", requests_total, base);
+
+    release_window(1'b0);
     wait_ready(1'b0);
-    read_window(1'b0, 1, 1'b0);
+    wait_started(4);
+    if (state[1] != READY_NEXT) begin
+      fail("window 1 not requested ahead");
+    end
+    read_window(1'b0, 1);
 
-    // read and release errors, stale beat
+    // Page 1 of the next fill of window 0 is held back 400 cycles, so a beat
+    // for its completed page 0 arrives while the window fills.
     release_window(1'b0);
-    read_window(1'b0, 1, 1'b1);
-    release_window(1'b0);
-    repeat (4) @(negedge clk);
-    if (rel_err_count != 1) begin
-      fail($sformatf("release errors %0d, expected 1", rel_err_count));
+    release_window(1'b1);
+    begin
+      int limit;
+      limit = cycle + 1000;
+      while (cmds[3].done == 0 && cycle < limit) begin
+        step();
+      end
     end
-    if (rd_err_count != 256) begin
-      fail($sformatf("read errors %0d, expected 256", rd_err_count));
+    if (cmds[3].done != 1 || state[0] != FILLING) begin
+      fail("page 0 of window 0 not complete ahead of page 1");
     end
-    drop_next_beat = 1'b1;
-    command(1'b0, 20'h00100, 1, 1'b1);
+    if (state[0] != FILLING) begin
+      fail("window 0 not filling before the beat for its complete page");
+    end
+    inject(cmds[3].first_tag, 128'hBAD1);
+    expect_count("stale beats after a beat for a complete page", stale_count, 2);
     wait_ready(1'b0);
-    if (stale_count != 1) begin
-      fail($sformatf("stale beats %0d, expected 1", stale_count));
-    end
+    read_window(1'b0, 2);
+    wait_ready(1'b1);
+    read_window(1'b1, 1);
+    release_window(1'b0);
+    release_window(1'b1);
+    expect_count("win_release pulses of window 0", release_count[0], 3);
+    expect_count("win_release pulses of window 1", release_count[1], 2);
 
-    // scoreboard entry of request 0: page 0x12345 on channel 5, slot 0, complete
-    @(negedge clk);
-    #0.1;
+    // ------------------------------------------------------------------------
+    // Release and read errors, stale request ID
+    // ------------------------------------------------------------------------
+
+    release_window(1'b0);
+    read_window(1'b0, 1);
+    step(4);
+    expect_count("release errors", rel_err_count, 1);
+    expect_count("read errors", rd_err_count, 256);
+    expect_count("win_release pulses of window 0", release_count[0], 3);
+
+    command(1'b0, 20'h00100, 1);
+    wait_started(5);
+    inject({cmds[5].first_tag[11:6], cmds[5].first_tag[5:0] + 6'd1}, 128'hBAD2);
+    wait_ready(1'b0);
+    expect_count("stale beats after a beat with the wrong request ID", stale_count, 3);
+
+    // ------------------------------------------------------------------------
+    // Scoreboard entry of request 0: page 0x12345 on channel 5, complete
+    // ------------------------------------------------------------------------
+
     sb_rd_valid = 1'b1;
     sb_rd_index = 6'd0;
-    @(negedge clk);
-    #0.1;
+    step();
     sb_rd_valid = 1'b0;
+    expected = 0;
     repeat (6) begin
-      @(negedge clk);
+      step();
       if (sb_rd_done) begin
         if (sb_rd_data !== {2'd2, 3'd0, 3'd5, 20'h12345}) begin
           fail($sformatf("scoreboard entry %h", sb_rd_data));
@@ -365,46 +1025,85 @@ module fse_slice_tb;
       fail("no scoreboard answer");
     end
 
-    // MBIST refused with window 0 ready, then accepted
-    @(negedge clk);
-    #0.1;
-    bist_start = 1'b1;
-    @(negedge clk);
-    #0.1;
-    bist_start = 1'b0;
-    repeat (10) @(negedge clk);
-    if (refused_count != 1) begin
-      fail("MBIST start not refused while window 0 is ready");
-    end
-    release_window(1'b1);
+    // ------------------------------------------------------------------------
+    // MBIST
+    // ------------------------------------------------------------------------
+
+    // refused with window 0 ready, and with a command requested ahead
+    run_bist(cycle + 2, 1'b1);
+    command(1'b0, 20'h00200, 1);
+    wait_started(6);
+    run_bist(cycle + 2, 1'b1);
+    read_window(1'b0, 1);
     release_window(1'b0);
-    repeat (4) @(negedge clk);
-    @(negedge clk);
-    #0.1;
-    bist_start  = 1'b1;
-    bist_cycles = cycle;
-    @(negedge clk);
-    #0.1;
-    bist_start = 1'b0;
-    while (!bist_done && (cycle < bist_cycles + 30000)) begin
-      @(negedge clk);
-      if (bist_busy & (core_cmd_ready | (|core_win_ready) | core_rel_ready)) begin
-        fail("ready output high during MBIST");
-      end
+    wait_ready(1'b0);
+    read_window(1'b0, 1);
+    release_window(1'b0);
+    step(20);
+
+    // A command that transfers in the cycle after bist_start is taken into
+    // the idle check and the start is refused. If the slice holds it off,
+    // the start is accepted and the command waits for the end of the run.
+    at = cycle + 3;
+    while (cycle < at) begin
+      step();
     end
-    bist_cycles = cycle - bist_cycles;
-    $display("MBIST start to done: %0d cycles", bist_cycles);
-    if (!bist_done || (bist_cycles < 21120) || (bist_cycles > 21140)) begin
-      fail("MBIST run length");
+    bist_at = cycle + 1;
+    cmd_present_from = cycle + 2;
+    command(1'b1, 20'h00444, 1);
+    step(3);
+    taken = transfers == 8 && cmds[7].transfer <= bist_at + 1;
+    $display("MBIST start with a command in the next cycle: command %s", taken ? "taken, start refused" : "held off, start accepted");
+    run_bist(bist_at, taken);
+    wait_ready(1'b1);
+    read_window(1'b1, 1);
+
+    // A release in the cycle after bist_start that frees the last ready
+    // window lets the start be accepted, and win_release still pulses.
+    rel_fifo.push_back(1'b1);
+    while (!rel_active) begin
+      step();
     end
-    if (bist_fail != 9'd0) begin
-      fail($sformatf("MBIST fail bits %b", bist_fail));
+    bist_at = rel_first + 1;
+    step(3);
+    taken = state[1] == FREE;
+    $display("MBIST start with a release in the next cycle: release %s", taken ? "taken, start accepted" : "held off, start refused");
+    expect_count("win_release pulses of window 1", release_count[1], taken ? 3 : 2);
+    run_bist(bist_at, !taken);
+    while (rel_active) begin
+      step();
     end
+    expect_count("win_release pulses of window 1", release_count[1], 3);
 
     // service after MBIST
-    command(1'b1, 20'h0ABCD, 3, 1'b1);
+    command(1'b1, 20'h0ABCD, 3);
     wait_ready(1'b1);
-    read_window(1'b1, 3, 1'b0);
+    read_window(1'b1, 3);
+    release_window(1'b1);
+
+    // ------------------------------------------------------------------------
+    // Streaming with the command queue kept full, over the epoch wrap
+    // ------------------------------------------------------------------------
+
+    base = cmds.size();
+    for (int k = 0; k < STREAM_CMDS; k++) begin
+      command(1'(k % 2), 20'($urandom()), $urandom_range(1, 4));
+    end
+    index = base;
+    for (int k = 0; k < STREAM_CMDS; k++) begin
+      wait_ready(1'(k % 2));
+      while (cmds.size() <= base + k) begin
+        step();
+      end
+      read_window(1'(k % 2), cmds[base + k].count);
+      release_window(1'(k % 2));
+    end
+    $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
+             requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
+    if (requests_total < 80) begin
+      fail("too few requests to pass the wrap of the request ID and epoch");
+    end
+    expect_count("stale beats", stale_count, 3);
 
     if (errors == 0) begin
       $display("TEST PASS");
@@ -415,7 +1114,7 @@ module fse_slice_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("TEST FAIL");
     $fatal(1, "watchdog");
   end
