@@ -5,12 +5,13 @@
 TOP_UNIT_DIR   := build/top_unit
 TOP_UNIT_FLAGS := --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
 
-TOP_UNIT_TESTS := sched xbar chan xlate
+TOP_UNIT_TESTS := sched xbar chan xlate cross
 
 TOP_UNIT_sched_SOURCES := rtl/top/top_rsp_sched.sv tests/cases/sched_tb.sv
 TOP_UNIT_xbar_SOURCES  := rtl/top/top_xbar.sv tests/cases/xbar_tb.sv
 TOP_UNIT_chan_SOURCES  := rtl/top/top_chan.sv tests/cases/chan_tb.sv
 TOP_UNIT_xlate_SOURCES := rtl/top/top_xlate.sv rtl/top/top_chan.sv tests/cases/xlate_tb.sv
+TOP_UNIT_cross_SOURCES := rtl/top/top_cross.sv tests/cases/cross_tb.sv
 
 .PHONY: top-unit top-unit-reset $(addprefix top-unit-,$(TOP_UNIT_TESTS))
 
@@ -28,7 +29,7 @@ endef
 $(foreach test,$(TOP_UNIT_TESTS),$(eval $(call TOP_UNIT_RULE,$(test))))
 
 # Four-state run, so it uses Icarus rather than Verilator.
-TOP_RESET_SOURCES := rtl/top/top_rsp_sched.sv rtl/top/top_xbar.sv rtl/top/top_chan.sv rtl/top/top_xlate.sv \
+TOP_RESET_SOURCES := rtl/top/top_rsp_sched.sv rtl/top/top_xbar.sv rtl/top/top_chan.sv rtl/top/top_xlate.sv rtl/top/top_cross.sv \
                      tests/cases/datapath_reset_tb.sv
 
 top-unit-reset:

@@ -20,6 +20,7 @@ module chan_tb;
   logic         flushed;
   logic         sent_valid;
   logic [2:0]   sent_slice;
+  logic         sent_win;
 
   always #0.5 clk = ~clk;
 
@@ -39,7 +40,8 @@ module chan_tb;
     .flash_flush_done (flush_done),
     .flushed          (flushed),
     .sent_valid       (sent_valid),
-    .sent_slice       (sent_slice)
+    .sent_slice       (sent_slice),
+    .sent_win         (sent_win)
   );
 
   // --------------------------------------------------------------------------
@@ -68,7 +70,7 @@ module chan_tb;
   always @(negedge clk) begin
     handshake = offer_valid & offer_ready;
     if (rst_sync_n) begin
-      if (sent_valid !== req_valid || (req_valid && sent_slice !== req_data[11:9])) begin
+      if (sent_valid !== req_valid || (req_valid && (sent_slice !== req_data[11:9] || sent_win !== req_data[8]))) begin
         $display("BENCH FAIL sent report differs from the request port at %0t", $time);
         errors++;
       end

@@ -7,17 +7,25 @@
 module xlate_tb;
 
   localparam int REQUESTS = 3000;
+  localparam int CREDITS  = 6;
+  // A credit at the translator's port is in the slice's hand four cycles
+  // later: channel stage, slice credit register, request register and the
+  // channel stage again.
+  localparam int CREDIT_LOOP = 4;
 
   logic         clk = 1'b0;
   logic         rst_sync_n;
   logic         req_valid;
-  logic         req_ready;
-  logic [36:0]  req_data;
+  logic         req_credit;
+  logic [38:0]  req_data;
   logic [511:0] ns_offset;
   logic [2:0]   die_bits;
   logic         ack_valid;
   logic [5:0]   ack_id;
   logic [2:0]   ack_chan;
+  logic         first_valid;
+  logic         first_win;
+  logic [1:0]   first_pages;
   logic [7:0]   offer_valid;
   logic [7:0]   offer_next;
   logic [7:0]   offer_ready;
@@ -34,13 +42,16 @@ module xlate_tb;
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
     .req_valid     (req_valid),
-    .req_ready     (req_ready),
     .req_data      (req_data),
+    .req_credit    (req_credit),
     .ns_offset     (ns_offset),
     .die_bits      (die_bits),
     .req_ack_valid (ack_valid),
     .req_ack_id    (ack_id),
     .req_ack_chan  (ack_chan),
+    .first_valid   (first_valid),
+    .first_win     (first_win),
+    .first_pages   (first_pages),
     .offer_valid   (offer_valid),
     .offer_next    (offer_next),
     .offer_ready   (offer_ready),
@@ -67,7 +78,8 @@ module xlate_tb;
       .flash_flush_done (flash_flush_done[c]),
       .flushed          (),
       .sent_valid       (),
-      .sent_slice       ()
+      .sent_slice       (),
+      .sent_win         ()
     );
 
     assign offer_ready[c] = ready_lanes[3];
@@ -94,9 +106,19 @@ module xlate_tb;
   int          last_issue;
   bit          starve;
   int          credit_due [8][$];
-  int          ready_low;
+  int          credit_wait;
   bit          first_open;
   logic [5:0]  first_id;
+  int          in_hand;
+  int          outstanding;
+  int          credit_usable [$];
+  int          last_credit;
+  int          last_ack;
+  int          first_cycle [$];
+  logic        first_window [$];
+  logic [1:0]  first_count [$];
+  logic [5:0]  first_tag_id [$];
+  int          firsts_seen;
 
   function automatic void translate(input logic [31:0] offset, input int bits, input logic [19:0] page,
                                     input logic [11:0] tag, output int chan, output logic [47:0] word);
@@ -114,11 +136,46 @@ module xlate_tb;
 
   always @(negedge clk) begin
     cycle++;
-    if (rst_sync_n && req_valid && !req_ready) begin
-      ready_low++;
+    while (credit_usable.size() != 0 && credit_usable[0] <= cycle) begin
+      void'(credit_usable.pop_front());
+      in_hand++;
     end
     if (rst_sync_n) begin
+      if (req_credit) begin
+        last_credit = cycle;
+        outstanding--;
+        credit_usable.push_back(cycle + CREDIT_LOOP);
+        if (outstanding < 0) begin
+          $display("BENCH FAIL credit returned without a request at cycle %0d", cycle);
+          errors++;
+        end
+      end
+      // The count of a window is loaded when its translator takes the first
+      // page, which is after the request reaches the port and no later than
+      // the page's answer.
+      if (first_valid) begin
+        if (first_cycle.size() == 0) begin
+          $display("BENCH FAIL first-page report without a first page at cycle %0d", cycle);
+          errors++;
+        end else begin
+          if (first_win !== first_window[0] || first_pages !== first_count[0] || cycle < first_cycle[0] + 1) begin
+            $display("BENCH FAIL first-page report window %b pages %0d at cycle %0d, expected window %b pages %0d from cycle %0d",
+                     first_win, first_pages, cycle, first_window[0], first_count[0], first_cycle[0] + 1);
+            errors++;
+          end
+          void'(first_cycle.pop_front());
+          void'(first_window.pop_front());
+          void'(first_count.pop_front());
+          void'(first_tag_id.pop_front());
+          firsts_seen++;
+        end
+      end
       if (ack_valid) begin
+        last_ack = cycle;
+        if (first_tag_id.size() != 0 && ack_id == first_tag_id[0]) begin
+          $display("BENCH FAIL first page answered at cycle %0d before its first-page report", cycle);
+          errors++;
+        end
         if (expect_chan.size() == 0) begin
           $display("BENCH FAIL answer without a request at cycle %0d", cycle);
           errors++;
@@ -178,7 +235,7 @@ module xlate_tb;
     end
   endtask
 
-  task automatic issue(input logic [19:0] page, input int namespace, input bit first, input logic [11:0] tag);
+  task automatic issue(input logic [19:0] page, input int namespace, input bit first, input logic [11:0] tag, input int count);
     int          chan;
     logic [47:0] word;
     if (first) begin
@@ -188,14 +245,22 @@ module xlate_tb;
       first_open    = 1'b1;
       first_id      = tag[5:0];
     end
-    req_valid = 1'b1;
-    req_data  = {first, 4'(namespace), page, tag};
-    // Ready is a flop, so its value now decides the transfer at the next
-    // rising edge.
-    while (!req_ready) begin
+    // A request is sent only with a link credit in hand.
+    while (in_hand == 0) begin
+      credit_wait++;
       @(negedge clk);
       #0.1;
       drive_credits();
+    end
+    in_hand--;
+    outstanding++;
+    req_valid = 1'b1;
+    req_data  = {2'(count - 1), first, 4'(namespace), page, tag};
+    if (first) begin
+      first_cycle.push_back(cycle);
+      first_window.push_back(tag[8]);
+      first_count.push_back(2'(count - 1));
+      first_tag_id.push_back(tag[5:0]);
     end
     translate(cmd_offset, cmd_die_bits, page, tag, chan, word);
     expect_chan.push_back(chan);
@@ -240,7 +305,12 @@ module xlate_tb;
     int          lat;
     int          burst_low;
     errors        = 0;
-    ready_low     = 0;
+    credit_wait   = 0;
+    in_hand       = CREDITS;
+    outstanding   = 0;
+    last_credit   = -1;
+    last_ack      = -1;
+    firsts_seen   = 0;
     cycle         = 0;
     sent          = 0;
     acked         = 0;
@@ -278,9 +348,9 @@ module xlate_tb;
     flash_flush_done = 8'h00;
     repeat (4) idle_cycle();
 
-    // Lone request with credits in hand: four cycles to the flash port, the
-    // most that the interface allows.
-    issue(20'h00012, 1, 1'b1, 12'h000);
+    // Lone request: its credit returns two cycles after it reaches the
+    // port, its answer three and the flash request four.
+    issue(20'h00012, 1, 1'b1, 12'h100, 3);
     lat = last_issue;
     idle_cycle();
     while (flash_valid == 8'd0 && cycle - lat < 20) begin
@@ -291,19 +361,23 @@ module xlate_tb;
       $display("BENCH FAIL lone request took %0d cycles to the flash port", cycle - lat);
       errors++;
     end else begin
-      $display("xlate: lone request at the flash port %0d cycles after the slice port", cycle - lat);
+      $display("xlate: lone request at the flash port %0d cycles after the translator's port", cycle - lat);
+    end
+    if (last_credit - lat != 2 || last_ack - lat != 3) begin
+      $display("BENCH FAIL lone request: credit after %0d cycles, answer after %0d", last_credit - lat, last_ack - lat);
+      errors++;
     end
     repeat (8) idle_cycle();
 
-    // Eight pages in a row land on eight channels with credits in hand, so
-    // they must be taken at one a cycle.
-    burst_low = ready_low;
-    for (int p = 0; p < 8; p++) begin
-      issue(20'h00100 + 20'(p), 2, p == 0, {3'd3, 1'b0, 2'(p % 4), 6'(id)});
+    // Sixteen pages in a row land on eight channels with flash credits in
+    // hand. Six link credits cover the loop, so no request waits for one.
+    burst_low = credit_wait;
+    for (int p = 0; p < 16; p++) begin
+      issue(20'h00100 + 20'(p), 2, p % 4 == 0, {3'd3, 1'(p / 4), 2'(p % 4), 6'(id)}, 4);
       id = (id + 1) % 64;
     end
-    if (ready_low != burst_low) begin
-      $display("BENCH FAIL eight requests in a row saw ready low for %0d cycles", ready_low - burst_low);
+    if (credit_wait != burst_low) begin
+      $display("BENCH FAIL sixteen requests in a row waited %0d cycles for link credits", credit_wait - burst_low);
       errors++;
     end
     repeat (20) idle_cycle();
@@ -315,7 +389,7 @@ module xlate_tb;
       namespace = ($urandom_range(0, 7) == 0) ? 1 : $urandom_range(0, 15);
       page      = ($urandom_range(0, 3) == 0) ? 20'hFFFFF - 20'($urandom_range(0, 3)) : 20'($urandom());
       for (int p = 0; p < count; p++) begin
-        issue(page + 20'(p), namespace, p == 0, {3'd3, 1'b0, 2'(p), 6'(id)});
+        issue(page + 20'(p), namespace, p == 0, {3'd3, 1'(id % 2), 2'(p), 6'(id)}, count);
         id = (id + 1) % 64;
       end
       if ($urandom_range(0, 2) == 0) begin
@@ -334,10 +408,14 @@ module xlate_tb;
       $display("BENCH FAIL %0d answers for %0d requests", acked, sent);
       errors++;
     end
-    $display("xlate: %0d requests, %0d answers, per channel %0d %0d %0d %0d %0d %0d %0d %0d, longest request wait %0d cycles (channel 6 without credits for 600 cycles), %0d cycles with ready low",
-             sent, acked, received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7], worst_latency, ready_low);
-    if (ready_low == 0) begin
-      $display("BENCH FAIL back-pressure never reached the slice port");
+    if (outstanding != 0 || first_cycle.size() != 0) begin
+      $display("BENCH FAIL %0d credits and %0d first-page reports missing", outstanding, first_cycle.size());
+      errors++;
+    end
+    $display("xlate: %0d requests, %0d answers, %0d first pages, per channel %0d %0d %0d %0d %0d %0d %0d %0d, longest request wait %0d cycles (channel 6 without credits for 600 cycles), %0d cycles waiting for a link credit",
+             sent, acked, firsts_seen, received[0], received[1], received[2], received[3], received[4], received[5], received[6], received[7], worst_latency, credit_wait);
+    if (credit_wait == 0) begin
+      $display("BENCH FAIL back-pressure never reached the link credits");
       errors++;
     end
     if (errors == 0) begin
