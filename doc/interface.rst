@@ -210,13 +210,23 @@ ready                 ready with its next command requested. The core
 ====================  ===================================================
 
 A command at the head for a window that is filling, or ready with its next
-command requested, waits, and the command behind it waits too. When every page
-of the window has all 256 beats, the window is ready.
+command requested, waits, and the command behind it waits too. A command also
+waits while the scoreboard entry that completes a page of its window is still
+to be written. That entry is written one cycle after the window becomes ready,
+or later while translation answers of the other window hold the scoreboard
+port. When every page of the window has all 256 beats, the window is ready.
 
-``core_cmd_ready`` comes from a register. It is high in cycle ``t + 1`` only
-if at most one command is held at the end of cycle ``t`` without having
-started, counting the queue, the command input register and a command that
-transfers in cycle ``t``. It is also low while ``rst_n`` or its
+With link credits in hand, the pages of two queued commands whose windows owe
+no page are requested on consecutive cycles: the next command's first page
+follows the last page of the command before in the next cycle.
+
+``core_cmd_ready`` comes from a register, and the slice sees
+``core_cmd_valid`` only through the register at its pin. So ``core_cmd_ready``
+is high in cycle ``t + 1`` only if ``n + r`` is at most one, where ``n``
+counts the commands held at the end of cycle ``t`` that have not started
+(queue and command input register) and ``r`` is one when ``core_cmd_ready``
+was high in cycle ``t``. A core that stops sending can therefore see
+``core_cmd_ready`` fall and rise again in alternate cycles. It is also low while ``rst_n`` or its
 synchronizer holds the slice in reset, until every channel has been flushed
 and the namespace registers have reached the ``clk`` side after ``rst_n``, and
 while an MBIST run or its start holds the slice.

@@ -403,7 +403,10 @@ given as a bound.
 Path                                                           Cycles
 =============================================================  ==============
 command transfer to ``req_valid`` at the slice pin, queue      2
-empty, window owing no page, link credit in hand
+empty, window owing no page and no completion entry waiting,
+link credit in hand
+last page request of a command to the first of the next        1
+queued command, its window owing no page, credits in hand
 command transfer to the first ``flash_req_valid``, no          10 or less
 contention
 request at ``req_valid`` to its credit at ``req_credit``, no   4
