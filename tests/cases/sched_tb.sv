@@ -10,16 +10,37 @@ module sched_tb;
   localparam int HOLD_CYCLES  = 96;
   localparam int PATTERNS     = 300;
 
-  logic        clk = 1'b0;
-  logic        rst_sync_n;
-  logic [63:0] avail;
-  logic [7:0]  chan_flush;
-  logic [7:0]  req_sent;
-  logic [23:0] req_sent_slice;
-  logic [7:0]  idle_valid;
-  logic [23:0] idle_slice;
-  logic [7:0]  grant;
-  logic [23:0] grant_slice;
+  logic         clk = 1'b0;
+  logic         rst_sync_n;
+  logic [127:0] avail;
+  logic [7:0]   chan_flush;
+  logic [7:0]   req_sent;
+  logic [23:0]  req_sent_slice;
+  logic [7:0]   req_sent_win;
+  logic [7:0]   idle_valid;
+  logic [23:0]  idle_slice;
+  logic [7:0]   idle_win;
+  logic [15:0]  win_release;
+  logic [7:0]   first_valid;
+  logic [7:0]   first_win;
+  logic [15:0]  first_pages;
+  logic [7:0]   arrive_valid;
+  logic [7:0]   arrive_win;
+  logic [7:0]   grant;
+  logic [23:0]  grant_slice;
+  logic [7:0]   grant_win;
+
+  // The second scheduler sees the same inputs plus pages of windows that
+  // stay closed, which must change none of its grants.
+  logic [127:0] avail_extra;
+  logic [7:0]   extra_sent;
+  logic [23:0]  extra_slice;
+  logic [7:0]   shadow_sent;
+  logic [23:0]  shadow_slice;
+  logic [7:0]   shadow_win;
+  logic [7:0]   shadow_grant;
+  logic [23:0]  shadow_grant_slice;
+  logic [7:0]   shadow_grant_win;
 
   always #0.5 clk = ~clk;
 
@@ -32,23 +53,93 @@ module sched_tb;
     .chan_flush            (chan_flush),
     .req_sent              (req_sent),
     .req_sent_slice        (req_sent_slice),
+    .req_sent_win          (req_sent_win),
     .idle_valid            (idle_valid),
     .idle_slice            (idle_slice),
+    .idle_win              (idle_win),
+    .win_release           (win_release),
+    .first_valid           (first_valid),
+    .first_win             (first_win),
+    .first_pages           (first_pages),
+    .arrive_valid          (arrive_valid),
+    .arrive_win            (arrive_win),
     .flash_rsp_grant       (grant),
-    .flash_rsp_grant_slice (grant_slice)
+    .flash_rsp_grant_slice (grant_slice),
+    .flash_rsp_grant_win   (grant_win)
+  );
+
+  always_comb begin
+    shadow_sent  = req_sent | extra_sent;
+    shadow_slice = req_sent_slice;
+    shadow_win   = req_sent_win;
+    for (int c = 0; c < 8; c++) begin
+      if (extra_sent[c] && !req_sent[c]) begin
+        shadow_slice[3*c +: 3] = extra_slice[3*c +: 3];
+        shadow_win[c]          = 1'b1;
+      end
+    end
+  end
+
+  top_rsp_sched #(
+    .NUM_SLICES (8)
+  ) dut_shadow (
+    .clk                   (clk),
+    .rst_sync_n            (rst_sync_n),
+    .flash_rsp_avail       (avail | avail_extra),
+    .chan_flush            (chan_flush),
+    .req_sent              (shadow_sent),
+    .req_sent_slice        (shadow_slice),
+    .req_sent_win          (shadow_win),
+    .idle_valid            (idle_valid),
+    .idle_slice            (idle_slice),
+    .idle_win              (idle_win),
+    .win_release           (win_release),
+    .first_valid           (first_valid),
+    .first_win             (first_win),
+    .first_pages           (first_pages),
+    .arrive_valid          (arrive_valid),
+    .arrive_win            (arrive_win),
+    .flash_rsp_grant       (shadow_grant),
+    .flash_rsp_grant_slice (shadow_grant_slice),
+    .flash_rsp_grant_win   (shadow_grant_win)
   );
 
   // --------------------------------------------------------------------------
   // Reference state
   // --------------------------------------------------------------------------
 
-  int          owed [8][8];
-  logic [63:0] avail_history [2];
-  logic [63:0] grant_history [4];
-  int          errors;
-  int          grants_now;
-  logic [63:0] granted_now;
-  bit          random_idle;
+  // Beats owed per channel, slice and window, and the top's window state:
+  // open from reset and from the cycle after a win_release input, closed in
+  // the cycle after the arrival that brings its count to zero.
+  int           owed [8][8][2];
+  int           added_at [8][8][2];
+  bit           owed_emptied;
+  int           to_arrive [8][2];
+  bit           open_now [8][2];
+  bit           open_hist [8][2][8];
+  logic [127:0] avail_history [2];
+  logic [63:0]  grant_history [4];
+  int           errors;
+  int           now;
+  int           grants_now;
+  logic [63:0]  granted_now;
+  logic [7:0]   window_now;
+  bit           random_idle;
+  bit           track_arrivals;
+  bit           shadow_compare;
+  int           shadow_cycles;
+  int           idle_percent;
+  int           grants_of [8][2];
+  int           first_grant [8][2];
+  int           arrivals_of [8][2];
+
+  // Answers of a grant in cycle g: an arrival at the scheduler in g + 3, or
+  // an idle report in g + 4. Indexed by cycle modulo 8.
+  bit           arrive_pipe [8][8];
+  logic         arrive_pipe_win [8][8];
+  bit           idle_pipe [8][8];
+  int           idle_pipe_slice [8][8];
+  logic         idle_pipe_win [8][8];
 
   function automatic int max_matching(input logic [63:0] graph);
     int best [9][256];
@@ -68,73 +159,164 @@ module sched_tb;
     return best[0][0];
   endfunction
 
-  function automatic logic [63:0] eligible_set(input logic [63:0] avail_value, input logic [7:0] flush_value);
+  function automatic bit grantable(input logic [127:0] avail_value, input int c, input int s, input int w);
+    return avail_value[16*c + 2*s + w] && owed[c][s][w] > 0 && open_now[s][w];
+  endfunction
+
+  function automatic logic [63:0] eligible_set(input logic [127:0] avail_value, input logic [7:0] flush_value);
     logic [63:0] graph;
     for (int c = 0; c < 8; c++) begin
       for (int s = 0; s < 8; s++) begin
-        graph[8*c + s] = avail_value[8*c + s] && !flush_value[c] && owed[c][s] > 0;
+        graph[8*c + s] = !flush_value[c] && (grantable(avail_value, c, s, 0) || grantable(avail_value, c, s, 1));
       end
     end
     return graph;
   endfunction
 
+  function automatic bit was_open(input int s, input int w);
+    return open_hist[s][w][(now - 1) % 8] || open_hist[s][w][(now - 2) % 8];
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Grant checks
+  // Grant checks and answers
   // --------------------------------------------------------------------------
 
   // Inputs change just after the falling edge, and outputs are read on it.
   // A grant seen here was decided from the avail of two edges before and
-  // the flush of one edge before.
+  // the flush of one edge before. The window events on the inputs now are
+  // those of the cycle before, and take effect in this cycle.
   always @(negedge clk) begin
     logic [7:0] slices_seen;
     int         slice;
+    int         window;
+    int         slot;
+
+    now++;
+    slot        = now % 8;
     slices_seen = '0;
     grants_now  = 0;
     granted_now = '0;
+    window_now  = '0;
+
     if (rst_sync_n) begin
+      for (int s = 0; s < 8; s++) begin
+        if (first_valid[s]) begin
+          to_arrive[s][first_win[s]] = 256 * (int'(first_pages[2*s +: 2]) + 1);
+        end
+        if (arrive_valid[s]) begin
+          to_arrive[s][arrive_win[s]]--;
+          arrivals_of[s][arrive_win[s]]++;
+          if (to_arrive[s][arrive_win[s]] == 0) begin
+            open_now[s][arrive_win[s]] = 1'b0;
+          end
+        end
+        for (int w = 0; w < 2; w++) begin
+          if (win_release[2*s + w]) begin
+            open_now[s][w] = 1'b1;
+          end
+          open_hist[s][w][slot] = open_now[s][w];
+        end
+      end
+
       for (int c = 0; c < 8; c++) begin
+        if (!grant[c] && (grant_slice[3*c +: 3] != 3'd0 || grant_win[c] != 1'b0)) begin
+          $display("BENCH FAIL channel %0d names slice %0d window %0d without a grant at %0t", c, grant_slice[3*c +: 3], grant_win[c], $time);
+          errors++;
+        end
         if (grant[c]) begin
-          slice = int'(grant_slice[3*c +: 3]);
+          slice  = int'(grant_slice[3*c +: 3]);
+          window = int'(grant_win[c]);
           grants_now++;
           granted_now[8*c + slice] = 1'b1;
+          window_now[c]            = 1'(window);
+          grants_of[slice][window]++;
+          if (first_grant[slice][window] < 0) begin
+            first_grant[slice][window] = now;
+          end
           if (slices_seen[slice]) begin
             $display("BENCH FAIL slice %0d granted twice at %0t", slice, $time);
             errors++;
           end
           slices_seen[slice] = 1'b1;
-          if (!avail_history[0][8*c + slice] || chan_flush[c]) begin
-            $display("BENCH FAIL grant c%0d s%0d not eligible at %0t", c, slice, $time);
+          if (!avail_history[0][16*c + 2*slice + window] || chan_flush[c]) begin
+            $display("BENCH FAIL grant c%0d s%0d w%0d not eligible at %0t", c, slice, window, $time);
             errors++;
           end
-          owed[c][slice]--;
-          if (owed[c][slice] < 0) begin
-            $display("BENCH FAIL grant c%0d s%0d beyond the beats owed at %0t", c, slice, $time);
+          if (!was_open(slice, window)) begin
+            $display("BENCH FAIL grant c%0d s%0d w%0d for a closed window at %0t", c, slice, window, $time);
             errors++;
+          end
+          // both windows ready on the pair: fewer beats to arrive, window 0 on a tie
+          if (owed[c][slice][0] > 3 && owed[c][slice][1] > 3 && now - added_at[c][slice][0] > 2 && now - added_at[c][slice][1] > 2 &&
+              was_open(slice, 0) && was_open(slice, 1) &&
+              avail_history[0][16*c + 2*slice] && avail_history[0][16*c + 2*slice + 1] &&
+              avail_history[1][16*c + 2*slice] && avail_history[1][16*c + 2*slice + 1] &&
+              (to_arrive[slice][0] - to_arrive[slice][1] > 4 || to_arrive[slice][1] - to_arrive[slice][0] > 4 ||
+               to_arrive[slice][0] == to_arrive[slice][1])) begin
+            if (window != ((to_arrive[slice][1] < to_arrive[slice][0]) ? 1 : 0)) begin
+              $display("BENCH FAIL grant c%0d s%0d names window %0d with %0d and %0d beats to arrive at %0t",
+                       c, slice, window, to_arrive[slice][0], to_arrive[slice][1], $time);
+              errors++;
+            end
+          end
+          owed[c][slice][window]--;
+          if (owed[c][slice][window] == 0) begin
+            owed_emptied = 1'b1;
+          end
+          if (owed[c][slice][window] < 0) begin
+            $display("BENCH FAIL grant c%0d s%0d w%0d beyond the beats owed at %0t", c, slice, window, $time);
+            errors++;
+          end
+
+          // answer: idle, or a beat that arrives three cycles on
+          if ((random_idle || track_arrivals) && $urandom_range(0, 99) < idle_percent) begin
+            idle_pipe[(now + 4) % 8][c]       = 1'b1;
+            idle_pipe_slice[(now + 4) % 8][c] = slice;
+            idle_pipe_win[(now + 4) % 8][c]   = 1'(window);
+          end else if (track_arrivals) begin
+            arrive_pipe[(now + 3) % 8][slice]     = 1'b1;
+            arrive_pipe_win[(now + 3) % 8][slice] = 1'(window);
           end
         end
       end
+
+      if (shadow_compare) begin
+        shadow_cycles++;
+        if (shadow_grant !== grant || shadow_grant_slice !== grant_slice || shadow_grant_win !== grant_win) begin
+          $display("BENCH FAIL grants differ with pages of closed windows owed at %0t: %b/%h/%b against %b/%h/%b",
+                   $time, shadow_grant, shadow_grant_slice, shadow_grant_win, grant, grant_slice, grant_win);
+          errors++;
+        end
+      end
     end
+
     grant_history[3] = grant_history[2];
     grant_history[2] = grant_history[1];
     grant_history[1] = grant_history[0];
     grant_history[0] = granted_now;
     avail_history[1] = avail_history[0];
     avail_history[0] = avail;
-  end
 
-  // Grants answered by an idle cycle come back to the owed count.
-  always @(negedge clk) begin
-    idle_valid     = '0;
-    idle_slice     = '0;
-    if (random_idle) begin
-      for (int c = 0; c < 8; c++) begin
-        for (int s = 0; s < 8; s++) begin
-          if (grant_history[2][8*c + s] && $urandom_range(0, 9) == 0) begin
-            idle_valid[c]        = 1'b1;
-            idle_slice[3*c +: 3] = 3'(s);
-            owed[c][s]++;
-          end
-        end
+    // reactive inputs of this cycle
+    idle_valid   = '0;
+    idle_slice   = '0;
+    idle_win     = '0;
+    arrive_valid = '0;
+    arrive_win   = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (idle_pipe[slot][c]) begin
+        idle_valid[c]        = 1'b1;
+        idle_slice[3*c +: 3] = 3'(idle_pipe_slice[slot][c]);
+        idle_win[c]          = idle_pipe_win[slot][c];
+        owed[c][idle_pipe_slice[slot][c]][idle_pipe_win[slot][c]]++;
+        idle_pipe[slot][c]   = 1'b0;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (arrive_pipe[slot][s]) begin
+        arrive_valid[s]       = 1'b1;
+        arrive_win[s]         = arrive_pipe_win[slot][s];
+        arrive_pipe[slot][s]  = 1'b0;
       end
     end
   end
@@ -148,18 +330,44 @@ module sched_tb;
     #0.1;
     req_sent       = '0;
     req_sent_slice = '0;
+    req_sent_win   = '0;
+    extra_sent     = '0;
+    extra_slice    = '0;
+    win_release    = '0;
+    first_valid    = '0;
+    first_win      = '0;
+    first_pages    = '0;
   endtask
 
   task automatic reset_dut();
     rst_sync_n     = 1'b0;
     avail          = '0;
+    avail_extra    = '0;
     chan_flush     = '0;
-    req_sent       = '0;
-    req_sent_slice = '0;
     random_idle    = 1'b0;
-    for (int c = 0; c < 8; c++) begin
-      for (int s = 0; s < 8; s++) begin
-        owed[c][s] = 0;
+    track_arrivals = 1'b0;
+    shadow_compare = 1'b0;
+    idle_percent   = 10;
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        to_arrive[s][w]   = 0;
+        open_now[s][w]    = 1'b1;
+        grants_of[s][w]   = 0;
+        first_grant[s][w] = -1;
+        arrivals_of[s][w] = 0;
+        for (int i = 0; i < 8; i++) begin
+          open_hist[s][w][i] = 1'b1;
+        end
+        for (int c = 0; c < 8; c++) begin
+          owed[c][s][w]     = 0;
+          added_at[c][s][w] = 0;
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int c = 0; c < 8; c++) begin
+        idle_pipe[i][c]   = 1'b0;
+        arrive_pipe[i][c] = 1'b0;
       end
     end
     repeat (4) next_cycle();
@@ -168,14 +376,16 @@ module sched_tb;
   endtask
 
   // One request per channel and cycle, as top_chan sends them.
-  task automatic send_pages(input logic [63:0] pairs, input int pages);
+  task automatic send_pages(input logic [63:0] pairs, input int pages, input int window = 0);
     for (int round = 0; round < pages; round++) begin
       for (int s = 0; s < 8; s++) begin
         for (int c = 0; c < 8; c++) begin
           if (pairs[8*c + s]) begin
             req_sent[c]              = 1'b1;
             req_sent_slice[3*c +: 3] = 3'(s);
-            owed[c][s]               += 256;
+            req_sent_win[c]          = 1'(window);
+            owed[c][s][window]       += 256;
+            added_at[c][s][window]   = now;
           end
         end
         next_cycle();
@@ -183,8 +393,42 @@ module sched_tb;
     end
   endtask
 
+  task automatic send_page(input int c, input int s, input int w);
+    req_sent[c]              = 1'b1;
+    req_sent_slice[3*c +: 3] = 3'(s);
+    req_sent_win[c]          = 1'(w);
+    owed[c][s][w]            += 256;
+    added_at[c][s][w]        = now;
+    next_cycle();
+  endtask
+
+  task automatic load_count(input int s, input int w, input int pages);
+    first_valid[s]         = 1'b1;
+    first_win[s]           = 1'(w);
+    first_pages[2*s +: 2]  = 2'(pages - 1);
+    next_cycle();
+  endtask
+
   function automatic logic [63:0] pair_bit(input int c, input int s);
     return 64'd1 << (8*c + s);
+  endfunction
+
+  function automatic logic [127:0] avail_bit(input int c, input int s, input int w);
+    return 128'd1 << (16*c + 2*s + w);
+  endfunction
+
+  // Window 0 of every pair in the set
+  function automatic logic [127:0] avail_of(input logic [63:0] pairs, input int w = 0);
+    logic [127:0] value;
+    value = '0;
+    for (int c = 0; c < 8; c++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (pairs[8*c + s]) begin
+          value |= avail_bit(c, s, w);
+        end
+      end
+    end
+    return value;
   endfunction
 
   // Slice s holds pages on channels s to s + 3.
@@ -207,6 +451,36 @@ module sched_tb;
     end
   endtask
 
+  // Close window w of every slice in the mask: load a one-page count and
+  // bring it to zero with arrivals that answer no grant of this test.
+  task automatic close_windows(input logic [7:0] slices, input int w);
+    for (int s = 0; s < 8; s++) begin
+      if (slices[s]) begin
+        first_valid[s]        = 1'b1;
+        first_win[s]          = 1'(w);
+        first_pages[2*s +: 2] = 2'd0;
+      end
+    end
+    next_cycle();
+    for (int i = 0; i < 256; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (slices[s]) begin
+          arrive_pipe[(now + 1) % 8][s]     = 1'b1;
+          arrive_pipe_win[(now + 1) % 8][s] = 1'(w);
+        end
+      end
+      next_cycle();
+    end
+    repeat (4) next_cycle();
+    for (int s = 0; s < 8; s++) begin
+      arrivals_of[s][w] = 0;
+      if (slices[s] && open_now[s][w]) begin
+        $display("BENCH FAIL close_windows: model left slice %0d window %0d open", s, w);
+        errors++;
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Directed case: six of eight after a greedy start
   // --------------------------------------------------------------------------
@@ -216,14 +490,15 @@ module sched_tb;
     int          cycles;
     greedy = pair_bit(0, 5) | pair_bit(1, 6) | pair_bit(2, 7) | pair_bit(3, 1) | pair_bit(4, 3) | pair_bit(5, 4);
     reset_dut();
-    send_pages(sustained_set(), 2);
-    avail = greedy;
+    send_pages(sustained_set(), 1, 0);
+    send_pages(sustained_set(), 1, 1);
+    avail = avail_of(greedy);
     wait_grants(6, 32, cycles);
     if (grants_now != 6) begin
       $display("BENCH FAIL six_of_eight: greedy state not reached (%0d grants)", grants_now);
       errors++;
     end
-    avail = sustained_set();
+    avail = avail_of(sustained_set());
     wait_grants(8, SETTLE_BOUND, cycles);
     if (grants_now != 8) begin
       $display("BENCH FAIL six_of_eight: %0d of 8 granted after %0d cycles", grants_now, cycles);
@@ -254,15 +529,16 @@ module sched_tb;
       diagonal |= pair_bit(s, s);
     end
     reset_dut();
-    send_pages(sustained_set() & ~pair_bit(0, 0), 3);
+    send_pages(sustained_set() & ~pair_bit(0, 0), 1, 0);
+    send_pages(sustained_set() & ~pair_bit(0, 0), 1, 1);
     send_pages(pair_bit(0, 0), 1);
-    avail = diagonal;
+    avail = avail_of(diagonal);
     wait_grants(8, 32, cycles);
-    avail = sustained_set();
+    avail = avail_of(sustained_set());
     cycles       = 0;
     short_cycles = 0;
     lost         = 0;
-    while (owed[0][0] > 0 && cycles < 400) begin
+    while (owed[0][0][0] > 0 && cycles < 400) begin
       next_cycle();
       cycles++;
     end
@@ -273,7 +549,7 @@ module sched_tb;
         lost += 8 - grants_now;
       end
     end
-    if (owed[0][0] != 0 || grants_now != 8 || short_cycles > 8) begin
+    if (owed[0][0][0] != 0 || grants_now != 8 || short_cycles > 8) begin
       $display("BENCH FAIL pair_end: %0d short cycles, %0d grants at the end", short_cycles, grants_now);
       errors++;
     end
@@ -284,16 +560,19 @@ module sched_tb;
   // Random eligible sets against the reference maximum
   // --------------------------------------------------------------------------
 
+  // Both windows are open with no beat to arrive, so where both can be
+  // granted the grant names window 0.
   task automatic test_random();
-    logic [63:0] graph;
-    logic [63:0] top_up;
-    int          density;
-    int          expected;
-    int          reached;
-    int          worst;
-    int          checked;
-    int          settled;
-    logic [63:0] last;
+    logic [127:0] graph;
+    logic [63:0]  pairs;
+    logic [63:0]  top_up;
+    int           density;
+    int           expected;
+    int           reached;
+    int           worst;
+    int           checked;
+    int           settled;
+    logic [63:0]  last;
     reset_dut();
     random_idle = 1'b1;
     worst       = 0;
@@ -301,32 +580,37 @@ module sched_tb;
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       density = $urandom_range(10, 70);
       graph   = '0;
-      for (int i = 0; i < 64; i++) begin
-        graph[i] = ($urandom_range(0, 99) < density);
+      for (int i = 0; i < 128; i++) begin
+        graph[i] = ($urandom_range(0, 199) < density);
       end
       avail      = graph;
       chan_flush = ($urandom_range(0, 9) == 0) ? 8'(1 << $urandom_range(0, 7)) : 8'd0;
-      top_up     = '0;
-      for (int c = 0; c < 8; c++) begin
-        for (int s = 0; s < 8; s++) begin
-          if (owed[c][s] < 300 && $urandom_range(0, 3) != 0) begin
-            top_up |= pair_bit(c, s);
+      for (int w = 0; w < 2; w++) begin
+        top_up = '0;
+        for (int c = 0; c < 8; c++) begin
+          for (int s = 0; s < 8; s++) begin
+            if (owed[c][s][w] == 0 && $urandom_range(0, 3) == 0) begin
+              top_up |= pair_bit(c, s);
+            end
           end
         end
+        send_pages(top_up, 1, w);
       end
-      send_pages(top_up, 1);
       settled = 0;
       reached = -1;
       last    = '0;
-      for (int cycle = 8; cycle < HOLD_CYCLES; cycle++) begin
+      for (int cycle = 16; cycle < HOLD_CYCLES; cycle++) begin
         next_cycle();
-        graph = eligible_set(avail_history[1], chan_flush);
-        if (graph != last) begin
+        // A pair whose beats owed ran out, even for a cycle before an idle
+        // answer gave one back, has stopped being eligible.
+        pairs = eligible_set(avail_history[1], chan_flush);
+        if (pairs != last || owed_emptied) begin
           settled = 0;
           reached = -1;
         end
-        last     = graph;
-        expected = max_matching(graph);
+        last         = pairs;
+        owed_emptied = 1'b0;
+        expected     = max_matching(pairs);
         if (grants_now == expected && reached < 0) begin
           reached = settled;
           if (reached > worst) begin
@@ -348,13 +632,237 @@ module sched_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Window priority and arrival count
+  // --------------------------------------------------------------------------
+
+  // Slice 2 has one page of each window on channel 2, window 0 awaiting two
+  // pages and window 1 one page, so window 1 goes first. Slice 4 awaits one
+  // page in each window, a tie, so window 0 goes first. Slice 5 awaits one
+  // page on channel 5 with a fifth of its grants answered idle: the window
+  // must stay open until every beat has arrived.
+  task automatic test_window_priority();
+    int limit;
+    reset_dut();
+    track_arrivals = 1'b1;
+    idle_percent   = 0;
+    load_count(2, 0, 2);
+    load_count(2, 1, 1);
+    load_count(4, 0, 1);
+    load_count(4, 1, 1);
+    send_page(2, 2, 0);
+    send_page(2, 2, 1);
+    send_page(4, 4, 1);
+    send_page(4, 4, 0);
+    avail = avail_bit(2, 2, 0) | avail_bit(2, 2, 1) | avail_bit(4, 4, 0) | avail_bit(4, 4, 1);
+    limit = now + 700;
+    while ((owed[2][2][0] > 0 || owed[4][4][1] > 0) && now < limit) begin
+      next_cycle();
+      if (owed[2][2][1] > 0 && grants_of[2][0] > 0) begin
+        $display("BENCH FAIL priority: slice 2 granted window 0 with window 1 awaiting fewer beats");
+        errors++;
+        break;
+      end
+      if (owed[4][4][0] > 0 && grants_of[4][1] > 0) begin
+        $display("BENCH FAIL priority: slice 4 granted window 1 before window 0 on a tie");
+        errors++;
+        break;
+      end
+    end
+    repeat (8) next_cycle();
+    if (grants_of[2][0] != 256 || grants_of[2][1] != 256 || grants_of[4][0] != 256 || grants_of[4][1] != 256) begin
+      $display("BENCH FAIL priority: grants %0d %0d %0d %0d", grants_of[2][0], grants_of[2][1], grants_of[4][0], grants_of[4][1]);
+      errors++;
+    end
+    if (open_now[2][1] || open_now[4][0] || open_now[4][1] || !open_now[2][0]) begin
+      $display("BENCH FAIL priority: window state after the pages");
+      errors++;
+    end
+
+    // idle answers leave the count, so the window stays open for them
+    idle_percent = 20;
+    load_count(5, 0, 1);
+    send_page(5, 5, 0);
+    avail = avail_bit(5, 5, 0);
+    limit = now + 1000;
+    while (open_now[5][0] && now < limit) begin
+      next_cycle();
+    end
+    repeat (8) next_cycle();
+    $display("arrival count: %0d grants for 256 arrivals with a fifth answered idle", grants_of[5][0]);
+    if (arrivals_of[5][0] != 256 || grants_of[5][0] <= 256 || owed[5][5][0] != 0) begin
+      $display("BENCH FAIL arrival count: %0d arrivals, %0d grants, %0d owed", arrivals_of[5][0], grants_of[5][0], owed[5][5][0]);
+      errors++;
+    end
+    track_arrivals = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pages requested ahead wait for the release
+  // --------------------------------------------------------------------------
+
+  // Window 0 of slice 3 is closed, its next page is ready on channel 3 and
+  // owed, and nothing else runs. No beat may be granted before the release,
+  // and the first grant follows the window open by at most four cycles. A
+  // matched pair whose ready bit falls resumes two cycles after it rises.
+  task automatic test_request_ahead();
+    int release_cycle;
+    int rise_cycle;
+    reset_dut();
+    track_arrivals = 1'b1;
+    idle_percent   = 0;
+    close_windows(8'b0000_1000, 0);
+    load_count(3, 0, 1);
+    send_page(3, 3, 0);
+    avail = avail_bit(3, 3, 0);
+    repeat (40) next_cycle();
+    if (grants_of[3][0] != 0) begin
+      $display("BENCH FAIL request ahead: %0d grants before the release", grants_of[3][0]);
+      errors++;
+    end
+    win_release[6] = 1'b1;
+    release_cycle  = now;
+    repeat (12) next_cycle();
+    $display("request ahead: first grant %0d cycles after the release reached the scheduler", first_grant[3][0] - release_cycle);
+    if (first_grant[3][0] < 0 || first_grant[3][0] - (release_cycle + 1) > 4) begin
+      $display("BENCH FAIL request ahead: first grant in cycle %0d, window open in cycle %0d", first_grant[3][0], release_cycle + 1);
+      errors++;
+    end
+
+    avail = '0;
+    repeat (6) next_cycle();
+    avail      = avail_bit(3, 3, 0);
+    rise_cycle = now;
+    begin
+      int grants_before;
+      grants_before = grants_of[3][0];
+      repeat (4) begin
+        next_cycle();
+        if (grants_of[3][0] != grants_before && now - rise_cycle != 2) begin
+          $display("BENCH FAIL request ahead: grant %0d cycles after flash_rsp_avail rose", now - rise_cycle);
+          errors++;
+          break;
+        end
+        if (grants_of[3][0] != grants_before) begin
+          break;
+        end
+      end
+      if (grants_of[3][0] == grants_before) begin
+        $display("BENCH FAIL request ahead: no grant 3 cycles after flash_rsp_avail rose");
+        errors++;
+      end
+    end
+    repeat (300) next_cycle();
+    if (arrivals_of[3][0] != 256 || open_now[3][0]) begin
+      $display("BENCH FAIL request ahead: %0d arrivals", arrivals_of[3][0]);
+      errors++;
+    end
+    track_arrivals = 1'b0;
+  endtask
+
+  // Every slice's window 0 is closed with its next page ready on channel s,
+  // and all eight releases reach the scheduler in one cycle. Several pairs
+  // form in one cycle, so each first grant follows the open by at most four.
+  task automatic test_open_together();
+    int release_cycle;
+    int worst;
+    logic [63:0] diagonal;
+    reset_dut();
+    track_arrivals = 1'b1;
+    idle_percent   = 0;
+    close_windows(8'hFF, 0);
+    diagonal = '0;
+    for (int s = 0; s < 8; s++) begin
+      first_valid[s]        = 1'b1;
+      first_pages[2*s +: 2] = 2'd0;
+      diagonal |= pair_bit(s, s);
+    end
+    next_cycle();
+    send_pages(diagonal, 1);
+    avail = avail_of(diagonal);
+    repeat (20) next_cycle();
+    win_release   = 16'h5555;
+    release_cycle = now;
+    repeat (12) next_cycle();
+    worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (first_grant[s][0] < 0 || first_grant[s][0] - (release_cycle + 1) > 4) begin
+        $display("BENCH FAIL open together: slice %0d first grant in cycle %0d, window open in cycle %0d", s, first_grant[s][0], release_cycle + 1);
+        errors++;
+      end else if (first_grant[s][0] - (release_cycle + 1) > worst) begin
+        worst = first_grant[s][0] - (release_cycle + 1);
+      end
+    end
+    $display("open together: eight first grants at most %0d cycles after the windows opened", worst);
+    repeat (300) next_cycle();
+    track_arrivals = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pages of closed windows change no grant
+  // --------------------------------------------------------------------------
+
+  // Both schedulers run the sustained set on window 0 with page ends, avail
+  // dropouts and idle answers. The second also owes a page of window 1,
+  // ready, on each of those pairs from the second round on, with window 1
+  // closed. Its grants must match the first's in every cycle. A window owes
+  // at most one page on a channel, so a pair gets its next page of window 0
+  // only once the last is granted.
+  task automatic test_closed_pages();
+    logic [63:0] pairs;
+    reset_dut();
+    close_windows(8'hFF, 1);
+    pairs = sustained_set();
+    for (int s = 0; s < 8; s++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (pairs[8*c + s]) begin
+          avail_extra |= avail_bit(c, s, 1);
+        end
+      end
+    end
+    shadow_compare = 1'b1;
+    random_idle    = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 8 && round == 1; s++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (pairs[8*c + s]) begin
+            extra_sent[c]         = 1'b1;
+            extra_slice[3*c +: 3] = 3'(s);
+          end
+        end
+        next_cycle();
+      end
+      for (int s = 0; s < 8; s++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (pairs[8*c + s] && owed[c][s][0] == 0 && (round == 0 || $urandom_range(0, 1) == 0)) begin
+            req_sent[c]              = 1'b1;
+            req_sent_slice[3*c +: 3] = 3'(s);
+            owed[c][s][0]            += 256;
+          end
+        end
+        next_cycle();
+      end
+      for (int i = 0; i < 500; i++) begin
+        avail = avail_of(pairs);
+        if (i % 40 < 3) begin
+          avail &= ~avail_of(pair_bit($urandom_range(0, 7), $urandom_range(0, 7)));
+        end
+        next_cycle();
+      end
+    end
+    shadow_compare = 1'b0;
+    random_idle    = 1'b0;
+    $display("closed pages: grants compared in %0d cycles", shadow_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window fill model
   // --------------------------------------------------------------------------
 
   // Every slice fills four-page windows from channels s to s + 3, the back
   // end holds each page ready 8 cycles after its request (1 to 8 with
   // jitter), and the next window is requested GAP cycles after a fill ends.
-  // A fill can never be shorter than 1,024 cycles.
+  // A fill can never be shorter than 1,024 cycles. Both windows stay open
+  // with no beat to arrive, so this measures the matching alone.
   task automatic test_fill(input int windows, input bit jitter);
     localparam int GAP = 16;
     int   left [8];
@@ -363,11 +871,11 @@ module sched_tb;
     int   done [8];
     int   ready_at [8][8];
     int   pending [8][8];
-    int   now;
+    int   cycle;
     int   total;
     int   count;
     int   worst;
-    logic [63:0] graph;
+    logic [127:0] graph;
     reset_dut();
     for (int s = 0; s < 8; s++) begin
       left[s]       = 0;
@@ -378,15 +886,15 @@ module sched_tb;
         ready_at[c][s] = 0;
       end
     end
-    now   = 0;
+    cycle = 0;
     total = 0;
     count = 0;
     worst = 0;
-    while (count < 8 * windows && now < 40000) begin
+    while (count < 8 * windows && cycle < 40000) begin
       for (int s = 0; s < 8; s++) begin
-        if (left[s] == 0 && now >= wait_until[s]) begin
+        if (left[s] == 0 && cycle >= wait_until[s]) begin
           left[s]  = 1024;
-          start[s] = now;
+          start[s] = cycle;
           for (int p = 0; p < 4; p++) begin
             pending[(s + p) % 8][s]++;
           end
@@ -394,12 +902,12 @@ module sched_tb;
       end
       for (int c = 0; c < 8; c++) begin
         for (int i = 0; i < 8; i++) begin
-          if (pending[c][(c + i + now) % 8] > 0) begin
-            pending[c][(c + i + now) % 8]--;
-            ready_at[c][(c + i + now) % 8] = now + (jitter ? $urandom_range(1, 8) : 8);
+          if (pending[c][(c + i + cycle) % 8] > 0) begin
+            pending[c][(c + i + cycle) % 8]--;
+            ready_at[c][(c + i + cycle) % 8] = cycle + (jitter ? $urandom_range(1, 8) : 8);
             req_sent[c]              = 1'b1;
-            req_sent_slice[3*c +: 3] = 3'((c + i + now) % 8);
-            owed[c][(c + i + now) % 8] += 256;
+            req_sent_slice[3*c +: 3] = 3'((c + i + cycle) % 8);
+            owed[c][(c + i + cycle) % 8][0] += 256;
             break;
           end
         end
@@ -407,23 +915,23 @@ module sched_tb;
       graph = '0;
       for (int c = 0; c < 8; c++) begin
         for (int s = 0; s < 8; s++) begin
-          graph[8*c + s] = owed[c][s] > 0 && now >= ready_at[c][s];
+          graph[16*c + 2*s] = owed[c][s][0] > 0 && cycle >= ready_at[c][s];
         end
       end
       avail = graph;
       next_cycle();
-      now++;
+      cycle++;
       for (int c = 0; c < 8; c++) begin
         for (int s = 0; s < 8; s++) begin
           if (granted_now[8*c + s] && left[s] > 0) begin
             left[s]--;
             if (left[s] == 0) begin
-              wait_until[s] = now + GAP;
+              wait_until[s] = cycle + GAP;
               if (done[s] >= 0) begin
-                total += now - start[s];
+                total += cycle - start[s];
                 count++;
-                if (now - start[s] > worst) begin
-                  worst = now - start[s];
+                if (cycle - start[s] > worst) begin
+                  worst = cycle - start[s];
                 end
               end
               done[s]++;
@@ -449,13 +957,25 @@ module sched_tb;
   // --------------------------------------------------------------------------
 
   initial begin
-    errors = 0;
+    errors        = 0;
+    now           = 0;
+    shadow_cycles = 0;
+    idle_valid    = '0;
+    idle_slice    = '0;
+    idle_win      = '0;
+    arrive_valid  = '0;
+    arrive_win    = '0;
     for (int i = 0; i < 4; i++) begin
       grant_history[i] = '0;
     end
+    next_cycle();
     test_six_of_eight();
     test_pair_end();
     test_random();
+    test_window_priority();
+    test_request_ahead();
+    test_open_together();
+    test_closed_pages();
     test_fill(6, 1'b0);
     test_fill(6, 1'b1);
     if (errors == 0) begin
@@ -467,7 +987,7 @@ module sched_tb;
   end
 
   initial begin
-    #2000000;
+    #4000000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
