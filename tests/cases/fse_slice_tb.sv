@@ -812,6 +812,49 @@ module fse_slice_tb;
     end
   endtask
 
+  // rst_n drops every command, page, credit, answer and beat in flight, so
+  // the model starts again from its reset state.
+  task automatic model_reset();
+    cmds.delete();
+    pages.delete();
+    cmd_fifo.delete();
+    rel_fifo.delete();
+    read_fifo.delete();
+    inject_tag.delete();
+    inject_data.delete();
+    credit_due.delete();
+    ack_due.delete();
+    ack_id_queue.delete();
+    ack_chan_queue.delete();
+    next_start        = 0;
+    next_page_cmd     = 0;
+    next_id           = 6'd0;
+    in_hand           = LINK_CREDITS;
+    credits_held      = 0;
+    first_free_credit = -1;
+    transfers         = 0;
+    firsts            = 0;
+    rel_active        = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      state[w]       = FREE;
+      state_prev[w]  = FREE;
+      filling_cmd[w] = -1;
+      ahead_cmd[w]   = -1;
+      ready_cmd[w]   = -1;
+      ready_due[w]   = -1;
+      top_open[w]    = 1'b1;
+      top_count[w]   = 0;
+      load_due[w]    = -1;
+      open_due[w]    = -1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      credit_driven[i]   = 1'b0;
+      pipe_valid[i]      = 1'b0;
+      arrive_valid[i]    = 1'b0;
+      rd_expect_valid[i] = 1'b0;
+    end
+  endtask
+
   // bist_start in cycle at. The outcome is checked against what transferred
   // by the cycle after it.
   task automatic run_bist(input int at, input bit expect_refused);
@@ -1098,12 +1141,53 @@ module fse_slice_tb;
       read_window(1'(k % 2), cmds[base + k].count);
       release_window(1'(k % 2));
     end
-    $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
-             requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
     if (requests_total < 80) begin
       fail("too few requests to pass the wrap of the request ID and epoch");
     end
     expect_count("stale beats", stale_count, 3);
+
+    // ------------------------------------------------------------------------
+    // rst_n with a command requested ahead and a window filling
+    // ------------------------------------------------------------------------
+
+    base = cmds.size();
+    command(1'b0, 20'h00A00, 2);
+    wait_ready(1'b0);
+    command(1'b0, 20'h00B00, 2);
+    command(1'b1, 20'h00C00, 4, 600);
+    wait_started(base + 2);
+    if (state[0] != READY_NEXT || state[1] != FILLING) begin
+      fail("window states before the reset");
+    end
+    @(negedge clk);
+    #0.1;
+    rst_n      = 1'b0;
+    req_enable = 1'b0;
+    model_reset();
+    repeat (50) @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    step(80);
+    if (core_cmd_ready || core_win_ready != 2'b00) begin
+      fail("core_cmd_ready or core_win_ready high after the reset");
+    end
+    req_enable = 1'b1;
+    step(10);
+    base        = requests_total;
+    credit_hold = 1'b1;
+    command(1'b0, 20'h00D00, 4);
+    command(1'b1, 20'h00E00, 4);
+    step(60);
+    expect_count("requests on the credits held after the second reset", requests_total - base, LINK_CREDITS);
+    credit_hold = 1'b0;
+    wait_ready(1'b0);
+    wait_ready(1'b1);
+    read_window(1'b0, 4);
+    read_window(1'b1, 4);
+    release_window(1'b0);
+    release_window(1'b1);
+    $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
+             requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
 
     if (errors == 0) begin
       $display("TEST PASS");
