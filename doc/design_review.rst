@@ -343,15 +343,12 @@ are not yet written.
        over the 24-cycle row), and the mean period of that round is 1,036.25
        cycles, over the 1,036-cycle bound. "Pair free" is not defined.
      - moderate
-     - Specification, section 2.4, after "perfect whenever a perfect one
-       exists", add: "The search restores a maximum matching in the cycle
-       after any change of eligibility, adding up to eight pairs in that
-       cycle. A pair is free when neither its channel nor its slice is
-       matched." If the search is to add fewer pairs a cycle, the row "window
-       open to its first grant" reads "4 + k or less, where k is the number of
-       slices that became eligible in the same cycle and were matched before
-       it", and the lockstep period is shown by the reference model before
-       the 1,036-cycle bound is kept.
+     - Specification, section 2.4: every free channel can take one slice in
+       a cycle, so several pairs form in the same cycle, and a pair is free
+       when neither its channel nor its slice is matched. Section 3.1: where
+       several windows open together and want one channel, all but one
+       wait, so the first-grant row and the 24-cycle loop bound hold for the
+       sustained workload only.
      - open
    * - P2
      - The slice registers ``core_cmd_valid`` at its pin and drives
@@ -365,12 +362,12 @@ are not yet written.
        A slice that lowers ready a cycle early is correct, but the testbench
        has no rule against which to check it.
      - moderate
-     - Interface specification, section 4.1, replace "``core_cmd_ready`` is
-       low while the queue is full" by: "``core_cmd_ready`` is high in cycle
-       t+1 exactly when n(t) + r(t) is at most one and no other condition
-       below holds, where n(t) counts the commands held in cycle t that have
-       not started (queued or in the command input register) and r(t) is one
-       when ``core_cmd_ready`` was high in cycle t."
+     - Interface specification, section 4.1: ``core_cmd_ready`` is high in
+       cycle t+1 only if n + r is at most one, where n counts the commands
+       held at the end of cycle t that have not started and r is one when
+       ``core_cmd_ready`` was high in cycle t. The rule is "only if", so the
+       testbench checks that no transfer is lost or taken twice and that
+       ready is low while two commands are held behind a busy window.
      - open
    * - P3
      - Section 3.2 says that in the sustained workload a perfect matching
@@ -381,10 +378,9 @@ are not yet written.
        at most seven pairs can be matched, so a bench assertion of eight
        grants in every steady-state cycle fails.
      - moderate
-     - Section 3.2, replace "and a perfect matching exists in every cycle"
-       by "and a perfect matching exists in every cycle in which every slice
-       has an open window with beats owed. Each slice has none for L / 2
-       cycles of a period, 10.5 with the loop of 21 cycles."
+     - Section 3.2: a perfect matching exists in every cycle in which every
+       slice has an open window with beats owed. Each slice has none for
+       half the loop in every period, 10.5 cycles with the loop of 21.
      - open
    * - P4
      - Section 6.1 places the ``beat_`` and ``req_`` pins on the west edge
@@ -396,10 +392,9 @@ are not yet written.
        the 300 um of section 6.2. The ``sb_rd_`` and ``stat_`` ports have no
        side either.
      - moderate
-     - Section 6.1, first sentence of the pin paragraph: "The ``beat_``,
-       ``req_`` and ``win_release`` pins are spread over about 60 um of the
-       west edge, centred on the bus strip, in the top's bus order." Give
-       the ``sb_rd_`` and ``stat_`` pins a side in the same paragraph.
+     - Section 6.1: the ``win_release`` pins join the ``beat_`` and ``req_``
+       pins on the west edge, and the ``sb_rd_`` and ``stat_`` pins sit on
+       the north edge with the ``bist_`` pins.
      - open
    * - P5
      - Section 10 says that the reference model and the protocol model
