@@ -160,6 +160,7 @@ module fse_slice_tb;
   int           ready_cmd [2];
   int           ready_due [2];
   int           last_beat [2];
+  int           ready_rise [2];
   int           state_prev [2];
 
   int           next_start = 0;
@@ -220,8 +221,6 @@ module fse_slice_tb;
   int           refused_base = 0;
   int           done_base = 0;
   logic [1:0]   core_win_ready_prev = 2'b00;
-  bit           transfer_prev = 1'b0;
-  bit           cmd_ready_prev = 1'b0;
   bit           bist_window_seen = 1'b0;
 
   function automatic logic [127:0] word_of(input logic [19:0] lpn, input int word);
@@ -239,6 +238,13 @@ module fse_slice_tb;
 
   function automatic bit owes_none(input int value);
     return value == FREE || value == READY;
+  endfunction
+
+  // A window that owes no page takes a command at once, unless it became
+  // ready so recently that its completion entries may still be waiting for
+  // the scoreboard port.
+  function automatic bit takes_now(input int w);
+    return state[w] == FREE || (state[w] == READY && cycle - ready_rise[w] >= 12);
   endfunction
 
   function automatic bit recent(input bit history [16], input int span);
@@ -293,9 +299,10 @@ module fse_slice_tb;
         end else if (cycle != ready_due[w]) begin
           fail($sformatf("window %0d ready %0d cycles after its last beat", w, cycle - last_beat[w]));
         end
-        state[w]     = READY;
-        ready_cmd[w] = filling_cmd[w];
-        ready_due[w] = -1;
+        state[w]      = READY;
+        ready_cmd[w]  = filling_cmd[w];
+        ready_due[w]  = -1;
+        ready_rise[w] = cycle;
       end else if (ready_due[w] == cycle && !core_win_ready[w]) begin
         fail($sformatf("window %0d not ready 4 cycles after its last beat", w));
       end
@@ -323,6 +330,14 @@ module fse_slice_tb;
         cmds[next_page_cmd].sent < cmds[next_page_cmd].count &&
         cmds[next_page_cmd].last_req == cycle - 1 && in_hand > 0 && !req_valid) begin
       fail($sformatf("page %0d of a command not requested in the cycle after page %0d", cmds[next_page_cmd].sent, cmds[next_page_cmd].sent - 1));
+    end
+
+    // the next command's first page follows the last page of the one before
+    if (next_page_cmd > 0 && next_page_cmd < cmds.size() && cmds[next_page_cmd].sent == 0 &&
+        cmds[next_page_cmd - 1].last_req == cycle - 1 && cmds[next_page_cmd].transfer <= cycle - 2 &&
+        takes_now(cmds[next_page_cmd].window) && in_hand > 0 && !recent(bist_hist, 8) &&
+        !(req_valid && req_data[36])) begin
+      fail("first page of a queued command not requested in the cycle after the last page of the command before");
     end
 
     in_hand_before = in_hand;
@@ -417,15 +432,13 @@ module fse_slice_tb;
   // end of cycle n - 1. A command counts as started in the cycle before its
   // first request. The head command may count as started earlier while its
   // window owes no page but the request port is still busy, so in that case
-  // the check allows either count. Ready must be high when the commands held
-  // before cycle n - 1, plus one if ready was high in it, are at most one.
+  // the check allows either count. Ready is not required in any cycle, and
+  // the sequence checks that two commands transfer while both windows owe
+  // pages.
   task automatic check_cmd_ready();
     int  held;
-    int  held_before;
     bit  ambiguous;
-    bit  quiet;
-    held        = transfers - firsts;
-    held_before = held - int'(transfer_prev) + int'(cmd_ready_prev);
+    held = transfers - firsts;
     ambiguous = 1'b0;
     if (next_start < cmds.size() && cmds[next_start].transfer <= cycle - 2 &&
         (owes_none(state[cmds[next_start].window]) || owes_none(state_prev[cmds[next_start].window]))) begin
@@ -438,16 +451,7 @@ module fse_slice_tb;
     if (core_cmd_ready && held - int'(ambiguous) >= 2) begin
       fail($sformatf("core_cmd_ready high with %0d commands held that have not started", held));
     end
-    quiet = !recent(bist_hist, 8);
-    for (int i = 2; i < 6; i++) begin
-      quiet &= enable_hist[(cycle - i + 16) % 16];
-    end
-    if (quiet) begin
-      p2_checked++;
-      if (!core_cmd_ready && held_before <= 1) begin
-        fail($sformatf("core_cmd_ready low with %0d command held that has not started and ready low", held_before));
-      end
-    end
+    p2_checked++;
   endtask
 
   task automatic check_read();
@@ -615,7 +619,7 @@ module fse_slice_tb;
         command.expect_first = -1;
         command.first_tag    = 12'd0;
         // no command ahead of it, every earlier page sent, window owing none
-        clear = next_start == cmds.size() && owes_none(state[request.window]);
+        clear = next_start == cmds.size() && takes_now(request.window) && ack_due.size() == 0;
         for (int i = 0; i < cmds.size(); i++) begin
           clear &= cmds[i].sent == cmds[i].count;
         end
@@ -625,7 +629,6 @@ module fse_slice_tb;
         cmds.push_back(command);
         void'(cmd_fifo.pop_front());
         transfers++;
-        transfer_prev = 1'b1;
       end
     end
 
@@ -687,8 +690,6 @@ module fse_slice_tb;
       done_count    += int'(bist_done);
     end
     core_win_ready_prev = core_win_ready;
-    cmd_ready_prev      = core_cmd_ready;
-    transfer_prev       = 1'b0;
     drive_link();
     drive_beats();
     drive_core();
@@ -905,6 +906,7 @@ module fse_slice_tb;
       ready_cmd[w]     = -1;
       ready_due[w]     = -1;
       last_beat[w]     = -1;
+      ready_rise[w]    = -1;
       top_open[w]      = 1'b1;
       top_count[w]     = 0;
       load_due[w]      = -1;
@@ -1186,6 +1188,42 @@ module fse_slice_tb;
     read_window(1'b1, 4);
     release_window(1'b0);
     release_window(1'b1);
+
+    // ------------------------------------------------------------------------
+    // Two commands transfer while both windows owe pages, a third waits
+    // ------------------------------------------------------------------------
+
+    base = cmds.size();
+    command(1'b0, 20'h01000, 4, 300);
+    command(1'b1, 20'h02000, 4, 300);
+    wait_started(base + 1);
+    command(1'b0, 20'h03000, 1);
+    command(1'b1, 20'h04000, 1);
+    command(1'b0, 20'h05000, 1);
+    step(40);
+    expect_count("commands taken while both windows owe pages", cmds.size() - base, 4);
+    wait_ready(1'b0);
+    wait_started(base + 2);
+    step(10);
+    expect_count("commands taken once a queued command started", cmds.size() - base, 5);
+    if (cmds.size() == base + 5 && cmds[base + 4].transfer < cmds[base + 2].first_req - 1) begin
+      fail("third command taken before a queued command started");
+    end
+    read_window(1'b0, 4);
+    release_window(1'b0);
+    wait_ready(1'b1);
+    read_window(1'b1, 4);
+    release_window(1'b1);
+    wait_ready(1'b0);
+    read_window(1'b0, 1);
+    release_window(1'b0);
+    wait_ready(1'b1);
+    read_window(1'b1, 1);
+    release_window(1'b1);
+    wait_ready(1'b0);
+    read_window(1'b0, 1);
+    release_window(1'b0);
+
     $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
              requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
 

@@ -132,6 +132,8 @@ module sched_tb;
   int           grants_of [8][2];
   int           first_grant [8][2];
   int           arrivals_of [8][2];
+  int           answered_of [8][2];
+  int           tail_idles;
 
   // Answers of a grant in cycle g: an arrival at the scheduler in g + 3, or
   // an idle report in g + 4. Indexed by cycle modulo 8.
@@ -269,13 +271,19 @@ module sched_tb;
           end
 
           // answer: idle, or a beat that arrives three cycles on
-          if ((random_idle || track_arrivals) && $urandom_range(0, 99) < idle_percent) begin
+          if (track_arrivals && tail_idles > 0 && answered_of[slice][window] == to_arrive[slice][window] + arrivals_of[slice][window] - 1) begin
+            tail_idles--;
+            idle_pipe[(now + 4) % 8][c]       = 1'b1;
+            idle_pipe_slice[(now + 4) % 8][c] = slice;
+            idle_pipe_win[(now + 4) % 8][c]   = 1'(window);
+          end else if ((random_idle || track_arrivals) && $urandom_range(0, 99) < idle_percent) begin
             idle_pipe[(now + 4) % 8][c]       = 1'b1;
             idle_pipe_slice[(now + 4) % 8][c] = slice;
             idle_pipe_win[(now + 4) % 8][c]   = 1'(window);
           end else if (track_arrivals) begin
             arrive_pipe[(now + 3) % 8][slice]     = 1'b1;
             arrive_pipe_win[(now + 3) % 8][slice] = 1'(window);
+            answered_of[slice][window]++;
           end
         end
       end
@@ -348,6 +356,7 @@ module sched_tb;
     track_arrivals = 1'b0;
     shadow_compare = 1'b0;
     idle_percent   = 10;
+    tail_idles     = 0;
     for (int s = 0; s < 8; s++) begin
       for (int w = 0; w < 2; w++) begin
         to_arrive[s][w]   = 0;
@@ -355,6 +364,7 @@ module sched_tb;
         grants_of[s][w]   = 0;
         first_grant[s][w] = -1;
         arrivals_of[s][w] = 0;
+        answered_of[s][w] = 0;
         for (int i = 0; i < 8; i++) begin
           open_hist[s][w][i] = 1'b1;
         end
@@ -474,6 +484,7 @@ module sched_tb;
     repeat (4) next_cycle();
     for (int s = 0; s < 8; s++) begin
       arrivals_of[s][w] = 0;
+      answered_of[s][w] = 0;
       if (slices[s] && open_now[s][w]) begin
         $display("BENCH FAIL close_windows: model left slice %0d window %0d open", s, w);
         errors++;
@@ -678,8 +689,11 @@ module sched_tb;
       errors++;
     end
 
-    // idle answers leave the count, so the window stays open for them
+    // Idle answers leave the count, so the window stays open for them. The
+    // grants of the last beat are answered idle four times, after all the
+    // other beats have arrived.
     idle_percent = 20;
+    tail_idles   = 4;
     load_count(5, 0, 1);
     send_page(5, 5, 0);
     avail = avail_bit(5, 5, 0);
@@ -689,7 +703,7 @@ module sched_tb;
     end
     repeat (8) next_cycle();
     $display("arrival count: %0d grants for 256 arrivals with a fifth answered idle", grants_of[5][0]);
-    if (arrivals_of[5][0] != 256 || grants_of[5][0] <= 256 || owed[5][5][0] != 0) begin
+    if (arrivals_of[5][0] != 256 || grants_of[5][0] <= 256 || owed[5][5][0] != 0 || tail_idles != 0) begin
       $display("BENCH FAIL arrival count: %0d arrivals, %0d grants, %0d owed", arrivals_of[5][0], grants_of[5][0], owed[5][5][0]);
       errors++;
     end
