@@ -218,6 +218,8 @@ module fse_slice_tb;
   int           firsts = 0;
   int           p2_checked = 0;
   int           p2_ambiguous = 0;
+  int           next_checked = 0;
+  int           first_checked = 0;
   int           refused_base = 0;
   int           done_base = 0;
   logic [1:0]   core_win_ready_prev = 2'b00;
@@ -335,9 +337,11 @@ module fse_slice_tb;
     // the next command's first page follows the last page of the one before
     if (next_page_cmd > 0 && next_page_cmd < cmds.size() && cmds[next_page_cmd].sent == 0 &&
         cmds[next_page_cmd - 1].last_req == cycle - 1 && cmds[next_page_cmd].transfer <= cycle - 2 &&
-        takes_now(cmds[next_page_cmd].window) && in_hand > 0 && !recent(bist_hist, 8) &&
-        !(req_valid && req_data[36])) begin
-      fail("first page of a queued command not requested in the cycle after the last page of the command before");
+        takes_now(cmds[next_page_cmd].window) && in_hand > 0 && !recent(bist_hist, 8)) begin
+      next_checked++;
+      if (!(req_valid && req_data[36])) begin
+        fail("first page of a queued command not requested in the cycle after the last page of the command before");
+      end
     end
 
     in_hand_before = in_hand;
@@ -346,8 +350,11 @@ module fse_slice_tb;
     end
 
     for (int i = 0; i < cmds.size(); i++) begin
-      if (cmds[i].expect_first == cycle && cmds[i].first_req != cycle && in_hand_before > 0 && !recent(bist_hist, 8)) begin
-        fail($sformatf("first request of a command not 2 cycles after its transfer in cycle %0d", cmds[i].transfer));
+      if (cmds[i].expect_first == cycle && in_hand_before > 0 && !recent(bist_hist, 8)) begin
+        first_checked++;
+        if (cmds[i].first_req != cycle) begin
+          fail($sformatf("first request of a command not 2 cycles after its transfer in cycle %0d", cmds[i].transfer));
+        end
       end
     end
   endtask
@@ -1226,6 +1233,11 @@ module fse_slice_tb;
 
     $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
              requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
+    $display("first requests checked 2 cycles after the transfer: %0d, next commands checked in the cycle after the last page: %0d",
+             first_checked, next_checked);
+    if (first_checked < 3 || next_checked < 3) begin
+      fail("too few commands met the conditions of the request latency checks");
+    end
 
     if (errors == 0) begin
       $display("TEST PASS");
