@@ -206,7 +206,6 @@ module fse_slice_tb;
   int           bist_at = -1;
   int           bist_start_cycle = -1;
   int           bist_end_cycle = -1;
-  bit           bist_hold_check = 1'b0;
 
   int           stale_count = 0;
   int           rd_err_count = 0;
@@ -216,8 +215,8 @@ module fse_slice_tb;
   int           release_count [2];
   int           transfers = 0;
   int           firsts = 0;
-  int           p2_checked = 0;
-  int           p2_ambiguous = 0;
+  int           ready_checked = 0;
+  int           ready_lenient = 0;
   int           next_checked = 0;
   int           first_checked = 0;
   int           refused_base = 0;
@@ -450,7 +449,7 @@ module fse_slice_tb;
     if (next_start < cmds.size() && cmds[next_start].transfer <= cycle - 2 &&
         (owes_none(state[cmds[next_start].window]) || owes_none(state_prev[cmds[next_start].window]))) begin
       ambiguous = 1'b1;
-      p2_ambiguous++;
+      ready_lenient++;
     end
     if (!enable_hist[(cycle - 2 + 16) % 16] && core_cmd_ready) begin
       fail("core_cmd_ready high two cycles after req_enable low");
@@ -458,7 +457,7 @@ module fse_slice_tb;
     if (core_cmd_ready && held - int'(ambiguous) >= 2) begin
       fail($sformatf("core_cmd_ready high with %0d commands held that have not started", held));
     end
-    p2_checked++;
+    ready_checked++;
   endtask
 
   task automatic check_read();
@@ -1232,7 +1231,7 @@ module fse_slice_tb;
     release_window(1'b0);
 
     $display("requests %0d, stale %0d, read errors %0d, release errors %0d, core_cmd_ready checked in %0d cycles (%0d with the head possibly started)",
-             requests_total, stale_count, rd_err_count, rel_err_count, p2_checked, p2_ambiguous);
+             requests_total, stale_count, rd_err_count, rel_err_count, ready_checked, ready_lenient);
     $display("first requests checked 2 cycles after the transfer: %0d, next commands checked in the cycle after the last page: %0d",
              first_checked, next_checked);
     if (first_checked < 3 || next_checked < 3) begin
