@@ -3,6 +3,7 @@
 # fse_model.py  Reference model of Cinclodes-FSE
 # ==============================================================================
 
+import argparse
 import random
 from collections import deque
 
@@ -191,13 +192,16 @@ class SliceModel:
         window.state = FILLING
         window.count = command["count"]
         window.beats = [0] * PAGES_PER_WINDOW
-        window.slot_ids = [None] * PAGES_PER_WINDOW
+        window.slot_ids, requests = self.page_requests(command)
+        return requests
 
-        # One request a page, with IDs in sequence
+    def page_requests(self, command):
+        """One request a page, with IDs in sequence."""
+        slot_ids = [None] * PAGES_PER_WINDOW
         requests = []
         for slot in range(command["count"]):
             identity = (self.epoch, self.next_id)
-            window.slot_ids[slot] = identity
+            slot_ids[slot] = identity
             tag = make_tag(self.index, command["window"], slot, *identity)
             logical_page = (command["start"] + slot) & 0xFFFFF
             self.scoreboard[identity] = {"page": logical_page,
@@ -209,7 +213,7 @@ class SliceModel:
             self.next_id = (self.next_id + 1) % NUM_REQUEST_IDS
             if self.next_id == 0:
                 self.epoch ^= 1
-        return requests
+        return slot_ids, requests
 
     def beat(self, tag, data=0):
         fields = split_tag(tag)
@@ -280,8 +284,12 @@ def _augment(slice_index, eligible, weight, channel_owner, locked, visited):
     return False
 
 
-def update_matching(eligible, previous, weight, policy="maximum"):
-    """Return channel -> slice (or None) from slice -> channel sets."""
+def update_matching(eligible, previous, weight, policy="maximum", kept=None):
+    """Return channel -> slice (or None) from slice -> channel sets.
+
+    kept, when given, holds the pairs that a previous pair may stay on,
+    and eligible then holds only the pairs that may be newly formed.
+    """
     slices = len(eligible)
     channels = len(weight)
     channel_owner = [None] * channels
@@ -297,8 +305,10 @@ def update_matching(eligible, previous, weight, policy="maximum"):
         return channel_owner
 
     # Keep every pair that is still eligible
+    if kept is None:
+        kept = eligible
     for c, s in enumerate(previous):
-        if s is not None and c in eligible[s]:
+        if s is not None and c in kept[s]:
             channel_owner[c] = s
 
     # A kept pair can move to another channel only under the maximum policy
@@ -587,17 +597,21 @@ class System:
             self.step(cycle)
 
     def window_period(self, skip=4):
-        periods = []
-        for rises in self.ready_rises:
-            steady = rises[skip:]
+        return steady_period(self.ready_rises, skip)
 
-            # Whole pairs of windows only, because the two windows of a
-            # slice settle at different fill times
-            if len(steady) % 2 == 0:
-                steady = steady[:-1]
-            assert len(steady) >= 3, "too few windows in steady state"
-            periods.append((steady[-1] - steady[0]) / (len(steady) - 1))
-        return sum(periods) / len(periods)
+
+def steady_period(ready_rises, skip=4):
+    periods = []
+    for rises in ready_rises:
+        steady = rises[skip:]
+
+        # Whole pairs of windows only, because the two windows of a
+        # slice settle at different fill times
+        if len(steady) % 2 == 0:
+            steady = steady[:-1]
+        assert len(steady) >= 3, "too few windows in steady state"
+        periods.append((steady[-1] - steady[0]) / (len(steady) - 1))
+    return sum(periods) / len(periods)
 
 
 def window_cycles(workload, policy="maximum", seed=1, windows=24,
@@ -607,6 +621,570 @@ def window_cycles(workload, policy="maximum", seed=1, windows=24,
     assert all(len(rises) == windows for rises in system.ready_rises), \
         "windows left unfinished"
     return system.window_period()
+
+
+# ------------------------------------------------------------------------------
+# Amended pipeline: request ahead and pipelined crossings
+# ------------------------------------------------------------------------------
+
+READY_NEXT = "ready, next requested"
+
+# Stage counts of the amended pipeline, in clk cycles unless named otherwise
+AHEAD_STAGES = {
+    "ready":         4,  # last beat at the slice pin to core_win_ready
+    "read":          4,  # core_rd_en to core_rd_data
+    "release":       2,  # core_rel_valid to core_rel_ready
+    "release_pin":   0,  # core_rel_ready to win_release at the slice pin
+    "crossing":      1,  # channel stage between west band and slice, each way
+    "top_input":     1,  # top input register (link entry, window open, beat)
+    "search":        3,  # pair seen eligible to a new pair in the matching
+    "grant":         1,  # matching to flash_rsp_grant at the port
+    "beat_stage":    1,  # added stage of the beat bus
+    "link_credits":  6,  # request link credits per slice
+    "channel_slots": 8,  # back-end request slots per channel
+}
+
+
+class AheadSliceModel(SliceModel):
+
+    def start_head(self):
+        if not self.queue:
+            return []
+        command = self.queue[0]
+        window = self.windows[command["window"]]
+        if window.state not in (FREE, READY):
+            return []
+        self.queue.popleft()
+
+        slot_ids, requests = self.page_requests(command)
+        if window.state == FREE:
+            window.state = FILLING
+            window.count = command["count"]
+            window.beats = [0] * PAGES_PER_WINDOW
+            window.slot_ids = slot_ids
+        else:
+            window.state = READY_NEXT
+            window.next_fill = (command["count"], slot_ids)
+        return requests
+
+    def read(self, address):
+        window = self.windows[(address >> 10) & 1]
+        if window.state == READY_NEXT:
+            return window.data[(address >> 8) & 3][address & 0xFF]
+        return super().read(address)
+
+    def release(self, window_index):
+        window = self.windows[window_index]
+        if window.state != READY_NEXT:
+            return super().release(window_index)
+        window.state = FILLING
+        window.count, window.slot_ids = window.next_fill
+        window.beats = [0] * PAGES_PER_WINDOW
+        return True
+
+
+class WindowBackEnd(BackEndChannel):
+
+    def __init__(self, slots):
+        super().__init__()
+        self.slots = slots
+
+    def request(self, slice_index, tag, ready_cycle):
+        assert len(self.pages) < self.slots, "no free request slot"
+        page = Page(slice_index, tag, ready_cycle)
+        page.window = split_tag(tag)["window"]
+        self.pages.append(page)
+
+    def avail(self, cycle):
+        mask = 0
+        for page in self.pages:
+            if page.ready_cycle <= cycle and page.reserved < page.beats:
+                mask |= 1 << (NUM_WINDOWS * page.slice_index + page.window)
+        return mask
+
+    def grant(self, cycle, slice_index, window=0):
+        chosen = None
+        for page in self.pages:
+            if (page.slice_index == slice_index and page.window == window
+                    and page.ready_cycle <= cycle
+                    and page.reserved < page.beats):
+                page.reserved += 1
+                chosen = page
+                break
+        self.answers.append((cycle + GRANT_BEAT_CYCLES, slice_index, window, chosen))
+
+    def answer(self, cycle):
+        """Return (slice, window, page) for the answer due now."""
+        if not self.answers or self.answers[0][0] != cycle:
+            return None
+        _, slice_index, window, page = self.answers.popleft()
+        if page is not None:
+            page.sent += 1
+            if page.sent == page.beats:
+                self.pages.remove(page)
+                self.credit_cycles.append(cycle + 1)
+        return slice_index, window, page
+
+
+class WindowScheduler:
+
+    def __init__(self, stages, owed_by_window=True):
+        self.search = stages["search"]
+        self.owed_by_window = owed_by_window
+        self.owed = [[[0] * NUM_WINDOWS for _ in range(NUM_SLICES)]
+                     for _ in range(NUM_CHANNELS)]
+        self.pending = [[[0] * NUM_WINDOWS for _ in range(NUM_SLICES)]
+                        for _ in range(NUM_CHANNELS)]
+        self.matching = [None] * NUM_CHANNELS
+        self.since = [[None] * NUM_SLICES for _ in range(NUM_CHANNELS)]
+        self.ending = set()
+
+    def left(self, c, s, w):
+        return self.owed[c][s][w] - self.pending[c][s][w]
+
+    def counted(self, c, s, open_seen):
+        """Beats left as the end-of-page rules see them."""
+        if self.owed_by_window:
+            return sum(self.left(c, s, w) for w in range(NUM_WINDOWS)
+                       if open_seen[s][w])
+        return sum(self.left(c, s, w) for w in range(NUM_WINDOWS))
+
+    def step(self, cycle, avail_seen, open_seen, arriving):
+
+        # Eligibility and priority
+        eligible = [set() for _ in range(NUM_SLICES)]
+        rank = [[0] * NUM_SLICES for _ in range(NUM_CHANNELS)]
+        choice = {}
+        for c in range(NUM_CHANNELS):
+            for s in range(NUM_SLICES):
+                offered = [w for w in range(NUM_WINDOWS)
+                           if open_seen[s][w]
+                           and (avail_seen[c] >> (NUM_WINDOWS * s + w)) & 1]
+                if self.owed_by_window:
+                    offered = [w for w in offered if self.left(c, s, w) > 0]
+                    rank[c][s] = sum(self.owed[c][s][w] for w in range(NUM_WINDOWS)
+                                     if open_seen[s][w])
+                else:
+                    rank[c][s] = sum(self.owed[c][s])
+                if offered and self.counted(c, s, open_seen) > 0:
+                    eligible[s].add(c)
+                    choice[c, s] = min(offered, key=lambda w: (arriving[s][w], w))
+                    if self.since[c][s] is None:
+                        self.since[c][s] = cycle
+                else:
+                    self.since[c][s] = None
+
+        # A pair that stops without a counted end was not foreseen by the
+        # search, so its slice and channel wait a cycle for new partners.
+        blocked_slices = set()
+        blocked_channels = set()
+        for c, s in enumerate(self.matching):
+            if s is not None and c not in eligible[s] and (c, s) not in self.ending:
+                blocked_slices.add(s)
+                blocked_channels.add(c)
+
+        fresh = [set() for _ in range(NUM_SLICES)]
+        for s in range(NUM_SLICES):
+            if s in blocked_slices:
+                continue
+            fresh[s] = {c for c in eligible[s]
+                        if c not in blocked_channels
+                        and cycle - self.since[c][s] >= self.search}
+        self.matching = update_matching(fresh, self.matching, rank, "maximum",
+                                        kept=eligible)
+
+        # Grants, and the pairs that grant their last counted beat
+        grants = []
+        self.ending = set()
+        for c, s in enumerate(self.matching):
+            if s is None:
+                continue
+            w = choice[c, s]
+            self.pending[c][s][w] += 1
+            grants.append((c, s, w))
+            if self.counted(c, s, open_seen) <= 0:
+                self.ending.add((c, s))
+        return grants
+
+    def sent(self, c, s, w):
+        self.owed[c][s][w] += BEATS_PER_PAGE
+
+    def answered(self, c, s, w, beat):
+        self.pending[c][s][w] -= 1
+        if beat:
+            self.owed[c][s][w] -= 1
+
+
+class AheadCore(Core):
+
+    def __init__(self, starts, stages):
+        super().__init__(starts)
+        self.stages = stages
+        self.drains = []
+
+    def plan_drain(self):
+        while self.drain_order and self.drain_order[0] in self.ready_seen:
+            window = self.drain_order.popleft()
+            seen = self.ready_seen.pop(window)
+            first_read = max(seen + CORE_REACT_CYCLES, self.read_free)
+            last_read = first_read + WORDS_PER_WINDOW - 1
+            self.read_free = last_read + 1
+            last_data = last_read + self.stages["read"]
+            release_valid = last_data + 1
+            release = release_valid + self.stages["release"]
+            self.releases[release] = window
+            self.drains.append({"window": window, "first_read": first_read,
+                                "last_read": last_read, "last_data": last_data,
+                                "release_valid": release_valid,
+                                "release": release})
+
+
+# Events of one loop, from the last beat of a fill to the first beat of the
+# window's next fill
+LOOP_EVENTS = [
+    ("last_beat",     "last beat of the fill at the slice pin"),
+    ("ready",         "core_win_ready"),
+    ("first_read",    "first core_rd_en"),
+    ("last_read",     "last core_rd_en"),
+    ("last_data",     "data of the last read"),
+    ("release_valid", "core_rel_valid"),
+    ("release",       "core_rel_ready"),
+    ("release_pin",   "win_release at the slice pin"),
+    ("open",          "window open at the top"),
+    ("grant",         "first grant at flash_rsp_grant"),
+    ("flash_beat",    "first beat at flash_rsp_valid"),
+    ("slice_beat",    "first beat at the slice pin"),
+]
+
+
+class AheadSystem:
+
+    def __init__(self, workload, seed=1, windows=24, stages=None,
+                 owed_by_window=True, page_latency=None):
+        self.stages = dict(AHEAD_STAGES)
+        self.stages.update(stages or {})
+        unknown = set(self.stages) - set(AHEAD_STAGES)
+        assert not unknown, f"unknown stages {sorted(unknown)}"
+        stage = self.stages
+
+        starts_of, self.latency_of = WORKLOADS[workload]
+        if page_latency is not None:
+            self.latency_of = lambda rng: page_latency
+        self.rng = random.Random(seed)
+        self.windows = windows
+        self.registers = NamespaceRegisters()
+        self.translators = [Translator(self.registers) for _ in range(NUM_SLICES)]
+        self.slices = [AheadSliceModel(s) for s in range(NUM_SLICES)]
+        self.cores = [AheadCore(starts_of(s, windows, self.rng), stage)
+                      for s in range(NUM_SLICES)]
+        self.channels = [WindowBackEnd(stage["channel_slots"])
+                         for _ in range(NUM_CHANNELS)]
+        self.scheduler = WindowScheduler(stage, owed_by_window)
+
+        # Request path: slice queue, link, translation stage, offer queue
+        self.slice_requests = [deque() for _ in range(NUM_SLICES)]
+        self.link_credits = [stage["link_credits"]] * NUM_SLICES
+        self.link_returns = [deque() for _ in range(NUM_SLICES)]
+        self.links = [deque() for _ in range(NUM_SLICES)]
+        self.translating = [None] * NUM_SLICES
+        self.offers = [deque() for _ in range(NUM_SLICES)]
+        self.credits = [stage["channel_slots"]] * NUM_CHANNELS
+        self.round_robin = [0] * NUM_CHANNELS
+        self.requests_sent = deque()
+
+        # Window-open state at the top
+        self.top_left = [[0] * NUM_WINDOWS for _ in range(NUM_SLICES)]
+        self.open_seen = [[True] * NUM_WINDOWS for _ in range(NUM_SLICES)]
+        self.open_changes = []
+
+        # Return path
+        self.avail_pipe = deque([0] * NUM_CHANNELS for _ in range(AVAIL_CYCLES))
+        self.grants_in_flight = deque()
+        self.answers_in_flight = deque()
+        self.beats_in_flight = deque()
+        self.ready_events = deque()
+        self.ready_rises = [[] for _ in range(NUM_SLICES)]
+        self.idle_answers = 0
+        self.most_pages = 0
+
+        # Loop records per slice and window
+        self.loop = [[None] * NUM_WINDOWS for _ in range(NUM_SLICES)]
+        self.loops = [[] for _ in range(NUM_SLICES)]
+        self.drained = [0] * NUM_SLICES
+
+    def note(self, s, w, event, cycle, first_only=True):
+        record = self.loop[s][w]
+        if record is None or "last_beat" not in record:
+            return
+        if first_only and event in record:
+            return
+        record[event] = cycle
+        if event == "slice_beat":
+            self.loops[s].append(record)
+            self.loop[s][w] = None
+
+    def step(self, cycle):
+        stage = self.stages
+
+        # Beats at the slice ports
+        while self.beats_in_flight and self.beats_in_flight[0][0] <= cycle:
+            _, s, tag = self.beats_in_flight.popleft()
+            w = split_tag(tag)["window"]
+            self.note(s, w, "slice_beat", cycle)
+            assert self.slices[s].beat(tag), "beat dropped"
+            if self.slices[s].windows[w].state == READY:
+                self.loop[s][w] = {"last_beat": cycle}
+                self.ready_events.append((cycle + stage["ready"], s, w))
+
+        # Answers at the top input register
+        while self.answers_in_flight and self.answers_in_flight[0][0] <= cycle:
+            _, c, s, w, beat = self.answers_in_flight.popleft()
+            self.scheduler.answered(c, s, w, beat)
+            if beat:
+                self.top_left[s][w] -= 1
+                if self.top_left[s][w] == 0:
+                    self.open_changes.append((cycle + 1, s, w, False))
+
+        # Window ready at the core port
+        while self.ready_events and self.ready_events[0][0] <= cycle:
+            _, s, w = self.ready_events.popleft()
+            self.ready_rises[s].append(cycle)
+            self.note(s, w, "ready", cycle)
+            core = self.cores[s]
+            core.ready_seen[w] = cycle
+            core.plan_drain()
+            for drain in core.drains[self.drained[s]:]:
+                for event in ("first_read", "last_read", "last_data",
+                              "release_valid", "release"):
+                    self.note(s, drain["window"], event, drain[event])
+            self.drained[s] = len(core.drains)
+
+        # Releases, commands and starts at the slices
+        for s, core in enumerate(self.cores):
+            window = core.releases.pop(cycle, None)
+            if window is not None:
+                assert self.slices[s].release(window)
+                pin = cycle + stage["release_pin"]
+                self.note(s, window, "release_pin", pin)
+                arrival = pin + stage["crossing"] + stage["top_input"]
+                self.open_changes.append((arrival, s, window, True))
+            if core.commands and self.slices[s].cmd_ready():
+                window = core.issued % NUM_WINDOWS
+                word = encode_command(core.commands.popleft(), PAGES_PER_WINDOW, window)
+                self.slices[s].push_command(word)
+                core.drain_order.append(window)
+                core.issued += 1
+            requests = self.slices[s].start_head()
+            for k, req_data in enumerate(requests):
+                count = len(requests) if k == 0 else 0
+                self.slice_requests[s].append((cycle + SLICE_REQ_CYCLES + k,
+                                               req_data, count))
+
+        # Request link, one request a cycle with a credit
+        for s in range(NUM_SLICES):
+            returns = self.link_returns[s]
+            while returns and returns[0] <= cycle:
+                returns.popleft()
+                self.link_credits[s] += 1
+            queue = self.slice_requests[s]
+            if queue and queue[0][0] <= cycle and self.link_credits[s] > 0:
+                _, req_data, count = queue.popleft()
+                self.link_credits[s] -= 1
+                arrival = cycle + stage["crossing"] + stage["top_input"]
+                self.links[s].append((arrival, req_data, count))
+
+        # Channel arbiters take the offers in round robin, with a credit
+        for c, back_end in enumerate(self.channels):
+            while back_end.credit_cycles and back_end.credit_cycles[0] + CREDIT_CYCLES <= cycle:
+                back_end.credit_cycles.popleft()
+                self.credits[c] += 1
+            if self.credits[c] == 0:
+                continue
+            for k in range(NUM_SLICES):
+                s = (self.round_robin[c] + k) % NUM_SLICES
+                offers = self.offers[s]
+                if offers and offers[0][0] <= cycle and offers[0][1] == c:
+                    _, _, word = offers.popleft()
+                    self.credits[c] -= 1
+                    self.requests_sent.append((cycle + 1, c, s, word))
+                    self.round_robin[c] = (s + 1) % NUM_SLICES
+                    break
+
+        # Translation stage and offer queue of each slice
+        for s in range(NUM_SLICES):
+            held = self.translating[s]
+            if held is not None and held[0] <= cycle and len(self.offers[s]) < 2:
+                self.offers[s].append((cycle + 1, held[1], held[2]))
+                self.translating[s] = held = None
+            link = self.links[s]
+            if held is None and link and link[0][0] <= cycle:
+                _, req_data, count = link.popleft()
+                channel, word = self.translators[s].translate(req_data)
+                self.translating[s] = (cycle + 1, channel, word)
+                # Credit register, channel stage, then the slice's credit
+                # input register and request register
+                self.link_returns[s].append(cycle + 1 + stage["crossing"] + 2)
+                if count:
+                    window = split_tag(req_data)["window"]
+                    self.top_left[s][window] += count * BEATS_PER_PAGE
+
+        # Requests at flash_req_valid
+        while self.requests_sent and self.requests_sent[0][0] <= cycle:
+            _, c, s, word = self.requests_sent.popleft()
+            tag = word & 0xFFF
+            self.channels[c].request(s, tag, cycle + self.latency_of(self.rng))
+            self.scheduler.sent(c, s, split_tag(tag)["window"])
+            self.most_pages = max(self.most_pages, len(self.channels[c].pages))
+
+        # Grants reach the back end, and answers leave it
+        while self.grants_in_flight and self.grants_in_flight[0][0] <= cycle:
+            _, c, s, w = self.grants_in_flight.popleft()
+            self.channels[c].grant(cycle, s, w)
+            self.note(s, w, "grant", cycle)
+        for c, back_end in enumerate(self.channels):
+            answer = back_end.answer(cycle)
+            if answer is None:
+                continue
+            s, w, page = answer
+            if page is None:
+                self.idle_answers += 1
+            self.answers_in_flight.append((cycle + stage["top_input"], c, s, w,
+                                           page is not None))
+            if page is not None:
+                self.note(s, w, "flash_beat", cycle)
+                slice_cycle = cycle + TOP_BEAT_CYCLES + stage["beat_stage"]
+                self.beats_in_flight.append((slice_cycle, s, page.tag))
+
+        # Window-open register, read by the matching in the same cycle
+        due = [change for change in self.open_changes if change[0] <= cycle]
+        for _, s, w, value in sorted(due):
+            self.open_seen[s][w] = value
+            if value:
+                self.note(s, w, "open", cycle)
+        self.open_changes = [change for change in self.open_changes
+                             if change[0] > cycle]
+
+        # Matching and grants
+        for c, s, w in self.scheduler.step(cycle, self.avail_pipe[0],
+                                           self.open_seen, self.top_left):
+            self.grants_in_flight.append((cycle + stage["grant"], c, s, w))
+
+        # Availability as the scheduler will see it
+        self.avail_pipe.popleft()
+        self.avail_pipe.append([back_end.avail(cycle) for back_end in self.channels])
+
+    def run(self, cycles=None):
+        cycles = cycles or self.windows * 2200
+        for cycle in range(cycles):
+            self.step(cycle)
+            if all(len(rises) == self.windows for rises in self.ready_rises):
+                break
+        assert all(len(rises) == self.windows for rises in self.ready_rises), \
+            "windows left unfinished"
+
+    def window_period(self, skip=4):
+        return steady_period(self.ready_rises, skip)
+
+    def loop_breakdown(self, skip=4):
+        """Mean cycles between the loop events in steady state."""
+        records = [r for loops in self.loops for r in loops[skip // 2:]]
+        assert records, "no loop in steady state"
+        names = [name for name, _ in LOOP_EVENTS]
+        segments = []
+        for before, after in zip(names, names[1:]):
+            mean = sum(r[after] - r[before] for r in records) / len(records)
+            segments.append((before, after, mean))
+        gaps = [(r["first_read"] - r["last_beat"] - 1)
+                + (r["slice_beat"] - r["last_read"] - 1) for r in records]
+        return segments, sum(gaps) / len(gaps)
+
+
+    def loop_table(self, skip=4):
+        """Mean cycle of each loop event from the last beat, and the loop
+        cycles since the event before, for the loops in steady state."""
+        records = [r for loops in self.loops for r in loops[skip // 2:]]
+        assert records, "no loop in steady state"
+        rows = []
+        previous = None
+        for name, text in LOOP_EVENTS:
+            cycle = sum(r[name] - r["last_beat"] for r in records) / len(records)
+            if previous is None or name == "last_read":
+                gap = 0.0
+            elif name in ("first_read", "slice_beat"):
+                gap = cycle - previous - 1
+            else:
+                gap = cycle - previous
+            rows.append((name, text, cycle, gap))
+            previous = cycle
+        return rows
+
+
+def ahead_run(workload, seed=1, windows=24, stages=None, owed_by_window=True,
+              page_latency=None):
+    system = AheadSystem(workload, seed, windows, stages, owed_by_window,
+                         page_latency)
+    system.run()
+    return system
+
+
+# ------------------------------------------------------------------------------
+# Page requested ahead on the channel of an ending page
+# ------------------------------------------------------------------------------
+
+def ending_page_case(owed_by_window=True, stages=None, left=20, cycles=120):
+    """Slice 0 fills window 1 and ends a page on channel 1, whose next page
+    for window 0 is already requested and ready. Return the idle cycles of
+    slice 0 at flash_rsp_valid between that page and its next page, on
+    channel 2, and the grants answered idle."""
+    stage = dict(AHEAD_STAGES)
+    stage.update(stages or {})
+    scheduler = WindowScheduler(stage, owed_by_window)
+    channels = [WindowBackEnd(stage["channel_slots"]) for _ in range(NUM_CHANNELS)]
+
+    pages = [(1, 1, 0, left), (2, 1, 1, BEATS_PER_PAGE), (1, 0, 0, BEATS_PER_PAGE)]
+    for channel, window, slot, beats in pages:
+        tag = make_tag(0, window, slot, 0, 4 * window + slot)
+        channels[channel].request(0, tag, 0)
+        channels[channel].pages[-1].beats = beats
+        scheduler.owed[channel][0][window] += beats
+    scheduler.matching[1] = 0
+
+    open_seen = [[False, True]] + [[True, True] for _ in range(NUM_SLICES - 1)]
+    arriving = [[BEATS_PER_PAGE, left + BEATS_PER_PAGE]] + \
+        [[0, 0] for _ in range(NUM_SLICES - 1)]
+    avail_pipe = deque([back_end.avail(0) for back_end in channels]
+                       for _ in range(AVAIL_CYCLES))
+    grants = deque()
+    answers = deque()
+    beats = []
+    idle = 0
+    for cycle in range(cycles):
+        while answers and answers[0][0] <= cycle:
+            _, c, s, w, beat = answers.popleft()
+            scheduler.answered(c, s, w, beat)
+        while grants and grants[0][0] <= cycle:
+            _, c, s, w = grants.popleft()
+            channels[c].grant(cycle, s, w)
+        for c, back_end in enumerate(channels):
+            answer = back_end.answer(cycle)
+            if answer is None:
+                continue
+            s, w, page = answer
+            answers.append((cycle + stage["top_input"], c, s, w, page is not None))
+            if page is None:
+                idle += 1
+            else:
+                beats.append((cycle, c, w))
+        for c, s, w in scheduler.step(cycle, avail_pipe[0], open_seen, arriving):
+            grants.append((cycle + stage["grant"], c, s, w))
+        avail_pipe.popleft()
+        avail_pipe.append([back_end.avail(cycle) for back_end in channels])
+
+    ending = [cycle for cycle, c, w in beats if c == 1 and w == 1]
+    following = [cycle for cycle, c, w in beats if c == 2]
+    assert len(ending) == left and following, "pages not served"
+    assert not any(w == 0 for _, _, w in beats), "closed window granted"
+    return {"idle_cycles": following[0] - ending[-1] - 1, "idle_answers": idle}
 
 
 # ------------------------------------------------------------------------------
@@ -704,7 +1282,7 @@ def stagger_case(policy, cycles=600):
 # Main
 # ------------------------------------------------------------------------------
 
-def main():
+def print_current():
     for workload in ("sustained", "aligned", "random"):
         print(f"MODEL {workload}_window_cycles {window_cycles(workload):.1f}")
     print(f"MODEL channel_zero_window_cycles {window_cycles('channel_zero'):.1f}")
@@ -725,6 +1303,64 @@ def main():
         print(f"MODEL stagger {policy} slice0_idle_cycles {result['slice0_idle']}"
               f" channel5_idle_cycles {result['channel5_idle']}"
               f" drain_cycles {result['drain_cycles']}")
+
+
+def print_ahead(workloads, seed, stages, owed_by_window, page_latency, table):
+    label = " ".join(f"{name}={value}" for name, value in sorted(stages.items()))
+    if not owed_by_window:
+        label += " owed_per_pair"
+    if page_latency is not None:
+        label += f" page_latency={page_latency}"
+    label = f" [{label.strip()}]" if label.strip() else ""
+    for workload in workloads:
+        system = ahead_run(workload, seed, stages=stages,
+                           owed_by_window=owed_by_window,
+                           page_latency=page_latency)
+        rows = system.loop_table()
+        loop = sum(gap for *_, gap in rows)
+        print(f"MODEL ahead {workload}{label} window_cycles "
+              f"{system.window_period():.1f} loop_cycles {loop:.1f}"
+              f" idle_answers {system.idle_answers}"
+              f" most_pages_a_channel {system.most_pages}")
+        if table:
+            for name, text, cycle, gap in rows:
+                print(f"MODEL ahead {workload} loop {name:<14} {cycle:8.1f}"
+                      f" {gap:5.1f}  {text}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", choices=("current", "ahead", "both"),
+                        default="both")
+    parser.add_argument("--workload", action="append",
+                        choices=sorted(WORKLOADS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stage", action="append", default=[],
+                        metavar="NAME=CYCLES")
+    parser.add_argument("--page-latency", type=int)
+    parser.add_argument("--owed-per-pair", action="store_true")
+    parser.add_argument("--table", action="store_true")
+    args = parser.parse_args()
+
+    stages = {}
+    for item in args.stage:
+        name, _, value = item.partition("=")
+        if name not in AHEAD_STAGES or not value.isdigit():
+            parser.error(f"bad stage {item!r}, names: {', '.join(AHEAD_STAGES)}")
+        stages[name] = int(value)
+
+    if args.design in ("current", "both"):
+        print_current()
+    if args.design in ("ahead", "both"):
+        workloads = args.workload or ["sustained", "aligned", "random"]
+        print_ahead(workloads, args.seed, stages, not args.owed_per_pair,
+                    args.page_latency, args.table)
+        for owed_by_window in (True, False):
+            result = ending_page_case(owed_by_window)
+            counts = "window" if owed_by_window else "pair"
+            print(f"MODEL ahead ending_page owed_per_{counts}"
+                  f" idle_cycles {result['idle_cycles']}"
+                  f" idle_answers {result['idle_answers']}")
 
 
 if __name__ == "__main__":
