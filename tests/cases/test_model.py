@@ -213,3 +213,112 @@ def test_sustained_period():
 def test_aligned_period():
     period = fse.window_cycles("aligned")
     assert abs(period - 1550) <= 155
+
+
+# ------------------------------------------------------------------------------
+# Request ahead: slice windows
+# ------------------------------------------------------------------------------
+
+def test_command_for_ready_window_requests_ahead():
+    slice_model = fse.AheadSliceModel(3)
+    slice_model.push_command(fse.encode_command(0, 4, 0))
+    first = slice_model.start_head()
+    slice_model.push_command(fse.encode_command(8, 4, 0))
+    slice_model.push_command(fse.encode_command(16, 2, 1))
+
+    # Filling window: the next command for it waits, and so does the one behind
+    assert slice_model.start_head() == []
+    fill(slice_model, first, data=5)
+    assert slice_model.windows[0].state == fse.READY
+
+    # Ready window: requests leave at once, the data stays readable
+    ahead = slice_model.start_head()
+    assert len(ahead) == 4
+    assert slice_model.windows[0].state == fse.READY_NEXT
+    assert slice_model.read(2 << 8 | 9) == 14
+    assert not slice_model.beat(ahead[0] & 0xFFF)
+    assert slice_model.stale == 1
+    assert not slice_model.idle()
+
+    # Window 1 is free, so its command starts and fills at once
+    assert len(slice_model.start_head()) == 2
+    assert slice_model.windows[1].state == fse.FILLING
+
+    # The release starts the fill that was requested ahead
+    assert slice_model.release(0)
+    assert slice_model.windows[0].state == fse.FILLING
+    assert slice_model.read(0) == 0 and slice_model.read_errors == 1
+    fill(slice_model, ahead, data=100)
+    assert slice_model.windows[0].state == fse.READY
+    assert slice_model.read(3 << 8 | 1) == 101
+
+
+# ------------------------------------------------------------------------------
+# Request ahead: window periods
+# ------------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def ahead_sustained():
+    return fse.ahead_run("sustained")
+
+
+def test_ahead_sustained_period(ahead_sustained):
+    assert ahead_sustained.window_period() <= 1036
+    assert ahead_sustained.idle_answers == 0
+
+    # Event cycles of the loop from the last beat, as in the latency table
+    rows = {name: (cycle, gap) for name, _, cycle, gap in ahead_sustained.loop_table()}
+    assert [rows[name][0] for name in ("ready", "first_read", "last_data", "release",
+                                       "open", "grant", "flash_beat", "slice_beat")] \
+        == [4, 5, 1032, 1035, 1037, 1041, 1043, 1046]
+    assert sum(gap for _, gap in rows.values()) == 21
+
+
+def test_ahead_first_request_latency():
+    system = fse.AheadSystem("sustained")
+    for cycle in range(7):
+        system.step(cycle)
+    first = [(c, s) for cycle, c, s, _ in system.requests_sent if cycle == 7]
+    assert sorted(first) == [(s, s) for s in range(fse.NUM_SLICES)]
+
+
+def test_ahead_three_cycle_read():
+    system = fse.ahead_run("sustained", stages={"read": 3})
+    assert system.window_period() == 1034.0
+
+
+def test_ahead_back_end_holds_eight_pages(ahead_sustained):
+    assert ahead_sustained.most_pages == 8
+
+
+def test_ahead_aligned_period():
+    assert fse.ahead_run("aligned").window_period() <= 1550
+
+
+# ------------------------------------------------------------------------------
+# Request ahead: owed counts per window
+# ------------------------------------------------------------------------------
+
+def test_page_ahead_on_channel_of_ending_page():
+    by_window = fse.ending_page_case(owed_by_window=True)
+    by_pair = fse.ending_page_case(owed_by_window=False)
+    assert by_window == {"idle_cycles": 0, "idle_answers": 0}
+    assert by_pair["idle_cycles"] >= 2
+
+
+def test_owed_per_pair_costs_period(ahead_sustained):
+    by_pair = fse.ahead_run("sustained", owed_by_window=False)
+    assert by_pair.window_period() >= ahead_sustained.window_period() + 2
+
+
+# ------------------------------------------------------------------------------
+# Request ahead: back-end request slots
+# ------------------------------------------------------------------------------
+
+def test_six_request_slots_cost():
+    eight = fse.ahead_run("sustained", page_latency=256)
+    six = fse.ahead_run("sustained", page_latency=256,
+                        stages={"channel_slots": 6})
+    assert eight.window_period() <= 1036
+    assert six.most_pages == 6
+    assert six.window_period() >= eight.window_period() + 16
