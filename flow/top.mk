@@ -79,6 +79,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(PROJECT_ROOT)/flow/top/pd
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PROJECT_ROOT)/flow/top/place.tcl \
                           $(PROJECT_ROOT)/flow/top/xbar_region.tcl $(PROJECT_ROOT)/flow/top/scan.tcl \
+                          $(PROJECT_ROOT)/flow/top/fence.tcl \
                           $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
 	$(call top_stage,place,4_place)
 

@@ -25,6 +25,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # channel. They are fenced in the west band, next to in_data_q, so that each
 # slice gets only its own registered beat.
 source flow/top/xbar_region.tcl
+source flow/top/fence.tcl
 
 # The global placer counts every placement blockage as fixed area inside the
 # fence, wherever it lies. The keep-out alone made the fence 163% full
@@ -167,6 +168,11 @@ write_db $top_build/4_2_repair.odb
 # Repeaters that repair put over a slice are legalized from where they are,
 # up to 80 um. Moving them to the slice edges first piled them up there, and
 # the legalizer failed (DPL-0036).
+#
+# The legalizer keeps ungrouped cells out of the fence. Repeaters that
+# repair put inside it join it first: left ungrouped, 3,633 of the 4,518
+# were moved into the strip at the flash pins (run T11).
+join_fence
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose
@@ -185,6 +191,7 @@ set_false_path -to $slices
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+join_fence
 detailed_placement -max_displacement {200 100}
 check_placement -verbose
 

@@ -146,7 +146,14 @@ puts [format "crossbar fence: %d translator registers, %d namespace copy registe
 # A strip along the die edge is left for the port buffers and the hold
 # buffers of flash_rsp_data, which repair adds outside every group, and a
 # strip next to the slices for the rest of the top's west logic.
-set edge_strip  6.0
+#
+# Wire length leaves the crossbar free in x, since each bit has one net to
+# its pin and one to its slice, and since run T10 the placer has packed it
+# against the fence's west edge. With a 6 um strip its input registers, the
+# input wires and the hold buffers met within 20 um of the pins, and global
+# route overflowed there by 69,652 (run T11). At 24 um the crossbar stands
+# 25 to 45 um from the pins, and the strip takes the scheduler.
+set edge_strip  24.0
 set logic_strip 30.0
 
 set west_end [[$block getDieArea] xMax]
