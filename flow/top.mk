@@ -6,10 +6,11 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 TOP_BUILD    ?= $(PROJECT_ROOT)/build/top
 SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/slice/views
+SLICE_DB     ?= $(PROJECT_ROOT)/build/slice/final.odb
 TOP_THREADS  ?= 4
 
-# Latency from a slice's clk pin to its registers, in ps. Empty reads it
-# from the slice's slow Liberty view.
+# Latency from a slice's clk pin to its port registers, in ps. Empty reads
+# it from the measurement on the slice's database (top-slice-ports).
 SLICE_CLOCK_LATENCY ?=
 
 # Detailed routing starts only at or below this global-route overflow. The
@@ -44,8 +45,8 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-eco top-final top-gds \
-        top-views top-report top-image top-early ci-top top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-droute top-eco top-final \
+        top-gds top-views top-report top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,10 +88,25 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PROJECT_ROOT)/flow/top/place.
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Clock latency of the slice's port registers, one session a corner, read
+# from the routed slice and its extracted parasitics
+SLICE_CORNER_NAME = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+SLICE_PORTS       := $(foreach corner,SS FF TT,$(TOP_BUILD)/slice_ports_$(corner).txt)
+
+top-slice-ports: $(SLICE_PORTS)
+
+$(TOP_BUILD)/slice_ports_%.txt: $(SLICE_DB) $(PROJECT_ROOT)/flow/top/slice_ports.tcl $(PROJECT_ROOT)/flow/common/views.tcl
+	mkdir -p $(TOP_BUILD)
+	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_DB=$(SLICE_DB) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  SLICE_CORNER=$(call SLICE_CORNER_NAME,$*) SLICE_BUILD=$(TOP_BUILD)/slice_ports FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/top/slice_ports.tcl \
+	  > $(TOP_BUILD)/slice_ports_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/slice_ports_$*.log; exit 1; }
+
 top-cts: $(TOP_BUILD)/5_cts.odb
 
-$(TOP_BUILD)/5_1_tree.odb: $(TOP_BUILD)/4_place.odb $(PROJECT_ROOT)/flow/top/cts.tcl \
-                           $(PROJECT_ROOT)/flow/top/clock_report.tcl $(SLICE_VIEWS)/fse_slice_SS.lib
+$(TOP_BUILD)/5_1_tree.odb: $(TOP_BUILD)/4_place.odb $(PROJECT_ROOT)/flow/top/cts.tcl $(PROJECT_ROOT)/flow/top/fence.tcl \
+                           $(PROJECT_ROOT)/flow/top/clock_report.tcl $(SLICE_VIEWS)/fse_slice_SS.lib \
+                           $(TOP_BUILD)/slice_ports_SS.txt
 	$(call top_stage,cts,5_1_tree)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_1_tree.odb $(PROJECT_ROOT)/flow/top/cts_repair.tcl $(PROJECT_ROOT)/flow/top/fence.tcl \
@@ -174,7 +190,7 @@ TOP_STAGE   ?= 4_place
 top-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_STAGE)_$(mode)_$(corner).rpt))
 
 $(TOP_BUILD)/reports/$(TOP_STAGE)_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT_ROOT)/flow/top/report_modes.tcl \
-                                         $(PROJECT_ROOT)/flow/top/clock_report.tcl \
+                                         $(PROJECT_ROOT)/flow/top/clock_report.tcl $(SLICE_PORTS) \
                                          $(wildcard $(PROJECT_ROOT)/flow/sdc/fse_top_*.sdc)
 	mkdir -p $(dir $@)
 	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) \
@@ -220,4 +236,4 @@ ci-top: $(TOP_BUILD)/synth/fse_top.v
 
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log \
-	  $(TOP_BUILD)/final.* $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.png $(TOP_BUILD)/klayout.lyt
+	  $(TOP_BUILD)/final.* $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.png $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/slice_ports*

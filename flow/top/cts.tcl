@@ -7,6 +7,7 @@ set top_build $::env(TOP_BUILD)
 read_db $top_build/4_place.odb
 source flow/top/load.tcl
 source flow/top/clock_report.tcl
+source flow/top/fence.tcl
 source $platform_dir/setRC.tcl
 read_sdc flow/sdc/fse_top_func.sdc
 
@@ -166,9 +167,14 @@ foreach iterm [$clock_net getITerms] {
 # Trunk
 # ----------------------------------------------------------------------------
 
-set trunk_cell BUFx12f_ASAP7_75t_L
+# Every register is padded to the slices' path, so the buffers of that path
+# set the insertion of the whole top. The trunk, spines and taps use the
+# kit's fastest buffers: in SLVT the slices' pins are reached at 335 ps, in
+# LVT at 390 ps (runs T14, T13). Runs are cut at 100 um, the length at which
+# repair_clock_nets below splits a clock net.
+set trunk_cell BUFx12f_ASAP7_75t_SL
 set pad_cell   BUFx2_ASAP7_75t_L
-set max_span   [ord::microns_to_dbu 110.0]
+set max_span   [ord::microns_to_dbu 100.0]
 
 proc place_at {inst x y} {
   set master [$inst getMaster]
@@ -216,9 +222,30 @@ dict for {index iterm} $slice_pins {
 # both corners. A first trunk that ran repeaters from the middle outwards
 # and padded the near taps was 34 ps apart at FF when balanced at SS,
 # because wire delay does not scale with the corner and pads do.
-set center_x  [expr {([lindex $columns 0 0] + [lindex $columns end 1]) / 2}]
+#
+# In run T11 the path to a slice had 12 buffers (425 ps to the pin). The
+# spines split stretches rather than taps, which left hops of 31 um, and
+# the slices' spine began behind the center buffer, 56 um east of its
+# root. A node now stands midway between the taps it feeds, a node whose
+# taps lie within leaf_span is a leaf, and the trunk ends at the slices'
+# root, which it feeds directly. The bands' spine hangs from the center
+# buffer there (9 buffers, 390 ps in run T13).
 set root_x    [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu 3.0]}]
-set leaf_span [ord::microns_to_dbu 70.0]
+set leaf_span [ord::microns_to_dbu 170.0]
+
+proc spine_taps {spine} {
+  global taps
+  set xs {}
+  dict for {tap x} $taps {
+    if {[string match clk_tap_slice_* $tap] == ($spine eq "slices")} {
+      lappend xs $x
+    }
+  }
+  return $xs
+}
+
+set slice_xs [spine_taps slices]
+set center_x [expr {([tcl::mathfunc::min {*}$slice_xs] + [tcl::mathfunc::max {*}$slice_xs]) / 2}]
 
 proc run_points {from to} {
   global max_span
@@ -235,15 +262,20 @@ set step 0
 foreach x [run_points $root_x $center_x] {
   set net [add_clock_buffer clk_trunk_feed_[incr step] $trunk_cell $net $x $middle_y]
 }
-set center_net [add_clock_buffer clk_trunk_center $trunk_cell $net $center_x $middle_y]
+set trunk_end  $net
+set center_net [add_clock_buffer clk_trunk_center $trunk_cell $trunk_end $center_x $middle_y]
+
+proc taps_middle {xs} {
+  return [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+}
 
 # Leaves are {x1 x2 net}. A node's name records its path from the root,
 # 0 for the west half and 1 for the east.
 proc spine_node {name input x1 x2 level xs} {
-  global trunk_cell middle_y leaves spine_depth
-  set x [expr {($x1 + $x2) / 2}]
+  global trunk_cell middle_y leaves leaf_span
+  set x [taps_middle $xs]
   set net [add_clock_buffer $name $trunk_cell $input $x $middle_y]
-  if {$level == $spine_depth} {
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $leaf_span} {
     lappend leaves [list $x1 $x2 $net]
     return
   }
@@ -256,7 +288,7 @@ proc spine_node {name input x1 x2 level xs} {
       }
     }
     if {[llength $inside] == 0} continue
-    set child_x [expr {($from + $to) / 2}]
+    set child_x [taps_middle $inside]
     set child_net $net
     set step 0
     foreach point [run_points $x $child_x] {
@@ -266,20 +298,14 @@ proc spine_node {name input x1 x2 level xs} {
   }
 }
 
-foreach spine {slices bands} {
-  set xs {}
-  dict for {tap x} $taps {
-    if {[string match clk_tap_slice_* $tap] == ($spine eq "slices")} {
-      lappend xs $x
-    }
-  }
+foreach spine {slices bands} input [list $trunk_end $center_net] {
+  set xs [spine_taps $spine]
   set x1 [tcl::mathfunc::min {*}$xs]
   set x2 [tcl::mathfunc::max {*}$xs]
-  set spine_depth [expr {max(0, int(ceil(log(max(1.0, double($x2 - $x1) / $leaf_span)) / log(2))))}]
   set leaves {}
-  spine_node clk_trunk_$spine $center_net $x1 $x2 0 $xs
+  spine_node clk_trunk_$spine $input $x1 $x2 0 $xs
   set spine_leaves($spine) $leaves
-  puts [format "spine %-6s %d levels over %.1f to %.1f um" $spine $spine_depth \
+  puts [format "spine %-6s %d leaves over %.1f to %.1f um" $spine [llength $leaves] \
     [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
 }
 
@@ -357,7 +383,12 @@ clock_tree_synthesis \
 # wires get repeaters.
 repair_clock_nets -max_wire_length 100
 
+# The legalizer keeps ungrouped cells out of the fence. It moved the band
+# trees' buffers there to the fence's edges, up to 65 um from their
+# registers, which then saw up to 98 ps of clock slew at SS (run T11). The
+# buffers join the fence where the tree builder put them.
 global_connect
+join_fence
 detailed_placement -max_displacement {200 100}
 
 # ----------------------------------------------------------------------------
@@ -464,6 +495,7 @@ dict for {leaf mean} $leaf_times {
 }
 puts [format "leaf balance: %d leaves, %d pads" [dict size $leaf_times] $leaf_pads]
 global_connect
+join_fence
 detailed_placement -max_displacement {200 100}
 
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -500,6 +532,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {[dict size $added] == 0} break
 
   global_connect
+  join_fence
   detailed_placement -max_displacement {200 100}
   estimate_parasitics -placement
   set after [tap_arrivals]

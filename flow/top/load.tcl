@@ -53,9 +53,11 @@ foreach corner $top_corners {
 # Slice clock latency
 # ----------------------------------------------------------------------------
 
-# The latency from a slice's clk pin to its registers, in ps, which the
-# top's own registers must match. It is the mean of the view's shortest and
-# longest clock tree path. SLICE_CLOCK_LATENCY overrides it at every corner.
+# The latency from a slice's clk pin to its port registers, in ps, which
+# the top's own registers must match. slice_ports.tcl measures it on the
+# slice's database, one file a corner. The view's tree mean is no
+# substitute: on S8 it is 337.2 ps at SS, and the port registers sit at
+# 352.8. SLICE_CLOCK_LATENCY overrides it at every corner.
 #
 # A view written with an ideal clock reports the tree but leaves it out of
 # its clock-to-output arcs, so its shortest arc is faster than the tree.
@@ -90,5 +92,16 @@ proc slice_clock_latency {corner} {
   if {$fastest < $tree(min)} {
     error [format "%s: clock-to-output from %.1f ps, below the shortest tree path of %.1f ps. The view was written with an ideal clock; give SLICE_CLOCK_LATENCY." $path $fastest $tree(min)]
   }
-  return [expr {($tree(min) + $tree(max)) / 2.0}]
+
+  set measured $::top_build/slice_ports_$corner.txt
+  if {![file exists $measured]} {
+    error "$measured is missing: run flow/top/slice_ports.tcl for $corner (make top-slice-ports)"
+  }
+  set handle [open $measured]
+  set latency [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $latency] || $latency < $tree(min) || $latency > $tree(max)} {
+    error "$measured: port register latency '$latency' lies outside the view's tree ($tree(min) to $tree(max) ps)"
+  }
+  return $latency
 }
