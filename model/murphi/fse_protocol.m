@@ -2,20 +2,25 @@
 -- fse_protocol.m  Window, grant, credit and flush protocol
 -- =============================================================================
 
--- The order run takes one slice, two beats a page and two back-end slots, and
--- model.mk writes it from this file by changing the three lines marked order.
+-- model.mk writes the order run and the fault runs from this file by changing
+-- the lines marked order and fault.
 const
-  NUM_SLICES   : 2;   -- order
-  NUM_WINDOWS  : 2;
-  NUM_PAGES    : 2;
-  NUM_BEATS    : 1;   -- order
-  NUM_IDS      : 2;
-  QUEUE_DEPTH  : 1;
-  BE_SLOTS     : 1;   -- order
-  MAX_GRANTS   : 1;
-  DOWN_DEPTH   : 6;
-  UP_DEPTH     : 8;
-  MAX_OWED     : BE_SLOTS * NUM_BEATS;
+  NUM_SLICES    : 2;       -- order
+  NUM_WINDOWS   : 2;
+  NUM_PAGES     : 2;
+  NUM_BEATS     : 1;       -- order
+  BE_SLOTS      : 4;
+  MAX_GRANTS    : 1;
+  RELEASE_DEPTH : NUM_WINDOWS;
+  DOWN_DEPTH    : MAX_GRANTS + 2;
+  UP_DEPTH      : MAX_GRANTS + 4;
+  WINDOW_BEATS  : NUM_PAGES * NUM_BEATS;
+
+  -- Faults of the amendment's review: 0 none, 1, 3 or 4 for rows A1, A3, A4.
+  -- WRONG_WINDOW lets the back end answer one grant with a beat of the other
+  -- window of the granted slice, which the top must drop.
+  FAULT         : 0;       -- fault
+  WRONG_WINDOW  : false;   -- fault
 
 -- Channel c is the home channel of slice c, so both have one range
 type
@@ -26,32 +31,24 @@ type
   PageCount   : 1..NUM_PAGES;
   BeatId      : 0..NUM_BEATS-1;
   BeatCount   : 0..NUM_BEATS;
-  RequestId   : 0..NUM_IDS-1;
-  Epoch       : 0..1;
-  SlotId      : 0..BE_SLOTS-1;
+  WindowBeats : 0..WINDOW_BEATS;
   CreditCount : 0..BE_SLOTS;
   GrantCount  : 0..MAX_GRANTS;
-  OwedCount   : 0..MAX_OWED;
 
-  WindowState : enum { FREE, FILLING, READY };
-  MessageKind : enum { REQ, GRANT, FLUSH_ON, FLUSH_OFF,
+  WindowState : enum { FREE, FILLING, READY, READY_NEXT };
+  MessageKind : enum { GRANT, FLUSH_ON, FLUSH_OFF,
                        BEAT, IDLE, CREDIT, DONE_ON, DONE_OFF };
 
-  Tag : record
+  -- A page's credit travels with its last beat, and the credits after a
+  -- flush travel as one message. live is a ghost bit, cleared by rst_n.
+  Message : record
+    kind   : MessageKind;
     slice  : SliceId;
     window : WindowId;
-    slot   : PageId;
-    epoch  : Epoch;
-    id     : RequestId;
-  end;
-
-  -- live is a ghost bit, cleared when the request's window is released or reset
-  Message : record
-    kind        : MessageKind;
-    tag         : Tag;
-    grant_slice : SliceId;
-    beat        : BeatId;
-    live        : boolean;
+    page   : PageId;
+    beat   : BeatId;
+    credit : boolean;
+    live   : boolean;
   end;
 
   DownWire : record
@@ -64,19 +61,30 @@ type
     items : array [0..UP_DEPTH-1] of Message;
   end;
 
+  ReleasePipe : record
+    count : 0..RELEASE_DEPTH;
+    items : array [0..RELEASE_DEPTH-1] of WindowId;
+  end;
+
+  -- Slots are kept by slice, window and page, an order of the back end's
+  -- slots that loses nothing, since credits still bound their number. A page
+  -- that is held may still be on its way from the die, so a grant for it can
+  -- always be answered idle.
   BackEndPage : record
     valid : boolean;
-    tag   : Tag;
-    ready : boolean;
     sent  : BeatCount;
     live  : boolean;
   end;
 
   BackEnd : record
     flush_seen   : boolean;
-    done         : boolean;
-    credits_owed : CreditCount;
-    pages        : array [SlotId] of BackEndPage;
+    credits_due  : boolean;
+    pages        : array [SliceId] of array [WindowId] of array [PageId] of BackEndPage;
+  end;
+
+  Grant : record
+    slice  : SliceId;
+    window : WindowId;
   end;
 
   TopChannel : record
@@ -84,45 +92,36 @@ type
     done_seen   : boolean;
     credits     : CreditCount;
     grant_count : GrantCount;
-    grants      : array [0..MAX_GRANTS-1] of SliceId;
-    owed        : array [SliceId] of OwedCount;
+    grants      : array [0..MAX_GRANTS-1] of Grant;
+    owed        : array [SliceId] of array [WindowId] of WindowBeats;
   end;
 
-  Identity : record
-    epoch : Epoch;
-    id    : RequestId;
+  -- loaded: a command's page count is held and not all its beats have arrived
+  TopWindow : record
+    open      : boolean;
+    loaded    : boolean;
+    remaining : WindowBeats;
   end;
 
-  Command : record
-    window : WindowId;
-    count  : PageCount;
-  end;
-
+  -- In READY_NEXT, count and beats belong to the command requested ahead
   SliceWindow : record
-    state     : WindowState;
-    count     : PageCount;
-    requested : array [PageId] of boolean;
-    ident     : array [PageId] of Identity;
-    beats     : array [PageId] of BeatCount;
-  end;
-
-  Slice : record
-    queue_count : 0..QUEUE_DEPTH;
-    queue       : array [0..QUEUE_DEPTH-1] of Command;
-    next_id     : RequestId;
-    epoch       : Epoch;
-    windows     : array [WindowId] of SliceWindow;
+    state : WindowState;
+    count : PageCount;
+    beats : array [PageId] of BeatCount;
   end;
 
 var
-  slices   : array [SliceId] of Slice;
-  top      : array [ChannelId] of TopChannel;
-  back_end : array [ChannelId] of BackEnd;
-  down     : array [ChannelId] of DownWire;
-  up       : array [ChannelId] of UpWire;
+  windows    : array [SliceId] of array [WindowId] of SliceWindow;
+  releases   : array [SliceId] of ReleasePipe;
+  top_window : array [SliceId] of array [WindowId] of TopWindow;
+  top        : array [ChannelId] of TopChannel;
+  back_end   : array [ChannelId] of BackEnd;
+  down       : array [ChannelId] of DownWire;
+  up         : array [ChannelId] of UpWire;
+  broken     : boolean;
 
 -- -----------------------------------------------------------------------------
--- Wires
+-- Wires and pipes
 -- -----------------------------------------------------------------------------
 
 procedure send_down(c : ChannelId; m : Message);
@@ -175,125 +174,113 @@ begin
   send_up(c, m);
 end;
 
--- -----------------------------------------------------------------------------
--- Ghost marking
--- -----------------------------------------------------------------------------
-
-function same_owner(t : Tag; s : SliceId; w : WindowId; whole : boolean) : boolean;
+procedure push_release(s : SliceId; w : WindowId);
 begin
-  return t.slice = s & (whole | t.window = w);
+  if releases[s].count = RELEASE_DEPTH then error "release pipe overflow" endif;
+  releases[s].items[releases[s].count] := w;
+  releases[s].count := releases[s].count + 1;
 end;
 
-procedure kill_requests(s : SliceId; w : WindowId; whole : boolean);
+procedure pop_release(s : SliceId);
+begin
+  for i : 0..RELEASE_DEPTH-2 do
+    if i + 1 < releases[s].count then
+      releases[s].items[i] := releases[s].items[i+1];
+    endif;
+  endfor;
+  undefine releases[s].items[RELEASE_DEPTH-1];
+  releases[s].count := releases[s].count - 1;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Page mapping
+-- -----------------------------------------------------------------------------
+
+-- Page 1 goes to the other channel, or to the home channel when there is one
+function page_channel(s : SliceId; p : PageId) : ChannelId;
+begin
+  if p > 0 then
+    for c : ChannelId do
+      if c != s then return c endif;
+    endfor;
+  endif;
+  return s;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Ghost accounts
+-- -----------------------------------------------------------------------------
+
+function owes_pages(s : SliceId; w : WindowId) : boolean;
+begin
+  return windows[s][w].state = FILLING
+         | windows[s][w].state = READY_NEXT;
+end;
+
+-- Beats of page (s, w, p) in the back end or on the wire to the top on
+-- channel c
+function beats_on_channel(c : ChannelId; s : SliceId; w : WindowId; p : PageId) : 0..WINDOW_BEATS * 4;
+var n : 0..WINDOW_BEATS * 4;
+begin
+  n := 0;
+  if back_end[c].pages[s][w][p].valid & back_end[c].pages[s][w][p].live then
+    n := n + NUM_BEATS - back_end[c].pages[s][w][p].sent;
+  endif;
+  for i : 0..UP_DEPTH-1 do
+    if i < up[c].count then
+      if up[c].items[i].kind = BEAT & up[c].items[i].live
+         & up[c].items[i].slice = s & up[c].items[i].window = w
+         & up[c].items[i].page = p then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+procedure kill_all();
 begin
   for c : ChannelId do
-    for i : 0..DOWN_DEPTH-1 do
-      if i < down[c].count & down[c].items[i].kind = REQ then
-        if same_owner(down[c].items[i].tag, s, w, whole) then
-          down[c].items[i].live := false;
-        endif;
-      endif;
-    endfor;
     for i : 0..UP_DEPTH-1 do
       if i < up[c].count & up[c].items[i].kind = BEAT then
-        if same_owner(up[c].items[i].tag, s, w, whole) then
-          up[c].items[i].live := false;
-        endif;
+        up[c].items[i].live := false;
       endif;
     endfor;
-    for k : SlotId do
-      if back_end[c].pages[k].valid then
-        if same_owner(back_end[c].pages[k].tag, s, w, whole) then
-          back_end[c].pages[k].live := false;
-        endif;
+    for s : SliceId do for w : WindowId do for p : PageId do
+      if back_end[c].pages[s][w][p].valid then
+        back_end[c].pages[s][w][p].live := false;
       endif;
-    endfor;
+    endfor endfor endfor;
   endfor;
-end;
-
--- -----------------------------------------------------------------------------
--- Slice
--- -----------------------------------------------------------------------------
-
-procedure free_window(s : SliceId; w : WindowId);
-begin
-  undefine slices[s].windows[w];
-  slices[s].windows[w].state := FREE;
-end;
-
-function requests_left(s : SliceId) : boolean;
-begin
-  for w : WindowId do
-    if slices[s].windows[w].state = FILLING then
-      for p : PageId do
-        if p < slices[s].windows[w].count & !slices[s].windows[w].requested[p] then
-          return true;
-        endif;
-      endfor;
-    endif;
-  endfor;
-  return false;
-end;
-
-procedure slice_beat(m : Message);
-var s : SliceId; w : WindowId; p : PageId; complete : boolean;
-begin
-  s := m.tag.slice;
-  w := m.tag.window;
-  p := m.tag.slot;
-  if slices[s].windows[w].state != FILLING then
-    error "beat for a window that is not filling";
-  endif;
-  if p >= slices[s].windows[w].count then
-    error "beat for a slot beyond the count";
-  endif;
-  if slices[s].windows[w].ident[p].epoch != m.tag.epoch
-     | slices[s].windows[w].ident[p].id != m.tag.id then
-    error "beat with a stale epoch or request ID";
-  endif;
-  if slices[s].windows[w].beats[p] = NUM_BEATS then
-    error "beat beyond the end of the page";
-  endif;
-
-  -- Ownership and data: only the slot's own, current request writes it
-  if !m.live then error "stale page written" endif;
-
-  -- Order: beats of a page arrive in order
-  if m.beat != slices[s].windows[w].beats[p] then error "beat out of order" endif;
-
-  slices[s].windows[w].beats[p] := slices[s].windows[w].beats[p] + 1;
-
-  complete := true;
-  for q : PageId do
-    if q < slices[s].windows[w].count & slices[s].windows[w].beats[q] != NUM_BEATS then
-      complete := false;
-    endif;
-  endfor;
-  if complete then
-    slices[s].windows[w].state := READY;
-    undefine slices[s].windows[w].ident;
-    undefine slices[s].windows[w].requested;
-  endif;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Reset
 -- -----------------------------------------------------------------------------
 
+procedure free_window(s : SliceId; w : WindowId);
+begin
+  undefine windows[s][w];
+  windows[s][w].state := FREE;
+end;
+
+-- The back end and the wires to it keep their contents, and the flush clears
+-- them. done_seen follows the wire and is not a register of the top.
 procedure reset_clk_side();
 begin
+  kill_all();
+  broken := false;
   for s : SliceId do
-    kill_requests(s, 0, true);
-    undefine slices[s].queue;
-    slices[s].queue_count := 0;
-    slices[s].next_id := 0;
-    slices[s].epoch := 0;
     for w : WindowId do
       free_window(s, w);
+      undefine top_window[s][w];
+      top_window[s][w].open := true;
+      top_window[s][w].loaded := false;
     endfor;
+    undefine releases[s].items;
+    releases[s].count := 0;
   endfor;
 
-  -- done_seen follows the wire and is not a register of the top
   for c : ChannelId do
     if !top[c].flush then
       top[c].flush := true;
@@ -302,9 +289,9 @@ begin
     top[c].credits := 0;
     top[c].grant_count := 0;
     undefine top[c].grants;
-    for s : SliceId do
-      top[c].owed[s] := 0;
-    endfor;
+    for s : SliceId do for w : WindowId do
+      top[c].owed[s][w] := 0;
+    endfor endfor;
   endfor;
 end;
 
@@ -316,12 +303,11 @@ begin
     undefine up[c].items;
     up[c].count := 0;
     back_end[c].flush_seen := false;
-    back_end[c].done := false;
-    back_end[c].credits_owed := 0;
-    for k : SlotId do
-      undefine back_end[c].pages[k];
-      back_end[c].pages[k].valid := false;
-    endfor;
+    back_end[c].credits_due := false;
+    for s : SliceId do for w : WindowId do for p : PageId do
+      undefine back_end[c].pages[s][w][p];
+      back_end[c].pages[s][w][p].valid := false;
+    endfor endfor endfor;
     top[c].flush := false;
     top[c].done_seen := false;
   endfor;
@@ -339,7 +325,8 @@ end;
 -- Core
 -- -----------------------------------------------------------------------------
 
-function enabled() : boolean;
+-- core_cmd_ready stays low until every channel has been flushed
+function commands_enabled() : boolean;
 begin
   for c : ChannelId do
     if top[c].flush then return false endif;
@@ -347,156 +334,277 @@ begin
   return true;
 end;
 
--- Every command has both pages and starts on the slice's home channel, so the
--- two slices meet on both channels in opposite order.
-ruleset s : SliceId; w : WindowId do
-  rule "core command"
-    enabled() & slices[s].queue_count < QUEUE_DEPTH
-  ==>
-  begin
-    slices[s].queue[slices[s].queue_count].window := w;
-    slices[s].queue[slices[s].queue_count].count := NUM_PAGES;
-    slices[s].queue_count := slices[s].queue_count + 1;
-  end;
-endruleset;
+function can_release(s : SliceId; w : WindowId) : boolean;
+begin
+  return windows[s][w].state = READY
+         | windows[s][w].state = READY_NEXT;
+end;
 
+-- A release of a window with its next command requested starts that fill
 ruleset s : SliceId; w : WindowId do
   rule "core release"
-    slices[s].windows[w].state = READY
+    can_release(s, w)
   ==>
   begin
-    kill_requests(s, w, false);
-    free_window(s, w);
+    if windows[s][w].state = READY then
+      free_window(s, w);
+    else
+      windows[s][w].state := FILLING;
+    endif;
+    push_release(s, w);
   end;
 endruleset;
 
 -- -----------------------------------------------------------------------------
--- Slice command start and page requests
+-- Back-end slots
 -- -----------------------------------------------------------------------------
 
+function occupied(c : ChannelId) : 0..NUM_SLICES * NUM_WINDOWS * NUM_PAGES;
+var n : 0..NUM_SLICES * NUM_WINDOWS * NUM_PAGES;
+begin
+  n := 0;
+  for s : SliceId do for w : WindowId do for p : PageId do
+    if back_end[c].pages[s][w][p].valid then n := n + 1 endif;
+  endfor endfor endfor;
+  return n;
+end;
+
+-- A request reaches the back end ahead of every grant and flush that the top
+-- sends after it, so the model puts it in its slot when the translator sends it
+procedure back_end_request(c : ChannelId; s : SliceId; w : WindowId; p : PageId);
+begin
+  if back_end[c].flush_seen then error "request during flush" endif;
+  if back_end[c].pages[s][w][p].valid then error "two commands owe one page slot" endif;
+  if occupied(c) = BE_SLOTS then error "request without a free slot" endif;
+  back_end[c].pages[s][w][p].valid := true;
+  back_end[c].pages[s][w][p].sent := 0;
+  back_end[c].pages[s][w][p].live := true;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Command start and page requests
+-- -----------------------------------------------------------------------------
+
+-- Pages a command sends on channel c
+function pages_on_channel(s : SliceId; n : PageCount; c : ChannelId) : 0..NUM_PAGES;
+var k : 0..NUM_PAGES;
+begin
+  k := 0;
+  for p : PageId do
+    if p < n & page_channel(s, p) = c then k := k + 1 endif;
+  endfor;
+  return k;
+end;
+
+-- The core offers a command only when it can start, which stands for the
+-- command queue. A command starts when its window has no page owed and sends
+-- its page requests through the translator at once, so it waits for a credit
+-- on the channel of every page.
+function can_start(s : SliceId; w : WindowId; n : PageCount) : boolean;
+begin
+  if !commands_enabled() then return false endif;
+  if windows[s][w].state != FREE & windows[s][w].state != READY then
+    return false;
+  endif;
+  for c : ChannelId do
+    if pages_on_channel(s, n, c) > 0 then
+      if top[c].credits < pages_on_channel(s, n, c) then return false endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- The top takes the count of beats to arrive from the page count carried by
+-- the first page
+ruleset s : SliceId; w : WindowId; n : PageCount do
+  rule "core command"
+    can_start(s, w, n)
+  ==>
+  var c : ChannelId;
+  begin
+    if windows[s][w].state = FREE then
+      windows[s][w].state := FILLING;
+    else
+      windows[s][w].state := READY_NEXT;
+    endif;
+    windows[s][w].count := n;
+
+    if top_window[s][w].loaded then
+      error "command loaded while the window's last command is owed";
+    endif;
+    top_window[s][w].loaded := true;
+    top_window[s][w].remaining := n * NUM_BEATS;
+
+    for p : PageId do
+      windows[s][w].beats[p] := 0;
+      if p < n then
+        c := page_channel(s, p);
+        back_end_request(c, s, w, p);
+        top[c].credits := top[c].credits - 1;
+        if top[c].owed[s][w] + NUM_BEATS > WINDOW_BEATS then error "owed count overflow" endif;
+        top[c].owed[s][w] := top[c].owed[s][w] + NUM_BEATS;
+      endif;
+    endfor;
+  end;
+endruleset;
+
+-- -----------------------------------------------------------------------------
+-- Slice beat input
+-- -----------------------------------------------------------------------------
+
+-- The beat bus from the top's input register to the slice is a fixed delay
+-- behind every check, so the model writes the beat on arrival at the top
+procedure slice_beat(s : SliceId; m : Message);
+var w : WindowId; p : PageId; complete : boolean;
+begin
+  w := m.window;
+  p := m.page;
+  if windows[s][w].state != FILLING then
+    error "beat for a window that is not filling";
+  endif;
+  if p >= windows[s][w].count then
+    error "beat for a page beyond the count";
+  endif;
+  if !m.live then error "stale page written" endif;
+  if windows[s][w].beats[p] = NUM_BEATS then
+    error "beat beyond the end of the page";
+  endif;
+  if !broken & m.beat != windows[s][w].beats[p] then error "beat out of order" endif;
+
+  windows[s][w].beats[p] := windows[s][w].beats[p] + 1;
+
+  complete := true;
+  for q : PageId do
+    if q < windows[s][w].count & windows[s][w].beats[q] != NUM_BEATS then
+      complete := false;
+    endif;
+  endfor;
+  if complete then
+    undefine windows[s][w];
+    windows[s][w].state := READY;
+  endif;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Top release and window-open state
+-- -----------------------------------------------------------------------------
+
+function can_take_release(s : SliceId) : boolean;
+begin
+  return releases[s].count > 0;
+end;
+
 ruleset s : SliceId do
-  rule "slice start"
-    slices[s].queue_count > 0
-    & slices[s].windows[slices[s].queue[0].window].state = FREE
-    & !requests_left(s)
+  rule "top takes release"
+    can_take_release(s)
   ==>
   var w : WindowId;
   begin
-    w := slices[s].queue[0].window;
-    slices[s].windows[w].state := FILLING;
-    slices[s].windows[w].count := slices[s].queue[0].count;
-    for p : PageId do
-      slices[s].windows[w].beats[p] := 0;
-      if p < slices[s].windows[w].count then
-        slices[s].windows[w].requested[p] := false;
-        slices[s].windows[w].ident[p].epoch := slices[s].epoch;
-        slices[s].windows[w].ident[p].id := slices[s].next_id;
-        if slices[s].next_id = NUM_IDS-1 then
-          slices[s].next_id := 0;
-          slices[s].epoch := 1 - slices[s].epoch;
-        else
-          slices[s].next_id := slices[s].next_id + 1;
-        endif;
-      endif;
-    endfor;
-
-    for i : 0..QUEUE_DEPTH-1 do
-      if i = QUEUE_DEPTH-1 then
-        undefine slices[s].queue[i];
-      else
-        slices[s].queue[i] := slices[s].queue[i+1];
-      endif;
-    endfor;
-    slices[s].queue_count := slices[s].queue_count - 1;
+    w := releases[s].items[0];
+    pop_release(s);
+    if top_window[s][w].open then error "release of a window that is open" endif;
+    top_window[s][w].open := true;
   end;
 endruleset;
 
-function next_request(s : SliceId; w : WindowId) : PageId;
+procedure close_window(s : SliceId; w : WindowId);
 begin
-  for p : PageId do
-    if p < slices[s].windows[w].count & !slices[s].windows[w].requested[p] then
-      return p;
-    endif;
-  endfor;
-  error "no page left to request";
+  undefine top_window[s][w];
+  top_window[s][w].open := false;
+  top_window[s][w].loaded := false;
 end;
-
--- Page 1 goes to the other channel, or to the home channel when there is one.
-function page_channel(s : SliceId; w : WindowId; p : PageId) : ChannelId;
-begin
-  if p > 0 then
-    for c : ChannelId do
-      if c != s then return c endif;
-    endfor;
-  endif;
-  return s;
-end;
-
-ruleset s : SliceId; w : WindowId do
-  rule "page request"
-    slices[s].windows[w].state = FILLING
-    & exists p : PageId do
-        p < slices[s].windows[w].count & !slices[s].windows[w].requested[p]
-        & forall q : PageId do
-            q >= p | slices[s].windows[w].requested[q]
-          endforall
-        & !top[page_channel(s, w, p)].flush
-        & top[page_channel(s, w, p)].credits > 0
-      endexists
-  ==>
-  var p : PageId; c : ChannelId; m : Message;
-  begin
-    p := next_request(s, w);
-    c := page_channel(s, w, p);
-    undefine m;
-    m.kind := REQ;
-    m.tag.slice := s;
-    m.tag.window := w;
-    m.tag.slot := p;
-    m.tag.epoch := slices[s].windows[w].ident[p].epoch;
-    m.tag.id := slices[s].windows[w].ident[p].id;
-    m.live := true;
-    send_down(c, m);
-    top[c].credits := top[c].credits - 1;
-    if top[c].owed[s] + NUM_BEATS > MAX_OWED then error "owed count overflow" endif;
-    top[c].owed[s] := top[c].owed[s] + NUM_BEATS;
-    slices[s].windows[w].requested[p] := true;
-  end;
-endruleset;
 
 -- -----------------------------------------------------------------------------
 -- Top return scheduler
 -- -----------------------------------------------------------------------------
 
-function pending(c : ChannelId; s : SliceId) : GrantCount;
+function pending(c : ChannelId; s : SliceId; w : WindowId) : GrantCount;
 var n : GrantCount;
 begin
   n := 0;
   for i : 0..MAX_GRANTS-1 do
     if i < top[c].grant_count then
-      if top[c].grants[i] = s then n := n + 1 endif;
+      if top[c].grants[i].slice = s & top[c].grants[i].window = w then n := n + 1 endif;
     endif;
   endfor;
   return n;
 end;
 
+function pair_owed(c : ChannelId; s : SliceId) : 0..WINDOW_BEATS * NUM_WINDOWS;
+var n : 0..WINDOW_BEATS * NUM_WINDOWS;
+begin
+  n := 0;
+  for w : WindowId do
+    n := n + top[c].owed[s][w];
+  endfor;
+  return n;
+end;
+
+function pair_pending(c : ChannelId; s : SliceId) : GrantCount;
+var n : GrantCount;
+begin
+  n := 0;
+  for w : WindowId do
+    n := n + pending(c, s, w);
+  endfor;
+  return n;
+end;
+
 -- Grants ignore flash_rsp_avail. That covers any lag of avail behind the back
--- end and keeps idle answers reachable.
-ruleset c : ChannelId; s : SliceId do
+-- end and keeps idle answers reachable. Fault A1 keeps one owed count per
+-- channel and slice and names an open window that awaits beats, so a page
+-- requested ahead keeps the pair eligible after the open window's page on the
+-- channel has ended.
+function can_grant(c : ChannelId; s : SliceId; w : WindowId) : boolean;
+begin
+  if top[c].flush | top[c].grant_count = MAX_GRANTS | !top_window[s][w].open then
+    return false;
+  endif;
+  if FAULT = 1 then
+    return top_window[s][w].loaded & pair_owed(c, s) > pair_pending(c, s);
+  endif;
+  return top[c].owed[s][w] > pending(c, s, w);
+end;
+
+function owed_on_channel(c : ChannelId; s : SliceId; w : WindowId) : 0..WINDOW_BEATS * 4 * NUM_PAGES;
+var n : 0..WINDOW_BEATS * 4 * NUM_PAGES;
+begin
+  n := 0;
+  for p : PageId do
+    if page_channel(s, p) = c then
+      n := n + beats_on_channel(c, s, w, p);
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Fault A3 counts the window down on grants instead of arrivals
+ruleset c : ChannelId; s : SliceId; w : WindowId do
   rule "grant"
-    !top[c].flush
-    & top[c].grant_count < MAX_GRANTS
-    & top[c].owed[s] > pending(c, s)
+    can_grant(c, s, w)
   ==>
   var m : Message;
   begin
+    if !broken & owed_on_channel(c, s, w) <= pending(c, s, w) then
+      error "grant for a window that owes no beat on the channel";
+    endif;
     undefine m;
     m.kind := GRANT;
-    m.grant_slice := s;
+    m.slice := s;
+    m.window := w;
     m.live := false;
     send_down(c, m);
-    top[c].grants[top[c].grant_count] := s;
+    top[c].grants[top[c].grant_count].slice := s;
+    top[c].grants[top[c].grant_count].window := w;
     top[c].grant_count := top[c].grant_count + 1;
+
+    if FAULT = 3 then
+      if !top_window[s][w].loaded | top_window[s][w].remaining = 0 then
+        error "grant beyond the window count";
+      endif;
+      top_window[s][w].remaining := top_window[s][w].remaining - 1;
+      if top_window[s][w].remaining = 0 then close_window(s, w) endif;
+    endif;
   end;
 endruleset;
 
@@ -505,7 +613,7 @@ begin
   for i : 0..MAX_GRANTS-1 do
     if i = MAX_GRANTS-1 then
       undefine top[c].grants[i];
-    elsif isundefined(top[c].grants[i+1]) then
+    elsif isundefined(top[c].grants[i+1].slice) then
       undefine top[c].grants[i];
     else
       top[c].grants[i] := top[c].grants[i+1];
@@ -514,9 +622,57 @@ begin
   top[c].grant_count := top[c].grant_count - 1;
 end;
 
+-- -----------------------------------------------------------------------------
+-- Top input register
+-- -----------------------------------------------------------------------------
+
+-- A beat of the other window than the grant is dropped and counted, and the
+-- granted beat stays owed. Fault A4 checks the slice field only.
+procedure top_beat(c : ChannelId; m : Message);
+var g : Grant; s : SliceId; w : WindowId;
+begin
+  if m.credit then
+    if top[c].credits = BE_SLOTS then error "credit beyond the back-end slots" endif;
+    top[c].credits := top[c].credits + 1;
+  endif;
+
+  if top[c].grant_count = 0 then error "beat without a grant" endif;
+  g := top[c].grants[0];
+  pop_grant(c);
+  if m.slice != g.slice then error "beat for another slice than the grant" endif;
+  if m.window != g.window & FAULT != 4 then return endif;
+
+  s := g.slice;
+  w := g.window;
+  if top[c].owed[s][w] = 0 then error "beat not owed" endif;
+  top[c].owed[s][w] := top[c].owed[s][w] - 1;
+
+  if FAULT != 3 then
+    if !top_window[s][w].open | !top_window[s][w].loaded then
+      error "beat for a window that is not open";
+    endif;
+    top_window[s][w].remaining := top_window[s][w].remaining - 1;
+    if top_window[s][w].remaining = 0 then
+      for d : ChannelId do
+        if top[d].owed[s][w] != 0 then
+          error "window closed with beats owed on a channel";
+        endif;
+      endfor;
+      close_window(s, w);
+    endif;
+  endif;
+
+  slice_beat(s, m);
+end;
+
+function can_take_up(c : ChannelId) : boolean;
+begin
+  return up[c].count > 0;
+end;
+
 ruleset c : ChannelId do
   rule "top takes from back end"
-    up[c].count > 0
+    can_take_up(c)
   ==>
   var m : Message;
   begin
@@ -524,14 +680,7 @@ ruleset c : ChannelId do
     pop_up(c);
     switch m.kind
     case BEAT:
-      if !top[c].flush then
-        if top[c].grant_count = 0 then error "beat without a grant" endif;
-        if top[c].grants[0] != m.tag.slice then error "beat for another slice than the grant" endif;
-        pop_grant(c);
-        if top[c].owed[m.tag.slice] = 0 then error "beat not owed" endif;
-        top[c].owed[m.tag.slice] := top[c].owed[m.tag.slice] - 1;
-        slice_beat(m);
-      endif;
+      if !top[c].flush then top_beat(c, m) endif;
     case IDLE:
       if !top[c].flush then
         if top[c].grant_count = 0 then error "idle answer without a grant" endif;
@@ -539,8 +688,8 @@ ruleset c : ChannelId do
       endif;
     case CREDIT:
       if !top[c].flush then
-        if top[c].credits = BE_SLOTS then error "credit beyond the back-end slots" endif;
-        top[c].credits := top[c].credits + 1;
+        if top[c].credits != 0 then error "credit beyond the back-end slots" endif;
+        top[c].credits := BE_SLOTS;
       endif;
     case DONE_ON:
       if top[c].done_seen then error "flush done raised twice" endif;
@@ -561,58 +710,92 @@ endruleset;
 -- Flash back end
 -- -----------------------------------------------------------------------------
 
-function free_slot(c : ChannelId) : SlotId;
+function can_take_down(c : ChannelId) : boolean;
 begin
-  for k : SlotId do
-    if !back_end[c].pages[k].valid then return k endif;
-  endfor;
-  error "request without a free slot";
+  return down[c].count > 0 & down[c].items[0].kind != GRANT;
 end;
 
 ruleset c : ChannelId do
-  rule "back end takes request or flush"
-    down[c].count > 0 & down[c].items[0].kind != GRANT
+  rule "back end takes flush"
+    can_take_down(c)
   ==>
-  var m : Message; k : SlotId;
+  var m : Message;
   begin
     m := down[c].items[0];
     pop_down(c);
     switch m.kind
-    case REQ:
-      if back_end[c].flush_seen then error "request during flush" endif;
-      k := free_slot(c);
-      back_end[c].pages[k].valid := true;
-      back_end[c].pages[k].tag := m.tag;
-      back_end[c].pages[k].ready := false;
-      back_end[c].pages[k].sent := 0;
-      back_end[c].pages[k].live := m.live;
     case FLUSH_ON:
       if back_end[c].flush_seen then error "flush raised twice" endif;
       back_end[c].flush_seen := true;
-      back_end[c].credits_owed := 0;
-      for j : SlotId do
-        undefine back_end[c].pages[j];
-        back_end[c].pages[j].valid := false;
-      endfor;
-      back_end[c].done := true;
+      back_end[c].credits_due := false;
+      for s : SliceId do for w : WindowId do for p : PageId do
+        undefine back_end[c].pages[s][w][p];
+        back_end[c].pages[s][w][p].valid := false;
+      endfor endfor endfor;
       send_simple_up(c, DONE_ON);
     case FLUSH_OFF:
       if !back_end[c].flush_seen then error "flush lowered twice" endif;
       back_end[c].flush_seen := false;
-      back_end[c].done := false;
       send_simple_up(c, DONE_OFF);
-      back_end[c].credits_owed := BE_SLOTS;
+      back_end[c].credits_due := true;
     else
       error "unexpected message at the back end";
     endswitch;
   end;
+endruleset;
 
+function page_held(c : ChannelId; s : SliceId; w : WindowId; p : PageId) : boolean;
+begin
+  return back_end[c].pages[s][w][p].valid;
+end;
+
+function grant_at_head(c : ChannelId) : boolean;
+begin
+  return down[c].count > 0 & down[c].items[0].kind = GRANT;
+end;
+
+function can_answer_idle(c : ChannelId) : boolean;
+begin
+  return grant_at_head(c);
+end;
+
+function can_answer_beat(c : ChannelId; p : PageId) : boolean;
+begin
+  return grant_at_head(c)
+         & page_held(c, down[c].items[0].slice, down[c].items[0].window, p);
+end;
+
+function can_answer_other(c : ChannelId; p : PageId) : boolean;
+begin
+  return WRONG_WINDOW & !broken & grant_at_head(c)
+         & page_held(c, down[c].items[0].slice, 1 - down[c].items[0].window, p);
+end;
+
+procedure send_beat(c : ChannelId; s : SliceId; w : WindowId; p : PageId);
+var m : Message;
+begin
+  if back_end[c].flush_seen then error "grant during flush" endif;
+  pop_down(c);
+  undefine m;
+  m.kind := BEAT;
+  m.slice := s;
+  m.window := w;
+  m.page := p;
+  m.beat := back_end[c].pages[s][w][p].sent;
+  m.live := back_end[c].pages[s][w][p].live;
+  m.credit := m.beat = NUM_BEATS - 1;
+  send_up(c, m);
+  if m.credit then
+    undefine back_end[c].pages[s][w][p];
+    back_end[c].pages[s][w][p].valid := false;
+  else
+    back_end[c].pages[s][w][p].sent := back_end[c].pages[s][w][p].sent + 1;
+  endif;
+end;
+
+ruleset c : ChannelId do
   rule "back end answers grant idle"
-    down[c].count > 0 & down[c].items[0].kind = GRANT
-    & !exists k : SlotId do
-         back_end[c].pages[k].valid & back_end[c].pages[k].ready
-         & back_end[c].pages[k].tag.slice = down[c].items[0].grant_slice
-       endexists
+    can_answer_idle(c)
   ==>
   begin
     if back_end[c].flush_seen then error "grant during flush" endif;
@@ -620,44 +803,29 @@ ruleset c : ChannelId do
     send_simple_up(c, IDLE);
   end;
 
-  rule "back end returns credit"
-    back_end[c].credits_owed > 0 & !back_end[c].flush_seen
+  rule "back end returns credits"
+    back_end[c].credits_due & !back_end[c].flush_seen
   ==>
   begin
-    back_end[c].credits_owed := back_end[c].credits_owed - 1;
+    back_end[c].credits_due := false;
     send_simple_up(c, CREDIT);
   end;
 endruleset;
 
-ruleset c : ChannelId; k : SlotId do
-  rule "page ready"
-    back_end[c].pages[k].valid & !back_end[c].pages[k].ready
+ruleset c : ChannelId; p : PageId do
+  rule "back end answers grant with beat"
+    can_answer_beat(c, p)
   ==>
   begin
-    back_end[c].pages[k].ready := true;
+    send_beat(c, down[c].items[0].slice, down[c].items[0].window, p);
   end;
 
-  rule "back end answers grant with beat"
-    down[c].count > 0 & down[c].items[0].kind = GRANT
-    & back_end[c].pages[k].valid & back_end[c].pages[k].ready
-    & back_end[c].pages[k].tag.slice = down[c].items[0].grant_slice
+  rule "back end answers grant with other window"
+    can_answer_other(c, p)
   ==>
-  var m : Message;
   begin
-    if back_end[c].flush_seen then error "grant during flush" endif;
-    pop_down(c);
-    undefine m;
-    m.kind := BEAT;
-    m.tag := back_end[c].pages[k].tag;
-    m.beat := back_end[c].pages[k].sent;
-    m.live := back_end[c].pages[k].live;
-    send_up(c, m);
-    back_end[c].pages[k].sent := back_end[c].pages[k].sent + 1;
-    if back_end[c].pages[k].sent = NUM_BEATS then
-      undefine back_end[c].pages[k];
-      back_end[c].pages[k].valid := false;
-      send_simple_up(c, CREDIT);
-    endif;
+    broken := true;
+    send_beat(c, down[c].items[0].slice, 1 - down[c].items[0].window, p);
   end;
 endruleset;
 
@@ -665,34 +833,85 @@ endruleset;
 -- Invariants
 -- -----------------------------------------------------------------------------
 
-invariant "ready window holds exactly its pages"
-  forall s : SliceId do forall w : WindowId do
-    slices[s].windows[w].state = READY ->
-      forall p : PageId do
-        (p < slices[s].windows[w].count -> slices[s].windows[w].beats[p] = NUM_BEATS)
-        & (p >= slices[s].windows[w].count -> slices[s].windows[w].beats[p] = 0)
-      endforall
-  endforall endforall;
-
-function requests_in_flight(c : ChannelId) : 0..DOWN_DEPTH;
-var n : 0..DOWN_DEPTH;
+-- A page is owed from its command's start until its last beat is written
+function page_owed(s : SliceId; w : WindowId; p : PageId) : boolean;
 begin
-  n := 0;
-  for i : 0..DOWN_DEPTH-1 do
-    if i < down[c].count then
-      if down[c].items[i].kind = REQ then n := n + 1 endif;
-    endif;
-  endfor;
-  return n;
+  if !owes_pages(s, w) then return false endif;
+  return p < windows[s][w].count;
 end;
 
-function credits_in_flight(c : ChannelId) : 0..UP_DEPTH;
-var n : 0..UP_DEPTH;
+-- Ownership: every page and beat on its way belongs to a page that its
+-- window's command owes
+function items_owned() : boolean;
+begin
+  for c : ChannelId do
+    for i : 0..UP_DEPTH-1 do
+      if i < up[c].count then
+        if up[c].items[i].kind = BEAT & up[c].items[i].live then
+          if !page_owed(up[c].items[i].slice, up[c].items[i].window,
+                           up[c].items[i].page) then
+            return false;
+          endif;
+        endif;
+      endif;
+    endfor;
+    for s : SliceId do for w : WindowId do for p : PageId do
+      if back_end[c].pages[s][w][p].valid & back_end[c].pages[s][w][p].live then
+        if !page_owed(s, w, p) then return false endif;
+      endif;
+    endfor endfor endfor;
+  endfor;
+  return true;
+end;
+
+invariant "pages on their way belong to the window's command"
+  items_owned();
+
+-- Data: every beat of an owed page is written or on its way, exactly once. A
+-- beat dropped after a wrong answer of the back end is lost until rst_n, so
+-- then only the upper bound holds.
+function beats_conserved() : boolean;
+var n : 0..WINDOW_BEATS * 4;
+begin
+  for s : SliceId do for w : WindowId do for p : PageId do
+    if page_owed(s, w, p) then
+      n := windows[s][w].beats[p] + beats_on_channel(page_channel(s, p), s, w, p);
+      if n > NUM_BEATS | (!broken & n != NUM_BEATS) then return false endif;
+    endif;
+  endfor endfor endfor;
+  return true;
+end;
+
+invariant "every beat arrives once"
+  beats_conserved();
+
+invariant "no beat before the release of a window requested ahead"
+  forall s : SliceId do forall w : WindowId do forall p : PageId do
+    windows[s][w].state = READY_NEXT -> windows[s][w].beats[p] = 0
+  endforall endforall endforall;
+
+-- MBIST accepts a start when the queue is empty and both windows are free,
+-- which must leave nothing of the slice in the top
+invariant "an idle slice owes nothing"
+  forall s : SliceId do
+    (forall w : WindowId do windows[s][w].state = FREE endforall) ->
+      forall w : WindowId do
+        !top_window[s][w].loaded
+        & forall c : ChannelId do top[c].owed[s][w] = 0 endforall
+      endforall
+  endforall;
+
+function credits_in_flight(c : ChannelId) : 0..UP_DEPTH * BE_SLOTS;
+var n : 0..UP_DEPTH * BE_SLOTS;
 begin
   n := 0;
   for i : 0..UP_DEPTH-1 do
     if i < up[c].count then
-      if up[c].items[i].kind = CREDIT then n := n + 1 endif;
+      if up[c].items[i].kind = CREDIT then
+        n := n + BE_SLOTS;
+      elsif up[c].items[i].kind = BEAT then
+        if up[c].items[i].credit then n := n + 1 endif;
+      endif;
     endif;
   endfor;
   return n;
@@ -717,84 +936,53 @@ begin
   return false;
 end;
 
-function occupied(c : ChannelId) : CreditCount;
-var n : CreditCount;
-begin
-  n := 0;
-  for k : SlotId do
-    if back_end[c].pages[k].valid then n := n + 1 endif;
-  endfor;
-  return n;
-end;
-
 -- Outside a flush every back-end slot is accounted for exactly once
 invariant "credits conserved"
   forall c : ChannelId do
     (!top[c].flush & !back_end[c].flush_seen & !flush_in_flight(c)) ->
-      top[c].credits + requests_in_flight(c) + occupied(c)
-        + credits_in_flight(c) + back_end[c].credits_owed = BE_SLOTS
+      top[c].credits + occupied(c)
+        + credits_in_flight(c) + (back_end[c].credits_due ? BE_SLOTS : 0) = BE_SLOTS
   endforall;
 
 function work_left() : boolean;
 begin
   for c : ChannelId do
     if top[c].flush | up[c].count > 0 | down[c].count > 0
-       | back_end[c].credits_owed > 0 then
+       | back_end[c].credits_due then
       return true;
     endif;
   endfor;
   for s : SliceId do
-    if slices[s].queue_count > 0 then return true endif;
+    if releases[s].count > 0 then return true endif;
     for w : WindowId do
-      if slices[s].windows[w].state = FILLING then return true endif;
+      if owes_pages(s, w) then return true endif;
     endfor;
   endfor;
   return false;
 end;
 
-function back_end_can_move() : boolean;
+-- Every rule but rst_n and a new command, through the guards the rules use
+function can_move() : boolean;
 begin
-  for c : ChannelId do
-    if down[c].count > 0 | up[c].count > 0 then return true endif;
-    if back_end[c].credits_owed > 0 & !back_end[c].flush_seen then return true endif;
-    for k : SlotId do
-      if back_end[c].pages[k].valid & !back_end[c].pages[k].ready then return true endif;
-    endfor;
-  endfor;
-  return false;
-end;
-
-function top_can_move() : boolean;
-begin
-  for c : ChannelId do
-    for s : SliceId do
-      if !top[c].flush & top[c].grant_count < MAX_GRANTS & top[c].owed[s] > pending(c, s) then
-        return true;
-      endif;
-    endfor;
-  endfor;
   for s : SliceId do
-    if slices[s].queue_count > 0 then
-      if slices[s].windows[slices[s].queue[0].window].state = FREE & !requests_left(s) then
-        return true;
-      endif;
-    endif;
+    if can_take_release(s) then return true endif;
     for w : WindowId do
-      if slices[s].windows[w].state = READY then return true endif;
-      if slices[s].windows[w].state = FILLING then
-        for p : PageId do
-          if p < slices[s].windows[w].count & !slices[s].windows[w].requested[p] then
-            if !top[page_channel(s, w, p)].flush & top[page_channel(s, w, p)].credits > 0 then
-              return true;
-            endif;
-          endif;
-        endfor;
-      endif;
+      if can_release(s, w) then return true endif;
     endfor;
+  endfor;
+  for c : ChannelId do
+    if can_take_up(c) | can_take_down(c) | can_answer_idle(c) then return true endif;
+    if back_end[c].credits_due & !back_end[c].flush_seen then return true endif;
+    for p : PageId do
+      if can_answer_beat(c, p) | can_answer_other(c, p) then return true endif;
+    endfor;
+    for s : SliceId do for w : WindowId do
+      if can_grant(c, s, w) then return true endif;
+    endfor endfor;
   endfor;
   return false;
 end;
 
 -- Deadlock: work is left and nothing but rst_n or a new command can move
 invariant "no deadlock without reset"
-  work_left() -> (back_end_can_move() | top_can_move());
+  broken | !work_left() | can_move();
