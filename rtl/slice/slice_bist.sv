@@ -46,7 +46,7 @@ module slice_bist (
   logic       op_value;
   logic       op_expect;
   logic       op_expect_q;
-  logic [3:0] op_macro;
+  logic [2:0] op_macro;
 
   // ==========================================================================
   // Start, idle check and run control
@@ -166,49 +166,57 @@ module slice_bist (
       mem_addr    <= 8'd0;
       mem_wbit    <= 1'b0;
       op_expect_q <= 1'b0;
-      op_macro    <= 4'd0;
+      op_macro    <= 3'd0;
     end else begin
       mem_ce      <= (state == RUN) ? (9'd1 << macro) : 9'd0;
       mem_we      <= op_write;
       mem_addr    <= addr;
       mem_wbit    <= op_value;
       op_expect_q <= op_expect;
-      op_macro    <= macro;
+      op_macro    <= macro[2:0];
     end
   end
 
   assign bist_hold  = bist_busy | start;
   assign bist_read  = (|mem_ce[7:0]) & ~mem_we;
-  assign bist_macro = op_macro[2:0];
+  assign bist_macro = op_macro;
 
   // ==========================================================================
   // Compare
   // ==========================================================================
 
-  // Window words are compared after the read chain's output register, one
-  // cycle later than scoreboard words, which come straight from the macro.
+  // Scoreboard words come straight from the macro and are compared in the
+  // second stage. Window words pass the read chain's two registers and are
+  // compared in the third.
   logic       check1_valid;
   logic       check1_sb;
   logic       check1_expect;
-  logic [3:0] check1_macro;
+  logic [2:0] check1_macro;
   logic       check2_valid;
   logic       check2_sb;
   logic       check2_expect;
-  logic [3:0] check2_macro;
+  logic [2:0] check2_macro;
+  logic       check3_valid;
+  logic       check3_expect;
+  logic [2:0] check3_macro;
   logic       sb_mismatch;
+  logic       sb_fail;
   logic       window_mismatch;
-  logic       mismatch;
+  logic       window_fail;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       check1_valid  <= 1'b0;
       check1_sb     <= 1'b0;
       check1_expect <= 1'b0;
-      check1_macro  <= 4'd0;
+      check1_macro  <= 3'd0;
       check2_valid  <= 1'b0;
       check2_sb     <= 1'b0;
       check2_expect <= 1'b0;
-      check2_macro  <= 4'd0;
+      check2_macro  <= 3'd0;
+      check3_valid  <= 1'b0;
+      check3_expect <= 1'b0;
+      check3_macro  <= 3'd0;
       sb_mismatch   <= 1'b0;
     end else begin
       check1_valid  <= (|mem_ce) & ~mem_we;
@@ -219,20 +227,25 @@ module slice_bist (
       check2_sb     <= check1_sb;
       check2_expect <= check1_expect;
       check2_macro  <= check1_macro;
+      check3_valid  <= check2_valid & ~check2_sb;
+      check3_expect <= check2_expect;
+      check3_macro  <= check2_macro;
       sb_mismatch   <= check1_expect ? ~(&sb_rdata) : |sb_rdata;
     end
   end
 
-  assign window_mismatch = check2_expect ? ~(&window_rdata) : |window_rdata;
-  assign mismatch        = check2_valid & (check2_sb ? sb_mismatch : window_mismatch);
+  assign sb_fail         = check2_valid & check2_sb & sb_mismatch;
+  assign window_mismatch = check3_expect ? ~(&window_rdata) : |window_rdata;
+  assign window_fail     = check3_valid & window_mismatch;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       bist_fail <= 9'd0;
     end else if ((state == SETTLE) & (wait_count == 2'd2) & slice_idle) begin
       bist_fail <= 9'd0;
-    end else if (mismatch) begin
-      bist_fail <= bist_fail | (9'd1 << check2_macro);
+    end else begin
+      bist_fail[8]   <= bist_fail[8] | sb_fail;
+      bist_fail[7:0] <= bist_fail[7:0] | ({7'd0, window_fail} << check3_macro);
     end
   end
 

@@ -89,8 +89,8 @@ module slice_rd (
       select_w1 <= 4'b0000;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        select_w0[p] <= (next_page == p) & ~next_window;
-        select_w1[p] <= (next_page == p) & next_window;
+        select_w0[p] <= (next_page == 2'(p)) & ~next_window;
+        select_w1[p] <= (next_page == 2'(p)) & next_window;
       end
     end
   end
@@ -99,18 +99,33 @@ module slice_rd (
   // Read mux chain
   // ==========================================================================
 
-  // The chain follows the macro columns. Each column gates its selected
-  // window and merges with the word from the east, and one word crosses each
-  // channel. Exactly one select bit of the eight is set.
-  logic [4:0][127:0] column_word;
+  // The chain follows the macro columns, and each column gates its selected
+  // window. Columns 3 and 2 merge in channel 2 and columns 1 and 0 in channel
+  // 0, each into a register there. The read then crosses one column after
+  // the macro and the rest from a register, because the column hops route
+  // over the macro rows and the whole chain missed setup in one cycle.
+  logic [3:0][127:0] window_word;
+  logic [1:0][127:0] pair_word;
+  logic              pair_valid;
+  logic              pair_zero;
 
-  assign column_word[4] = 128'd0;
+  for (genvar p = 0; p < 4; p++) begin : gen_column
+    assign window_word[p] = ({128{select_w1[p]}} & mem_rdata[4+p]) | ({128{select_w0[p]}} & mem_rdata[p]);
+  end
 
-  for (genvar p = 3; p >= 0; p--) begin : gen_column
-    logic [127:0] window_word;
+  always_ff @(posedge clk) begin
+    pair_word[1] <= window_word[3] | window_word[2];
+    pair_word[0] <= window_word[1] | window_word[0];
+  end
 
-    assign window_word    = ({128{select_w1[p]}} & mem_rdata[4+p]) | ({128{select_w0[p]}} & mem_rdata[p]);
-    assign column_word[p] = window_word | column_word[p+1];
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pair_valid <= 1'b0;
+      pair_zero  <= 1'b0;
+    end else begin
+      pair_valid <= select_valid;
+      pair_zero  <= select_zero;
+    end
   end
 
   // ==========================================================================
@@ -120,10 +135,10 @@ module slice_rd (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       core_rd_data <= 128'd0;
-    end else if (select_valid & select_zero) begin
+    end else if (pair_valid & pair_zero) begin
       core_rd_data <= 128'd0;
-    end else if (select_valid) begin
-      core_rd_data <= column_word[0];
+    end else if (pair_valid) begin
+      core_rd_data <= pair_word[1] | pair_word[0];
     end
   end
 
