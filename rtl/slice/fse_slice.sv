@@ -11,8 +11,8 @@ module fse_slice (
   output logic [3:0]   scan_out,
   input  logic         req_enable,
   output logic         req_valid,
-  input  logic         req_ready,
-  output logic [36:0]  req_data,
+  input  logic         req_credit,
+  output logic [38:0]  req_data,
   input  logic         req_ack_valid,
   input  logic [5:0]   req_ack_id,
   input  logic [2:0]   req_ack_chan,
@@ -51,6 +51,7 @@ module fse_slice (
   logic [3:0]        page_namespace;
   logic [2:0]        page_slot;
   logic              page_first;
+  logic [1:0]        page_count;
   logic              issue_valid;
   logic [2:0]        issue_slot;
   logic [1:0]        window_start;
@@ -129,6 +130,7 @@ module fse_slice (
     .page_namespace  (page_namespace),
     .page_slot       (page_slot),
     .page_first      (page_first),
+    .page_count      (page_count),
     .window_start    (window_start),
     .slot_done       (slot_done),
     .window_ready    (window_ready),
@@ -147,8 +149,9 @@ module fse_slice (
     .page_namespace  (page_namespace),
     .page_slot       (page_slot),
     .page_first      (page_first),
+    .page_count      (page_count),
     .req_valid       (req_valid),
-    .req_ready       (req_ready),
+    .req_credit      (req_credit),
     .req_data        (req_data),
     .req_ack_valid   (req_ack_valid),
     .req_ack_id      (req_ack_id),

@@ -20,6 +20,7 @@ module slice_cmd (
   output logic [3:0]  page_namespace,
   output logic [2:0]  page_slot,
   output logic        page_first,
+  output logic [1:0]  page_count,
   output logic [1:0]  window_start,
   input  logic [7:0]  slot_done,
   output logic [1:0]  window_ready,
@@ -137,6 +138,7 @@ module slice_cmd (
   assign page_namespace = split_active ? split_namespace : head[26:23];
   assign page_slot      = split_active ? {split_window, split_page} : {head_window, 2'd0};
   assign page_first     = ~split_active;
+  assign page_count     = split_active ? split_last : head[21:20];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// slice_req.sv  Page request port and request IDs
+// slice_req.sv  Page request port, link credits and request IDs
 // ============================================================================
 
 module slice_req (
@@ -11,9 +11,10 @@ module slice_req (
   input  logic [3:0]       page_namespace,
   input  logic [2:0]       page_slot,
   input  logic             page_first,
+  input  logic [1:0]       page_count,
   output logic             req_valid,
-  input  logic             req_ready,
-  output logic [36:0]      req_data,
+  input  logic             req_credit,
+  output logic [38:0]      req_data,
   input  logic             req_ack_valid,
   input  logic [5:0]       req_ack_id,
   input  logic [2:0]       req_ack_chan,
@@ -28,13 +29,13 @@ module slice_req (
   output logic             request_idle
 );
 
-  localparam logic [1:0] SENT = 2'd1;
+  localparam logic [1:0] SENT    = 2'd1;
+  localparam logic [2:0] CREDITS = 3'd6;
 
   logic [5:0]  next_id;
-  logic [36:0] page_word;
-  logic        skid_valid;
-  logic [36:0] skid_data;
-  logic        out_free;
+  logic [38:0] page_word;
+  logic        credit_in;
+  logic [2:0]  credits;
   logic [7:0]  wait_ack;
   logic [7:0]  ack_match;
   logic        ack_valid;
@@ -44,15 +45,32 @@ module slice_req (
   logic [19:0] ack_lpn;
 
   // ==========================================================================
-  // Request ID and request word
+  // Link credits
+  // ==========================================================================
+
+  // A returned credit is spent in the cycle after its input register, so the
+  // round trip is six cycles and six credits keep one request a cycle going.
+  assign page_ready = credit_in | (credits != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      credit_in <= 1'b0;
+      credits   <= CREDITS;
+    end else begin
+      credit_in <= req_credit;
+      credits   <= credits + {2'd0, credit_in} - {2'd0, issue_valid};
+    end
+  end
+
+  // ==========================================================================
+  // Request ID and request register
   // ==========================================================================
 
   // {epoch, request ID} counts as one 6-bit value, and the epoch toggles when
   // the ID wraps. The slice bits of the tag are left zero for the top to fill.
-  assign page_ready  = ~skid_valid;
   assign issue_valid = page_valid & page_ready;
   assign issue_slot  = page_slot;
-  assign page_word   = {page_first, page_namespace, page_lpn, 3'd0, page_slot, next_id};
+  assign page_word   = {page_count, page_first, page_namespace, page_lpn, 3'd0, page_slot, next_id};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -62,37 +80,15 @@ module slice_req (
     end
   end
 
-  // ==========================================================================
-  // Output register and skid buffer
-  // ==========================================================================
-
-  assign out_free = ~req_valid | req_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      req_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      req_valid  <= skid_valid | issue_valid;
-      skid_valid <= 1'b0;
-    end else if (issue_valid) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      req_data <= 37'd0;
-    end else if (out_free & skid_valid) begin
-      req_data <= skid_data;
-    end else if (out_free & issue_valid) begin
-      req_data <= page_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~out_free & issue_valid) begin
-      skid_data <= page_word;
+      req_valid <= 1'b0;
+      req_data  <= 39'd0;
+    end else begin
+      req_valid <= issue_valid;
+      if (issue_valid) begin
+        req_data <= page_word;
+      end
     end
   end
 
@@ -167,7 +163,6 @@ module slice_req (
   end
 
   assign request_idle = ~req_valid
-                      & ~skid_valid
                       & ~(|wait_ack)
                       & ~ack_valid
                       & ~ack_write_valid;
