@@ -35,31 +35,50 @@ module slice_cmd (
   localparam logic [1:0] READY   = 2'd2;
 
   // ==========================================================================
-  // Command input register
+  // Pin registers
   // ==========================================================================
 
   logic        req_enable_q;
-  logic        cmd_take;
-  logic        cmd_in_valid;
-  logic [26:0] cmd_in;
-
-  assign cmd_take = core_cmd_valid & core_cmd_ready;
+  logic        cmd_valid_q;
+  logic        cmd_ready_q;
+  logic [26:0] cmd_data_q;
+  logic        rel_valid_q;
+  logic        rel_ready_q;
+  logic        rel_win_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       req_enable_q <= 1'b0;
-      cmd_in_valid <= 1'b0;
+      cmd_valid_q  <= 1'b0;
+      cmd_ready_q  <= 1'b0;
+      rel_valid_q  <= 1'b0;
+      rel_ready_q  <= 1'b0;
+      rel_win_q    <= 1'b0;
     end else begin
       req_enable_q <= req_enable;
-      cmd_in_valid <= cmd_take;
+      cmd_valid_q  <= core_cmd_valid;
+      cmd_ready_q  <= core_cmd_ready;
+      rel_valid_q  <= core_rel_valid;
+      rel_ready_q  <= core_rel_ready;
+      rel_win_q    <= core_rel_win;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_take) begin
-      cmd_in <= core_cmd_data[26:0];
-    end
+    cmd_data_q <= core_cmd_data[26:0];
   end
+
+  // ==========================================================================
+  // Command input register
+  // ==========================================================================
+
+  // The command sampled with core_cmd_ready high is the one that transferred.
+  // It stays here for one cycle, then starts or enters the queue.
+  logic        cmd_in_valid;
+  logic [26:0] cmd_in;
+
+  assign cmd_in_valid = cmd_valid_q & cmd_ready_q;
+  assign cmd_in       = cmd_data_q;
 
   // ==========================================================================
   // Queue and head selection
@@ -174,28 +193,24 @@ module slice_cmd (
   // A release is answered with a one-cycle core_rel_ready. The valid/ready
   // rule keeps the valid high until then, and the pulse is always a transfer.
   logic rel_in_valid;
-  logic rel_in_win;
   logic rel_decide;
   logic rel_good;
   logic rel_free;
 
-  assign rel_decide = rel_in_valid & ~core_rel_ready & ~bist_hold;
-  assign rel_free   = core_rel_ready & rel_good;
+  assign rel_in_valid = rel_valid_q & ~rel_ready_q;
+  assign rel_decide   = rel_in_valid & ~core_rel_ready & ~bist_hold;
+  assign rel_free     = core_rel_ready & rel_good;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      rel_in_valid   <= 1'b0;
-      rel_in_win     <= 1'b0;
       rel_good       <= 1'b0;
       core_rel_ready <= 1'b0;
       stat_rel_err   <= 1'b0;
     end else begin
-      rel_in_valid   <= core_rel_valid & ~core_rel_ready;
-      rel_in_win     <= core_rel_win;
       core_rel_ready <= rel_decide;
       stat_rel_err   <= core_rel_ready & ~rel_good;
       if (rel_decide) begin
-        rel_good <= core_win_ready[rel_in_win];
+        rel_good <= core_win_ready[rel_win_q];
       end
     end
   end
@@ -214,7 +229,7 @@ module slice_cmd (
     assign complete[w]     = &(slot_done[4*w +: 4] | ~used);
     assign window_start[w] = start & (head_window == w);
     assign window_ready[w] = window_state[w] == READY;
-    assign suppress[w]     = (rel_decide | core_rel_ready) & (rel_in_win == w);
+    assign suppress[w]     = (rel_decide | core_rel_ready) & (rel_win_q == w);
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -225,7 +240,7 @@ module slice_cmd (
         window_last[w]  <= head[21:20];
       end else if ((window_state[w] == FILLING) & complete[w]) begin
         window_state[w] <= READY;
-      end else if (rel_free & (rel_in_win == w)) begin
+      end else if (rel_free & (rel_win_q == w)) begin
         window_state[w] <= FREE;
       end
     end
@@ -245,17 +260,20 @@ module slice_cmd (
   // Command ready and idle
   // ==========================================================================
 
-  logic [2:0] occupancy;
-  logic [2:0] occupancy_next;
+  // The slice cannot see a transfer in the cycle in which it sets ready for
+  // the next one, so a ready cycle counts as a command taken.
+  logic [2:0] held;
 
-  assign occupancy      = {1'b0, fifo_count} + {2'd0, cmd_in_valid};
-  assign occupancy_next = occupancy - {2'd0, start} + {2'd0, cmd_take};
+  assign held = {1'b0, fifo_count}
+              + {2'd0, cmd_in_valid}
+              - {2'd0, start}
+              + {2'd0, core_cmd_ready};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       core_cmd_ready <= 1'b0;
     end else begin
-      core_cmd_ready <= req_enable_q & ~bist_hold & (occupancy_next < 3'd2);
+      core_cmd_ready <= req_enable_q & ~bist_hold & (held < 3'd2);
     end
   end
 
