@@ -19,6 +19,7 @@ module fse_slice (
   input  logic         beat_valid,
   input  logic [11:0]  beat_tag,
   input  logic [127:0] beat_data,
+  output logic [1:0]   win_release,
   input  logic         bist_start,
   output logic         bist_busy,
   output logic         bist_done,
@@ -56,8 +57,10 @@ module fse_slice (
   logic [2:0]        issue_slot;
   logic [1:0]        window_start;
   logic [1:0]        window_ready;
+  logic [1:0]        window_filling;
   logic [7:0]        slot_done;
   logic [7:0]        page_done;
+  logic [7:0]        slot_writing;
   logic [7:0][5:0]   slot_id;
   logic [7:0][19:0]  slot_lpn;
   logic [7:0][2:0]   slot_chan;
@@ -123,6 +126,7 @@ module fse_slice (
     .core_rel_valid  (core_rel_valid),
     .core_rel_ready  (core_rel_ready),
     .core_rel_win    (core_rel_win),
+    .win_release     (win_release),
     .stat_rel_err    (stat_rel_err),
     .page_valid      (page_valid),
     .page_ready      (page_ready),
@@ -132,7 +136,9 @@ module fse_slice (
     .page_first      (page_first),
     .page_count      (page_count),
     .window_start    (window_start),
+    .window_filling  (window_filling),
     .slot_done       (slot_done),
+    .slot_writing    (slot_writing),
     .window_ready    (window_ready),
     .bist_hold       (bist_hold),
     .request_idle    (request_idle),
@@ -168,22 +174,23 @@ module fse_slice (
   );
 
   slice_beat u_beat (
-    .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
-    .beat_valid   (beat_valid),
-    .beat_tag     (beat_tag),
-    .beat_data    (beat_data),
-    .issue_valid  (issue_valid),
-    .issue_slot   (issue_slot),
-    .window_start (window_start),
-    .slot_id      (slot_id),
-    .mem_we       (beat_we),
-    .mem_wsel     (beat_wsel),
-    .mem_addr     (beat_addr),
-    .mem_wdata    (beat_wdata),
-    .slot_done    (slot_done),
-    .page_done    (page_done),
-    .stat_stale   (stat_stale)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .beat_valid     (beat_valid),
+    .beat_tag       (beat_tag),
+    .beat_data      (beat_data),
+    .issue_valid    (issue_valid),
+    .issue_slot     (issue_slot),
+    .window_start   (window_start),
+    .window_filling (window_filling),
+    .slot_id        (slot_id),
+    .mem_we         (beat_we),
+    .mem_wsel       (beat_wsel),
+    .mem_addr       (beat_addr),
+    .mem_wdata      (beat_wdata),
+    .slot_done      (slot_done),
+    .page_done      (page_done),
+    .stat_stale     (stat_stale)
   );
 
   slice_sb u_sb (
@@ -200,6 +207,7 @@ module fse_slice (
     .slot_id         (slot_id),
     .slot_lpn        (slot_lpn),
     .slot_chan       (slot_chan),
+    .slot_writing    (slot_writing),
     .bist_sel        (bist_sel),
     .mem_ce          (sb_ce),
     .mem_we          (sb_we),

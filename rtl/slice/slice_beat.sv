@@ -11,6 +11,7 @@ module slice_beat (
   input  logic            issue_valid,
   input  logic [2:0]      issue_slot,
   input  logic [1:0]      window_start,
+  input  logic [1:0]      window_filling,
   input  logic [7:0][5:0] slot_id,
   output logic [7:0]      mem_we,
   output logic [7:0]      mem_wsel,
@@ -75,8 +76,10 @@ module slice_beat (
   // ==========================================================================
 
   // Beats of a page arrive in order and the slot counter is the word address.
+  // A slot requested ahead is armed with its new ID while its window is still
+  // ready, and takes beats only once the window fills.
   for (genvar s = 0; s < 8; s++) begin : gen_slot
-    assign slot_hit[s] = armed[s] & (slot == s) & (slot_id[s] == beat_in_tag[5:0]);
+    assign slot_hit[s] = armed[s] & window_filling[s/4] & (slot == s) & (slot_id[s] == beat_in_tag[5:0]);
     assign mem_we[s]   = beat_in_valid & slot_hit[s];
     assign mem_wsel[s] = beat_in_valid & (slot == s);
     assign mem_addr[s] = beat_count[s];

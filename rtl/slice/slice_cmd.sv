@@ -13,6 +13,7 @@ module slice_cmd (
   input  logic        core_rel_valid,
   output logic        core_rel_ready,
   input  logic        core_rel_win,
+  output logic [1:0]  win_release,
   output logic        stat_rel_err,
   output logic        page_valid,
   input  logic        page_ready,
@@ -22,7 +23,9 @@ module slice_cmd (
   output logic        page_first,
   output logic [1:0]  page_count,
   output logic [1:0]  window_start,
+  output logic [1:0]  window_filling,
   input  logic [7:0]  slot_done,
+  input  logic [7:0]  slot_writing,
   output logic [1:0]  window_ready,
   input  logic        bist_hold,
   input  logic        request_idle,
@@ -30,9 +33,11 @@ module slice_cmd (
   output logic        slice_idle
 );
 
-  localparam logic [1:0] FREE    = 2'd0;
-  localparam logic [1:0] FILLING = 2'd1;
-  localparam logic [1:0] READY   = 2'd2;
+  // Bit 1 is the ready bit and bit 0 marks pages owed.
+  localparam logic [1:0] FREE       = 2'd0;
+  localparam logic [1:0] FILLING    = 2'd1;
+  localparam logic [1:0] READY      = 2'd2;
+  localparam logic [1:0] READY_NEXT = 2'd3;
 
   // ==========================================================================
   // Pin registers
@@ -94,6 +99,7 @@ module slice_cmd (
 
   logic [1:0][1:0]  window_state;
   logic [1:0][1:0]  window_last;
+  logic [1:0]       window_clear;
 
   logic             split_active;
   logic [19:0]      split_lpn;
@@ -106,15 +112,15 @@ module slice_cmd (
   logic             head_valid;
   logic [26:0]      head;
   logic             head_window;
-  logic             head_free;
+  logic             head_clear;
   logic             start;
 
   assign fifo_empty  = fifo_count == 2'd0;
   assign head_valid  = ~fifo_empty | cmd_in_valid;
   assign head        = fifo_empty ? cmd_in : fifo[fifo_read];
   assign head_window = head[22];
-  assign head_free   = window_state[head_window] == FREE;
-  assign start       = head_valid & head_free & ~split_active & page_ready;
+  assign head_clear  = window_clear[head_window];
+  assign start       = head_valid & head_clear & ~split_active & page_ready;
 
   assign fifo_push = cmd_in_valid & ~(start & fifo_empty);
   assign fifo_pop  = start & ~fifo_empty;
@@ -152,7 +158,7 @@ module slice_cmd (
   assign split_end      = split_active & page_ready & (split_page == split_last);
   assign split_lpn_next = split_lpn + 20'd1;
 
-  assign page_valid     = split_active | (head_valid & head_free);
+  assign page_valid     = split_active | (head_valid & head_clear);
   assign page_lpn       = split_active ? split_lpn_next : head[19:0];
   assign page_namespace = split_active ? split_namespace : head[26:23];
   assign page_slot      = split_active ? {split_window, split_page} : {head_window, 2'd0};
@@ -205,9 +211,12 @@ module slice_cmd (
     if (!rst_sync_n) begin
       rel_good       <= 1'b0;
       core_rel_ready <= 1'b0;
+      win_release    <= 2'b00;
       stat_rel_err   <= 1'b0;
     end else begin
       core_rel_ready <= rel_decide;
+      win_release[0] <= rel_decide & ~rel_win_q & core_win_ready[0];
+      win_release[1] <= rel_decide & rel_win_q & core_win_ready[1];
       stat_rel_err   <= core_rel_ready & ~rel_good;
       if (rel_decide) begin
         rel_good <= core_win_ready[rel_win_q];
@@ -219,29 +228,65 @@ module slice_cmd (
   // Window states
   // ==========================================================================
 
+  // A window may take a command while it owes no page. The start also waits
+  // for the window's completion writes to reach the scoreboard, because a
+  // request ahead overwrites the slot's entry of the slot table.
   logic [1:0] complete;
   logic [1:0] suppress;
 
   for (genvar w = 0; w < 2; w++) begin : gen_window
     logic [3:0] used;
+    logic       release_here;
 
-    assign used            = ~(4'b1110 << window_last[w]);
-    assign complete[w]     = &(slot_done[4*w +: 4] | ~used);
-    assign window_start[w] = start & (head_window == w);
-    assign window_ready[w] = window_state[w] == READY;
-    assign suppress[w]     = (rel_decide | core_rel_ready) & (rel_win_q == w);
+    assign used              = ~(4'b1110 << window_last[w]);
+    assign complete[w]       = &(slot_done[4*w +: 4] | ~used);
+    assign release_here      = rel_free & (rel_win_q == w);
+    assign window_clear[w]   = ~window_state[w][0] & ~(|slot_writing[4*w +: 4]);
+    assign window_start[w]   = start & (head_window == w);
+    assign window_ready[w]   = window_state[w][1];
+    assign window_filling[w] = window_state[w] == FILLING;
+    assign suppress[w]       = (rel_decide | core_rel_ready) & (rel_win_q == w);
 
+    // A release acts before a start in the same cycle, so the start finds
+    // the window free and its fill is not ahead.
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         window_state[w] <= FREE;
-        window_last[w]  <= 2'd0;
+      end else begin
+        case (window_state[w])
+          FREE: begin
+            if (window_start[w]) begin
+              window_state[w] <= FILLING;
+            end
+          end
+          FILLING: begin
+            if (complete[w]) begin
+              window_state[w] <= READY;
+            end
+          end
+          READY: begin
+            if (window_start[w] & release_here) begin
+              window_state[w] <= FILLING;
+            end else if (window_start[w]) begin
+              window_state[w] <= READY_NEXT;
+            end else if (release_here) begin
+              window_state[w] <= FREE;
+            end
+          end
+          default: begin
+            if (release_here) begin
+              window_state[w] <= FILLING;
+            end
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        window_last[w] <= 2'd0;
       end else if (window_start[w]) begin
-        window_state[w] <= FILLING;
-        window_last[w]  <= head[21:20];
-      end else if ((window_state[w] == FILLING) & complete[w]) begin
-        window_state[w] <= READY;
-      end else if (rel_free & (rel_win_q == w)) begin
-        window_state[w] <= FREE;
+        window_last[w] <= head[21:20];
       end
     end
 

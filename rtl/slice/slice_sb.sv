@@ -16,6 +16,7 @@ module slice_sb (
   input  logic [7:0][5:0]  slot_id,
   input  logic [7:0][19:0] slot_lpn,
   input  logic [7:0][2:0]  slot_chan,
+  output logic [7:0]       slot_writing,
   input  logic             bist_sel,
   output logic             mem_ce,
   output logic             mem_we,
@@ -76,10 +77,11 @@ module slice_sb (
     end
   end
 
-  assign ack_write  = ack_write_valid & ~clear_active & ~bist_sel;
-  assign done_write = pick_valid & ~ack_write & ~clear_active & ~bist_sel;
-  assign write      = clear_active | ack_write | done_write;
-  assign done_word  = {COMPLETE, pick_slot, slot_chan[pick_slot], slot_lpn[pick_slot]};
+  assign slot_writing = pending;
+  assign ack_write    = ack_write_valid & ~clear_active & ~bist_sel;
+  assign done_write   = pick_valid & ~ack_write & ~clear_active & ~bist_sel;
+  assign write        = clear_active | ack_write | done_write;
+  assign done_word    = {COMPLETE, pick_slot, slot_chan[pick_slot], slot_lpn[pick_slot]};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
