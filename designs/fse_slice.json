@@ -13,10 +13,11 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload", "+test=aligned", "+test=random +seed=1", "+test=lockstep", "+test=backend",
-                 "+test=rst_core", "+test=rst_apb", "+test=mbist",
+    "plusargs": ["+test=workload", "+test=aligned", "+test=random +seed=1",
+                 "+test=lockstep,ahead_ending,open_together", "+test=backend,idle_answers,other_window",
+                 "+test=rst_core,rst_ahead,late_page", "+test=rst_apb", "+test=mbist",
                  "+test=mbist_fault +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5].u_slice.u_mem_w1_p2:77:1",
-                 "+test=resets", "+test=release", "+test=regs"]
+                 "+test=resets", "+test=release,ahead_ready,ahead_filling,release_at_ready", "+test=regs,one_window"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fse_model.py",

@@ -6,6 +6,8 @@
   localparam int TRAFFIC_WORKLOAD = 1;
   localparam int TRAFFIC_ALIGNED  = 2;
   localparam int TRAFFIC_RANDOM   = 3;
+  localparam int TRAFFIC_STREAM   = 4;
+  localparam int TRAFFIC_ONE      = 5;
 
   localparam int READ_DATA = 1;
   localparam int READ_ZERO = 2;
@@ -30,6 +32,11 @@
 
   int req_count      [S];
   bit win_prev       [S][2];
+  longint rel_due    [S];
+  int rel_due_win    [S];
+  longint rel_start  [S];
+  bit rel_start_ready [S];
+  int rel_at_ready   [S];
   int ready_q        [S][$];
   int rd_cmd         [S];
   int rd_list        [S][$];
@@ -51,6 +58,15 @@
   int     rise_windows  [S][$];
   int     reads_checked;
   int     cmds_total;
+  int     ahead_total;
+
+  // Window loop: last beat of a fill to the first beat of the window's next fill, at the flash port
+  longint fill_end      [S][2];
+  bit     drain_prompt  [S][2];
+  bit     check_loop;
+  int     loop_worst;
+  int     loop_count;
+  longint loop_sum;
 
   function automatic void core_init();
     traffic_base  = 0;
@@ -59,7 +75,12 @@
     junk_inputs   = 0;
     reads_checked = 0;
     cmds_total    = 0;
+    ahead_total   = 0;
     cmd_next      = 0;
+    check_loop    = 0;
+    loop_worst    = 0;
+    loop_count    = 0;
+    loop_sum      = 0;
     for (int s = 0; s < S; s++) begin
       traffic_mode[s]   = TRAFFIC_FEED;
       traffic_left[s]   = 0;
@@ -73,6 +94,13 @@
       req_count[s]      = 0;
       win_prev[s][0]    = 0;
       win_prev[s][1]    = 0;
+      rel_due[s]        = -1;
+      rel_due_win[s]    = 0;
+      rel_start[s]      = -1;
+      rel_start_ready[s] = 0;
+      rel_at_ready[s]   = -99;
+      fill_end[s]       = '{-1, -1};
+      drain_prompt[s]   = '{0, 0};
       rd_cmd[s]         = -1;
       rel_expect_err[s] = 0;
       auto_read[s]      = 1;
@@ -113,6 +141,8 @@
       TRAFFIC_WORKLOAD: word = command_word(8 * k + s, 4, k % 2, 0);
       TRAFFIC_ALIGNED:  word = command_word(8 * k + 4 * (k % 2), 4, k % 2, 0);
       TRAFFIC_RANDOM:   word = command_word(random_range(0, 32'hFFFFF), random_range(1, 4), random_range(0, 1), random_range(0, 15));
+      TRAFFIC_STREAM:   word = command_word(random_range(0, 32'hFFFFF), 4, k % 2, 0);
+      TRAFFIC_ONE:      word = command_word(8 * k + s, 2, 0, 0);
       default:      return 0;
     endcase
     return 1;
@@ -146,14 +176,23 @@
     cmd_seen[id]     = '0;
     cmd_done[id]     = '0;
     cmd_last[id]     = 0;
+    cmd_first[id]    = -1;
+    cmd_rise[id]     = -1;
+    cmd_req_first[id] = -1;
+    cmd_req_last[id] = 0;
+    cmd_was_ahead[id] = 0;
     req_count[s]    += cmd_count[id];
 
-    // Quiet means the command can leave at once: empty queue, free window, a credit on its first channel.
+    // Quiet means the command can leave at once: empty queue, a window that
+    // owes no page, no earlier request still on the link and a credit on its
+    // first channel.
     quiet = 1;
     foreach (slice_cmds[s][k]) begin
       int x;
       x = slice_cmds[s][k];
-      if (cmd_state[x] == CMD_QUEUED || cmd_win[x] == cmd_win[id]) quiet = 0;
+      if (cmd_state[x] == CMD_QUEUED) quiet = 0;
+      if (cmd_win[x] == cmd_win[id] && cmd_state[x] inside {CMD_FILLING, CMD_AHEAD}) quiet = 0;
+      if (cmd_seen[x] != 4'((1 << cmd_count[x]) - 1) || cycle - cmd_req_last[x] < 8) quiet = 0;
     end
     xlate(version_high, cmd_ns[id], cmd_start[id], chan, die, flash_page);
     if (backend_credits[chan] < 1 || flush_state[chan] != 0 || flush_expected[chan]) quiet = 0;
@@ -176,6 +215,89 @@
     return -1;
   endfunction
 
+  // Commands that cannot have started: queued behind a head whose window
+  // still owes the pages of another command, as the ports show it.
+  function automatic int held_behind(input int s);
+    int head;
+    int count;
+    head  = -1;
+    count = 0;
+    foreach (slice_cmds[s][k]) begin
+      int x;
+      x = slice_cmds[s][k];
+      if (cmd_state[x] != CMD_QUEUED) continue;
+      if (head < 0) head = x;
+      count++;
+    end
+    if (head < 0) return 0;
+    foreach (slice_cmds[s][k]) begin
+      int x;
+      x = slice_cmds[s][k];
+      if (x != head && cmd_win[x] == cmd_win[head] && cmd_state[x] inside {CMD_FILLING, CMD_AHEAD}) return count;
+    end
+    return 0;
+  endfunction
+
+  // First request of a command at the flash port. A window owes the pages
+  // of one command at most, and a command for a ready window is requested ahead.
+  function automatic void command_started(input int id);
+    int s;
+    int w;
+    s = cmd_slice[id];
+    w = cmd_win[id];
+    foreach (slice_cmds[s][k]) begin
+      int x;
+      x = slice_cmds[s][k];
+      if (x != id && cmd_win[x] == w && cmd_state[x] inside {CMD_FILLING, CMD_AHEAD})
+        fail($sformatf("slice %0d window %0d: command %0d requested while command %0d still owes pages", s, w, id, x));
+    end
+    if (win_left[s][w] != 0)
+      fail($sformatf("slice %0d window %0d: command %0d requested while %0d beats of the window are still to arrive at the top",
+                     s, w, id, win_left[s][w]));
+    win_left[s][w]    = 256 * cmd_count[id];
+    cmd_req_first[id] = cycle;
+    if (window_cmd(s, w, CMD_READY) >= 0) begin
+      cmd_state[id]     = CMD_AHEAD;
+      cmd_was_ahead[id] = 1;
+      ahead_total++;
+    end else begin
+      cmd_state[id] = CMD_FILLING;
+    end
+    if (trace) note($sformatf("slice %0d command %0d: started, %s", s, id, cmd_state[id] == CMD_AHEAD ? "ahead" : "filling"));
+  endfunction
+
+  function automatic void command_first_beat(input int id, input longint port_cycle);
+    int s;
+    int w;
+    int loop;
+    s = cmd_slice[id];
+    w = cmd_win[id];
+    if (cmd_first[id] >= 0) return;
+    cmd_first[id] = port_cycle;
+    if (cmd_state[id] != CMD_FILLING)
+      fail($sformatf("slice %0d window %0d: beat of command %0d, which is not filling", s, w, id));
+    // Only rounds whose drain began in the cycle after the window was ready follow the loop of the specification.
+    if (check_loop && fill_end[s][w] >= 0 && drain_prompt[s][w]) begin
+      loop = int'(port_cycle - fill_end[s][w]) - 1025;
+      loop_count++;
+      loop_sum += loop;
+      if (loop > loop_worst) loop_worst = loop;
+      if (loop > 24) fail($sformatf("slice %0d window %0d: loop of %0d cycles, limit 24", s, w, loop));
+    end
+  endfunction
+
+  // The last beat of a command at the flash port. A release can be placed
+  // relative to the window-ready rise that follows it.
+  function automatic void fill_complete(input int id, input longint port_cycle);
+    int s;
+    s = cmd_slice[id];
+    if (rel_at_ready[s] > -99 && rel_due[s] < 0 && !rel_valid_out[s]) begin
+      rel_due[s]      = port_cycle + 7 + rel_at_ready[s] - 1;
+      rel_due_win[s]  = cmd_win[id];
+      rel_at_ready[s] = -99;
+    end
+  endfunction
+
   function automatic void window_rise(input int s, input int w);
     int         id;
     logic [3:0] full;
@@ -187,10 +309,12 @@
     full = 4'((1 << cmd_count[id]) - 1);
     if (cmd_done[id] != full)
       fail($sformatf("slice %0d window %0d ready with pages %b of %b sent", s, w, cmd_done[id], full));
-    else if (cycle - cmd_last[id] > 8)
-      fail($sformatf("slice %0d window %0d ready %0d cycles after its last beat at the flash port, limit 8",
+    else if (cycle - cmd_last[id] != 7)
+      fail($sformatf("slice %0d window %0d ready %0d cycles after its last beat at the flash port, expected 7",
                      s, w, cycle - cmd_last[id]));
-    cmd_state[id] = CMD_READY;
+    fill_end[s][w] = cmd_last[id];
+    cmd_rise[id]   = cycle;
+    cmd_state[id]  = CMD_READY;
     ready_q[s].push_back(id);
     if (trace) note($sformatf("slice %0d command %0d: window %0d ready", s, id, w));
     rise_times[s].push_back(cycle);
@@ -206,6 +330,9 @@
     rd_cmd[s]        = -1;
     rd_en_out[s]     = 0;
     rel_valid_out[s] = 0;
+    rel_due[s]       = -1;
+    rel_start[s]     = -1;
+    fill_end[s]      = '{-1, -1};
     req_count[s]     = 0;
     win_prev[s][0]   = 0;
     win_prev[s][1]   = 0;
@@ -256,6 +383,7 @@
     int addr  [$];
     id        = ready_q[s].pop_front();
     rd_cmd[s] = id;
+    drain_prompt[s][cmd_win[id]] = (cmd_rise[id] == cycle) && !rd_gaps;
     for (int p = 0; p < cmd_count[id]; p++)
       for (int i = 0; i < 256; i++) addr.push_back((cmd_win[id] << 10) | (p << 8) | i | (READ_DATA << 12));
     if (rd_random) begin
@@ -284,7 +412,7 @@
     entry = rd_list[s].pop_front();
     kind  = entry >> 12;
     addr  = entry & 12'hFFF;
-    slot  = int'((cycle + 4) % 8);
+    slot  = int'((cycle + 5) % 8);
     id    = window_cmd(s, (addr >> 10) & 1, CMD_READY);
     if (kind == READ_DATA && id < 0) fail($sformatf("bench: slice %0d reads window %0d that is not ready", s, (addr >> 10) & 1));
     if (kind == READ_ZERO) expect_read_errors[s]++;
@@ -294,11 +422,11 @@
     expect_cmd[s][slot]  = id;
     expect_addr[s][slot] = addr & 11'h7FF;
 
-    // Release with the last read of the window
-    if (auto_read[s] && rd_cmd[s] >= 0 && rd_list[s].size() == 0 && !rel_valid_out[s]) begin
-      rel_valid_out[s] = 1;
-      rel_win_out[s]   = cmd_win[rd_cmd[s]];
-      rd_cmd[s]        = -1;
+    // Release in the cycle after the data of the last read
+    if (auto_read[s] && rd_cmd[s] >= 0 && rd_list[s].size() == 0 && rel_due[s] < 0) begin
+      rel_due[s]     = cycle + 5;
+      rel_due_win[s] = cmd_win[rd_cmd[s]];
+      rd_cmd[s]      = -1;
     end
   endfunction
 
@@ -323,6 +451,9 @@
       if (!judge) continue;
 
       // Command port
+      if (core_cmd_ready[s] === 1'b1 && held_behind(s) >= 2)
+        fail($sformatf("slice %0d: core_cmd_ready high with %0d commands held behind a window that owes pages", s,
+                       held_behind(s)));
       if (cmd_valid_out[s]) begin
         if (core_cmd_ready[s] === 1'b1) begin
           command_accept(s);
@@ -339,29 +470,45 @@
         end
       end
 
-      // Read data of the read three cycles back
+      // Read data of the read four cycles back
       read_check(s);
 
       // Release port
+      if (rel_valid_out[s] && rel_start[s] < 0) begin
+        rel_start[s]       = cycle;
+        rel_start_ready[s] = core_win_ready[2*s + rel_win_out[s]] === 1'b1;
+      end
       if (rel_valid_out[s] && core_rel_ready[s] === 1'b1) begin
         int id;
-        w = rel_win_out[s];
+        int ahead;
+        w  = rel_win_out[s];
+        id = window_cmd(s, w, CMD_READY);
         if (core_win_ready[2*s + w] !== 1'b0)
           fail($sformatf("slice %0d: core_rel_ready high while window %0d is still ready", s, w));
-        id = window_cmd(s, w, CMD_READY);
         if (trace) note($sformatf("slice %0d: release of window %0d, command %0d", s, w, id));
         if (first_release[s][w] < 0) first_release[s][w] = cycle;
-        if (id >= 0) begin
+
+        // A release counts as one of a ready window when the window was ready at the port in the cycle before.
+        if (win_prev[s][w] && id >= 0) begin
+          if (rel_start_ready[s] && cycle - rel_start[s] != 2)
+            fail($sformatf("slice %0d: core_rel_ready %0d cycles after core_rel_valid for ready window %0d, expected 2",
+                           s, cycle - rel_start[s], w));
           cmd_state[id] = CMD_RELEASED;
           foreach (slice_cmds[s][k]) if (slice_cmds[s][k] == id) begin
             slice_cmds[s].delete(k);
             break;
           end
+          ahead = window_cmd(s, w, CMD_AHEAD);
+          if (ahead >= 0) cmd_state[ahead] = CMD_FILLING;
+          window_release_arrives(s, w, cycle);
+        end else if (id >= 0 && !rel_expect_err[s]) begin
+          fail($sformatf("slice %0d: core_win_ready of window %0d fell before core_rel_ready of its release", s, w));
         end else begin
           if (!rel_expect_err[s]) fail($sformatf("slice %0d: bench released window %0d that is not ready", s, w));
           expect_release_errors[s]++;
         end
         rel_valid_out[s] = 0;
+        rel_start[s]     = -1;
       end
 
       // Window ready
@@ -376,18 +523,18 @@
         win_prev[s][w] = win_now[w];
       end
 
-      // Release after the last read, then the next ready window
+      // Release after the data of the last read, then the next ready window
       if (!rel_valid_out[s]) begin
-        if (rel_manual[s].size() > 0) begin
+        if (rel_due[s] >= 0 && cycle >= rel_due[s]) begin
+          rel_valid_out[s] = 1;
+          rel_win_out[s]   = rel_due_win[s];
+          rel_due[s]       = -1;
+        end else if (rel_manual[s].size() > 0 && rel_due[s] < 0) begin
           rel_valid_out[s] = 1;
           rel_win_out[s]   = rel_manual[s].pop_front();
-        end else if (auto_read[s] && rd_cmd[s] >= 0 && rd_list[s].size() == 0) begin
-          rel_valid_out[s] = 1;
-          rel_win_out[s]   = cmd_win[rd_cmd[s]];
-          rd_cmd[s]        = -1;
         end
       end
-      if (auto_read[s] && rd_cmd[s] < 0 && ready_q[s].size() > 0) read_start(s);
+      if (auto_read[s] && rd_cmd[s] < 0 && rel_due[s] < 0 && !rel_valid_out[s] && ready_q[s].size() > 0) read_start(s);
       else if (!auto_read[s]) ready_q[s].delete();
       read_issue(s);
     end
@@ -397,7 +544,16 @@
   // Window period
   // ==========================================================================
 
-  // Mean over slices of the spacing of window-ready rises, leaving out each slice's first two windows.
+  function automatic void rise_mark();
+    for (int s = 0; s < S; s++) begin
+      rise_times[s].delete();
+      rise_windows[s].delete();
+    end
+  endfunction
+
+  // Mean over slices of the spacing of window-ready rises, leaving out each
+  // slice's first two windows. Whole pairs of windows only, since the two
+  // windows of a slice can settle at different fill times.
   function automatic real window_period(output bit valid);
     real total;
     int  slices;
@@ -407,7 +563,8 @@
     for (int s = 0; s < S; s++) begin
       int n;
       n = rise_times[s].size();
-      if (n < 4) begin
+      if (n % 2 == 0) n--;
+      if (n < 5) begin
         valid = 0;
         continue;
       end
@@ -431,7 +588,10 @@
       rst_low_edges++;
       rst_high_edges = 0;
     end
-    if (in_reset()) for (int c = 0; c < C; c++) flush_expected[c] = 1;
+    if (in_reset()) begin
+      for (int c = 0; c < C; c++) flush_expected[c] = 1;
+      windows_reset();
+    end
     if (rst_n !== 1'b1) ready_seen = '0;
     else ready_seen = ready_seen | (core_cmd_ready & ~bist_mask);
     if (!judge && rst_low_edges >= 8) judge = 1;
@@ -461,6 +621,7 @@
       flash_rsp_tag[12*c +: 12]    <= (drive_valid[c] || !junk_inputs) ? drive_tag[c] : 12'($urandom);
       flash_rsp_data[128*c +: 128] <= (drive_valid[c] || !junk_inputs) ? drive_data[c] : {4{$urandom}};
       flash_flush_done[c]          <= drive_done[c];
-      for (int s = 0; s < S; s++) flash_rsp_avail[8*c + s] <= drive_avail[c][s];
+      for (int s = 0; s < S; s++)
+        for (int w = 0; w < 2; w++) flash_rsp_avail[16*c + 2*s + w] <= drive_avail[c][s][w];
     end
   end

@@ -31,36 +31,66 @@
 
   int apb_accesses;
 
+  // One process drives the bus and the callers hand it their accesses, so
+  // that the bus sequence is built once rather than at every call.
+  bit          apb_request;
+  bit          apb_answer;
+  bit          apb_write_q;
+  logic [11:0] apb_addr_q;
+  logic [31:0] apb_wdata_q;
+  logic [31:0] apb_rdata_q;
+  bit          apb_err_q;
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err);
-    int waits;
-    @(posedge pclk);
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= write;
-    apb_paddr   <= addr;
-    apb_pwdata  <= wdata;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    waits = 0;
-    @(posedge pclk);
-    while (apb_pready !== 1'b1) begin
-      if (apb_pready !== 1'b0 && presetn === 1'b1) fail("apb_pready is unknown");
-      waits++;
-      if (waits > 400) begin
-        fail($sformatf("APB access to %03h never completed", addr));
-        break;
-      end
-      @(posedge pclk);
-    end
-    rdata = apb_prdata;
-    err   = apb_pslverr;
-    if (err !== 1'b0 && err !== 1'b1) fail($sformatf("apb_pslverr is unknown at %03h", addr));
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= 1'b0;
-    apb_accesses++;
+    apb_write_q = write;
+    apb_addr_q  = addr;
+    apb_wdata_q = wdata;
+    apb_request = 1'b1;
+    wait (apb_answer);
+    rdata       = apb_rdata_q;
+    err         = apb_err_q;
+    apb_request = 1'b0;
+    wait (!apb_answer);
   endtask
+
+  initial begin
+    apb_request = 1'b0;
+    apb_answer  = 1'b0;
+    forever begin
+      int waits;
+      wait (apb_request);
+      @(posedge pclk);
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= apb_write_q;
+      apb_paddr   <= apb_addr_q;
+      apb_pwdata  <= apb_wdata_q;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waits = 0;
+      @(posedge pclk);
+      while (apb_pready !== 1'b1) begin
+        if (apb_pready !== 1'b0 && presetn === 1'b1) fail("apb_pready is unknown");
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("APB access to %03h never completed", apb_addr_q));
+          break;
+        end
+        @(posedge pclk);
+      end
+      apb_rdata_q = apb_prdata;
+      apb_err_q   = apb_pslverr;
+      if (apb_err_q !== 1'b0 && apb_err_q !== 1'b1) fail($sformatf("apb_pslverr is unknown at %03h", apb_addr_q));
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= 1'b0;
+      apb_accesses++;
+      apb_answer = 1'b1;
+      wait (!apb_request);
+      apb_answer = 1'b0;
+    end
+  end
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_err = 0);
     logic [31:0] rdata;
@@ -138,15 +168,40 @@
   // JTAG
   // ==========================================================================
 
-  // TMS and TDI change on the falling edge of tck, and TDO is taken on the rising edge.
+  // TMS and TDI change on the falling edge of tck, and TDO is taken on the
+  // rising edge, by one process as for APB.
+  bit tap_request;
+  bit tap_answer;
+  bit tap_tms_q;
+  bit tap_tdi_q;
+  bit tap_tdo_q;
+
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
-    @(negedge tck);
-    jtag_tms <= tms;
-    jtag_tdi <= tdi;
-    @(posedge tck);
-    tdo = jtag_tdo;
-    if (jtag_tdo !== 1'b0 && jtag_tdo !== 1'b1) fail("jtag_tdo is unknown on a rising tck");
+    tap_tms_q   = tms;
+    tap_tdi_q   = tdi;
+    tap_request = 1'b1;
+    wait (tap_answer);
+    tdo         = tap_tdo_q;
+    tap_request = 1'b0;
+    wait (!tap_answer);
   endtask
+
+  initial begin
+    tap_request = 1'b0;
+    tap_answer  = 1'b0;
+    forever begin
+      wait (tap_request);
+      @(negedge tck);
+      jtag_tms <= tap_tms_q;
+      jtag_tdi <= tap_tdi_q;
+      @(posedge tck);
+      tap_tdo_q = jtag_tdo;
+      if (jtag_tdo !== 1'b0 && jtag_tdo !== 1'b1) fail("jtag_tdo is unknown on a rising tck");
+      tap_answer = 1'b1;
+      wait (!tap_request);
+      tap_answer = 1'b0;
+    end
+  end
 
   // From Test-Logic-Reset to Run-Test/Idle
   task automatic tap_idle();

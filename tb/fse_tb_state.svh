@@ -70,11 +70,13 @@
   // Commands in flight
   // ==========================================================================
 
-  // States of a command: queued, filling, ready, released
+  // States of a command: queued, filling, ready, released, and requested
+  // ahead while the window's previous fill is still ready
   localparam int CMD_QUEUED   = 0;
   localparam int CMD_FILLING  = 1;
   localparam int CMD_READY    = 2;
   localparam int CMD_RELEASED = 3;
+  localparam int CMD_AHEAD    = 4;
 
   int          cmd_next;
   int          cmd_slice          [POOL];
@@ -92,6 +94,11 @@
   logic [3:0]  cmd_seen           [POOL];
   logic [3:0]  cmd_done           [POOL];
   longint      cmd_last           [POOL];
+  longint      cmd_first          [POOL];
+  longint      cmd_rise           [POOL];
+  longint      cmd_req_first      [POOL];
+  longint      cmd_req_last       [POOL];
+  bit          cmd_was_ahead      [POOL];
 
   int          slice_cmds  [S][$];
 

@@ -29,7 +29,34 @@
     return 1;
   endfunction
 
+  // Waits until every command has been read and released, in one process for all callers.
+  bit    drain_request;
+  bit    drain_answer;
+  int    drain_limit;
+  string drain_what;
+
   task automatic wait_drain(input int limit, input string what);
+    drain_limit   = limit;
+    drain_what    = what;
+    drain_request = 1'b1;
+    wait (drain_answer);
+    drain_request = 1'b0;
+    wait (!drain_answer);
+  endtask
+
+  initial begin
+    drain_request = 1'b0;
+    drain_answer  = 1'b0;
+    forever begin
+      wait (drain_request);
+      drain_run(drain_limit, drain_what);
+      drain_answer = 1'b1;
+      wait (!drain_request);
+      drain_answer = 1'b0;
+    end
+  end
+
+  task automatic drain_run(input int limit, input string what);
     for (int k = 0; k < limit; k++) begin
       @(posedge clk);
       if (traffic_done()) begin
@@ -88,14 +115,36 @@
   // workload
   // ==========================================================================
 
+  // The sustained workload: every core keeps its queue full and reads each
+  // window from the cycle after it is ready, and the back end has every page
+  // ready within eight cycles and eight request slots a channel.
   task automatic test_workload();
+    bit  valid;
+    real period;
+    int  peak;
     die_bits_write(2);
     ns_sync();
     backend_latency_min = 1;
     backend_latency_max = 8;
+    for (int c = 0; c < C; c++)
+      if (backend_slots[c] != 8) fail($sformatf("workload: channel %0d has %0d request slots, expected 8", c, backend_slots[c]));
+    check_loop        = 1;
+    check_first_grant = 1;
     start_traffic(TRAFFIC_WORKLOAD, 10);
     wait_drain(16000, "workload");
+    check_loop        = 0;
+    check_first_grant = 0;
     print_figure("window_cycles");
+    period = window_period(valid);
+    if (period > 1036.0) fail($sformatf("sustained window period %.1f cycles, limit 1,036", period));
+    if (loop_count == 0) fail("workload: no window loop was measured");
+    else $display("FIGURE loop_cycles %.2f", real'(loop_sum) / real'(loop_count));
+    $display("FIGURE loop_cycles_worst %0d", loop_worst);
+    $display("FIGURE first_grant_cycles_worst %0d", first_grant_worst);
+    peak = 0;
+    for (int c = 0; c < C; c++) if (backend_peak[c] > peak) peak = backend_peak[c];
+    $display("FIGURE backend_slots_peak %0d", peak);
+    if (ahead_total == 0) fail("workload: no command was requested ahead");
     check_counters();
   endtask
 
@@ -163,6 +212,19 @@
     for (int s = 0; s < S; s++) traffic_left[s] += 6;
     ns_sync();
     wait_drain(20000, "random");
+    check_counters();
+
+    // Four-page windows at random pages, as the reference model's random
+    // workload, for the period
+    backend_latency_max = 8;
+    backend_chunk       = 0;
+    backend_interleave  = 0;
+    rd_random           = 0;
+    rd_gaps             = 0;
+    rise_mark();
+    start_traffic(TRAFFIC_STREAM, 8);
+    wait_drain(16000, "random four-page windows");
+    print_figure("random_window_cycles");
     check_counters();
   endtask
 
@@ -266,7 +328,7 @@
     for (int k = 0; k < 400 && !offered; k++) begin
       @(posedge clk);
       offered = 1;
-      for (int j = 0; j <= length; j++) if (!drive_avail[chan_at[j]][slice_at[j]]) offered = 0;
+      for (int j = 0; j <= length; j++) if (!drive_avail[chan_at[j]][slice_at[j]][1]) offered = 0;
     end
     if (!offered) fail($sformatf("%s: second pages never offered", what));
 
@@ -291,7 +353,7 @@
   // Two slices on each of four channels, the second page offered while the
   // first streams. The channel passes to the second slice at the page end
   // without a lost cycle, so its 512 grants follow in a row.
-  task automatic page_handover(input int first_chan, input int shift);
+  task automatic page_handover(input int first_chan, input int shift, input bit drain = 1);
     int     granted [C];
     longint first   [C];
     longint last    [C];
@@ -323,7 +385,7 @@
       if (granted[c] != 512 || last[c] - first[c] != 511)
         fail($sformatf("handover on channel %0d from slice %0d to %0d: %0d grants over %0d cycles, expected 512 in a row",
                        c, (c + shift) % S, (c + shift + 4) % S, granted[c], last[c] - first[c] + 1));
-    wait_drain(3000, "page handover");
+    if (drain) wait_drain(3000, "page handover");
     for (int s = 0; s < S; s++) backend_extra[s][0] = 0;
   endtask
 
@@ -661,6 +723,8 @@
   endtask
 
   task automatic test_mbist();
+    int kept [S];
+    int next [S];
     tap_reset();
 
     // Start from APB with every slice busy: all refuse, data intact
@@ -673,16 +737,18 @@
     wait_drain(8000, "traffic after a refused start");
     expect_bist_apb(8'h00, 8'hFF);
 
-    // Start from the TAP with slices 0 to 3 busy and 4 to 7 idle
-    backend_hold = 1;
-    for (int s = 0; s < 4; s++) begin
-      traffic_mode[s] = TRAFFIC_WORKLOAD;
-      traffic_left[s] = 4;
-    end
-    for (int k = 0; k < 400 && !(backend_used[0] && backend_used[3] && backend_used[6]); k++) @(posedge clk);
+    // Start from the TAP with slices 0 to 3 each holding a ready window with
+    // its next command requested ahead, and 4 to 7 idle
+    fill_and_keep(8'h0F, 0, 4, 0, 90, kept);
+    request_ahead(8'h0F, 0, 4, 0, 91, next, "MBIST with commands requested ahead");
     bist_mask = 8'hF0;
     tap_mbist_start();
-    backend_hold = 0;
+    fork
+      begin
+        wait_cycles(400);
+        read_kept(8'h0F);
+      end
+    join_none
     wait_mbist(8'hF0, MBIST_CYCLES + 2000, "TAP start");
     for (int s = 4; s < S; s++) feed_push(s, 8 * (traffic_base + 100) + s, 4, 1, 0);
     wait_drain(12000, "traffic after the TAP start");
@@ -913,11 +979,13 @@
     wait_cycles(5);
   endtask
 
-  // Both windows held, then three commands: the queue takes two in
-  // consecutive cycles and the third waits for a release.
+  // Both windows held, then three commands: the queue takes two and the
+  // third waits until the head starts, which it does, requested ahead, once
+  // its window is ready.
   task automatic queue_full();
     int mark;
     int taken [S][$];
+    int head  [S];
     bit all;
 
     // One command per window, both held while filling
@@ -934,6 +1002,7 @@
       @(posedge clk);
     end
     if (!all) fail("queue case: windows not filling");
+    for (int s = 0; s < S; s++) head[s] = window_cmd(s, 0, CMD_FILLING);
     wait_cycles(4);
 
     // Two queued, the third waits
@@ -948,29 +1017,25 @@
     for (int s = 0; s < S; s++) begin
       if (taken[s].size() != 2)
         fail($sformatf("queue case: slice %0d took %0d commands with both windows busy, expected 2", s, taken[s].size()));
-      else if (cmd_transfer_cycle[taken[s][1]] != cmd_transfer_cycle[taken[s][0]] + 1)
-        fail($sformatf("queue case: slice %0d took its second queued command %0d cycles after the first, expected 1",
-                       s, cmd_transfer_cycle[taken[s][1]] - cmd_transfer_cycle[taken[s][0]]));
-      if (core_cmd_ready[s] !== 1'b0) fail($sformatf("queue case: slice %0d core_cmd_ready high with the queue full", s));
-      first_release[s][0] = -1;
-      first_release[s][1] = -1;
+      if (core_cmd_ready[s] !== 1'b0) fail($sformatf("queue case: slice %0d core_cmd_ready high with two commands held", s));
     end
 
-    // A release lets the head start, and the third follows
+    // Window 0 ready lets the head start ahead, and the third follows
     backend_hold = 0;
     wait_drain(6000, "queue case");
     for (int s = 0; s < S; s++) taken[s].delete();
     for (int id = mark; id < cmd_next; id++) taken[cmd_slice[id % POOL]].push_back(id % POOL);
     for (int s = 0; s < S; s++) begin
-      if (taken[s].size() != 3 || first_release[s][0] < 0) begin
-        fail($sformatf("queue case: slice %0d took %0d commands, window 0 released at %0d", s, taken[s].size(),
-                       first_release[s][0]));
-      end else if (cmd_transfer_cycle[taken[s][2]] <= first_release[s][0]) begin
-        fail($sformatf("queue case: slice %0d took a third command before the head's window was released", s));
-      end else if (cmd_transfer_cycle[taken[s][2]] > first_release[s][0] + 12) begin
-        fail($sformatf("queue case: slice %0d took its third command %0d cycles after the release, limit 12",
-                       s, cmd_transfer_cycle[taken[s][2]] - first_release[s][0]));
+      if (taken[s].size() != 3 || head[s] < 0 || cmd_rise[head[s]] < 0) begin
+        fail($sformatf("queue case: slice %0d took %0d commands", s, taken[s].size()));
+      end else if (cmd_transfer_cycle[taken[s][2]] < cmd_rise[head[s]] - 1) begin
+        fail($sformatf("queue case: slice %0d took a third command before window 0 was ready", s));
+      end else if (cmd_transfer_cycle[taken[s][2]] > cmd_rise[head[s]] + 12) begin
+        fail($sformatf("queue case: slice %0d took its third command %0d cycles after window 0 was ready, limit 12",
+                       s, cmd_transfer_cycle[taken[s][2]] - cmd_rise[head[s]]));
       end
+      if (taken[s].size() == 3 && !cmd_was_ahead[taken[s][0]])
+        fail($sformatf("queue case: slice %0d did not request the head command ahead", s));
     end
   endtask
 
@@ -1262,7 +1327,88 @@
   // Run selection
   // ==========================================================================
 
+  // A run names one test or several, separated by commas. Each test after
+  // the first starts from rst_n alone, with the bench's settings at their
+  // defaults and the namespace registers as the test before left them.
+  function automatic void split_tests(input string list, output string names [$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        if (k > from) names.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  task automatic settings_default();
+    backend_latency_min = 1;
+    backend_latency_max = 8;
+    backend_chunk       = 0;
+    backend_hold        = 0;
+    backend_interleave  = 0;
+    backend_flush_delay = 3;
+    flush_junk          = 0;
+    rd_random           = 0;
+    rd_gaps             = 0;
+    junk_inputs         = 0;
+    check_latency       = 0;
+    check_loop          = 0;
+    check_first_grant   = 0;
+    for (int c = 0; c < C; c++) begin
+      credit_hold[c]      = 0;
+      inject_late[c]      = 0;
+      inject_late_last[c] = 0;
+      inject_ungranted[c] = 0;
+      inject_wrong[c]     = 0;
+      inject_other_win[c] = 0;
+      inject_stale[c]     = 0;
+      answer_idle[c]      = 0;
+    end
+    for (int s = 0; s < S; s++) begin
+      auto_read[s]      = 1;
+      rel_expect_err[s] = 0;
+      rel_at_ready[s]   = -99;
+      stale_tags[s].delete();
+      for (int w = 0; w < 2; w++) begin
+        backend_extra[s][w] = 0;
+        for (int p = 0; p < 4; p++) backend_page_extra[s][w][p] = 0;
+      end
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         test_workload();
+      "aligned":          test_aligned();
+      "random":           test_random();
+      "lockstep":         test_lockstep();
+      "backend":          test_backend();
+      "rst_core":         test_rst_core();
+      "rst_apb":          test_rst_apb();
+      "mbist":            test_mbist();
+      "mbist_fault":      test_mbist_fault();
+      "resets":           test_resets();
+      "release":          test_release();
+      "regs":             test_regs();
+      "ahead_ready":      test_ahead_ready();
+      "open_together":    test_open_together();
+      "ahead_filling":    test_ahead_filling();
+      "one_window":       test_one_window();
+      "release_at_ready": test_release_at_ready();
+      "rst_ahead":        test_rst_ahead();
+      "late_page":        test_late_page();
+      "ahead_ending":     test_ahead_ending();
+      "idle_answers":     test_idle_answers();
+      "other_window":     test_other_window();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names [$];
+    int    slots;
+
     errors         = 0;
     finished       = 0;
     cycle          = 0;
@@ -1319,28 +1465,30 @@
     salt         = $urandom;
     traffic_base = int'($urandom % 4096) * 16;
 
-    if (test_name == "random") begin
+    split_tests(test_name, names);
+    if (names.size() == 0) fail($sformatf("no test in run %s", test_name));
+    if (names[0] == "random") begin
       backend_flush_delay = random_range(0, 12);
       for (int c = 0; c < C; c++) backend_slots[c] = random_range(2, 12);
     end
+    if ($value$plusargs("slots=%d", slots)) begin
+      if (slots < 1 || slots > PAGE_SLOTS) fail($sformatf("+slots=%0d outside 1 to %0d", slots, PAGE_SLOTS));
+      else for (int c = 0; c < C; c++) backend_slots[c] = slots;
+    end
+    watchdog_us = 0.0;
+    foreach (names[k]) watchdog_us += (names[k] inside {"mbist", "mbist_fault", "resets", "regs"}) ? 150.0 : 60.0;
 
     power_on();
-    if (test_name inside {"mbist", "mbist_fault", "resets", "regs"}) watchdog_us = 150.0;
-    case (test_name)
-      "workload":    test_workload();
-      "aligned":     test_aligned();
-      "random":      test_random();
-      "lockstep":    test_lockstep();
-      "backend":     test_backend();
-      "rst_core":    test_rst_core();
-      "rst_apb":     test_rst_apb();
-      "mbist":       test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "resets":      test_resets();
-      "release":     test_release();
-      "regs":        test_regs();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0) begin
+        #0.3;
+        pulse_rst_n();
+        settings_default();
+        reset_recover($sformatf("rst_n before test %s", names[k]));
+      end
+      note($sformatf("test %s", names[k]));
+      run_test(names[k]);
+    end
     print_summary();
     finish_run();
   end

@@ -41,9 +41,10 @@ module fse_top_tb;
   logic [7:0]    flash_req_valid;
   logic [383:0]  flash_req_data;
   logic [7:0]    flash_req_credit;
-  logic [63:0]   flash_rsp_avail;
+  logic [127:0]  flash_rsp_avail;
   logic [7:0]    flash_rsp_grant;
   logic [23:0]   flash_rsp_grant_slice;
+  logic [7:0]    flash_rsp_grant_win;
   logic [7:0]    flash_rsp_valid;
   logic [95:0]   flash_rsp_tag;
   logic [1023:0] flash_rsp_data;
@@ -89,6 +90,7 @@ module fse_top_tb;
     .flash_rsp_avail       (flash_rsp_avail),
     .flash_rsp_grant       (flash_rsp_grant),
     .flash_rsp_grant_slice (flash_rsp_grant_slice),
+    .flash_rsp_grant_win   (flash_rsp_grant_win),
     .flash_rsp_valid       (flash_rsp_valid),
     .flash_rsp_tag         (flash_rsp_tag),
     .flash_rsp_data        (flash_rsp_data),
@@ -177,5 +179,6 @@ module fse_top_tb;
   `include "fse_tb_backend.svh"
   `include "fse_tb_core.svh"
   `include "fse_tb_tests.svh"
+  `include "fse_tb_ahead.svh"
 
 endmodule

@@ -4,14 +4,16 @@
 
 TB_BUILD   ?= build/tb
 TB_JOBS    ?= 4
+TB_VFLAGS  ?=
 TB_RTL     ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 TB_MACROS  := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x28.sv
 TB_CELLS   := tests/cases/ICGx1_ASAP7_75t_R.sv
 TB_PERIOD  := 0.8888
 TB_FAULTS  := +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5].u_slice.u_mem_w1_p2:77:1
-TB_RUNS    := "+test=workload" "+test=aligned" "+test=random +seed=1" "+test=lockstep" "+test=backend" \
-              "+test=rst_core" "+test=rst_apb" "+test=mbist" "+test=mbist_fault $(TB_FAULTS)" "+test=resets" \
-              "+test=release" "+test=regs"
+TB_RUNS    := "+test=workload" "+test=aligned" "+test=random +seed=1" "+test=lockstep,ahead_ending,open_together" \
+              "+test=backend,idle_answers,other_window" "+test=rst_core,rst_ahead,late_page" "+test=rst_apb" \
+              "+test=mbist" "+test=mbist_fault $(TB_FAULTS)" "+test=resets" \
+              "+test=release,ahead_ready,ahead_filling,release_at_ready" "+test=regs,one_window"
 
 .PHONY: bench bench-build xcheck
 
@@ -23,7 +25,7 @@ $(TB_BUILD)/obj/Vfse_top_tb: tb/fse_top_tb.sv $(wildcard tb/*.svh) $(TB_RTL) $(T
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) -j $(TB_JOBS) \
+	  --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) -j $(TB_JOBS) $(TB_VFLAGS) \
 	  --top-module fse_top_tb -Itb -Mdir $(TB_BUILD)/obj -o Vfse_top_tb \
 	  $(TB_CELLS) $(TB_MACROS) $(TB_RTL) tb/fse_top_tb.sv > $(TB_BUILD)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(TB_BUILD)/build.log; exit 1; }
