@@ -7,8 +7,8 @@ module top_xlate (
   input  logic         rst_sync_n,
 
   input  logic         req_valid,
-  output logic         req_ready,
-  input  logic [36:0]  req_data,
+  input  logic [38:0]  req_data,
+  output logic         req_credit,
 
   input  logic [511:0] ns_offset,
   input  logic [2:0]   die_bits,
@@ -17,6 +17,10 @@ module top_xlate (
   output logic [5:0]   req_ack_id,
   output logic [2:0]   req_ack_chan,
 
+  output logic         first_valid,
+  output logic         first_win,
+  output logic [1:0]   first_pages,
+
   output logic [7:0]   offer_valid,
   output logic [7:0]   offer_next,
   input  logic [7:0]   offer_ready,
@@ -24,53 +28,32 @@ module top_xlate (
 );
 
   localparam int DEPTH      = 2;
-  localparam int LINK_DEPTH = 3;
+  localparam int LINK_DEPTH = 6;
 
   // --------------------------------------------------------------------------
   // Request link
   // --------------------------------------------------------------------------
 
-  // A slice can stand a die width from the channel arbiters, so its request
-  // crosses in a registered link with credits rather than in one cycle out
-  // and back. The credit count and req_ready sit at the slice's pins, the
-  // link entries between, and each entry taken returns its credit through
-  // one flop. Three credits cover that loop, so one request a cycle still
-  // flows.
-  logic        link_take;
-  logic [1:0]  link_credit_q;
-  logic [1:0]  link_credit_next;
-  logic        credit_return_q;
-
-  assign link_take        = req_valid && req_ready;
-  assign link_credit_next = link_credit_q + 2'(credit_return_q) - 2'(link_take);
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      link_credit_q <= 2'(LINK_DEPTH);
-      req_ready     <= 1'b0;
-    end else begin
-      link_credit_q <= link_credit_next;
-      req_ready     <= link_credit_next != 2'd0;
-    end
-  end
-
-  // The entries carry no reset, because link_count_q qualifies them.
-  logic [36:0] link_data_q [LINK_DEPTH];
-  logic [1:0]  link_count_q;
-  logic [1:0]  link_slot;
+  // The slice holds six credits, one for each entry, and sends only with
+  // one in hand, so a request always finds an entry free. Each entry taken
+  // returns its credit through one flop. The entries carry no reset,
+  // because link_count_q qualifies them.
+  logic [38:0] link_data_q [LINK_DEPTH];
+  logic [2:0]  link_count_q;
+  logic [2:0]  link_slot;
   logic        link_valid;
-  logic [36:0] link_data;
+  logic [38:0] link_data;
   logic        stage_ready_q;
   logic        take;
 
-  assign link_valid = link_count_q != 2'd0;
+  assign link_valid = link_count_q != 3'd0;
   assign link_data  = link_data_q[0];
   assign take       = link_valid && stage_ready_q;
-  assign link_slot  = link_count_q - 2'(take);
+  assign link_slot  = link_count_q - 3'(take);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
-      if (link_take && link_slot == 2'(i)) begin
+      if (req_valid && link_slot == 3'(i)) begin
         link_data_q[i] <= req_data;
       end else if (take && i < LINK_DEPTH - 1) begin
         link_data_q[i] <= link_data_q[i+1];
@@ -80,11 +63,11 @@ module top_xlate (
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      link_count_q    <= 2'd0;
-      credit_return_q <= 1'b0;
+      link_count_q <= 3'd0;
+      req_credit   <= 1'b0;
     end else begin
-      link_count_q    <= link_count_q + 2'(link_take) - 2'(take);
-      credit_return_q <= take;
+      link_count_q <= link_count_q + 3'(req_valid) - 3'(take);
+      req_credit   <= take;
     end
   end
 
@@ -144,6 +127,18 @@ module top_xlate (
     if (take && first_page) begin
       s1_offset_q   <= ns_value;
       s1_die_bits_q <= die_bits;
+      first_win     <= link_data[8];
+      first_pages   <= link_data[38:37];
+    end
+  end
+
+  // The first page of a command tells the scheduler how many beats its
+  // window awaits.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= take && first_page;
     end
   end
 
