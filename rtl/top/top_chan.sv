@@ -21,7 +21,8 @@ module top_chan #(
 
   output logic                       flushed,
   output logic                       sent_valid,
-  output logic [2:0]                 sent_slice
+  output logic [2:0]                 sent_slice,
+  output logic                       sent_win
 );
 
   logic                  flushing_q;
@@ -113,6 +114,7 @@ module top_chan #(
 
   assign sent_valid = flash_req_valid;
   assign sent_slice = flash_req_data[11:9];
+  assign sent_win   = flash_req_data[8];
 
   // --------------------------------------------------------------------------
   // Credits and flush
