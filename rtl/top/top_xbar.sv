@@ -15,14 +15,19 @@ module top_xbar #(
 
   input  logic [7:0]                  grant_valid,
   input  logic [23:0]                 grant_slice,
+  input  logic [7:0]                  grant_win,
   input  logic [7:0]                  chan_flush,
 
   output logic [NUM_SLICES-1:0]       beat_valid,
-  output logic [12*NUM_SLICES-1:0]    beat_tag,
-  output logic [128*NUM_SLICES-1:0]   beat_data,
+  output logic [9*NUM_SLICES-1:0]     beat_tag_n,
+  output logic [128*NUM_SLICES-1:0]   beat_data_n,
+
+  output logic [NUM_SLICES-1:0]       arrive_valid,
+  output logic [NUM_SLICES-1:0]       arrive_win,
 
   output logic [7:0]                  idle_valid,
   output logic [23:0]                 idle_slice,
+  output logic [7:0]                  idle_win,
   output logic [127:0]                drop_count
 );
 
@@ -34,7 +39,7 @@ module top_xbar #(
 
   // Bit 8*c + s of select_next is set when channel c was granted to slice s
   // two cycles before, which is the grant that the beat now at the port
-  // answers.
+  // answers. The beat hits when its tag names that slice and window.
   logic [CHANNELS-1:0]     in_valid_q;
   logic [12*CHANNELS-1:0]  in_tag_q;
   logic [128*CHANNELS-1:0] in_data_q;
@@ -44,6 +49,9 @@ module top_xbar #(
   logic [3*CHANNELS-1:0]   slice_d1_q;
   logic [3*CHANNELS-1:0]   slice_d2_q;
   logic [3*CHANNELS-1:0]   slice_d3_q;
+  logic [CHANNELS-1:0]     win_d1_q;
+  logic [CHANNELS-1:0]     win_d2_q;
+  logic [CHANNELS-1:0]     win_d3_q;
   logic [8*CHANNELS-1:0]   select_next;
   logic [8*CHANNELS-1:0]   hit_next;
 
@@ -57,7 +65,8 @@ module top_xbar #(
     for (genvar s = 0; s < 8; s++) begin : g_slice
       assign select_next[8*c + s] = grant_d2_q[c] && (slice_d2_q[3*c +: 3] == 3'(s)) && (s < NUM_SLICES);
       assign hit_next[8*c + s]    = select_next[8*c + s] && flash_rsp_valid[c] &&
-                                    (flash_rsp_tag[12*c + 9 +: 3] == 3'(s));
+                                    (flash_rsp_tag[12*c + 9 +: 3] == 3'(s)) &&
+                                    (flash_rsp_tag[12*c + 8] == win_d2_q[c]);
     end
   end
 
@@ -73,6 +82,9 @@ module top_xbar #(
         slice_d1_q[3*c +: 3] <= 3'd0;
         slice_d2_q[3*c +: 3] <= 3'd0;
         slice_d3_q[3*c +: 3] <= 3'd0;
+        win_d1_q[c]          <= 1'b0;
+        win_d2_q[c]          <= 1'b0;
+        win_d3_q[c]          <= 1'b0;
       end else begin
         in_valid_q[c]        <= flash_rsp_valid[c];
         grant_d1_q[c]        <= grant_valid[c];
@@ -81,6 +93,9 @@ module top_xbar #(
         slice_d1_q[3*c +: 3] <= grant_slice[3*c +: 3];
         slice_d2_q[3*c +: 3] <= slice_d1_q[3*c +: 3];
         slice_d3_q[3*c +: 3] <= slice_d2_q[3*c +: 3];
+        win_d1_q[c]          <= grant_win[c];
+        win_d2_q[c]          <= win_d1_q[c];
+        win_d3_q[c]          <= win_d2_q[c];
       end
     end
   end
@@ -128,27 +143,33 @@ module top_xbar #(
     assign steer_data[128*s +: 128] = data_or[CHANNELS];
   end
 
+  // Arrivals for the window counts
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_arrive
+    assign arrive_valid[s] = steer_valid[s];
+    assign arrive_win[s]   = steer_tag[12*s + 8];
+  end
+
   // Tag and data follow the select, which is zero in reset, so they are
   // known after the first clock of reset. A delivered beat always names
-  // its own slice, so the slice field of the tag is a constant.
+  // its own slice, so the slice field of the tag is not carried.
   //
-  // The kit's flip-flop has only an inverted output. These registers hold
-  // the complement, so that the inversion folds into the steering gates
-  // instead of costing an inverter on each of the 1,096 slice pins.
-  logic [8:0]                beat_tag_n_q [NUM_SLICES];
-  logic [128*NUM_SLICES-1:0] beat_data_n_q;
+  // The kit's flip-flop has only an inverted output. The beat registers
+  // hand their complement to the channel stages, which invert it back, so
+  // the 1,096 beat bits cost no inverter on either side.
+  logic [8:0]                beat_tag_q [NUM_SLICES];
+  logic [128*NUM_SLICES-1:0] beat_data_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      beat_tag_n_q[s] <= ~steer_tag[12*s +: 9];
+      beat_tag_q[s] <= steer_tag[12*s +: 9];
     end
-    beat_data_n_q <= ~steer_data;
+    beat_data_q <= steer_data;
   end
 
-  assign beat_data = ~beat_data_n_q;
+  assign beat_data_n = ~beat_data_q;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_beat_tag
-    assign beat_tag[12*s +: 12] = {3'(s), ~beat_tag_n_q[s]};
+    assign beat_tag_n[9*s +: 9] = ~beat_tag_q[s];
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_beat_valid
@@ -165,8 +186,9 @@ module top_xbar #(
   // Idle answers and dropped beats
   // --------------------------------------------------------------------------
 
-  // A grant that did not deliver a beat of its slice returns the beat to the
-  // scheduler's count, whether the answer was idle or a wrong beat.
+  // A grant that did not deliver a beat of its slice and window returns the
+  // beat to the scheduler's count, whether the answer was idle or a wrong
+  // beat.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_drop
     logic [15:0] count_q;
 
@@ -186,9 +208,11 @@ module top_xbar #(
       if (!rst_chan_n[c]) begin
         idle_valid[c]        <= 1'b0;
         idle_slice[3*c +: 3] <= 3'd0;
+        idle_win[c]          <= 1'b0;
       end else begin
         idle_valid[c]        <= grant_d3_q[c] & ~delivered[c];
         idle_slice[3*c +: 3] <= slice_d3_q[3*c +: 3];
+        idle_win[c]          <= win_d3_q[c];
       end
     end
   end
