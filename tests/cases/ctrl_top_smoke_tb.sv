@@ -34,9 +34,10 @@ module ctrl_top_smoke_tb;
   logic [C-1:0]     flash_req_valid;
   logic [48*C-1:0]  flash_req_data;
   logic [C-1:0]     flash_req_credit;
-  logic [8*C-1:0]   flash_rsp_avail;
+  logic [16*C-1:0]  flash_rsp_avail;
   logic [C-1:0]     flash_rsp_grant;
   logic [3*C-1:0]   flash_rsp_grant_slice;
+  logic [C-1:0]     flash_rsp_grant_win;
   logic [C-1:0]     flash_rsp_valid;
   logic [12*C-1:0]  flash_rsp_tag;
   logic [128*C-1:0] flash_rsp_data;
@@ -83,6 +84,7 @@ module ctrl_top_smoke_tb;
     .flash_rsp_avail       (flash_rsp_avail),
     .flash_rsp_grant       (flash_rsp_grant),
     .flash_rsp_grant_slice (flash_rsp_grant_slice),
+    .flash_rsp_grant_win   (flash_rsp_grant_win),
     .flash_rsp_valid       (flash_rsp_valid),
     .flash_rsp_tag         (flash_rsp_tag),
     .flash_rsp_data        (flash_rsp_data),
@@ -139,8 +141,8 @@ module ctrl_top_smoke_tb;
   // ==========================================================================
 
   // Each channel keeps one page at a time, ready four cycles after its
-  // request, answers a grant two cycles later and frees the request slot
-  // with a credit once the page is sent.
+  // request, answers a grant of its slice and window two cycles later and
+  // frees the request slot with a credit once the page is sent.
   logic [47:0] page_word   [C];
   logic        page_held   [C];
   int          page_wait   [C];
@@ -149,6 +151,7 @@ module ctrl_top_smoke_tb;
   int          credit_owed [C];
   logic [C-1:0] grant_seen;
   logic [2:0]   grant_slice_seen [C];
+  logic         grant_win_seen [C];
   logic [47:0]  slot_word    [4];
   int           slot_channel [4];
   int           requests;
@@ -159,6 +162,7 @@ module ctrl_top_smoke_tb;
     for (int c = 0; c < C; c++) begin
       grant_seen[c]       <= flash_rsp_grant[c];
       grant_slice_seen[c] <= flash_rsp_grant_slice[3*c +: 3];
+      grant_win_seen[c]   <= flash_rsp_grant_win[c];
 
       // flush and credits
       flash_flush_done[c] <= flash_flush[c];
@@ -189,7 +193,7 @@ module ctrl_top_smoke_tb;
 
       // beats
       if (grant_seen[c] && page_held[c] && page_wait[c] == 0
-          && grant_slice_seen[c] == page_word[c][11:9]) begin
+          && grant_slice_seen[c] == page_word[c][11:9] && grant_win_seen[c] == page_word[c][8]) begin
         flash_rsp_valid[c]            <= 1'b1;
         flash_rsp_tag[12*c +: 12]     <= page_word[c][11:0];
         flash_rsp_data[128*c +: 128]  <= {page_word[c], 16'(page_beat[c]), 64'hA5A5_0000_0000_0000 | 64'(c)};
@@ -206,7 +210,7 @@ module ctrl_top_smoke_tb;
     flash_rsp_avail = '0;
     for (int c = 0; c < C; c++) begin
       if (page_held[c] && page_wait[c] == 0 && !flash_flush[c]) begin
-        flash_rsp_avail[8*c + page_word[c][11:9]] = 1'b1;
+        flash_rsp_avail[16*c + 2*page_word[c][11:9] + page_word[c][8]] = 1'b1;
       end
     end
   end
@@ -304,6 +308,7 @@ module ctrl_top_smoke_tb;
       page_beat[c]        = 0;
       credit_owed[c]      = 0;
       grant_slice_seen[c] = '0;
+      grant_win_seen[c]   = 1'b0;
     end
     #1;
     rst_n   = 1'b0;
@@ -326,7 +331,7 @@ module ctrl_top_smoke_tb;
     // Icarus 13 gets !$isunknown() of a concatenation wrong, so a reduction
     // XOR is used instead.
     check((^{core_cmd_ready, core_win_ready, core_rel_ready, flash_req_valid, flash_rsp_grant,
-             flash_rsp_grant_slice, flash_flush, pready, pslverr, tdo, scan_out}) !== 1'bx,
+             flash_rsp_grant_slice, flash_rsp_grant_win, flash_flush, pready, pslverr, tdo, scan_out}) !== 1'bx,
           "control output unknown after reset");
     apb(1'b0, 12'h000, 32'd0, data);
     check(data === 32'h4653_4501, $sformatf("APB ID %h", data));
@@ -359,7 +364,7 @@ module ctrl_top_smoke_tb;
             $sformatf("request word %h of page %0d", slot_word[p], p));
     end
 
-    // read the window back
+    // read the window back, data four cycles after the address
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 256; i++) begin
         @(posedge clk);
@@ -369,7 +374,7 @@ module ctrl_top_smoke_tb;
         @(posedge clk);
         #0.1;
         core_rd_en[SLICE] = 1'b0;
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         #0.1;
         expected = {slot_word[p], 16'(i), 64'hA5A5_0000_0000_0000 | 64'(slot_channel[p])};
         if (core_rd_data[128*SLICE +: 128] !== expected) begin

@@ -222,6 +222,8 @@ module fse_slice_tb;
   int           refused_base = 0;
   int           done_base = 0;
   logic [1:0]   core_win_ready_prev = 2'b00;
+  bit           transfer_prev = 1'b0;
+  bit           cmd_ready_prev = 1'b0;
   bit           bist_window_seen = 1'b0;
 
   function automatic logic [127:0] word_of(input logic [19:0] lpn, input int word);
@@ -435,16 +437,16 @@ module fse_slice_tb;
   endtask
 
   // core_cmd_ready in cycle n is checked against the commands held at the
-  // end of cycle n - 1. A command counts as started in the cycle before its
-  // first request. The head command may count as started earlier while its
-  // window owes no page but the request port is still busy, so in that case
-  // the check allows either count. Ready is not required in any cycle, and
-  // the sequence checks that two commands transfer while both windows owe
-  // pages.
+  // end of cycle n - 1 that transferred before it, plus one if ready was
+  // high in n - 1. A command counts as started in the cycle before its first
+  // request. The head command may count as started earlier while its window
+  // owes no page but the request port is still busy, so in that case the
+  // check allows either count. Ready is not required in any cycle, and the
+  // sequence checks that two commands transfer while both windows owe pages.
   task automatic check_cmd_ready();
     int  held;
     bit  ambiguous;
-    held = transfers - firsts;
+    held = transfers - firsts - int'(transfer_prev) + int'(cmd_ready_prev);
     ambiguous = 1'b0;
     if (next_start < cmds.size() && cmds[next_start].transfer <= cycle - 2 &&
         (owes_none(state[cmds[next_start].window]) || owes_none(state_prev[cmds[next_start].window]))) begin
@@ -455,7 +457,7 @@ module fse_slice_tb;
       fail("core_cmd_ready high two cycles after req_enable low");
     end
     if (core_cmd_ready && held - int'(ambiguous) >= 2) begin
-      fail($sformatf("core_cmd_ready high with %0d commands held that have not started", held));
+      fail($sformatf("core_cmd_ready high with %0d commands held that have not started, ready counted", held));
     end
     ready_checked++;
   endtask
@@ -635,6 +637,7 @@ module fse_slice_tb;
         cmds.push_back(command);
         void'(cmd_fifo.pop_front());
         transfers++;
+        transfer_prev = 1'b1;
       end
     end
 
@@ -696,6 +699,8 @@ module fse_slice_tb;
       done_count    += int'(bist_done);
     end
     core_win_ready_prev = core_win_ready;
+    cmd_ready_prev      = core_cmd_ready;
+    transfer_prev       = 1'b0;
     drive_link();
     drive_beats();
     drive_core();
