@@ -5,33 +5,46 @@
 module top_rsp_sched #(
   parameter int NUM_SLICES = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_sync_n,
+  input  logic         clk,
+  input  logic         rst_sync_n,
 
-  input  logic [63:0] flash_rsp_avail,
-  input  logic [7:0]  chan_flush,
+  input  logic [127:0] flash_rsp_avail,
+  input  logic [7:0]   chan_flush,
 
-  input  logic [7:0]  req_sent,
-  input  logic [23:0] req_sent_slice,
+  input  logic [7:0]   req_sent,
+  input  logic [23:0]  req_sent_slice,
+  input  logic [7:0]   req_sent_win,
 
-  input  logic [7:0]  idle_valid,
-  input  logic [23:0] idle_slice,
+  input  logic [7:0]   idle_valid,
+  input  logic [23:0]  idle_slice,
+  input  logic [7:0]   idle_win,
 
-  output logic [7:0]  flash_rsp_grant,
-  output logic [23:0] flash_rsp_grant_slice
+  input  logic [15:0]  win_release,
+  input  logic [7:0]   first_valid,
+  input  logic [7:0]   first_win,
+  input  logic [15:0]  first_pages,
+  input  logic [7:0]   arrive_valid,
+  input  logic [7:0]   arrive_win,
+
+  output logic [7:0]   flash_rsp_grant,
+  output logic [23:0]  flash_rsp_grant_slice,
+  output logic [7:0]   flash_rsp_grant_win
 );
 
   localparam int CHANNELS   = 8;
   localparam int SLOTS      = 8;
   localparam int PAIRS      = CHANNELS * SLOTS;
   localparam int LEVELS     = SLOTS;
-  // A pair owing fewer than 16 beats counts as ending, one owing 128 or
-  // more as heavy.
+  // A pair is close to its end when each of its open windows owes fewer
+  // than 16 beats on it, and heavy when one of them owes 128 or more.
   localparam int SOON_BITS  = 4;
   localparam int HEAVY_BITS = 7;
-  // The pages of one command fall on distinct channels, so a pair holds at
-  // most one page of each window and owes at most 512 beats.
-  localparam int OWED_BITS  = 10;
+  // The pages of one command fall on distinct channels, and a window owes
+  // pages of one command at a time, so a channel owes at most one page of
+  // each window.
+  localparam int OWED_BITS  = 9;
+  // A window awaits up to four pages of 256 beats.
+  localparam int LEFT_BITS  = 11;
 
   // First set bit at or after position start, wrapping
   function automatic logic [7:0] first_from(input logic [7:0] vector, input int start);
@@ -62,87 +75,166 @@ module top_rsp_sched #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Window state
+  // --------------------------------------------------------------------------
+
+  // Window vectors are indexed 2*slice + window. A window opens when its
+  // release arrives and closes when the last beat of its command has
+  // arrived, counted from the page count of the command's first page. A
+  // window open with nothing left to arrive stays open. Idle answers and
+  // dropped beats do not arrive, so their beats are still awaited.
+  logic [2*SLOTS-1:0] open_q;
+  logic [SLOTS-1:0]   fewer_q;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_window
+    logic [LEFT_BITS-1:0] left_q    [2];
+    logic [LEFT_BITS-1:0] left_next [2];
+
+    for (genvar w = 0; w < 2; w++) begin : g_win
+      logic load;
+      logic arrive;
+      logic last;
+
+      assign load   = first_valid[s] && (first_win[s] == 1'(w));
+      assign arrive = arrive_valid[s] && (arrive_win[s] == 1'(w));
+      assign last   = arrive && (left_q[w] == LEFT_BITS'(1));
+
+      assign left_next[w] = load ? {3'(first_pages[2*s +: 2]) + 3'd1, 8'd0} : left_q[w] - LEFT_BITS'(arrive);
+
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+          left_q[w]       <= '0;
+          open_q[2*s + w] <= 1'b1;
+        end else begin
+          left_q[w]       <= left_next[w];
+          open_q[2*s + w] <= win_release[2*s + w] || (open_q[2*s + w] && !last);
+        end
+      end
+    end
+
+    // When both windows can be granted, the one with fewer beats still to
+    // arrive goes first, window 0 on a tie.
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        fewer_q[s] <= 1'b0;
+      end else begin
+        fewer_q[s] <= left_next[1] < left_next[0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pair state
   // --------------------------------------------------------------------------
 
   // Pair vectors are indexed 8*channel + slice, and the transposed ones
-  // (suffix _t) 8*slice + channel.
-  logic [PAIRS-1:0] avail_q;
-  logic [PAIRS-1:0] owed_nz_q;
-  logic [PAIRS-1:0] owed_one_q;
-  logic [PAIRS-1:0] soon_q;
-  logic [PAIRS-1:0] heavy_q;
-  logic [PAIRS-1:0] match_q;
-  logic [PAIRS-1:0] eligible;
-  logic [PAIRS-1:0] live;
-  logic [PAIRS-1:0] paused;
-  logic [PAIRS-1:0] ending;
-  logic [PAIRS-1:0] staying_t;
-  logic [PAIRS-1:0] spare;
-  logic [PAIRS-1:0] spare_t;
-  logic [PAIRS-1:0] look_match;
+  // (suffix _t) 8*slice + channel. Beats owed are kept for each window,
+  // indexed 16*channel + 2*slice + window like flash_rsp_avail, and only
+  // the open windows count toward a pair.
+  logic [2*PAIRS-1:0] avail_q;
+  logic [2*PAIRS-1:0] owed_nz_q;
+  logic [2*PAIRS-1:0] owed_one_q;
+  logic [2*PAIRS-1:0] ready;
+  logic [2*PAIRS-1:0] owing;
+  logic [2*PAIRS-1:0] gain;
+  logic [PAIRS-1:0]   pick_win;
+  logic [PAIRS-1:0]   soon_q;
+  logic [PAIRS-1:0]   heavy_q;
+  logic [PAIRS-1:0]   match_q;
+  logic [PAIRS-1:0]   eligible;
+  logic [PAIRS-1:0]   live;
+  logic [PAIRS-1:0]   paused;
+  logic [PAIRS-1:0]   ending;
+  logic [PAIRS-1:0]   staying_t;
+  logic [PAIRS-1:0]   spare;
+  logic [PAIRS-1:0]   spare_t;
+  logic [PAIRS-1:0]   look_match;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_pairs
     for (genvar s = 0; s < SLOTS; s++) begin : g_slice_pairs
       localparam int P = 8*c + s;
 
-      logic [OWED_BITS-1:0] owed_q;
-      logic [OWED_BITS-1:0] owed_step;
-      logic [OWED_BITS-1:0] owed_next;
-      logic        owed_nz_next;
-      logic        owed_one_next;
-      logic        add;
-      logic        back;
+      logic [OWED_BITS-1:0] owed_q [2];
 
-      assign add                = req_sent[c] && (req_sent_slice[3*c +: 3] == 3'(s));
-      assign back               = idle_valid[c] && (idle_slice[3*c +: 3] == 3'(s));
-      assign eligible[P]        = avail_q[P] && owed_nz_q[P] && !chan_flush[c];
+      assign pick_win[P]        = ready[2*P + 1] && (!ready[2*P] || fewer_q[s]);
+      assign eligible[P]        = (ready[2*P] || ready[2*P + 1]) && !chan_flush[c];
       assign live[P]            = match_q[P] && eligible[P];
-      assign paused[P]          = match_q[P] && !avail_q[P] && owed_nz_q[P] && !chan_flush[c];
+      assign paused[P]          = match_q[P] && !(ready[2*P] || ready[2*P + 1]) && (owing[2*P] || owing[2*P + 1]) && !chan_flush[c];
       assign spare[P]           = eligible[P] && !match_q[P];
 
-      assign ending[P]          = live[P] && owed_one_q[P] && !add && !back;
+      // A pair ends with the last beat owed by its open windows. Only one
+      // window can then owe beats, so the test does not wait for the pick.
+      assign ending[P]          = live[P] && !gain[2*P] && !gain[2*P + 1] &&
+                                  ((owing[2*P] && owed_one_q[2*P] && !owing[2*P + 1]) ||
+                                   (owing[2*P + 1] && owed_one_q[2*P + 1] && !owing[2*P]));
       assign staying_t[8*s + c] = live[P] && !ending[P];
       assign spare_t[8*s + c]   = spare[P];
       assign look_match[P]      = match_q[P] && !soon_q[P] && !paused[P];
 
-      // The zero and one flags have their own flops, predicted from the
-      // adder inputs, because the push logic cannot wait for the 12-bit sum.
-      // One adder with a selected step: 256 a page sent, plus one for a
-      // beat given back, less one for a beat granted.
-      always_comb begin
-        case ({add, back, live[P]})
-          3'b010  : owed_step = OWED_BITS'(1);
-          3'b001  : owed_step = '1;
-          3'b110  : owed_step = OWED_BITS'(257);
-          3'b101  : owed_step = OWED_BITS'(255);
-          3'b100,
-          3'b111  : owed_step = OWED_BITS'(256);
-          default : owed_step = '0;
-        endcase
-      end
+      for (genvar w = 0; w < 2; w++) begin : g_win
+        localparam int Q = 2*P + w;
 
-      assign owed_next     = owed_q + owed_step;
-      assign owed_nz_next  = live[P] ? !(owed_q == OWED_BITS'(1) && !add && !back)
-                                     : (owed_nz_q[P] || add || back);
-      assign owed_one_next = live[P] ? ((owed_q == OWED_BITS'(2) && !add && !back) || (owed_q == OWED_BITS'(1) && !add && back))
-                                     : ((owed_q == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[P] && !add && back));
+        logic [OWED_BITS-1:0] owed_step;
+        logic [OWED_BITS-1:0] owed_next;
+        logic                 owed_nz_next;
+        logic                 owed_one_next;
+        logic                 add;
+        logic                 back;
+        logic                 grant;
+
+        assign add   = req_sent[c] && (req_sent_slice[3*c +: 3] == 3'(s)) && (req_sent_win[c] == 1'(w));
+        assign back  = idle_valid[c] && (idle_slice[3*c +: 3] == 3'(s)) && (idle_win[c] == 1'(w));
+        assign grant = live[P] && (pick_win[P] == 1'(w));
+        assign ready[Q] = open_q[2*s + w] && avail_q[Q] && owed_nz_q[Q];
+        assign owing[Q] = open_q[2*s + w] && owed_nz_q[Q];
+        assign gain[Q]  = open_q[2*s + w] && (add || back);
+
+        // The zero and one flags have their own flops, predicted from the
+        // adder inputs, because the push logic cannot wait for the sum. One
+        // adder with a selected step: 256 a page sent, plus one for a beat
+        // given back, less one for a beat granted.
+        always_comb begin
+          case ({add, back, grant})
+            3'b010  : owed_step = OWED_BITS'(1);
+            3'b001  : owed_step = '1;
+            3'b110  : owed_step = OWED_BITS'(257);
+            3'b101  : owed_step = OWED_BITS'(255);
+            3'b100,
+            3'b111  : owed_step = OWED_BITS'(256);
+            default : owed_step = '0;
+          endcase
+        end
+
+        assign owed_next     = owed_q[w] + owed_step;
+        assign owed_nz_next  = grant ? !(owed_q[w] == OWED_BITS'(1) && !add && !back)
+                                     : (owed_nz_q[Q] || add || back);
+        assign owed_one_next = grant ? ((owed_q[w] == OWED_BITS'(2) && !add && !back) || (owed_q[w] == OWED_BITS'(1) && !add && back))
+                                     : ((owed_q[w] == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[Q] && !add && back));
+
+        always_ff @(posedge clk) begin
+          if (!rst_sync_n) begin
+            owed_q[w]     <= '0;
+            owed_nz_q[Q]  <= 1'b0;
+            owed_one_q[Q] <= 1'b0;
+            avail_q[Q]    <= 1'b0;
+          end else begin
+            owed_q[w]     <= owed_next;
+            owed_nz_q[Q]  <= owed_nz_next;
+            owed_one_q[Q] <= owed_one_next;
+            avail_q[Q]    <= (s < NUM_SLICES) && flash_rsp_avail[Q];
+          end
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
-          owed_q        <= '0;
-          owed_nz_q[P]  <= 1'b0;
-          owed_one_q[P] <= 1'b0;
-          avail_q[P]    <= 1'b0;
-          soon_q[P]     <= 1'b0;
-          heavy_q[P]    <= 1'b0;
+          soon_q[P]  <= 1'b0;
+          heavy_q[P] <= 1'b0;
         end else begin
-          owed_q        <= owed_next;
-          owed_nz_q[P]  <= owed_nz_next;
-          owed_one_q[P] <= owed_one_next;
-          avail_q[P]    <= (s < NUM_SLICES) && flash_rsp_avail[P];
-          soon_q[P]     <= (owed_q[OWED_BITS-1:SOON_BITS] == '0);
-          heavy_q[P]    <= (owed_q[OWED_BITS-1:HEAVY_BITS] != '0);
+          soon_q[P]  <= (!open_q[2*s] || owed_q[0][OWED_BITS-1:SOON_BITS] == '0) &&
+                        (!open_q[2*s + 1] || owed_q[1][OWED_BITS-1:SOON_BITS] == '0);
+          heavy_q[P] <= (open_q[2*s] && owed_q[0][OWED_BITS-1:HEAVY_BITS] != '0) ||
+                        (open_q[2*s + 1] && owed_q[1][OWED_BITS-1:HEAVY_BITS] != '0);
         end
       end
     end
@@ -278,10 +370,12 @@ module top_rsp_sched #(
     if (!rst_sync_n) begin
       flash_rsp_grant       <= '0;
       flash_rsp_grant_slice <= '0;
+      flash_rsp_grant_win   <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         flash_rsp_grant[c]              <= |live[8*c +: 8];
         flash_rsp_grant_slice[3*c +: 3] <= encode(live[8*c +: 8]);
+        flash_rsp_grant_win[c]          <= |(live[8*c +: 8] & pick_win[8*c +: 8]);
       end
     end
   end
