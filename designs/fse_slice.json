@@ -13,7 +13,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload", "+test=aligned", "+test=random +seed=1",
+    "plusargs": ["+test=workload", "+test=aligned,queue_stream", "+test=random +seed=1",
                  "+test=lockstep,ahead_ending,open_together", "+test=backend,idle_answers,other_window",
                  "+test=rst_core,rst_ahead,late_page", "+test=rst_apb", "+test=mbist",
                  "+test=mbist_fault +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5].u_slice.u_mem_w1_p2:77:1",

@@ -412,3 +412,29 @@
     for (int c = 0; c < C; c++) inject_other_win[c] = 0;
     check_counters();
   endtask
+
+  // ==========================================================================
+  // queue_stream
+  // ==========================================================================
+
+  // Every core keeps a command waiting at its port while it reads slowly, so
+  // the queue stays full and core_cmd_ready is set from held commands for
+  // most of the run. Each transfer must reach its slice once: the request IDs
+  // and tags of every command are checked, and the reads of every window.
+  task automatic test_queue_stream();
+    int first_cmd;
+    int full_cycles;
+    first_cmd = cmds_total;
+    rd_gaps = 1;
+    start_traffic(TRAFFIC_ONE, 6);
+    full_cycles = 0;
+    for (int t = 0; t < 400; t++) begin
+      @(posedge clk);
+      for (int s = 0; s < S; s++) if (cmd_valid_out[s] && core_cmd_ready[s] === 1'b0) full_cycles++;
+    end
+    wait_drain(12000, "queue kept full");
+    rd_gaps = 0;
+    if (cmds_total - first_cmd != 6 * S) fail($sformatf("queue kept full: %0d commands taken, expected %0d", cmds_total - first_cmd, 6 * S));
+    if (full_cycles < 400) fail($sformatf("queue kept full: a command waited at the port in only %0d slice cycles", full_cycles));
+    check_counters();
+  endtask

@@ -37,6 +37,7 @@
   longint rel_start  [S];
   bit rel_start_ready [S];
   int rel_at_ready   [S];
+  bit ready_prev     [S];
   int ready_q        [S][$];
   int rd_cmd         [S];
   int rd_list        [S][$];
@@ -99,6 +100,7 @@
       rel_start[s]      = -1;
       rel_start_ready[s] = 0;
       rel_at_ready[s]   = -99;
+      ready_prev[s]     = 0;
       fill_end[s]       = '{-1, -1};
       drain_prompt[s]   = '{0, 0};
       rd_cmd[s]         = -1;
@@ -215,9 +217,10 @@
     return -1;
   endfunction
 
-  // Commands that cannot have started: queued behind a head whose window
-  // still owes the pages of another command, as the ports show it.
-  function automatic int held_behind(input int s);
+  // Commands transferred by cycle `upto` that cannot have started by the
+  // cycle before this one: queued behind a head whose window still owes the
+  // pages of another command and has not been ready at the port.
+  function automatic int held_behind(input int s, input longint upto);
     int head;
     int count;
     head  = -1;
@@ -227,7 +230,7 @@
       x = slice_cmds[s][k];
       if (cmd_state[x] != CMD_QUEUED) continue;
       if (head < 0) head = x;
-      count++;
+      if (cmd_transfer_cycle[x] <= upto) count++;
     end
     if (head < 0) return 0;
     foreach (slice_cmds[s][k]) begin
@@ -332,6 +335,7 @@
     rel_valid_out[s] = 0;
     rel_due[s]       = -1;
     rel_start[s]     = -1;
+    ready_prev[s]    = 0;
     fill_end[s]      = '{-1, -1};
     req_count[s]     = 0;
     win_prev[s][0]   = 0;
@@ -451,9 +455,6 @@
       if (!judge) continue;
 
       // Command port
-      if (core_cmd_ready[s] === 1'b1 && held_behind(s) >= 2)
-        fail($sformatf("slice %0d: core_cmd_ready high with %0d commands held behind a window that owes pages", s,
-                       held_behind(s)));
       if (cmd_valid_out[s]) begin
         if (core_cmd_ready[s] === 1'b1) begin
           command_accept(s);
@@ -534,6 +535,13 @@
           rel_win_out[s]   = rel_manual[s].pop_front();
         end
       end
+      // core_cmd_ready in this cycle only if the commands held in the cycle
+      // before, with one more if ready was high then, are at most one
+      if (core_cmd_ready[s] === 1'b1 && held_behind(s, cycle - 2) + int'(ready_prev[s]) >= 2)
+        fail($sformatf("slice %0d: core_cmd_ready high after a cycle with %0d commands held behind a window that owes pages%s",
+                       s, held_behind(s, cycle - 2), ready_prev[s] ? " and core_cmd_ready high" : ""));
+      ready_prev[s] = core_cmd_ready[s] === 1'b1;
+
       if (auto_read[s] && rd_cmd[s] < 0 && rel_due[s] < 0 && !rel_valid_out[s] && ready_q[s].size() > 0) read_start(s);
       else if (!auto_read[s]) ready_q[s].delete();
       read_issue(s);

@@ -215,15 +215,21 @@
     check_counters();
 
     // Four-page windows at random pages, as the reference model's random
-    // workload, for the period
+    // workload, for the period. Channels with fewer than eight request slots
+    // get more credits, as the model has eight slots a channel.
     backend_latency_max = 8;
     backend_chunk       = 0;
     backend_interleave  = 0;
     rd_random           = 0;
     rd_gaps             = 0;
+    for (int c = 0; c < C; c++)
+      if (backend_slots[c] < 8) begin
+        backend_credits_due[c] += 8 - backend_slots[c];
+        backend_slots[c]        = 8;
+      end
     rise_mark();
     start_traffic(TRAFFIC_STREAM, 8);
-    wait_drain(16000, "random four-page windows");
+    wait_drain(24000, "random four-page windows");
     print_figure("random_window_cycles");
     check_counters();
   endtask
@@ -1401,6 +1407,7 @@
       "ahead_ending":     test_ahead_ending();
       "idle_answers":     test_idle_answers();
       "other_window":     test_other_window();
+      "queue_stream":     test_queue_stream();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -31,9 +31,10 @@ module fse_top_xcheck_tb;
   logic [7:0]    flash_req_valid;
   logic [383:0]  flash_req_data;
   logic [7:0]    flash_req_credit;
-  logic [63:0]   flash_rsp_avail;
+  logic [127:0]  flash_rsp_avail;
   logic [7:0]    flash_rsp_grant;
   logic [23:0]   flash_rsp_grant_slice;
+  logic [7:0]    flash_rsp_grant_win;
   logic [7:0]    flash_rsp_valid;
   logic [95:0]   flash_rsp_tag;
   logic [1023:0] flash_rsp_data;
@@ -79,6 +80,7 @@ module fse_top_xcheck_tb;
     .flash_rsp_avail       (flash_rsp_avail),
     .flash_rsp_grant       (flash_rsp_grant),
     .flash_rsp_grant_slice (flash_rsp_grant_slice),
+    .flash_rsp_grant_win   (flash_rsp_grant_win),
     .flash_rsp_valid       (flash_rsp_valid),
     .flash_rsp_tag         (flash_rsp_tag),
     .flash_rsp_data        (flash_rsp_data),
@@ -165,6 +167,7 @@ module fse_top_xcheck_tb;
       if (^flash_req_valid === 1'bx)       complain("flash_req_valid");
       if (^flash_rsp_grant === 1'bx)       complain("flash_rsp_grant");
       if (^flash_rsp_grant_slice === 1'bx) complain("flash_rsp_grant_slice");
+      if (^flash_rsp_grant_win === 1'bx)   complain("flash_rsp_grant_win");
       if (^flash_flush === 1'bx)           complain("flash_flush");
       for (int c = 0; c < 8; c++)
         if (flash_req_valid[c] === 1'b1 && ^flash_req_data[48*c +: 48] === 1'bx) complain("flash_req_data of a request");
