@@ -198,13 +198,17 @@ module slice_cmd (
 
   // A release is answered with a one-cycle core_rel_ready. The valid/ready
   // rule keeps the valid high until then, and the pulse is always a transfer.
+  // A release waits one cycle while its window's ready rises at the port, so
+  // that the rise keeps its latency and the release is judged on it.
   logic rel_in_valid;
+  logic rel_rising;
   logic rel_decide;
   logic rel_good;
   logic rel_free;
 
   assign rel_in_valid = rel_valid_q & ~rel_ready_q;
-  assign rel_decide   = rel_in_valid & ~core_rel_ready & ~bist_hold;
+  assign rel_rising   = window_ready[rel_win_q] & ~core_win_ready[rel_win_q];
+  assign rel_decide   = rel_in_valid & ~rel_rising & ~core_rel_ready & ~bist_hold;
   assign rel_free     = core_rel_ready & rel_good;
 
   always_ff @(posedge clk) begin
@@ -245,7 +249,7 @@ module slice_cmd (
     assign window_start[w]   = start & (head_window == w);
     assign window_ready[w]   = window_state[w][1];
     assign window_filling[w] = window_state[w] == FILLING;
-    assign suppress[w]       = (rel_decide | core_rel_ready) & (rel_win_q == w);
+    assign suppress[w]       = (rel_decide | rel_free) & (rel_win_q == w);
 
     // A release acts before a start in the same cycle, so the start finds
     // the window free and its fill is not ahead.
@@ -290,8 +294,8 @@ module slice_cmd (
       end
     end
 
-    // Ready is held low while a release of this window is answered, to keep
-    // core_rel_ready and core_win_ready of one window apart.
+    // Ready is held low from the decision on a release of this ready window,
+    // to keep core_rel_ready and core_win_ready of one window apart.
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         core_win_ready[w] <= 1'b0;
