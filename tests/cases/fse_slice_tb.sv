@@ -210,6 +210,7 @@ module fse_slice_tb;
   int           stale_count = 0;
   int           rd_err_count = 0;
   int           rel_err_count = 0;
+  int           rel_err_expected = 0;
   int           refused_count = 0;
   int           done_count = 0;
   int           release_count [2];
@@ -276,7 +277,9 @@ module fse_slice_tb;
       if (rel_check_latency && cycle - rel_first != 2) begin
         fail($sformatf("core_rel_ready %0d cycles after core_rel_valid of a ready window", cycle - rel_first));
       end
-      if (rel_good_expect) begin
+      if (!rel_good_expect) begin
+        rel_err_expected++;
+      end else begin
         expected = rel_window ? 2'b10 : 2'b01;
         release_count[rel_window]++;
         case (state[rel_window])
@@ -1158,6 +1161,40 @@ module fse_slice_tb;
       fail("too few requests to pass the wrap of the request ID and epoch");
     end
     expect_count("stale beats", stale_count, 3);
+
+    // ------------------------------------------------------------------------
+    // Release meeting the window's ready rise
+    // ------------------------------------------------------------------------
+
+    // core_rel_ready of a release presented two cycles earlier would fall
+    // from one cycle before to three cycles after core_win_ready rises. Only
+    // a release after the rise counts as one of a ready window, and an early
+    // one is an error that leaves the new fill ready.
+    for (int offset = -1; offset <= 3; offset++) begin
+      int limit;
+      command(1'b0, 20'h06000 + 20'(offset + 1), 1);
+      limit = cycle + 400;
+      while (ready_due[0] < 0 && cycle < limit) begin
+        step();
+      end
+      at = ready_due[0] + offset - 2;
+      while (cycle < at - 1) begin
+        step();
+      end
+      rel_fifo.push_back(1'b0);
+      limit = cycle + 100;
+      while ((rel_fifo.size() != 0 || rel_active) && cycle < limit) begin
+        step();
+      end
+      step(8);
+      if (core_win_ready[0]) begin
+        read_window(1'b0, 1);
+        release_window(1'b0);
+      end
+    end
+    step(4);
+    expect_count("release errors", rel_err_count, rel_err_expected);
+    $display("releases at the ready rise: %0d release errors", rel_err_expected - 1);
 
     // ------------------------------------------------------------------------
     // rst_n with a command requested ahead and a window filling
