@@ -422,9 +422,11 @@ never sends one.
 
 The scheduler sees ``flash_rsp_avail`` through a register, so a grant follows
 the bit by the latency of the specification, section 3.1, and up to two grants
-can follow its fall. The back end answers those with idle cycles. A pair whose
-open windows owe fewer than 16 beats is never taken apart by the search, so
-the next pairing is ready when a page ends.
+can follow its fall. The back end answers those with idle cycles. A pair each
+of whose open windows owes fewer than 16 beats on the channel is never taken
+apart by the search, so the next pairing is ready when a page ends. The
+search prefers pairs in which one open window owes 128 beats or more. Both
+rules read each window's count, not the sum of the two.
 
 5.3 Flush
 ---------
