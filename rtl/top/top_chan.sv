@@ -55,8 +55,10 @@ module top_chan #(
   logic                  send;
   logic [47:0]           offer_word;
 
+  // Reset asserts before the flops clear, so an offer is not taken in
+  // reset. The word register then stays zero with flash_req_valid low.
   always_comb begin
-    take = offer_valid & offer_ready;
+    take = offer_valid & offer_ready & {NUM_SLICES{rst_sync_n}};
     send = |take;
 
     offer_word = '0;
