@@ -30,9 +30,10 @@ module fse_top #(
   output logic [7:0]                flash_req_valid,
   output logic [383:0]              flash_req_data,
   input  logic [7:0]                flash_req_credit,
-  input  logic [63:0]               flash_rsp_avail,
+  input  logic [127:0]              flash_rsp_avail,
   output logic [7:0]                flash_rsp_grant,
   output logic [23:0]               flash_rsp_grant_slice,
+  output logic [7:0]                flash_rsp_grant_win,
   input  logic [7:0]                flash_rsp_valid,
   input  logic [95:0]               flash_rsp_tag,
   input  logic [1023:0]             flash_rsp_data,
@@ -144,12 +145,26 @@ module fse_top #(
   logic [511:0] ns_offset;
   logic [2:0]   die_bits;
 
-  logic [NUM_SLICES-1:0] slice_req_valid;
-  logic [NUM_SLICES-1:0] slice_req_ready;
-  logic [36:0]           slice_req_data [NUM_SLICES];
-  logic [NUM_SLICES-1:0] slice_ack_valid;
-  logic [5:0]            slice_ack_id   [NUM_SLICES];
-  logic [2:0]            slice_ack_chan [NUM_SLICES];
+  logic [NUM_SLICES-1:0]     slice_req_valid;
+  logic [38:0]               slice_req_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0]     slice_req_credit;
+  logic [NUM_SLICES-1:0]     slice_ack_valid;
+  logic [5:0]                slice_ack_id   [NUM_SLICES];
+  logic [2:0]                slice_ack_chan [NUM_SLICES];
+  logic [NUM_SLICES-1:0]     slice_beat_valid;
+  logic [9*NUM_SLICES-1:0]   slice_beat_tag;
+  logic [128*NUM_SLICES-1:0] slice_beat_data;
+  logic [2*NUM_SLICES-1:0]   slice_win_release;
+
+  logic [NUM_SLICES-1:0]   link_req_valid;
+  logic [38:0]             link_req_data  [NUM_SLICES];
+  logic [NUM_SLICES-1:0]   link_req_credit;
+  logic [NUM_SLICES-1:0]   xlate_ack_valid;
+  logic [5:0]              xlate_ack_id   [NUM_SLICES];
+  logic [2:0]              xlate_ack_chan [NUM_SLICES];
+  logic [NUM_SLICES-1:0]   xlate_first_valid;
+  logic [NUM_SLICES-1:0]   xlate_first_win;
+  logic [2*NUM_SLICES-1:0] xlate_first_pages;
 
   logic [CHANNELS-1:0]      xlate_offer_valid [NUM_SLICES];
   logic [CHANNELS-1:0]      xlate_offer_next  [NUM_SLICES];
@@ -157,8 +172,9 @@ module fse_top #(
   logic [48*NUM_SLICES-1:0] xlate_offer_data;
 
   logic [NUM_SLICES-1:0]     beat_valid;
-  logic [12*NUM_SLICES-1:0]  beat_tag;
-  logic [128*NUM_SLICES-1:0] beat_data;
+  logic [9*NUM_SLICES-1:0]   beat_tag_n;
+  logic [128*NUM_SLICES-1:0] beat_data_n;
+  logic [2*NUM_SLICES-1:0]   win_release;
 
   logic                    bist_start;
   logic [NUM_SLICES-1:0]   slice_bist_busy;
@@ -209,14 +225,15 @@ module fse_top #(
       .scan_out       (scan_out[4*s +: 4]),
       .req_enable     (slice_req_enable[s]),
       .req_valid      (slice_req_valid[s]),
-      .req_ready      (slice_req_ready[s]),
+      .req_credit     (slice_req_credit[s]),
       .req_data       (slice_req_data[s]),
       .req_ack_valid  (slice_ack_valid[s]),
       .req_ack_id     (slice_ack_id[s]),
       .req_ack_chan   (slice_ack_chan[s]),
-      .beat_valid     (beat_valid[s]),
-      .beat_tag       (beat_tag[12*s +: 12]),
-      .beat_data      (beat_data[128*s +: 128]),
+      .beat_valid     (slice_beat_valid[s]),
+      .beat_tag       ({3'(s), slice_beat_tag[9*s +: 9]}),
+      .beat_data      (slice_beat_data[128*s +: 128]),
+      .win_release    (slice_win_release[2*s +: 2]),
       .bist_start     (slice_bist_start[s]),
       .bist_busy      (slice_bist_busy[s]),
       .bist_done      (slice_bist_done[s]),
@@ -242,24 +259,59 @@ module fse_top #(
     );
   end
 
+  // Every path between the west band and a slice crosses one register
+  // stage, placed in a channel. It takes the reset of its slice's
+  // translator.
+  //
   // The slices are identical hardened blocks and leave the slice field of
-  // the tag at zero, so each translator's input gets its slice number here.
+  // the tag at zero, so each request word gets its slice number here. The
+  // stage's flops for those constant bits are removed in synthesis.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_cross
+    logic [38:0] req_data_tagged;
+
+    assign req_data_tagged = {slice_req_data[s][38:12], 3'(s), slice_req_data[s][8:0]};
+
+    top_cross u_cross (
+      .clk              (clk),
+      .rst_sync_n       (rst_group_n[RESET_XLATE + s]),
+      .req_valid        (slice_req_valid[s]),
+      .req_data         (req_data_tagged),
+      .req_credit       (slice_req_credit[s]),
+      .req_ack_valid    (slice_ack_valid[s]),
+      .req_ack_id       (slice_ack_id[s]),
+      .req_ack_chan     (slice_ack_chan[s]),
+      .beat_valid       (slice_beat_valid[s]),
+      .beat_tag         (slice_beat_tag[9*s +: 9]),
+      .beat_data        (slice_beat_data[128*s +: 128]),
+      .win_release      (slice_win_release[2*s +: 2]),
+      .band_req_valid   (link_req_valid[s]),
+      .band_req_data    (link_req_data[s]),
+      .band_req_credit  (link_req_credit[s]),
+      .band_ack_valid   (xlate_ack_valid[s]),
+      .band_ack_id      (xlate_ack_id[s]),
+      .band_ack_chan    (xlate_ack_chan[s]),
+      .band_beat_valid  (beat_valid[s]),
+      .band_beat_tag_n  (beat_tag_n[9*s +: 9]),
+      .band_beat_data_n (beat_data_n[128*s +: 128]),
+      .band_win_release (win_release[2*s +: 2])
+    );
+  end
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_xlate
-    logic [36:0] req_data_tagged;
-
-    assign req_data_tagged = {slice_req_data[s][36:12], 3'(s), slice_req_data[s][8:0]};
-
     top_xlate u_xlate (
       .clk           (clk),
       .rst_sync_n    (rst_group_n[RESET_XLATE + s]),
-      .req_valid     (slice_req_valid[s]),
-      .req_ready     (slice_req_ready[s]),
-      .req_data      (req_data_tagged),
+      .req_valid     (link_req_valid[s]),
+      .req_data      (link_req_data[s]),
+      .req_credit    (link_req_credit[s]),
       .ns_offset     (ns_offset),
       .die_bits      (die_bits),
-      .req_ack_valid (slice_ack_valid[s]),
-      .req_ack_id    (slice_ack_id[s]),
-      .req_ack_chan  (slice_ack_chan[s]),
+      .req_ack_valid (xlate_ack_valid[s]),
+      .req_ack_id    (xlate_ack_id[s]),
+      .req_ack_chan  (xlate_ack_chan[s]),
+      .first_valid   (xlate_first_valid[s]),
+      .first_win     (xlate_first_win[s]),
+      .first_pages   (xlate_first_pages[2*s +: 2]),
       .offer_valid   (xlate_offer_valid[s]),
       .offer_next    (xlate_offer_next[s]),
       .offer_ready   (xlate_offer_ready[s]),
@@ -279,6 +331,7 @@ module fse_top #(
   logic [NUM_SLICES-1:0] chan_offer_ready [CHANNELS];
   logic [CHANNELS-1:0]   chan_sent_valid;
   logic [3*CHANNELS-1:0] chan_sent_slice;
+  logic [CHANNELS-1:0]   chan_sent_win;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -307,7 +360,8 @@ module fse_top #(
       .flash_flush_done (flash_flush_done[c]),
       .flushed          (chan_flushed[c]),
       .sent_valid       (chan_sent_valid[c]),
-      .sent_slice       (chan_sent_slice[3*c +: 3])
+      .sent_slice       (chan_sent_slice[3*c +: 3]),
+      .sent_win         (chan_sent_win[c])
     );
   end
 
@@ -317,6 +371,9 @@ module fse_top #(
 
   logic [CHANNELS-1:0]   idle_valid;
   logic [3*CHANNELS-1:0] idle_slice;
+  logic [CHANNELS-1:0]   idle_win;
+  logic [NUM_SLICES-1:0] arrive_valid;
+  logic [NUM_SLICES-1:0] arrive_win;
   logic [127:0]          chan_drop_count;
 
   top_rsp_sched #(
@@ -328,10 +385,19 @@ module fse_top #(
     .chan_flush            (flash_flush),
     .req_sent              (chan_sent_valid),
     .req_sent_slice        (chan_sent_slice),
+    .req_sent_win          (chan_sent_win),
     .idle_valid            (idle_valid),
     .idle_slice            (idle_slice),
+    .idle_win              (idle_win),
+    .win_release           (win_release),
+    .first_valid           (xlate_first_valid),
+    .first_win             (xlate_first_win),
+    .first_pages           (xlate_first_pages),
+    .arrive_valid          (arrive_valid),
+    .arrive_win            (arrive_win),
     .flash_rsp_grant       (flash_rsp_grant),
-    .flash_rsp_grant_slice (flash_rsp_grant_slice)
+    .flash_rsp_grant_slice (flash_rsp_grant_slice),
+    .flash_rsp_grant_win   (flash_rsp_grant_win)
   );
 
   top_xbar #(
@@ -345,12 +411,16 @@ module fse_top #(
     .flash_rsp_data  (flash_rsp_data),
     .grant_valid     (flash_rsp_grant),
     .grant_slice     (flash_rsp_grant_slice),
+    .grant_win       (flash_rsp_grant_win),
     .chan_flush      (flash_flush),
     .beat_valid      (beat_valid),
-    .beat_tag        (beat_tag),
-    .beat_data       (beat_data),
+    .beat_tag_n      (beat_tag_n),
+    .beat_data_n     (beat_data_n),
+    .arrive_valid    (arrive_valid),
+    .arrive_win      (arrive_win),
     .idle_valid      (idle_valid),
     .idle_slice      (idle_slice),
+    .idle_win        (idle_win),
     .drop_count      (chan_drop_count)
   );
 
