@@ -4,7 +4,8 @@
 
 MODEL_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(abspath build/model)
-MODELS      := fse_protocol fse_protocol_order fse_protocol_window slice_beat
+MODELS      := fse_protocol fse_protocol_order fse_protocol_slots fse_protocol_window \
+               slice_beat
 FAULTS      := fse_protocol_a1 fse_protocol_a3 fse_protocol_a4
 
 .PHONY: model
@@ -20,11 +21,12 @@ PROTOCOL := $(MODEL_DIR)/murphi/fse_protocol.m
 
 SETTINGS_order  := NUM_SLICES=1 NUM_BEATS=2
 SETTINGS_window := NUM_SLICES=1 NUM_BEATS=2 WRONG_WINDOW=true
+SETTINGS_slots  := BE_SLOTS=2
 SETTINGS_a1     := FAULT=1
 SETTINGS_a3     := FAULT=3
 SETTINGS_a4     := FAULT=4 WRONG_WINDOW=true
 
-# Only lines marked order or fault change, and each setting must be found
+# Only lines marked order, slots or fault change, and each setting must be found
 $(MODEL_BUILD)/fse_protocol_%.m: $(PROTOCOL) $(MODEL_DIR)/model.mk
 	mkdir -p $(MODEL_BUILD)
 	test -n "$(SETTINGS_$*)"
@@ -32,8 +34,8 @@ $(MODEL_BUILD)/fse_protocol_%.m: $(PROTOCOL) $(MODEL_DIR)/model.mk
 	cat $< >> $@.tmp
 	for setting in $(SETTINGS_$*); do \
 	  name=$${setting%=*}; value=$${setting#*=}; \
-	  sed -i -E "s/^(  $$name +: )[a-z0-9]+;( +-- (order|fault))$$/\1$$value;\2/" $@.tmp; \
-	  grep -qE "^  $$name +: $$value; +-- (order|fault)$$" $@.tmp || exit 1; \
+	  sed -i -E "s/^(  $$name +: )[a-z0-9]+;( +-- (order|slots|fault))$$/\1$$value;\2/" $@.tmp; \
+	  grep -qE "^  $$name +: $$value; +-- (order|slots|fault)$$" $@.tmp || exit 1; \
 	done
 	mv $@.tmp $@
 

@@ -2,14 +2,14 @@
 -- fse_protocol.m  Window, grant, credit and flush protocol
 -- =============================================================================
 
--- model.mk writes the order run and the fault runs from this file by changing
--- the lines marked order and fault.
+-- model.mk writes its other runs from this file by changing the lines marked
+-- order, slots and fault.
 const
   NUM_SLICES    : 2;       -- order
   NUM_WINDOWS   : 2;
   NUM_PAGES     : 2;
   NUM_BEATS     : 1;       -- order
-  BE_SLOTS      : 4;
+  BE_SLOTS      : 4;       -- slots
   MAX_GRANTS    : 1;
   RELEASE_DEPTH : NUM_WINDOWS;
   DOWN_DEPTH    : MAX_GRANTS + 2;
@@ -783,7 +783,7 @@ begin
   m.page := p;
   m.beat := back_end[c].pages[s][w][p].sent;
   m.live := back_end[c].pages[s][w][p].live;
-  m.credit := m.beat = NUM_BEATS - 1;
+  m.credit := back_end[c].pages[s][w][p].sent = NUM_BEATS - 1;
   send_up(c, m);
   if m.credit then
     undefine back_end[c].pages[s][w][p];
@@ -791,6 +791,11 @@ begin
   else
     back_end[c].pages[s][w][p].sent := back_end[c].pages[s][w][p].sent + 1;
   endif;
+end;
+
+function can_return_credits(c : ChannelId) : boolean;
+begin
+  return back_end[c].credits_due & !back_end[c].flush_seen;
 end;
 
 ruleset c : ChannelId do
@@ -804,7 +809,7 @@ ruleset c : ChannelId do
   end;
 
   rule "back end returns credits"
-    back_end[c].credits_due & !back_end[c].flush_seen
+    can_return_credits(c)
   ==>
   begin
     back_end[c].credits_due := false;
@@ -972,7 +977,7 @@ begin
   endfor;
   for c : ChannelId do
     if can_take_up(c) | can_take_down(c) | can_answer_idle(c) then return true endif;
-    if back_end[c].credits_due & !back_end[c].flush_seen then return true endif;
+    if can_return_credits(c) then return true endif;
     for p : PageId do
       if can_answer_beat(c, p) | can_answer_other(c, p) then return true endif;
     endfor;
