@@ -8,12 +8,12 @@
 -- identity space such a beat would match the new fill after a wrap.
 
 const
-  NUM_WINDOWS : 2;
-  NUM_PAGES   : 2;
-  NUM_BEATS   : 2;
-  NUM_IDS     : 1;
-  QUEUE_DEPTH : 2;
-  READY_LIMIT : 6;
+  NUM_WINDOWS  : 2;
+  NUM_PAGES    : 2;
+  NUM_BEATS    : 2;
+  NUM_IDS      : 1;
+  QUEUE_DEPTH  : 2;
+  READY_CYCLES : 4;
 
 type
   WindowId    : 0..NUM_WINDOWS-1;
@@ -22,8 +22,8 @@ type
   BeatCount   : 0..NUM_BEATS;
   RequestId   : 0..NUM_IDS-1;
   Epoch       : 0..1;
-  Age         : 0..READY_LIMIT;
-  WindowState : enum { FREE, FILLING, READY };
+  Age         : 0..READY_CYCLES;
+  WindowState : enum { FREE, FILLING, READY, READY_NEXT };
 
   Identity : record
     epoch : Epoch;
@@ -88,6 +88,11 @@ begin
   return true;
 end;
 
+function shown_ready(w : WindowId) : boolean;
+begin
+  return windows[w].state = READY | windows[w].state = READY_NEXT;
+end;
+
 function all_written(w : WindowId) : boolean;
 begin
   for p : PageId do
@@ -96,11 +101,17 @@ begin
   return true;
 end;
 
+-- A head command for a ready window is requested ahead, and its beats follow
+-- the window's release
 procedure start_head();
 var w : WindowId;
 begin
   w := queue[0].window;
-  windows[w].state := FILLING;
+  if windows[w].state = READY then
+    windows[w].state := READY_NEXT;
+  else
+    windows[w].state := FILLING;
+  endif;
   windows[w].count := queue[0].count;
   undefine windows[w].ident;
   for p : PageId do
@@ -153,6 +164,7 @@ ruleset beat : 0..1; bw : WindowId; bp : PageId;
     next_done_window : WindowId;
     next_full_valid : boolean;
     next_full_window : WindowId;
+    held : array [WindowId] of boolean;
     w : WindowId;
     p : PageId;
   begin
@@ -218,31 +230,38 @@ ruleset beat : 0..1; bw : WindowId; bp : PageId;
     -- window that turns ready just then shows win_ready one cycle later.
     if rel_valid & rel_ready then
       if rel_taken then
-        if windows[rel_window].state != READY then error "release of a window not ready" endif;
-        undefine windows[rel_window];
-        windows[rel_window].state := FREE;
+        if windows[rel_window].state = READY then
+          undefine windows[rel_window];
+          windows[rel_window].state := FREE;
+        elsif windows[rel_window].state = READY_NEXT then
+          windows[rel_window].state := FILLING;
+        else
+          error "release of a window not ready";
+        endif;
       endif;
       rel_valid := false;
       undefine rel_window;
       rel_ready := false;
       rel_taken := false;
     elsif rel_valid then
-      rel_taken := windows[rel_window].state = READY & win_ready[rel_window];
+      rel_taken := shown_ready(rel_window) & win_ready[rel_window];
       rel_ready := true;
     endif;
     for x : WindowId do
-      win_ready[x] := windows[x].state = READY
-                      & !(rel_valid & rel_ready & rel_window = x);
+      held[x] := shown_ready(x) & rel_valid & rel_ready & rel_window = x;
+      win_ready[x] := shown_ready(x) & !held[x];
     endfor;
 
-    -- Command queue, then the head starts on a free window
+    -- Command queue, then the head starts on a window that owes no page
     if command = 1 then
       queue[queue_count].window := cw;
       queue[queue_count].count := cn;
       queue_count := queue_count + 1;
     endif;
     if queue_count > 0 then
-      if windows[queue[0].window].state = FREE then start_head() endif;
+      if windows[queue[0].window].state = FREE | windows[queue[0].window].state = READY then
+        start_head();
+      endif;
     endif;
 
     if release = 1 then
@@ -252,14 +271,19 @@ ruleset beat : 0..1; bw : WindowId; bp : PageId;
       rel_taken := false;
     endif;
 
-    -- Ready latency, counted from the last beat at the port
+    -- Ready latency, counted from the last beat at the port. The port register
+    -- set in cycle t + 3 shows core_win_ready in cycle t + 4, or one cycle
+    -- later when an error release of the window holds it low. Two pages that
+    -- end on consecutive beats complete the window a cycle early.
     for x : WindowId do
       if waiting[x] & win_ready[x] then
         waiting[x] := false;
         undefine last_age[x];
       elsif waiting[x] then
+        if last_age[x] = READY_CYCLES | (last_age[x] = READY_CYCLES - 1 & !held[x]) then
+          error "window ready later than four cycles after its last beat";
+        endif;
         last_age[x] := last_age[x] + 1;
-        if last_age[x] = READY_LIMIT then error "window ready later than six cycles" endif;
       endif;
     endfor;
 
@@ -317,7 +341,8 @@ end;
 
 invariant "window ready never early"
   forall w : WindowId do
-    win_ready[w] -> (windows[w].state = READY & all_written(w))
+    win_ready[w] -> ((windows[w].state = READY & all_written(w))
+                     | windows[w].state = READY_NEXT)
   endforall;
 
 invariant "rel_ready only with win_ready low"
@@ -325,5 +350,5 @@ invariant "rel_ready only with win_ready low"
 
 invariant "filling window takes no read"
   forall w : WindowId do
-    windows[w].state != READY -> !win_ready[w]
+    !shown_ready(w) -> !win_ready[w]
   endforall;
