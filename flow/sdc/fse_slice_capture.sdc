@@ -80,8 +80,8 @@ set_output_delay {*}$outside -min 0   $core_out
 #
 #   input   top clock-to-output 80 + wire 320                    400 ps
 #   output  wire 320 + top setup 30 + margin 50                  400 ps
-set top_in  [get_ports {req_enable req_ready req_ack_* beat_* bist_start sb_rd_valid sb_rd_index[*]}]
-set top_out [get_ports {req_valid req_data[*] bist_busy bist_done bist_refused bist_fail[*] sb_rd_done sb_rd_data[*] stat_*}]
+set top_in  [get_ports {req_enable req_credit req_ack_* beat_* bist_start sb_rd_valid sb_rd_index[*]}]
+set top_out [get_ports {req_valid req_data[*] win_release[*] bist_busy bist_done bist_refused bist_fail[*] sb_rd_done sb_rd_data[*] stat_*}]
 set_input_delay  {*}$outside -max 400 $top_in
 set_input_delay  {*}$outside -min 0   $top_in
 set_output_delay {*}$outside -max 400 $top_out

@@ -78,8 +78,8 @@ set_output_delay {*}$outside -min 0   $core_out
 # rst_n is released through the reset synchronizer in func and bist, and
 # through the scan bypass in shift. It takes the same budget, so recovery
 # and removal at the synchronizer are timed as well.
-set top_in  [get_ports {rst_n req_enable req_ready req_ack_* beat_* bist_start sb_rd_valid sb_rd_index[*]}]
-set top_out [get_ports {req_valid req_data[*] bist_busy bist_done bist_refused bist_fail[*] sb_rd_done sb_rd_data[*] stat_*}]
+set top_in  [get_ports {rst_n req_enable req_credit req_ack_* beat_* bist_start sb_rd_valid sb_rd_index[*]}]
+set top_out [get_ports {req_valid req_data[*] win_release[*] bist_busy bist_done bist_refused bist_fail[*] sb_rd_done sb_rd_data[*] stat_*}]
 set_input_delay  {*}$outside -max 400 $top_in
 set_input_delay  {*}$outside -min 0   $top_in
 set_output_delay {*}$outside -max 400 $top_out

@@ -261,7 +261,8 @@ proc bus_pins {pattern} {
 # West edge: the top's bus order, north to south, over 60 um centred on the
 # bus strip.
 set west_pins [concat \
-  [bus_pins req_enable] [bus_pins req_valid] [bus_pins req_ready] [bus_pins req_data*] \
+  [bus_pins req_enable] [bus_pins req_valid] [bus_pins req_credit] [bus_pins req_data*] \
+  [bus_pins win_release*] \
   [bus_pins req_ack_valid] [bus_pins req_ack_id*] [bus_pins req_ack_chan*] \
   [bus_pins beat_valid] [bus_pins beat_tag*] [bus_pins beat_data*]]
 place_edge_pins $west_pins west [expr {$strip_center + 30.0}] [expr {$strip_center - 30.0}]

@@ -247,8 +247,8 @@ place_pin -pin_name clk -layer M4 -location [list $die_width $clock_y] \
 # with its pins in bus order: the return side first, then the request side.
 # The crossbar's input registers then stand at their channel's height.
 set flash_buses {
-  flash_rsp_valid 1 flash_rsp_tag 12 flash_rsp_data 128 flash_rsp_avail 8
-  flash_rsp_grant 1 flash_rsp_grant_slice 3 flash_req_credit 1 flash_req_valid 1
+  flash_rsp_valid 1 flash_rsp_tag 12 flash_rsp_data 128 flash_rsp_avail 16
+  flash_rsp_grant 1 flash_rsp_grant_slice 3 flash_rsp_grant_win 1 flash_req_credit 1 flash_req_valid 1
   flash_req_data 48 flash_flush 1 flash_flush_done 1
 }
 set channel_pins {}
