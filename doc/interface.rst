@@ -412,7 +412,10 @@ answered by an idle cycle costs only that cycle.
 
 A beat that answers no grant, or whose tag names another slice or another
 window than the grant that it answers, is dropped and counted in
-``CHAN_DROP``, and the granted beat is owed again as after an idle answer. A
+``CHAN_DROP``, and the granted beat is owed again as after an idle answer. The
+dropped beat itself is lost to its own page: that page never completes, and
+its later beats land one word early, until ``rst_n``. Only a back end that
+breaks the answer rule sends such a beat. A
 slice drops a beat whose slot is not filling (its window is not filling, or
 its page is already complete), or whose epoch and request ID are not the
 slot's current ones, and counts it as stale. The top cannot see
