@@ -21,7 +21,7 @@ TARGETS = {
         "utilization": 52.0,
         "aspect": 1.2,
         "orient": {"north": "R0", "south": "MX"},
-        "sides": {"beat_": "W", "req_": "W", "win_release": "W", "core_": "N", "bist_": "N", "sb_": "N",
+        "sides": {"beat_": "W", "req_": "W", "win_": "W", "core_": "N", "bist_": "N", "sb_": "N",
                   "stat_": "N", "scan_": "N", "clk": "S", "rst_n": "S"},
         "top_layer": "M5",
         "supply_top_layer": "M5",
