@@ -425,6 +425,8 @@ that cycle)
 last beat at the slice pin to ``core_win_ready``               4
 ``core_rd_en`` to ``core_rd_data``                             4
 ``core_rel_valid`` to ``core_rel_ready``, ready window         2
+``core_rel_valid`` to ``core_rel_ready``, the release meeting  3
+the rise of ``core_win_ready``
 ``core_rel_ready`` to ``win_release`` at the slice pin         0
 ``win_release`` at the slice pin to the window open at the     2
 top
