@@ -19,7 +19,7 @@ model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODELS)) \
 
 PROTOCOL := $(MODEL_DIR)/murphi/fse_protocol.m
 
-SETTINGS_order  := NUM_SLICES=1 NUM_BEATS=2
+SETTINGS_order  := NUM_SLICES=1 NUM_BEATS=2 MAX_GRANTS=2
 SETTINGS_window := NUM_SLICES=1 NUM_BEATS=2 WRONG_WINDOW=true
 SETTINGS_slots  := BE_SLOTS=2
 SETTINGS_a1     := FAULT=1

@@ -10,7 +10,7 @@ const
   NUM_PAGES     : 2;
   NUM_BEATS     : 1;       -- order
   BE_SLOTS      : 4;       -- slots
-  MAX_GRANTS    : 1;
+  MAX_GRANTS    : 1;       -- order
   RELEASE_DEPTH : NUM_WINDOWS;
   DOWN_DEPTH    : MAX_GRANTS + 2;
   UP_DEPTH      : MAX_GRANTS + 4;
