@@ -490,14 +490,16 @@ back end has every page ready within eight cycles of its request and eight
 request slots a channel. Each channel then carries four pages of four
 different slices in every period, and a perfect matching exists in every
 cycle in which every slice has an open window with beats owed. Each slice has
-none for half the loop in every period (10.5 cycles with the loop of 21). When every core streams windows aligned to channel 0, window 0 of every
+none for half the loop in every period (10.5 cycles with the loop of 21).
+When every core streams windows aligned to channel 0, window 0 of every
 slice uses channels 0 to 3 and window 1 uses channels 4 to 7. If all slices
 fill the same window at once, only four channels can serve eight slices, and
 the period approaches 2 x 1,024 cycles. The slices drift out of phase, so the
 period in this workload depends on the scheduler's priority rule. Before
 request ahead, the reference model gave 1,462 cycles with priority to the
 most beats owed and 1,039 with priority to the fewest, against the plan's
-estimate of 1,550. The specification bounds the aligned period at 1,550
+estimate of 1,550. With request ahead it gives 1,458.8 cycles. The
+specification bounds the aligned period at 1,550
 cycles, and the sustained workload carries the 1,036-cycle bound.
 
 The figures measured by the reference model and by the testbench are given in
@@ -807,6 +809,27 @@ and the measured figures are listed in the project's README with the run and
 commit that produced them. The reference model (``model/fse_model.py``)
 computes the window period of the scheduler for the sustained, aligned and
 random workloads, and two Murphi models check the window, grant, credit and
-flush protocol and the slice's beat pipeline. The reference model and the
-protocol model include request ahead, the window-open state at the top and the
-release path to it.
+flush protocol and the slice's beat pipeline. Both models include request
+ahead, the window-open state at the top, the release path to it and the
+grant's window. The protocol model leaves out the request link and its six
+credits, the command queue and the scheduler's priority rules, and its
+limits are listed in the model's own documentation.
+
+The reference model gives the figures below for the stage counts of section
+3.1 (``python3 model/fse_model.py --table``, seed 1, 24 windows a slice).
+
+======================================  ==========  ==========
+Workload                                Period      Loop
+======================================  ==========  ==========
+sustained                               1,034.5     21.0
+sustained, three-cycle read             1,034.0     20.0
+sustained, counts per channel and       1,039.0     21.0
+slice only (design review, row A1)
+aligned                                 1,458.8     71.8
+random                                  1,447.6     330.7
+======================================  ==========  ==========
+
+The aligned and random loops are means of the same events as the sustained
+one, but there the fills wait for channels, so the period no longer follows
+the loop formula. The random period moves by about 50 cycles with the seed
+(1,333.3 to 1,447.6 for seeds 1 to 4).
