@@ -568,6 +568,64 @@ module sched_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Directed case: a pair whose windows each owe few beats is kept
+  // --------------------------------------------------------------------------
+
+  // Slice 1 is matched to channel 0 with about a dozen beats owed in each
+  // window there, more than 16 together. Slice 2 then wants channel 0 only,
+  // and slice 1 could move to channel 1. Each window owes fewer than 16, so
+  // the pair must be granted to its end before slice 2 gets the channel.
+  task automatic test_pair_soon();
+    int limit;
+    int kept;
+    int rise;
+    reset_dut();
+    send_page(0, 1, 0);
+    send_page(0, 1, 1);
+    avail = avail_bit(0, 1, 0);
+    limit = now + 400;
+    while (owed[0][1][0] > 12 && now < limit) begin
+      next_cycle();
+    end
+    avail = avail_bit(0, 1, 1);
+    limit = now + 400;
+    while (owed[0][1][1] > 12 && now < limit) begin
+      next_cycle();
+    end
+    avail = '0;
+    repeat (6) next_cycle();
+    if (owed[0][1][0] < 8 || owed[0][1][1] < 8 || owed[0][1][0] > 15 || owed[0][1][1] > 15) begin
+      $display("BENCH FAIL pair_soon: set-up left %0d and %0d beats owed", owed[0][1][0], owed[0][1][1]);
+      errors++;
+    end
+    send_page(1, 1, 0);
+    send_page(0, 2, 0);
+    avail = avail_bit(0, 1, 0) | avail_bit(0, 1, 1) | avail_bit(1, 1, 0) | avail_bit(0, 2, 0);
+    rise  = now;
+    kept  = 0;
+    limit = now + 100;
+    while (owed[0][1][0] + owed[0][1][1] > 0 && now < limit) begin
+      next_cycle();
+      if (now - rise >= 2) begin
+        if (!granted_now[8*0 + 1]) begin
+          $display("BENCH FAIL pair_soon: slice 1 not granted on channel 0 with %0d and %0d beats owed there at %0t",
+                   owed[0][1][0], owed[0][1][1], $time);
+          errors++;
+          break;
+        end
+        kept++;
+      end
+    end
+    repeat (8) next_cycle();
+    $display("pair_soon: pair kept for %0d grants, slices 1 and 2 on channels 1 and 0 afterwards: %0d", kept,
+             granted_now[8*1 + 1] && granted_now[8*0 + 2]);
+    if (!(granted_now[8*1 + 1] && granted_now[8*0 + 2])) begin
+      $display("BENCH FAIL pair_soon: no perfect pairing after the pair ended");
+      errors++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random eligible sets against the reference maximum
   // --------------------------------------------------------------------------
 
@@ -985,6 +1043,7 @@ module sched_tb;
     next_cycle();
     test_six_of_eight();
     test_pair_end();
+    test_pair_soon();
     test_random();
     test_window_priority();
     test_request_ahead();
