@@ -69,10 +69,7 @@ foreach box $keepouts {
 # the inverter. The per-slice copies of the broadcasts were placed by wire
 # length between their shared source and their slice, and sb_rd_index
 # still reached slice 4 300.0 ps late (run T10). Fenced registers keep
-# their fence. A translator's req_ready is left to the placer, since its
-# own input comes from the west band: held beside the slice, it missed by
-# 306.9 ps at placement (run T10j), left free by 184.1 ps at the slice's
-# pin (run T10i).
+# their fence, and the channel stages are placed below.
 proc slice_load {net} {
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
@@ -103,7 +100,7 @@ set pin_registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || ![$master isSequential]} continue
-  if {[string match *u_xlate.req_ready* [$inst getName]]} continue
+  if {[string match g_cross* [$inst getName]]} continue
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     set found [slice_load [$output getNet]]
@@ -130,6 +127,82 @@ foreach inst [$block getInsts] {
   }
 }
 puts "registers beside slice pins: $pin_registers"
+
+# ----------------------------------------------------------------------------
+# Channel stages
+# ----------------------------------------------------------------------------
+
+# Each path between the west band and a slice has one register in
+# g_cross[s].u_cross. Wire length alone leaves a two-pin register anywhere
+# on the line between its ends, so the stage is put where the line from the
+# band's east edge to the slice's west pins has its middle: in the nearest
+# vertical channel, or at the band's edge for the slices of the first two
+# columns. Each register takes the height of its own slice pin, so both of
+# its wires run straight in x over the slices on M6 and M7.
+proc slice_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {D Q QN} || [$iterm getNet] eq "NULL"} continue
+    foreach far [[$iterm getNet] getITerms] {
+      if {$far eq $iterm} continue
+      set cell [$far getInst]
+      if {[[$cell getMaster] getName] eq "fse_slice"} {
+        return [list $far ""]
+      }
+      if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+      foreach pin [$cell getITerms] {
+        if {$pin eq $far || [[$pin getMTerm] getName] ni {A Y} || [$pin getNet] eq "NULL"} continue
+        foreach end [[$pin getNet] getITerms] {
+          if {[[[$end getInst] getMaster] getName] eq "fse_slice"} {
+            return [list $end $cell]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set slice_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fse_slice"} continue
+  set box [$inst getBBox]
+  dict set slice_columns [$box xMin] [$box xMax]
+}
+set column_edges [lsort -integer [dict keys $slice_columns]]
+set band_edge [expr {[lindex $column_edges 0] - [ord::microns_to_dbu 3.0]}]
+set stage_x [list $band_edge]
+foreach west [lrange $column_edges 0 end-1] east [lrange $column_edges 1 end] {
+  lappend stage_x [expr {([dict get $slice_columns $west] + $east) / 2}]
+}
+
+set stage_registers 0
+foreach inst [$block getInsts] {
+  if {![string match g_cross* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set found [slice_pin_of $inst]
+  if {[llength $found] == 0} {
+    error "channel stage [$inst getName] reaches no slice pin"
+  }
+  lassign $found pin via
+  set slice_west [[[$pin getInst] getBBox] xMin]
+  set middle [expr {($band_edge + $slice_west) / 2}]
+  set best [lindex $stage_x 0]
+  foreach x $stage_x {
+    if {$x < $slice_west && abs($x - $middle) < abs($best - $middle)} {
+      set best $x
+    }
+  }
+  set pin_box [$pin getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  place_beside $inst $best $y
+  if {$via ne ""} {
+    place_beside $via $best $y
+  }
+  incr stage_registers
+}
+if {$stage_registers == 0} {
+  error "no channel stage registers found"
+}
+puts "channel stage registers: $stage_registers at x [lmap x $stage_x {ord::dbu_to_microns $x}] um"
 
 write_db $top_build/4_1_global.odb
 

@@ -16,8 +16,8 @@ set db    [ord::get_db]
 # g_steer hit_any flop, and the slice field of in_tag_q is swept.
 set port_patterns {u_xbar.in_data_q* u_xbar.in_tag_q* u_xbar.in_valid_q* u_xbar.g_steer*hit_any*
                    u_xbar.grant_d?_q* u_xbar.slice_d?_q*}
-set beat_patterns {u_xbar.beat_data_n_q* u_xbar.beat_tag_n_q* u_xbar.beat_valid*}
-set expected      {u_xbar.in_data_q* 1024 u_xbar.beat_data_n_q* 1024 u_xbar.g_steer*hit_any* 64
+set beat_patterns {u_xbar.beat_data_q* u_xbar.beat_tag_q* u_xbar.beat_valid*}
+set expected      {u_xbar.in_data_q* 1024 u_xbar.beat_data_q* 1024 u_xbar.g_steer*hit_any* 64
                    u_xbar.beat_valid* 8}
 
 set xbar_names {}
@@ -99,9 +99,9 @@ set xbar_names [dict merge $xbar_names $steering]
 # Translators
 # ----------------------------------------------------------------------------
 
-# A translator's request link is cut between its credit count, beside the
-# slice's pins, and its entries. The entries, the translation stage and the
-# queue join the fence, beside the channel arbiters that take the offers.
+# A translator's link entries, its translation stage and its queue join the
+# fence, beside the channel arbiters that take the offers. The link's credit
+# count is held in the slice.
 # Placed by wire length alone, the entries and the translation stage were
 # split across the die, and the link's read (entry valid and stage ready)
 # ran out and back in one cycle (-299.4 ps, run T10).
@@ -109,7 +109,6 @@ set xlate_regs 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match g_xlate* $name] || ![[$inst getMaster] isSequential]} continue
-  if {[string match *link_credit_q* $name] || [string match *u_xlate.req_ready* $name]} continue
   dict set xbar_names $name 1
   incr xlate_regs
 }
