@@ -392,24 +392,121 @@
   // other_window
   // ==========================================================================
 
-  // Slices 0 and 4 keep window 1 ready with a page of their next command
-  // ready on the channel that fills window 0. The back end answers three
-  // grants of window 0 with beats of that page, which the top must drop,
-  // count and grant again, and the page keeps those beats.
+  // Three grants of window 0 on each channel answered with beats of a page
+  // of window 1 of the same slice on that channel, which the top must drop,
+  // count and grant again. Slice 0 fills both windows at once, one page each
+  // on channel 2. Slice 4 keeps window 1 ready with its next page requested
+  // ahead on channel 6 while window 0 fills there. Window 0 completes, and
+  // each window 1 page has lost three beats and never completes until rst_n.
   task automatic test_other_window();
     int kept [S];
     int next [S];
-    for (int c = 0; c < C; c++) inject_other_win[c] = 3;
-    fill_and_keep(8'h11, 1, 1, 2, 920, kept);
-    request_ahead(8'h11, 1, 1, 2, 921, next, "other window");
+    int lost [S];
+    bit sent;
+
+    fill_and_keep(8'h10, 1, 1, 2, 920, kept);
+    request_ahead(8'h10, 1, 1, 2, 921, next, "other window");
+    backend_hold = 1;
+    feed_push(0, page_on(2, 924), 1, 1, 0);
     feed_push(0, page_on(2, 922), 1, 0, 0);
     feed_push(4, page_on(6, 923), 1, 0, 0);
+    wait_cycles(60);
+    for (int c = 0; c < C; c++) inject_other_win[c] = 3;
+    backend_hold = 0;
+    auto_read[0] = 1;
     wait_window(0, 0, 3000);
     wait_window(4, 0, 3000);
     if (other_win_sent != 6) fail($sformatf("other window: %0d beats of the other window sent, expected 6", other_win_sent));
-    read_kept(8'h11);
-    wait_drain(4000, "other window");
     for (int c = 0; c < C; c++) inject_other_win[c] = 0;
+    read_kept(8'h10);
+
+    // Every beat of both window 1 pages leaves the back end, and neither window becomes ready
+    lost[0] = window_cmd(0, 1, CMD_FILLING);
+    lost[4] = -1;
+    sent    = 0;
+    for (int t = 0; t < 3000 && !sent; t++) begin
+      @(posedge clk);
+      if (lost[4] < 0) lost[4] = window_cmd(4, 1, CMD_FILLING);
+      sent = lost[0] >= 0 && lost[4] >= 0 && cmd_done[lost[0]][0] && cmd_done[lost[4]][0];
+    end
+    if (!sent) fail("other window: the window 1 pages were not sent");
+    wait_cycles(60);
+    if (core_win_ready[1] !== 1'b0 || core_win_ready[9] !== 1'b0)
+      fail("other window: window 1 ready although three of its beats were dropped at the top");
+    check_counters();
+    #0.3;
+    pulse_rst_n();
+    reset_recover("other window");
+    feed_push(0, page_on(2, 925), 1, 1, 0);
+    feed_push(4, page_on(6, 926), 1, 1, 0);
+    wait_drain(3000, "other window after rst_n");
+  endtask
+
+  // ==========================================================================
+  // owed_window
+  // ==========================================================================
+
+  // Slice 0 has a one-page command for window 0 on channel 0 and then a
+  // two-page command for window 1 on channels 0 and 1. Window 0 owes nothing
+  // on channel 1, so a grant of it there is an error of the bench's owed count.
+  task automatic test_owed_window();
+    for (int round = 0; round < 2; round++) begin
+      feed_push(0, page_on(0, 930 + round), 1, 0, 0);
+      feed_push(0, page_on(0, 932 + round), 2, 1, 0);
+      feed_push(3, page_on(3, 934 + round), 1, 1, 0);
+      feed_push(3, page_on(3, 936 + round), 2, 0, 0);
+      wait_drain(3000, "window owing nothing on a channel");
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // idle_last
+  // ==========================================================================
+
+  // The grants of the last beat of one-page commands are answered idle four
+  // times. Each window must stay open and the beat be granted again.
+  task automatic test_idle_last();
+    int idle;
+    idle = idle_last_sent;
+    for (int c = 0; c < C; c++) idle_last[c] = 4;
+    feed_push(0, page_on(0, 940), 1, 0, 0);
+    feed_push(5, page_on(3, 941), 1, 1, 0);
+    wait_drain(3000, "last beat answered idle");
+    if (idle_last_sent - idle != 8) fail($sformatf("last beat answered idle %0d times, expected 8", idle_last_sent - idle));
+    for (int c = 0; c < C; c++) idle_last[c] = 0;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // pages_close
+  // ==========================================================================
+
+  // Two-page commands whose page 1 streams first and stops one beat short,
+  // and whose page 0 is ready later. Page 1's last beat is released while
+  // page 0 streams, from 1 to 8 beats before its end, so the two pages can
+  // complete on consecutive cycles. The window must still be ready exactly
+  // seven cycles after the last beat at the flash port.
+  task automatic test_pages_close();
+    int hits;
+    hits = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < S; s += 2) begin
+        backend_page_extra[s][0][0] = 300;
+        backend_page_cap[s][0][1]   = 255;
+        cap_release[s]              = 1 + s / 2 + 4 * round;
+        feed_push(s, page_on(s, 950 + round), 2, 0, 0);
+      end
+      wait_drain(4000, "pages completing together");
+      for (int s = 0; s < S; s += 2) begin
+        backend_page_extra[s][0][0] = 0;
+        backend_page_cap[s][0][1]   = 256;
+        if (page_end[s][0] >= 0 && page_end[s][1] >= 0 && (page_end[s][0] - page_end[s][1] == 1 || page_end[s][1] - page_end[s][0] == 1))
+          hits++;
+      end
+    end
+    note($sformatf("pages completing together: %0d of 8 windows had their pages end on consecutive cycles", hits));
+    if (hits == 0) fail("pages completing together: no window had its two pages end on consecutive cycles");
     check_counters();
   endtask
 
@@ -436,5 +533,61 @@
     rd_gaps = 0;
     if (cmds_total - first_cmd != 6 * S) fail($sformatf("queue kept full: %0d commands taken, expected %0d", cmds_total - first_cmd, 6 * S));
     if (full_cycles < 400) fail($sformatf("queue kept full: a command waited at the port in only %0d slice cycles", full_cycles));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // slice_handover
+  // ==========================================================================
+
+  // Every slice streams a two-page command whose second page becomes ready
+  // while the first streams on the channel before it. The back end makes
+  // every first page ready in the same cycle, so all first pages end together
+  // and every slice moves to its second channel, which the slice after it
+  // leaves in the same cycle. A perfect matching exists throughout, so each
+  // slice is granted 512 beats in a row. The rounds put each slice's first
+  // page on every channel, in both windows.
+  task automatic slice_handover(input int w, input int shift);
+    int     granted [S];
+    longint first   [S];
+    longint last    [S];
+    bit     done;
+
+    for (int s = 0; s < S; s++) begin
+      backend_page_extra[s][w][1] = 60;
+      feed_push(s, page_on((s + shift) % C, 960 + 16 * w + shift), 2, w, 0);
+      granted[s] = 0;
+      first[s]   = 0;
+      last[s]    = 0;
+    end
+    done = 0;
+    for (int k = 0; k < 1500 && !done; k++) begin
+      @(posedge clk);
+      for (int c = 0; c < C; c++)
+        if (flash_rsp_grant[c] === 1'b1) begin
+          int s;
+          s = int'(flash_rsp_grant_slice[3*c +: 3]);
+          if (granted[s] == 0) first[s] = cycle;
+          last[s] = cycle;
+          granted[s]++;
+        end
+      done = 1;
+      for (int s = 0; s < S; s++) if (granted[s] < 512) done = 0;
+    end
+    for (int s = 0; s < S; s++)
+      if (granted[s] != 512 || last[s] - first[s] != 511)
+        fail($sformatf("slice %0d moving from channel %0d to %0d in window %0d: %0d grants over %0d cycles, expected 512 in a row",
+                       s, (s + shift) % C, (s + shift + 1) % C, w, granted[s], last[s] - first[s] + 1));
+    wait_drain(3000, "slices moving between channels");
+    for (int s = 0; s < S; s++) backend_page_extra[s][w][1] = 0;
+  endtask
+
+  task automatic test_slice_handover();
+    backend_latency_min = 4;
+    backend_latency_max = 4;
+    for (int w = 0; w < 2; w++)
+      for (int shift = 0; shift < C; shift++) slice_handover(w, shift);
+    backend_latency_min = 1;
+    backend_latency_max = 8;
     check_counters();
   endtask

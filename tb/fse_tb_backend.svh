@@ -42,6 +42,8 @@
   bit backend_interleave;
   int backend_extra       [S][2];
   int backend_page_extra  [S][2][4];
+  int backend_page_cap    [S][2][4];
+  int cap_release         [S];
   int backend_flush_delay;
   bit flush_junk;
 
@@ -50,6 +52,7 @@
   int           pipe_beat  [C];
   int           pipe_slice [C];
   int           pipe_win   [C];
+  int           pipe_lost  [C];
   logic [11:0]  pipe_tag   [C];
   logic [127:0] pipe_data  [C];
   bit           grant_prev [C];
@@ -71,6 +74,7 @@
   int inject_ungranted      [C];
   int inject_wrong          [C];
   int inject_other_win      [C];
+  int idle_last             [C];
   int inject_stale          [C];
   int answer_idle           [C];
   int expect_drop           [C];
@@ -102,6 +106,10 @@
   bit count_full_grants;
   int other_win_sent;
   int late_last_sent;
+  int idle_last_sent;
+
+  // Cycle at the flash port of the last beat of each page slot of each slice's latest command
+  longint page_end [S][4];
 
   localparam int PIPE_IDLE  = 0;
   localparam int PIPE_BEAT  = 1;
@@ -125,6 +133,7 @@
     count_full_grants   = 0;
     other_win_sent      = 0;
     late_last_sent      = 0;
+    idle_last_sent      = 0;
     first_grant_worst   = 0;
     check_first_grant   = 0;
     for (int c = 0; c < C; c++) begin
@@ -143,6 +152,7 @@
       pipe_beat[c]           = 0;
       pipe_slice[c]          = 0;
       pipe_win[c]            = 0;
+      pipe_lost[c]           = -1;
       pipe_tag[c]            = '0;
       pipe_data[c]           = '0;
       grant_prev[c]          = 0;
@@ -157,6 +167,7 @@
       inject_ungranted[c]    = 0;
       inject_wrong[c]        = 0;
       inject_other_win[c]    = 0;
+      idle_last[c]           = 0;
       inject_stale[c]        = 0;
       answer_idle[c]         = 0;
       expect_drop[c]         = 0;
@@ -185,8 +196,13 @@
     for (int s = 0; s < S; s++) begin
       for (int w = 0; w < 2; w++) begin
         backend_extra[s][w] = 0;
-        for (int p = 0; p < 4; p++) backend_page_extra[s][w][p] = 0;
+        for (int p = 0; p < 4; p++) begin
+          backend_page_extra[s][w][p] = 0;
+          backend_page_cap[s][w][p]   = 256;
+        end
       end
+      for (int p = 0; p < 4; p++) page_end[s][p] = -1;
+      cap_release[s]           = -1;
       expect_stale[s]          = 0;
       expect_read_errors[s]    = 0;
       expect_release_errors[s] = 0;
@@ -257,6 +273,7 @@
     backend_credits[c]     = 0;
     backend_credits_due[c] = 0;
     pipe_kind[c]           = PIPE_IDLE;
+    pipe_lost[c]           = -1;
     drive_valid[c]         = 0;
     drive_credit[c]        = 0;
     for (int s = 0; s < S; s++)
@@ -432,11 +449,12 @@
   // and owes the beat again unless its slice and window match the grant.
   // If they match, the top counts it as arrived and the slice drops it as stale.
   function automatic void send_foreign(input int c, input int s, input int w, input logic [11:0] tag,
-                                       input logic [127:0] data);
+                                       input logic [127:0] data, input int lost = -1);
     pipe_tag[c]   = tag;
     pipe_data[c]  = data;
     pipe_slice[c] = s;
     pipe_win[c]   = w;
+    pipe_lost[c]  = lost;
     if (int'(tag[11:9]) != s || int'(tag[8]) != w) begin
       expect_drop[c]++;
       owed[c][s][w]++;
@@ -473,6 +491,11 @@
       answer_idle[c]--;
       k = -1;
     end
+    if (k >= 0 && idle_last[c] > 0 && page_promised[c][k] == 255 && cmd_count[page_cmd[c][k]] == 1) begin
+      idle_last[c]--;
+      idle_last_sent++;
+      k = -1;
+    end
     if (k < 0) begin
       idle_answers++;
       owed[c][s][w]++;
@@ -499,8 +522,9 @@
       return;
     end
 
-    // The next beat of a page of the slice's other window, which that page keeps
-    if (inject_other_win[c] > 0) begin
+    // The next beat of a page of the slice's other window. It leaves that
+    // page, which therefore never completes.
+    if (inject_other_win[c] > 0 && w == 0) begin
       other = -1;
       for (int j = 0; j < PAGE_SLOTS; j++)
         if (other < 0 && page_used[c][j] && page_slice[c][j] == s && page_win[c][j] != w && page_ready[c][j] > page_promised[c][j])
@@ -509,7 +533,8 @@
         inject_other_win[c]--;
         other_win_sent++;
         send_foreign(c, s, w, page_tag[c][other],
-                     beat_word(c, page_die[c][other], page_flash[c][other], page_promised[c][other]));
+                     beat_word(c, page_die[c][other], page_flash[c][other], page_promised[c][other]), other);
+        page_promised[c][other]++;
         return;
       end
     end
@@ -552,21 +577,22 @@
         page_sent[c][k]++;
         window_arrival(page_slice[c][k], page_win[c][k], cycle + 1);
         if (page_sent[c][k] == 1) command_first_beat(page_cmd[c][k], cycle + 1);
-        if (page_sent[c][k] == 256) begin
-          int id;
-          id                            = page_cmd[c][k];
-          cmd_done[id][page_slot[c][k]] = 1'b1;
-          if (cycle + 1 > cmd_last[id]) cmd_last[id] = cycle + 1;
-          if (cmd_done[id] == 4'((1 << cmd_count[id]) - 1)) fill_complete(id, cycle + 1);
-          page_used[c][k] = 0;
-          backend_used[c]--;
-          backend_credits_due[c]++;
+        if (page_slot[c][k] == 0 && cap_release[page_slice[c][k]] == 256 - page_sent[c][k]) begin
+          backend_page_cap[page_slice[c][k]][page_win[c][k]][1] = 256;
+          cap_release[page_slice[c][k]]                         = -1;
         end
+        if (page_sent[c][k] == 256) page_finished(c, k, cycle + 1);
       end
       PIPE_DROP: begin
         drive_valid[c] = 1;
         drive_tag[c]   = pipe_tag[c];
         drive_data[c]  = pipe_data[c];
+        if (pipe_lost[c] >= 0) begin
+          k = pipe_lost[c];
+          page_sent[c][k]++;
+          if (page_sent[c][k] == 256) page_finished(c, k, cycle + 1);
+        end
+        pipe_lost[c] = -1;
       end
       PIPE_STALE: begin
         drive_valid[c] = 1;
@@ -589,6 +615,18 @@
       end
     endcase
     pipe_kind[c] = PIPE_IDLE;
+  endfunction
+
+  function automatic void page_finished(input int c, input int k, input longint port_cycle);
+    int id;
+    id                                          = page_cmd[c][k];
+    cmd_done[id][page_slot[c][k]]               = 1'b1;
+    page_end[page_slice[c][k]][page_slot[c][k]] = port_cycle;
+    if (port_cycle > cmd_last[id]) cmd_last[id] = port_cycle;
+    if (cmd_done[id] == 4'((1 << cmd_count[id]) - 1)) fill_complete(id, port_cycle);
+    page_used[c][k] = 0;
+    backend_used[c]--;
+    backend_credits_due[c]++;
   endfunction
 
   // ==========================================================================
@@ -677,9 +715,12 @@
       end
       for (int k = 0; k < PAGE_SLOTS; k++) begin
         if (page_used[c][k] && !backend_hold && cycle >= page_ready_at[c][k] && page_ready[c][k] < 256) begin
+          int cap;
+          cap = backend_page_cap[page_slice[c][k]][page_win[c][k]][page_slot[c][k]];
           if (backend_chunk == 0) page_ready[c][k] = 256;
           else if (random_range(0, 3) != 0) page_ready[c][k] = (page_ready[c][k] + random_range(1, backend_chunk) > 256) ? 256
                                                          : page_ready[c][k] + random_range(1, backend_chunk);
+          if (page_ready[c][k] > cap) page_ready[c][k] = cap;
         end
       end
       for (int t = 0; t < S; t++)

@@ -1375,12 +1375,17 @@
       auto_read[s]      = 1;
       rel_expect_err[s] = 0;
       rel_at_ready[s]   = -99;
+      cap_release[s]    = -1;
       stale_tags[s].delete();
       for (int w = 0; w < 2; w++) begin
         backend_extra[s][w] = 0;
-        for (int p = 0; p < 4; p++) backend_page_extra[s][w][p] = 0;
+        for (int p = 0; p < 4; p++) begin
+          backend_page_extra[s][w][p] = 0;
+          backend_page_cap[s][w][p]   = 256;
+        end
       end
     end
+    for (int c = 0; c < C; c++) idle_last[c] = 0;
   endtask
 
   task automatic run_test(input string name);
@@ -1408,6 +1413,10 @@
       "idle_answers":     test_idle_answers();
       "other_window":     test_other_window();
       "queue_stream":     test_queue_stream();
+      "owed_window":      test_owed_window();
+      "idle_last":        test_idle_last();
+      "pages_close":      test_pages_close();
+      "slice_handover":   test_slice_handover();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
