@@ -625,6 +625,55 @@ module sched_tb;
     end
   endtask
 
+  // Slice 3 owes about 100 beats in each window on channel 4, more than 128
+  // together, and a whole page of window 0 on channel 2. With the slice and
+  // both channels free, the search takes the pair in which one window owes
+  // 128 beats or more.
+  task automatic test_pair_heavy();
+    int limit;
+    int channel;
+    reset_dut();
+    send_page(4, 3, 0);
+    send_page(4, 3, 1);
+    avail = avail_bit(4, 3, 0);
+    limit = now + 400;
+    while (owed[4][3][0] > 102 && now < limit) begin
+      next_cycle();
+    end
+    avail = avail_bit(4, 3, 1);
+    limit = now + 400;
+    while (owed[4][3][1] > 102 && now < limit) begin
+      next_cycle();
+    end
+    avail = '0;
+    repeat (4) next_cycle();
+    chan_flush = 8'b0001_0000;
+    repeat (4) next_cycle();
+    chan_flush = '0;
+    send_page(2, 3, 0);
+    repeat (4) next_cycle();
+    if (owed[4][3][0] < 90 || owed[4][3][1] < 90 || owed[4][3][0] >= 128 || owed[4][3][1] >= 128) begin
+      $display("BENCH FAIL pair_heavy: set-up left %0d and %0d beats owed", owed[4][3][0], owed[4][3][1]);
+      errors++;
+    end
+    avail   = avail_bit(4, 3, 0) | avail_bit(4, 3, 1) | avail_bit(2, 3, 0);
+    limit   = now + 20;
+    channel = -1;
+    while (channel < 0 && now < limit) begin
+      next_cycle();
+      for (int c = 0; c < 8; c++) begin
+        if (granted_now[8*c + 3]) begin
+          channel = c;
+        end
+      end
+    end
+    $display("pair_heavy: slice 3 first granted on channel %0d", channel);
+    if (channel != 2) begin
+      $display("BENCH FAIL pair_heavy: slice 3 took channel %0d, not the channel where it owes a whole page", channel);
+      errors++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Random eligible sets against the reference maximum
   // --------------------------------------------------------------------------
@@ -1044,6 +1093,7 @@ module sched_tb;
     test_six_of_eight();
     test_pair_end();
     test_pair_soon();
+    test_pair_heavy();
     test_random();
     test_window_priority();
     test_request_ahead();
