@@ -1112,7 +1112,7 @@ module fse_slice_tb;
     command(1'b1, 20'h00444, 1);
     step(3);
     taken = transfers == 8 && cmds[7].transfer <= bist_at + 1;
-    $display("MBIST start with a command in the next cycle: command %s", taken ? "taken, start refused" : "held off, start accepted");
+    $display("MBIST start with a command in the next cycle: command %s", taken ? string'("taken, start refused") : string'("held off, start accepted"));
     run_bist(bist_at, taken);
     wait_ready(1'b1);
     read_window(1'b1, 1);
@@ -1126,7 +1126,7 @@ module fse_slice_tb;
     bist_at = rel_first + 1;
     step(3);
     taken = state[1] == FREE;
-    $display("MBIST start with a release in the next cycle: release %s", taken ? "taken, start accepted" : "held off, start refused");
+    $display("MBIST start with a release in the next cycle: release %s", taken ? string'("taken, start accepted") : string'("held off, start refused"));
     expect_count("win_release pulses of window 1", release_count[1], taken ? 3 : 2);
     run_bist(bist_at, !taken);
     while (rel_active) begin

@@ -427,7 +427,7 @@ module sched_tb;
     return 128'd1 << (16*c + 2*s + w);
   endfunction
 
-  // Window 0 of every pair in the set
+  // Ready bits of window w for every pair in the set
   function automatic logic [127:0] avail_of(input logic [63:0] pairs, input int w = 0);
     logic [127:0] value;
     value = '0;
