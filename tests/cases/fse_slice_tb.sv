@@ -211,6 +211,7 @@ module fse_slice_tb;
   int           rd_err_count = 0;
   int           rel_err_count = 0;
   int           rel_err_expected = 0;
+  int           rise_releases = 0;
   int           refused_count = 0;
   int           done_count = 0;
   int           release_count [2];
@@ -276,6 +277,16 @@ module fse_slice_tb;
       rel_good_expect = core_win_ready_prev[rel_window];
       if (rel_check_latency && cycle - rel_first != 2) begin
         fail($sformatf("core_rel_ready %0d cycles after core_rel_valid of a ready window", cycle - rel_first));
+      end
+
+      // A release whose core_rel_ready would fall in the cycle in which
+      // core_win_ready rises waits one cycle and finds the window ready.
+      if (!rel_check_latency && ready_rise[rel_window] == rel_first + 2) begin
+        rise_releases++;
+        if (cycle - rel_first != 3 || !rel_good_expect) begin
+          fail($sformatf("release meeting the ready rise: core_rel_ready %0d cycles after core_rel_valid, window %s",
+                         cycle - rel_first, rel_good_expect ? string'("ready") : string'("not ready")));
+        end
       end
       if (!rel_good_expect) begin
         rel_err_expected++;
@@ -1194,6 +1205,7 @@ module fse_slice_tb;
     end
     step(4);
     expect_count("release errors", rel_err_count, rel_err_expected);
+    expect_count("releases meeting the ready rise", rise_releases, 1);
     $display("releases at the ready rise: %0d release errors", rel_err_expected - 1);
 
     // ------------------------------------------------------------------------
