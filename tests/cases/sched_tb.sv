@@ -674,6 +674,29 @@ module sched_tb;
     end
   endtask
 
+  // Slice 0 owes a page of window 0 on channel 0 and pages of window 1 on
+  // channels 0 and 1, and channel 1 also reports a beat of window 0 ready.
+  // Window 0 owes nothing on channel 1, so it is never granted there.
+  task automatic test_owed_per_window();
+    int limit;
+    reset_dut();
+    send_page(0, 0, 0);
+    send_page(0, 0, 1);
+    send_page(1, 0, 1);
+    avail = avail_bit(0, 0, 0) | avail_bit(0, 0, 1) | avail_bit(1, 0, 1) | avail_bit(1, 0, 0);
+    limit = now + 1000;
+    while (owed[0][0][0] + owed[0][0][1] + owed[1][0][1] > 0 && now < limit) begin
+      next_cycle();
+    end
+    avail = avail_bit(1, 0, 0);
+    repeat (20) next_cycle();
+    $display("owed per window: %0d grants of window 0 and %0d of window 1 for slice 0", grants_of[0][0], grants_of[0][1]);
+    if (grants_of[0][0] != 256 || grants_of[0][1] != 512) begin
+      $display("BENCH FAIL owed per window: %0d and %0d grants", grants_of[0][0], grants_of[0][1]);
+      errors++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Random eligible sets against the reference maximum
   // --------------------------------------------------------------------------
@@ -1094,6 +1117,7 @@ module sched_tb;
     test_pair_end();
     test_pair_soon();
     test_pair_heavy();
+    test_owed_per_window();
     test_random();
     test_window_priority();
     test_request_ahead();
