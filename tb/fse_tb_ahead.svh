@@ -591,3 +591,33 @@
     backend_latency_max = 8;
     check_counters();
   endtask
+
+  // ==========================================================================
+  // link_starved
+  // ==========================================================================
+
+  // One channel returns no credit after the flush, and slice 0 queues two
+  // four-page commands whose page on that channel comes first, second or
+  // third. The requests behind it wait in the link and the translator, which
+  // hold all eight. Once the channel has credits every page must leave with
+  // its own logical page, tag and request ID, in order.
+  task automatic test_link_starved();
+    int held;
+    int first;
+    for (int round = 0; round < 3; round++) begin
+      held = (2 + round) % C;
+      credit_hold[held] = 1;
+      #0.3;
+      pulse_rst_n();
+      reset_recover($sformatf("link starved at page %0d", round));
+      first = reqs_total;
+      feed_push(0, page_on((held - round + C) % C, 970 + round), 4, 0, 0);
+      feed_push(0, page_on((held - round + 4 + C) % C, 973 + round), 4, 1, 0);
+      wait_cycles(200);
+      note($sformatf("link starved at page %0d: %0d of 8 requests left while channel %0d had no credit", round,
+                     reqs_total - first, held));
+      credit_hold[held] = 0;
+      wait_drain(4000, $sformatf("link starved at page %0d", round));
+    end
+    check_counters();
+  endtask

@@ -494,6 +494,10 @@
           if (rel_start_ready[s] && cycle - rel_start[s] != 2)
             fail($sformatf("slice %0d: core_rel_ready %0d cycles after core_rel_valid for ready window %0d, expected 2",
                            s, cycle - rel_start[s], w));
+          // A release whose input register holds it in the cycle before the rise meets the rise.
+          if (cmd_rise[id] == rel_start[s] + 2 && cycle - rel_start[s] != 3)
+            fail($sformatf("slice %0d: core_rel_ready %0d cycles after a core_rel_valid that met the rise of window %0d, expected 3",
+                           s, cycle - rel_start[s], w));
           cmd_state[id] = CMD_RELEASED;
           foreach (slice_cmds[s][k]) if (slice_cmds[s][k] == id) begin
             slice_cmds[s].delete(k);

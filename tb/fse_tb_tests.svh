@@ -1417,6 +1417,7 @@
       "idle_last":        test_idle_last();
       "pages_close":      test_pages_close();
       "slice_handover":   test_slice_handover();
+      "link_starved":     test_link_starved();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
