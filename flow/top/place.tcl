@@ -133,7 +133,8 @@ puts "registers beside slice pins: $pin_registers"
 # ----------------------------------------------------------------------------
 
 # Each path between the west band and a slice has one register in
-# g_cross[s].u_cross. Wire length alone leaves a two-pin register anywhere
+# g_cross[s].u_cross, reached from its slice pin directly or through one gate
+# (an inverter, or the AND of a synchronous reset). Wire length alone leaves a two-pin register anywhere
 # on the line between its ends, so the stage is put where the line from the
 # band's east edge to the slice's west pins has its middle: in the nearest
 # vertical channel, or at the band's edge for the slices of the first two
@@ -145,16 +146,17 @@ proc slice_pin_of {inst} {
     foreach far [[$iterm getNet] getITerms] {
       if {$far eq $iterm} continue
       set cell [$far getInst]
-      if {[[$cell getMaster] getName] eq "fse_slice"} {
+      set master [$cell getMaster]
+      if {[$master getName] eq "fse_slice"} {
         return [list $far ""]
       }
-      if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+      if {[$master isSequential] || [$master getType] ne "CORE"} continue
       foreach pin [$cell getITerms] {
-        if {$pin eq $far || [[$pin getMTerm] getName] ni {A Y} || [$pin getNet] eq "NULL"} continue
+        if {$pin eq $far || [$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} continue
         foreach end [[$pin getNet] getITerms] {
-          if {[[[$end getInst] getMaster] getName] eq "fse_slice"} {
-            return [list $end $cell]
-          }
+          if {[[[$end getInst] getMaster] getName] ne "fse_slice"} continue
+          if {[regexp {^(clk|rst_n|scan_)} [[$end getMTerm] getName]]} continue
+          return [list $end $cell]
         }
       }
     }
