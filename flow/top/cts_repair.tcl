@@ -10,6 +10,7 @@ source flow/top/load.tcl
 source flow/top/fence.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M6 M7}
 
 # The SDC is read once the tree exists, so the port budgets count from the
 # registers' mean arrival.

@@ -9,6 +9,15 @@ source flow/top/load.tcl
 source $platform_dir/setRC.tcl
 read_sdc flow/sdc/fse_top_func.sdc
 
+# The long nets between the west band and the slices run over the slices,
+# and global route puts most of them on M6 and M7 (53% and 8% of the nets
+# of 100 um or more in run T13), whose resistance is under half the
+# platform's mean. The estimate takes one value for every signal net, and
+# the short nets hardly depend on it, so every signal net is estimated as
+# M6 and M7. At global route this left 22 ns less TNS than the platform's
+# value (runs T14, T15).
+set_wire_rc -signal -layers {M6 M7}
+
 set block [ord::get_db_block]
 
 # Repair draws on the same cells as synthesis

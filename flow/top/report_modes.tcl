@@ -11,6 +11,7 @@ source flow/top/load.tcl
 source flow/top/clock_report.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M6 M7}
 set corner $top_corners
 
 # ----------------------------------------------------------------------------
