@@ -257,6 +257,46 @@ estimate. DRC was not run at this stage.
        the session)
      - not run
      - as T6
+   * - T13
+     - top
+     - T11 with the fence 24 um off the flash pins, ungrouped cells inside
+       it joined to it, the tree's spines at the taps' midpoints and
+       balanced to the slices' port registers, signal nets estimated as M6
+       and M7; tree, global route
+     - -22.7 (tree); -360.8 (global route)
+     - -5.0; -64.8
+     - -36.9 (2,587 hold cells)
+     - 78 (20 passes)
+     - not run
+     - as T6
+   * - T13b
+     - top
+     - T13's placement on the platform's wire estimate
+     - -174.3 (placement)
+     - -13.3
+     - not repaired
+     - not run
+     - not run
+     - as T6
+   * - T14
+     - top
+     - T13's placement, the clock trunk in SLVT; tree, global route
+     - -22.5 (tree); -857.3 (global route)
+     - -0.8; -45.4
+     - -27.2 (2,216 hold cells)
+     - 66 (20 passes)
+     - not run
+     - as T6
+   * - T15
+     - top
+     - T14's tree on T13b's placement, platform wire estimate; tree,
+       global route
+     - -279.8 (tree); -689.0 (global route)
+     - -34.7; -67.8
+     - +0.6 (2,014 hold cells)
+     - 73 (20 passes)
+     - not run
+     - as T6
 
 2. Records
 ==========
@@ -286,7 +326,8 @@ Record                        Subject
                               boxes (T8a), placement padding (T8), request
                               link and tree by quarters (T9), broadcast
                               registers and translators in the west band
-                              (T10 to T12)
+                              (T10 to T12), the band clear of the pins and
+                              the tree to the port registers (T13 to T15)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ============================  ================================================
@@ -294,5 +335,6 @@ Record                        Subject
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
 placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4),
-``top_route.png`` the top of T8 after two passes of detailed routing, and
-``top_tree.png`` the top of T11b after its tree.
+``top_route.png`` the top of T8 after two passes of detailed routing,
+``top_tree.png`` the top of T11b after its tree, and ``top_band.png`` the
+top of T14 after its tree.

@@ -374,3 +374,243 @@ of the band's routing, so T11 is no candidate for detailed routing.
 T11b's global route was stopped in its pass 19 of 20, after 107 minutes,
 when the working session ended, so its overflow was not read. Its
 placement is T11's, so the same crowding at the flash pins is expected.
+
+8. West Band Clear of the Pins, Tree to the Port Registers (T13 to T15)
+=======================================================================
+
+8.1 Cause of the crowding at the flash pins
+-------------------------------------------
+
+T11's picture (``top_tree.png``) shows the crossbar packed against the
+west edge of its fence, 6.6 to 25 um from the pins, and the fence empty
+from 30 to 60 um. Its congestion report puts 69,652 of the 70,146
+overflow within 20 um of the west edge, between heights 72 and 240 um.
+The global placements of the runs since T9 separate T11's two changes
+from this. The table gives the crossbar's registers and steering gates by
+distance from the west edge, in um2, after global placement.
+
+====  ============  ==================  ============  ============
+Run   Region        Also in the region  x < 30 um     30 to 50 um
+====  ============  ==================  ============  ============
+T9    exclusive     nothing             63            1,437
+T10   exclusive     nothing             1,493         3
+T10e  exclusive     translators         1,507         0
+T10f  inclusive     translators         1,507         0
+T11   inclusive     translators, copy   1,506         1
+T13   inclusive     translators, copy   298           1,197
+====  ============  ==================  ============  ============
+
+The crossbar moved to the pins in T10, before either change of T11, and
+T10e and T10f, which differ only in the region type, placed every cell
+alike. Wire length leaves the crossbar free in x, since each bit has one
+net to its pin and one to its slice, and since T10 (new RTL and the
+penalty step of 1.02) the placer has left it at the fence's west edge.
+The translators and the namespace copy went to the fence's east edge (60
+to 70 um), and the registers beside the slice pins are moved after global
+placement, so neither of T11's changes crowds the pins.
+
+Two further causes came to light there. The legalizer keeps every
+ungrouped cell out of the fence, so of the 4,518 repeaters that
+repair_design put inside it in T11, 3,633 were moved into the 6.6 um
+strip at the pins. The clock tree's band buffers were moved out of the
+fence in the same way, to its edges, up to 65 um from their registers.
+After the tree the strip's rows at mid-height were 93 to 97% full, with
+the input buffers, the repeaters and 6,155 hold buffers.
+
+8.2 Fix and result (T13)
+------------------------
+
+T13 is T11 with the fence starting 24 um from the west edge instead of
+6 um, and with every ungrouped cell inside the fence joined to it before
+each legalization, in placement and in the tree. The crossbar then stands
+25 to 45 um from the pins, and the scheduler and channel arbiters, which
+read and drive flash pins, take the strip beside them. T13b is T13's
+placement on the platform's wire estimate, which compares with T11.
+
+The table compares T11 and T13.
+
+==================================================  ============  =============
+Figure (func, SS)                                   T11           T13
+==================================================  ============  =============
+placement, full constraints, WNS (ps)               -178.2        -174.3 (T13b)
+placement, full constraints, TNS (ns)               -14.1         -13.3 (T13b)
+placement, top's own paths, WNS (ps)                -65.2         -71.5 (T13b)
+crossbar registers within 20 um of the pins         2,019         0
+repeaters within 20 um of the pins, after the tree  3,636         310
+hold cells within 20 um of the pins                 6,155         1,995
+global route overflow, 20 passes                    70,146        78
+overflow within 20 um of the west edge              69,652        0
+global route demand (all layers)                    3,923,852     3,268,717
+global route run time (min)                         118           31
+==================================================  ============  =============
+
+T13's overflow is all horizontal and none of it lies in the west band:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2188713        518670           23.70%             2 /  0 / 14
+   M4             2144219        465243           21.70%             2 /  0 / 32
+   M6             4157636        785972           18.90%             2 /  0 / 32
+   Total         20786400       3268717           15.73%             6 /  0 / 78
+
+Its 78 overflow lies between x = 100 and 250 um, at heights 160 to 200 um,
+beside the middle channel over slices 0 and 4. T13b's worst paths are
+T11's: ``req_ready`` into slices 3 and 7 (-174.3 ps), the request words
+into the link entries of slice 7, and the beat pins of slices 3 and 7.
+
+8.3 Clock tree (T13, T14)
+-------------------------
+
+Every register is padded to the slices' path, whose latency is the top's
+trunk to the slice pin and the slice's own to its port registers, so that
+path sets the insertion of the whole top. In T11 it ran through 12
+buffers to the pin (425 ps at SS before repair). The spines split
+stretches rather than taps, which left hops of 31 um, and the slices'
+spine began behind the center buffer, 56 um east of its root. The top was
+balanced to the mean of the slice view's tree (337.2 ps at SS), while the
+slice's 445 port registers, read on the routed slice S8 with its
+parasitics, sit at 335.0 to 370.7 ps with a mean of 352.8 ps at SS
+(235.9 ps at FF).
+
+The tree now puts each spine node midway between the taps it feeds, ends
+the trunk at the slices' root, and balances to the port registers, which
+``slice_ports.tcl`` measures for each corner. T13 has 9 buffers to the
+slice pin (390 ps before repair) and T14 the same path in SLVT (335 ps).
+The band trees' buffers stay in the fence. T15 is T14's tree on another
+placement (section 8.4). The table gives the trees after their repair, on
+the placement estimate. The port registers are the top's flash registers
+and the slices (1,664), and their row gives the largest distance of one of
+them from their mean, measured with a script of the run and not with
+sign-off.
+
+=============================================  ============  ============  ============  ============
+Figure (after the tree repair)                 T11           T13           T14           T15
+=============================================  ============  ============  ============  ============
+buffers from the clock pin to a slice pin      12            9             9 (SLVT)      9 (SLVT)
+slice pin arrival, SS (ps)                     414 to 419    385           330           330
+register insertion, SS (ps)                    719.0-820.1   687.5-797.2   626.2-719.1   642.5-724.2
+register mean, SS (ps)                         760.8         738.3         678.2         678.1
+register skew, SS (ps)                         101.1         109.7         92.9          81.6
+register insertion, FF (ps)                    467.7-533.1   442.7-508.5   422.5-479.6   435.7-484.9
+slice less register mean, FF (ps)              11.6          22.6          22.9          23.4
+clock-pin slew, SS (ps)                        98.4          35.2          35.2          52.8
+clock-pin slew, TT (ps)                        88.1          not read      49.8          49.8
+port registers, widest from the mean, SS (ps)  36.8          not read      35.8          34.6
+port registers, widest from the mean, FF (ps)  28.0          not read      32.4          32.3
+hold before repair, SS (ps)                    -91.7         -60.7         -45.4         -63.5
+hold cells                                     8,004         2,587         2,216         2,014
+setup after repair, SS (ps)                    -323.8        -22.7         -22.5         -279.8
+hold after repair, SS (ps)                     +9.8          -36.9         -27.2         +0.6
+hold after repair, FF (ps)                     +0.1          -28.9         -25.2         -0.2
+=============================================  ============  ============  ============  ============
+
+T11's hold cells are buffers, the others the kit's delay cells (T11b, T11
+with delay cells, had 2,921). T11's and T15's setup figures are on the
+platform's wire estimate and T13's and T14's on that of section 8.4, so
+only the clock and hold rows compare directly. The lower insertion cut the
+hold before repair by 28 to 46 ps and the hold cells by a quarter to a
+third against T11b.
+
+In T13 and T14 hold repair stopped (RSZ-0064) and left 3 to 6 endpoints
+at SS (``in_valid_q``, ``hit_any``, at most 37 ps) and 17 to 36 at FF, where
+a delay cell would break setup. T15 repaired every hold path. The delay cells on the flash inputs cost setup: at SS an HB4xp67
+takes two to three times what it gives at FF, and ``flash_rsp_data[158]``
+misses by 14.4 ps through two of them.
+
+.. code-block:: text
+
+   flash_rsp_data[158] (in)                       2.4 1173.8
+   hold15311/Y (HB4xp67_ASAP7_75t_R)            103.0 1276.8
+   input845/Y (BUFx2_ASAP7_75t_L)                36.8 1313.6
+   hold15312/Y (HB4xp67_ASAP7_75t_R)            145.4 1459.0
+   u_xbar.in_data_q[158]$_DFF_P_/D                1.0 1460.0   required 1445.6
+
+At FF the slices sit 23 ps after the register mean, because the bands are
+padded with buffers at SS while much of the slices' path is wire, whose
+delay does not fall with the corner. On the global routes the balance
+moved further. The trunk and spines were estimated as M5, the slices'
+arrivals spread by 30 to 62 ps, and the worst clock-pin slew at SS rose
+to 61 ps:
+
+==============================  ============  ============  ============
+Figure (global routes, SS)      T13           T14           T15
+==============================  ============  ============  ============
+register insertion (ps)         760.6-872.6   689.2-778.8   708.8-814.3
+slices with their latency (ps)  763.9-826.0   705.7-748.0   705.6-735.5
+clock-pin slew (ps)             not read      60.7          60.8
+==============================  ============  ============  ============
+
+8.4 Wire estimate of the long nets (T13 to T15)
+-----------------------------------------------
+
+The placement estimate takes one resistance for every signal net. T11's
+global route put 51% of the nets of 100 um or more on M6 and 5% on M7,
+and T13's 53% and 8% (63% and 9% of those that reach a slice). T13 and
+T14 therefore estimated every signal net as M6 and M7 (``set_wire_rc
+-signal -layers {M6 M7}``, 12 ohm/um against the platform's 32) in
+placement, tree repair and reports. The tool has no estimate or layer
+range for a single net, so the nets inside the bands got it too. T15 is
+T14's tree on T13b's placement, so the two runs differ in the estimate
+alone.
+
+=====================================  ============  ==============
+Figure (func, SS)                      T14 (M6, M7)  T15 (platform)
+=====================================  ============  ==============
+placement, full constraints, WNS (ps)  -24.3 (T13)   -174.3 (T13b)
+repeaters added by placement repair    9,525         11,861
+after the tree repair, setup WNS (ps)  -22.5         -279.8
+after the tree repair, setup TNS (ns)  -0.8          -34.7
+after the tree repair, hold (ps)       -27.2         +0.6
+hold cells                             2,216         2,014
+global route overflow, 20 passes       66            73
+global route, setup WNS (ps)           -857.3        -689.0
+global route, setup TNS (ns)           -45.4         -67.8
+global route, hold (ps)                -38.6         -25.0
+=====================================  ============  ==============
+
+The estimate did not hold at global route. A beat net cannot be buffered
+over a slice, so it crosses slice 4 in one segment of about 157 um, and
+the global router took such segments on detours of up to 3.9 times their
+span, up on M7 and back. Every slice's beat and request pins lie 60 to
+120 um up its west edge, so the buses of slices 5 to 7 all cross slice 4
+in that band of heights, on M6. T13's worst path after the route is a beat
+of slice 7 (-360.8 ps), whose segment over slice 4 has 608 um of guides
+(76 fF) and takes 358.5 ps. In T14 the same kind of segment had 111 fF and
+took 864.0 ps.
+
+.. code-block:: text
+
+   wire11238/Y (BUFx6f_ASAP7_75t_L)   76.1 fF    30.5 1059.1
+   wire11237/Y (BUFx6f_ASAP7_75t_L)    1.5 fF   358.5 1417.5
+   net11234 guides: M5 98, M6 212, M7 241 um for 157 um between its pins
+
+Across all nets of 100 um or more, the guides are 1.08 times the pins'
+span at the median and 1.75 at the 90th percentile (T9: 1.52 and 2.69).
+
+At global route T14 has 22.4 ns less TNS than T15 (-45.4 against
+-67.8 ns) with about as many failing endpoints (1,018 and 958), so the
+flow keeps the M6 and M7 estimate. Its worst path is no better, since
+both worst paths are single beat segments: T14's the detour over slice 4
+(-857.3 ps), T15's a segment of 561 um over slices 0 to 2 that kept no
+repeater (137 fF, -689.0 ps). T14's hold repair stopped where T15's
+finished.
+
+8.5 Left open
+-------------
+
+- Setup after global route (-857.3 ps in T14, -689.0 ps in T15): the beat
+  buses of the east slices crossing the west slices in one band of
+  heights, and the flash inputs' delay cells. The amended RTL's stage in
+  a vertical channel is where the buses can be spread in height before
+  they cross. Why T15's repair left a 561 um segment without a repeater
+  was not traced.
+- The clock balance on the routed trunk (slices 30 to 62 ps apart on the
+  global routes), and the slices 23 ps late at FF. The trunk's nets are
+  estimated as M5 and routed on M4 to M7.
+- Hold at the flash inputs still needs delay cells (2,014 to 2,216), since
+  the 5% derates act on about 680 ps of clock path. The clock pin on the
+  east edge fixes the trunk's length, and every register waits for the
+  farthest slice.
+- No detailed route was started, since setup after the global route is far
+  from met. Sign-off's own port skew and TT slew were not run.
