@@ -34,8 +34,15 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # With the crossbar fenced, five rip-up passes left an overflow of 7,946,
 # spread thinly over M6 (at most 3 a gcell), so the router gets more
 # passes. It reports what overflow is left.
+# The router's resistance-aware layer assignment takes the 10% most
+# critical nets, ranked on the placement estimate, to the layers of least
+# resistance. On T14's tree it moved the long nets' upright runs from M3
+# and M5 to M7 (M7 from 8 to 12% of their length), and setup at global
+# route went from -857.3 to -472.2 ps and TNS from -45.4 to -28.1 ns (run
+# T16).
+estimate_parasitics -placement
 pin_access
-global_route -congestion_iterations 20 -allow_congestion -verbose \
+global_route -congestion_iterations 20 -allow_congestion -verbose -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $top_build/reports/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing
