@@ -297,6 +297,16 @@ estimate. DRC was not run at this stage.
      - 73 (20 passes)
      - not run
      - as T6
+   * - T16
+     - top
+     - T14's tree, global route with resistance-aware layer assignment for
+       the 10% most critical nets
+     - -472.2 (global route)
+     - -28.1
+     - -27.2 (2,216 hold cells)
+     - 63 (20 passes)
+     - not run
+     - as T6
 
 2. Records
 ==========
@@ -326,8 +336,9 @@ Record                        Subject
                               boxes (T8a), placement padding (T8), request
                               link and tree by quarters (T9), broadcast
                               registers and translators in the west band
-                              (T10 to T12), the band clear of the pins and
-                              the tree to the port registers (T13 to T15)
+                              (T10 to T12), the band clear of the pins, the
+                              tree to the port registers and the long nets'
+                              layers (T13 to T16)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ============================  ================================================

@@ -375,7 +375,7 @@ T11b's global route was stopped in its pass 19 of 20, after 107 minutes,
 when the working session ended, so its overflow was not read. Its
 placement is T11's, so the same crowding at the flash pins is expected.
 
-8. West Band Clear of the Pins, Tree to the Port Registers (T13 to T15)
+8. West Band Clear of the Pins, Tree to the Port Registers (T13 to T16)
 =======================================================================
 
 8.1 Cause of the crowding at the flash pins
@@ -541,8 +541,8 @@ slices with their latency (ps)  763.9-826.0   705.7-748.0   705.6-735.5
 clock-pin slew (ps)             not read      60.7          60.8
 ==============================  ============  ============  ============
 
-8.4 Wire estimate of the long nets (T13 to T15)
------------------------------------------------
+8.4 Wire estimate and layers of the long nets (T13 to T16)
+----------------------------------------------------------
 
 The placement estimate takes one resistance for every signal net. T11's
 global route put 51% of the nets of 100 um or more on M6 and 5% on M7,
@@ -596,15 +596,36 @@ both worst paths are single beat segments: T14's the detour over slice 4
 repeater (137 fF, -689.0 ps). T14's hold repair stopped where T15's
 finished.
 
+The router can take timing into its layer assignment. T16 is T14's
+global route with ``-resistance_aware -critical_nets_percentage 10``, the
+10% most critical nets ranked on the platform's placement estimate. The
+long nets (100 um or more) moved their upright runs from M3 and M5 to M7,
+the clock arrived 55 to 71 ps earlier on the routes, and the worst beat
+segment and the TNS fell by about 40%. The flow's global route now uses
+it.
+
+==============================  ============  ============
+Figure (global routes, SS)      T14           T16
+==============================  ============  ============
+overflow, 20 passes             66            63
+long nets on M6, M7 (%)         52.7, 8.0     53.8, 12.3
+long nets on M3, M5 (%)         7.7, 8.0      5.6, 5.5
+setup WNS (ps)                  -857.3        -472.2
+setup TNS (ns)                  -45.4         -28.1
+failing endpoints               1,018         881
+hold (ps)                       -38.6         -27.2
+register insertion (ps)         689.2-778.8   622.3-708.1
+slices with their latency (ps)  705.7-748.0   650.8-689.2
+==============================  ============  ============
+
 8.5 Left open
 -------------
 
-- Setup after global route (-857.3 ps in T14, -689.0 ps in T15): the beat
-  buses of the east slices crossing the west slices in one band of
-  heights, and the flash inputs' delay cells. The amended RTL's stage in
-  a vertical channel is where the buses can be spread in height before
-  they cross. Why T15's repair left a 561 um segment without a repeater
-  was not traced.
+- Setup after global route (-472.2 ps in T16): the beat buses of the east
+  slices crossing the west slices in one band of heights, and the flash
+  inputs' delay cells. The amended RTL's stage in a vertical channel is
+  where the buses can be spread in height before they cross. Why T15's
+  repair left a 561 um segment without a repeater was not traced.
 - The clock balance on the routed trunk (slices 30 to 62 ps apart on the
   global routes), and the slices 23 ps late at FF. The trunk's nets are
   estimated as M5 and routed on M4 to M7.
