@@ -36,9 +36,13 @@ source $::env(FLOW_ROOT)/flow/slice/scan_stitch.tcl
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# buffer_ports passes over scan_mode, which the flow holds at 0.
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_port_buffer
+
+# ----------------------------------------------------------------------------
+# scan_mode tree
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/slice/scan_mode_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
