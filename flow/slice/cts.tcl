@@ -65,6 +65,9 @@ detailed_placement
 # the last tree level fed its leaves from up to 90 um away, and the west-edge
 # port registers arrived 70 ps after the mean once routed. A ratio of 1.0
 # lets each branch take the leaves around it.
+# The macro gates sit at the top and bottom ends of the field. Clustered
+# four to a leaf within 168 um, one leaf net read 200 ps at SS on the global
+# route, so a leaf takes at most two gates within 40 um.
 unset_case_analysis [get_ports scan_mode]
 repair_clock_inverters
 clock_tree_synthesis \
@@ -74,7 +77,34 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -clustering_unbalance_ratio 1.0 \
   -dont_use_dummy_load \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 40 \
   -repair_clock_nets
+
+# Latency balancing
+# The builder matched the registers and the macro gates to the scan bypass
+# flops, which are clocked only in shift and capture, with five and four
+# delay buffers at the root (about 90 ps at SS). Every port crossing and
+# the top's flash inputs pay 10% of the slice's insertion in derates, so
+# the delay buffers are taken out, and the bypass flops' hold is repaired
+# below like any other.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "delay buffers removed: $removed"
 detailed_placement
 write_db $build/7_1_tree.odb
 
