@@ -48,6 +48,34 @@ if {$macro_gates != 9} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Channel registers
+# ----------------------------------------------------------------------------
+
+# A few registers of the read chain stand in the pin channels east of the
+# first macro column, up to 90 um from the logic column. As sinks of the
+# register tree they stretched its top level across the field, whose nets
+# then detoured through the bus strip (one read 235 ps at SS on the global
+# route). They leave the clock net while the tree is built, and then take
+# the clock of the nearest bypass clock gate, which stands in the same
+# channel beside the strip.
+set field_left 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set field_left [expr {min($field_left, [[$inst getBBox] xMin])}]
+  }
+}
+set clock_net [[$block findBTerm clk] getNet]
+set channel_registers {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[[[$iterm getInst] getBBox] xMin] < $field_left} continue
+  $iterm disconnect
+  lappend channel_registers $iterm
+}
+puts "channel registers off the tree: [llength $channel_registers]"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -105,6 +133,42 @@ foreach inst [$block getInsts] {
   incr removed
 }
 puts "delay buffers removed: $removed"
+
+set bypass_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *u_bypass_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend bypass_gates $inst
+  }
+}
+foreach iterm $channel_registers {
+  set box [[$iterm getInst] getBBox]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach gate $bypass_gates {
+    set gate_box [$gate getBBox]
+    set distance [expr {abs([$gate_box xMin] - [$box xMin]) + abs([$gate_box yMin] - [$box yMin])}]
+    if {$distance < $nearest_distance} {
+      set nearest $gate
+      set nearest_distance $distance
+    }
+  }
+  $iterm connect [[$nearest findITerm CLK] getNet]
+}
+
+# Register tree delay
+# Without the balancing buffers the register tree arrived 59 ps ahead of
+# the macro clocks on the global route (run S11f), and the read chain from
+# the macros is the slice's longest path. Three BUFx12f ahead of the
+# register tree's root take up about 50 ps of that.
+set root [lindex [get_cells clkbuf_regs_*] 0]
+for {set stage 0} {$stage < 3} {incr stage} {
+  set input [get_pins [get_full_name $root]/A]
+  set location [[$block findInst [get_full_name $root]] getLocation]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $input]] \
+    -load_pins $input -buffer_name register_tree_delay_$stage \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  set root [lindex [get_cells register_tree_delay_$stage*] 0]
+}
 detailed_placement
 write_db $build/7_1_tree.odb
 
