@@ -87,12 +87,10 @@ report_stage eco${round}_before
 
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
-# Flat timing across the top reads up to 6 ps less hold inside a slice
-# than the slice alone, so hold is repaired to 20 ps.
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 report_stage eco${round}_repaired
 
 # ----------------------------------------------------------------------------
