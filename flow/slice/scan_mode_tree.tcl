@@ -158,7 +158,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # Repair would see no reason to keep these buffers, so they are marked
 # dont_touch. Marked nets would stop repair from cloning or buffering the
-# gates that they drive.
+# gates that they drive. global_connect passes over a marked cell, so the
+# supplies are connected first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match scan_mode_* [$inst getName]]} {
     $inst setDoNotTouch 1
