@@ -257,6 +257,134 @@ estimate. DRC was not run at this stage.
        the session)
      - not run
      - as T6
+   * - S9a
+     - slice
+     - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
+       channels, strip supply pair; global route (not kept)
+     - -384.4
+     - -48.3
+     - -12.5
+     - 6,678
+     - not run
+     - die 26,208
+   * - S9b
+     - slice
+     - S9a with the scan_mode tree and no balancing delay buffers; global
+       route (not kept)
+     - -310.3
+     - -22.6
+     - -25.7
+     - 6,052
+     - not run
+     - as S9a
+   * - S9c
+     - slice
+     - S9b with the read chain held beside the strip and a strip
+       adjustment of 0.05; global route (not kept)
+     - -1,184.8
+     - -91.0
+     - -31.1
+     - 8,772
+     - not run
+     - as S9a
+   * - S9d
+     - slice
+     - goal outline with turned window macros and four horizontal
+       channels; power grid failed (not kept)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as S9a
+   * - S10
+     - slice
+     - strip sized from S8's demand (10.704 um), 14.75 um channels;
+       global route (not kept)
+     - -366.9
+     - -51.1
+     - -23.5
+     - 3,552
+     - not run
+     - die 26,956
+   * - S11a
+     - slice
+     - S8 outline, read chain held beside the strip; global route (not
+       kept)
+     - -818.8
+     - -191.9
+     - -186.7
+     - 4,072
+     - not run
+     - die 28,036
+   * - S11b
+     - slice
+     - S8 outline, scan_mode tree, no balancing delay buffers; global
+       route (not kept)
+     - -216.2
+     - -12.8
+     - -58.7
+     - 22
+     - not run
+     - as S11a
+   * - S11c
+     - slice
+     - S11b with macro gates two to a leaf; global route (not kept)
+     - -336.1
+     - -76.1
+     - -21.9
+     - 23
+     - not run
+     - as S11a
+   * - S11d
+     - slice
+     - S11c's tree, global route by CUGR (not kept)
+     - -663.7
+     - -37.0
+     - -167.6
+     - 21,792 (wire)
+     - not run
+     - as S11a
+   * - S11e
+     - slice
+     - S11b's placement with repeaters on the scan_mode tree's long
+       branches (global placement)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - as S11a
+   * - S11f
+     - slice
+     - S11c with the channel registers off the register tree; global
+       route
+     - -237.3
+     - -8.7
+     - -9.3
+     - 23
+     - not run
+     - as S11a
+   * - S11g
+     - slice
+     - S11f with three buffers at the register tree's root (tree only)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - as S11a
+   * - S12
+     - slice
+     - S8 outline, scan_mode tree, register tree in the logic column
+       without balancing delay buffers; detailed route (final.odb, ECO
+       stopped in its first route)
+     - -175.2
+     - -5.20 (sign-off)
+     - -31.8 (shift FF)
+     - 19
+     - 0 (router)
+     - die 28,036
 
 2. Records
 ==========
@@ -289,10 +417,15 @@ Record                        Subject
                               (T10 to T12)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
+``slice_closure.rst``         slice outline against the area goal, read
+                              chain, scan_mode tree and clock tree (S9 to
+                              S12)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
 placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4),
-``top_route.png`` the top of T8 after two passes of detailed routing, and
-``top_tree.png`` the top of T11b after its tree.
+``top_route.png`` the top of T8 after two passes of detailed routing,
+``top_tree.png`` the top of T11b after its tree, ``slice_goal_outline.png``
+the placed slice of S9a at the goal outline, and ``slice_s12_route.png`` the
+routed slice of S12.
