@@ -1,0 +1,338 @@
+.. ============================================================================
+.. slice_closure.rst  Slice outline, read chain, scan_mode and clock tree
+.. ============================================================================
+
+==============================================
+Run Record: Slice Outline and Tree (S9 to S12)
+==============================================
+
+1. Starting Point
+=================
+
+Run S8 (Run Record: Slice Closure) is the routed slice that the top uses.
+Its sign-off run was OPEN on slack and electrical, and its outline is over
+the die area goal of 26,300 um2. The table below gives the figures that this
+record starts from (SS unless stated).
+
+==============================  ==============================
+Figure                          S8
+==============================  ==============================
+die                             152.928 x 183.33 um, 28,036 um2
+utilization (routed)            48.7%
+global-route overflow           26 (16 gcells)
+router violations               0
+setup, func and bist            -117.1 ps (16 endpoints)
+setup, capture                  -18.2 ps (4 endpoints)
+slew violations                 76 pins, worst 510 ps
+clock insertion                 489 ps
+port skew                       41.5 ps
+hold, worst                     +9.7 ps (FF)
+==============================  ==============================
+
+2. Routing Demand of S8
+=======================
+
+The demand was counted on the routed S8 database (``final.def``). No layer
+runs horizontally over the macros, so every net that joins two pin channels
+crosses a macro column in the bus strip, or in the 2.75 um band between the
+window 1 row and the die edge. The table gives the nets whose horizontal
+wires cross the centre of each macro column.
+
+===================  =========  ============  ===========
+Macro column         strip      band above    band below
+===================  =========  ============  ===========
+0 (x = 49.6 um)      305        60            10
+1 (x = 81.1 um)      285        50            4
+2 (x = 112.5 um)     278        49            2
+===================  =========  ============  ===========
+
+Of the 305 strip nets at column 0, 76 are read chain hops, 146 are nets of
+the column repeaters (write data, addresses and controls) and 83 are others,
+mostly MBIST compare results. Of the 60 nets in the band above, 52 are read
+chain hops. M2 and M4 give 25.9 and 20.8 tracks per um, and the global
+router keeps 75% of them, so 375 nets need a strip of 375 / (0.75 x 46.7)
+= 10.7 um if nothing may pass above or below the macro rows.
+
+The pin channels were measured by the vertical wires (M3 and M5) that cross
+a horizontal line. Their busiest line lies just above the strip in channel 1
+(y = 98 um), with 284 M3 and 223 M5 wires against 410 and 307 tracks in
+14.75 um. That is 71% of the raw tracks, or 94% after the adjustment, and
+it is where S8's 16 congested gcells lie, so the channels cannot shrink. The
+logic column's busiest line used 479 of its 1,262 tracks (38%).
+
+3. Outline
+==========
+
+At an aspect of 1.2, the goal of 26,300 um2 allows a die of at most 147.744
+x 177.39 um (653 rows). The macro stack takes 168.024 um of that, which
+leaves 8.256 um for the bus strip and nothing above or below the macro rows.
+The width leaves 79.8 um for the four pin channels and the logic column.
+Three different floorplans were built: S8's structure at the goal outline
+(S9a to S9c), a strip sized from the demand above (S10), and turned macros
+at the goal outline (S9d). The first two were taken to global route, the
+third to the power grid.
+
+- S9a keeps S8's structure at the goal outline: an 8.256 um strip, 14.5 um
+  channels and a 21.784 um logic column. The strip's channel rows end 1 um
+  short of the last strap pair west of the field, and an M4 VDD and VSS
+  pair along the strip joins the field's straps, which with no rows above
+  or below the macro rows were islands (PSM-0069 without it).
+- S9b adds the scan_mode tree (section 5) and the tree without the
+  builder's delay buffers (section 6) to S9a. S9c also holds the read chain
+  beside the strip (section 4) and gives the strip's M2 and M4 a global
+  route adjustment of 0.05 instead of 0.25.
+- S10 sizes the strip from the demand above (10.7 um) and keeps the
+  channels at 14.75 um: 149.904 x 179.82 um.
+- S9d turns every window macro a quarter (R270 with its pins up, MXR90 with
+  its pins down), so that each page's two macros face one horizontal
+  channel of 10.638 um, the read chain hops on M5 over the macros, and no
+  strip is needed. Its logic column is 62.661 um wide.
+
+Their figures on the global route are given below with S8's.
+
+===========  ===================  =========  ==========  ==========  ==========
+Run          die (um), area       strip      overflow    WNS (ps)    kept
+===========  ===================  =========  ==========  ==========  ==========
+S8           152.928 x 183.33,    12.0 um    26          -165.1      yes
+             28,036
+S9a          147.744 x 177.39,    8.256 um   6,678       -384.4      no
+             26,208
+S9b          as S9a               8.256 um   6,052       -310.3      no
+S9c          as S9a               8.256 um   8,772       -1,184.8    no
+S10          149.904 x 179.82,    10.704 um  3,552       -366.9      no
+             26,956
+S9d          as S9a               none       grid fails  not run     no
+===========  ===================  =========  ==========  ==========  ==========
+
+The overflow of S9a to S10 is horizontal, in macro gcells of zero capacity:
+the read chain's hops and the column repeaters' nets that found no strip
+track were routed straight over the window macros. S10 shows that the strip
+alone does not carry S8's demand either, since S8 also used the band above
+the macro rows. In S9d the turned fakeram's M4 supply stripes run upright,
+parallel to the M5 straps, so VSS stayed unconnected, and a macro grid of M5
+stripes laid on them produced no shapes (PDN-0232). The macro pins would
+also lie on the macro's lower or upper edge, across the preferred direction
+of M4, which the detailed router was not asked to reach.
+
+The goal is therefore missed, and the routed slice keeps S8's outline.
+Meeting it needs less horizontal demand across the field than 8.256 um of
+strip carries (about 290 nets after the adjustment), or turned macros with a
+grid that reaches their supply stripes.
+
+4. Read Chain
+=============
+
+The worst path of S8 starts at the read pins of window 0, page 3, and runs
+through one cell in each column to ``core_rd_data``:
+
+.. code-block:: text
+
+     1    1.4    7.4  239.8  557.4 ^ u_mem_w0_p3.u_macro/rd_out[80] (fakeram_256x128)
+     1   15.0  180.1   73.5  631.0 v _11566_/Y (NOR2x1_ASAP7_75t_R)
+     1   28.7  143.9   81.6  730.9 v _11568_/Y (OA33x2_ASAP7_75t_SL)
+               264.6   81.2  812.1 v _11569_/B (AND2x2_ASAP7_75t_SL)
+     1   29.2  139.0   76.8  888.9 v _11569_/Y (AND2x2_ASAP7_75t_SL)
+               266.9   84.5  973.5 v _11570_/A (NAND2x2_ASAP7_75t_SL)
+     1   33.1  266.2  121.2 1094.7 ^ _11570_/Y (NAND2x2_ASAP7_75t_SL)
+               380.5  101.6 1196.2 ^ _11571_/B (OR2x2_ASAP7_75t_SL)
+                              -117.1   slack (VIOLATED)
+
+The cells of columns 3 to 0 (``_11568_`` to ``_11571_``) stand at x =
+128.7, 95.7, 64.8 and 38.4 um, all at y = 118.3 to 118.5 um, beside the
+bit's read pins and 22 um above the strip. Each hop between columns loads
+its x2 driver with about 30 fF. The hops run down the channel, across the
+strip and up again, or over the top of the window 1 row (46 nets at column
+1 reach y = 181 to 183 um), because the strip's entrance in channel 1 is the
+busiest place of the slice (S8's only congested gcells, capacity 21 and
+usage 22 at y = 96.3 to 97.5 um). Each hop then costs 150 to 210 ps of wire
+and cell. After the macro's output at 557.4 ps the chain has 618 ps. On
+straight 30 um hops across the strip its seven cells would take about 320
+ps, so a fourth read cycle is not needed by the chain's own timing, only by
+its routes.
+
+Run S11a moved the 484 chain cells into a 6 um band from 2 um off the strip
+after global placement, held them there while the rest was placed again,
+and legalized them with the rest. The band, beside the column repeaters,
+became too dense for the wires to enter the strip, and global route put
+the hops straight over the window 1 macros (overflow 4,072, WNS -818.8 ps).
+It was not kept. The routed slice S12 keeps the chain as placed, with the
+macro clocks balanced to the registers (section 6), and its ECO rounds.
+
+5. scan_mode Tree
+=================
+
+Synthesis buffered ``scan_mode`` by logic, so its branches crossed the
+field, and repair after routing left the bypass clock gates at 510 ps of
+slew. ``scan_mode_tree.tcl`` now removes the synthesized buffers after
+global placement and builds a tree by splitting the 2,144 placed loads in
+halves across their longer side: 16 loads a BUFx4f leaf and six a BUFx8
+branch, with a BUFx12f at the port. Every load more than 40 um from its
+driver gets a BUFx12f halfway. The buffers are marked dont_touch, and the
+nets are not, so that repair can still clone or buffer the gates they
+drive. On the placement estimate its worst load read 288 ps of slew without
+the repeaters and 77 ps with them (S11e).
+
+6. Clock Tree
+=============
+
+A path between a top register and a slice port register shares the top's
+trunk up to the slice's clock pin. The slice's insertion and the branch of
+the top register, which is built to arrive with it, are not shared, so with
+5% early and late derates each crossing pays about 10% of the slice's
+insertion in setup and again in hold. The top's flash input registers are
+balanced to the slices, so they pay the same share. At S8's 489 ps that is
+49 ps a crossing.
+
+The tree of S8 had three parts that set its insertion:
+
+- The builder balanced the registers and the macro gates to the scan bypass
+  flops, which are clocked only in shift and capture, with five and four
+  delay buffers at the root (about 90 ps at SS).
+- Eight registers (the read chain's select registers of columns 1 to 3
+  and the reset synchronizer's two flops) stand in the pin channels, so the
+  register tree's top level spanned the field from x = 0.7 to 93 um, and
+  its nets detoured through the bus strip (one read 235 ps at SS on the
+  global route of S11c).
+- The macro gates were clustered four to a leaf within 168 um, and one leaf
+  net read 200 ps on the global route of S11b.
+
+The floor of the insertion is the macro clock path: the tree to the macro
+gates and an ICGx5 into the macro's 25 fF clock pin, 384 to 423 ps on the
+global route (S11f). The read chain from the macros is the slice's longest
+path, so the registers are balanced to the macros, and the target is the
+macro clock path, about 400 ps at SS, or 40 ps of derate a crossing.
+
+``cts.tcl`` now takes the eight channel registers off the clock net while
+the tree is built and clocks them from the leaf of their column's bypass
+gate, clusters the macro gates two to a leaf within 40 um, removes the
+builder's delay buffers, and puts three BUFx12f ahead of the register
+tree's root. The bypass flops then arrive about 90 ps after the registers,
+and their shift hold is repaired with the rest (780 hold buffers at the
+tree stage).
+
+The table gives the clock arrivals on each run's global route.
+
+=====================  ==========  ==========  ==========  ==========  ==========
+Arrival (ps, SS)       S8          S11b        S11c        S11f        S12
+=====================  ==========  ==========  ==========  ==========  ==========
+registers              364-461     283-379     406-581     326-374     323-393
+macro clock pins       348-421     289-491     293-342     384-423     367-407
+bypass flops           396-452     461-562     360-460     441-537     433-530
+=====================  ==========  ==========  ==========  ==========  ==========
+
+7. Hold
+=======
+
+Flat timing across the top reads 4 to 6 ps less hold inside a slice than the
+slice alone, and S8 ended at +9.7 ps at FF. S12's ECO repaired hold to a
+margin of 20 ps, and the route after it stalled (section 8). With 10 ps it
+stalled too, and the margin is back at 10 ps. The database signed off had
+no ECO, so its hold misses (-21.7 ps at FF in func) and no margin for flat
+timing is shown.
+
+8. Routed Slice (S12)
+=====================
+
+S12 is the flow of this record on S8's outline: the scan_mode tree, the
+clock tree of section 6 and S8's ECO. Its global route overflowed by 19
+(11 gcells, S8: 26), and the detailed route ended with no violation after
+seven passes (1,139 s on four threads). The ECO did not finish, so the
+database that was signed off is the routed one without the ECO
+(``finish.tcl`` on ``9_route.odb``).
+
+The ECO's first round on the routed slice repaired setup from -175.2 to
+-56.1 ps on the placement estimate. Its full route then began at 8,131
+violations with the 20 ps hold margin (1,672 new cells) and at 7,960 with
+10 ps (629 new cells), against 4,590 for the first route, and both stalled
+near 4,000 after two passes. Both were stopped for time, and the margin is
+back at 10 ps. The figures of the flow's last session are below (SS, ps).
+
+============================  ==========  ==========
+Figure                        S8          S12
+============================  ==========  ==========
+setup WNS, global route       -165.1      -172.8
+setup TNS, global route (ns)  -11.5       -6.7
+setup WNS, routed, no ECO     not read    -175.2
+setup WNS, after ECO          -117.1      not run
+============================  ==========  ==========
+
+On S12's extracted parasitics at SS, the registers are clocked at 286 to
+358 ps, the macro clock pins at 329 to 358 ps and the bypass flops at 380 to
+473 ps (S8: registers at 378 to 489 ps).
+
+``signoff run signoff/fse_slice.toml --out build/so_S12 -j 4`` on S12 gave
+the lines below (shortened).
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 25 items passed, 923 s
+           fail slew/func/SS: 346 pins over; worst _18200_/B 0.6108 ns (at most 0.32), _18842_/C 0.6102 ns (at most 0.32)
+           fail capacitance/func/SS: 2 pins over; worst _12898_/Y 50.12 fF (at most 46.08), _13044_/Y 48.66 fF (at most 46.08)
+   OPEN  slack        65 of 84 items passed, 923 s
+           fail setup/func/SS: -0.17522 ns (at least 0), u_mem_w0_p3.u_macro/rd_out[85] to u_rd.core_rd_data[85]$_SDFFE_PP0P_/D; 87 of 3141 endpoints miss, by 5.203 ns in all
+           fail hold/func/FF: -0.021663 ns (at least 0), u_req.ack_write_data[13]$_SDFF_PN0_/QN to u_mem_sb.u_macro/wd_in[13]; 36 of 3141 endpoints miss, by 0.41 ns in all
+           fail setup/capture/SS: -0.093011 ns (at least 0), u_mem_w1_p3.bypass[97]$_DFF_P_/QN to u_rd.core_rd_data[97]$_SDFFE_PP0P_/D; 37 of 4115 endpoints miss, by 0.9706 ns in all
+   FAIL  clocks       18 of 20 items passed, 1356 s
+           fail port_skew/capture/SS/clk: 0.065796 ns (at most 0.04444), u_sb.read_index[5]$_SDFF_PN0_/CLK at 0.2877, mean 0.3535; 186 of 447 port registers over
+           fail port_skew/capture/TT/clk: 0.050597 ns (at most 0.04444), u_sb.read_index[5]$_SDFF_PN0_/CLK at 0.2128, mean 0.2634; 22 of 447 port registers over
+   PASS  mutants      2 of 2 items passed, 2223 s
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 28036 (at most 26300)
+   FAIL  record       14 of 17 items passed, 0 s
+   SIGNOFF FAIL fse_slice (not signed off): 24 passed; failed: clocks, goals, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+None of the 346 slew pins is on the ``scan_mode`` tree or at a bypass clock
+gate. They are the nets that S8's ECO repaired and S12's did not: MBIST
+compare results, column repeater inputs and read chain hops. The port skew
+of func passes (38.6 ps), and that of capture fails: its port registers'
+mean (353.5 ps) lies 44 ps above func's (309.6 ps), which points at the
+bypass flops' later clock; that was not traced further. The clock figure
+of sign-off is the largest mean arrival at the port registers, capture's
+353.5 ps, and the clock-pin slew at TT is 32.4 ps. The record check fails
+because S12's slack and cell area differ from the figures recorded for
+S8, and goals because the outline is S8's. The table compares the
+sign-off figures (SS unless stated).
+
+==============================  ========================  ========================
+Figure                          S8                        S12
+==============================  ========================  ========================
+die (um)                        152.928 x 183.33          152.928 x 183.33
+setup, func and bist            -117.1 ps (16)            -175.2 ps (87)
+setup, capture                  -18.2 ps (4)              -93.0 ps (37)
+hold, worst                     +9.7 ps (FF)              -31.8 ps (shift FF)
+hold, func FF                   +9.7 ps                   -21.7 ps (36)
+removal, reset synchronizer     met                       -7.2 ps (2)
+slew pins, SS                   76 (510 ps)               346 (611 ps)
+slew pins on scan_mode          8 bypass gates (509 ps)   0
+capacitance pins                0                         2 (50.1 fF)
+clock insertion (figure)        489 ps                    353.5 ps (310 func)
+port skew, func                 41.5 ps                   38.6 ps
+port skew, capture              passed                    65.8 ps
+==============================  ========================  ========================
+
+9. Open Items
+=============
+
+- The die area goal (26,300 um2) is missed: S12 keeps S8's 28,036 um2
+  (section 3).
+- The ECO of S12 was stopped in its first route, so its setup and hold
+  misses stand without repair (section 8). ``make slice-final`` still runs
+  three rounds, and the next run should take the stall of their full route
+  first.
+- The scan_mode tree's buffers had no supply in S12's database, because
+  ``global_connect`` passes over cells marked dont_touch (ODB-0383), which
+  ``ci-slice-place`` showed as 648 floating supply pins. The tree now
+  connects them before it marks the cells. S12's ``final.odb`` was given
+  the same connection by ``global_connect`` with the marks lifted, and its
+  GDS was written again from that database; the layout did not change.
+- The views of S12 were written by ``make slice-views`` with
+  ``SLICE_VIEW_DB`` set to a copy of ``final.odb``, since the target would
+  otherwise have run the ECO again. The top has not been run on them.
+- The bypass flops now arrive about 90 ps after the registers. Capture's
+  port skew (65.8 ps) fails, and the cause was not traced past the mean of
+  its port registers.
+- The reset synchronizer's flops are among the eight channel registers, so
+  they now take a bypass gate's leaf clock, and removal from ``rst_n``
+  misses by 7.2 ps. Hold misses by up to 31.8 ps, since no ECO ran.
+- Section 6.1 of the specification still derives the outline from the
+  planned area. The demand figures of section 2 replace that derivation.
