@@ -383,7 +383,7 @@ estimate. DRC was not run at this stage.
      - -5.20 (sign-off)
      - -31.8 (shift FF)
      - 19
-     - 0 (router)
+     - 0 (router, sign-off drc)
      - die 28,036
 
 2. Records
