@@ -157,7 +157,7 @@ The second review found four cases.
      - Severity
      - Fix
      - Covered by
-   * - P1
+   * - R1
      - The scheduler grants pages without knowing whether they are ready. A
        channel paired with a slice whose page needs another 20,000 cycles
        idles while another slice's page waits.
@@ -166,7 +166,7 @@ The second review found four cases.
        and only available pairs are granted. The rule is an obligation on
        the back end.
      - Runs ``random`` (random ready times) and ``backend``
-   * - P2
+   * - R2
      - Keeping a pair until its page ends: with pages ending one cycle apart
        in slice order 7, 1, 2, 3, 4, 5, 6, 0, slice 0 and channel 5 idle for
        about 250 cycles.
@@ -175,14 +175,14 @@ The second review found four cases.
        a maximum matching after every change.
      - Reference model (the case above); scheduler unit test; run
        ``workload``
-   * - P3
+   * - R3
      - A namespace update in the middle of a four-page command fills one
        window from two flash regions.
      - moderate
      - Offsets and ``die_bits`` are sampled once for each command, at its
        first page.
      - Run ``rst_apb`` (update during a command)
-   * - P4
+   * - R4
      - ``core_win_ready`` is still high in the cycle after a release, so a
        core that waits for its next fill reads the old window.
      - moderate
@@ -261,8 +261,8 @@ the west band and a slice, was reviewed in two steps. Rows A1 to A5 were
 found in the plan and fixed before the specification was changed. Rows P1 to
 P5 were found in the changed specification, by working the sustained, aligned
 and random workloads, the resets, MBIST and the back-end rules through it
-cycle by cycle and recomputing its budgets. The tests that cover these rows
-are not yet written.
+cycle by cycle and recomputing its budgets. The last column names the tests
+and model runs that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,9 @@ are not yet written.
        end-of-page rule and the priority by beats owed read open windows only
        (specification, section 2.4, and interface specification, section
        5.2).
-     - open
+     - bench tests ``workload`` (period), ``ahead_ending`` and
+       ``owed_window``; unit test ``sched``; reference model test of counts
+       per window; protocol model run ``fse_protocol_a1`` (must fail)
    * - A2
      - A register at the top end of the ``core_`` ports puts a third register
        in the loop of ``core_cmd_valid`` and ``core_cmd_ready``. The core can
@@ -294,7 +296,8 @@ are not yet written.
      - The ``core_`` ports are wires from the top's pins to the slice's pins
        and keep only the slice's registers (specification, section 3.1, and
        interface specification, section 10).
-     - open
+     - bench test ``queue_stream`` and the latency checks of every run;
+       unit test ``fse_slice_tb``
    * - A3
      - A window counted down by grants: the two grants that follow a fall of
        ``flash_rsp_avail`` are answered idle and owed again, but the grant
@@ -306,7 +309,9 @@ are not yet written.
        the top's input register. Idle answers and dropped beats leave it
        unchanged, and the window closes at zero (interface specification,
        section 5.2).
-     - open
+     - bench tests ``idle_answers`` and ``idle_last``; unit test
+       ``sched`` (last beat answered idle four times); protocol model run
+       ``fse_protocol_a3`` (must fail)
    * - A4
      - The top checked only the slice field of a beat's tag. A beat of window
        1 that answers a grant of window 0 reaches the slice and is dropped
@@ -317,7 +322,8 @@ are not yet written.
        bit differs from the grant is dropped, counted in ``CHAN_DROP`` and
        owed again, and the integration notes add the window to the answer
        rule.
-     - open
+     - bench test ``other_window``; unit test ``xbar``; protocol model
+       runs ``fse_protocol_window`` and ``fse_protocol_a4`` (must fail)
    * - A5
      - A page requested ahead holds its back-end slot from its window's
        previous ready until its last beat, so a channel of the sustained
@@ -328,7 +334,9 @@ are not yet written.
        slice that a channel serves, eight a channel in the sustained workload,
        which is defined with eight. Fewer slots cost throughput and lose no
        beat.
-     - open
+     - bench run ``backend`` (eight slots, peak occupancy 8);
+       reference model test of six slots; protocol model run
+       ``fse_protocol_slots``
    * - P1
      - Several windows that become eligible in one cycle. In run ``lockstep``
        the first pages of all eight slices become available together, and in
@@ -349,7 +357,8 @@ are not yet written.
        several windows open together and want one channel, all but one
        wait, so the first-grant row and the 24-cycle loop bound hold for the
        sustained workload only.
-     - open
+     - bench test ``open_together``; unit test ``sched`` (eight
+       windows opened together)
    * - P2
      - The slice registers ``core_cmd_valid`` at its pin and drives
        ``core_cmd_ready`` from a flop, so ready in cycle t+1 is set before
@@ -368,7 +377,7 @@ are not yet written.
        ``core_cmd_ready`` was high in cycle t. The rule is "only if", so the
        testbench checks that no transfer is lost or taken twice and that
        ready is low while two commands are held behind a busy window.
-     - open
+     - bench test ``queue_stream``; unit test ``fse_slice_tb``
    * - P3
      - Section 3.2 says that in the sustained workload a perfect matching
        exists in every cycle. With a loop of 21 cycles a slice has no open
@@ -381,7 +390,8 @@ are not yet written.
      - Section 3.2: a perfect matching exists in every cycle in which every
        slice has an open window with beats owed. Each slice has none for
        half the loop in every period, 10.5 cycles with the loop of 21.
-     - open
+     - bench run ``workload`` asserts no grant count; reference model
+       loop table (specification, section 10)
    * - P4
      - Section 6.1 places the ``beat_`` and ``req_`` pins on the west edge
        and the ``core_``, ``bist_`` and ``scan_`` pins on the north edge, but
@@ -395,7 +405,8 @@ are not yet written.
      - Section 6.1: the ``win_release`` pins join the ``beat_`` and ``req_``
        pins on the west edge, and the ``sb_rd_`` and ``stat_`` pins sit on
        the north edge with the ``bist_`` pins.
-     - open
+     - layout check ``pin_sides`` on every slice placement (seen to fail
+       without the rule)
    * - P5
      - Section 10 says that the reference model and the protocol model
        include request ahead, the window-open state and the release path.
@@ -412,4 +423,5 @@ are not yet written.
        3.2 then gives the sustained, aligned and random periods that the
        reference model measures. Until then, section 10 says that the models
        cover the design as it was before request ahead.
-     - open
+     - ``make model``; reference model table (specification, section
+       10)
