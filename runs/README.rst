@@ -307,6 +307,16 @@ estimate. DRC was not run at this stage.
      - 63 (20 passes)
      - not run
      - as T6
+   * - T17
+     - top
+     - request-ahead RTL with channel stages placed by query, slice views
+       from the slice placed through global placement; placement
+     - -62.1 (M6 and M7 estimate; -429.0 with the platform's)
+     - -1.17 (-35.7)
+     - not run
+     - not run
+     - not run
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
@@ -466,7 +476,8 @@ Record                        Subject
                               registers and translators in the west band
                               (T10 to T12), the band clear of the pins, the
                               tree to the port registers and the long nets'
-                              layers (T13 to T16)
+                              layers (T13 to T16), the channel stages on
+                              the request-ahead RTL (T17)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``slice_closure.rst``         slice outline against the area goal, read
@@ -479,5 +490,6 @@ placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4),
 ``top_route.png`` the top of T8 after two passes of detailed routing,
 ``top_tree.png`` the top of T11b after its tree, ``top_band.png`` the top of
-T14 after its tree, ``slice_goal_outline.png`` the placed slice of S9a at the
-goal outline, and ``slice_s12_route.png`` the routed slice of S12.
+T14 after its tree, ``top_stage.png`` the top of T17 after placement,
+``slice_goal_outline.png`` the placed slice of S9a at the goal outline, and
+``slice_s12_route.png`` the routed slice of S12.

@@ -635,3 +635,70 @@ slices with their latency (ps)  705.7-748.0   650.8-689.2
   farthest slice.
 - No detailed route was started, since setup after the global route is far
   from met. Sign-off's own port skew and TT slew were not run.
+
+9. Channel Stages on the Request-Ahead RTL (T17)
+=================================================
+
+The request-ahead RTL puts one register on every path between the west band
+and a slice (``g_cross[s].u_cross``, 1,499 flops after synthesis) and a
+register at every slice pin. Placement puts each stage register where the
+line from the band's east edge to its slice's west pins has its middle: in
+the nearest vertical channel, or at the band's edge for the first column.
+Each register takes the height of the slice pin that it drives or reads.
+The log reads::
+
+    channel stage registers: 1499 at x 96.984 258.888 423.768 588.648 um
+
+Slices 0 and 4 took the band's edge (x 96.4 um), slices 1, 2, 5 and 6 the
+first channel (x 257.0 to 258.3 um) and slices 3 and 7 the second channel
+(x 423.3 um), each over the 60 um of its slice's west pins. The longest
+segment is then about 330 um (band to the second channel).
+
+The slice views of T17 come from the request-ahead slice placed through
+global placement (the CI flow's views), so the slice's own clock latency is
+not in them, and the top ran through placement only. The table gives
+placement estimates at SS in ``func``, with ideal clocks, once with every
+signal wire estimated on M6 and M7 (as the flow repairs since T14) and once
+with the platform's estimate (as T13b was placed). T13 is the run on the
+RTL before request ahead (c10b648).
+
+==========================================  ================  ================
+Figure                                      T13               T17
+==========================================  ================  ================
+worst setup, M6 and M7 estimate             -24.3 ps          -62.1 ps
+total negative slack, M6 and M7 estimate    -0.15 ns          -1.17 ns
+worst setup, platform estimate              -404.1 ps         -429.0 ps
+total negative slack, platform estimate     -21.2 ns          -35.7 ns
+==========================================  ================  ================
+
+The crossings themselves now have slack with either estimate. The worst
+path of each kind, platform estimate first, reads:
+
+==========================================  ==========  ==========
+Path (worst of its kind)                    Platform    M6 and M7
+==========================================  ==========  ==========
+crossbar beat register to channel stage     +204.9 ps   +350.5 ps
+channel stage to slice beat pin             +538.2 ps   +569.2 ps
+slice request pin to channel stage          +725.4 ps   +770.6 ps
+channel stage to translator link entry      +25.5 ps    +202.9 ps
+==========================================  ==========  ==========
+
+What misses instead is of two kinds. With the platform estimate, the
+reset-group flop of slice 3 reaches its channel stage's synchronous resets
+in one cycle (``rst_group_n[3]`` to ``g_cross[3].u_cross.req_ack_valid``,
+-429.0 ps), as it reached slice 3's broadcast registers in T13
+(-404.1 ps), because one flop serves loads in the west band, the channel and
+beside the slice. A reset register of its own in each stage would cut it.
+With either estimate, logic in the west band misses: a channel's request
+word (``g_chan[5].u_chan.req_data_n_q``) through the scheduler's counts of
+beats owed per channel, slice and window to its matching (``match_q``,
+-62.1 ps, 22 cells), the translator's stage-ready to its offer
+(-228.7 ps, platform estimate) and its link entry to its sum (-37.2 ps).
+Registering the channel's report of each request before it reaches the
+counts would cut the first. It costs no latency that the specification
+gives, since a page cannot be ready at the back end in the cycle after its
+request. Neither change was made.
+
+Not run on T17: the clock tree, global route and everything after, since
+they need the routed slice of the same RTL for its port registers' clock
+arrival. ``top_stage.png`` shows T17 after placement.
