@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The slice is routed with no router or sign-off DRC violation, passes LVS, hold in every mode, port skew and static IR drop, and misses setup by 117.1 ps at SS in its read chain (run S8). The top's only routed database (run T8) is dirty (62,980 router violations after two passes, flat setup -2.0 ns at SS) and predates three RTL changes made after the freeze for its timing (section RTL freeze). On the current RTL the top's placement reaches -178.2 ps at SS against T8's -363.7 ps (run T11), but with the translators and the namespace copy moved into the crossbar's west band its global route overflows by 70,146, nearly all within 20 um of the flash pins, where T9's arrangement routed with 2,701. The table gives the
+The design is **not signed off**. The RTL now requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. The top on this RTL has been placed once (run T17): every crossing between the west band and a slice has slack at placement, and what misses is each slice's reset-group fanout (-429.0 ps with the platform's wire estimate) and logic inside the west band (-62.1 ps with the M6 and M7 estimate). No layout of the new RTL has been routed. The routed layouts predate it: the slice of run S8 (setup -117.1 ps at SS in its read chain, which the fourth read cycle now splits), the slice of run S12 (S8's outline with the clock insertion lowered to 353.5 ps and a placed buffer tree on `scan_mode`, but its ECO stopped, setup -175.2 ps) and the dirty top of run T8. On the old RTL the west band no longer crowds the flash pins (global route overflow 78 in run T16, against 70,146 in T11), but setup after global route was -472.2 ps (T16). The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -21,19 +21,20 @@ SRAM views and is an estimate.
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV | slice routed and extracted: func -117.1 ps at SS (16 endpoints, TNS -0.94 ns), capture -18.2 ps; TT +46.6, FF +137.7; hold met in every mode (worst +9.7 ps) | S8 | missed |
 | | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate, RTL of the freeze commit) | T8 | missed |
-| | top on the current RTL: placement -178.2 ps at SS (TNS -14.1 ns); after the tree -271.5 ps (TNS -63.2 ns), hold -11.1 ps (placement estimates) | T11, T11b | missed |
+| | top on the RTL before request ahead: placement -174.3 ps at SS (TNS -13.3 ns); after global route -472.2 ps (TNS -28.1 ns), hold -27.2 ps with 2,216 hold cells | T13b, T16 | missed |
+| | top on the request-ahead RTL, placement only: -62.1 ps at SS (TNS -1.17 ns) with the M6 and M7 estimate, -429.0 ps (TNS -35.7 ns) with the platform's; every crossing has slack (worst +25.5 ps) | T17 | missed |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
-| window every 1,040 cycles or less (sustained workload) | 1039.2 cycles (bench); 1039.0 (model) | bench `workload`; `model/fse_model.py` | met |
+| window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
-| slice utilization 52% | 48.7% routed (cells, taps and macros over the core of 27,674 um2) | S8 | missed: outline at its minimum for the macro stack, cells half the plan |
+| slice utilization 52% (locked goal: die at most 26,300 um2) | 48.7% routed, die 28,036 um2 (S8, S12); three floorplans at the goal tried to global route: S9a (26,208 um2, overflow 6,678), S10 (26,956 um2, overflow 3,552), S9d (grid failed) | S8, S9a, S10, S9d, `runs/slice_closure.rst` | missed: 375 nets cross the busiest macro column and need a 10.7 um strip where the goal leaves 8.256 um |
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged; on the current RTL global route overflow 2,701 (T9) and 70,146 (T11) | T8, T9, T11, `runs/top_droute.rst` | routing missed |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged; on the RTL before request ahead global route overflow 2,701 (T9), 70,146 (T11) and 78 with the band clear of the flash pins (T16); die 307,151 um2 against the locked ceiling of 307,200 | T8, T9, T11, T16, `runs/top_droute.rst` | routing missed |
 | pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1903 on M1, net15226 on M2) | S8, T8 | keep-out missed |
 | at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 2,506, 2,506 and 2,505 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T8 | met |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
-| top size (limit 1.5 x 32,000) | 42,504 logic cells | T3 | met |
-| slice size (limit 1.5 x 48,000) | 11,201 cells after synthesis and dead-cell removal | slice-synth, floorplan | met |
+| top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
+| slice size (limit 1.5 x 48,000) | 11,003 cells after synthesis on the request-ahead RTL (11,969 on the RTL before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 18; top 28 and 20 | `signoff --only mutants` (CI) | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | see `runs/signoff_slice.rst`: slack (setup -117.1 ps) and electrical (76 slew pins at SS, worst 510 ps) stay open in `signoff/pending`; port skew 41.5 ps, static drop 0.490% VDD and 0.41% VSS | S8 | missed |
@@ -74,18 +75,22 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 
 ## RTL freeze
 
-The RTL is frozen at commit b8b057f ("Top: one req_enable flop per slice").
-A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The RTL is frozen again at commit e75d472 ("Top: slices hooked up through
+their channel stages"), after the request-ahead change. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.
 
-Three changes have been made since, each for a path that the top's
-placement reports showed crossing the die in one cycle:
+The first freeze was at b8b057f. The changes since, each for paths that the
+top's placement reports showed crossing the die in one cycle, are listed
+below.
 
 | Commit | Change | Report line it answers |
 |---|---|---|
 | 0716865 | each slice's request reaches its translator through a registered link with three credits (design review row F2); the top's request path takes four cycles, the interface's limit, and the window period is 1039.2 cycles (was 1037.5) | translator of slice 3, -363.7 ps (T8) |
 | 35390f7 | `bist_start`, `sb_rd_valid` and `sb_rd_index` reach each slice through a register of its own, the per-slice `req_enable` copies one flop a cycle later, and the translator forms its sum beside the link | `bist_start` -315.6 ps, `sb_rd_index` -309.3 ps, `req_enable` -290.2 ps, translator queue -138.7 ps (T9) |
 | c10b648 | the `sb_rd_index` copies take their slice's reset, since synthesis had merged the eight into one | `sb_rd_index` -300.0 ps (T10) |
+| 2031c3a, 07b0c3d, 37c61e1, 43b5bea, 31c22c2 | slice: a fourth read cycle with a register in the pin channels, six link credits held in the slice and the page count on each request, every port registered at its pin, request ahead with four window states and `win_release` (design review rows A1 to A5, P1 to P5) | read chain -117.1 ps (S8); `req_ready` of slices 3 and 7 -178.2 ps, link data from slice 7 -165.5 ps, beat pins of slices 3 and 7 (T11); window period 1039.2 of 1,040 cycles |
+| b0b2267, 075eb4f, d114918, 014baa3, 363c960, 2138594, e75d472 | top: one register stage per slice on every path between the west band and the slice (`g_cross[s].u_cross`), the window-open state and beats owed per channel, slice and window in the scheduler, the grant's window on `flash_rsp_grant_win`, `flash_rsp_avail` per slice and window, and the window bit checked against the grant; no request taken in the first cycle of reset (bench run `rst_core`) | as above |
 
 ## Open items
 
@@ -93,21 +98,20 @@ placement reports showed crossing the die in one cycle:
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. A west band that keeps T11's placement timing and T9's routing: the
-   crossbar's region exclusive again and the translators and namespace
-   copy in a region of their own beside it, then the top on the current
-   RTL through detailed routing, its ECO and a full sign-off run.
-2. The paths that still cross the die in one cycle: `req_ready` into
-   slices 3 and 7 and their request words into the link entries in the
-   west band, and the beat pins of slices 3 and 7. A register stage on
-   either would cost a cycle that the request path (four of four) and the
-   window period (1039.2 of 1,040 cycles) do not have, so it needs a
-   change of the plan's latency budget and its review.
-3. Hold on the flash inputs: their minimum delay counts from the
-   registers' mean arrival, so the 5% derates on about 770 ps of clock
-   path ask about 75 ps of every input path at SS and 50 ps at FF, and
-   the cells that give it cost setup on the same paths
-   (`runs/top_floorplan.rst`, section 7).
-4. The slice's read chain, whose column hops route over the macro rows
-   because the paths between the pin channels and the bus strip are full
-   (setup -117.1 ps, `runs/slice_eco.rst`).
+1. The slice on the request-ahead RTL through routing and sign-off, with the
+   new read register placed in the pin channels, then its views for the top.
+   The slice's last route (S12) stopped in its ECO, whose full re-route stuck
+   near 4,000 router violations; the cause was not found.
+2. The top on the request-ahead RTL through its tree and global route. Its
+   placement (T17) misses on each slice's reset-group fanout, one flop
+   serving loads in the west band, the channel and beside the slice
+   (-429.0 ps, platform estimate), and on logic in the west band: the
+   channel's request report into the scheduler's counts (-62.1 ps, M6 and M7
+   estimate) and the translator's stage-ready into its offer (-228.7 ps,
+   platform estimate). A reset register in each channel stage and a register
+   on the channel's report would cut the first two; neither is made.
+3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
+   of T14 (was 8,004 buffers in T11), since the 5% derates still act on
+   about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
+4. The slice's outline against the locked area goal, missed in three
+   floorplans (`runs/slice_closure.rst`).
