@@ -736,6 +736,12 @@ slice outline (um)                            159 x 191   152.9 x 183.3
 top outline (um)                              780 x 400   795.5 x 386.1
 ============================================  ==========  ============
 
+With request ahead and the channel stages, the slice synthesizes to 11,003
+cells and the top to 70,842 cells with its buffers and ties (the flow's
+synthesis of the CI run), so the design holds about 159,000 cells. The
+top's planned size is 96,000 cells, twice its size before the pipeline
+stages.
+
 The slice outline keeps the macro stack's 182 um or more, so with fewer cells
 the routed utilization is expected below 52% (48.3% placed). The top outline
 follows from the slice's, and from a west band widened for the crossbar's
