@@ -35,8 +35,8 @@ SRAM views and is an estimate.
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
 | top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
 | slice size (limit 1.5 x 48,000) | 11,003 cells after synthesis on the request-ahead RTL (11,969 on the RTL before it) | slice-synth | met |
-| testbench, coverage 90% | 12 runs pass; lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 27 and 18; top 28 and 20 | `signoff --only mutants` (CI) | met |
+| testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
+| mutants (26 of 30, 14 of 20) | slice 26 and 17; top 28 and 20 (request-ahead RTL) | `signoff --only mutants` (CI) | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | see `runs/signoff_slice.rst`: slack (setup -117.1 ps) and electrical (76 slew pins at SS, worst 510 ps) stay open in `signoff/pending`; port skew 41.5 ps, static drop 0.490% VDD and 0.41% VSS | S8 | missed |
 | full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
 
