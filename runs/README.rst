@@ -257,6 +257,15 @@ estimate. DRC was not run at this stage.
        the session)
      - not run
      - as T6
+   * - S13
+     - slice
+     - request-ahead RTL (e75d472), S12's flow; global route (not kept)
+     - -399.7
+     - -33.7
+     - 41.5
+     - 7,979
+     - not run
+     - die 28,036
    * - T13
      - top
      - T11 with the fence 24 um off the flash pins, ungrouped cells inside
@@ -482,7 +491,8 @@ Record                        Subject
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``slice_closure.rst``         slice outline against the area goal, read
                               chain, scan_mode tree and clock tree (S9 to
-                              S12)
+                              S12), the request-ahead slice at global
+                              route (S13)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

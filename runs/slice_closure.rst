@@ -310,8 +310,41 @@ port skew, func                 41.5 ps                   38.6 ps
 port skew, capture              passed                    65.8 ps
 ==============================  ========================  ========================
 
-9. Open Items
-=============
+9. Request-Ahead Slice at Global Route (S13)
+=============================================
+
+The slice of the request-ahead RTL (frozen at e75d472) ran through the
+committed flow to global route, on S8's outline with S12's tree and
+scan_mode tree. Its netlist adds a register at every pin and the read
+chain's fourth cycle, 256 flops of ``u_rd.pair_word``, which the RTL means
+for the pin channels. The flow has no rule for them yet, so the placer put
+them by wire length. The timing script's summary at SS reads::
+
+    func        -399.7    -33711.7      41.5      449
+    capture     -543.7     -2283.9      40.3       16
+    bist        -399.7    -12955.0      41.5      171
+
+========================================  ==============  ==============
+Figure (global route, SS)                 S11f            S13
+========================================  ==============  ==============
+RTL                                       before          request ahead
+worst setup, func                         -237.3 ps       -399.7 ps
+total negative slack, func                -8.7 ns         -33.7 ns
+global-route overflow                     23              7,979
+========================================  ==============  ==============
+
+The worst paths are new ones: the window state into a macro's clock-gate
+enable (``u_cmd.window_ready[1]`` to ``u_mem_w1_p3.u_macro_gate``,
+-399.7 ps), the read register to the output register (``u_rd.pair_valid``
+to ``core_rd_data[13]``, -294.9 ps; capture -543.7 ps on the same kind of
+path), a beat's tag into a macro (-244.5 ps) and a macro into the read
+register (``pair_word[105]``, -200.0 ps). The overflow is mostly on M2
+(5,929). Placing the read registers in the pin channels, where the plan
+puts them, is the next step; the window state's path into the clock gates
+was not traced further. S13 was judged at global route only and not kept.
+
+10. Open Items
+==============
 
 - The die area goal (26,300 um2) is missed: S12 keeps S8's 28,036 um2
   (section 3).
