@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The RTL now requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. The top on this RTL has been placed once (run T17): every crossing between the west band and a slice has slack at placement, and what misses is each slice's reset-group fanout (-429.0 ps with the platform's wire estimate) and logic inside the west band (-62.1 ps with the M6 and M7 estimate). No layout of the new RTL has been routed. The routed layouts predate it: the slice of run S8 (setup -117.1 ps at SS in its read chain, which the fourth read cycle now splits), the slice of run S12 (S8's outline with the clock insertion lowered to 353.5 ps and a placed buffer tree on `scan_mode`, but its ECO stopped, setup -175.2 ps) and the dirty top of run T8. On the old RTL the west band no longer crowds the flash pins (global route overflow 78 in run T16, against 70,146 in T11), but setup after global route was -472.2 ps (T16). The table gives the
+The design is **not signed off**. The RTL now requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. The top on this RTL has been placed once (run T17): every crossing between the west band and a slice has slack at placement, and what misses is each slice's reset-group fanout (-429.0 ps with the platform's wire estimate) and logic inside the west band (-62.1 ps with the M6 and M7 estimate). No layout of the new RTL has been routed, and its slice reaches -399.7 ps at global route with the committed flow (run S13). The routed layouts predate it: the slice of run S8 (setup -117.1 ps at SS in its read chain, which the fourth read cycle now splits), the slice of run S12 (S8's outline with the clock insertion lowered to 353.5 ps and a placed buffer tree on `scan_mode`, but its ECO stopped, setup -175.2 ps) and the dirty top of run T8. On the old RTL the west band no longer crowds the flash pins (global route overflow 78 in run T16, against 70,146 in T11), but setup after global route was -472.2 ps (T16). The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -99,9 +99,12 @@ figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
 1. The slice on the request-ahead RTL through routing and sign-off, with the
-   new read register placed in the pin channels, then its views for the top.
-   The slice's last route (S12) stopped in its ECO, whose full re-route stuck
-   near 4,000 router violations; the cause was not found.
+   new read registers placed in the pin channels, then its views for the
+   top. With the committed flow it reaches -399.7 ps and an overflow of 7,979
+   at global route (S13), on the window state into the macros' clock gates
+   and on the read registers, which the flow places by wire length alone.
+   The slice's last route (S12) stopped in its ECO, whose full re-route
+   stuck near 4,000 router violations; the cause was not found.
 2. The top on the request-ahead RTL through its tree and global route. Its
    placement (T17) misses on each slice's reset-group fanout, one flop
    serving loads in the west band, the channel and beside the slice
