@@ -380,7 +380,8 @@ holds the request, credit, release or beat.
      - ``slice_rd``, pin channels
    * -
      - 3
-     - register within the read chain
+     - read chain registers: columns 3 and 2 merged in channel 2, column 1
+       in channel 1, column 0 in channel 0
      - ``slice_rd``, pin channels
    * -
      - 4
@@ -646,9 +647,13 @@ above window 0, with page ``p`` in column ``p``. Window 1 macros are placed R0
 and window 0 macros MX, so every macro's pins face west into its pin channel
 and the read pins of both rows lie next to the bus strip. The channel holds the wrapper's MBIST
 and bypass muxes and one stage of the read chain: each channel gates its
-selected window with its own registered one-hot select pair and ORs the result
-into the word arriving from the east. Only one 128-bit read word and one
-128-bit write word therefore cross the bus strip between the rows. The select
+selected window with its own registered one-hot select pair. Column 3's word
+crosses column 2 and merges with column 2's into a register in channel 2;
+columns 1 and 0 each register their word in their own channel. In the next
+cycle the registered pair word merges with column 1's register in channel 1
+and column 0's in channel 0 on its way to the output register. Only one
+128-bit read word and one 128-bit write word therefore cross the bus strip at
+each macro column. The select
 registers stand in the channels, because a shared select in the logic column
 reached the far column and came back through the chain in one cycle. The 64x28 macro sits in the logic column beside the request logic.
 

@@ -100,12 +100,16 @@ module slice_rd (
   // ==========================================================================
 
   // The chain follows the macro columns, and each column gates its selected
-  // window. Columns 3 and 2 merge in channel 2 and columns 1 and 0 in channel
-  // 0, each into a register there. The read then crosses one column after
-  // the macro and the rest from a register, because the column hops route
-  // over the macro rows and the whole chain missed setup in one cycle.
+  // window. Columns 3 and 2 merge into the pair register in channel 2, and
+  // columns 1 and 0 each into a register of their own in channels 1 and 0.
+  // The cycle after, the pair word ORs with column 1's word in channel 1 and
+  // with column 0's in channel 0 on its way to the output register. One read
+  // word then crosses each macro column: with columns 1 and 0 merged in one
+  // register in channel 0, column 1's word and the pair word both crossed
+  // column 0 (run S13, global-route overflow 7,979).
   logic [3:0][127:0] window_word;
-  logic [1:0][127:0] pair_word;
+  logic [127:0]      pair_word;
+  logic [1:0][127:0] column_word;
   logic              pair_valid;
   logic              pair_zero;
 
@@ -114,8 +118,9 @@ module slice_rd (
   end
 
   always_ff @(posedge clk) begin
-    pair_word[1] <= window_word[3] | window_word[2];
-    pair_word[0] <= window_word[1] | window_word[0];
+    pair_word      <= window_word[3] | window_word[2];
+    column_word[1] <= window_word[1];
+    column_word[0] <= window_word[0];
   end
 
   always_ff @(posedge clk) begin
@@ -138,7 +143,7 @@ module slice_rd (
     end else if (pair_valid & pair_zero) begin
       core_rd_data <= 128'd0;
     end else if (pair_valid) begin
-      core_rd_data <= pair_word[1] | pair_word[0];
+      core_rd_data <= pair_word | column_word[1] | column_word[0];
     end
   end
 
