@@ -75,13 +75,20 @@ module fse_top #(
   // Assertion stays asynchronous, so the units enter reset at the first
   // clock as before. Release comes one cycle after the synchronizer. These
   // flops have an asynchronous clear and stay off the scan chains.
+  //
+  // Each slice has three groups: its translator in the west band, its
+  // channel stage, and its port registers beside the slice. One flop for
+  // all three reached the channel stage's resets 429.0 ps late at placement
+  // (run T17), since its loads spread from the band to the slice.
   localparam int RESET_XLATE  = 0;
   localparam int RESET_CHAN   = NUM_SLICES;
   localparam int RESET_SCHED  = NUM_SLICES + CHANNELS;
   localparam int RESET_XBAR   = RESET_SCHED + 1;
   localparam int RESET_BIST   = RESET_XBAR + CHANNELS;
   localparam int RESET_APB    = RESET_BIST + 1;
-  localparam int RESET_GROUPS = RESET_APB + 1;
+  localparam int RESET_CROSS  = RESET_APB + 1;
+  localparam int RESET_PORT   = RESET_CROSS + NUM_SLICES;
+  localparam int RESET_GROUPS = RESET_PORT + NUM_SLICES;
 
   logic [RESET_GROUPS-1:0] rst_group_n;
 
@@ -130,7 +137,7 @@ module fse_top #(
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_req_enable
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_group_n[RESET_XLATE + s]) begin
+      if (!rst_group_n[RESET_PORT + s]) begin
         slice_req_enable[s] <= 1'b0;
       end else begin
         slice_req_enable[s] <= req_enable;
@@ -203,7 +210,7 @@ module fse_top #(
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_broadcast
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_group_n[RESET_XLATE + s]) begin
+      if (!rst_group_n[RESET_PORT + s]) begin
         slice_bist_start[s]  <= 1'b0;
         slice_sb_rd_valid[s] <= 1'b0;
         slice_sb_rd_index[s] <= 6'd0;
@@ -260,8 +267,8 @@ module fse_top #(
   end
 
   // Every path between the west band and a slice crosses one register
-  // stage, placed in a channel. It takes the reset of its slice's
-  // translator.
+  // stage, placed in a channel. Its reset group releases in the same
+  // cycle as its slice's translator's.
   //
   // The slices are identical hardened blocks and leave the slice field of
   // the tag at zero, so each request word gets its slice number here. The
@@ -273,7 +280,7 @@ module fse_top #(
 
     top_cross u_cross (
       .clk              (clk),
-      .rst_sync_n       (rst_group_n[RESET_XLATE + s]),
+      .rst_sync_n       (rst_group_n[RESET_CROSS + s]),
       .req_valid        (slice_req_valid[s]),
       .req_data         (req_data_tagged),
       .req_credit       (slice_req_credit[s]),
