@@ -110,6 +110,7 @@ module slice_rd (
   logic [3:0][127:0] window_word;
   logic [127:0]      pair_word;
   logic [1:0][127:0] column_word;
+  logic [127:0]      east_word;
   logic              pair_valid;
   logic              pair_zero;
 
@@ -133,6 +134,13 @@ module slice_rd (
     end
   end
 
+  // The pair word and column 1's word merge in channel 1, so that one word
+  // crosses column 0. synth_keep.tcl keeps east_word, since synthesis would
+  // otherwise fold the three words into one OR at the output register, and
+  // the pair word and column 1's word both crossed column 0 (run S14,
+  // global-route overflow 2,027 over column 0).
+  assign east_word = pair_word | column_word[1];
+
   // ==========================================================================
   // Output register
   // ==========================================================================
@@ -143,7 +151,7 @@ module slice_rd (
     end else if (pair_valid & pair_zero) begin
       core_rd_data <= 128'd0;
     end else if (pair_valid) begin
-      core_rd_data <= pair_word | column_word[1] | column_word[0];
+      core_rd_data <= east_word | column_word[0];
     end
   end
 
