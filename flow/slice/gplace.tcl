@@ -16,6 +16,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_ROOT)/flow/slice/column_repeaters.tcl
+source $::env(FLOW_ROOT)/flow/slice/read_registers.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
