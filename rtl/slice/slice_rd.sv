@@ -135,11 +135,16 @@ module slice_rd (
   end
 
   // The pair word and column 1's word merge in channel 1, so that one word
-  // crosses column 0. synth_keep.tcl keeps east_word, since synthesis would
-  // otherwise fold the three words into one OR at the output register, and
-  // the pair word and column 1's word both crossed column 0 (run S14,
-  // global-route overflow 2,027 over column 0).
-  assign east_word = pair_word | column_word[1];
+  // crosses column 0. The merge is a module of its own, which synthesis
+  // keeps (flow/slice/synth_keep.tcl), since it otherwise folded the three words
+  // into one gate at the output register, and the pair word and column 1's
+  // word both crossed column 0 (run S14, global-route overflow 2,134, most
+  // of it over column 0). A kept wire did not stop that.
+  slice_rd_merge u_east_merge (
+    .a (pair_word),
+    .b (column_word[1]),
+    .y (east_word)
+  );
 
   // ==========================================================================
   // Output register
@@ -154,5 +159,19 @@ module slice_rd (
       core_rd_data <= east_word | column_word[0];
     end
   end
+
+endmodule
+
+// ============================================================================
+// slice_rd_merge  OR of two read words, kept as a module through synthesis
+// ============================================================================
+
+module slice_rd_merge (
+  input  logic [127:0] a,
+  input  logic [127:0] b,
+  output logic [127:0] y
+);
+
+  assign y = a | b;
 
 endmodule
