@@ -8,8 +8,8 @@
 # 6.1 Slice). Left to wire length, the placer spread them over channels 1
 # and 2 and the rows above the strip (run S13). An inclusive region for each
 # group made the global placer diverge (GPL-0307), so the registers are
-# placed here and fixed: in their channel, in every other row beyond the
-# column repeaters' band at the strip edges, nearest rows first.
+# placed here and fixed: in their channel, in every other row of a band
+# some way from the strip, nearest rows first.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -65,10 +65,13 @@ dict for {channel insts} $read_groups {
 
 # Rows between reach_near and reach_far beyond the strip edge, every other
 # one, with a gap of gap_sites between registers. Placed cells (macros, taps,
-# column repeaters) are avoided.
+# column repeaters) are avoided. The rows next to the strip stay free for the
+# nets that come down into it: with the registers 4.3 to 12 um from the strip
+# edge, global routing sent 82 gcells' worth of them over the macros beside
+# (run S14c), and with 9 to 20 um, 26 (run S14g).
 set read_margin     [expr {int(1.2 * $dbu)}]
-set read_reach_near [expr {int(4.3 * $dbu)}]
-set read_reach_far  [expr {int(12.0 * $dbu)}]
+set read_reach_near [expr {int(9.0 * $dbu)}]
+set read_reach_far  [expr {int(20.0 * $dbu)}]
 set read_gap_sites  5
 
 proc read_row_sites {row left right width taken} {
