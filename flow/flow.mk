@@ -73,8 +73,11 @@ $(SLICE_BUILD)/synth/fse_slice.v: $(SLICE_BUILD)/stamp/rtl.md5 $(SLICE_BUILD)/st
 	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(ORFS_SLICE_OUT)/results/asap7/fse_slice/base/1_2_yosys.v $@
 	cp $(ORFS_SLICE_OUT)/reports/asap7/fse_slice/base/synth_stat.txt $(SLICE_BUILD)/synth/synth_stat.txt
-	@awk '$$NF ~ /_ASAP7_75t_/ { cells += $$1 } $$NF ~ /_SL$$/ { slvt += $$1 } \
-	  END { printf "synth: %d cells, SLVT %.1f%%\n", cells, 100 * slvt / cells; if (slvt > 0.35 * cells) exit 1 }' \
+	@awk '/^=== design hierarchy ===/ { hier = 1 } \
+	  $$NF ~ /_ASAP7_75t_/ { cells[hier + 0] += $$1 } $$NF ~ /_SL$$/ { slvt[hier + 0] += $$1 } \
+	  END { if (hier) { cells[0] = cells[1]; slvt[0] = slvt[1] } \
+	        if (cells[0] == 0) { print "synth: no cells in the statistics"; exit 1 } \
+	        printf "synth: %d cells, SLVT %.1f%%\n", cells[0], 100 * slvt[0] / cells[0]; if (slvt[0] > 0.35 * cells[0]) exit 1 }' \
 	  $(SLICE_BUILD)/synth/synth_stat.txt
 
 slice-synth: $(SLICE_BUILD)/synth/fse_slice.v
