@@ -29,9 +29,6 @@ set_false_path -setup -from [get_ports scan_en] -to $gate_enables
 
 set block [ord::get_db_block]
 
-# Guides of the changed nets
-set_routing_layers -signal M2-M5 -clock M4-M5
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Net state
@@ -117,8 +114,11 @@ check_placement -verbose
 # Guides for the changed nets
 # ----------------------------------------------------------------------------
 
-# The changed nets lose their wires and get new guides. eco_route.tcl then
-# routes the slice again in full.
+# The changed nets lose their wires, and every net gets new guides from a
+# full global route with the settings of groute.tcl. eco_route.tcl then
+# routes the slice again in full. An incremental global route of the
+# changed nets (3,345 in the first round of run S14g) had not ended after
+# 30 minutes on one thread, where the full route takes about 7 minutes.
 set after [net_state $block]
 set changed {}
 dict for {name pins} $after {
@@ -132,7 +132,9 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -allow_congestion -congestion_iterations 20 -verbose
 
 global_connect
 write_db $build/eco/round${round}_placed.odb
