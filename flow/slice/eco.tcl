@@ -114,11 +114,14 @@ check_placement -verbose
 # Guides for the changed nets
 # ----------------------------------------------------------------------------
 
-# The changed nets lose their wires, and every net gets new guides from a
-# full global route with the settings of groute.tcl. eco_route.tcl then
-# routes the slice again in full. An incremental global route of the
+# Every net loses its wires and gets new guides from a full global route
+# with the settings of groute.tcl, and eco_route.tcl then routes the slice
+# again in full, as after groute.tcl. An incremental global route of the
 # changed nets (3,345 in the first round of run S14g) had not ended after
-# 30 minutes on one thread, where the full route takes about 7 minutes.
+# 30 minutes on one thread. A global route of the changed nets alone, with
+# the other nets still wired, took 3.4 minutes but did not count the other
+# nets' use, and the full detailed route on those guides stayed near 200
+# shorts beside the strip after ten passes.
 set after [net_state $block]
 set changed {}
 dict for {name pins} $after {
@@ -127,8 +130,8 @@ dict for {name pins} $after {
   }
 }
 puts "eco: [llength $changed] nets changed"
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
