@@ -78,7 +78,10 @@ foreach box $keepouts {
 # the inverter. The per-slice copies of the broadcasts were placed by wire
 # length between their shared source and their slice, and sb_rd_index
 # still reached slice 4 300.0 ps late (run T10). Fenced registers keep
-# their fence, and the channel stages are placed below.
+# their fence, and the channel stages are placed below, with the per-slice
+# copies of req_enable and of the broadcasts: beside the slices, the copy
+# of slice 3 took req_enable from the west band 417.1 ps late after global
+# route (run T18).
 proc slice_load {net} {
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
@@ -99,6 +102,14 @@ proc slice_load {net} {
   return {}
 }
 
+# The channel stages, and the per-slice copies of req_enable and of the
+# broadcasts, which share their place
+proc is_stage_register {inst} {
+  if {![[$inst getMaster] isSequential]} { return 0 }
+  return [expr {[string match g_cross* [$inst getName]] ||
+                [regexp {^(slice_req_enable|slice_bist_start|slice_sb_rd_valid|slice_sb_rd_index)} [$inst getName]]}]
+}
+
 proc place_beside {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -109,7 +120,7 @@ set pin_registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || ![$master isSequential]} continue
-  if {[string match g_cross* [$inst getName]]} continue
+  if {[is_stage_register $inst]} continue
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     set found [slice_load [$output getNet]]
@@ -188,7 +199,7 @@ foreach west [lrange $column_edges 0 end-1] east [lrange $column_edges 1 end] {
 
 set stage_registers 0
 foreach inst [$block getInsts] {
-  if {![string match g_cross* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  if {![is_stage_register $inst]} continue
   set found [slice_pin_of $inst]
   if {[llength $found] == 0} {
     error "channel stage [$inst getName] reaches no slice pin"
