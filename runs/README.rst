@@ -326,6 +326,76 @@ estimate. DRC was not run at this stage.
      - not run
      - not run
      - as T6
+   * - S14a
+     - slice
+     - columns 1 and 0 register their own read words (7f68e39), read
+       registers fixed in their channels (9a95670); global route (not kept)
+     - -697.5
+     - -4.8
+     - not read
+     - 2,027
+     - not run
+     - die 28,036
+   * - S14b
+     - slice
+     - S14a with the merge as a kept wire (651f0fe); global route (not kept)
+     - -726.0 (flow summary)
+     - -39.9 (flow summary)
+     - not read
+     - 2,134
+     - not run
+     - die 28,036
+   * - S14c
+     - slice
+     - the merge as a kept module (0665276); global route, detailed route
+       stopped in its 58th pass at 30 to 44 shorts (not kept)
+     - -400.1
+     - -18.1
+     - -61.6 (flow summary)
+     - 182
+     - not run
+     - die 28,036
+   * - S14e
+     - slice
+     - S14c with a 13 um strip (not committed); global route (not kept)
+     - -641.3 (flow summary)
+     - -51.9 (flow summary)
+     - -530.0 (flow summary)
+     - 4,356
+     - not run
+     - die 28,036
+   * - S14g
+     - slice
+     - S14c with the read registers 9 to 20 um from the strip (b3954fd);
+       global route
+     - -464.9 (flow summary)
+     - -15.0 (flow summary)
+     - -356.0 (flow summary)
+     - 97
+     - not run
+     - die 28,036
+   * - T18
+     - top
+     - request-ahead RTL with own reset groups per channel stage and port
+       registers (5be54f7), slice views from S13's global placement with
+       the slice latency given as 352.8 ps; placement, tree, global route
+     - -51.7 (placement); -417.1 (global route)
+     - -0.36; -167.8
+     - -196.8 (from the views, see the record)
+     - 129
+     - not run
+     - as T6
+   * - T19
+     - top
+     - T18's netlist, per-slice copies with the channel stages (74a965e),
+       views and port-register latency of S14g's detailed route;
+       placement, tree, global route
+     - -51.7 (placement); -66.7 (tree); -443.1 (global route)
+     - -0.36; -82.0 (global route)
+     - -80.2 (global route)
+     - 112
+     - not run
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
@@ -486,13 +556,16 @@ Record                        Subject
                               (T10 to T12), the band clear of the pins, the
                               tree to the port registers and the long nets'
                               layers (T13 to T16), the channel stages on
-                              the request-ahead RTL (T17)
+                              the request-ahead RTL (T17), own reset
+                              groups, tree and global route (T18), views
+                              of the routed request-ahead slice (T19)
 ``top_droute.rst``            the top's detailed route (T6, T8)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``slice_closure.rst``         slice outline against the area goal, read
                               chain, scan_mode tree and clock tree (S9 to
                               S12), the request-ahead slice at global
-                              route (S13)
+                              route (S13), the read chain in its channels
+                              (S14)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
@@ -501,5 +574,7 @@ placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_route.png`` the top of T8 after two passes of detailed routing,
 ``top_tree.png`` the top of T11b after its tree, ``top_band.png`` the top of
 T14 after its tree, ``top_stage.png`` the top of T17 after placement,
-``slice_goal_outline.png`` the placed slice of S9a at the goal outline, and
-``slice_s12_route.png`` the routed slice of S12.
+``slice_goal_outline.png`` the placed slice of S9a at the goal outline,
+``slice_s12_route.png`` the routed slice of S12, and ``slice_s14g_route.png``
+the detailed route of S14g before its ECO (written by ``flow/slice/picture.py``
+from the route's DEF).

@@ -343,29 +343,141 @@ register (``pair_word[105]``, -200.0 ps). The overflow is mostly on M2
 puts them, is the next step; the window state's path into the clock gates
 was not traced further. S13 was judged at global route only and not kept.
 
-10. Open Items
+10. Read Chain in Its Channels (S14)
+====================================
+
+S13 put the 256 read registers by wire length, and its global route
+overflowed by 7,979, mostly with horizontal wires over the macro rows.
+Counted on the RTL of the freeze, columns 1 and 0 merged into one register
+in channel 0, so column 1's word and the registered pair word both crossed
+column 0: 256 read wires where section 6.1 of the specification allows one
+word. Four runs followed, each on the committed flow of its commit, judged at
+global route (SS, ``func``; the flow's own summary before any repair after
+the route, then the timing script's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 12 28
+
+   * - Run
+     - Change
+     - Overflow
+     - Setup, func
+   * - S13
+     - request-ahead RTL, read registers by wire length
+     - 7,979
+     - -399.7 ps (449 endpoints, TNS -33.7 ns)
+   * - S14a
+     - columns 1 and 0 register their own words (7f68e39); the 384 read
+       registers placed and fixed in their channels (9a95670)
+     - 2,027
+     - -697.5 ps (63 endpoints, TNS -4.8 ns)
+   * - S14b
+     - the merge of the pair word and column 1's word as a kept wire
+       (651f0fe)
+     - 2,134
+     - not read
+   * - S14c
+     - the merge as a module kept through flattening (0665276)
+     - 182
+     - -400.1 ps (460 endpoints, TNS -18.1 ns)
+   * - S14e
+     - S14c with a 13 um strip and 1 um spare above the window 1 row (not
+       committed)
+     - 4,356
+     - -641.3 ps (the flow's summary)
+   * - S14g
+     - S14c with the read registers 9 to 20 um from the strip edge, where
+       they were 4.3 to 12 um (b3954fd)
+     - 97
+     - -464.9 ps (the flow's summary; TNS -15.0 ns, S14c -22.7 ns)
+
+- S14a: the registers were first given an inclusive region each, and the
+  global placer diverged (GPL-0307), so ``read_registers.tcl`` places them
+  in every other row beyond the column repeaters' band and fixes them. Of
+  the 2,027 overflow, about 1,100 gcells lay over column 0's macros: nets
+  from column 0's registers to a gate in channel 1, at the registers'
+  height.
+- S14b: that gate was the output register's AND4, which took the pair word,
+  column 1's and column 0's words together. Synthesis kept the wire
+  ``east_word`` but left it unused and folded the OR into the output
+  register's logic, so nothing changed.
+- S14c: as a module kept through flattening (``slice_rd_merge``), the merge
+  stands in channel 1 and one word crosses column 0. 361 nets then cross
+  column 0 (128 merged read bits, about 140 feeds of the column repeaters,
+  the rest control and test nets), against about 420 tracks in the 12 um
+  strip after the router's derating. The worst paths at global route are
+  the macros' inputs (``u_bist.bist_sel`` to a write-data pin of
+  ``u_mem_w1_p1``, -400.1 ps; ``u_cmd.window_ready[1]`` to address pins,
+  -318.9 ps; ``u_beat.beat_in_tag[3]`` to ``u_mem_w0_p3``, -209.2 ps),
+  long wires that no repair after global route has buffered yet, behind
+  hold buffers of up to 216 ps added after the tree.
+- Detailed routing of S14c fell from 5,173 violations to 6 by its eleventh
+  pass, then rose and stayed between 30 and 44: shorts on M4 with column
+  0's window 1 macro, by nets from hold buffers at the logic column's edge
+  (x 39.6 um) to repair buffers in channel 1 (x 59.2 um), 5 to 18 um above
+  the strip. It was stopped in its 58th pass, at 4 to 5 minutes a pass.
+- S14e widened the strip to 13 um with the 1 um taken from the band above
+  the window 1 row (the top's outline allows the slice no more height). The
+  same registers and merge gates, placed as in S14c, then overflowed by
+  4,356 over the window 1 macros of columns 0 and 1: the pair word's nets
+  from channel 2 to the merge in channel 1 crossed column 1 at the
+  registers' height. Why a 1 um wider strip routed worse was not found. A
+  13.5 um strip with 0.5 um spare failed the grid check (PSM-0069, the macro
+  columns' straps unconnected). The strip stays at 12 um.
+- S14g looked again at S14c's shorts: the nets come down into the strip
+  through the channel rows next to it, where S14c had put the read
+  registers. With the registers 9 to 20 um from the strip edge the overflow
+  over the macros fell from 82 gcells to 26, and the total from 182 to 97.
+  A region adjustment of the strip's M2 and M4 to 0.1 (S14f, not committed)
+  gave the router resources that made no sense (M4 8.95 million, against
+  0.44 million) and an overflow of 1,476, and was dropped.
+- S14g's detailed route reached no violation in its seventh pass (5,867,
+  826, 740, 18, 5, 5, 0; 649 s on eight threads). Before its ECO it reads
+  -519.4 ps at SS (TNS -23.5 ns) and hold -304.5 ps in the ECO's session,
+  whose first repair brought setup to +0.5 ps on the placement estimate of
+  the changed nets and left hold at -238.3 ps on ``scan_en`` into the
+  channels' scan flops, which the ECO leaves free and sign-off holds.
+- The ECO's first round then met two stalls. Its incremental global route
+  of the 3,345 changed nets had not ended after 30 minutes on one thread; a
+  global route of the changed nets alone, with the other nets wired, ended
+  in 3.4 minutes, but the full detailed route on those guides stayed near
+  200 shorts beside the strip (10,858, 1,646, 1,248, 323, 229, 220, 213,
+  209, 209, 200 in its first ten passes). The ECO now destroys every wire
+  before a full global route, so its route starts as S14g's did.
+- With that, and with ``scan_en``'s own paths taken out of the ECO's
+  repair (sign-off holds it in every mode), the first round's repair added
+  1,634 hold buffers (744 before, 2,378 after), about 100 wire buffers and
+  61 rebuffers, and left hold at -182.2 ps, into the bypass flops of
+  ``u_mem_w1_p2`` from ``u_bist.bist_sel`` and the write data. The ECO's
+  global route then overflowed by 2,157 (97 before the ECO), and its
+  detailed route fell slowly and did not converge (10,685, 1,796, 1,624,
+  433, 283, 251, 217, 182, 154, 152, 142, 137, 137, 135, 130, 118, 116,
+  431, 175 in its first 19 passes); it was stopped there. In the ECO's
+  session, where ``scan_mode`` is free, the bypass flops' clock arrives at
+  up to 635.2 ps at FF against 216.7 ps at the reset synchronizer; whether
+  sign-off's modes see that skew, and so need those buffers, was not
+  traced. No ECO round of S14g ended, and S14g has no final database.
+
+Port-register latency of S14g's routed tree, measured by
+``flow/top/slice_ports.tcl`` on its detailed route with extracted
+parasitics: 242.4 ps at SS (226.8 to 268.4), 194.9 ps at TT and 167.8 ps at
+FF, against S12's 352.8, 277.7 and 235.9 ps. The views written from that
+database (one session a corner) are the top's views in T19.
+
+11. Open Items
 ==============
 
-- The die area goal (26,300 um2) is missed: S12 keeps S8's 28,036 um2
+- The die area goal (26,300 um2) is missed: the slice keeps S8's 28,036 um2
   (section 3).
-- The ECO of S12 was stopped in its first route, so its setup and hold
-  misses stand without repair (section 8). ``make slice-final`` still runs
-  three rounds, and the next run should take the stall of their full route
-  first.
-- The scan_mode tree's buffers had no supply in S12's database, because
-  ``global_connect`` passes over cells marked dont_touch (ODB-0383), which
-  ``ci-slice-place`` showed as 648 floating supply pins. The tree now
-  connects them before it marks the cells. S12's ``final.odb`` was given
-  the same connection by ``global_connect`` with the marks lifted, and its
-  GDS was written again from that database; the layout did not change.
-- The views of S12 were written by ``make slice-views`` with
-  ``SLICE_VIEW_DB`` set to a copy of ``final.odb``, since the target would
-  otherwise have run the ECO again. The top has not been run on them.
-- The bypass flops now arrive about 90 ps after the registers. Capture's
-  port skew (65.8 ps) fails, and the cause was not traced past the mean of
-  its port registers.
-- The reset synchronizer's flops are among the eight channel registers, so
-  they now take a bypass gate's leaf clock, and removal from ``rst_n``
-  misses by 7.2 ps. Hold misses by up to 31.8 ps, since no ECO ran.
+- S14g has no finished ECO, so its setup and hold misses stand without
+  repair, and no sign-off run has been made on the request-ahead slice.
+- Why a 13 um strip (S14e) routed worse than the 12 um strip was not found.
+- The macros' inputs from the logic column (write data, addresses, the
+  window state into the address and clock-gate enables) are the worst paths
+  at global route, behind hold buffers of up to 216 ps added after the
+  tree.
+- The bypass flops arrived about 90 ps after the registers in S12, and
+  capture's port skew failed (65.8 ps); not yet measured on S14g.
 - Section 6.1 of the specification still derives the outline from the
   planned area. The demand figures of section 2 replace that derivation.

@@ -702,3 +702,100 @@ request. Neither change was made.
 Not run on T17: the clock tree, global route and everything after, since
 they need the routed slice of the same RTL for its port registers' clock
 arrival. ``top_stage.png`` shows T17 after placement.
+
+10. Own Reset Groups, Tree and Global Route on the Request-Ahead RTL (T18)
+==========================================================================
+
+T18 runs the request-ahead RTL with a reset-group flop of its own for each
+slice's channel stage and for its port registers (5be54f7), through
+placement, tree and global route. The slice views are still those of the
+request-ahead slice placed through global placement (T17's), so the slice's
+own tree is not in them: the top ran with ``SLICE_CLOCK_LATENCY=352.8`` (the
+slice's port-register latency at SS measured on S12, whose tree the request-
+ahead slice shares) and with S12's port-register files. Boundary paths to
+and from the slices are therefore off by the slice's tree, and hold at the
+channel stages reads a miss of up to -364.1 ps before repair that comes from
+the view, not the layout. Only paths inside the top are judged here.
+
+==========================================  ================  ================
+Figure (func, SS)                           T17               T18
+==========================================  ================  ================
+placement, worst setup (M6 and M7)          -62.1 ps          -51.7 ps
+placement, total negative slack             -1.17 ns          -0.36 ns
+registers on the tree                       not built         11,930
+register insertion                          not built         952.0 to 1030.5
+                                                              ps, mean 985.4
+global route, worst setup                   not run           -417.1 ps
+global route, total negative slack          not run           -167.8 ns
+global-route overflow                       not run           129
+slew pins at global route                   not run           4,660
+==========================================  ================  ================
+
+At placement the reset fanout is gone from the report, and what misses is
+logic in the west band: the scheduler's open windows into its matching
+(``u_rsp_sched.open_q[3]`` to ``match_q[9]``, -51.7 ps) and the translators'
+sums (``u_apb.ns_offset`` to ``g_xlate[2].u_xlate.s1_sum_q[31]``, -34.2 ps).
+
+The tree reaches 11,930 registers (8,538 on the RTL before request ahead),
+the channel stages among them, and its register insertion rose from a mean
+of 684.4 ps (T14) to 985.4 ps. At global route the worst paths read:
+
+- ``req_enable`` to ``slice_req_enable[3]``, -417.1 ps: the flop in the
+  west band is clocked at 1,170.3 ps and the copy beside slice 3 at
+  898.8 ps, so the tree costs 271.5 ps of the path, and the copies still
+  cross from the band to beside each slice in one cycle.
+- The translator's link entry to its sum (``g_xlate[1]``'s
+  ``link_data_q[0][36]`` to ``s1_sum_q[28]``, -384.9 ps): 158.4 ps of
+  launch-capture skew inside the band and an unbuffered inverter at 482 ps
+  of slew, since the flow repairs no slew between the tree and the
+  detailed route.
+
+T18 stopped at global route. Its causes for the next run: a tree that
+reaches the channel stages without raising the band's insertion, the
+``slice_req_enable`` copies placed with the channel stages rather than
+beside the slices, and slew repair after global route; then the slice's
+routed views and port-register files of the same RTL.
+
+11. Views of the Routed Request-Ahead Slice (T19)
+=================================================
+
+T19 runs T18's netlist with two changes: the per-slice copies of
+``req_enable`` and of the broadcasts are placed with their slice's channel
+stage instead of beside the slice (74a965e), and the slice views and
+port-register files come from the routed request-ahead slice (S14g's
+detailed route before its ECO, views written one corner a session; port
+registers at 242.4 ps at SS, 194.9 at TT and 167.8 at FF). Boundary paths
+are therefore timed against the slice's own tree.
+
+==========================================  ================  ================
+Figure (func, SS)                           T18               T19
+==========================================  ================  ================
+placement, worst setup (M6 and M7)          -51.7 ps          -51.7 ps
+register insertion after the tree           mean 985.4 ps     mean 609.8 ps
+                                                              (580.1 to 702.9)
+after the tree, worst setup                 -136.7 ps         -66.7 ps
+after the tree, worst hold                  -129.3 ps         -42.7 ps
+global route, worst setup                   -417.1 ps         -443.1 ps
+global route, total negative slack          -167.8 ns         -82.0 ns
+global route, worst hold                    -196.8 ps         -80.2 ps
+global-route overflow                       129               112
+slew pins at global route                   4,660             4,382
+==========================================  ================  ================
+
+The boundary misses of T18 came from its views: with the slice's tree in
+them, the top's tree is balanced to 242.4 ps rather than 352.8 ps, and
+its insertion falls by 376 ps. The worst paths at global route are now:
+
+- ``req_enable`` to ``slice_req_enable[3]``, -443.1 ps (copies of slices 7,
+  2 and 6 at -382.0, -355.5 and -341.2 ps). One register drives all eight
+  copies over a net of 136.8 fF, its wire buffers take 384.0 and 236.8 ps,
+  and the register in the west band is clocked 176 ps after the copy in
+  the channel (712.2 against 536.2 ps). Moving the copies to the channels
+  gained nothing here: the fanout and the skew remain.
+- The APB unit's settings: ``u_apb.settle[1]`` into the namespace
+  offsets (``ns_offset[417]``, -295.8 ps) and ``u_apb.sb_pick[6]`` into
+  ``sb_data_in[13]`` (-323.3 ps), and ``u_apb.sb_rd_index[1]`` into the
+  copies of slice 0 (-273.7 ps).
+- Hold: -80.2 ps inside the APB unit and -43.1 ps at the flash tag inputs.
+
+Not run on T19: detailed route and everything after.

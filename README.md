@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The RTL now requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. The top on this RTL has been placed once (run T17): every crossing between the west band and a slice has slack at placement, and what misses is each slice's reset-group fanout (-429.0 ps with the platform's wire estimate) and logic inside the west band (-62.1 ps with the M6 and M7 estimate). No layout of the new RTL has been routed, and its slice reaches -399.7 ps at global route with the committed flow (run S13). The routed layouts predate it: the slice of run S8 (setup -117.1 ps at SS in its read chain, which the fourth read cycle now splits), the slice of run S12 (S8's outline with the clock insertion lowered to 353.5 ps and a placed buffer tree on `scan_mode`, but its ECO stopped, setup -175.2 ps) and the dirty top of run T8. On the old RTL the west band no longer crowds the flash pins (global route overflow 78 in run T16, against 70,146 in T11), but setup after global route was -472.2 ps (T16). The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). With its read registers placed in the channels, the request-ahead slice routes with no router violation (run S14g, `runs/slice_closure.rst` section 10). The top on this RTL went through its tree and global route twice: -51.7 ps at placement, and after global route -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), where one `req_enable` register drives all eight per-slice copies and is clocked 176 ps after them. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS), the slice of run S12 (ECO stopped, setup -175.2 ps) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -23,6 +23,8 @@ SRAM views and is an estimate.
 | | top at the clock tree: func -287.5 ps at SS (TNS -36.3 ns), hold -22.8 ps (placement estimate, RTL of the freeze commit) | T8 | missed |
 | | top on the RTL before request ahead: placement -174.3 ps at SS (TNS -13.3 ns); after global route -472.2 ps (TNS -28.1 ns), hold -27.2 ps with 2,216 hold cells | T13b, T16 | missed |
 | | top on the request-ahead RTL, placement only: -62.1 ps at SS (TNS -1.17 ns) with the M6 and M7 estimate, -429.0 ps (TNS -35.7 ns) with the platform's; every crossing has slack (worst +25.5 ps) | T17 | missed |
+| | top with own reset groups per channel stage: placement -51.7 ps (TNS -0.36 ns); global route -417.1 ps (TNS -167.8 ns) with slice views that leave out the slice's tree (T18), -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), on `req_enable`'s copies and the APB unit's settings | T18, T19 | missed |
+| | slice on the request-ahead RTL, read registers in their channels: global route overflow 97, detailed route with no violation, setup before its ECO -519.4 ps (TNS -23.5 ns) | S14g | open |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
@@ -34,9 +36,9 @@ SRAM views and is an estimate.
 | at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 2,506, 2,506 and 2,505 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T8 | met |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
 | top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
-| slice size (limit 1.5 x 48,000) | 11,003 cells after synthesis on the request-ahead RTL (11,969 on the RTL before it) | slice-synth | met |
+| slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 26 and 17; top 28 and 20 (request-ahead RTL) | `signoff --only mutants` (CI) | met |
+| mutants (26 of 30, 14 of 20) | slice 27 and 17; top 28 and 20 (clean-clone CI of b3954fd) | `signoff --only mutants` (CI) | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | see `runs/signoff_slice.rst`: slack (setup -117.1 ps) and electrical (76 slew pins at SS, worst 510 ps) stay open in `signoff/pending`; port skew 41.5 ps, static drop 0.490% VDD and 0.41% VSS | S8 | missed |
 | full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
 
@@ -91,6 +93,8 @@ below.
 | c10b648 | the `sb_rd_index` copies take their slice's reset, since synthesis had merged the eight into one | `sb_rd_index` -300.0 ps (T10) |
 | 2031c3a, 07b0c3d, 37c61e1, 43b5bea, 31c22c2 | slice: a fourth read cycle with a register in the pin channels, six link credits held in the slice and the page count on each request, every port registered at its pin, request ahead with four window states and `win_release` (design review rows A1 to A5, P1 to P5) | read chain -117.1 ps (S8); `req_ready` of slices 3 and 7 -178.2 ps, link data from slice 7 -165.5 ps, beat pins of slices 3 and 7 (T11); window period 1039.2 of 1,040 cycles |
 | b0b2267, 075eb4f, d114918, 014baa3, 363c960, 2138594, e75d472 | top: one register stage per slice on every path between the west band and the slice (`g_cross[s].u_cross`), the window-open state and beats owed per channel, slice and window in the scheduler, the grant's window on `flash_rsp_grant_win`, `flash_rsp_avail` per slice and window, and the window bit checked against the grant; no request taken in the first cycle of reset (bench run `rst_core`) | as above |
+| 7f68e39, 651f0fe, 0665276 | slice: columns 1 and 0 register their read words in their own channels, and the pair word merges with column 1's word in channel 1 in a module kept through synthesis, so one read word crosses each macro column; outputs unchanged cycle for cycle (3-induction of the old and new `slice_rd` in a Yosys miter) | global-route overflow 7,979 (S13), 2,134 (S14b) |
+| 5be54f7 | top: each slice's channel stage and its port registers get reset-group flops of their own, releasing in the same cycle as the translator's | `rst_group_n[3]` to `g_cross[3].u_cross.req_ack_valid` -429.0 ps (T17) |
 
 ## Open items
 
@@ -98,21 +102,17 @@ below.
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The slice on the request-ahead RTL through routing and sign-off, with the
-   new read registers placed in the pin channels, then its views for the
-   top. With the committed flow it reaches -399.7 ps and an overflow of 7,979
-   at global route (S13), on the window state into the macros' clock gates
-   and on the read registers, which the flow places by wire length alone.
-   The slice's last route (S12) stopped in its ECO, whose full re-route
-   stuck near 4,000 router violations; the cause was not found.
-2. The top on the request-ahead RTL through its tree and global route. Its
-   placement (T17) misses on each slice's reset-group fanout, one flop
-   serving loads in the west band, the channel and beside the slice
-   (-429.0 ps, platform estimate), and on logic in the west band: the
-   channel's request report into the scheduler's counts (-62.1 ps, M6 and M7
-   estimate) and the translator's stage-ready into its offer (-228.7 ps,
-   platform estimate). A reset register in each channel stage and a register
-   on the channel's report would cut the first two; neither is made.
+1. The slice on the request-ahead RTL through its ECO and sign-off, then
+   its final views for the top. With the read registers placed in their
+   channels it routes with no router violation (S14g); its ECO now routes
+   the slice again from a full global route, after two stalls in its first
+   round (`runs/slice_closure.rst`, section 10).
+2. The top on the request-ahead RTL through detailed route and ECO. At
+   global route it misses on `req_enable`'s eight copies, driven by one
+   register that the tree clocks 176 ps after them, on the APB unit's
+   settings into the namespace offsets, and on long nets that no repair
+   after global route buffers (T18, T19 in `runs/top_floorplan.rst`,
+   sections 10 and 11).
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
