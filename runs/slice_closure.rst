@@ -453,11 +453,19 @@ the route, then the timing script's).
   global route then overflowed by 2,157 (97 before the ECO), and its
   detailed route fell slowly and did not converge (10,685, 1,796, 1,624,
   433, 283, 251, 217, 182, 154, 152, 142, 137, 137, 135, 130, 118, 116,
-  431, 175 in its first 19 passes); it was stopped there. In the ECO's
-  session, where ``scan_mode`` is free, the bypass flops' clock arrives at
-  up to 635.2 ps at FF against 216.7 ps at the reset synchronizer; whether
-  sign-off's modes see that skew, and so need those buffers, was not
-  traced. No ECO round of S14g ended, and S14g has no final database.
+  431, 175 in its first 19 passes); it was stopped there. No ECO round of
+  S14g ended, and S14g has no final database.
+- The cause of those hold misses was traced afterwards on S14g's detailed
+  route, in ``func`` at FF with its extracted parasitics: ``cts.tcl`` takes
+  every register east of the first macro column off the register tree and
+  hangs it on the clock net of the nearest bypass clock gate. That was
+  four select registers before; with the read registers in channels 1 and
+  2 it is 260 (``channel registers off the tree: 260``). ``u_rd.pair_word[125]``
+  then takes its clock from ``clkbuf_leaf_5_clk`` at 293.7 ps and 265.8 ps
+  of load and wire after it (559.6 ps), while its launching select register
+  on the register tree is clocked at 196.3 ps: hold -84.7 ps in ``func`` at
+  FF before any repair. The channel registers need a clock buffer of their
+  own near each group, fed from the bypass gate's net; not yet made.
 
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted
@@ -472,6 +480,8 @@ database (one session a corner) are the top's views in T19.
   (section 3).
 - S14g has no finished ECO, so its setup and hold misses stand without
   repair, and no sign-off run has been made on the request-ahead slice.
+  The 260 registers that ``cts.tcl`` hangs on the bypass gates' clock nets
+  come first (section 10).
 - Why a 13 um strip (S14e) routed worse than the 12 um strip was not found.
 - The macros' inputs from the logic column (write data, addresses, the
   window state into the address and clock-gate enables) are the worst paths
