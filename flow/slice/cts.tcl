@@ -140,6 +140,7 @@ foreach inst [$block getInsts] {
     lappend bypass_gates $inst
   }
 }
+set channel_groups {}
 foreach iterm $channel_registers {
   set box [[$iterm getInst] getBBox]
   set nearest ""
@@ -152,8 +153,43 @@ foreach iterm $channel_registers {
       set nearest_distance $distance
     }
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
+  set side [expr {[$box yMin] > [[$nearest getBBox] yMin] ? "above" : "below"}]
+  dict lappend channel_groups [list $nearest $side] $iterm
 }
+
+# Each group of channel registers, those nearest to one bypass gate on one
+# side of the strip, gets a clock buffer of its own at its centre, fed from
+# the gate's clock net. Hung on that net directly, the 256 read registers of
+# channels 1 and 2 (run S14g) put 265.8 ps of load and wire after its leaf
+# buffer at FF, and were clocked about 360 ps after the registers feeding
+# them.
+set channel_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set channel_buffers 0
+dict for {key iterms} $channel_groups {
+  lassign $key gate side
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set name channel_clock_$channel_buffers
+  set buffer [odb::dbInst_create $block $channel_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr channel_buffers
+}
+puts "channel register clock buffers: $channel_buffers"
 
 # Register tree delay
 # Without the balancing buffers the register tree arrived 59 ps ahead of
