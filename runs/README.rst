@@ -374,6 +374,16 @@ estimate. DRC was not run at this stage.
      - 97
      - not run
      - die 28,036
+   * - S14h
+     - slice
+     - S14g with a clock buffer for each group of channel registers
+       (a34fce4); global route
+     - -345.0 (flow summary)
+     - -12.2 (flow summary)
+     - -76.6 (flow summary)
+     - 83
+     - not run
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port

@@ -391,6 +391,12 @@ the route, then the timing script's).
        they were 4.3 to 12 um (b3954fd)
      - 97
      - -464.9 ps (the flow's summary; TNS -15.0 ns, S14c -22.7 ns)
+   * - S14h
+     - S14g with a clock buffer for each group of channel registers
+       (a34fce4)
+     - 83
+     - -345.0 ps (the flow's summary; TNS -12.2 ns; hold -76.6 ps, S14g
+       -356.0 ps)
 
 - S14a: the registers were first given an inclusive region each, and the
   global placer diverged (GPL-0307), so ``read_registers.tcl`` places them
@@ -464,8 +470,15 @@ the route, then the timing script's).
   then takes its clock from ``clkbuf_leaf_5_clk`` at 293.7 ps and 265.8 ps
   of load and wire after it (559.6 ps), while its launching select register
   on the register tree is clocked at 196.3 ps: hold -84.7 ps in ``func`` at
-  FF before any repair. The channel registers need a clock buffer of their
-  own near each group, fed from the bypass gate's net; not yet made.
+  FF before any repair.
+- S14h gives each group of channel registers, those nearest one bypass gate
+  on one side of the strip, a BUFx12f at its centre fed from the gate's
+  net (four buffers). After the tree's repair hold reads +9.0 ps and setup
+  -45.8 ps on the placement estimate, with 295 fewer cells than S14g; at
+  global route the overflow is 83 and the flow's summary reads -345.0 ps
+  (TNS -12.2 ns) and hold -76.6 ps, against S14g's -464.9 ps, -15.0 ns and
+  -356.0 ps. S14h's detailed route and ECO were started at the end of this
+  record's session; their figures are not in it.
 
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted
@@ -480,8 +493,8 @@ database (one session a corner) are the top's views in T19.
   (section 3).
 - S14g has no finished ECO, so its setup and hold misses stand without
   repair, and no sign-off run has been made on the request-ahead slice.
-  The 260 registers that ``cts.tcl`` hangs on the bypass gates' clock nets
-  come first (section 10).
+  S14h, with the channel registers' clock buffered, is the run to take
+  through its ECO (section 10).
 - Why a 13 um strip (S14e) routed worse than the 12 um strip was not found.
 - The macros' inputs from the logic column (write data, addresses, the
   window state into the address and clock-gate enables) are the worst paths

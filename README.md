@@ -105,11 +105,13 @@ Next in order:
 1. The slice on the request-ahead RTL through its ECO and sign-off, then
    its final views for the top. With the read registers placed in their
    channels it routes with no router violation (S14g). Its ECO did not
-   converge: the flow hangs the 256 read registers of channels 1 and 2 on
-   the bypass clock gates' nets without a buffer, so they are clocked up to
-   about 360 ps after the registers that feed them (hold -84.7 ps in `func`
-   at FF before repair), and the 1,634 hold buffers of the first round
-   crowded the strip's edges (`runs/slice_closure.rst`, section 10).
+   converge: the flow hung the 256 read registers of channels 1 and 2 on
+   the bypass clock gates' nets without a buffer, so they were clocked up
+   to about 360 ps after the registers that feed them (hold -84.7 ps in
+   `func` at FF before repair), and the 1,634 hold buffers of the first
+   round crowded the strip's edges. With a clock buffer for each group
+   (S14h) the global route reads -345.0 ps, hold -76.6 ps and overflow 83;
+   its ECO is next (`runs/slice_closure.rst`, section 10).
 2. The top on the request-ahead RTL through detailed route and ECO. At
    global route it misses on `req_enable`'s eight copies, driven by one
    register that the tree clocks 176 ps after them, on the APB unit's
