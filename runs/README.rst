@@ -377,7 +377,8 @@ estimate. DRC was not run at this stage.
    * - S14h
      - slice
      - S14g with a clock buffer for each group of channel registers
-       (a34fce4); global route
+       (a34fce4); global route, detailed route with no violation, ECO's
+       first round not converged (162 violations after seven passes)
      - -345.0 (flow summary)
      - -12.2 (flow summary)
      - -76.6 (flow summary)

@@ -477,8 +477,17 @@ the route, then the timing script's).
   -45.8 ps on the placement estimate, with 295 fewer cells than S14g; at
   global route the overflow is 83 and the flow's summary reads -345.0 ps
   (TNS -12.2 ns) and hold -76.6 ps, against S14g's -464.9 ps, -15.0 ns and
-  -356.0 ps. S14h's detailed route and ECO were started at the end of this
-  record's session; their figures are not in it.
+  -356.0 ps. Its detailed route reached no violation in seven passes
+  (5,804, 1,090, 792, 17, 7, 7, 0). The ECO's first round read -312.8 ps
+  (TNS -7.1 ns) and hold -45.6 ps before repair, and +2.2 ps after it on
+  the placement estimate of the changed nets, with 610 cells added (1,835
+  in S14g's) and hold left at -45.6 ps (``scan_in[3]`` to
+  ``u_rd.pair_word[114]``) and -15.3 ps (into the scoreboard macro). Its
+  global route overflowed by 1,469, against 83 before the ECO, and its
+  detailed route read 8,950, 1,373, 1,129, 286, 211, 186 and 162
+  violations in its first seven passes; it was still running when this
+  record was written. Why the ECO's global route overflows so much more
+  than the first, for 3% more cells, is the next thing to trace.
 
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted

@@ -110,8 +110,12 @@ Next in order:
    to about 360 ps after the registers that feed them (hold -84.7 ps in
    `func` at FF before repair), and the 1,634 hold buffers of the first
    round crowded the strip's edges. With a clock buffer for each group
-   (S14h) the global route reads -345.0 ps, hold -76.6 ps and overflow 83;
-   its ECO is next (`runs/slice_closure.rst`, section 10).
+   (S14h) the global route reads -345.0 ps, hold -76.6 ps and overflow 83,
+   the detailed route has no violation, and the ECO's first repair adds 610
+   cells, but the ECO's own global route overflows by 1,469 and its
+   detailed route had not converged (162 violations after seven passes);
+   that overflow is the next thing to trace (`runs/slice_closure.rst`,
+   section 10).
 2. The top on the request-ahead RTL through detailed route and ECO. At
    global route it misses on `req_enable`'s eight copies, driven by one
    register that the tree clocks 176 ps after them, on the APB unit's
