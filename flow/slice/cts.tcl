@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/views.tcl
-source $::env(FLOW_ROOT)/flow/slice/hold_modes.tcl
 
 set build $::env(SLICE_BUILD)
 read_db $build/6_dplace.odb
@@ -229,17 +228,16 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # Hold and setup repair
 # ----------------------------------------------------------------------------
 
-# scan_mode is left free for setup, so the bypass flops, which are clocked
-# only in shift and capture, get their setup repair with the rest. Hold is
-# repaired in the modes' own case values (hold_modes.tcl). Setup first,
-# since its resizing undid part of the hold repair. Every fakeram input
-# needs 50 ps of hold, or 55 ps with the typical-only derate. The delay
-# cells (HB*xp67) are freed for hold alone, since a BUFx2 gives a third of
-# their delay in the same area.
+# scan_mode is left free here, so the bypass flops, which are clocked only
+# in shift and capture, get their hold and setup repair with the rest.
+# Setup first, since its resizing undid part of the hold repair. Every
+# fakeram input needs 50 ps of hold, or 55 ps with the typical-only derate.
+# The delay cells (HB*xp67) are freed for hold alone, since a BUFx2 gives a
+# third of their delay in the same area.
 unset_case_analysis [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_hold_in_modes 10 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

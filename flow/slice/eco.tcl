@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/common/views.tcl
-source $::env(FLOW_ROOT)/flow/slice/hold_modes.tcl
 
 set build $::env(SLICE_BUILD)
 set input $::env(ECO_INPUT)
@@ -15,11 +14,10 @@ read_flow_constraints
 set_flow_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Setup is repaired with scan_mode free, as in the repair after the tree,
-# so that one session covers the capture paths of the bypass flops as well
-# as func; the capture paths run at the func period. Hold is repaired in
-# the modes' own case values (hold_modes.tcl), since with scan_mode free
-# the bypass flops' two clock paths ask for hold buffers that no mode needs.
+# scan_mode is left free, as in the repair after the tree, so that one
+# session covers the shift and capture paths of the bypass flops as well as
+# func. Hold does not depend on the period, and the capture paths run at the
+# func period, so no repair in one mode can break setup in another.
 unset_case_analysis [get_ports scan_mode]
 
 # scan_en is held by case analysis in every sign-off mode, so no mode times
@@ -88,15 +86,10 @@ report_stage eco${round}_before
 
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
-# The hold repair ends with the func constraints and scan_mode held at 0;
-# the false path from scan_en is given again, since those constraints are
-# read anew.
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
-report_stage eco${round}_setup
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_hold_in_modes 10 20
-set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 report_stage eco${round}_repaired
 
 # ----------------------------------------------------------------------------
