@@ -269,9 +269,8 @@ nothing to the top, and counts as a release error.
 -----------------------------
 
 The cases in which two requests meet on one window, one macro or one link are
-listed below with their outcomes. Idle, for an MBIST start, means no queued
-command (including one that has transferred but not yet reached the queue), no
-page owed, no request or translation answer in flight, and both windows free.
+listed below with their outcomes. Idle, for an MBIST start, is defined in
+section 9.3.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +469,8 @@ Reset           Effect of that reset alone
                 ``apb_pready`` is low until the ``pclk`` domain leaves reset.
                 The reset values then reach the ``clk`` side as one update.
                 Commands already started keep the values they sampled.
-``trst_n``      the TAP goes to Test-Logic-Reset with IDCODE selected. An
-                MBIST start is never issued by the reset. The ``clk`` side is
-                untouched.
+``trst_n``      the TAP is reset (section 8.2). An MBIST start is never
+                issued by the reset. The ``clk`` side is untouched.
 ==============  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The top's
@@ -530,12 +528,8 @@ reload is pending. A write to ``SNAP`` during a snapshot queues one more, so
 when ``STATUS[1]`` falls the values were taken after the last write. A write
 to ``SB_CMD`` while a read runs is ignored, and ``SB_DATA`` reads zero with
 its valid bit low until the answer arrives. A read cut by ``rst_n`` ends with
-the valid bit low. An MBIST start made while the previous start is still
-crossing is held and sent afterwards. A start that meets ``rst_n`` on its way
-is dropped.
-
-MBIST fail bit ``9*s + m`` belongs to macro ``m`` of slice ``s``: macro
-``4*w + p`` holds page ``p`` of window ``w``, and macro 8 is the scoreboard.
+the valid bit low. The MBIST start and results are described in sections
+9.3 and 9.4.
 
 A scoreboard entry holds the logical page in [19:0], the channel in [22:20],
 the slot ``{window, page}`` in [25:23] and the status in [27:26] (1 sent, 2
@@ -545,38 +539,259 @@ scoreboard.
 8. JTAG Data Registers
 ======================
 
-The instruction register is four bits long and selects IDCODE after
-Test-Logic-Reset.
+The TAP is an IEEE 1149.1 controller on ``tck`` and ``trst_n`` with the
+IDCODE and BYPASS instructions and two MBIST instructions. The block has no
+boundary register (specification, section 2.6), so EXTEST and SAMPLE/PRELOAD
+are not implemented. ``jtag_tms`` and ``jtag_tdi`` are sampled on the rising
+edge of ``tck``. ``jtag_tdo`` changes on the falling edge, is always driven
+(it has no output enable), and is zero outside Shift-IR and Shift-DR.
 
-=============  =====  ======  ===============================================
-Instruction    Code   Length  Register
-=============  =====  ======  ===============================================
-IDCODE         0001   32      0x1F5E_0001
-MBIST_START    1000   1       a 1 shifted in starts MBIST at Update-DR
-MBIST_STATUS   1001   89      [71:0] fail, [79:72] done, [87:80] refused,
-                              [88] busy, captured at Capture-DR
-BYPASS         1111   1       bypass; every other code selects it too
-=============  =====  ======  ===============================================
+8.1 Instructions
+----------------
 
-``jtag_tdo`` is zero outside Shift-IR and Shift-DR. MBIST_STATUS is taken from
-a copy of the ``clk`` side's status that is refreshed continuously by a
-four-phase handshake, so busy and the results always agree. The copy can be
-up to about nine ``tck`` cycles old, so the first capture after ``tck`` has
-been stopped can show an older status.
+The instruction register is four bits long and captures 0001 in Capture-IR.
+The code shifted in takes effect in Update-IR. The instruction register and
+every data register shift from ``jtag_tdi`` to ``jtag_tdo`` with the least
+significant bit first. The instructions and the action of each data register
+are listed below.
+
+============  ====  ======  ========================  ======================
+Instruction   Code  Length  Capture-DR                Update-DR
+============  ====  ======  ========================  ======================
+IDCODE        0001  32      loads the identification  no action
+                            code (section 8.3)
+MBIST_START   1000  1       loads 0                   a 1 in the register
+                                                      sends an MBIST start
+                                                      (section 9.3)
+MBIST_STATUS  1001  89      loads the status copy     no action, the bits
+                            (section 8.4)             shifted in are lost
+BYPASS        1111  1       loads 0                   no action
+============  ====  ======  ========================  ======================
+
+Every code not listed selects BYPASS.
+
+8.2 Reset state
+---------------
+
+The TAP is reset by ``trst_n`` or by Test-Logic-Reset, with the effects
+below.
+
+======================  =====================================================
+Event                   Effect
+======================  =====================================================
+``trst_n`` low          asynchronous, also with ``tck`` stopped. The
+                        controller goes to Test-Logic-Reset, IDCODE is
+                        selected, the instruction shift register holds 0001,
+                        the data register and the status copy are cleared,
+                        ``jtag_tdo`` is low, and a start that has not left
+                        the TAP is dropped.
+Test-Logic-Reset by     IDCODE is selected and a start that has not left the
+``jtag_tms``            TAP is dropped. The status copy is kept.
+======================  =====================================================
+
+8.3 IDCODE
+----------
+
+The identification code 0x1F5E_0001 is split into the fields of the
+standard as follows.
+
+=======  =====================  ========
+Bits     Field                  Value
+=======  =====================  ========
+31:28    version                0x1
+27:12    part number            0xF5E0
+11:1     manufacturer identity  0x000
+0        fixed                  1
+=======  =====================  ========
+
+The manufacturer field is zero and names no JEP106 manufacturer.
+
+8.4 MBIST_STATUS
+----------------
+
+MBIST_STATUS holds the fields below. The bit of each slice and macro and the
+meaning of each field are given in section 9.4.
+
+=======  ==========
+Bits     Field
+=======  ==========
+71:0     fail
+79:72    done
+87:80    refused
+88       busy
+=======  ==========
+
+Capture-DR loads a copy of the ``clk`` side's MBIST status. A four-phase
+handshake refreshes the copy continuously while ``tck`` runs, and busy and
+the results are taken in the same ``clk`` cycle, so they always agree. The
+copy can be up to about nine ``tck`` cycles old. The first capture after
+``tck`` has been stopped can therefore show an older status, and so can a
+capture made within that time after a start.
 
 9. MBIST
 ========
 
-A start from the TAP or from ``CTRL`` is sent to every slice. A slice accepts
-it only when idle (section 4.4) and otherwise refuses it, and sets its refused
-bit. The fail
-bits of a slice that refused read zero. An
-accepted slice tests its nine macros one at a time with March C- at speed:
-2,560 cycles for each window macro and 640 for the scoreboard, 21,120 in all.
-During the run ``core_cmd_ready``, ``core_win_ready`` and ``core_rel_ready``
-are low, ``core_rd_data`` is undefined and a read counts as a read error.
-Afterwards both windows are free. A start clears the earlier
-results, and one during a run is ignored.
+Each slice has an MBIST engine that tests its nine macros with March C-, one
+operation a cycle, and the eight slices run in parallel. The engine runs on
+``clk`` at the core clock, in the ``bist`` mode of the specification, section
+4.4, with ``scan_mode`` and ``scan_en`` low. The top sends the start to the
+slices and collects their results for the TAP and APB.
+
+9.1 Algorithm
+-------------
+
+The engine applies the six March C- elements below to every address of a
+macro, ten operations an address (10N). Every bit of a word is written with
+the same value, so 0 and 1 stand for words of all zeros and all ones.
+
+=======  =============  ==========
+Element  Address order  Operations
+=======  =============  ==========
+M0       up             w0
+M1       up             r0, w1
+M2       up             r1, w0
+M3       down           r0, w1
+M4       down           r1, w0
+M5       up             r0
+=======  =============  ==========
+
+March C- leaves the order of M0 and M5 free, and both run upward here. A read
+fails when any bit of the word differs from the expected value, and the fail
+bit of that macro is then set for the rest of the run. The engine does not
+stop on a failure. A window macro's word is compared after the slice's read
+chain and ``core_rd_data`` register, so the run also tests that path. A
+scoreboard word is compared at the macro output. Every macro holds zeros
+after a run.
+
+9.2 Order and run length
+------------------------
+
+A slice tests its macros one at a time in the order below, each directly
+after the one before. The order is also the macro number ``m`` of the fail
+bits (section 9.4).
+
+=====  ====================  ===============  =====  =======
+Order  Macro                 Instance         Words  Cycles
+=====  ====================  ===============  =====  =======
+0      window 0, page 0      ``u_mem_w0_p0``  256    2,560
+1      window 0, page 1      ``u_mem_w0_p1``  256    2,560
+2      window 0, page 2      ``u_mem_w0_p2``  256    2,560
+3      window 0, page 3      ``u_mem_w0_p3``  256    2,560
+4      window 1, page 0      ``u_mem_w1_p0``  256    2,560
+5      window 1, page 1      ``u_mem_w1_p1``  256    2,560
+6      window 1, page 2      ``u_mem_w1_p2``  256    2,560
+7      window 1, page 3      ``u_mem_w1_p3``  256    2,560
+8      scoreboard            ``u_mem_sb``     64     640
+Total                                                21,120
+=====  ====================  ===============  =====  =======
+
+Macro ``4*w + p`` thus holds page ``p`` of window ``w``. The instances lie in
+``g_slice[s].u_slice`` of the top.
+
+The run is timed below in ``clk`` cycles from the cycle in which the top takes
+the start.
+
+=================  ==========================================================
+Cycle              Event
+=================  ==========================================================
+0                  the top takes the start and clears its results
+1                  busy at the top
+2                  ``bist_start`` at the slice pins
+3                  start register of the slice, which holds its core ports
+                   from cycle 4
+4 to 6             idle check, ``bist_busy`` high at the slice pin
+7 to 21,126        March C- on macros 0 to 8
+21,127 to 21,129   compare of the last reads
+21,130             ``bist_done`` at the slice pins, ``bist_busy`` low
+21,131             ``core_cmd_ready`` high again
+21,132             done and fail bits set at the top
+21,133             busy low at the top
+=================  ==========================================================
+
+A full run thus takes 21,132 cycles from the start to the results, about
+18.8 us at 1.125 GHz, and holds the core ports of every slice for 21,127
+cycles (cycles 4 to 21,130), the figure measured in the netlist simulation
+of runs S8 and T8. A slice that refuses pulses ``bist_refused`` in cycle 7,
+and its refused bit is set at the top in cycle 9. When every slice refuses,
+busy falls in cycle 10.
+
+9.3 Start, idle rule and refusal
+--------------------------------
+
+A run is started from either interface as follows.
+
+- TAP. Select MBIST_START, shift a 1 into it and pass through Update-DR. The
+  TAP sends the start at the next rising edge of ``tck`` outside
+  Test-Logic-Reset, so ``tck`` must run for at least one more cycle, for
+  example in Run-Test/Idle. A Test-Logic-Reset before that edge drops the
+  start.
+- APB. Write 1 to ``CTRL[0]``. The start is sent in the next ``pclk`` cycle.
+
+At either interface, a start made while the previous one is still crossing is
+held and sent afterwards. Each start crosses into ``clk`` by a four-phase
+handshake (specification, section 4.2) and reaches the top about three ``clk``
+cycles after it is sent. A start that meets ``rst_n`` on its way is dropped.
+The top takes a start only while its busy is low. A start taken clears the
+done, refused and fail bits at the top and goes to all eight slices. A start
+that arrives while busy is high is ignored and clears nothing. Neither
+``presetn`` nor the flush of the channels is needed for a run from the TAP.
+
+In the third cycle of its idle check (cycle 6 in section 9.2) each slice
+accepts the start if it is idle, which holds when all of the following are
+true:
+
+- no command is queued, held in the command input register or being split
+  into page requests,
+- both windows are free, so no page is owed,
+- no request is at ``req_valid`` or waits for its translation answer, and no
+  answer is being taken or written to the scoreboard,
+- no page completion waits to be written to the scoreboard, and the clearing
+  of the scoreboard in the first 64 cycles after the slice leaves reset is
+  done.
+
+A command or release that transfers by the cycle after ``bist_start`` at the
+slice pin is taken into the check (section 4.4). MBIST is therefore refused
+while any window is filling or ready, also when its next command is
+requested ahead.
+
+A slice that is not idle refuses the start. It pulses ``bist_refused``,
+releases its core ports, and leaves its queue, windows, macros and own fail
+bits as they were. Its done bit stays low and its fail bits at the top read
+zero.
+
+A slice that accepts clears its own fail bits and runs. During the run
+``core_cmd_ready``, ``core_win_ready`` and ``core_rel_ready`` are low,
+``core_rd_data`` is undefined and a read counts as a read error. A release
+waits until the run ends and then counts as a release error, because both
+windows are free afterwards. ``rst_n`` during a run ends it and clears the
+results (section 6).
+
+9.4 Results
+-----------
+
+The results of the last start taken are held at the top until the next start
+taken or ``rst_n``. They are read through MBIST_STATUS (section 8.4) and,
+after a snapshot, through the APB registers of section 7. The table gives the
+bits of slice ``s`` and macro ``m`` (section 9.2).
+
+=======  ==================================  ==================  =============
+Result   Meaning                             APB                 MBIST_STATUS
+=======  ==================================  ==================  =============
+fail     a read of macro ``m`` of slice      fail bit            bit
+         ``s`` differed in the last run      ``9*s + m`` in      ``9*s + m``
+                                             ``FAIL0`` to
+                                             ``FAIL2``
+done     slice ``s`` has completed its run   ``BIST[s]``         bit ``72 + s``
+refused  slice ``s`` refused the start       ``BIST[8 + s]``     bit ``80 + s``
+busy     a start is being checked or a run   ``BIST[16]``        bit 88
+         is in progress
+=======  ==================================  ==================  =============
+
+A slice with a failing macro still completes its run, so its done bit is set
+together with its fail bits. Busy falls only after every slice has set its
+done or refused bit. A run passes when busy is low, all eight done bits are
+set and every refused and fail bit is clear. Through APB, ``BIST`` then reads
+0x0000_00FF and ``FAIL0`` to ``FAIL2`` read zero.
 
 10. Slice Partition Ports
 =========================
