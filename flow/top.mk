@@ -45,7 +45,7 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-droute top-eco top-final \
+.PHONY: top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
         top-gds top-views top-report top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
@@ -123,9 +123,14 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(PROJECT_ROOT)/flow/top/grout
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,groute,6_groute)
 
+top-groute-repair: $(TOP_BUILD)/6_repaired.odb
+
+$(TOP_BUILD)/6_repaired.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/groute_repair.tcl
+	$(call top_stage,groute_repair,6_repaired)
+
 top-droute: $(TOP_BUILD)/7_route.odb
 
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/droute.tcl
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_repaired.odb $(PROJECT_ROOT)/flow/top/droute.tcl
 	$(call top_stage,droute,7_route)
 
 # ----------------------------------------------------------------------------

@@ -4,11 +4,11 @@
 
 set top_build $::env(TOP_BUILD)
 
-read_db $top_build/6_groute.odb
+read_db $top_build/6_repaired.odb
 set platform_dir $::env(PLATFORM_DIR)
 
 if {![grt::have_routes]} {
-  error "6_groute.odb holds no global routes"
+  error "6_repaired.odb holds no global routes"
 }
 
 # Detailed routing of a congested global route runs for hours and ends in

@@ -51,9 +51,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on global-route parasitics is left to the ECO on the routed
-# database. At 77,000 nets its first pass of repair_design had not ended
-# after 25 minutes, as at the slice.
+# Repair on global-route parasitics is the next stage (groute_repair.tcl).
 check_placement -verbose
 global_connect
 
