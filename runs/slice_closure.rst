@@ -489,6 +489,40 @@ the route, then the timing script's).
   record was written. Why the ECO's global route overflows so much more
   than the first, for 3% more cells, is the next thing to trace.
 
+S14h's ECO repairs hold with ``scan_mode`` free, as the repair after the
+tree does. The first round's hold table starts at
+``u_mem_w1_p2.bypass[0]`` (-48.8 ps, 525 endpoints, TNS -7.7 ns) and adds
+about 500 cells, which is what the ECO's global route overflows with. Run
+S14i (7e62645, stopped in its first ECO round) repaired hold instead in the
+case values of two sign-off modes, ``func`` with ``scan_en`` free and then
+``capture``. Its ``func`` pass found 56 endpoints (worst -42.6 ps into the
+scoreboard macro's ``wd_in``) and added 3 buffers, but its ``capture`` pass
+found 474 (worst -316.9 ps, a chain's SI into ``u_rd.pair_word[92]``) and
+added 2,858 buffers, which broke setup (+10.9 to -128.4 ps). The capture
+figures are false. ``clock_held_gates`` gives each held gate a clock of its
+own on ``GCLK`` that starts there with no source latency, so a bypass flop
+behind such a gate launches about 300 ps before the channel registers that
+capture its scan data. The change was reverted (ec1f2bc).
+
+S14h's routed database was then timed with extracted parasitics as sign-off
+times it (each mode's SDC, propagated clocks, no clock of the flow's own):
+
+==========  ===============  =================  ===============  ==================
+Mode        Hold at FF (ps)  Hold endpoints     Setup at SS      Setup endpoints
+==========  ===============  =================  ===============  ==================
+func        -42.6            39                 -312.8           122
+shift       -42.4            40                 met              0
+capture     -42.4            40                 -112.1           29
+bist        -42.6            38                 -176.8           33
+==========  ===============  =================  ===============  ==================
+
+The hold misses are at the scoreboard macro's ``wd_in`` and at its bypass
+flops. In that view the bypass flops of the window macros are not clocked
+in ``shift`` and ``capture``, since OpenSTA passes no edge through a gate
+whose enable is held at 1, and in ``func`` and ``bist`` their gates are
+off, so sign-off does not time them at all. The ECO keeps repairing them
+with ``scan_mode`` free, since a capture cycle through those flops is real.
+
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted
 parasitics: 242.4 ps at SS (226.8 to 268.4), 194.9 ps at TT and 167.8 ps at
