@@ -84,6 +84,17 @@ report_stage eco${round}_before
 # Repair
 # ----------------------------------------------------------------------------
 
+# The global route is kept and only the nets that the repair and the
+# legalization change are routed again. A full global route after S14h's
+# first round overflowed by 1,469 against 83, and its detailed route
+# stayed at 62 shorts from pass 40 to 43.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+if {![grt::have_routes]} {
+  error "$input.odb holds no global routes"
+}
+global_route -start_incremental -allow_congestion
+
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
 repair_design
@@ -116,30 +127,19 @@ check_placement -verbose
 # Guides for the changed nets
 # ----------------------------------------------------------------------------
 
-# Every net loses its wires and gets new guides from a full global route
-# with the settings of groute.tcl, and eco_route.tcl then routes the slice
-# again in full, as after groute.tcl. An incremental global route of the
-# changed nets (3,345 in the first round of run S14g) had not ended after
-# 30 minutes on one thread. A global route of the changed nets alone, with
-# the other nets still wired, took 3.4 minutes but did not count the other
-# nets' use, and the full detailed route on those guides stayed near 200
-# shorts beside the strip after ten passes.
+# eco_route.tcl destroys every wire and routes the slice again in full on
+# these guides, since an incremental detailed route stopped with DRT-0206
+# and DRT-1231 on nets that the ECO had not touched.
 set after [net_state $block]
-set changed {}
+set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed [$block findNet $name]
+    incr changed
   }
 }
-puts "eco: [llength $changed] nets changed"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -allow_congestion -congestion_iterations 20 -verbose
+puts "eco: $changed nets changed"
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $build/reports/eco${round}.congestion.rpt
 
 global_connect
 write_db $build/eco/round${round}_placed.odb
