@@ -237,18 +237,7 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 unset_case_analysis [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -max_passes 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-
-# The routed clocks of the bypass flops and of the scoreboard macro arrive
-# later than this estimate says. In S14h u_mem_w1_p2.bypass[0] read +34.2 ps
-# of hold here and -21.6 ps at FF on the routed database, and the ECO's hold
-# repair then added about 500 buffers beside the strip, which its route
-# could not clear. Those clock pins get 50 ps more hold uncertainty for
-# this repair alone, so that their buffers are placed and routed with the
-# rest of the slice.
-set late_clock_pins [get_pins {u_mem_*.bypass*/CLK u_mem_sb.u_macro/clk}]
-set_clock_uncertainty -hold 50 $late_clock_pins
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-unset_clock_uncertainty -hold $late_clock_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose
