@@ -485,9 +485,10 @@ the route, then the timing script's).
   ``u_rd.pair_word[114]``) and -15.3 ps (into the scoreboard macro). Its
   global route overflowed by 1,469, against 83 before the ECO, and its
   detailed route read 8,950, 1,373, 1,129, 286, 211, 186 and 162
-  violations in its first seven passes; it was still running when this
-  record was written. Why the ECO's global route overflows so much more
-  than the first, for 3% more cells, is the next thing to trace.
+  violations in its first seven passes. Run again from the same database
+  and scripts, it repeated those counts and stayed at 62 from pass 40 to
+  pass 43, when it was stopped (all shorts, most on M4 at the macros'
+  edges, between a signal, the macro and its VDD or VSS pin).
 
 S14h's ECO repairs hold with ``scan_mode`` free, as the repair after the
 tree does. The first round's hold table starts at
@@ -517,11 +518,24 @@ bist        -42.6            38                 -176.8           33
 ==========  ===============  =================  ===============  ==================
 
 The hold misses are at the scoreboard macro's ``wd_in`` and at its bypass
-flops. In that view the bypass flops of the window macros are not clocked
-in ``shift`` and ``capture``, since OpenSTA passes no edge through a gate
-whose enable is held at 1, and in ``func`` and ``bist`` their gates are
-off, so sign-off does not time them at all. The ECO keeps repairing them
-with ``scan_mode`` free, since a capture cycle through those flops is real.
+flops. This plain OpenSTA session leaves the window macros' bypass flops
+unclocked in ``shift`` and ``capture``, since OpenSTA passes no edge
+through a gate whose enable is held at 1, but sign-off times them. With
+``scan_mode`` free their clock arrives through the gate as in those modes:
+``u_mem_w1_p2.bypass[0]`` is clocked at 324.0 ps at FF (the macros' leaf,
+the ``ICGx1`` gate and a three-level bypass tree), against 174.8 ps at the
+register that launches its D, so the 525 hold misses of the ECO are real
+and the ECO keeps repairing them with ``scan_mode`` free.
+
+S14j (19e8ce9) gave those clock pins and the scoreboard macro's 50 ps more
+hold uncertainty in the repair after the tree, so that their delay cells
+would be placed before the global route. The global route overflowed by
+99 and the detailed route was clean in seven passes, but before the ECO
+setup read -643.7 ps (TNS -32.3 ns) and hold -134.0 ps, since the delay
+cells on a bypass flop's D also lengthen its long paths (from
+``u_bist.bist_sel`` in the session with ``scan_mode`` free). It was stopped
+and reverted. S14k (f3235cb) keeps S14h's global route in the ECO and
+routes again only the nets that the repair changes.
 
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted
