@@ -76,7 +76,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_total / $chain_count}]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set position 0
-  foreach entry [lrange $walk $start [expr {$end - 1}]] {
+
+  # A chain's first flop takes scan_in, so it is a port register and must be
+  # clocked near the mean. The read chain's channel registers and the bypass
+  # flops are clocked late (S14k: scan_in[3] into u_rd.pair_word[114], hold
+  # -33.7 ps and port skew 76.9 ps at SS), so the first other flop of the
+  # chain's part of the walk is taken to its head.
+  set segment [lrange $walk $start [expr {$end - 1}]]
+  set head 0
+  while {$head < [llength $segment] &&
+         [regexp {^u_rd\.(pair|column)_word|^u_mem_\w+\.bypass} [[lindex $segment $head 2] getName]]} {
+    incr head
+  }
+  if {$head == [llength $segment]} {
+    error "scan chain $chain holds only late-clocked flops"
+  }
+  if {$head > 0} {
+    set segment [linsert [lreplace $segment $head $head] 0 [lindex $segment $head]]
+  }
+
+  foreach entry $segment {
     set flop [lindex $entry 2]
     [$flop findITerm SI] connect $previous
     set previous [output_net [$flop findITerm QN] "scan_chain${chain}_$position"]
