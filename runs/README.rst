@@ -385,6 +385,40 @@ estimate. DRC was not run at this stage.
      - 83
      - not run
      - die 28,036
+   * - S14i
+     - slice
+     - S14h's detailed route, ECO with hold repaired in the case values
+       of func and capture (7e62645, reverted); stopped in its first round
+     - -312.8 (before ECO); +10.9 after setup repair, -128.4 after hold
+       repair
+     - -7.1
+     - -45.6 (scan_mode free)
+     - not run
+     - not run
+     - die 28,036
+   * - S14j
+     - slice
+     - S14h with 50 ps more hold uncertainty at the bypass flops and the
+       scoreboard macro in the tree's repair (19e8ce9, reverted); global
+       route, detailed route with no violation, stopped in its first ECO
+     - -290.2 (flow summary); -643.7 (routed, before ECO)
+     - -19.8; -32.3
+     - -141.2; -134.0
+     - 99
+     - not run
+     - die 28,036
+   * - S14k
+     - slice
+     - S14h's detailed route, three ECO rounds with an incremental global
+       route (f3235cb), each round's detailed route from no wires (0
+       violations after 17, 9 and 8 passes); sign-off run, SIGNOFF FAIL
+       (record), open slack, clocks, electrical, goals
+     - -228.2 (sign-off, func SS, 23 endpoints)
+     - -1.09
+     - -33.7 (sign-off, func SS, 1 endpoint)
+     - not read
+     - 0 (router); sign-off drc PASS
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port
@@ -406,6 +440,18 @@ estimate. DRC was not run at this stage.
      - -80.2 (global route)
      - 112
      - not run
+     - as T6
+   * - T20
+     - top
+     - T19's global route, setup and hold repair on the global-route
+       parasitics with an incremental route (f53bf54); detailed route
+       stopped in pass 2 (132,840 and 78,548 violations after passes 0
+       and 1)
+     - -239.1 (after repair)
+     - -21.4
+     - -16.5
+     - 112 (T19)
+     - 78,548 (router, pass 1)
      - as T6
    * - S9a
      - slice

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_droute.rst  Detailed route of the top (T6)
+.. top_droute.rst  Detailed route of the top (T6, T8, T20)
 .. ============================================================================
 
 ================================
@@ -195,3 +195,62 @@ Flat timing (``make flat-timing``, slice SPEF of S8, top SPEF of T8):
    bist     FF        -1349.2      -183.49     -320.5      -202.71    -1349.2     -215.9  FAIL    243
 
 ``runs/top_route.png`` shows T8 after the two passes.
+
+6. Run T20
+==========
+
+T20 takes T19's global route (Run Record: Top Floorplan Change, section
+11) through the new repair stage (``flow/top/groute_repair.tcl``, f53bf54)
+and into the detailed route. The stage opens an incremental global route,
+repairs setup and then hold on the global-route parasitics at SS and FF,
+legalizes, and routes again only the changed nets. It took 14 minutes on
+7 threads.
+
+.. code-block:: text
+
+   before repair: worst slack max -443.10, worst slack min -91.98, tns max -88182.51
+   [INFO RSZ-0045] Inserted 558 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 2185 instances: 835 up, 2 up match, 0 down, 1348 VT
+   [INFO RSZ-0032] Inserted 337 hold buffers.
+   [INFO GRT-0009] rerouting 6322 nets.
+   after repair:  worst slack max -239.14, worst slack min -16.47, tns max -21448.04
+
+The mode report (``flow/top/report_modes.tcl``, func at SS) counts 1,057
+failing endpoints after the stage, against 1,684 before it. The classes
+with the worst slack:
+
+==========================================  ==========  ==========  ==========
+Endpoint class                              T19 (ps)    T20 (ps)    T20 count
+==========================================  ==========  ==========  ==========
+``slice_req_enable``                        -443.1      -239.1      4
+``g_cross.beat_data_n_q``                   -244.0      -166.1      24
+``u_xbar.g_steer.hit_any``                  -71.0       -143.1      53
+``g_cross.req_ack_valid``                   -202.7      -127.7      1
+``g_xlate.s1_sum_q``                        -267.2      -90.0       66
+``u_apb.sb_data_in``                        -323.2      -83.1       3
+``core_rd_data`` (outputs)                  -86.6       -83.0       190
+``u_apb.ns_offset``                         -295.8      -6.3        12
+==========================================  ==========  ==========  ==========
+
+The crossbar's ``hit_any`` registers got worse, which the repair's own
+moves in the fence have not been traced to. ``slice_req_enable`` is still
+one register in the west band driving eight copies beside the slices.
+
+The detailed route (7 threads) read 132,840 violations after pass 0 (40.3
+minutes) and 78,548 after pass 1 (39.1 minutes), against T8's 101,610 and
+62,980, and was stopped in pass 2 for time, so no database was written and
+the router wrote no report with locations. Pass 1 by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   2344      0   1751      0    182      0    117      0
+   EOL                  0   3153      0   2411      0   1717      0    443      0    107      0     15
+   Metal Spacing      348   2006      0   4333      0   1318      0    421      0    147      0     15
+   Short                0  11516    658   4999     98   4781     69    631     14    578      8     31
+   eolKeepOut           0  12939      0   7970      0   9957      0   2122      0    653      0     48
+
+The global route's overflow was 112, so the router's trouble is local, on
+M2 to M4, as in T8, where it lay in the middle channel's height. Whether
+T20's violations lie there too was not measured; the next detailed route
+should be limited to pass 0 with a report, to place them first.
