@@ -127,17 +127,13 @@ check_placement -verbose
 # Guides for the changed nets
 # ----------------------------------------------------------------------------
 
-# A changed net loses its wires, and eco_route.tcl routes only those nets.
-# When every wire was routed again, the unchanged nets' parasitics moved
-# too: S14k's third round read +10.0 ps here and -228.2 ps once routed.
+# eco_route.tcl destroys every wire and routes the slice again in full on
+# these guides, since an incremental detailed route stopped with DRT-0206
+# and DRT-1231 on nets that the ECO had not touched.
 set after [net_state $block]
 set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
 }
