@@ -537,6 +537,61 @@ cells on a bypass flop's D also lengthen its long paths (from
 and reverted. S14k (f3235cb) keeps S14h's global route in the ECO and
 routes again only the nets that the repair changes.
 
+S14k's three rounds, each repaired on the extracted parasitics of the
+round before (``scan_mode`` free, so the flow's own summaries include
+paths that no mode times):
+
+=========  ===============  ===============  ==========  ==================
+Round      After repair     Routed           Changed     Router passes to 0
+=========  ===============  ===============  ==========  ==================
+1          +2.2 ps          -449.6 ps        1,343 nets  17 (581 s)
+2          +11.4 ps         -215.3 ps        178 nets    9 (689 s)
+3          +10.0 ps         -228.2 ps        279 nets    8 (669 s)
+=========  ===============  ===============  ==========  ==================
+
+The incremental global route rerouted 1,146, 80 and 147 nets with no
+overflow among them. Each round's detailed route still starts from no
+wires, so the unchanged nets are routed anew and their parasitics move:
+after the last repair the column hop driven by ``column_repeater_2_136``
+(115.8 um, four loads) reached its far load with 0.99 ns of slew. The
+sign-off run on S14k's final database (``signoff run`` with 8 cores, 12
+minutes) read SIGNOFF FAIL, 24 checks passed:
+
+=============  =========================================================
+Check          S14k
+=============  =========================================================
+slack          setup -228.2 ps func SS (23 endpoints, TNS -1.09 ns), from
+               ``u_bist.bist_sel`` over that column hop into
+               ``u_mem_w1_p2``'s ``wd_in[97]``; -47.5 ps func TT; -83.4 ps
+               bist SS (2); -1.1 ps capture SS (1). Hold -33.7 ps func SS,
+               -15.0 ps FF, one endpoint (``scan_in[3]`` into
+               ``u_rd.pair_word[114]``)
+clocks         port skew 76.9 ps func SS (``u_rd.pair_word[114]`` alone),
+               54.1 ps capture SS (135 of 418 port registers); clock-pin
+               slew 80.4 ps at TT on three pins
+electrical     307 slew pins at SS, 147 at TT, 99 at FF (worst 1.05 ns),
+               on the column hops and the read chain's window words
+               (``OAI22x1`` cells driving 31 um)
+goals          die area 28,036 um2 against 26,300
+record         runs/signoff.csv holds the figures of the freeze's slice
+               (setup -117.1 ps, bench figures before request ahead)
+=============  =========================================================
+
+Placement, grid, LVS, DRC, routing, IR, power, equivalence, crossings,
+constraints, exceptions, gate-level simulation, bench, coverage and
+mutants pass. Against S8 (the last repaired slice, on the freeze's RTL):
+setup -228.2 against -117.1 ps, but hold now misses at one endpoint only,
+and DRC and LVS pass on the request-ahead slice for the first time.
+
+S14l (0070e8d, reverted) kept the unchanged nets' wires in the ECO and
+routed only the changed ones. Its first round's detailed route read 8,092,
+474, 316, 87 and then 78 to 94 violations up to pass 24, when it was
+stopped.
+
+S14m (the scan stitch of b6a7534, S14k's ECO) moves each chain's
+first flop off the late-clocked read registers and bypass flops, the cause
+of S14k's only hold miss and of its port skew in func.
+
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted
 parasitics: 242.4 ps at SS (226.8 to 268.4), 194.9 ps at TT and 167.8 ps at
