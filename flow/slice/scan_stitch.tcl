@@ -78,14 +78,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set position 0
 
   # A chain's first flop takes scan_in, so it is a port register and must be
-  # clocked near the mean. The read chain's channel registers and the bypass
-  # flops are clocked late (S14k: scan_in[3] into u_rd.pair_word[114], hold
-  # -33.7 ps and port skew 76.9 ps at SS), so the first other flop of the
-  # chain's part of the walk is taken to its head.
+  # clocked near the mean. The read unit's registers in the channels and the
+  # bypass flops are clocked late (S14k: scan_in[3] into
+  # u_rd.pair_word[114], hold -33.7 ps and port skew 76.9 ps at SS; S14m:
+  # into u_rd.select_w1[2], hold -199.1 ps before its ECO), so the first
+  # flop of the chain's part of the walk that lies outside u_rd and the
+  # memory wrappers is taken to its head.
   set segment [lrange $walk $start [expr {$end - 1}]]
   set head 0
   while {$head < [llength $segment] &&
-         [regexp {^u_rd\.(pair|column)_word|^u_mem_\w+\.bypass} [[lindex $segment $head 2] getName]]} {
+         [regexp {^u_rd\.|^u_mem_} [[lindex $segment $head 2] getName]]} {
     incr head
   }
   if {$head == [llength $segment]} {
