@@ -555,7 +555,10 @@ wires, so the unchanged nets are routed anew and their parasitics move:
 after the last repair the column hop driven by ``column_repeater_2_136``
 (115.8 um, four loads) reached its far load with 0.99 ns of slew. The
 sign-off run on S14k's final database (``signoff run`` with 8 cores, 12
-minutes) read SIGNOFF FAIL, 24 checks passed:
+minutes) read SIGNOFF FAIL, 24 checks passed, and failed only the record
+check, since ``runs/signoff.csv`` still held the freeze's figures. Run again
+with ``--record`` (4 cores, 26 minutes), it read SIGNOFF OPEN with the same
+24 checks passed and the same figures, now recorded:
 
 =============  =========================================================
 Check          S14k
@@ -573,8 +576,6 @@ electrical     307 slew pins at SS, 147 at TT, 99 at FF (worst 1.05 ns),
                on the column hops and the read chain's window words
                (``OAI22x1`` cells driving 31 um)
 goals          die area 28,036 um2 against 26,300
-record         runs/signoff.csv holds the figures of the freeze's slice
-               (setup -117.1 ps, bench figures before request ahead)
 =============  =========================================================
 
 Placement, grid, LVS, DRC, routing, IR, power, equivalence, crossings,

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed slice: logic column on the west, two rows of four window macros, bus strip between them](runs/slice_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). With its read registers placed in the channels, the request-ahead slice routes with no router violation (run S14g, `runs/slice_closure.rst` section 10). The top on this RTL went through its tree and global route twice: -51.7 ps at placement, and after global route -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), where one `req_enable` register drives all eight per-slice copies and is clocked 176 ps after them. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS), the slice of run S12 (ECO stopped, setup -175.2 ps) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -24,7 +24,8 @@ SRAM views and is an estimate.
 | | top on the RTL before request ahead: placement -174.3 ps at SS (TNS -13.3 ns); after global route -472.2 ps (TNS -28.1 ns), hold -27.2 ps with 2,216 hold cells | T13b, T16 | missed |
 | | top on the request-ahead RTL, placement only: -62.1 ps at SS (TNS -1.17 ns) with the M6 and M7 estimate, -429.0 ps (TNS -35.7 ns) with the platform's; every crossing has slack (worst +25.5 ps) | T17 | missed |
 | | top with own reset groups per channel stage: placement -51.7 ps (TNS -0.36 ns); global route -417.1 ps (TNS -167.8 ns) with slice views that leave out the slice's tree (T18), -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), on `req_enable`'s copies and the APB unit's settings | T18, T19 | missed |
-| | slice on the request-ahead RTL, read registers in their channels: global route overflow 97, detailed route with no violation, setup before its ECO -519.4 ps (TNS -23.5 ns) | S14g | open |
+| | top after setup and hold repair on its global route with an incremental route: -239.1 ps at SS (TNS -21.4 ns), hold -16.5 ps (global-route estimate) | T20 | missed |
+| | slice on the request-ahead RTL, routed, three ECO rounds, sign-off run: func -228.2 ps at SS (23 endpoints, TNS -1.09 ns), -47.5 ps at TT; bist -83.4 ps, capture -1.1 ps at SS; hold -33.7 ps at SS and -15.0 ps at FF, one endpoint (`scan_in[3]` into a channel register) | S14k | missed |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
@@ -39,7 +40,7 @@ SRAM views and is an estimate.
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 17; top 28 and 20 (clean-clone CI of b3954fd) | `signoff --only mutants` (CI) | met |
-| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | see `runs/signoff_slice.rst`: slack (setup -117.1 ps) and electrical (76 slew pins at SS, worst 510 ps) stay open in `signoff/pending`; port skew 41.5 ps, static drop 0.490% VDD and 0.41% VSS | S8 | missed |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | request-ahead slice (`runs/slice_closure.rst` section 10, `--record`): SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, IR, power, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: slack (setup -228.2 ps, hold -33.7 ps), clocks (port skew 76.9 ps in func at one register, 54.1 ps in capture; clock-pin slew 80.4 ps at TT on three pins), electrical (307 slew pins at SS, worst 1.05 ns), goals (die area). S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S14k, S8 | missed |
 | full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
 
 ## Documents
@@ -102,26 +103,23 @@ below.
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The slice on the request-ahead RTL through its ECO and sign-off, then
-   its final views for the top. With the read registers placed in their
-   channels it routes with no router violation (S14g). Its ECO did not
-   converge: the flow hung the 256 read registers of channels 1 and 2 on
-   the bypass clock gates' nets without a buffer, so they were clocked up
-   to about 360 ps after the registers that feed them (hold -84.7 ps in
-   `func` at FF before repair), and the 1,634 hold buffers of the first
-   round crowded the strip's edges. With a clock buffer for each group
-   (S14h) the global route reads -345.0 ps, hold -76.6 ps and overflow 83,
-   the detailed route has no violation, and the ECO's first repair adds 610
-   cells, but the ECO's own global route overflows by 1,469 and its
-   detailed route had not converged (162 violations after seven passes);
-   that overflow is the next thing to trace (`runs/slice_closure.rst`,
-   section 10).
-2. The top on the request-ahead RTL through detailed route and ECO. At
-   global route it misses on `req_enable`'s eight copies, driven by one
-   register that the tree clocks 176 ps after them, on the APB unit's
-   settings into the namespace offsets, and on long nets that no repair
-   after global route buffers (T18, T19 in `runs/top_floorplan.rst`,
-   sections 10 and 11).
+1. The slice on the request-ahead RTL to SIGNOFF PASS (S14k,
+   `runs/slice_closure.rst` section 10). Its ECO now keeps the global route
+   and reroutes only the changed nets in it, and each round's detailed route
+   converges, but the route of every wire moves the unchanged nets'
+   parasitics, so the last round's repair (+10.0 ps) reads -228.2 ps at
+   sign-off on one 115.8 um column hop, and 307 pins miss slew. A route of
+   the changed nets alone (S14l) did not converge. Each chain's first flop
+   is now kept off the read unit's channel registers, the cause of the one
+   hold miss and of the port skew in `func`. The bypass flops' late clock
+   (about 150 ps after the logic column's) sets the port skew in `capture`
+   and needs about 500 hold cells beside the strip.
+2. The top on the request-ahead RTL through detailed route and ECO. After
+   the repair on its global route (T20) it misses on `req_enable`'s eight
+   copies (one register in the west band), the crossings' beat registers and
+   the crossbar's hit registers; its detailed route stays near 78,000
+   violations after two passes, mostly on M2 to M4, whose location was not
+   yet measured (`runs/top_droute.rst`, section 6).
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
