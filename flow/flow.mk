@@ -134,8 +134,8 @@ $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.m
 	$(call slice_stage,eco,ECO_INPUT=eco/round1 ECO_ROUND=2,eco2)
 	$(call slice_stage,eco_route,ECO_ROUND=2 ECO_OUTPUT=eco/round2,eco2_route)
 	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round2.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round2.spef,extract3)
-	$(call slice_stage,eco,ECO_INPUT=eco/round2 ECO_ROUND=3 ECO_KEEP_WIRES=1,eco3)
-	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco ECO_KEEP_WIRES=1,eco3_route)
+	$(call slice_stage,eco,ECO_INPUT=eco/round2 ECO_ROUND=3,eco3)
+	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco,eco3_route)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
 	$(call slice_stage,finish,FINISH_INPUT=10_eco)

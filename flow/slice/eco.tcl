@@ -132,20 +132,11 @@ check_placement -verbose
 
 # eco_route.tcl destroys every wire and routes the slice again in full on
 # these guides, since an incremental detailed route stopped with DRT-0206
-# and DRT-1231 on nets that the ECO had not touched, and one of S14l's
-# 1,343 changed nets did not converge. The last round, with few changes,
-# keeps the other nets' wires (ECO_KEEP_WIRES), so that the parasitics its
-# repair saw stay as they were: S14k's last round read +10.0 ps after
-# repair and -228.2 ps at sign-off once every wire was routed again.
-set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
+# and DRT-1231 on nets that the ECO had not touched.
 set after [net_state $block]
 set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {$keep_wires && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
 }

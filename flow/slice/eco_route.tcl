@@ -20,56 +20,25 @@ set block [ord::get_db_block]
 # Route
 # ----------------------------------------------------------------------------
 
-# Without ECO_KEEP_WIRES every wire is destroyed and the slice is routed in
-# full on the updated guides, since an incremental route stopped with
-# DRT-0206 and DRT-1231 (a pin without an access point, on a net that the
-# ECO had not touched) in earlier ECOs. With it only the nets that eco.tcl
-# unwired are routed; a net that the router stops on loses its wires too
-# and the route runs again, at most three times, before a full route.
-proc unwire_named_nets {block message} {
-  set count 0
-  foreach name [regexp -all -inline {[^\s(),:]+/[^\s(),:.]+} $message] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+# An incremental route of the changed nets stopped twice: with DRT-0206 on
+# the first ECO, and with DRT-1231 (u_mem_w0_p1.bypass[40]/D without an
+# access point, a net the ECO had not touched) on this one. A second
+# detailed_route in the same session then stalled at 170 violations. Every
+# signal and clock wire is therefore destroyed, and the slice is routed in
+# full on the updated guides, which took 559 s for the routed slice.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  return $count
-}
-
-proc unwire_all {block} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
-if {!$keep_wires} {
-  unwire_all $block
 }
 
 set_routing_layers -signal M2-M5 -clock M4-M5
 set drc_report $build/reports/eco${round}.drc.rpt
-set route_options [list -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1]
-
-set attempt 0
-while {[catch {detailed_route {*}$route_options} message]} {
-  incr attempt
-  puts "eco: detailed route stopped: $message"
-  set unwired [unwire_named_nets $block $message]
-  puts "eco: $unwired nets named in the message lose their wires"
-  if {!$keep_wires || $attempt >= 3 || $unwired == 0} {
-    unwire_all $block
-    puts "eco: every wire destroyed, full route"
-    detailed_route {*}$route_options
-    break
-  }
-}
+detailed_route \
+  -output_drc $drc_report \
+  -droute_end_iter 64 \
+  -drc_report_iter_step 8 \
+  -verbose 1
 
 set violations 0
 if {[file exists $drc_report]} {
