@@ -97,10 +97,7 @@ global_route -start_incremental -allow_congestion
 
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
-# Slew and capacitance are repaired to 80% of their limits, because the
-# route that follows moves every wire: S14k's last round cleared them on
-# the round before's wires, and sign-off then found 307 slew pins at SS.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
