@@ -419,6 +419,29 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router); sign-off drc PASS
      - die 28,036
+   * - S14m
+     - slice
+     - chain heads off the channel registers (b6a7534), from global
+       placement with S14k's ECO; global route, detailed route with no
+       violation, first ECO round's route stopped (5,607 violations after
+       three passes)
+     - -503.2 (flow summary); -314.3 (routed, before ECO)
+     - -13.9; -13.0
+     - -223.6; -199.1
+     - 122
+     - not run
+     - die 28,036
+   * - S14n
+     - slice
+     - S14k's second round, third round keeping the unchanged nets' wires
+       with a 20% slew margin (ffe4b0e, cf176a0, both reverted); sign-off
+       slack, clocks, electrical
+     - -331.9 (sign-off, func SS, 26 endpoints)
+     - -2.11
+     - met (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port
@@ -446,7 +469,7 @@ estimate. DRC was not run at this stage.
      - T19's global route, setup and hold repair on the global-route
        parasitics with an incremental route (f53bf54); detailed route
        stopped in pass 2 (132,840 and 78,548 violations after passes 0
-       and 1)
+       and 1); pass 0 again with the router's report (west band)
      - -239.1 (after repair)
      - -21.4
      - -16.5

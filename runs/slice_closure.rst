@@ -589,9 +589,31 @@ routed only the changed ones. Its first round's detailed route read 8,092,
 474, 316, 87 and then 78 to 94 violations up to pass 24, when it was
 stopped.
 
-S14m (the scan stitch of b6a7534, S14k's ECO) moves each chain's
-first flop off the late-clocked read registers and bypass flops, the cause
-of S14k's only hold miss and of its port skew in func.
+S14m (b6a7534) took each chain's first flop off the channel registers and
+the bypass flops, the cause of S14k's only hold miss and of its port skew
+in func, and ran from global placement with S14k's ECO. Chain 3 then began
+at ``u_rd.select_w1[2]``, another register clocked in the channels, and
+hold from ``scan_in[3]`` read -199.1 ps before the ECO; the scoreboard
+macro's ``wd_in`` read -161.3 ps against S14h's -42.6 ps. The first round
+added 1,673 cells and its detailed route read 10,086, 5,383 and 5,607
+violations in its first three passes, and the run was stopped. The stitch
+now takes each chain's head from outside ``u_rd`` and the memory
+wrappers (e57bedf); that version has not yet been run past placement.
+
+S14n took S14k's second round through a third that kept the unchanged
+nets' wires (ffe4b0e) and repaired slew and capacitance to 80% of their
+limits (cf176a0). The route converged after 15 passes and sign-off's hold
+passed, but setup read -331.9 ps at func SS (26 endpoints), -220.8 ps in
+bist, ``core_rd_data[6]`` -206.0 ps, and 320 pins missed slew at SS, on the
+same column hops as before. Both changes were reverted. The changed nets
+are still estimated at placement during the repair; a global-route
+estimate of the same round (S14o) stopped at once with RSZ-0074 on
+``net496``, as the comment in ``eco.tcl`` had recorded for earlier runs.
+
+The slew misses stand on nets that the ECO sees as well: the flow's own
+extraction of S14k's final database gives the same 307 pins, for example
+``_12891_/A2`` at 1,050.6 ps with 57.4 fF of wire on a 56.7 um net. Why the
+last round's ``repair_design`` leaves them was not traced.
 
 Port-register latency of S14g's routed tree, measured by
 ``flow/top/slice_ports.tcl`` on its detailed route with extracted

@@ -251,6 +251,27 @@ the router wrote no report with locations. Pass 1 by layer:
    eolKeepOut           0  12939      0   7970      0   9957      0   2122      0    653      0     48
 
 The global route's overflow was 112, so the router's trouble is local, on
-M2 to M4, as in T8, where it lay in the middle channel's height. Whether
-T20's violations lie there too was not measured; the next detailed route
-should be limited to pass 0 with a report, to place them first.
+M2 to M4. A second detailed route of the same database, limited to pass 0
+(``TOP_DROUTE_END_ITER=0``, 8 threads, 41 minutes, again 132,840), wrote
+the router's report, which keeps at most 10,000 violations of each kind
+(57,527 in all). By 100 um of x and 50 um of y (the row named by its lower
+edge), they lie in the west band over its whole height and in the middle
+channel east of it:
+
+.. code-block:: text
+
+   y \ x     0    100    200    300    400    500    600    700
+   350     395    270    148     67     48     17      6      1
+   300    1365     19     52      0     14      1      0      0
+   250    6991     20     39      0      3      1      0      0
+   200    7793     11     89     19      0      0      0      0
+   150   21579   6774   2616   1771     31      1      2      0
+   100    4902     42     50      0      5      4      0      0
+    50    1243     27    110      0      8      2      0      2
+     0     506    202    139     80     36     16     10      0
+
+T8's violations lay mostly in the middle channel's height (section 5);
+T20's lie first in the west band, where the crossbar, translators and
+scheduler are placed and the repair stage added its buffers, and then in
+the middle channel. The band's placement density at the pins is the next
+thing to measure; it was not changed here.
