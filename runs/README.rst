@@ -655,6 +655,7 @@ placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_tree.png`` the top of T11b after its tree, ``top_band.png`` the top of
 T14 after its tree, ``top_stage.png`` the top of T17 after placement,
 ``slice_goal_outline.png`` the placed slice of S9a at the goal outline,
-``slice_s12_route.png`` the routed slice of S12, and ``slice_s14g_route.png``
-the detailed route of S14g before its ECO (written by ``flow/slice/picture.py``
-from the route's DEF).
+``slice_s12_route.png`` the routed slice of S12, ``slice_s14g_route.png``
+the detailed route of S14g before its ECO, and ``slice_s14k_route.png`` the
+final database of S14k after its three ECO rounds (both written by
+``flow/slice/picture.py`` from the route's DEF).
