@@ -77,9 +77,9 @@ puts $description "# chain position instance cell (every SDFH stage inverts, the
 # hold -33.7 ps and port skew 76.9 ps at SS; S14m: into u_rd.select_w1[2],
 # hold -199.1 ps before its ECO). Each chain's head is therefore the first
 # flop of its part of the walk that lies outside u_rd and the memory
-# wrappers. A part that lies wholly in the macro field takes the nearest
-# such flop from the end of the part before it, which moves one flop
-# between two chains.
+# wrappers. A part that lies wholly in the macro field takes the last such
+# flop of the nearest part before it that has one to spare, which moves
+# one flop between two chains.
 proc early_clocked {entry} {
   return [expr {![regexp {^u_rd\.|^u_mem_} [[lindex $entry 2] getName]]}]
 }
@@ -100,19 +100,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$head < [llength $segment]} {
     set segment [linsert [lreplace $segment $head $head] 0 [lindex $segment $head]]
-  } elseif {$chain > 0} {
-    set before [lindex $segments [expr {$chain - 1}]]
-    set donor [expr {[llength $before] - 1}]
-    while {$donor > 0 && ![early_clocked [lindex $before $donor]]} {
-      incr donor -1
+  } else {
+    set found 0
+    for {set other [expr {$chain - 1}]} {$other >= 0 && !$found} {incr other -1} {
+      set before [lindex $segments $other]
+      for {set donor [expr {[llength $before] - 1}]} {$donor > 0} {incr donor -1} {
+        if {[early_clocked [lindex $before $donor]]} {
+          set segment [linsert $segment 0 [lindex $before $donor]]
+          lset segments $other [lreplace $before $donor $donor]
+          set found 1
+          break
+        }
+      }
     }
-    if {$donor == 0} {
+    if {!$found} {
       error "no flop outside u_rd and the memory wrappers for scan chain $chain"
     }
-    set segment [linsert $segment 0 [lindex $before $donor]]
-    lset segments [expr {$chain - 1}] [lreplace $before $donor $donor]
-  } else {
-    error "no flop outside u_rd and the memory wrappers for scan chain $chain"
   }
   lset segments $chain $segment
 }
