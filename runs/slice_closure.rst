@@ -599,8 +599,9 @@ added 1,673 cells and its detailed route read 10,086, 5,383 and 5,607
 violations in its first three passes, and the run was stopped. The stitch
 now takes each chain's head from outside ``u_rd`` and the memory
 wrappers (e57bedf). In S14p that stopped placement, since chain 2's part
-of the walk lies wholly in the macro field; such a chain now takes the
-last suitable flop of the chain before it (09af780).
+of the walk lies wholly in the macro field, and so does chain 3's; such a
+chain now takes the last suitable flop of the nearest earlier chain that
+has one to spare (09af780, d63c58d).
 
 S14n took S14k's second round through a third that kept the unchanged
 nets' wires (ffe4b0e) and repaired slew and capacitance to 80% of their
