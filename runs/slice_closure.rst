@@ -613,6 +613,15 @@ are still estimated at placement during the repair; a global-route
 estimate of the same round (S14o) stopped at once with RSZ-0074 on
 ``net496``, as the comment in ``eco.tcl`` had recorded for earlier runs.
 
+The scoreboard macro's hold moves most from run to run: -42.6 ps in S14h's
+routed database, -161.3 ps in S14m's, and -292.0 ps at S14p's global route.
+Its clock gate hangs on a level of the macro tree that drives seven loads
+across the slice; at S14p's global route ``clkbuf_1_1_0_clk`` drives
+77.7 fF with 145.3 ps of delay and the gate's ``GCLK`` comes 253.3 ps
+later, 520.5 ps from the clock port, against 200.9 ps at the registers that
+write the macro. A buffer of its own beside the gate is the fix at the
+cause; it was not made here.
+
 The slew misses stand on nets that the ECO sees as well: the flow's own
 extraction of S14k's final database gives the same 307 pins, for example
 ``_12891_/A2`` at 1,050.6 ps with 57.4 fF of wire on a 56.7 um net. Why the
