@@ -205,6 +205,22 @@ for {set stage 0} {$stage < 3} {incr stage} {
     -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   set root [lindex [get_cells register_tree_delay_$stage*] 0]
 }
+# Scoreboard macro gate
+# The builder hangs this gate on a level of the macro tree that drives
+# seven loads across the slice. On S14p's global route that net carried
+# 77.7 fF, the gate's GCLK came 520.5 ps after the clock port against
+# 200.9 ps at the registers that write the macro, and its hold read
+# -292.0 ps. A buffer beside the gate took that hold to -74.2 ps on the
+# same global route.
+set sb_gate [$block findInst u_mem_sb.u_macro_gate.u_icg]
+if {$sb_gate eq "NULL"} {
+  error "no scoreboard macro clock gate u_mem_sb.u_macro_gate.u_icg"
+}
+set location [$sb_gate getLocation]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins u_mem_sb.u_macro_gate.u_icg/CLK] \
+  -buffer_name scoreboard_gate_clock -net_name scoreboard_gate_clock \
+  -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+
 detailed_placement
 write_db $build/7_1_tree.odb
 
