@@ -442,6 +442,18 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router)
      - die 28,036
+   * - S14p
+     - slice
+     - chain heads outside the read unit and the memory wrappers
+       (d63c58d), from global placement with S14k's ECO; global route,
+       detailed route with no violation, first ECO round's route stopped
+       (2,856 violations after six passes)
+     - -507.4 (flow summary); -436.1 (routed, before ECO)
+     - -14.2; -13.4
+     - -292.0; -251.3
+     - 74
+     - not run
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port

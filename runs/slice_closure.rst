@@ -619,8 +619,13 @@ Its clock gate hangs on a level of the macro tree that drives seven loads
 across the slice; at S14p's global route ``clkbuf_1_1_0_clk`` drives
 77.7 fF with 145.3 ps of delay and the gate's ``GCLK`` comes 253.3 ps
 later, 520.5 ps from the clock port, against 200.9 ps at the registers that
-write the macro. A buffer of its own beside the gate is the fix at the
-cause; it was not made here.
+write the macro. S14p's first ECO round added 2,313 cells, most of them
+hold buffers there and at the bypass flops, and its detailed route read
+10,542, 4,642, 5,022, 3,335, 3,038 and 2,856 violations in six passes
+before it was stopped. A BUFx12f beside the gate, inserted into S14p's tree
+by hand and taken through the same global route, read -74.2 ps of hold
+there (overflow 89) against -292.0 ps. The tree now inserts it
+(8325312); S14q runs the flow from the tree with it.
 
 The slew misses stand on nets that the ECO sees as well: the flow's own
 extraction of S14k's final database gives the same 307 pins, for example
