@@ -104,16 +104,19 @@ figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
 1. The slice on the request-ahead RTL to SIGNOFF PASS (S14k,
-   `runs/slice_closure.rst` section 10). Its ECO now keeps the global route
+   `runs/slice_closure.rst` section 10). Its ECO keeps the global route
    and reroutes only the changed nets in it, and each round's detailed route
    converges, but the route of every wire moves the unchanged nets'
    parasitics, so the last round's repair (+10.0 ps) reads -228.2 ps at
    sign-off on one 115.8 um column hop, and 307 pins miss slew. A route of
-   the changed nets alone (S14l) did not converge. Each chain's first flop
-   is now kept off the read unit's channel registers, the cause of the one
-   hold miss and of the port skew in `func`. The bypass flops' late clock
-   (about 150 ps after the logic column's) sets the port skew in `capture`
-   and needs about 500 hold cells beside the strip.
+   the changed nets alone did not converge (S14l, S14n). Each chain's first
+   flop is now kept off the read unit's registers, the cause of the one hold
+   miss and of the port skew in `func`, and the scoreboard macro's gate has
+   a clock buffer of its own, whose late clock made that macro's hold swing
+   from -42.6 to -292.0 ps between runs (S14m, S14p); a full run with both
+   has not yet been signed off. The bypass flops' late clock (about 150 ps
+   after the logic column's) sets the port skew in `capture` and needs
+   about 500 hold cells beside the strip.
 2. The top on the request-ahead RTL through detailed route and ECO. After
    the repair on its global route (T20) it misses on `req_enable`'s eight
    copies (one register in the west band), the crossings' beat registers and
