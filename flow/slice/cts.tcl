@@ -210,16 +210,32 @@ for {set stage 0} {$stage < 3} {incr stage} {
 # seven loads across the slice. On S14p's global route that net carried
 # 77.7 fF, the gate's GCLK came 520.5 ps after the clock port against
 # 200.9 ps at the registers that write the macro, and its hold read
-# -292.0 ps. A buffer beside the gate took that hold to -74.2 ps on the
-# same global route.
+# -292.0 ps; with a buffer beside the gate on the same net (S14q), still
+# 408.4 ps and -177.7 ps. The gate is moved to the nearest leaf of the
+# register tree, which clocks those registers.
 set sb_gate [$block findInst u_mem_sb.u_macro_gate.u_icg]
 if {$sb_gate eq "NULL"} {
   error "no scoreboard macro clock gate u_mem_sb.u_macro_gate.u_icg"
 }
-set location [$sb_gate getLocation]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins u_mem_sb.u_macro_gate.u_icg/CLK] \
-  -buffer_name scoreboard_gate_clock -net_name scoreboard_gate_clock \
-  -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+set gate_box [$sb_gate getBBox]
+set nearest_leaf ""
+set nearest_distance 1e12
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+  if {$distance < $nearest_distance} {
+    set nearest_leaf $inst
+    set nearest_distance $distance
+  }
+}
+if {$nearest_leaf eq ""} {
+  error "no register tree leaf found for the scoreboard macro gate"
+}
+set old_net [[$sb_gate findITerm CLK] getNet]
+[$sb_gate findITerm CLK] disconnect
+[$sb_gate findITerm CLK] connect [[$nearest_leaf findITerm Y] getNet]
+puts "scoreboard macro gate moved from [$old_net getName] to [[[$nearest_leaf findITerm Y] getNet] getName] ([$nearest_leaf getName], [expr {$nearest_distance / double($dbu)}] um)"
 
 detailed_placement
 write_db $build/7_1_tree.odb
