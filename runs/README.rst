@@ -454,6 +454,17 @@ estimate. DRC was not run at this stage.
      - 74
      - not run
      - die 28,036
+   * - S14q
+     - slice
+     - S14p's placement, a clock buffer beside the scoreboard macro's gate
+       (8325312); global route, detailed route with no violation, first
+       ECO round stopped
+     - -417.6 (flow summary); -346.7 (routed, before ECO)
+     - -6.9; -7.8
+     - -177.7; -141.9
+     - 79
+     - not run
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port

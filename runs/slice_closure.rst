@@ -624,8 +624,30 @@ hold buffers there and at the bypass flops, and its detailed route read
 10,542, 4,642, 5,022, 3,335, 3,038 and 2,856 violations in six passes
 before it was stopped. A BUFx12f beside the gate, inserted into S14p's tree
 by hand and taken through the same global route, read -74.2 ps of hold
-there (overflow 89) against -292.0 ps. The tree now inserts it
-(8325312); S14q runs the flow from the tree with it.
+there (overflow 89) against -292.0 ps. In the flow (8325312, run S14q)
+the tree's own hold repair then saw the earlier clock and added no delay
+there, and at global route the buffer's input still hung on the long
+net: ``clkbuf_1_1_0_clk`` 142.3 ps, the wire to the buffer 116.8 ps, GCLK at
+408.4 ps, hold -177.7 ps. S14q's first ECO round read -346.7 ps and hold
+-141.9 ps before repair, added 1,612 cells, and was stopped.
+
+The gate now leaves the macro tree for the nearest leaf of the register
+tree, 1.05 um away, which clocks the registers that write the macro
+(b664a52). The tree and global route of that change, run on S14p's
+placement, read:
+
+===========================  ===========  ===========  ===========
+Global route (flow summary)  S14p         S14q         b664a52
+===========================  ===========  ===========  ===========
+setup (ps)                   -507.4       -417.6       -217.6
+TNS (ns)                     -14.2        -6.9         -19.3
+hold (ps)                    -292.0       -177.7       -60.9
+worst hold endpoint          ``u_mem_sb`` ``u_mem_sb`` a chain's SI
+overflow                     74           79           106
+===========================  ===========  ===========  ===========
+
+S14r runs the flow from the tree with it; it had not reached its ECO when
+this record was written.
 
 The slew misses stand on nets that the ECO sees as well: the flow's own
 extraction of S14k's final database gives the same 307 pins, for example
