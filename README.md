@@ -111,10 +111,11 @@ Next in order:
    sign-off on one 115.8 um column hop, and 307 pins miss slew. A route of
    the changed nets alone did not converge (S14l, S14n). Each chain's first
    flop is now kept off the read unit's registers, the cause of the one hold
-   miss and of the port skew in `func`, and the scoreboard macro's gate has
-   a clock buffer of its own, whose late clock made that macro's hold swing
-   from -42.6 to -292.0 ps between runs (S14m, S14p); a full run with both
-   has not yet been signed off. The bypass flops' late clock (about 150 ps
+   miss and of the port skew in `func`, and the scoreboard macro's gate
+   now takes its clock from the register tree; on the macro tree it made
+   that macro's hold swing from -42.6 to -292.0 ps between runs (S14m,
+   S14p), and with the change the global route's worst hold is -60.9 ps,
+   elsewhere. A full run with both has not yet been signed off. The bypass flops' late clock (about 150 ps
    after the logic column's) sets the port skew in `capture` and needs
    about 500 hold cells beside the strip.
 2. The top on the request-ahead RTL through detailed route and ECO. After
