@@ -465,6 +465,18 @@ estimate. DRC was not run at this stage.
      - 79
      - not run
      - die 28,036
+   * - S14r
+     - slice
+     - chain heads outside the read unit (d63c58d), the scoreboard gate on
+       the register tree (b664a52), from the tree with S14k's ECO; three
+       rounds, each route to 0 violations (21, 9, 16 passes); sign-off of
+       slack, clocks and electrical only
+     - -90.3 (sign-off, func SS, 11 endpoints)
+     - -0.30
+     - met (sign-off, every mode)
+     - 106
+     - 0 (router)
+     - die 28,036
    * - T18
      - top
      - request-ahead RTL with own reset groups per channel stage and port

@@ -646,8 +646,32 @@ worst hold endpoint          ``u_mem_sb`` ``u_mem_sb`` a chain's SI
 overflow                     74           79           106
 ===========================  ===========  ===========  ===========
 
-S14r runs the flow from the tree with it; it had not reached its ECO when
-this record was written.
+S14r (b664a52) ran the flow from the tree with it through S14k's three
+ECO rounds. Before the ECO it read -131.0 ps (TNS -8.1 ns) and hold
+-42.1 ps, against S14h's -312.8 ps and -45.6 ps; the rounds changed
+1,064, 160 and 77 nets and added 521 cells in all (S14k: 730), and their
+detailed routes reached no violation after 21, 9 and 16 passes. Sign-off
+was run on its final database for slack, clocks and electrical only
+(``signoff run --only slack,clocks,electrical``, 8 cores, 4 minutes):
+
+=======================  ====================================  ====================================
+Item                     S14k (full run)                       S14r (three checks)
+=======================  ====================================  ====================================
+setup, func SS           -228.2 ps, 23 endpoints               -90.3 ps, 11 endpoints (TNS -0.30 ns),
+                                                               ``u_bist.bist_sel`` into
+                                                               ``u_mem_w1_p1``'s ``addr_in[5]``
+setup, func TT           -47.5 ps                              met
+setup, bist and capture  -83.4 ps and -1.1 ps at SS            met
+hold, every mode         -33.7 ps at one endpoint              met
+port skew, func          76.9 ps at one register               met
+port skew, capture       54.1 ps SS (135 of 418)               55.4 ps SS (148 of 416), 45.0 ps TT
+clock-pin slew, TT       80.4 ps on three pins                 met
+slew                     307 pins SS, 147 TT, 99 FF            288 pins SS (worst 668 ps), 148 TT,
+                         (worst 1.05 ns)                       92 FF
+=======================  ====================================  ====================================
+
+The other checks were not run on S14r, so S14k stays the slice's last full
+sign-off run and the source of runs/signoff.csv.
 
 The slew misses stand on nets that the ECO sees as well: the flow's own
 extraction of S14k's final database gives the same 307 pins, for example
