@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed request-ahead slice (run S14k): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s14k_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r, slack, clocks and electrical checked only), setup is -90.3 ps at SS on 11 endpoints, hold and func port skew pass, and 288 slew pins and capture's port skew remain. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -26,6 +26,7 @@ SRAM views and is an estimate.
 | | top with own reset groups per channel stage: placement -51.7 ps (TNS -0.36 ns); global route -417.1 ps (TNS -167.8 ns) with slice views that leave out the slice's tree (T18), -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), on `req_enable`'s copies and the APB unit's settings | T18, T19 | missed |
 | | top after setup and hold repair on its global route with an incremental route: -239.1 ps at SS (TNS -21.4 ns), hold -16.5 ps (global-route estimate) | T20 | missed |
 | | slice on the request-ahead RTL, routed, three ECO rounds, sign-off run: func -228.2 ps at SS (23 endpoints, TNS -1.09 ns), -47.5 ps at TT; bist -83.4 ps, capture -1.1 ps at SS; hold -33.7 ps at SS and -15.0 ps at FF, one endpoint (`scan_in[3]` into a channel register) | S14k | missed |
+| | slice with the chain heads outside the read unit and the scoreboard gate on the register tree, sign-off of slack, clocks and electrical: func -90.3 ps at SS (11 endpoints, TNS -0.30 ns), met at TT and in bist and capture; hold met in every mode | S14r | missed |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
@@ -103,21 +104,16 @@ below.
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The slice on the request-ahead RTL to SIGNOFF PASS (S14k,
+1. The slice on the request-ahead RTL to SIGNOFF PASS (S14k, S14r,
    `runs/slice_closure.rst` section 10). Its ECO keeps the global route
    and reroutes only the changed nets in it, and each round's detailed route
-   converges, but the route of every wire moves the unchanged nets'
-   parasitics, so the last round's repair (+10.0 ps) reads -228.2 ps at
-   sign-off on one 115.8 um column hop, and 307 pins miss slew. A route of
-   the changed nets alone did not converge (S14l, S14n). Each chain's first
-   flop is now kept off the read unit's registers, the cause of the one hold
-   miss and of the port skew in `func`, and the scoreboard macro's gate
-   now takes its clock from the register tree; on the macro tree it made
-   that macro's hold swing from -42.6 to -292.0 ps between runs (S14m,
-   S14p), and with the change the global route's worst hold is -60.9 ps,
-   elsewhere. A full run with both has not yet been signed off. The bypass flops' late clock (about 150 ps
-   after the logic column's) sets the port skew in `capture` and needs
-   about 500 hold cells beside the strip.
+   converges. With each chain's head kept off the read unit's registers and
+   the scoreboard macro's gate on the register tree, S14r misses setup by
+   90.3 ps at SS (`u_bist.bist_sel` into a macro address), 288 pins miss
+   slew (column hops and the read chain's window words, which the last
+   round's route moves after its repair), and the bypass flops' late clock
+   (about 150 ps after the logic column's) sets capture's port skew
+   (55.4 ps). S14r has had no full sign-off run; S14k's stands.
 2. The top on the request-ahead RTL through detailed route and ECO. After
    the repair on its global route (T20) it misses on `req_enable`'s eight
    copies (one register in the west band), the crossings' beat registers and
