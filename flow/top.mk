@@ -119,13 +119,13 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_1_tree.odb $(PROJECT_ROOT)/flow/top/cts_r
 
 top-groute: $(TOP_BUILD)/6_groute.odb
 
-$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(PROJECT_ROOT)/flow/top/groute.tcl
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(PROJECT_ROOT)/flow/top/groute.tcl $(PROJECT_ROOT)/flow/top/route_layers.tcl
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,groute,6_groute)
 
 top-groute-repair: $(TOP_BUILD)/6_repaired.odb
 
-$(TOP_BUILD)/6_repaired.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/groute_repair.tcl
+$(TOP_BUILD)/6_repaired.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/groute_repair.tcl $(PROJECT_ROOT)/flow/top/route_layers.tcl
 	$(call top_stage,groute_repair,6_repaired)
 
 top-droute: $(TOP_BUILD)/7_route.odb

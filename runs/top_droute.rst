@@ -275,3 +275,45 @@ T20's lie first in the west band, where the crossbar, translators and
 scheduler are placed and the repair stage added its buffers, and then in
 the middle channel. The band's placement density at the pins is the next
 thing to measure; it was not changed here.
+
+7. West Band Density and Layer Capacity (T21 to T23)
+====================================================
+
+T20's placement (``4_place.odb``) was measured in 20 um bins over the
+west band (x 0 to 100 um). The band holds 71,485 of the top's 93,340
+cells, 10,220 um2, which is 27% of its area, yet the placer packed them
+to 53 to 57% in the strip at the flash pins (x 0 to 20 um, the scheduler)
+and beside the slices (x 80 to 100 um), with 14 to 16.5 signal pins per
+um2, and left x 40 to 60 um at 5 to 12%. The global placer's target
+density (0.65) lets any bin fill to that level, and the whole design is
+at 17.7% of its free area. Pass 0 of T20's detailed route had its
+densest violations in those two strips (up to 2,373 in one 10 um square
+at x 0 to 10, y 160 to 170, mostly M2 shorts and end-of-line keep-outs).
+
+Three changes were tried from T20's databases, each judged at global
+route and, where it passed the stage's overflow limit, at the first pass
+of the detailed route:
+
+- T21, layer capacity (from T20's tree). The global route takes 50% of
+  M2's tracks and 35% of M3's (25% before), so that through-wires leave
+  the layers that reach the cells' pins (``flow/top/route_layers.tcl``,
+  shared by the global route and its repair). Overflow rose from 112 to
+  1,455 (1,133 of it on M6), M2's demand fell from 559,897 to 422,910 and
+  M3's from 814,933 to 723,823. Setup at global route fell from -443.1 to
+  -1,143.0 ps (TNS -88.2 to -308.4 ns), and after the repair stage it
+  stood at -586.2 ps (TNS -64.9 ns; T20 -239.1 ps, -21.4 ns). Pass 0 of
+  the detailed route (6 threads, 65 minutes) read 111,997 violations
+  against T20's 132,840.
+- T22a and T22b, spread placement (from T20's floorplan, with T21's layer
+  capacity). A target density of 0.40 (T22a) and three sites of padding
+  on each side in place of one (T22b) took the band's densest 20 um bins
+  from 57% to 42% and 48%, and its pin density from 16.5 to 11.3 and 12.3
+  a um2; the global placer converged in both. A site of padding for the
+  detailed placer as well (``set_placement_padding -global``) crashed it
+  (signal 11 in ``checkPadding``) and was left out. Setup after the tree
+  went from -66.7 ps (T20) to -146.5 and -91.3 ps. The global route then
+  overflowed by 49,925 (T22a) and 10,446 (T22b, 8,592 on M6), with setup
+  at -993.1 and -1,060.5 ps; both stopped there, above the detailed
+  route's limit of 4,000.
+- T23, T22b's spread placement with the layer capacity of T20, to
+  separate the two changes.

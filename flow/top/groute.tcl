@@ -24,12 +24,7 @@ set_max_transition 320 [current_design]
 # Global route
 # ----------------------------------------------------------------------------
 
-# M8 and M9 carry only the supply mesh. Over the slices M6 and M7 are the
-# only routing layers, and their supply straps are already blockages, so
-# they keep their full capacity. The lower layers keep the platform's 25%.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
+source flow/top/route_layers.tcl
 
 # With the crossbar fenced, five rip-up passes left an overflow of 7,946,
 # spread thinly over M6 (at most 3 a gcell), so the router gets more

@@ -16,9 +16,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
 set_max_transition 320 [current_design]
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
+source flow/top/route_layers.tcl
 
 if {![grt::have_routes]} {
   error "6_groute.odb holds no global routes"
