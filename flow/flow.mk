@@ -7,6 +7,13 @@ SLICE_BUILD   := $(FLOW_ROOT)/build/slice
 SLICE_FLOW    := $(FLOW_ROOT)/flow/slice
 SLICE_THREADS := 6
 
+# SLICE_COLUMN_DRIVERS=1 adds the MBIST select's placed tree and a strong
+# driver on each weak net across a macro column, at placement and in the
+# ECO (runs S14s and S14u, runs/slice_closure.rst section 11). Its last
+# ECO round's route has not yet ended clean, so it is off by default.
+SLICE_COLUMN_DRIVERS ?= 0
+export SLICE_COLUMN_DRIVERS
+
 SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
@@ -42,13 +49,18 @@ $(SLICE_BUILD)/stamp/netlist.md5: $(SLICE_BUILD)/synth/fse_slice.v slice-force
 $(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/read_registers.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/scan_mode_tree.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/variant.txt: slice-force
+	@mkdir -p $(dir $@)
+	@echo "column_drivers $(SLICE_COLUMN_DRIVERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/read_registers.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/scan_mode_tree.tcl $(SLICE_FLOW)/placed_tree.tcl $(SLICE_FLOW)/bist_sel_tree.tcl $(SLICE_FLOW)/crossing_drivers.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/eco.md5: $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/eco.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 slice-force:
@@ -135,7 +147,7 @@ $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.m
 	$(call slice_stage,eco_route,ECO_ROUND=2 ECO_OUTPUT=eco/round2,eco2_route)
 	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round2.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round2.spef,extract3)
 	$(call slice_stage,eco,ECO_INPUT=eco/round2 ECO_ROUND=3,eco3)
-	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco,eco3_route)
+	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco ECO_LAST=1,eco3_route)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
 	$(call slice_stage,finish,FINISH_INPUT=10_eco)

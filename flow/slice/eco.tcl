@@ -95,6 +95,73 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental -allow_congestion
 
+# ----------------------------------------------------------------------------
+# Nets routed the long way round
+# ----------------------------------------------------------------------------
+
+# No layer runs horizontally over the macros, so a net between two pin
+# channels crosses a macro column in the bus strip, or round the end of a
+# macro row where the strip is full. In S14r a window word of column 3 ran
+# about 165 um for 31 um between its pins, 35 fF on an OAI22x1 and 590 ps
+# of slew at SS, and the pair word's scan flops drove the same detours.
+# repair_design finds such misses on the extracted parasitics but repairs
+# each net on its own estimate of the wire, which sees none: S14r's last
+# round found 109 slew misses and inserted 3 buffers. So each net with a
+# slew miss in the extraction whose driver is a logic cell or a register
+# gets a BUFx6f beside that driver here. Nets driven by buffers are left to
+# repair_design and listed. Only with SLICE_COLUMN_DRIVERS=1 (flow/flow.mk).
+if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq "1"} {
+  set slew_report $build/reports/eco${round}_slew.rpt
+  report_check_types -max_slew -violators > $slew_report
+  set slew_misses [sta::max_slew_violation_count]
+  set missed_nets {}
+  set handle [open $slew_report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      error "eco: slew report names $pin_name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "eco: $pin_name has no net"
+    }
+    dict set missed_nets [get_full_name $net] $net
+  }
+  close $handle
+  if {$slew_misses > 0 && [dict size $missed_nets] == 0} {
+    error "eco: $slew_misses slew misses, none read from $slew_report"
+  }
+  set driven 0
+  set left {}
+  dict for {name net} $missed_nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+      lappend left $name
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      lappend left $name
+      continue
+    }
+    lassign [$driver_inst getLocation] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco${round}_drive_$driven
+    incr driven
+  }
+  puts "eco: $slew_misses slew misses on [dict size $missed_nets] nets, $driven drivers buffered, [llength $left] nets left to repair_design"
+  foreach name $left {
+    puts "eco: slew miss left to repair_design: $name"
+  }
+}
+
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
 repair_design
@@ -117,10 +184,26 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# A fixed cell that the repair resized (a column repeater, FIRM at the
+# strip edge) is legalized with the new ones and fixed again after. Left
+# FIRM, S14u's third round overlapped two upsized repeaters with their
+# neighbours (DPL-0033).
+set resized_fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM"} continue
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  lappend resized_fixed $inst
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $resized_fixed {
+  $inst setPlacementStatus FIRM
+}
+puts "eco: [llength $resized_fixed] resized fixed cells legalized"
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -46,6 +46,16 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 source $::env(FLOW_ROOT)/flow/slice/scan_mode_tree.tcl
 
 # ----------------------------------------------------------------------------
+# MBIST select tree and drivers of nets across the macro columns
+# ----------------------------------------------------------------------------
+
+# Only with SLICE_COLUMN_DRIVERS=1 (see flow/flow.mk).
+if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq "1"} {
+  source $::env(FLOW_ROOT)/flow/slice/bist_sel_tree.tcl
+  source $::env(FLOW_ROOT)/flow/slice/crossing_drivers.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
