@@ -470,7 +470,8 @@ estimate. DRC was not run at this stage.
      - chain heads outside the read unit (d63c58d), the scoreboard gate on
        the register tree (b664a52), from the tree with S14k's ECO; three
        rounds, each route to 0 violations (21, 9, 16 passes); sign-off of
-       slack, clocks and electrical only
+       slack, clocks and electrical, then a full sign-off run
+       (``--record``): SIGNOFF OPEN, 24 checks pass
      - -90.3 (sign-off, func SS, 11 endpoints)
      - -0.30
      - met (sign-off, every mode)
@@ -510,6 +511,80 @@ estimate. DRC was not run at this stage.
      - -16.5
      - 112 (T19)
      - 78,548 (router, pass 1)
+     - as T6
+   * - S14s
+     - slice
+     - placed tree for the MBIST select, a BUFx6f in the ECO at each
+       driver of an extracted slew miss, from placement; the first ECO
+       round's route stalled at 5 violations in pass 49 (6 and 8 threads
+       alike), stopped
+     - -496.8 (global route); -520.1 (routed, before ECO)
+     - -14.5; -26.0
+     - -54.9; -61.9
+     - 79
+     - 5 (router, stalled)
+     - die 28,036
+   * - S14t
+     - slice
+     - S14s with six bypass clock gates moved to the macro tree's first
+       level, from the tree (not kept); stopped in the first ECO round
+     - -269.4 (global route); -190.8 (routed, before ECO)
+     - -16.9; -10.3
+     - -334.5; -373.3
+     - 85
+     - not run
+     - die 28,036
+   * - S14u
+     - slice
+     - S14s with a BUFx6f at each weak driver of a net across a macro
+       column, put in after global placement (``SLICE_COLUMN_DRIVERS=1``);
+       three ECO rounds, the last route left 3 violations at
+       ``u_mem_w1_p0``'s west edge; sign-off of slack, clocks and
+       electrical only
+     - -515.6 (global route); -158.3 (sign-off, func SS, 14 endpoints)
+     - -24.4; -1.20
+     - -35.0; met (sign-off)
+     - 22
+     - 3 (router)
+     - die 28,036
+   * - T21
+     - top
+     - T20's tree; global route with 50% of M2 and 35% of M3 taken (not
+       kept), repair on the global route, detailed route (pass 0)
+     - -1,143.0 (global route); -586.2 (after repair)
+     - -308.4; -64.9
+     - -160.3; -56.0
+     - 1,455
+     - 111,997 (router, pass 0)
+     - as T6
+   * - T22a
+     - top
+     - T20's floorplan, global placement at a target density of 0.40,
+       T21's layer capacity; placement, tree, global route (stopped)
+     - -171.7 (placement); -146.5 (tree); -993.1 (global route)
+     - -14.8; -21.9; -1,036.3
+     - 6.7 (tree); -359.2
+     - 49,925
+     - not run
+     - as T6
+   * - T22b
+     - top
+     - as T22a with three sites of padding a side and the density at
+       0.65; placement, tree, global route (stopped)
+     - -98.4 (placement); -91.3 (tree); -1,060.5 (global route)
+     - -4.3; -19.3; -313.2
+     - 3.8 (tree); -140.7
+     - 10,446
+     - not run
+     - as T6
+   * - T23
+     - top
+     - T22b's placement and tree with T20's layer capacity; global route
+     - -676.2 (global route)
+     - -302.0
+     - -181.6
+     - 3,369
+     - not run
      - as T6
    * - S9a
      - slice

@@ -636,15 +636,15 @@ tree, 1.05 um away, which clocks the registers that write the macro
 (b664a52). The tree and global route of that change, run on S14p's
 placement, read:
 
-===========================  ===========  ===========  ===========
-Global route (flow summary)  S14p         S14q         b664a52
-===========================  ===========  ===========  ===========
-setup (ps)                   -507.4       -417.6       -217.6
-TNS (ns)                     -14.2        -6.9         -19.3
-hold (ps)                    -292.0       -177.7       -60.9
-worst hold endpoint          ``u_mem_sb`` ``u_mem_sb`` a chain's SI
-overflow                     74           79           106
-===========================  ===========  ===========  ===========
+===========================  ============  ============  ============
+Global route (flow summary)  S14p          S14q          b664a52
+===========================  ============  ============  ============
+setup (ps)                   -507.4        -417.6        -217.6
+TNS (ns)                     -14.2         -6.9          -19.3
+hold (ps)                    -292.0        -177.7        -60.9
+worst hold endpoint          ``u_mem_sb``  ``u_mem_sb``  a chain's SI
+overflow                     74            79            106
+===========================  ============  ============  ============
 
 S14r (b664a52) ran the flow from the tree with it through S14k's three
 ECO rounds. Before the ECO it read -131.0 ps (TNS -8.1 ns) and hold
@@ -670,8 +670,14 @@ slew                     307 pins SS, 147 TT, 99 FF            288 pins SS (wors
                          (worst 1.05 ns)                       92 FF
 =======================  ====================================  ====================================
 
-The other checks were not run on S14r, so S14k stays the slice's last full
-sign-off run and the source of runs/signoff.csv.
+The other checks were not run on S14r at first. The full run followed
+(``signoff run signoff/fse_slice.toml -j 8 --record``, 11 minutes, GDS
+streamed from S14r's final database): SIGNOFF OPEN, 24 checks pass (DRC,
+LVS, routing, IR, power, equivalence, crossings, gate simulation, bench,
+coverage, mutants and the rest), and slack, clocks, electrical and goals
+stay open with the figures of the table above; hold's worst slack is
++9.9 ps, power 47.20 mW, wire 277,912 um. runs/signoff.csv now holds
+S14r's figures (5bc4aa4).
 
 The slew misses stand on nets that the ECO sees as well: the flow's own
 extraction of S14k's final database gives the same 307 pins, for example
@@ -684,8 +690,131 @@ parasitics: 242.4 ps at SS (226.8 to 268.4), 194.9 ps at TT and 167.8 ps at
 FF, against S12's 352.8, 277.7 and 235.9 ps. The views written from that
 database (one session a corner) are the top's views in T19.
 
-11. Open Items
+11. MBIST Select Tree, Drivers of Column Crossings, Bypass Gates (S14s to S14u)
+================================================================================
+
+S14r's two open causes were traced on its final database before these
+runs:
+
+- Slew. Of the 289 pins over the limit at SS, 109 nets, 57 are the pair
+  word's nets (an SDFHx1 in channel 2 driving the merge in channel 1) and
+  17 the window words of column 3 (an OAI22x1 in channel 3 driving the
+  pair register's OR in channel 2); the rest are column repeaters' nets
+  (6), a few other logic cells and a few buffers. Each crosses a macro
+  column, and no layer runs horizontally over the macros (the fakeram's
+  obstructions cover M1 to M4, the slice routes on M2 to M5). Where the
+  strip was full, the router went round the end of the macro row:
+  ``u_rd.window_word[493]`` has 31.5 um between its pins and about 165 um
+  of M2 and M3, up to y = 180.9 um and back; its extracted wire is 34.9 fF
+  against 5.5 fF in the placement estimate, and the OAI22x1 drives it with
+  590 ps of slew at SS. ``repair_design`` finds such misses on the
+  extracted parasitics but repairs each net on its own Steiner estimate,
+  which sees none: S14r's last round found 109 slew misses and inserted 3
+  buffers. The nets counted by channel-to-channel crossing in S14r's DEF
+  (a horizontal M2 or M4 segment spanning a whole column): 130, 104 and
+  157 cross columns 0, 1 and 2 in the strip, 21, 20 and 25 round the top
+  end, 15, 15 and 14 round the bottom end.
+- Setup. The worst path starts at ``u_bist.bist_sel``, which drives about
+  270 gates of the macro input muxes in the logic column through four
+  levels of BUFx2 and BUFx3 with ten loads each (synthesis' and the
+  repair's), 394 ps from its clock pin to the mux gates at SS.
+
+The runs:
+
+- S14s (bist_sel tree and ECO drivers, from placement). A placed tree for
+  the MBIST select, built by location like the scan_mode tree
+  (``flow/slice/bist_sel_tree.tcl``, procedures shared in
+  ``flow/slice/placed_tree.tcl``): 206 loads, 20 buffers, two levels; at
+  global route the select reaches its mux gates 251 ps after its clock
+  pin. The ECO gave each net with an extracted slew miss whose driver is a
+  logic cell or register a BUFx6f beside that driver before
+  ``repair_design``: the first round found 568 slew misses on 193 nets
+  (the global route's detours) and buffered 162 drivers; setup before and
+  after its repair -520.1 and +2.6 ps, hold -61.9 and +10.0 ps. Its
+  detailed route went 6,718, 1,725, 1,702, 513, 287 and on to 5 violations
+  after 24 passes and then made no progress: pass 49 ran for more than 25
+  minutes without a line of output, with a short to VDD on M3 at (38.79,
+  96.37) and spacing at ``u_mem_w1_p0``'s west edge on
+  ``u_rd.east_word[11]``, ``[26]`` and ``_07551_``. Run again with 8
+  threads instead of 6 the route gave the same counts pass by pass. Both
+  were stopped, so S14s has no routed ECO.
+- S14t (S14s, plus the bypass clock gates on the macro tree's first
+  level). In capture the bypass flops are clocked; they are 1,052 of the
+  2,435 registers and move the mean arrival that port budgets count from.
+  In S14r's capture SS timing their clock came 0.37 to 0.49 ns after the
+  clock port, except column 1's (0.32 ns, whose gates hang on the first
+  level), against about 0.32 ns at the registers. Moving the other six
+  gates to the first-level nets left the tree's own timing as before
+  (setup -44.9 ps, hold +8.9 ps after the tree), but at global route the
+  first-level net carried 111 fF and the leaf buffer that still fed the
+  channel registers' clock buffer 31.9 fF for one load, and a channel
+  register was clocked 632.8 ps after the port at FF: hold -334.5 ps, and
+  -373.3 ps before the first ECO round. The run was stopped and the change
+  reverted.
+- S14u (S14s, with the drivers put in at placement). Each net across a
+  macro column whose driver is a logic cell or register of drive 2 or
+  less, or a BUFx2, gets a BUFx6f beside its driver after global placement
+  (``flow/slice/crossing_drivers.tcl``): 464 nets. The global route's
+  overflow fell to 22 (11 in the strip, 8 in the pin channels), against 79
+  in S14s and 94 in S14r; its setup estimate is -515.6 ps, hold -35.0 ps.
+  The worst path there is again a column repeater's net (one BUFx6f at the
+  strip edge in channel 2 driving four loads up to 78 um above and 42 um
+  below it), which the repair before the route does not change. The first
+  route converged in 7 passes. The ECO's rounds read -290.3, -210.1 and
+  -184.9 ps before their repairs (hold -44.0, +0.1 and +7.0 ps), and found
+  313, 71 and 47 slew misses on 106, 30 and 20 nets, of which they
+  buffered 83, 9 and 1 drivers; the rest are driven by buffers, most of
+  them column repeaters. Two flow faults stopped the run and were fixed:
+  the first round's route ended with one violation after 27 minutes, and
+  ``eco_route.tcl`` failed every round that was not clean, although the
+  next round destroys and routes every wire again (now only the last round
+  must be clean); and the third round's repair upsized five FIRM column
+  repeaters, which the legalizer then could not move (DPL-0033; such cells
+  are now legalized with the new ones and fixed again). The last round's
+  route ended with 3 violations, all M4 spacing to ``u_mem_w1_p0``'s west
+  edge (``u_rd.east_word[26]`` at y = 104.1 um, ``_08574_`` at 122.1 um),
+  the spot where S14s had stalled and where S14u's first round had left
+  its one; an incremental route of those two nets stayed at 3. Sign-off of
+  that database, with the 3 router violations, for slack, clocks and
+  electrical only (``signoff run --only slack,clocks,electrical``):
+
+  =======================  ==============================  ==============================
+  Item                     S14r (full run)                 S14u (three checks)
+  =======================  ==============================  ==============================
+  setup, func SS           -90.3 ps, 11 endpoints          -158.3 ps, 14 endpoints (TNS
+                           (TNS -0.30 ns)                  -1.20 ns), ``u_bist.bist_sel``
+                                                           into ``u_mem_w1_p2``'s
+                                                           ``wd_in[117]``
+  hold                     met                             met
+  slew, SS / TT / FF       288 / 148 / 92 pins,            45 / 40 / 32 pins, worst
+                           worst 668 ps                    649 ps (column repeater nets)
+  clock-pin slew, TT       met                             60.9 ps on one pin
+                                                           (``u_bist.mem_ce[4]``)
+  port skew, capture SS    55.4 ps (148 of 416)            51.2 ps (123 of 416)
+  router violations        0                               3
+  =======================  ==============================  ==============================
+
+  The drivers took the logic cells' and registers' slew misses away; what
+  is left, and the setup miss, lie on the column repeaters' nets: one
+  BUFx6f a column at the strip edge drives that column's loads in both
+  macro rows, and the AND gate at ``u_mem_w1_p2``'s ``wd_in[117]`` sees
+  643 ps of slew on it. The drivers, the MBIST select tree and the ECO's
+  drivers are in the flow behind ``SLICE_COLUMN_DRIVERS=1`` and off by
+  default, since the last round does not yet route clean; the default
+  flow is S14r's.
+
+12. Open Items
 ==============
+
+- The column repeaters' nets (one repeater a column for both macro rows)
+  carry S14u's remaining slew misses and its setup miss; a repeater for
+  each row, or the ECO's repair seeing their extracted wires, is the next
+  change to try.
+- The router leaves M4 spacing violations at ``u_mem_w1_p0``'s west edge
+  once the crossing drivers are in (S14s, S14u); not yet traced.
+- Capture's port skew: the bypass flops' late clock (0.37 to 0.49 ns
+  against 0.32 ns); moving their gates up the macro tree (S14t) broke hold
+  through the channel registers' clock.
 
 - The die area goal (26,300 um2) is missed: the slice keeps S8's 28,036 um2
   (section 3).

@@ -303,7 +303,9 @@ of the detailed route:
   -1,143.0 ps (TNS -88.2 to -308.4 ns), and after the repair stage it
   stood at -586.2 ps (TNS -64.9 ns; T20 -239.1 ps, -21.4 ns). Pass 0 of
   the detailed route (6 threads, 65 minutes) read 111,997 violations
-  against T20's 132,840.
+  against T20's 132,840, pass 1 62,303 (T20: 78,548) and pass 2 59,673,
+  where the run was stopped: like T6 (63,876 and 60,115), the router
+  gains little after its second pass.
 - T22a and T22b, spread placement (from T20's floorplan, with T21's layer
   capacity). A target density of 0.40 (T22a) and three sites of padding
   on each side in place of one (T22b) took the band's densest 20 um bins
@@ -315,5 +317,16 @@ of the detailed route:
   overflowed by 49,925 (T22a) and 10,446 (T22b, 8,592 on M6), with setup
   at -993.1 and -1,060.5 ps; both stopped there, above the detailed
   route's limit of 4,000.
-- T23, T22b's spread placement with the layer capacity of T20, to
-  separate the two changes.
+- T23, T22b's spread placement with T20's layer capacity (25% of M2 to
+  M5), to separate the two changes. The global route overflowed by 3,369
+  (T20: 112), with setup at -676.2 ps (TNS -302.0 ns) and hold at
+  -181.6 ps; the spread cells lengthen the nets enough to crowd the
+  layers again.
+
+None of the three is kept. The band's density is not what holds the
+router back alone: spreading it costs routing capacity elsewhere, and
+reserving the pin layers costs timing. What remains to measure is where
+the second pass's 60,000 violations stand, by net class (the crossbar's
+upright steering wires, the scheduler's nets to the flash pins, the
+channel stages' nets into the middle channel), since T6, T20 and T21 all
+level off there.
