@@ -579,12 +579,13 @@ estimate. DRC was not run at this stage.
      - as T6
    * - T23
      - top
-     - T22b's placement and tree with T20's layer capacity; global route
+     - T22b's placement and tree with T20's layer capacity; global route,
+       repair on the global route, detailed route (pass 0)
      - -676.2 (global route)
      - -302.0
      - -181.6
      - 3,369
-     - not run
+     - 117,579 (router, pass 0)
      - as T6
    * - S9a
      - slice

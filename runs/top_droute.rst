@@ -321,7 +321,9 @@ of the detailed route:
   M5), to separate the two changes. The global route overflowed by 3,369
   (T20: 112), with setup at -676.2 ps (TNS -302.0 ns) and hold at
   -181.6 ps; the spread cells lengthen the nets enough to crowd the
-  layers again.
+  layers again. After the repair stage, the first pass of the detailed
+  route (``TOP_DROUTE_END_ITER=0``, 8 threads) read 117,579 violations,
+  11% fewer than T20's 132,840.
 
 None of the three is kept. The band's density is not what holds the
 router back alone: spreading it costs routing capacity elsewhere, and

@@ -121,9 +121,9 @@ Next in order:
    west band, where the placer packs the cells to 57% although the band is
    27% full, and where the middle channel meets it (`runs/top_droute.rst`,
    sections 6 and 7). Taking more of M2 and M3 from the global route cut
-   the first pass's violations by 16% (T21) at a large cost in setup;
-   spreading the band (T22a, T22b, T23) raised the global route's overflow
-   to 3,369 and more.
+   the first pass's violations by 16% (T21) and spreading the band by 11%
+   (T23), each at a large cost in setup and overflow (3,369 and more), and
+   the router levels off near 60,000 violations after its second pass.
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
