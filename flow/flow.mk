@@ -14,6 +14,24 @@ SLICE_THREADS := 6
 SLICE_COLUMN_DRIVERS ?= 0
 export SLICE_COLUMN_DRIVERS
 
+# SLICE_ROW_REPEATERS=1 gives each column a repeater for each macro row of
+# a net shared by the field, rather than one for both rows
+# (flow/slice/column_repeaters.tcl).
+SLICE_ROW_REPEATERS ?= 0
+export SLICE_ROW_REPEATERS
+
+# SLICE_BYPASS_TREE=1 clocks each bypass gate's flops through one level of
+# leaf buffers under an ICGx5 rather than the builder's tree
+# (flow/slice/cts.tcl).
+SLICE_BYPASS_TREE ?= 0
+export SLICE_BYPASS_TREE
+
+# SLICE_ROUTE_REPEATERS=1 has each ECO round put a repeater halfway along
+# the routed wire of a buffer-driven net with a slew miss
+# (flow/slice/route_repeaters.tcl).
+SLICE_ROUTE_REPEATERS ?= 0
+export SLICE_ROUTE_REPEATERS
+
 SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
@@ -51,16 +69,19 @@ $(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) sl
 
 $(SLICE_BUILD)/stamp/variant.txt: slice-force
 	@mkdir -p $(dir $@)
-	@echo "column_drivers $(SLICE_COLUMN_DRIVERS)" > $@.new
+	@echo "column_drivers $(SLICE_COLUMN_DRIVERS) row_repeaters $(SLICE_ROW_REPEATERS) bypass_tree $(SLICE_BYPASS_TREE) route_repeaters $(SLICE_ROUTE_REPEATERS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/read_registers.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/scan_mode_tree.tcl $(SLICE_FLOW)/placed_tree.tcl $(SLICE_FLOW)/bist_sel_tree.tcl $(SLICE_FLOW)/crossing_drivers.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
+$(SLICE_BUILD)/stamp/cts.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
 $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/eco.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/eco.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/route_repeaters.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 slice-force:

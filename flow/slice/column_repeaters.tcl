@@ -6,6 +6,14 @@
 # columns crosses them in the bus strip. Left to repair_design it became one
 # tree per macro row, each with its own strip track. A repeater a column,
 # fixed at the strip edge, keeps it to one track.
+#
+# With SLICE_ROW_REPEATERS=1 (flow/flow.mk) each column gets one repeater
+# for each macro row instead, below the strip for window 0's loads and
+# above it for window 1's. One repeater a column drove both rows: in S14u
+# its net ran from the strip edge to pins up to 70 um into each row, and
+# where the channel was full the router took it round the macro rows' ends
+# (column_repeater_2_136: 408 um of wire for 117 um between its pins,
+# 649 ps of slew at SS, and the setup miss into u_mem_w1_p2 wd_in[117]).
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -35,16 +43,19 @@ set channel_width [expr {[dict get $column_left 1] - [dict get $column_left 0] -
 
 # A cell belongs to a column when its name is a wrapper's, or when it drives
 # a pin of a wrapper cell or macro of that column.
+# column_of returns the column and the window (macro row) as a pair.
 proc column_of {inst} {
-  if {[regexp {u_mem_w[01]_p([0-3])[./]} [$inst getName] -> page]} { return $page }
+  if {[regexp {u_mem_w([01])_p([0-3])[./]} [$inst getName] -> window page]} { return [list $page $window] }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach sink [[$iterm getNet] getITerms] {
-      if {[regexp {u_mem_w[01]_p([0-3])[./]} [[$sink getInst] getName] -> page]} { return $page }
+      if {[regexp {u_mem_w([01])_p([0-3])[./]} [[$sink getInst] getName] -> window page]} { return [list $page $window] }
     }
   }
   return ""
 }
+
+set row_repeaters [expr {[info exists ::env(SLICE_ROW_REPEATERS)] && $::env(SLICE_ROW_REPEATERS) eq "1"}]
 
 # Scan enable, the reset and the MBIST select reach hundreds of pins and are
 # left to repair_design.
@@ -56,10 +67,12 @@ foreach net [$block getNets] {
   set sinks {}
   foreach iterm $iterms {
     if {[$iterm isOutputSignal]} continue
-    set page [column_of [$iterm getInst]]
-    if {$page ne ""} { dict lappend sinks $page $iterm }
+    set place [column_of [$iterm getInst]]
+    if {$place ne ""} { lappend sinks [list $iterm {*}$place] }
   }
-  if {[dict size $sinks] >= 3} { lappend shared [list $net $sinks] }
+  set pages {}
+  foreach sink $sinks { dict set pages [lindex $sink 1] 1 }
+  if {[dict size $pages] >= 3} { lappend shared [list $net $sinks] }
 }
 
 # ----------------------------------------------------------------------------
@@ -99,7 +112,8 @@ proc channel_sites {left right bottom top} {
   return [lsort -integer -index 1 $sites]
 }
 
-set band [expr {int(4.0 * $dbu)}]
+# Per-row repeaters need one site a net on each side of the strip.
+set band [expr {int(($row_repeaters ? 6.0 : 4.0) * $dbu)}]
 set fixed_boxes {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
@@ -125,8 +139,15 @@ set index 0
 dict for {page sites} $column_sites { dict set used $page {0 0} }
 foreach entry $shared {
   lassign $entry net sinks
-  set side [expr {$index % 2}]
-  dict for {page iterms} $sinks {
+  # One group a column (both rows), or with row repeaters one a column and row.
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink iterm page window
+    dict lappend groups [expr {$row_repeaters ? "$page $window" : $page}] $iterm
+  }
+  dict for {key iterms} $groups {
+    lassign $key page window
+    set side [expr {$row_repeaters ? $window : $index % 2}]
     set slot [lindex [dict get $used $page] $side]
     set site [lindex [dict get $column_sites $page] $side $slot]
     if {$site eq ""} {
@@ -134,7 +155,7 @@ foreach entry $shared {
     }
     dict set used $page [lreplace [dict get $used $page] $side $side [expr {$slot + 1}]]
 
-    set name "column_repeater_${page}_$index"
+    set name [expr {$row_repeaters ? "column_repeater_${page}_${index}_w$window" : "column_repeater_${page}_$index"}]
     set repeater [odb::dbInst_create $block $repeater_master $name]
     set branch [odb::dbNet_create $block "${name}_out"]
     foreach iterm $iterms {

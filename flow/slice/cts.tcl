@@ -237,6 +237,94 @@ set old_net [[$sb_gate findITerm CLK] getNet]
 [$sb_gate findITerm CLK] connect [[$nearest_leaf findITerm Y] getNet]
 puts "scoreboard macro gate moved from [$old_net getName] to [[[$nearest_leaf findITerm Y] getNet] getName] ([$nearest_leaf getName], [expr {$nearest_distance / double($dbu)}] um)"
 
+# Bypass clock trees
+# In shift and capture the 1,052 bypass flops are clocked, so they move the
+# mean arrival that the port budgets count from. The builder gave each
+# bypass gate (an ICGx1) a tree of three buffer levels, and the flops were
+# clocked about 0.39 ns after the clock port at SS (the gate 74 ps, its tree
+# 70 ps), against 0.30 to 0.34 ns at the port registers: capture's port
+# skew read 51.2 ps against 44.4 (S14u, 123 of 416 port registers over).
+# With SLICE_BYPASS_TREE=1 (flow/flow.mk) each gate becomes an ICGx5 and
+# drives one BUFx12f for every 32 of its flops, taken in order up the
+# channel and placed at their centre, and the builder's tree is removed.
+# The gate stays on the net the builder chose, and so do the channel
+# registers' buffers, which hang on the gate's clock input.
+if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) eq "1"} {
+  set bypass_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set bypass_trees 0
+  set bypass_leaves 0
+  set bypass_removed 0
+  foreach gate [$block getInsts] {
+    if {![string match *u_bypass_gate* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set flops {}
+    set buffers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend buffers $inst
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+          lappend flops $iterm
+        } else {
+          error "bypass tree of [$gate getName]: [$inst getName] ($master) on its clock"
+        }
+      }
+    }
+    if {[llength $flops] == 0} {
+      error "bypass gate [$gate getName] clocks no flop"
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    foreach iterm $flops { $iterm disconnect }
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$out ne $gate_net} { odb::dbNet_destroy $out }
+      incr bypass_removed
+    }
+    $gate swapMaster $strong_gate
+    set ordered {}
+    foreach iterm $flops {
+      set box [[$iterm getInst] getBBox]
+      lappend ordered [list $iterm [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set groups [expr {([llength $ordered] + 31) / 32}]
+    set per_group [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $ordered [expr {$g * $per_group}] [expr {($g + 1) * $per_group - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 2]
+        incr y [lindex $member 1]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set name "bypass_clock_${bypass_trees}_$g"
+      set leaf [odb::dbInst_create $block $bypass_leaf_master $name]
+      set leaf_net [odb::dbNet_create $block ${name}_out]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $gate_net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach member $members { [lindex $member 0] connect $leaf_net }
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      incr bypass_leaves
+    }
+    incr bypass_trees
+  }
+  puts "bypass clock trees: $bypass_trees gates, $bypass_removed tree buffers removed, $bypass_leaves leaf buffers"
+  if {$bypass_trees != 9} {
+    error "expected nine bypass clock gates, found $bypass_trees"
+  }
+}
+
 detailed_placement
 write_db $build/7_1_tree.odb
 

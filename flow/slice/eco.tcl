@@ -137,6 +137,7 @@ if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq
   }
   set driven 0
   set left {}
+  set left_nets {}
   dict for {name net} $missed_nets {
     set db_net [sta::sta_to_db_net $net]
     set driver [$db_net getFirstOutput]
@@ -148,6 +149,7 @@ if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq
     set master [$driver_inst getMaster]
     if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
       lappend left $name
+      lappend left_nets $net
       continue
     }
     lassign [$driver_inst getLocation] x y
@@ -159,6 +161,11 @@ if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq
   puts "eco: $slew_misses slew misses on [dict size $missed_nets] nets, $driven drivers buffered, [llength $left] nets left to repair_design"
   foreach name $left {
     puts "eco: slew miss left to repair_design: $name"
+  }
+  # Nets driven by buffers: a repeater halfway along a routed detour, with
+  # SLICE_ROUTE_REPEATERS=1 (flow/flow.mk).
+  if {[info exists ::env(SLICE_ROUTE_REPEATERS)] && $::env(SLICE_ROUTE_REPEATERS) eq "1"} {
+    source $::env(FLOW_ROOT)/flow/slice/route_repeaters.tcl
   }
 }
 
