@@ -21,8 +21,9 @@ SLICE_ROW_REPEATERS ?= 0
 export SLICE_ROW_REPEATERS
 
 # SLICE_BYPASS_TREE=1 clocks each bypass gate's flops through one level of
-# leaf buffers under an ICGx5 rather than the builder's tree
-# (flow/slice/cts.tcl).
+# leaf buffers under an ICGx5 rather than the builder's tree; =2 also gives
+# a gate whose leaf buffer stands beyond a macro column a buffer of its own
+# beside it (flow/slice/cts.tcl).
 SLICE_BYPASS_TREE ?= 0
 export SLICE_BYPASS_TREE
 

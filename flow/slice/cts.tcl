@@ -249,7 +249,7 @@ puts "scoreboard macro gate moved from [$old_net getName] to [[[$nearest_leaf fi
 # channel and placed at their centre, and the builder's tree is removed.
 # The gate stays on the net the builder chose, and so do the channel
 # registers' buffers, which hang on the gate's clock input.
-if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) eq "1"} {
+if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) in {1 2}} {
   set bypass_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set bypass_trees 0
   set bypass_leaves 0
@@ -323,6 +323,52 @@ if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) eq "1"} 
   if {$bypass_trees != 9} {
     error "expected nine bypass clock gates, found $bypass_trees"
   }
+
+  # A gate whose leaf buffer stands beyond a macro column reached it round
+  # the column: in S14w the leaf in channel 3 above the strip drove the
+  # gate of u_mem_w1_p2 in channel 2 over 172 um of wire, and column 2's
+  # bypass flops were clocked 0.42 and 0.44 ns after the clock port
+  # against 0.30 to 0.35 ns at columns 0 and 1 (capture port skew 44.8 ps).
+  # With SLICE_BYPASS_TREE=2 such a gate gets a BUFx12f of its own beside
+  # it, fed from the net above the leaf. The channel registers' buffers stay
+  # on the leaf.
+  set macro_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      dict set macro_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set bypass_taps 0
+  foreach gate [expr {$::env(SLICE_BYPASS_TREE) eq "2" ? [$block getInsts] : {}}] {
+    if {![string match *u_bypass_gate* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_net [[$gate findITerm CLK] getNet]
+    set leaf [[$clock_net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set gate_x [[$gate getBBox] xMin]
+    set leaf_x [[$leaf getBBox] xMin]
+    set across 0
+    # The builder leaves its buffers unlegalized here, some on a macro's
+    # edge, so a column counts as between when its middle is.
+    dict for {left right} $macro_spans {
+      set middle [expr {($left + $right) / 2}]
+      if {$middle > min($gate_x, $leaf_x) && $middle < max($gate_x, $leaf_x)} { set across 1 }
+    }
+    if {!$across} continue
+    set name bypass_gate_tap_$bypass_taps
+    set tap [odb::dbInst_create $block $bypass_leaf_master $name]
+    set tap_net [odb::dbNet_create $block ${name}_out]
+    $tap_net setSigType CLOCK
+    [$gate findITerm CLK] disconnect
+    [$tap findITerm A] connect [[$leaf findITerm A] getNet]
+    [$tap findITerm Y] connect $tap_net
+    [$gate findITerm CLK] connect $tap_net
+    lassign [$gate getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    puts "bypass gate [$gate getName] taps [[[$leaf findITerm A] getNet] getName] beside it, off [$leaf getName]"
+    incr bypass_taps
+  }
+  puts "bypass gate taps: $bypass_taps"
 }
 
 detailed_placement
