@@ -23,7 +23,8 @@ export SLICE_ROW_REPEATERS
 # SLICE_BYPASS_TREE=1 clocks each bypass gate's flops through one level of
 # leaf buffers under an ICGx5 rather than the builder's tree; =2 also gives
 # a gate whose leaf buffer stands beyond a macro column a buffer of its own
-# beside it (flow/slice/cts.tcl).
+# beside it, and starts a new leaf at each edge of a macro beside the flops
+# (flow/slice/cts.tcl).
 SLICE_BYPASS_TREE ?= 0
 export SLICE_BYPASS_TREE
 

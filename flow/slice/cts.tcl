@@ -294,10 +294,49 @@ if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) in {1 2}
       lappend ordered [list $iterm [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
     set ordered [lsort -integer -index 1 $ordered]
-    set groups [expr {([llength $ordered] + 31) / 32}]
-    set per_group [expr {([llength $ordered] + $groups - 1) / $groups}]
+    # With SLICE_BYPASS_TREE=2 a group also ends at the edge of a macro
+    # beside the flops: the scoreboard's 28 flops stand above, below and
+    # beside its macro, and one leaf for all of them reached some round the
+    # macro (62 um of wire, 67.7 ps of clock-pin slew at TT in S14x).
+    set runs [list $ordered]
+    if {$::env(SLICE_BYPASS_TREE) eq "2"} {
+      set flop_left  [tcl::mathfunc::min {*}[lmap member $ordered {lindex $member 2}]]
+      set flop_right [tcl::mathfunc::max {*}[lmap member $ordered {lindex $member 2}]]
+      set edges {}
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $flop_left || [$box xMin] > $flop_right} continue
+        lappend edges [$box yMin] [$box yMax]
+      }
+      set runs {}
+      set run {}
+      foreach member $ordered {
+        if {[llength $run]} {
+          set below [lindex $run end 1]
+          foreach edge $edges {
+            if {$edge > $below && $edge <= [lindex $member 1]} {
+              lappend runs $run
+              set run {}
+              break
+            }
+          }
+        }
+        lappend run $member
+      }
+      lappend runs $run
+    }
+    set group_list {}
+    foreach run $runs {
+      set count [expr {([llength $run] + 31) / 32}]
+      set per_group [expr {([llength $run] + $count - 1) / $count}]
+      for {set g 0} {$g < $count} {incr g} {
+        lappend group_list [lrange $run [expr {$g * $per_group}] [expr {($g + 1) * $per_group - 1}]]
+      }
+    }
+    set groups [llength $group_list]
     for {set g 0} {$g < $groups} {incr g} {
-      set members [lrange $ordered [expr {$g * $per_group}] [expr {($g + 1) * $per_group - 1}]]
+      set members [lindex $group_list $g]
       set x 0
       set y 0
       foreach member $members {
