@@ -5,19 +5,23 @@
 FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SLICE_BUILD   := $(FLOW_ROOT)/build/slice
 SLICE_FLOW    := $(FLOW_ROOT)/flow/slice
-SLICE_THREADS := 6
+SLICE_THREADS := 8
+
+# The four variables below select the slice's closure steps; their
+# defaults are the flow of run S14z (runs/slice_closure.rst section 12).
+# Set to 0 together, they give S14r's flow (section 10), with four ECO
+# rounds instead of three.
 
 # SLICE_COLUMN_DRIVERS=1 adds the MBIST select's placed tree and a strong
 # driver on each weak net across a macro column, at placement and in the
-# ECO (runs S14s and S14u, runs/slice_closure.rst section 11). Its last
-# ECO round's route has not yet ended clean, so it is off by default.
-SLICE_COLUMN_DRIVERS ?= 0
+# ECO (runs S14s and S14u, runs/slice_closure.rst section 11).
+SLICE_COLUMN_DRIVERS ?= 1
 export SLICE_COLUMN_DRIVERS
 
 # SLICE_ROW_REPEATERS=1 gives each column a repeater for each macro row of
 # a net shared by the field, rather than one for both rows
 # (flow/slice/column_repeaters.tcl).
-SLICE_ROW_REPEATERS ?= 0
+SLICE_ROW_REPEATERS ?= 1
 export SLICE_ROW_REPEATERS
 
 # SLICE_BYPASS_TREE=1 clocks each bypass gate's flops through one level of
@@ -25,13 +29,13 @@ export SLICE_ROW_REPEATERS
 # a gate whose leaf buffer stands beyond a macro column a buffer of its own
 # beside it, and starts a new leaf at each edge of a macro beside the flops
 # (flow/slice/cts.tcl).
-SLICE_BYPASS_TREE ?= 0
+SLICE_BYPASS_TREE ?= 2
 export SLICE_BYPASS_TREE
 
 # SLICE_ROUTE_REPEATERS=1 has each ECO round put a repeater halfway along
 # the routed wire of a buffer-driven net with a slew miss
 # (flow/slice/route_repeaters.tcl).
-SLICE_ROUTE_REPEATERS ?= 0
+SLICE_ROUTE_REPEATERS ?= 1
 export SLICE_ROUTE_REPEATERS
 
 SLICE_MODES   := func shift capture bist
@@ -157,9 +161,12 @@ $(SLICE_BUILD)/8_groute.odb: $(SLICE_BUILD)/7_cts.odb $(SLICE_BUILD)/stamp/grout
 $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_groute.odb $(SLICE_BUILD)/stamp/route.md5
 	$(call slice_stage,route)
 
-# Three rounds of repair and full route, each on the parasitics of the
+# Four rounds of repair and full route, each on the parasitics of the
 # routes before it. The routed parasitics are extracted in a session of
 # their own, which keeps the router's patches out of the extraction's reach.
+# Each round's full route makes a few detours of its own: S14y's third
+# round began with no slew miss and its route left 9 pins over at SS, which
+# the fourth round (S14z) repaired.
 $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.md5
 	@mkdir -p $(SLICE_BUILD)/eco
 	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/9_route.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/9_route.spef,extract1)
@@ -170,7 +177,10 @@ $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.m
 	$(call slice_stage,eco_route,ECO_ROUND=2 ECO_OUTPUT=eco/round2,eco2_route)
 	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round2.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round2.spef,extract3)
 	$(call slice_stage,eco,ECO_INPUT=eco/round2 ECO_ROUND=3,eco3)
-	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=10_eco ECO_LAST=1,eco3_route)
+	$(call slice_stage,eco_route,ECO_ROUND=3 ECO_OUTPUT=eco/round3,eco3_route)
+	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/eco/round3.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/round3.spef,extract4)
+	$(call slice_stage,eco,ECO_INPUT=eco/round3 ECO_ROUND=4,eco4)
+	$(call slice_stage,eco_route,ECO_ROUND=4 ECO_OUTPUT=10_eco ECO_LAST=1,eco4_route)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
 	$(call slice_stage,finish,FINISH_INPUT=10_eco)

@@ -172,7 +172,18 @@ if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq
 # Slew and capacitance first, then setup, then hold with the delay cells
 # freed. Buffers are not removed, since a removed buffer merges two nets.
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
+# The resizer rebuffers a changed net on its global route, and where that
+# route misses a pin it stops (RSZ-0074: S14y's third round, net _05280_,
+# after repair_design had changed nothing). The setup repair then runs
+# again without buffering, by sizing and swapping alone; any other error
+# stops the round.
+if {[catch {repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped on $message; repaired again without buffering"
+  repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal -skip_buffering
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 report_stage eco${round}_repaired
