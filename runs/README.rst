@@ -547,6 +547,63 @@ estimate. DRC was not run at this stage.
      - 22
      - 3 (router)
      - die 28,036
+   * - S14v
+     - slice
+     - S14u with a column repeater for each macro row
+       (``SLICE_ROW_REPEATERS=1``), 8 threads; three ECO rounds, every
+       route clean; full sign-off run (not recorded)
+     - -132.0 (global route); +5.1 (sign-off, every mode)
+     - -39.4; met
+     - -11.4; +9.0 (sign-off)
+     - 0
+     - 0 (router), sign-off DRC pass
+     - die 28,036
+   * - S14w
+     - slice
+     - S14v's placement, each bypass gate an ICGx5 over one leaf buffer
+       per 32 flops (``SLICE_BYPASS_TREE=1``), from the tree; three ECO
+       rounds, every route clean; sign-off of slack, clocks and electrical
+     - -152.3 (global route); +6.8 (sign-off)
+     - -9.0; met
+     - -11.9; +9.3 (sign-off)
+     - 1
+     - 0 (router)
+     - die 28,036
+   * - S14x
+     - slice
+     - S14w with a clock buffer beside each bypass gate whose leaf stands
+       beyond a macro column (``SLICE_BYPASS_TREE=2``) and a repeater
+       halfway along each routed detour in the ECO
+       (``SLICE_ROUTE_REPEATERS=1``); full sign-off run (not recorded)
+     - -90.2 (global route); +1.5 (sign-off)
+     - -14.1; met
+     - -23.0; +9.0 (sign-off)
+     - 1
+     - 0 (router), sign-off DRC pass
+     - die 28,036
+   * - S14y
+     - slice
+     - S14x with the scoreboard's bypass flops on two leaves, one each
+       side of its macro; the third ECO round run again after the
+       resizer's RSZ-0074 (setup repaired without buffering); sign-off of
+       slack, clocks and electrical
+     - -159.6 (global route); +16.6 (sign-off)
+     - -47.4; met
+     - -18.0; +9.7 (sign-off)
+     - 2
+     - 0 (router)
+     - die 28,036
+   * - S14z
+     - slice
+     - S14y with a fourth ECO round on its routed database (the flow's
+       default from this run); full sign-off run, recorded: SIGNOFF OPEN
+       on electrical (3 slew pins at SS, worst 331 ps) and goals
+     - +23.9 (sign-off)
+     - met
+     - +8.4 (sign-off)
+     - 2
+     - 0 (router)
+     - die 28,036
    * - T21
      - top
      - T20's tree; global route with 50% of M2 and 35% of M3 taken (not
@@ -756,7 +813,9 @@ Record                        Subject
                               chain, scan_mode tree and clock tree (S9 to
                               S12), the request-ahead slice at global
                               route (S13), the read chain in its channels
-                              (S14)
+                              (S14a to S14u), row repeaters, bypass clock
+                              trees and repeaters on routed detours (S14v
+                              to S14z)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
@@ -767,6 +826,7 @@ placed top (T2), ``slice_route.png`` the routed slice (S5),
 T14 after its tree, ``top_stage.png`` the top of T17 after placement,
 ``slice_goal_outline.png`` the placed slice of S9a at the goal outline,
 ``slice_s12_route.png`` the routed slice of S12, ``slice_s14g_route.png``
-the detailed route of S14g before its ECO, and ``slice_s14k_route.png`` the
-final database of S14k after its three ECO rounds (both written by
-``flow/slice/picture.py`` from the route's DEF).
+the detailed route of S14g before its ECO, ``slice_s14k_route.png`` the
+final database of S14k after its three ECO rounds, and
+``slice_s14z_route.png`` the final database of S14z after its four (all
+three written by ``flow/slice/picture.py`` from the route's DEF).

@@ -9,9 +9,9 @@ credit-based requests, and schedules the returning beats onto a crossbar so that
 each slice takes one beat a cycle. Control is APB3 on its own clock, and test
 access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
-![Routed request-ahead slice (run S14k): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s14k_route.png)
+![Routed request-ahead slice (run S14z): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s14z_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r, full sign-off run, `--record`), the slice is SIGNOFF OPEN with 24 checks passing: setup -90.3 ps at SS on 11 endpoints, hold (+9.9 ps) and func port skew pass, and 288 slew pins, capture's port skew (55.4 ps) and the area goal remain. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remain. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -27,6 +27,7 @@ SRAM views and is an estimate.
 | | top after setup and hold repair on its global route with an incremental route: -239.1 ps at SS (TNS -21.4 ns), hold -16.5 ps (global-route estimate) | T20 | missed |
 | | slice on the request-ahead RTL, routed, three ECO rounds, sign-off run: func -228.2 ps at SS (23 endpoints, TNS -1.09 ns), -47.5 ps at TT; bist -83.4 ps, capture -1.1 ps at SS; hold -33.7 ps at SS and -15.0 ps at FF, one endpoint (`scan_in[3]` into a channel register) | S14k | missed |
 | | slice with the chain heads outside the read unit and the scoreboard gate on the register tree, full sign-off run: func -90.3 ps at SS (11 endpoints, TNS -0.30 ns), met at TT and in bist and capture; hold met in every mode (worst +9.9 ps) | S14r | missed |
+| | slice with row repeaters, drivers on nets across a macro column, bypass clock trees and four ECO rounds, full sign-off run: setup met in every mode and corner (worst +23.9 ps, func SS), hold met (worst +8.4 ps) | S14z | met (slice) |
 | | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
@@ -41,7 +42,7 @@ SRAM views and is an estimate.
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 17; top 28 and 20 (clean-clone CI of b3954fd) | `signoff --only mutants` (CI) | met |
-| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | request-ahead slice (`runs/slice_closure.rst` sections 10 and 11, `--record`): SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, IR, power 47.20 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: slack (setup -90.3 ps), clocks (port skew 55.4 ps in capture at SS, 45.0 ps at TT), electrical (288 slew pins at SS, worst 668 ps), goals (die area). S14k before it: setup -228.2 ps, hold -33.7 ps, 307 slew pins. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S14r, S14k, S8 | missed |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | request-ahead slice (`runs/slice_closure.rst` section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S14z, S14r, S8 | missed: 3 slew pins |
 | full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
 
 ## Documents
@@ -104,16 +105,15 @@ below.
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The slice on the request-ahead RTL to SIGNOFF PASS (S14r, S14u,
-   `runs/slice_closure.rst` sections 10 and 11). S14r, the last full
-   sign-off run, misses setup by 90.3 ps at SS (`u_bist.bist_sel` into a
-   macro address), 288 pins miss slew, and the bypass flops' late clock
-   sets capture's port skew (55.4 ps). The slew misses are nets across a
-   macro column that the router takes round a macro row's end; a strong
-   driver on each such net (S14u, `SLICE_COLUMN_DRIVERS=1`, off by
-   default) cut them to 45 pins, but setup read -158.3 ps on the column
-   repeaters' nets, one pin missed clock slew by 0.9 ps, and the last ECO
-   round's route left 3 violations at one macro's west edge.
+1. The slice on the request-ahead RTL to SIGNOFF PASS (S14z,
+   `runs/slice_closure.rst` section 12). S14z, the last full sign-off run,
+   passes slack, clocks, DRC, LVS and the rest; 3 pins miss slew at SS
+   (worst 331 ps against 320 ps) on one write-data trunk, a net from the
+   logic column's west edge to the eight row repeaters of one bit, about
+   125 um of the strip, which sits near the limit without any detour, so
+   each ECO round's full route leaves one or two of them over. A repeater
+   in the middle of each trunk is the change to try next. The area goal
+   stays missed (item 4).
 2. The top on the request-ahead RTL through detailed route and ECO. After
    the repair on its global route (T20) it misses on `req_enable`'s eight
    copies (one register in the west band), the crossings' beat registers and
