@@ -24,6 +24,11 @@ export SLICE_COLUMN_DRIVERS
 SLICE_ROW_REPEATERS ?= 1
 export SLICE_ROW_REPEATERS
 
+# SLICE_TRUNK_REPEATERS=1 puts the row repeaters of columns 2 and 3 behind
+# a trunk repeater in channel 1 (flow/slice/column_repeaters.tcl).
+SLICE_TRUNK_REPEATERS ?= 0
+export SLICE_TRUNK_REPEATERS
+
 # SLICE_BYPASS_TREE=1 clocks each bypass gate's flops through one level of
 # leaf buffers under an ICGx5 rather than the builder's tree; =2 also gives
 # a gate whose leaf buffer stands beyond a macro column a buffer of its own
@@ -75,7 +80,7 @@ $(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) sl
 
 $(SLICE_BUILD)/stamp/variant.txt: slice-force
 	@mkdir -p $(dir $@)
-	@echo "column_drivers $(SLICE_COLUMN_DRIVERS) row_repeaters $(SLICE_ROW_REPEATERS) bypass_tree $(SLICE_BYPASS_TREE) route_repeaters $(SLICE_ROUTE_REPEATERS)" > $@.new
+	@echo "column_drivers $(SLICE_COLUMN_DRIVERS) row_repeaters $(SLICE_ROW_REPEATERS) trunk_repeaters $(SLICE_TRUNK_REPEATERS) bypass_tree $(SLICE_BYPASS_TREE) route_repeaters $(SLICE_ROUTE_REPEATERS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/read_registers.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/scan_mode_tree.tcl $(SLICE_FLOW)/placed_tree.tcl $(SLICE_FLOW)/bist_sel_tree.tcl $(SLICE_FLOW)/crossing_drivers.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
@@ -166,7 +171,7 @@ $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_groute.odb $(SLICE_BUILD)/stamp/rou
 # their own, which keeps the router's patches out of the extraction's reach.
 # Each round's full route makes a few detours of its own: S14y's third
 # round began with no slew miss and its route left 9 pins over at SS, which
-# the fourth round (S14z) repaired.
+# the fourth round (S14z) repaired, leaving 3 of its own.
 $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.md5
 	@mkdir -p $(SLICE_BUILD)/eco
 	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/9_route.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/9_route.spef,extract1)

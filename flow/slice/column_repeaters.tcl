@@ -57,6 +57,14 @@ proc column_of {inst} {
 
 set row_repeaters [expr {[info exists ::env(SLICE_ROW_REPEATERS)] && $::env(SLICE_ROW_REPEATERS) eq "1"}]
 
+# With SLICE_TRUNK_REPEATERS=1 (flow/flow.mk, row repeaters only) the
+# repeaters of columns 2 and 3 hang on a trunk repeater at the strip edge in
+# channel 1. From the logic column's west edge a write-data bit's trunk ran
+# about 125 um of the strip to its eight row repeaters, close to the slew
+# limit without any detour, and each ECO round's full route left one or
+# two of them over (S14z: 3 pins at SS, worst 331 ps against 320 ps).
+set trunk_repeaters [expr {$row_repeaters && [info exists ::env(SLICE_TRUNK_REPEATERS)] && $::env(SLICE_TRUNK_REPEATERS) eq "1"}]
+
 # Scan enable, the reset and the MBIST select reach hundreds of pins and are
 # left to repair_design.
 set shared {}
@@ -145,6 +153,7 @@ foreach entry $shared {
     lassign $sink iterm page window
     dict lappend groups [expr {$row_repeaters ? "$page $window" : $page}] $iterm
   }
+  set created {}
   dict for {key iterms} $groups {
     lassign $key page window
     set side [expr {$row_repeaters ? $window : $index % 2}]
@@ -168,9 +177,39 @@ foreach entry $shared {
     $repeater setOrient $orient
     $repeater setLocation $x $y
     $repeater setPlacementStatus FIRM
+    lappend created [list $page $repeater]
+  }
+  if {$trunk_repeaters} {
+    set far {}
+    foreach entry $created {
+      lassign $entry page repeater
+      if {$page >= 2} { lappend far [$repeater findITerm A] }
+    }
+    if {[llength $far]} {
+      set side [expr {$index % 2}]
+      set slot [lindex [dict get $used 1] $side]
+      set site [lindex [dict get $column_sites 1] $side $slot]
+      if {$site eq ""} {
+        error "channel 1 has no free site left for the trunk repeater of [$net getName]"
+      }
+      dict set used 1 [lreplace [dict get $used 1] $side $side [expr {$slot + 1}]]
+      set name "trunk_repeater_$index"
+      set repeater [odb::dbInst_create $block $repeater_master $name]
+      set branch [odb::dbNet_create $block "${name}_out"]
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $branch
+      lassign $site x y orient
+      $repeater setOrient $orient
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+    }
   }
   incr index
 }
 
 global_connect
-puts "column repeaters: [llength $shared] nets, [llength [get_cells column_repeater_*]] repeaters"
+puts "column repeaters: [llength $shared] nets, [llength [get_cells column_repeater_*]] repeaters, [llength [get_cells -quiet trunk_repeater_*]] trunk repeaters"
