@@ -644,6 +644,16 @@ estimate. DRC was not run at this stage.
      - 3,369
      - 117,579 (router, pass 0)
      - as T6
+   * - T23c
+     - top
+     - T23's repaired global route, detailed route to pass 2
+       (``TOP_DROUTE_END_ITER=2``), for where the violations stand
+     - not read
+     - not read
+     - not read
+     - 3,369
+     - 117,579, 63,771, 62,203 (router, passes 0 to 2)
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
@@ -807,7 +817,8 @@ Record                        Subject
                               the request-ahead RTL (T17), own reset
                               groups, tree and global route (T18), views
                               of the routed request-ahead slice (T19)
-``top_droute.rst``            the top's detailed route (T6, T8)
+``top_droute.rst``            the top's detailed route (T6, T8, T20 to
+                              T23c)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``slice_closure.rst``         slice outline against the area goal, read
                               chain, scan_mode tree and clock tree (S9 to

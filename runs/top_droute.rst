@@ -332,3 +332,39 @@ the second pass's 60,000 violations stand, by net class (the crossbar's
 upright steering wires, the scheduler's nets to the flash pins, the
 channel stages' nets into the middle channel), since T6, T20 and T21 all
 level off there.
+
+8. Where the Second Pass Stands (T23c)
+======================================
+
+T23c is T23's repaired global route taken through three passes of the
+detailed route (``TOP_DROUTE_END_ITER=2``, 6 threads, 2 h 54 min of
+wall time including a pause of about 20 minutes while a sign-off run used
+the cores): 117,579, 63,771 and
+62,203 violations after passes 0 to 2, the same level as T6, T20 and T21.
+The router's report (``reports/7_route_drc.rpt``, which holds at most
+10,000 markers of one type, so 36,260 of the 62,203) was binned by place
+and layer:
+
+- 15,000 markers, about 40% of the report, lie at the mouth of the middle
+  channel, x = 75 to 150 um and y = 185 to 200 um, where the west band
+  meets the 11.8 um channel between the two slice rows (the channel runs
+  from y = 187.1 to 199.0 um). Along the channel further east they fall
+  to a few hundred per 25 um. In the channel (x = 100 to 250 um) M2 holds
+  6,739 of them, M4 3,145, M3 2,455, M6 625 and M5 543.
+- The west band (x = 0 to 100 um, y = 100 to 350 um) holds most of the
+  rest, densest in its bottom-left corner (x = 0 to 25 um, y = 150 to
+  160 um: 1,417).
+- 3,000 markers involve a supply net; 282 are the router's own rechecks.
+
+Of the named drivers of the nets with markers in x = 50 to 250 um and
+y = 150 to 200 um, the APB unit's namespace offset registers
+(``u_apb.ns_offset_reg``, 1,178 markers) and the translators
+(``g_xlate``) are the largest groups; most nets there
+are synthesis' unnamed cells and the repair's buffers, so the report alone
+does not say which unit they belong to. The APB unit is spread over the
+whole die (x = 28 to 587 um), which puts its registers into the channel's
+mouth between the band and the slices. What to try next follows from
+this: keep the APB unit out of the middle channel's mouth (a fence or
+region for ``u_apb`` away from x = 75 to 150 um) and give the channel's
+first 75 um a routing blockage for cells, so that the band's nets into
+the channel do not meet placed cells there. Neither has been run.

@@ -123,7 +123,9 @@ Next in order:
    sections 6 and 7). Taking more of M2 and M3 from the global route cut
    the first pass's violations by 16% (T21) and spreading the band by 11%
    (T23), each at a large cost in setup and overflow (3,369 and more), and
-   the router levels off near 60,000 violations after its second pass.
+   the router levels off near 60,000 violations after its second pass
+   (T23c: 62,203), about 40% of its markers at the mouth of the middle
+   channel, where the west band meets it (`runs/top_droute.rst`, section 8).
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
