@@ -25,7 +25,10 @@ SLICE_ROW_REPEATERS ?= 1
 export SLICE_ROW_REPEATERS
 
 # SLICE_TRUNK_REPEATERS=1 puts the row repeaters of columns 2 and 3 behind
-# a trunk repeater in channel 1 (flow/slice/column_repeaters.tcl).
+# a trunk repeater in channel 1 (flow/slice/column_repeaters.tcl). In run
+# S15a it passed slack and electrical, but a register-tree leaf reached
+# flops on both sides of the scoreboard macro and one clock pin missed
+# slew at TT, so it is off by default.
 SLICE_TRUNK_REPEATERS ?= 0
 export SLICE_TRUNK_REPEATERS
 

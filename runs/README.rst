@@ -604,6 +604,19 @@ estimate. DRC was not run at this stage.
      - 2
      - 0 (router)
      - die 28,036
+   * - S15a
+     - slice
+     - S14z's flow with a trunk repeater in channel 1 for the row
+       repeaters of columns 2 and 3 (``SLICE_TRUNK_REPEATERS=1``), from
+       placement; four ECO rounds, every route clean; sign-off of slack,
+       clocks and electrical: slack and electrical pass, one clock pin
+       over 60 ps at TT (65.8 ps)
+     - -160.2 (global route); +8.7 (sign-off)
+     - -42.1; met
+     - -26.3; +8.9 (sign-off)
+     - 8
+     - 0 (router)
+     - die 28,036
    * - T21
      - top
      - T20's tree; global route with 50% of M2 and 35% of M3 taken (not

@@ -111,9 +111,11 @@ Next in order:
    (worst 331 ps against 320 ps) on one write-data trunk, a net from the
    logic column's west edge to the eight row repeaters of one bit, about
    125 um of the strip, which sits near the limit without any detour, so
-   each ECO round's full route leaves one or two of them over. A repeater
-   in the middle of each trunk is the change to try next. The area goal
-   stays missed (item 4).
+   each ECO round's full route leaves one or two of them over. A trunk
+   repeater in channel 1 (S15a, `SLICE_TRUNK_REPEATERS=1`, off by
+   default) passed slack and electrical, but one register's clock pin then
+   read 65.8 ps of slew at TT (limit 60 ps), its leaf reaching flops on
+   both sides of the scoreboard macro. The area goal stays missed (item 4).
 2. The top on the request-ahead RTL through detailed route and ECO. After
    the repair on its global route (T20) it misses on `req_enable`'s eight
    copies (one register in the west band), the crossings' beat registers and
