@@ -839,7 +839,7 @@ Record                        Subject
                               route (S13), the read chain in its channels
                               (S14a to S14u), row repeaters, bypass clock
                               trees and repeaters on routed detours (S14v
-                              to S14z)
+                              to S15a)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the
