@@ -46,6 +46,12 @@ export SLICE_BYPASS_TREE
 SLICE_ROUTE_REPEATERS ?= 1
 export SLICE_ROUTE_REPEATERS
 
+# SLICE_LEAF_SPLIT=1 gives the sinks of a register-tree leaf that stand on
+# the far side of a macro a leaf buffer of their own
+# (flow/slice/leaf_split.tcl).
+SLICE_LEAF_SPLIT ?= 0
+export SLICE_LEAF_SPLIT
+
 SLICE_MODES   := func shift capture bist
 SLICE_SDCS    := $(foreach mode,$(SLICE_MODES),$(FLOW_ROOT)/flow/sdc/fse_slice_$(mode).sdc)
 SLICE_COMMON  := $(FLOW_ROOT)/flow/common/views.tcl
@@ -83,13 +89,13 @@ $(SLICE_BUILD)/stamp/%.md5: $(SLICE_FLOW)/%.tcl $(SLICE_COMMON) $(SLICE_SDCS) sl
 
 $(SLICE_BUILD)/stamp/variant.txt: slice-force
 	@mkdir -p $(dir $@)
-	@echo "column_drivers $(SLICE_COLUMN_DRIVERS) row_repeaters $(SLICE_ROW_REPEATERS) trunk_repeaters $(SLICE_TRUNK_REPEATERS) bypass_tree $(SLICE_BYPASS_TREE) route_repeaters $(SLICE_ROUTE_REPEATERS)" > $@.new
+	@echo "column_drivers $(SLICE_COLUMN_DRIVERS) row_repeaters $(SLICE_ROW_REPEATERS) trunk_repeaters $(SLICE_TRUNK_REPEATERS) bypass_tree $(SLICE_BYPASS_TREE) route_repeaters $(SLICE_ROUTE_REPEATERS)$(if $(filter 1,$(SLICE_LEAF_SPLIT)), leaf_split 1)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/stamp/gplace.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/gplace.tcl $(SLICE_FLOW)/column_repeaters.tcl $(SLICE_FLOW)/read_registers.tcl $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/scan_mode_tree.tcl $(SLICE_FLOW)/placed_tree.tcl $(SLICE_FLOW)/bist_sel_tree.tcl $(SLICE_FLOW)/crossing_drivers.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
-$(SLICE_BUILD)/stamp/cts.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+$(SLICE_BUILD)/stamp/cts.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/leaf_split.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
 $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_mode.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force

@@ -21,6 +21,13 @@ TOP_MAX_OVERFLOW ?= 4000
 # Passes of the detailed router; empty runs it until it converges
 TOP_DROUTE_END_ITER ?=
 
+# TOP_APB_REGION=1 keeps the APB unit's pclk registers in a region of the
+# east band beside their pins (flow/top/apb_region.tcl); TOP_MOUTH_BLOCKAGE=1
+# keeps global placement out of the middle channel's first 75 um
+# (flow/top/place.tcl).
+TOP_APB_REGION     ?= 0
+TOP_MOUTH_BLOCKAGE ?= 0
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out of mapping.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -37,6 +44,7 @@ TOP_OPENROAD = cd $(PROJECT_ROOT) && \
                env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) \
                    SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) TOP_MAX_OVERFLOW=$(TOP_MAX_OVERFLOW) \
                    TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+                   TOP_APB_REGION=$(TOP_APB_REGION) TOP_MOUTH_BLOCKAGE=$(TOP_MOUTH_BLOCKAGE) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -80,7 +88,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(PROJECT_ROOT)/flow/top/pd
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(PROJECT_ROOT)/flow/top/place.tcl \
                           $(PROJECT_ROOT)/flow/top/xbar_region.tcl $(PROJECT_ROOT)/flow/top/scan.tcl \
-                          $(PROJECT_ROOT)/flow/top/fence.tcl \
+                          $(PROJECT_ROOT)/flow/top/fence.tcl $(PROJECT_ROOT)/flow/top/apb_region.tcl \
                           $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
 	$(call top_stage,place,4_place)
 

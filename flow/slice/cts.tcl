@@ -410,6 +410,11 @@ if {[info exists ::env(SLICE_BYPASS_TREE)] && $::env(SLICE_BYPASS_TREE) in {1 2}
   puts "bypass gate taps: $bypass_taps"
 }
 
+# Register-tree leaves that reach round a macro (flow/slice/leaf_split.tcl).
+if {[info exists ::env(SLICE_LEAF_SPLIT)] && $::env(SLICE_LEAF_SPLIT) eq "1"} {
+  source $::env(FLOW_ROOT)/flow/slice/leaf_split.tcl
+}
+
 detailed_placement
 write_db $build/7_1_tree.odb
 

@@ -34,6 +34,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # channel. They are fenced in the west band, next to in_data_q, so that each
 # slice gets only its own registered beat.
 source flow/top/xbar_region.tcl
+if {[info exists ::env(TOP_APB_REGION)] && $::env(TOP_APB_REGION) eq "1"} {
+  source flow/top/apb_region.tcl
+}
 source flow/top/fence.tcl
 
 # The global placer counts every placement blockage as fixed area inside the
@@ -68,7 +71,39 @@ foreach blockage [$block getBlockages] {
 # density penalty's step capped at 1.02 rather than 1.05, the placer
 # converged in about 1,080 iterations to a wire length of 1.45e6, where
 # 64 bins gave 1.50e6 and a density of 0.70 still diverged.
+#
+# With TOP_MOUTH_BLOCKAGE=1 the middle channel's first 75 um east of the
+# west band is blocked for global placement alone. In run T23 the placer
+# filled it to 42 to 50% of its area (the band beside it 23 to 31%), mostly
+# with the translators' logic, and the detailed route of T23c kept about
+# 40% of its markers there (runs/top_droute.rst section 8). The registers
+# beside the slice pins and the channel stages are placed below, after the
+# blockage is gone.
+set mouth ""
+if {[info exists ::env(TOP_MOUTH_BLOCKAGE)] && $::env(TOP_MOUTH_BLOCKAGE) eq "1"} {
+  set mouth_x1 [[$block getDieArea] xMax]
+  set mouth_y1 0
+  set mouth_y2 [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fse_slice"} continue
+    set box [$inst getBBox]
+    set mouth_x1 [expr {min($mouth_x1, [$box xMin])}]
+    if {[$inst getOrient] eq "MX"} {
+      set mouth_y1 [expr {max($mouth_y1, [$box yMax])}]
+    } else {
+      set mouth_y2 [expr {min($mouth_y2, [$box yMin])}]
+    }
+  }
+  set mouth [odb::dbBlockage_create $block $mouth_x1 $mouth_y1 \
+    [expr {$mouth_x1 + [ord::microns_to_dbu 75.0]}] $mouth_y2]
+  puts [format "middle channel mouth blocked for global placement: (%.3f %.3f) (%.3f %.3f) um" \
+    [ord::dbu_to_microns $mouth_x1] [ord::dbu_to_microns $mouth_y1] \
+    [ord::dbu_to_microns [expr {$mouth_x1 + [ord::microns_to_dbu 75.0]}]] [ord::dbu_to_microns $mouth_y2]]
+}
 global_placement -density 0.65 -bin_grid_count 128 -pad_left 1 -pad_right 1 -max_phi_coef 1.02
+if {$mouth ne ""} {
+  odb::dbBlockage_destroy $mouth
+}
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }
@@ -242,6 +277,17 @@ dict for {name -} $xbar_names {
   }
   if {[$inst getGroup] eq "NULL"} {
     $xbar_group addInst $inst
+  }
+}
+if {[info exists apb_names]} {
+  dict for {name -} $apb_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "APB register $name is gone after the scan swap"
+    }
+    if {[$inst getGroup] eq "NULL"} {
+      $apb_group addInst $inst
+    }
   }
 }
 
