@@ -250,6 +250,16 @@ foreach net $left_nets {
     continue
   }
   lassign $split x y beyond
+  # The placed test trees' buffers are dont_touch, and insert_buffer
+  # refuses a load among them (RSZ-3006, S15b's second round)
+  set fixed_load ""
+  foreach iterm $beyond {
+    if {[[$iterm getInst] isDoNotTouch]} { set fixed_load [[$iterm getInst] getName] }
+  }
+  if {$fixed_load ne ""} {
+    puts "eco: $name left to repair_design, its load $fixed_load is dont_touch"
+    continue
+  }
   if {[llength $beyond] == 0} {
     error "route repeaters: no load beyond the split of $name"
   }
