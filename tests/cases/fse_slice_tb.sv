@@ -1292,10 +1292,14 @@ module fse_slice_tb;
       fail("too few commands met the conditions of the request latency checks");
     end
 
+    // The sign-off reads the last line as a bench verdict, and the unit
+    // target looks for TEST PASS, so both are printed.
     if (errors == 0) begin
       $display("TEST PASS");
+      $display("BENCH PASS");
     end else begin
       $display("TEST FAIL");
+      $display("BENCH FAIL: %0d error(s)", errors);
     end
     $finish;
   end
@@ -1303,6 +1307,7 @@ module fse_slice_tb;
   initial begin
     #400000;
     $display("TEST FAIL");
+    $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog");
   end
 
