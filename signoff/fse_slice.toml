@@ -38,6 +38,14 @@ sdc = ["flow/sdc/fse_slice_capture.sdc"]
 name = "bist"
 sdc = ["flow/sdc/fse_slice_bist.sdc"]
 
+# The slice's own testbench drives the split and the request link at the
+# slice pins, where the top bench cannot: a later page's namespace never
+# reaches a top output, and the top never holds a slice's link out of credit.
+[[extra_bench]]
+top = "fse_slice_tb"
+files = ["tests/cases/fse_slice_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
