@@ -141,6 +141,15 @@ if {[info exists ::env(SLICE_COLUMN_DRIVERS)] && $::env(SLICE_COLUMN_DRIVERS) eq
   dict for {name net} $missed_nets {
     set db_net [sta::sta_to_db_net $net]
     set driver [$db_net getFirstOutput]
+    # A clock net between tree buffers can take a detour like a signal net
+    # (S15b: clknet_1_0_0_clk round macro column 0, 6.5 kohm to a bypass
+    # gate, 533 ps of slew at SS), so it goes to the route repeaters too.
+    if {$driver ne "NULL" && [$db_net getSigType] eq "CLOCK" && ![$db_net isDoNotTouch]
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend left $name
+      lappend left_nets $net
+      continue
+    }
     if {$driver eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
       lappend left $name
       continue

@@ -250,16 +250,14 @@ foreach net $left_nets {
     continue
   }
   lassign $split x y beyond
-  # The placed test trees' buffers are dont_touch, and insert_buffer
-  # refuses a load among them (RSZ-3006, S15b's second round)
-  set fixed_load ""
+  # The placed test trees' buffers are dont_touch, which keeps repair off
+  # them, and insert_buffer refuses a load among them (RSZ-3006, S15b's
+  # second round). They are released for the insertion alone.
+  set fixed_loads {}
   foreach iterm $beyond {
-    if {[[$iterm getInst] isDoNotTouch]} { set fixed_load [[$iterm getInst] getName] }
+    if {[[$iterm getInst] isDoNotTouch]} { lappend fixed_loads [$iterm getInst] }
   }
-  if {$fixed_load ne ""} {
-    puts "eco: $name left to repair_design, its load $fixed_load is dont_touch"
-    continue
-  }
+  foreach inst $fixed_loads { $inst setDoNotTouch 0 }
   if {[llength $beyond] == 0} {
     error "route repeaters: no load beyond the split of $name"
   }
@@ -272,9 +270,21 @@ foreach net $left_nets {
   if {[llength $load_pins] != [llength $beyond]} {
     error "route repeaters: [llength $beyond] loads beyond the split of $name, [llength $load_pins] found in the timer"
   }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins $load_pins \
+  # A clock net gets a clock buffer, and its new net stays a clock net
+  set clock_net [expr {[$db_net getSigType] eq "CLOCK"}]
+  set repeater_cell [expr {$clock_net ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load_pins \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco${round}_route_$route_repeaters
+  foreach inst $fixed_loads { $inst setDoNotTouch 1 }
+  if {$clock_net} {
+    set cells [get_cells -quiet eco${round}_route_${route_repeaters}*]
+    set repeater [expr {[llength $cells] == 1 ? [sta::sta_to_db_inst $cells] : "NULL"}]
+    if {$repeater eq "NULL"} {
+      error "route repeaters: eco${round}_route_$route_repeaters not found after insert_buffer"
+    }
+    [[$repeater findITerm Y] getNet] setSigType CLOCK
+  }
   puts "eco: $name split at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [llength $beyond] loads"
   incr route_repeaters
 }
