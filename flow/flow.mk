@@ -104,6 +104,9 @@ $(SLICE_BUILD)/stamp/dplace.md5: $(SLICE_FLOW)/dplace.tcl $(SLICE_FLOW)/repair_m
 $(SLICE_BUILD)/stamp/eco.md5: $(SLICE_BUILD)/stamp/variant.txt $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/route_repeaters.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_route.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
 	$(content_stamp)
 
+$(SLICE_BUILD)/stamp/eco_final.md5: $(SLICE_FLOW)/eco_final.tcl $(SLICE_FLOW)/route_repeaters.tcl $(SLICE_FLOW)/extract.tcl $(SLICE_COMMON) $(SLICE_SDCS) slice-force
+	$(content_stamp)
+
 slice-force:
 
 # ----------------------------------------------------------------------------
@@ -196,8 +199,14 @@ $(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/9_route.odb $(SLICE_BUILD)/stamp/eco.m
 	$(call slice_stage,eco,ECO_INPUT=eco/round3 ECO_ROUND=4,eco4)
 	$(call slice_stage,eco_route,ECO_ROUND=4 ECO_OUTPUT=10_eco ECO_LAST=1,eco4_route)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/finish.md5
-	$(call slice_stage,finish,FINISH_INPUT=10_eco)
+# The last slew misses within 10 ps of the limit get repeaters, and only
+# the nets that changes are routed again (run S16a).
+$(SLICE_BUILD)/11_eco_final.odb: $(SLICE_BUILD)/10_eco.odb $(SLICE_BUILD)/stamp/eco_final.md5
+	$(call slice_stage,extract,EXTRACT_DB=$(SLICE_BUILD)/10_eco.odb EXTRACT_SPEF=$(SLICE_BUILD)/eco/10_eco.spef,extract_final)
+	$(call slice_stage,eco_final,ECO_INPUT=10_eco ECO_OUTPUT=11_eco_final)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/11_eco_final.odb $(SLICE_BUILD)/stamp/finish.md5
+	$(call slice_stage,finish,FINISH_INPUT=11_eco_final)
 
 # GDS: the platform's cells merged into the routed DEF. The fakerams come
 # with LEF only, so they stream as their abstracts.

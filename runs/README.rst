@@ -667,6 +667,58 @@ estimate. DRC was not run at this stage.
      - 3,369
      - 117,579, 63,771, 62,203 (router, passes 0 to 2)
      - as T6
+   * - S15b
+     - slice
+     - S15a's placement with register-tree leaves split at macros
+       (``SLICE_LEAF_SPLIT=1``); four ECO rounds; sign-off of slack, clocks
+       and electrical: a level-1 clock net routed round macro column 0
+       (533 ps of slew at a bypass gate)
+     - met (sign-off)
+     - met
+     - -165.7 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
+   * - S15c
+     - slice
+     - S15b and a fifth ECO round with clock nets on the route repeaters
+     - +20.8 (sign-off)
+     - met
+     - -59.3 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
+   * - S15d
+     - slice
+     - S15c and a sixth ECO round
+     - -5.9 (sign-off)
+     - -0.006
+     - +5.6 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
+   * - S16a
+     - slice
+     - S14z's routed database and the final ECO (``eco_final.tcl``):
+       repeaters on seven near-limit slew nets, 14 nets routed in place;
+       full sign-off
+     - +24.0 (sign-off)
+     - met
+     - +8.1 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
+   * - T24
+     - top
+     - T20's floorplan; APB pclk registers in an east-band region and the
+       middle channel's mouth blocked for global placement; tree, global
+       route and its repair (not kept)
+     - -472.8
+     - -473.1
+     - -203.0
+     - 753
+     - not run
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um

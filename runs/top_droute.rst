@@ -368,3 +368,56 @@ this: keep the APB unit out of the middle channel's mouth (a fence or
 region for ``u_apb`` away from x = 75 to 150 um) and give the channel's
 first 75 um a routing blockage for cells, so that the band's nets into
 the channel do not meet placed cells there. Neither has been run.
+
+9. APB Region and Channel Mouth at Global Route (T24)
+=====================================================
+
+T24 takes T20's floorplan and power grid and places with both changes
+that section 8 points to (``TOP_APB_REGION=1``, ``TOP_MOUTH_BLOCKAGE=1``):
+the 610 pclk registers of the APB unit in a 41 x 70 um region of the east
+band beside their pins (``flow/top/apb_region.tcl``), and the middle
+channel's first 75 um blocked for global placement alone. In T23 the
+mouth held translator logic at 42 to 50% of its area, against 23 to 31%
+in the band beside it, and the APB unit's registers filled the channel
+from x = 150 to 450 um. It was judged at global route and not taken on
+to the detailed route.
+
+.. list-table:: T24 against T20 and T23
+   :header-rows: 1
+
+   * - Run
+     - Setup after tree (ps)
+     - Overflow
+     - Demand
+     - Setup after repair (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - T20
+     - -66.7
+     - 112
+     - 4,028,902
+     - -239.1
+     - -21.4
+     - -16.5
+   * - T23
+     - -91.3
+     - 3,369
+     - 4,443,085
+     - -391.6
+     - -157.1
+     - -107.1
+   * - T24
+     - -66.2
+     - 753
+     - 5,086,420
+     - -472.8
+     - -473.1
+     - -203.0
+
+Demand rose by a quarter over T20's. The worst endpoints after the repair
+are the clk-side copies of the namespace offsets (``u_apb.ns_offset``,
+with the translators in the west band), whose pclk source now stands in
+the east band, about 700 um away, and the scoreboard read's registers
+(``u_apb.sb_slice``). The held crossing's maximum delay of one clk period
+does not cover that wire, so the region is not kept. The mouth blockage
+was not judged on its own, since both changes ran together.
