@@ -7,18 +7,18 @@ fse_slice,bench_loop_cycles,21
 fse_slice,bench_loop_cycles_worst,21
 fse_slice,bench_random_window_cycles,1365.1
 fse_slice,bench_window_cycles,1034.6
-fse_slice,cell_area_um2,2200.92
+fse_slice,cell_area_um2,2201.94
 fse_slice,core_area_um2,27674.3
 fse_slice,die_area_um2,28036.3
 fse_slice,excepted_endpoints,12
 fse_slice,exceptions,15
-fse_slice,hold_slack_ns,0.008388
+fse_slice,hold_slack_ns,0.008134
 fse_slice,period_ns,0.8888
-fse_slice,power_mw,47.5826
-fse_slice,setup_slack_ns,0.023891
+fse_slice,power_mw,47.5731
+fse_slice,setup_slack_ns,0.02398
 fse_slice,synth_cells,11410
 fse_slice,timed_endpoints,18234
-fse_slice,wire_length_um,256305
+fse_slice,wire_length_um,256337
 fse_top,bench_aligned_window_cycles,1152.4
 fse_top,bench_lockstep_window_cycles,1301.9
 fse_top,bench_window_cycles,1037.5

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed request-ahead slice (run S14z): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s14z_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remain. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -42,7 +42,7 @@ SRAM views and is an estimate.
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 27 and 17; top 28 and 20 (clean-clone CI of b3954fd) | `signoff --only mutants` (CI) | met |
-| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | request-ahead slice (`runs/slice_closure.rst` section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S14z, S14r, S8 | missed: 3 slew pins |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S16a, S14z, S14r, S8 | missed: die area goal |
 | full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
 
 ## Documents
@@ -105,8 +105,10 @@ below.
 figure. The misses above are the project's own and are recorded in `runs/`.
 Next in order:
 
-1. The slice on the request-ahead RTL to SIGNOFF PASS (S14z,
-   `runs/slice_closure.rst` section 12). S14z, the last full sign-off run,
+1. The slice on the request-ahead RTL to SIGNOFF PASS. S16a
+   (`runs/slice_closure.rst` section 13) is OPEN on the area goal alone,
+   after a final ECO on S14z's routed database; the make flow with that
+   stage has not been run from placement. Before it, S14z,
    passes slack, clocks, DRC, LVS and the rest; 3 pins miss slew at SS
    (worst 331 ps against 320 ps) on one write-data trunk, a net from the
    logic column's west edge to the eight row repeaters of one bit, about
