@@ -54,7 +54,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
-        top-gds top-views top-report top-image top-early ci-top top-clean
+        top-gds top-views top-report top-exceptions top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -210,6 +210,18 @@ $(TOP_BUILD)/reports/$(TOP_STAGE)_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT
 	  TOP_STAGE=$(TOP_STAGE) TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 1 -exit flow/top/report_modes.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+# The exceptions of each mode by class, with the endpoints that each reaches
+# on the TOP_STAGE database and its written reason (flow/top/exceptions.tcl)
+top-exceptions: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(TOP_STAGE)_exceptions_$(mode).txt)
+
+$(TOP_BUILD)/reports/$(TOP_STAGE)_exceptions_%.txt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT_ROOT)/flow/top/exceptions.tcl \
+                                                   $(PROJECT_ROOT)/flow/sdc/fse_top_%.sdc
+	mkdir -p $(dir $@)
+	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) \
+	  TOP_STAGE=$(TOP_STAGE) TOP_MODE=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads 1 -exit flow/top/exceptions.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -E '^(EXCEPTION|UNITS|TOTAL)\|' $@.log > $@
 
 # TOP_IMAGE=congestion draws the placement's routing demand instead
 TOP_IMAGE     ?=

@@ -885,6 +885,8 @@ Record                        Subject
 ``top_droute.rst``            the top's detailed route (T6, T8, T20 to
                               T23c)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
+``top_exceptions.rst``        the top's timing exceptions by class, with
+                              their endpoints and reasons (on T20)
 ``slice_closure.rst``         slice outline against the area goal, read
                               chain, scan_mode tree and clock tree (S9 to
                               S12), the request-ahead slice at global
