@@ -219,7 +219,10 @@ inverts, and lists its cells in order. It is traced from the delivered
 netlist and replaces any earlier figure. On the netlists of runs S8 and T8,
 which predate request ahead, each slice's chains held 514, 514, 514 and 515
 flops and a lockup latch, and the top's chains held 2,506, 2,506 and 2,505
-flops on ``clk`` and 610 on ``pclk``.
+flops on ``clk`` and 610 on ``pclk``. On the slice's final netlist of run
+S16a (request ahead) its chains hold 605, 603, 606 and 606 flops and a
+lockup latch, and all four shift in the netlist simulation; the top's
+chains have not been traced on a final netlist of that RTL.
 
 4.4 MBIST on the tester
 -----------------------

@@ -36,7 +36,7 @@ SRAM views and is an estimate.
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
 | top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged; on the RTL before request ahead global route overflow 2,701 (T9), 70,146 (T11) and 78 with the band clear of the flash pins (T16); die 307,151 um2 against the locked ceiling of 307,200 | T8, T9, T11, T16, `runs/top_droute.rst` | routing missed |
 | pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1903 on M1, net15226 on M2) | S8, T8 | keep-out missed |
-| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 514, 514, 514 and 515 flops and a lockup latch, top 2,506, 2,506 and 2,505 (clk) and 610 (pclk); every chain shifts in simulation of the final netlists | `make scan-sim-top` on S8 and T8 | met |
+| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch on S16a's final netlist, within 0.4% of their mean (605), and all four shift (`make scan-sim-slice`); the top's 2,506, 2,506 and 2,505 (clk) and 610 (pclk) and the shift of all 36 chains are those of S8 and T8, since no top netlist of the request-ahead RTL is final | `make scan-sim-slice` on S16a; `make scan-sim-top` on S8 and T8 | met (slice); top on older netlists |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
 | top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
