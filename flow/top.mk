@@ -28,6 +28,10 @@ TOP_DROUTE_END_ITER ?=
 TOP_APB_REGION     ?= 0
 TOP_MOUTH_BLOCKAGE ?= 0
 
+# TOP_GR_CLOCK_BALANCE=1 balances the clock taps again on the global routes
+# before the repair stage (flow/top/groute_balance.tcl)
+TOP_GR_CLOCK_BALANCE ?= 0
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
 # line. DFFHQx4 has no scan twin and is kept out of mapping.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -45,6 +49,7 @@ TOP_OPENROAD = cd $(PROJECT_ROOT) && \
                    SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) TOP_MAX_OVERFLOW=$(TOP_MAX_OVERFLOW) \
                    TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
                    TOP_APB_REGION=$(TOP_APB_REGION) TOP_MOUTH_BLOCKAGE=$(TOP_MOUTH_BLOCKAGE) \
+                   TOP_GR_CLOCK_BALANCE=$(TOP_GR_CLOCK_BALANCE) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -133,7 +138,12 @@ $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb $(PROJECT_ROOT)/flow/top/grout
 
 top-groute-repair: $(TOP_BUILD)/6_repaired.odb
 
-$(TOP_BUILD)/6_repaired.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/groute_repair.tcl $(PROJECT_ROOT)/flow/top/route_layers.tcl
+$(TOP_BUILD)/6_balanced.odb: $(TOP_BUILD)/6_groute.odb $(PROJECT_ROOT)/flow/top/groute_balance.tcl \
+                             $(PROJECT_ROOT)/flow/top/clock_report.tcl $(PROJECT_ROOT)/flow/top/route_layers.tcl
+	$(call top_stage,groute_balance,6_balanced)
+
+$(TOP_BUILD)/6_repaired.odb: $(if $(filter 1,$(TOP_GR_CLOCK_BALANCE)),$(TOP_BUILD)/6_balanced.odb,$(TOP_BUILD)/6_groute.odb) \
+                             $(PROJECT_ROOT)/flow/top/groute_repair.tcl $(PROJECT_ROOT)/flow/top/route_layers.tcl
 	$(call top_stage,groute_repair,6_repaired)
 
 top-droute: $(TOP_BUILD)/7_route.odb

@@ -719,6 +719,27 @@ estimate. DRC was not run at this stage.
      - 753
      - not run
      - as T6
+   * - T20b
+     - top
+     - T20's global route; clock taps balanced again on the global routes
+       (``TOP_GR_CLOCK_BALANCE=1``), then the repair stage (not kept)
+     - -337.9
+     - -17.0
+     - +0.04
+     - 112
+     - not run
+     - as T6
+   * - T25
+     - top
+     - T20's floorplan; the middle channel's mouth blocked for global
+       placement alone; tree, global route, repair, first pass of the
+       detailed route
+     - -260.8
+     - -9.7
+     - -4.1
+     - 83
+     - 122,206 (pass 0)
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
@@ -883,7 +904,8 @@ Record                        Subject
                               groups, tree and global route (T18), views
                               of the routed request-ahead slice (T19)
 ``top_droute.rst``            the top's detailed route (T6, T8, T20 to
-                              T23c)
+                              T25), the channel mouth and the clock taps
+                              on global routes (T20b)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``top_exceptions.rst``        the top's timing exceptions by class, with
                               their endpoints and reasons (on T20)

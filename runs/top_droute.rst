@@ -421,3 +421,113 @@ the east band, about 700 um away, and the scoreboard read's registers
 (``u_apb.sb_slice``). The held crossing's maximum delay of one clk period
 does not cover that wire, so the region is not kept. The mouth blockage
 was not judged on its own, since both changes ran together.
+
+10. Channel Mouth Alone, and the Clock Taps on Global Routes (T25, T20b)
+========================================================================
+
+T25 takes T20's floorplan and power grid and places with the middle
+channel's mouth blocked for global placement alone (``TOP_MOUTH_BLOCKAGE=1``,
+x = 99.98 to 174.98 um, y = 187.13 to 198.96 um), without T24's APB region;
+the tree, global route, repair stage and the first pass of the detailed
+route follow unchanged (6 threads). The mouth held 2 to 3% cell area after
+placement (x = 100 to 150 um), against 28% in T20.
+
+.. list-table:: T25 against T20
+   :header-rows: 1
+
+   * - Run
+     - Setup after tree (ps)
+     - Overflow
+     - Demand
+     - Setup after global route (ps)
+     - After repair: setup (ps), TNS (ns), hold (ps)
+     - Pass 0 violations
+   * - T20
+     - -66.7
+     - 112
+     - 4,028,902
+     - -443.1
+     - -239.1, -21.4, -16.5
+     - 132,840
+   * - T25
+     - -63.0
+     - 83
+     - 3,696,615
+     - -243.4
+     - -260.8, -9.7, -4.1
+     - 122,206
+
+The global route took 33 minutes (T20: 69 minutes). Demand fell by 8% and
+TNS after the repair by more than half, while the worst path after the
+repair is 21.7 ps worse than T20's. Pass 0 of the detailed route (39 minutes
+of routing) left 8% fewer violations. The router's report (at most 10,000
+of each kind, 57,368 markers), by 100 um of x and 50 um of y, against
+T20's of section 6:
+
+.. code-block:: text
+
+   T25, pass 0
+   y \ x      0    100    200    300    400    500    600    700
+   350      415    145     80      0     41     20      3      1
+   300     2633      0     32      1      8      1      0      0
+   250    10747     10     66      0      3      4      0      0
+   200     7805     15     87      0      0      0      0      0
+   150    20196   1036   2087    762     16      2      2      0
+   100     8783      8    146      0      7      0      0      0
+    50     1283      0     63      0      7      1      0      1
+     0      680     38     46      5     66     11      5      0
+
+The middle channel east of the band went from 6,774 markers to 1,036
+(x = 100 to 200 um, y = 150 to 200 um), so the mouth is cleared. The band
+(x = 0 to 100 um) took the mouth's cells and rose from 44,774 markers to
+52,542; it now holds 92% of the report (T20: 78%). The mouth blockage is kept as a
+flag for the next top run, but the band's density is the cause that
+remains.
+
+Where in the band: T23c's report, binned by 10 um, puts the band's densest
+square at its west edge, x = 0 to 10 um and y = 125 to 150 um, with 4,962
+markers (1,506 more at y = 150 to 175 um). That strip holds 1,100 cells in
+250 um2, 49% of its area, mostly the request channels' output multiplexers
+(286 AO221x1, 234 AO22x1, 62 AO32x1), 140 hold buffers (HB4xp67) on the
+flash inputs, and 98 flash pins in 25 um of edge. A lower density at the
+pin edge (the multiplexers spread along the band, the hold buffers away from
+the pins) is the next change this points to; it has not been run.
+
+T20b tried the other open class, the clock. On T20's global route, the taps
+at the west end of the trunk (the west band, slices 0, 1, 4 and 5) arrived
+60 to 95 ps later than those at the east end (slices 2, 3, 6 and 7, the stage
+registers of channel 2: 576.7 ps against 655 to 672 ps), although the tree
+stage had balanced them on the placement estimate, and every failing path of
+section 6's table runs from a west-band register to an east-end tap (the
+derates add about 5% of each side's insertion on top). A new optional stage,
+``flow/top/groute_balance.tcl`` (``TOP_GR_CLOCK_BALANCE=1``), measures each
+tap's mean arrival on the global routes at SS in a session of its own, puts
+the tree stage's pad buffers in front of every early tap, routes only the
+changed nets again, and repeats up to three times. A first trial left the
+west taps' pads outside the crossbar fence, 20 um from their taps, and one
+pad added 57 to 67 ps; the pads now join their tap's fence. With that, 111
+pads in three passes brought the taps within 695 to 716 ps (the flash input taps
+25 ps ahead, as the tree stage leaves them), but the insertion rose by
+about 40 ps, to a register mean of 703.5 ps.
+
+.. list-table:: T20b against T20 (func, SS, global-route estimate)
+   :header-rows: 1
+
+   * - Run
+     - Before repair: setup (ps), TNS (ns), failing endpoints
+     - After repair: setup (ps), TNS (ns), hold (ps)
+   * - T20
+     - -443.1, -82.0, 1,684
+     - -239.1, -21.4, -16.5
+   * - T20b
+     - -399.5, -111.3, 2,546
+     - -337.9, -17.0, +0.04
+
+The crossings to the east taps gained (``g_cross`` beat registers from
+-244.0 to -183.4 ps before the repair, ``slice_req_enable`` from -443.1 to
+-399.5 ps), but the paths inside the band lost to the higher insertion under
+the derates (``u_xbar.in_data_q`` from 317 failing endpoints to 927), and
+after the repair the worst path is 98.8 ps worse. The stage stays in the
+flow, off by default. The insertion itself (about 700 ps, of which 242 ps
+inside the slice) is what the derates charge, and lowering it is the
+clock's open item.

@@ -5,7 +5,13 @@
 set top_build $::env(TOP_BUILD)
 set top_corners {SS FF}
 
-read_db $top_build/6_groute.odb
+# With TOP_GR_CLOCK_BALANCE=1 the clock taps were balanced again on the
+# global routes first (groute_balance.tcl)
+set repair_input 6_groute
+if {[info exists ::env(TOP_GR_CLOCK_BALANCE)] && $::env(TOP_GR_CLOCK_BALANCE) eq "1"} {
+  set repair_input 6_balanced
+}
+read_db $top_build/$repair_input.odb
 source flow/top/load.tcl
 source $platform_dir/setRC.tcl
 
@@ -19,7 +25,7 @@ set_max_transition 320 [current_design]
 source flow/top/route_layers.tcl
 
 if {![grt::have_routes]} {
-  error "6_groute.odb holds no global routes"
+  error "$repair_input.odb holds no global routes"
 }
 estimate_parasitics -global_routing
 puts "before repair"
