@@ -25,8 +25,12 @@ TOP_DROUTE_END_ITER ?=
 # east band beside their pins (flow/top/apb_region.tcl); TOP_MOUTH_BLOCKAGE=1
 # keeps global placement out of the middle channel's first 75 um
 # (flow/top/place.tcl).
+# The mouth blockage is on by default since run T25: global-route overflow
+# 83 against 112, demand 8% lower, TNS after the repair -9.7 ns against
+# -21.4, pass 0 of the detailed route 122,206 violations against 132,840
+# (runs/top_droute.rst section 10).
 TOP_APB_REGION     ?= 0
-TOP_MOUTH_BLOCKAGE ?= 0
+TOP_MOUTH_BLOCKAGE ?= 1
 
 # TOP_GR_CLOCK_BALANCE=1 balances the clock taps again on the global routes
 # before the repair stage (flow/top/groute_balance.tcl)

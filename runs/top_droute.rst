@@ -480,9 +480,8 @@ T20's of section 6:
 The middle channel east of the band went from 6,774 markers to 1,036
 (x = 100 to 200 um, y = 150 to 200 um), so the mouth is cleared. The band
 (x = 0 to 100 um) took the mouth's cells and rose from 44,774 markers to
-52,542; it now holds 92% of the report (T20: 78%). The mouth blockage is kept as a
-flag for the next top run, but the band's density is the cause that
-remains.
+52,542; it now holds 92% of the report (T20: 78%). The mouth blockage is now on by default
+(``flow/top.mk``), and the band's density is the cause that remains.
 
 Where in the band: T23c's report, binned by 10 um, puts the band's densest
 square at its west edge, x = 0 to 10 um and y = 125 to 150 um, with 4,962
