@@ -708,6 +708,17 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router)
      - die 28,036
+   * - S17
+     - slice
+     - ``make slice-final`` from S16a's detailed placement: tree, route,
+       four ECO rounds, final ECO, finish; final DEF and netlist identical
+       to S16a's; partial sign-off (slack, clocks, electrical)
+     - +24.0 (sign-off)
+     - met
+     - +8.1 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
    * - T24
      - top
      - T20's floorplan; APB pclk registers in an east-band region and the
@@ -915,7 +926,8 @@ Record                        Subject
                               route (S13), the read chain in its channels
                               (S14a to S14u), row repeaters, bypass clock
                               trees and repeaters on routed detours (S14v
-                              to S15a)
+                              to S15a), the final ECO (S15b to S16a) and
+                              the make flow's rerun (S17)
 ============================  ================================================
 
 ``slice_place.png`` and ``top_place.png`` show the placed slice (S2) and the

@@ -11,7 +11,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed request-ahead slice (run S16a): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s16a_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -25,6 +25,7 @@ SRAM views and is an estimate.
 | | top on the request-ahead RTL, placement only: -62.1 ps at SS (TNS -1.17 ns) with the M6 and M7 estimate, -429.0 ps (TNS -35.7 ns) with the platform's; every crossing has slack (worst +25.5 ps) | T17 | missed |
 | | top with own reset groups per channel stage: placement -51.7 ps (TNS -0.36 ns); global route -417.1 ps (TNS -167.8 ns) with slice views that leave out the slice's tree (T18), -443.1 ps (TNS -82.0 ns) with the views of the routed request-ahead slice (T19), on `req_enable`'s copies and the APB unit's settings | T18, T19 | missed |
 | | top after setup and hold repair on its global route with an incremental route: -239.1 ps at SS (TNS -21.4 ns), hold -16.5 ps (global-route estimate) | T20 | missed |
+| | top with the middle channel's mouth free of cells, after the same repair: -260.8 ps at SS (TNS -9.7 ns), hold -4.1 ps (global-route estimate); with the clock taps balanced again on the global routes instead (T20b): -337.9 ps (TNS -17.0 ns), hold +0.04 ps | T25, T20b | missed |
 | | slice on the request-ahead RTL, routed, three ECO rounds, sign-off run: func -228.2 ps at SS (23 endpoints, TNS -1.09 ns), -47.5 ps at TT; bist -83.4 ps, capture -1.1 ps at SS; hold -33.7 ps at SS and -15.0 ps at FF, one endpoint (`scan_in[3]` into a channel register) | S14k | missed |
 | | slice with the chain heads outside the read unit and the scoreboard gate on the register tree, full sign-off run: func -90.3 ps at SS (11 endpoints, TNS -0.30 ns), met at TT and in bist and capture; hold met in every mode (worst +9.9 ps) | S14r | missed |
 | | slice with row repeaters, drivers on nets across a macro column, bypass clock trees and four ECO rounds, full sign-off run: setup met in every mode and corner (worst +23.9 ps, func SS), hold met (worst +8.4 ps) | S14z | met (slice) |
@@ -107,8 +108,8 @@ Next in order:
 
 1. The slice on the request-ahead RTL to SIGNOFF PASS. S16a
    (`runs/slice_closure.rst` section 13) is OPEN on the area goal alone,
-   after a final ECO on S14z's routed database; the make flow with that
-   stage has not been run from placement. Before it, S14z,
+   after a final ECO on S14z's routed database; `make slice-final` with
+   that stage reproduces it byte for byte (S17). Before it, S14z,
    passes slack, clocks, DRC, LVS and the rest; 3 pins miss slew at SS
    (worst 331 ps against 320 ps) on one write-data trunk, a net from the
    logic column's west edge to the eight row repeaters of one bit, about
@@ -130,6 +131,14 @@ Next in order:
    the router levels off near 60,000 violations after its second pass
    (T23c: 62,203), about 40% of its markers at the mouth of the middle
    channel, where the west band meets it (`runs/top_droute.rst`, section 8).
+   Keeping the mouth free of cells (T25) cleared it (6,774 markers to 1,036
+   after the first pass) but the band took its cells, and the band now holds
+   92% of the markers, densest at the flash pins (x = 0 to 10 um, y = 125 to
+   150 um: 49% cell area, the request channels' output multiplexers and the
+   flash inputs' hold buffers beside 98 pins), which is the next change
+   (`runs/top_droute.rst`, section 10). Rebalancing the clock taps on the
+   global routes (T20b) removed the 60 to 95 ps by which the west taps lag,
+   but raised the insertion and lost more inside the band than it gained.
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
