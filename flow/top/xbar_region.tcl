@@ -152,8 +152,18 @@ puts [format "crossbar fence: %d translator registers, %d namespace copy registe
 # input wires and the hold buffers met within 20 um of the pins, and global
 # route overflowed there by 69,652 (run T11). At 24 um the crossbar stands
 # 25 to 45 um from the pins, and the strip takes the scheduler.
+#
+# TOP_XBAR_EDGE_STRIP and TOP_XBAR_LOGIC_STRIP (um) set the two strips for
+# a trial. In T25 the fence stood 20 to 23% full while the strips beside it
+# held 41 to 53% of their area in the router's densest spots.
 set edge_strip  24.0
 set logic_strip 30.0
+if {[info exists ::env(TOP_XBAR_EDGE_STRIP)] && $::env(TOP_XBAR_EDGE_STRIP) ne ""} {
+  set edge_strip $::env(TOP_XBAR_EDGE_STRIP)
+}
+if {[info exists ::env(TOP_XBAR_LOGIC_STRIP)] && $::env(TOP_XBAR_LOGIC_STRIP) ne ""} {
+  set logic_strip $::env(TOP_XBAR_LOGIC_STRIP)
+}
 
 set west_end [[$block getDieArea] xMax]
 foreach inst [$block getInsts] {
