@@ -35,12 +35,13 @@ The figures below come from T20's repaired global route
 constraints of this commit. The exceptions follow the netlist, not the
 placement, so a later database of the same RTL changes them only where
 repair adds a buffer in front of an endpoint, which does not change the
-count. The sign-off's exceptions check counts in its own way. The top's
-recorded sign-off figures (runs/signoff.csv) give 46 exceptions and 7,976
-excepted endpoints, from a run on the RTL before the request ahead (47,497
-synthesized cells), with every exception matching a path and none without a
-reason or a blanket. This record does not reproduce those two figures; its
-counts are the traced ones below.
+count. The sign-off's exceptions check counts in its own way: its early run
+on the synthesized netlist of this RTL (the flow group of ``make ci``, clean
+clone of deb8feb) gives 46 exceptions and 8,040 excepted endpoints over the
+four modes, and the top's recorded figures (runs/signoff.csv, from the RTL
+before the request ahead) 46 and 7,976, with every exception matching a path
+and none without a reason or a blanket. This record does not reproduce
+those figures; its counts are the traced ones below.
 
 2. Exceptions by Class
 ======================
@@ -152,6 +153,7 @@ crossings (``pclk`` to ``clk``, ``tck`` to ``clk``, ``clk`` to ``pclk`` and
 - The counts were made on T20's database, not on a routed top, since no
   top route has converged. They are to be made again on the final
   database (``make top-exceptions TOP_STAGE=final``).
-- The sign-off's recorded figures (46 and 7,976, older RTL) were not
-  reconciled with the traced counts; the sign-off's way of counting was
-  not read, and no top sign-off run has been made on the request-ahead RTL.
+- The sign-off's figures (46 and 8,040 on this RTL's synthesized netlist)
+  were not reconciled with the traced counts; the sign-off's way of
+  counting was not read, and no full top sign-off run has been made on the
+  request-ahead RTL.
