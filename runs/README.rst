@@ -751,6 +751,25 @@ estimate. DRC was not run at this stage.
      - 83
      - 122,206 (pass 0)
      - as T6
+   * - T25c
+     - top
+     - T25's repaired global route, detailed route to pass 2 (stopped)
+     - -260.8
+     - -9.7
+     - -4.1
+     - 83
+     - 67,499 (pass 2)
+     - as T6
+   * - T26
+     - top
+     - T25 with the crossbar fence narrowed to x = 30.6 to 54.9 um; tree,
+       global route, repair, first pass of the detailed route
+     - -377.5
+     - -6.8
+     - -9.7
+     - 25
+     - 159,251 (pass 0)
+     - as T6
    * - S9a
      - slice
      - goal outline (147.744 x 177.39 um), 8.256 um strip, 14.5 um
@@ -915,8 +934,9 @@ Record                        Subject
                               groups, tree and global route (T18), views
                               of the routed request-ahead slice (T19)
 ``top_droute.rst``            the top's detailed route (T6, T8, T20 to
-                              T25), the channel mouth and the clock taps
-                              on global routes (T20b)
+                              T26), the channel mouth, the clock taps on
+                              global routes (T20b) and the crossbar fence's
+                              width (T26)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``top_exceptions.rst``        the top's timing exceptions by class, with
                               their endpoints and reasons (on T20)

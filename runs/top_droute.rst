@@ -530,3 +530,61 @@ after the repair the worst path is 98.8 ps worse. The stage stays in the
 flow, off by default. The insertion itself (about 700 ps, of which 242 ps
 inside the slice) is what the derates charge, and lowering it is the
 clock's open item.
+
+T25c takes T25's repaired global route through three passes of the
+detailed route (``TOP_DROUTE_END_ITER=2``, 10 threads): 122,206, 72,002 and
+67,499 violations after passes 0 to 2 (T20: 132,840 and 78,548 after two
+passes; T23c: 117,579, 63,771 and 62,203). The router again gains little
+after its first pass. It was stopped there for time.
+
+11. Crossbar Fence Narrowed (T26)
+=================================
+
+In T25 the crossbar's fence (x = 24.6 to 70.0 um, the band's full height)
+stood 20 to 23% full, while the strips on either side of it held 40 to 53%
+of their area where the router's markers were densest (section 10). T26 is
+T25 with the fence narrowed to x = 30.6 to 54.9 um (``TOP_XBAR_EDGE_STRIP=30``,
+``TOP_XBAR_LOGIC_STRIP=45``), which fills it to 37.8%. After placement the
+strip at the flash pins (x = 0 to 20 um, y = 125 to 175 um) fell from 48% to
+21% of its area and the band's east edge at y = 275 to 300 um from 48% to
+13%, while the east edge at the middle channel stayed at 42% (T25: 40%) and
+the fence itself rose to 44% where T25 had 19%.
+
+.. list-table:: T26 against T25
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Demand
+     - Setup after global route (ps), TNS (ns)
+     - After repair: setup (ps), TNS (ns), hold (ps)
+     - Pass 0 violations
+   * - T25
+     - 83
+     - 3,696,615
+     - -243.4, -37.8
+     - -260.8, -9.7, -4.1
+     - 122,206
+   * - T26
+     - 25
+     - 3,938,264
+     - -257.8, -61.9
+     - -377.5, -6.8, -9.7
+     - 159,251
+
+T26's worst endpoints after the repair are six copies of the scoreboard
+read index for slice 0 (``slice_sb_rd_index[0]``, -377.5 to -72.0 ps),
+launched by the APB unit's ``sb_rd_index`` at 739 ps and captured at 556 ps
+(with the derates): the copies' tap arrives that much before the band's
+registers, the clock imbalance of section 10. The mode
+report counts 395 failing endpoints at SS in func (T20: 1,057).
+Pass 0 of the detailed route (5 threads) left 159,251 violations, 30% more
+than T25's 122,206; at 30% of the pass it already stood at 42,102 against
+T25's 27,842. Narrowing the fence moved the crowding from the strips into
+the crossbar, whose steering needs about 1,024 upright wires at every
+height of the band (``flow/top/xbar_region.tcl``), so T26 is not kept and
+the strips' defaults stay 24 and 30 um. Against T20's first pass, layer
+capacity (T21), spread placement (T23), the mouth blockage (T25) and the
+fence width (T26) changed the violations by -16%, -11%, -8% and +20%; the
+band's logic needs more room than its 100 um, or fewer wires, which is a
+floorplan or RTL change for the next run.

@@ -139,6 +139,9 @@ Next in order:
    (`runs/top_droute.rst`, section 10). Rebalancing the clock taps on the
    global routes (T20b) removed the 60 to 95 ps by which the west taps lag,
    but raised the insertion and lost more inside the band than it gained.
+   T25's route after three passes stood at 67,499 violations (T25c), and a
+   narrower crossbar fence (T26) took the crowding into the crossbar: 159,251
+   after the first pass. The band needs more room or fewer wires.
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
