@@ -4,7 +4,67 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// Macro pin monitor
+// ============================================================================
+
+// The macro clock gating, the held macro inputs and the MBIST order are
+// specified at the macro pins, and no slice port shows them, so a monitor is
+// bound to each macro model. The models keep their instance names when the
+// slice is flattened, and the macro number of the MBIST order is taken from
+// that name.
+package fse_slice_tb_pins;
+  int unsigned clock_edges [9];
+  bit          enabled     [9];
+  bit          addressed   [9];
+  bit          has_data    [9];
+endpackage
+
+module fse_slice_tb_macro_pins (
+  input logic clk,
+  input logic ce,
+  input logic addr_set,
+  input logic data_set
+);
+
+  import fse_slice_tb_pins::*;
+
+  int number = -1;
+
+  initial begin
+    string name;
+    name = $sformatf("%m");
+    for (int i = 0; i + 11 <= name.len(); i++) begin
+      if (name.substr(i, i + 7) == "u_mem_sb") begin
+        number = 8;
+      end else if (name.substr(i, i + 6) == "u_mem_w" && name.substr(i + 8, i + 9) == "_p") begin
+        number = 4 * (int'(name[i + 7]) - 48) + int'(name[i + 10]) - 48;
+      end
+    end
+    if (number < 0 || number > 8) begin
+      $fatal(1, "no macro number in %s", name);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (number >= 0) begin
+      clock_edges[number]++;
+    end
+  end
+
+  always @* begin
+    if (number >= 0) begin
+      enabled[number]   = ce;
+      addressed[number] = addr_set;
+      has_data[number]  = data_set;
+    end
+  end
+
+endmodule
+
 module fse_slice_tb;
+
+  import fse_slice_tb_pins::*;
 
   localparam int LINK_CREDITS = 6;
   localparam int STREAM_CMDS  = 36;
@@ -89,6 +149,9 @@ module fse_slice_tb;
     .core_rel_ready (core_rel_ready),
     .core_rel_win   (core_rel_win)
   );
+
+  bind fakeram_256x128 fse_slice_tb_macro_pins u_pins (.clk(clk), .ce(ce_in), .addr_set(|addr_in), .data_set(|wd_in));
+  bind fakeram7_64x28  fse_slice_tb_macro_pins u_pins (.clk(clk), .ce(ce_in), .addr_set(|addr_in), .data_set(|wd_in));
 
   // ==========================================================================
   // Shared state
@@ -227,6 +290,18 @@ module fse_slice_tb;
   bit           transfer_prev = 1'b0;
   bit           cmd_ready_prev = 1'b0;
   bit           bist_window_seen = 1'b0;
+
+  int unsigned  edges_seen [9];
+  bit           macro_on [9];
+  bit           clock_reported [9];
+  bit           data_reported [9];
+  bit           addr_reported [9];
+  bit           beat_prev_valid = 1'b0;
+  logic [2:0]   beat_prev_slot = 3'd0;
+  int           bist_macros [$];
+  int           bist_cycles [$];
+  int           bist_overlap = 0;
+  int           bist_orders = 0;
 
   function automatic logic [127:0] word_of(input logic [19:0] lpn, input int word);
     return {12'hC1C, lpn, 24'(word), 8'h5A, ~lpn, 12'd0, 32'(word * 3 + 1)};
@@ -500,6 +575,106 @@ module fse_slice_tb;
     end
   endtask
 
+  // A macro's clock rises at the end of exactly the cycles in which its chip
+  // enable is high. Outside MBIST, write data reaches a window macro only in
+  // the cycle after a beat for its page slot, and the scoreboard macro only
+  // with its chip enable. A dropped beat counts, because the wrapper's write
+  // data follows the slot select rather than the chip enable.
+  task automatic check_macros();
+    int edges;
+    for (int m = 0; m < 9; m++) begin
+      edges = int'(clock_edges[m] - edges_seen[m]);
+      if (edges != int'(macro_on[m]) && !clock_reported[m]) begin
+        clock_reported[m] = 1'b1;
+        fail($sformatf("clock of macro %0d rose %0d times in a cycle with its chip enable %0b", m, edges, macro_on[m]));
+      end
+      if (addressed[m] && !enabled[m] && !addr_reported[m]) begin
+        addr_reported[m] = 1'b1;
+        fail($sformatf("address at macro %0d while it is not accessed", m));
+      end
+    end
+    if (!bist_busy) begin
+      for (int m = 0; m < 8; m++) begin
+        if (has_data[m] && !(beat_prev_valid && beat_prev_slot == 3'(m)) && !data_reported[m]) begin
+          data_reported[m] = 1'b1;
+          fail($sformatf("write data at macro %0d without a beat for its page slot", m));
+        end
+      end
+      if (has_data[8] && !enabled[8] && !data_reported[8]) begin
+        data_reported[8] = 1'b1;
+        fail("write data at the scoreboard macro while it is not accessed");
+      end
+    end
+  endtask
+
+  // An accepted run enables one macro at a time, 0 to 8, each for its
+  // March C- length. The cycles of a refused start are not judged, since
+  // the core may still read a ready window then.
+  task automatic check_bist_order();
+    int    count;
+    int    which;
+    bit    good;
+    string order;
+
+    if (bist_busy) begin
+      count = 0;
+      which = -1;
+      for (int m = 0; m < 9; m++) begin
+        if (enabled[m]) begin
+          count++;
+          which = m;
+        end
+      end
+      if (count > 1) begin
+        bist_overlap++;
+      end else if (bist_macros.size() != 0 && bist_macros[$] == which) begin
+        bist_cycles[$]++;
+      end else begin
+        bist_macros.push_back(which);
+        bist_cycles.push_back(1);
+      end
+    end
+
+    if (bist_done) begin
+      while (bist_macros.size() != 0 && bist_macros[0] < 0) begin
+        void'(bist_macros.pop_front());
+        void'(bist_cycles.pop_front());
+      end
+      while (bist_macros.size() != 0 && bist_macros[$] < 0) begin
+        void'(bist_macros.pop_back());
+        void'(bist_cycles.pop_back());
+      end
+      if (bist_overlap != 0) begin
+        fail($sformatf("MBIST enabled more than one macro in %0d cycles", bist_overlap));
+      end
+      good  = bist_macros.size() == 9;
+      order = "";
+      for (int i = 0; i < bist_macros.size(); i++) begin
+        order = {order, $sformatf(" %0d:%0d", bist_macros[i], bist_cycles[i])};
+        good &= bist_macros[i] == i && bist_cycles[i] == ((i == 8) ? 640 : 2560);
+      end
+      if (!good) begin
+        fail($sformatf("MBIST macro:cycles%s, expected macros 0 to 8, 2560 cycles each and 640 for the scoreboard", order));
+      end
+      bist_orders++;
+    end
+
+    if (!bist_busy) begin
+      bist_macros.delete();
+      bist_cycles.delete();
+      bist_overlap = 0;
+    end
+  endtask
+
+  task automatic sample_macros();
+    for (int m = 0; m < 9; m++) begin
+      edges_seen[m] = clock_edges[m];
+      macro_on[m]   = enabled[m];
+    end
+    beat_prev_valid = beat_valid;
+    beat_prev_slot  = beat_tag[8:6];
+  endtask
+
   // ==========================================================================
   // Inputs of cycle n: top, back end and core
   // ==========================================================================
@@ -706,6 +881,8 @@ module fse_slice_tb;
       check_cmd_ready();
       check_read();
       check_bist_hold();
+      check_macros();
+      check_bist_order();
       stale_count   += int'(stat_stale);
       rd_err_count  += int'(stat_rd_err);
       rel_err_count += int'(stat_rel_err);
@@ -718,6 +895,7 @@ module fse_slice_tb;
     drive_link();
     drive_beats();
     drive_core();
+    sample_macros();
     state_prev = state;
   end
 
@@ -1290,6 +1468,10 @@ module fse_slice_tb;
              first_checked, next_checked);
     if (first_checked < 3 || next_checked < 3) begin
       fail("too few commands met the conditions of the request latency checks");
+    end
+    $display("MBIST runs checked for the macro order: %0d", bist_orders);
+    if (bist_orders == 0) begin
+      fail("no accepted MBIST run to check the macro order");
     end
 
     // The sign-off reads the last line as a bench verdict, and the unit
