@@ -166,7 +166,7 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(PROJECT_ROOT)/flow/top/eco.tc
                         $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
 	$(call top_stage,eco,8_eco)
 
-# Also writes final.def, final.v and final_SS.spef, final_FF.spef
+# Also writes final.def, final.v and final_SS.spef, final_TT.spef, final_FF.spef
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb $(PROJECT_ROOT)/flow/top/final.tcl
 	$(call top_stage,final,final)
 
@@ -194,7 +194,7 @@ top-views: $(TOP_BUILD)/views/fse_top.lef
 
 $(TOP_BUILD)/views/fse_top.lef: $(TOP_BUILD)/final.odb $(PROJECT_ROOT)/flow/top/views.tcl \
                                 $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
-	@for corner in FF SS; do \
+	@for corner in FF TT SS; do \
 	  cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) \
 	    TOP_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top/views.tcl \

@@ -50,7 +50,7 @@ write_verilog -remove_cells $physical $top_build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # write_spef only reports an empty extraction, so the files are checked
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   set spef $top_build/final_$corner.spef
   file delete $spef
   write_spef $spef
