@@ -760,6 +760,26 @@ estimate. DRC was not run at this stage.
      - 83
      - 67,499 (pass 2)
      - as T6
+   * - T25d
+     - top
+     - T25's repaired global route, detailed route with no pass limit (12
+       threads), stopped in pass 4 (not written)
+     - -260.8
+     - -9.7
+     - -4.1
+     - 83
+     - 50,706 (pass 3)
+     - as T6
+   * - T25c-F
+     - top
+     - T25c's route (pass 2) finished without ECO: extraction, netlist,
+       GDS, views; full sign-off
+     - -181.3 (sign-off)
+     - -38.9 (sign-off)
+     - -20.9 (sign-off, FF)
+     - 83
+     - 67,499 (pass 2)
+     - die 307,151
    * - T26
      - top
      - T25 with the crossbar fence narrowed to x = 30.6 to 54.9 um; tree,
@@ -935,8 +955,9 @@ Record                        Subject
                               of the routed request-ahead slice (T19)
 ``top_droute.rst``            the top's detailed route (T6, T8, T20 to
                               T26), the channel mouth, the clock taps on
-                              global routes (T20b) and the crossbar fence's
-                              width (T26)
+                              global routes (T20b), the crossbar fence's
+                              width (T26), the route past pass 2 (T25d)
+                              and the finished route of T25c (T25c-F)
 ``signoff_top.rst``           full sign-off runs of the top (T6, T8)
 ``top_exceptions.rst``        the top's timing exceptions by class, with
                               their endpoints and reasons (on T20)
@@ -954,6 +975,7 @@ Record                        Subject
 placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4),
 ``top_route.png`` the top of T8 after two passes of detailed routing,
+``top_t25c_route.png`` the top of T25c-F (detailed route stopped after pass 2),
 ``top_tree.png`` the top of T11b after its tree, ``top_band.png`` the top of
 T14 after its tree, ``top_stage.png`` the top of T17 after placement,
 ``slice_goal_outline.png`` the placed slice of S9a at the goal outline,

@@ -588,3 +588,37 @@ capacity (T21), spread placement (T23), the mouth blockage (T25) and the
 fence width (T26) changed the violations by -16%, -11%, -8% and +20%; the
 band's logic needs more room than its 100 um, or fewer wires, which is a
 floorplan or RTL change for the next run.
+
+12. Detailed Route Past Pass 2 (T25d)
+=====================================
+
+Every earlier top route was stopped after pass 2, where the router's
+schedule changes. On the slice, passes 0 to 2 rip up every net of a worker
+and pass 3 is the first that reroutes only around violations with higher
+costs, and S16a's route fell from 533 violations to 27 there. T25d takes
+T25's repaired global route into the detailed route with no pass limit
+(12 threads) to see whether the top does the same. It does not.
+
+The table gives the violations after each pass of T25d and of S16a's
+slice route.
+
+=======  ===========  ===========  ===========
+Pass     T25d         Time (min)   S16a
+=======  ===========  ===========  ===========
+0        122,206      21.1         5,235
+1        72,002       22.5         890
+2        67,499       12.6         533
+3        50,706       23.4         27
+4        49,207 (*)   11.0 (*)     3
+=======  ===========  ===========  ===========
+
+(*) at half of pass 4, where the run was stopped. No database was written.
+
+Pass 3 removed 25% of the top's violations, against 95% of the slice's,
+and the first half of pass 4 removed 3%. Passes 0 to 2 are the same as
+T25c's, so the run repeats exactly at a fixed thread count. The router is
+not converging, so the statement of section 10 stands beyond pass 2 as
+well: the band's crowding is the cause, and more passes do not remove it.
+The best routed database of the top on this RTL is therefore T25c's
+(67,499 violations after pass 2), which is taken to the final stage and
+to sign-off in section 13.

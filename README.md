@@ -11,7 +11,9 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed request-ahead slice (run S16a): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s16a_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+![Top of run T25c-F on the request-ahead RTL, detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t25c_route.png)
+
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF FAIL, 21 checks pass (the static drop among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -29,22 +31,23 @@ SRAM views and is an estimate.
 | | slice on the request-ahead RTL, routed, three ECO rounds, sign-off run: func -228.2 ps at SS (23 endpoints, TNS -1.09 ns), -47.5 ps at TT; bist -83.4 ps, capture -1.1 ps at SS; hold -33.7 ps at SS and -15.0 ps at FF, one endpoint (`scan_in[3]` into a channel register) | S14k | missed |
 | | slice with the chain heads outside the read unit and the scoreboard gate on the register tree, full sign-off run: func -90.3 ps at SS (11 endpoints, TNS -0.30 ns), met at TT and in bist and capture; hold met in every mode (worst +9.9 ps) | S14r | missed |
 | | slice with row repeaters, drivers on nets across a macro column, bypass clock trees and four ECO rounds, full sign-off run: setup met in every mode and corner (worst +23.9 ps, func SS), hold met (worst +8.4 ps) | S14z | met (slice) |
-| | flat, both levels, extracted (top route stopped after two passes): func -2,046.0 ps at SS, -1,349.2 at FF; hold -376.6 ps | T8, S8, `make flat-timing` | missed |
+| | flat, both levels, extracted (top route stopped after two passes): func -181.3 ps at SS (TNS -38.3 ns; `g_cross[6]` beat data into slice 6 and the scoreboard read index of slice 0), +61.4 ps at FF; hold -36.1 ps at SS (slice 1's request data into its channel stage); every mode fails. Before: -2,046.0 ps, hold -376.6 ps (T8 with S8) | T25c-F with S17, `make flat-timing` | missed |
+| | top sign-off on the same route: setup -181.3 ps func SS (1,072 of 26,808 endpoints, TNS -38.9 ns), output setup -74.7 ps (`flash_flush[7]`), hold -16.8 ps at SS and -20.9 ps at FF (slice request ports into the channel stages), recovery -38.2 ps in capture | T25c-F | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead; was 1039.2); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 20.8% routed; top 21.7% at synthesis | S8, top-synth | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8 | met |
 | slice utilization 52% (locked goal: die at most 26,300 um2) | 48.7% routed, die 28,036 um2 (S8, S12); three floorplans at the goal tried to global route: S9a (26,208 um2, overflow 6,678), S10 (26,956 um2, overflow 3,552), S9d (grid failed) | S8, S9a, S10, S9d, `runs/slice_closure.rst` | missed: 375 nets cross the busiest macro column and need a 10.7 um strip where the goal leaves 8.256 um |
 | slice routing M1 to M5 | global route overflow 16 (was 9,042); detailed route with no violation, 264,175 um of wire | S8 | met: 0 router violations, sign-off DRC and LVS pass, nothing above M5 |
-| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um; global route overflow 4,863 (T6: 3,535; T4: 238,394); detailed route 101,610 violations after pass 0 and 62,980 after pass 1, not converged; on the RTL before request ahead global route overflow 2,701 (T9), 70,146 (T11) and 78 with the band clear of the flash pins (T16); die 307,151 um2 against the locked ceiling of 307,200 | T8, T9, T11, T16, `runs/top_droute.rst` | routing missed |
-| pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1903 on M1, net15226 on M2) | S8, T8 | keep-out missed |
-| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch on S16a's final netlist, within 0.4% of their mean (605), and all four shift (`make scan-sim-slice`); the top's 2,506, 2,506 and 2,505 (clk) and 610 (pclk) and the shift of all 36 chains are those of S8 and T8, since no top netlist of the request-ahead RTL is final | `make scan-sim-slice` on S16a; `make scan-sim-top` on S8 and T8 | met (slice); top on older netlists |
-| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists (S8, T8); bench `mbist`, `mbist_fault` | met |
+| top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um, die 307,151 um2 against the locked ceiling of 307,200; global route overflow 83 (T25; T8: 4,863); detailed route 122,206, 72,002 and 67,499 violations after passes 0 to 2 (T25c), 50,706 after pass 3 and 49,207 halfway through pass 4 (T25d), not converged; sign-off's routing check reads 58,828 router violations and 16,077 shorts on T25c-F | T25, T25c, T25d, T25c-F, `runs/top_droute.rst` | routing missed |
+| pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds three wires of the unconverged route (`scan_en` and net1973 on M1, net14189 on M2) | S8, T25c-F (`make routed-layout-check`) | keep-out missed |
+| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch, within 0.4% of their mean (605); the top's 3,962, 3,962 and 3,961 (clk) and 610 (pclk); all 36 shift on the final netlists of T25c-F and S17 (`make scan-sim-top`; the top's route is not converged) | `make scan-sim-slice` on S16a; `make scan-sim-top` on T25c-F with S17 | met |
+| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles from the TAP and from APB; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists of T25c-F with S17 (before: S8, T8); bench `mbist`, `mbist_fault` | met |
 | top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 27 and 17; top 28 and 20 (clean-clone CI of b3954fd) | `signoff --only mutants` (CI) | met |
+| mutants (26 of 30, 14 of 20) | slice 30 of 30 (3 proved equivalent) and 19 of 20, after the slice bench's macro pin monitor (d11e3d4); top 28 of 30 and 20 of 20 (survivors #5, a bypass gate's test enable, and #23, a scheduler case that the interface rules out) | `signoff --only bench,mutants` on d11e3d4; T25c-F's sign-off run | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S16a, S14z, S14r, S8 | missed: die area goal |
-| full sign-off of the top | run on T8 (`runs/signoff_top.rst`, `--record`): SIGNOFF FAIL, 20 checks pass (lock, size, placement, design, structure, equivalence, bench, grid, coverage, gate simulation, rtl, crossings, power 425.4 mW, mutants, parasitics, corners, exceptions, constrained, sdc, goals); open: slack (setup -1,250.5 ps, hold -376.6 ps), electrical (6,311 slew pins), clocks (port register spread 56.9 ps), LVS (974 shorts), routing, DRC; failed: IR (VSS 3.40% against 1.8%, now pending), levels (the slice's run predates the frozen RTL, now pending), macros (only its stale pending row, now removed). T6's second run: SIGNOFF FAIL, 20 pass | T8, T6 | missed |
+| full sign-off of the top | run on T25c-F (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF FAIL, 21 checks pass (lock, size, design, structure, bench, equivalence, coverage, placement, crossings, grid, gate simulation, rtl, mutants, power, parasitics, corners, constrained, exceptions, sdc, goals, and the static drop at 1.04% against 1.8%, which failed only for its stale pending row); open: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), levels (the slice's run is OPEN); failed: macros (the layout was made with S14g's slice abstract). The power of that run (60.9 mW) leaves the slices out, since the slice GDS it read was rebuilt (S17) and no slice run had judged it; a second run on S16a's GDS follows. Before: T8 (SIGNOFF FAIL, 20 pass; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T25c-F, T8 | missed |
 
 ## Documents
 
