@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_top.rst  First full sign-off run of the top
+.. signoff_top.rst  Full sign-off runs of the top
 .. ============================================================================
 
-===================================
-Run Record: Top Sign-off, First Run
-===================================
+=========================
+Run Record: Top Sign-off
+=========================
 
 1. Run
 ======
@@ -213,4 +213,101 @@ Diagnosis:
 - power: 425.4 mW at the top, each slice counted with the 46.41 mW of its
   own run (T6's second run, made from a checkout without the slice's run,
   counted the slices by their Liberty only and reported 53.1 mW).
+- The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+
+5. Run on T25c-F
+================
+
+``signoff run signoff/fse_top.toml -j 10 --record`` on the top of run
+T25c-F: the request-ahead RTL, T25's floorplan with the middle channel's
+mouth free of cells, the repair on the global route, three passes of the
+detailed route (67,499 violations) and the final stage without an ECO
+(Run Record: Top Detailed Route, sections 10 and 12). The slice's views
+and GDS are those of S16a and S17, while the top's layout was made with the
+abstract of S14g. Its lines, as the tool printed them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  bench        17 of 17 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  coverage     3 of 3 items passed, 173 s
+   PASS  placement    4 of 4 items passed, 176 s
+   PASS  crossings    13 of 13 items passed, 213 s
+   PASS  grid         7 of 7 items passed, 287 s
+   PASS  gatesim      24 of 24 items passed, 622 s
+   PASS  rtl          6 of 6 items passed, 861 s
+   PASS  mutants      2 of 2 items passed, 874 s
+   FAIL  macros       6 of 7 items passed, 884 s
+   PASS  power        5 of 5 items passed, 1185 s
+   PASS  parasitics   3 of 3 items passed, 1381 s
+   OPEN  electrical   13 of 25 items passed, 1385 s
+   OPEN  slack        59 of 78 items passed, 1388 s
+   PASS  corners      17 of 17 items passed, 1388 s
+   FAIL  ir           2 of 3 items passed, 1719 s
+   OPEN  lvs          6 of 7 items passed, 4059 s
+   OPEN  drc          3 of 19 items passed, 4126 s
+   OPEN  routing      4 of 40 items passed, 5080 s
+   OPEN  clocks       40 of 44 items passed, 5115 s
+   PASS  constrained  33 of 33 items passed, 5116 s
+   PASS  exceptions   3 of 3 items passed, 5116 s
+   PASS  sdc          40 of 40 items passed, 5120 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL fse_top (not signed off): 20 passed; failed: macros, ir; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail lef/fse_slice: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   fail pending/*: nothing fails under the pending row fse_top:ir: remove the row
+   fail setup/func/SS: -0.18128 ns (at least 0), u_apb.sb_rd_index[3]$_DFFE_PP_/QN to slice_sb_rd_index[0][21]$_SDFF_PN0_/D; 1072 of 26808 endpoints miss, by 38.88 ns in all
+   fail output_setup/func/SS: -0.074734 ns (at least 0), g_chan[7].u_chan.flash_flush$_SDFFE_PN1P_/QN to flash_flush[7]; 5 of 1507 endpoints miss
+   fail hold/func/FF: -0.020885 ns (at least 0), g_slice[0].u_slice/req_valid to g_cross[0].u_cross.band_req_valid$_SDFF_PN0_/D; 58 of 26832 endpoints miss
+   fail recovery/capture/SS: -0.03815 ns (at least 0), rst_n to rst_group_n[30]$_DFF_PN0_/RESETN; 3 of 253 endpoints miss
+   fail slew/func/SS: 7267 pins over; worst u_xbar.beat_data_q[180]$_DFF_P_/SI 0.9724 ns (at most 0.32), _111725_/A1 0.7924 ns (at most 0.32)
+   fail slew/func/TT: 77.292 ps (at most 60), u_bist.fail_in[44]$_DFF_P_/CLK; 1 of 12752 pins over
+   fail shorts: 1418 shorts: VDD to VSS to _000026_ to _000031_, ...
+   fail rule/M4.S.2: 3012 of 'Min. horizontal spacing between M4 : 40nm' at (9.24, 148.43) in fse_top, ...
+   fail fse_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... cell_area_um2=13851 wire_length_um=2.1456e+06 power_mw=60.913 setup_slack_ns=-0.18128 hold_slack_ns=-0.020885 timed_endpoints=1.1434e+05 exceptions=46 excepted_endpoints=8064
+
+The table compares it with the run on T8.
+
+==========================  ========================  ========================
+Check                       T8                        T25c-F
+==========================  ========================  ========================
+setup, func SS              -1,250.5 ps, 3,512 ends   -181.3 ps, 1,072 ends
+hold                        -376.6 ps                 -20.9 ps (FF)
+slew pins at SS             6,311 (worst 2,454 ps)    7,267 (worst 972 ps)
+capacitance pins at SS      129                       0
+port register spread, clk   56.9 ps                   33.7 ps
+clock pins over 60 ps, TT   19                        1 (77.3 ps)
+static drop                 VSS 3.40%                 1.04% (see below)
+LVS shorts                  974                       1,418
+routing rule items failing  39 of 43                  36 of 40
+DRC deck items failing      19 of 22                  16 of 19
+==========================  ========================  ========================
+
+Diagnosis:
+
+- macros fails because the top's layout was made with the slice abstract
+  of S14g, and the run compares it with the final slice's (S16a). The next
+  top build from placement takes the final views.
+- ir passes on both nets (1.04%, 7.3 mV, limit 1.8%); the row kept open
+  from T8 failed it and is removed. The rows kept 0.81 um from the slices
+  (the floorplan fix after T8) feed the rails next to the slice rows.
+- levels and power: the slice's GDS in the build folder was the one that
+  S17's rerun of the flow wrote, which no run of the slice's own had
+  judged, so the top counted the slices by their Liberty views alone and
+  its power (60.9 mW) and drop leave the slices' current out.
+- slack: the worst setup paths end in slice 0's copy of the scoreboard read
+  index and in slice 6's beat data from its channel stage, the classes of
+  Run Record: Top Detailed Route, section 10. Hold misses only at the slices'
+  request ports into their channel stages, by up to 20.9 ps at FF.
+- electrical: no repair ran after the detailed route. The worst pin is a
+  crossbar register's scan input (972 ps).
+- routing, LVS and DRC fail on the router's own violations. Of the 58,828
+  in the routing check's list, 55,698 (95%) lie at x below 100 um, in the
+  west band, and 2,236 more in the middle channel up to x = 250 um.
 - The run wrote its figures to ``runs/signoff.csv`` (``--record``).

@@ -620,5 +620,6 @@ T25c's, so the run repeats exactly at a fixed thread count. The router is
 not converging, so the statement of section 10 stands beyond pass 2 as
 well: the band's crowding is the cause, and more passes do not remove it.
 The best routed database of the top on this RTL is therefore T25c's
-(67,499 violations after pass 2), which is taken to the final stage and
-to sign-off in section 13.
+(67,499 violations after pass 2), which was finished without an ECO
+(T25c-F) and taken through the full sign-off (Run Record: Top Sign-off,
+section 5).
