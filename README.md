@@ -122,31 +122,36 @@ Next in order:
    default) passed slack and electrical, but one register's clock pin then
    read 65.8 ps of slew at TT (limit 60 ps), its leaf reaching flops on
    both sides of the scoreboard macro. The area goal stays missed (item 4).
-2. The top on the request-ahead RTL through detailed route and ECO. After
-   the repair on its global route (T20) it misses on `req_enable`'s eight
-   copies (one register in the west band), the crossings' beat registers and
-   the crossbar's hit registers. Its detailed route's violations lie in the
-   west band, where the placer packs the cells to 57% although the band is
-   27% full, and where the middle channel meets it (`runs/top_droute.rst`,
-   sections 6 and 7). Taking more of M2 and M3 from the global route cut
-   the first pass's violations by 16% (T21) and spreading the band by 11%
-   (T23), each at a large cost in setup and overflow (3,369 and more), and
-   the router levels off near 60,000 violations after its second pass
-   (T23c: 62,203), about 40% of its markers at the mouth of the middle
-   channel, where the west band meets it (`runs/top_droute.rst`, section 8).
-   Keeping the mouth free of cells (T25) cleared it (6,774 markers to 1,036
-   after the first pass) but the band took its cells, and the band now holds
-   92% of the markers, densest at the flash pins (x = 0 to 10 um, y = 125 to
-   150 um: 49% cell area, the request channels' output multiplexers and the
-   flash inputs' hold buffers beside 98 pins), which is the next change
-   (`runs/top_droute.rst`, section 10). Rebalancing the clock taps on the
-   global routes (T20b) removed the 60 to 95 ps by which the west taps lag,
-   but raised the insertion and lost more inside the band than it gained.
-   T25's route after three passes stood at 67,499 violations (T25c), and a
-   narrower crossbar fence (T26) took the crowding into the crossbar: 159,251
-   after the first pass. The band needs more room or fewer wires.
+2. The top on the request-ahead RTL through a converged detailed route.
+   Its router levels off in the west band: 67,499 violations after pass 2
+   (T25c), 50,706 after pass 3 and 49,207 halfway through pass 4 (T25d),
+   where the slice's route falls to a few dozen at pass 3
+   (`runs/top_droute.rst` section 12). Layer capacity (T21), a spread band
+   (T23), the mouth blockage (T25, kept) and the crossbar fence's width
+   (T26) changed the first pass by -16%, -11%, -8% and +20%. The band is
+   densest at the flash pins (the request channels' output multiplexers and
+   the flash inputs' hold buffers) and at its east edge by the middle
+   channel, and the crossbar needs about 1,024 upright wires at every height,
+   so the band needs more room or fewer wires: a floorplan or RTL change,
+   not yet made. The sign-off run on T25c-F (`runs/signoff_top.rst`
+   section 5) puts setup at -181.3 ps (slice 0's scoreboard read index copy
+   and slice 6's beat data, the classes whose west-band launch taps lagged
+   the east taps on the global routes, T20b), hold at -20.9 ps at the slice request ports, and 7,267 slew pins
+   at SS, none repaired after the route. The top's next build from
+   placement must also take the final slice's views (the macros check).
 3. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
 4. The slice's outline against the locked area goal, missed in three
    floorplans (`runs/slice_closure.rst`).
+5. The specification has the SRAM wrapper hold the write data of a macro
+   that is not accessed, but the RTL drives a window macro's write data
+   pins whenever a beat for its page slot arrives (a dropped beat too) and
+   on every MBIST write. The chip enable stays low, so only the pins'
+   switching power differs. The slice bench's macro pin monitor checks the
+   RTL's rule, and neither the specification nor the RTL has been changed.
+6. Mutant survivors with no test the specification supports: slice #101
+   (MBIST read strobe stuck at 1, which reloads `core_rd_data` with a word
+   that a fault-free run leaves at zero), top #5 (a bypass gate's test
+   enable stuck at 1, power only) and top #23 (a scheduler case that the
+   interface's ordering rules out).
