@@ -153,7 +153,34 @@ crossings (``pclk`` to ``clk``, ``tck`` to ``clk``, ``clk`` to ``pclk`` and
 - The counts were made on T20's database, not on a routed top, since no
   top route has converged. They are to be made again on the final
   database (``make top-exceptions TOP_STAGE=final``).
-- The sign-off's figures (46 and 8,040 on this RTL's synthesized netlist)
-  were not reconciled with the traced counts; the sign-off's way of
-  counting was not read, and no full top sign-off run has been made on the
-  request-ahead RTL.
+- The sign-off's exception count (46) was not reconciled with the 38
+  commands traced here.
+
+5. The Sign-off's Endpoint Count
+================================
+
+The full sign-off run on T25c-F (Run Record: Top Sign-off, section 5)
+reports 46 exceptions and 8,064 excepted endpoints. Its per-mode audit
+files list each exception command that covers a path, with the number of
+endpoints it covers. The table gives their sums.
+
+=======  ========  =========
+Mode     Commands  Endpoints
+=======  ========  =========
+func     10        1,908
+shift    8         2,088
+capture  10        2,160
+bist     10        1,908
+Total    38        8,064
+=======  ========  =========
+
+The endpoint figure is therefore the sum over modes and commands, and an
+endpoint reached by two commands counts twice (each crossing has a maximum
+delay and a false path for hold over the same 541 and 157 endpoints). In
+func the audit's commands cover 1,908 endpoints where the commands of
+section 3 sum to 2,160 (1,050 distinct). The difference, 252, lies wholly
+in the resets: the audit gives 11, 3 and 220 endpoints for the ``rst_n``,
+``presetn`` and hold rows, where the trace gives 53, 87 and 346. The test
+port, ``trst_n`` and crossing rows agree. Why the sign-off counts fewer
+reset endpoints, and what its figure of 46 exceptions counts beyond the 38
+commands that its audit lists, was not found.
