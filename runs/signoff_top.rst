@@ -213,7 +213,6 @@ Diagnosis:
 - power: 425.4 mW at the top, each slice counted with the 46.41 mW of its
   own run (T6's second run, made from a checkout without the slice's run,
   counted the slices by their Liberty only and reported 53.1 mW).
-- The run wrote its figures to ``runs/signoff.csv`` (``--record``).
 
 5. Run on T25c-F
 ================
@@ -294,7 +293,7 @@ Diagnosis:
 - macros fails because the top's layout was made with the slice abstract
   of S14g, and the run compares it with the final slice's (S16a). The next
   top build from placement takes the final views.
-- ir passes on both nets (1.04%, 7.3 mV, limit 1.8%); the row kept open
+- ir passes on both nets (1.04% here, 1.56% in the second run below, limit 1.8%); the row kept open
   from T8 failed it and is removed. The rows kept 0.81 um from the slices
   (the floorplan fix after T8) feed the rails next to the slice rows.
 - levels and power: the slice's GDS in the build folder was the one that
@@ -310,4 +309,18 @@ Diagnosis:
 - routing, LVS and DRC fail on the router's own violations. Of the 58,828
   in the routing check's list, 55,698 (95%) lie at x below 100 um, in the
   west band, and 2,236 more in the middle channel up to x = 250 um.
-- The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+
+A second run (``-j 12 --record``, 4,727 s) read the slice GDS of S16a, which
+S16a's own run judged, in place of S17's rebuilt copy, with the top's GDS
+merged again from it:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 1032 s
+           note: each fse_slice counts with the 47.57 mW of its own run
+   PASS  ir           2 of 2 items passed, 3310 s
+   SIGNOFF OPEN fse_top (not signed off): 21 passed; open: macros, routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power is 441.5 mW and the static drop 1.47% on VDD and 1.56% on VSS (limit
+1.8%). Every other figure is that of the first run. Its figures replace the
+first run's in ``runs/signoff.csv`` (``--record``).

@@ -13,7 +13,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Top of run T25c-F on the request-ahead RTL, detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t25c_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF FAIL, 21 checks pass (the static drop among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF OPEN, 21 checks pass (static drop 1.56%, power 441.5 mW among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -47,7 +47,7 @@ SRAM views and is an estimate.
 | testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
 | mutants (26 of 30, 14 of 20) | slice 30 of 30 (3 proved equivalent) and 19 of 20, after the slice bench's macro pin monitor (d11e3d4); top 28 of 30 and 20 of 20 (survivors #5, a bypass gate's test enable, and #23, a scheduler case that the interface rules out) | `signoff --only bench,mutants` on d11e3d4; T25c-F's sign-off run | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S16a, S14z, S14r, S8 | missed: die area goal |
-| full sign-off of the top | run on T25c-F (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF FAIL, 21 checks pass (lock, size, design, structure, bench, equivalence, coverage, placement, crossings, grid, gate simulation, rtl, mutants, power, parasitics, corners, constrained, exceptions, sdc, goals, and the static drop at 1.04% against 1.8%, which failed only for its stale pending row); open: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), levels (the slice's run is OPEN); failed: macros (the layout was made with S14g's slice abstract). The power of that run (60.9 mW) leaves the slices out, since the slice GDS it read was rebuilt (S17) and no slice run had judged it; a second run on S16a's GDS follows. Before: T8 (SIGNOFF FAIL, 20 pass; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T25c-F, T8 | missed |
+| full sign-off of the top | second run on T25c-F with the slice GDS that S16a's run judged (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF OPEN, 21 checks pass (static drop 1.47% VDD and 1.56% VSS against 1.8%, power 441.5 mW with each slice at its run's 47.57 mW, and the rest); open, all in signoff/pending: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), macros (the layout was made with S14g's slice abstract), levels (the slice's run is OPEN). The first run on a rebuilt slice GDS counted no slice power (60.9 mW). Before: T8 (SIGNOFF FAIL; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T25c-F, T8 | missed |
 
 ## Documents
 
