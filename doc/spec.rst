@@ -586,7 +586,9 @@ Mode         ``scan_mode``  ``scan_en``  ``clk``      MBIST select        Use
 ===========  =============  ===========  ===========  ==================  ===================================
 
 The MBIST select is left free in ``func`` so that its own switch is timed at
-speed.
+speed. In the other modes it is held by case analysis on its flop, which is an
+ordinary scan flop (``u_bist.bist_sel``). Capture patterns must therefore load
+0 into that flop, and the pattern generator holds it as a cell constraint.
 
 5. Memories
 ===========

@@ -24,9 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The macro inputs come from the MBIST engine. The pin is the QN of the
-# select flop, which carries bist_sel at its own polarity.
-set_case_analysis 1 [get_pins {u_bist.bist_sel$*/QN}]
+# The macro inputs come from the MBIST engine. The select flop stores
+# bist_sel, so its QN pin is held at 0.
+set_case_analysis 0 [get_pins {u_bist.bist_sel$*/QN}]
 
 # ----------------------------------------------------------------------------
 # Derates

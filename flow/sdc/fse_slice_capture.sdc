@@ -29,9 +29,10 @@ set_case_analysis 0 [get_ports scan_en]
 # 10 ns in the shift mode.
 set_case_analysis 1 [get_ports rst_n]
 
-# The MBIST select is held off during capture. The pin is the QN of the
-# select flop, which carries bist_sel at its own polarity.
-set_case_analysis 0 [get_pins {u_bist.bist_sel$*/QN}]
+# The MBIST select is held off during capture, as the capture patterns
+# load 0 into its scan flop. The flop stores bist_sel, so its QN pin is
+# held at 1.
+set_case_analysis 1 [get_pins {u_bist.bist_sel$*/QN}]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -24,9 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The MBIST select is held off while shifting. The pin is the QN of the
-# select flop, which carries bist_sel at its own polarity.
-set_case_analysis 0 [get_pins {u_bist.bist_sel$*/QN}]
+# The MBIST select is held off while shifting. The select flop stores
+# bist_sel, so its QN pin is held at 1.
+set_case_analysis 1 [get_pins {u_bist.bist_sel$*/QN}]
 
 # ----------------------------------------------------------------------------
 # Derates

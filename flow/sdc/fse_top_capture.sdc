@@ -22,8 +22,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Capture holds scan_mode high and scan_en low. The reset synchronizers are
-# bypassed from the reset ports, and scan_mode holds the MBIST select low
-# inside each slice.
+# bypassed from the reset ports. The MBIST select inside each slice is a
+# scan flop that the capture patterns load with 0. It is held there by the
+# slice's own constraints and is left free here.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -22,8 +22,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds scan_mode and scan_en high. scan_mode also holds the MBIST
-# select low inside each slice.
+# Shift holds scan_mode and scan_en high. The MBIST select inside each
+# slice is a scan flop, held by the slice's own constraints and left free
+# here.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
