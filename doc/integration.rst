@@ -172,7 +172,9 @@ power-up. Each must stay low for at least the time given in the interface
 specification, section 6, which also lists what each reset alone does.
 ``rst_n`` and ``presetn`` enter synchronizers and reach flops with a
 synchronous reset (specification, section 4.3), so ``clk`` must run while
-``rst_n`` is low and ``pclk`` while ``presetn`` is low. ``trst_n`` clears the
+``rst_n`` is low and ``pclk`` while ``presetn`` is low. ``pclk`` may stop
+between APB transfers, except while it answers the reload that follows
+``rst_n`` (see the table). ``trst_n`` clears the
 TAP without ``tck``. ``rst_n`` and ``presetn`` can be asserted and released
 at any time relative to their clocks. The table gives what the SoC must
 provide around each reset.

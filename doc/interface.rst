@@ -721,10 +721,10 @@ busy falls in cycle 10.
 A run is started from either interface as follows.
 
 - TAP. Select MBIST_START, shift a 1 into it and pass through Update-DR. The
-  TAP sends the start at the next rising edge of ``tck`` outside
-  Test-Logic-Reset, so ``tck`` must run for at least one more cycle, for
-  example in Run-Test/Idle. A Test-Logic-Reset before that edge drops the
-  start.
+  TAP sends the start at the rising edge of ``tck`` one cycle after the edge
+  that leaves Update-DR, outside Test-Logic-Reset, so ``tck`` must run for at
+  least that cycle, for example in Run-Test/Idle. A Test-Logic-Reset before
+  that edge drops the start.
 - APB. Write 1 to ``CTRL[0]``. The start is sent in the next ``pclk`` cycle.
 
 At either interface, a start made while the previous one is still crossing is
@@ -746,13 +746,20 @@ true:
 - no request is at ``req_valid`` or waits for its translation answer, and no
   answer is being taken or written to the scoreboard,
 - no page completion waits to be written to the scoreboard, and the clearing
-  of the scoreboard in the first 64 cycles after the slice leaves reset is
-  done.
+  of the scoreboard that follows reset is done.
+
+Counted from the first rising edge of ``clk`` after ``rst_n`` rises at the
+port (edge 1), the clearing is done for a start that reaches the slice pins in
+the cycle that begins at edge 61 or later. A start that the top takes in the
+cycle that begins at edge 59 or later therefore finds every slice idle. When
+``rst_n`` rises within the setup or hold window of the synchronizer's first
+stage, each figure can be one cycle later.
 
 A command or release that transfers by the cycle after ``bist_start`` at the
 slice pin is taken into the check (section 4.4). MBIST is therefore refused
 while any window is filling or ready, also when its next command is
-requested ahead.
+requested ahead. During the idle check the slice takes no command or release,
+and ``core_win_ready`` and reads go on.
 
 A slice that is not idle refuses the start. It pulses ``bist_refused``,
 releases its core ports, and leaves its queue, windows, macros and own fail
