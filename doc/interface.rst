@@ -528,8 +528,11 @@ reload is pending. A write to ``SNAP`` during a snapshot queues one more, so
 when ``STATUS[1]`` falls the values were taken after the last write. A write
 to ``SB_CMD`` while a read runs is ignored, and ``SB_DATA`` reads zero with
 its valid bit low until the answer arrives. A read cut by ``rst_n`` ends with
-the valid bit low. The MBIST start and results are described in sections
-9.3 and 9.4.
+the valid bit low, and ``SB_DATA`` then reads zero. A read whose ``SB_CMD`` is
+written while ``rst_n`` holds the ``clk`` side also ends with the valid bit
+low. A read made during an MBIST run is answered after the run, with the entry
+that the run leaves (zero). The MBIST start and results are described in
+sections 9.3 and 9.4.
 
 A scoreboard entry holds the logical page in [19:0], the channel in [22:20],
 the slot ``{window, page}`` in [25:23] and the status in [27:26] (1 sent, 2

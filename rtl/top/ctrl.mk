@@ -55,7 +55,7 @@ ctrl-unit: $(foreach test,$(CTRL_TESTS),$(CTRL_BUILD)/$(test)/sim)
 # ----------------------------------------------------------------------------
 
 # Each entry names a bench and one edit that breaks a behaviour it checks.
-CTRL_BREAKS := tap_idcode apb_sequence apb_held apb_snap bist_busy smoke_tag
+CTRL_BREAKS := tap_idcode apb_sequence apb_held apb_snap apb_take apb_cut bist_busy smoke_tag
 
 CTRL_BREAK_BENCH_tap_idcode   := ctrl_tap
 CTRL_BREAK_FILE_tap_idcode    := top_tap.sv
@@ -69,6 +69,12 @@ CTRL_BREAK_EDIT_apb_held      := s/ns_hit & ~ns_open;/ns_hit \& ~pclk_settled;/
 CTRL_BREAK_BENCH_apb_snap     := ctrl_apb
 CTRL_BREAK_FILE_apb_snap      := top_apb.sv
 CTRL_BREAK_EDIT_apb_snap      := s/~(snap_stable & snap_stable_q);/~pclk_settled;/
+CTRL_BREAK_BENCH_apb_take     := ctrl_apb
+CTRL_BREAK_FILE_apb_take      := top_apb.sv
+CTRL_BREAK_EDIT_apb_take      := s/end else if (snap_take) begin/end else if (snap_req_sync) begin/
+CTRL_BREAK_BENCH_apb_cut      := ctrl_apb
+CTRL_BREAK_FILE_apb_cut       := top_apb.sv
+CTRL_BREAK_EDIT_apb_cut       := s/sb_sequence_held <= ~sb_sequence;/sb_sequence_held <= sb_sequence_held;/
 CTRL_BREAK_BENCH_bist_busy    := ctrl_bist
 CTRL_BREAK_FILE_bist_busy     := top_bist.sv
 CTRL_BREAK_EDIT_bist_busy     := s/ & ~busy;/;/

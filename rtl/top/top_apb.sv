@@ -376,12 +376,14 @@ module top_apb #(
   logic [5:0]  sb_index_held;
   logic [27:0] sb_data;
   logic        sb_valid;
+  logic        sb_answered;
 
-  assign sb_busy   = sb_req | sb_ack_sync;
-  assign sb_launch = write & (word == ADDR_SB_CMD) & ~sb_busy;
+  assign sb_busy     = sb_req | sb_ack_sync;
+  assign sb_launch   = write & (word == ADDR_SB_CMD) & ~sb_busy;
+  assign sb_answered = (sb_sequence_held == sb_sequence);
 
-  // A read that meets rst_n is answered without data. Its sequence bit then
-  // differs from the request's, and SB_DATA stays invalid.
+  // A read that meets rst_n is answered without data and with the inverse of
+  // its sequence bit, so SB_DATA keeps reading zero with the valid bit low.
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
       sb_req      <= 1'b0;
@@ -395,9 +397,11 @@ module top_apb #(
         sb_data     <= '0;
         sb_valid    <= 1'b0;
       end else if (sb_req && sb_ack_sync) begin
-        sb_req   <= 1'b0;
-        sb_data  <= sb_data_held;
-        sb_valid <= (sb_sequence_held == sb_sequence);
+        sb_req <= 1'b0;
+        if (sb_answered) begin
+          sb_data  <= sb_data_held;
+          sb_valid <= 1'b1;
+        end
       end
     end
   end
@@ -493,8 +497,10 @@ module top_apb #(
   // clk reset and settle
   // ==========================================================================
 
-  // For three cycles after rst_n every acknowledge copies its request, so a
-  // request pending through the reset is answered without acting on it.
+  // A request still pending when rst_n ends is seen in the first three
+  // cycles. A namespace update or MBIST start is then acknowledged without
+  // acting and a scoreboard read without data, while a snapshot waits to be
+  // taken once settled.
   logic [1:0] settle;
   logic       settled;
 
@@ -616,6 +622,7 @@ module top_apb #(
   // ==========================================================================
 
   logic                 snap_req_sync;
+  logic                 snap_take;
   logic [SNAP_BITS-1:0] snap_now;
 
   always_comb begin
@@ -626,17 +633,23 @@ module top_apb #(
     snap_now[16*CHANNELS + 32*NUM_SLICES +: 11*NUM_SLICES + 1] = {bist_busy, bist_refused, bist_done, bist_fail};
   end
 
+  assign snap_take = settled & snap_req_sync & ~snap_ack;
+
+  // The acknowledge rises only with a copy, so a request that waits through
+  // rst_n returns values taken after the reset.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= snap_req_sync;
+    end else if (snap_take) begin
+      snap_ack <= 1'b1;
+    end else if (!snap_req_sync) begin
+      snap_ack <= 1'b0;
     end
   end
 
   // Held for the pclk side, so no reset.
   always_ff @(posedge clk) begin
-    if (settled && snap_req_sync && !snap_ack) begin
+    if (snap_take) begin
       snap_held <= snap_now;
     end
   end
@@ -660,12 +673,15 @@ module top_apb #(
 
   sb_state_t             sb_state;
   logic                  sb_req_sync;
+  logic                  sb_cut;
   logic                  sb_enable;
   logic [2:0]            sb_slice;
   logic [NUM_SLICES-1:0] sb_pick;
   logic                  sb_sequence_seen;
   logic [NUM_SLICES-1:0] sb_done_in;
   logic [27:0]           sb_data_in;
+
+  assign sb_cut = ~settled & sb_req_sync & ~sb_ack;
 
   // A read is issued only once req_enable is high, because the slices and
   // the top leave reset through different synchronizers.
@@ -734,7 +750,16 @@ module top_apb #(
 
   always_ff @(posedge clk) begin
     if (sb_state == SB_WAIT && sb_done_in[sb_slice]) begin
-      sb_data_held     <= sb_data_in;
+      sb_data_held <= sb_data_in;
+    end
+  end
+
+  // Every acknowledge writes the sequence bit, because presetn clears the
+  // pclk side's bit and a bit left from an older read could match it.
+  always_ff @(posedge clk) begin
+    if (sb_cut) begin
+      sb_sequence_held <= ~sb_sequence;
+    end else if (sb_state == SB_WAIT && sb_done_in[sb_slice]) begin
       sb_sequence_held <= sb_sequence_seen;
     end
   end

@@ -249,6 +249,44 @@ module ctrl_apb_tb;
     end
   endtask
 
+  // Snapshot registers all zero
+  task automatic expect_snapshot_zero(input string when);
+    for (int c = 0; c < 8; c++) begin
+      expect_reg(CHAN_DROP + 12'(4 * c), 32'd0);
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      expect_reg(SLICE_ERR + 12'(4 * s), 32'd0);
+    end
+    expect_reg(BIST, 32'd0);
+    expect_reg(FAIL0, 32'd0);
+    expect_reg(FAIL1, 32'd0);
+    expect_reg(FAIL2, 32'd0);
+    $display("INFO %0t snapshot registers checked %s", $time, when);
+  endtask
+
+  // rst_n is held low for the given time and the write is made while it is
+  // low. The clk-side inputs return to their reset values with it.
+  task automatic write_in_reset(input realtime length, input realtime offset,
+                                input logic [11:0] address, input logic [31:0] value);
+    rst_n           = 1'b0;
+    chan_drop_count = '0;
+    bist_busy       = 1'b0;
+    bist_done       = '0;
+    bist_refused    = '0;
+    bist_fail       = '0;
+    fork
+      begin
+        #(length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(offset);
+        write_reg(address, value);
+        check(rst_n === 1'b0, $sformatf("write to %h ended after rst_n rose", address));
+      end
+    join
+  endtask
+
   // ==========================================================================
   // Reference registers
   // ==========================================================================
@@ -466,13 +504,25 @@ module ctrl_apb_tb;
     #100;
     check(pready === 1'b0, "pready high in reset");
     check(ns_loaded === 1'b0, "loaded in reset");
-    rst_n   = 1'b1;
+
+    // presetn ends first, and a snapshot and a scoreboard read are
+    // requested while rst_n still holds the clk side
     presetn = 1'b1;
+    write_reg(SNAP, 32'd0);
+    write_reg(SB_CMD, {18'd0, 6'h05, 5'd0, 3'd4});
+    check(rst_n === 1'b0, "power-up requests made after rst_n");
+    rst_n = 1'b1;
     repeat (30) @(posedge pclk);
     check(pready === 1'b1, "pready low after reset");
     check(ns_loaded === 1'b1, "copy not loaded after reset");
     check_copy("after reset");
     req_enable = 1'b1;
+
+    $display("INFO %0t requests made during rst_n after power-up", $time);
+    wait_status(1, 1'b0);
+    wait_status(2, 1'b0);
+    expect_snapshot_zero("after power-up");
+    expect_reg(SB_DATA, 32'd0);
 
     $display("INFO %0t ID, unlisted addresses, read-only and write-only registers", $time);
     expect_reg(ID, 32'h4653_4501);
@@ -719,6 +769,69 @@ module ctrl_apb_tb;
       wait_status(0, 1'b1);
       check_copy($sformatf("after a reset in phase %0d", phase));
     end
+
+    $display("INFO %0t a snapshot written during rst_n shows the counters after it", $time);
+    for (int round = 0; round < 3; round++) begin
+      chan_drop_count = {8{16'h0101 * 16'(round + 1)}};
+      bist_busy       = 1'b0;
+      bist_done       = 8'hFF;
+      bist_refused    = 8'h00;
+      bist_fail       = 72'h80_0000_0000_0000_0001;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        pulse_stat(s, 1, 2 + s);
+      end
+      pulse_stat(round, 0, 3);
+      pulse_stat(7 - round, 2, 4);
+      write_reg(SNAP, 32'd0);
+      wait_status(1, 1'b0);
+      expect_reg(BIST, 32'h0000_00FF);
+      read_reg(SLICE_ERR + 12'h10, data);
+      check(data[23:16] == 8'd6, $sformatf("read errors of slice 4 before rst_n %h", data));
+      write_in_reset(40.0 + 20.0 * round, 5.0 + 4.0 * round, SNAP, 32'd0);
+      wait_status(1, 1'b0);
+      expect_snapshot_zero($sformatf("after SNAP during rst_n, round %0d", round));
+    end
+
+    $display("INFO %0t a read written during rst_n after presetn ends invalid", $time);
+    @(posedge pclk);
+    presetn = 1'b0;
+    #40;
+    presetn = 1'b1;
+    write_reg(SB_CMD, {18'd0, 6'h00, 5'd0, 3'd3});
+    wait_status(2, 1'b0);
+    expect_reg(SB_DATA, {4'b1000, sb_entry(3, 6'h00)});
+    @(posedge pclk);
+    presetn = 1'b0;
+    #40;
+    presetn = 1'b1;
+    write_in_reset(60.0, 0.0, SB_CMD, {18'd0, 6'h09, 5'd0, 3'd6});
+    wait_status(2, 1'b0);
+    expect_reg(SB_DATA, 32'd0);
+    write_reg(SB_CMD, {18'd0, 6'h09, 5'd0, 3'd6});
+    wait_status(2, 1'b0);
+    expect_reg(SB_DATA, {4'b1000, sb_entry(6, 6'h09)});
+
+    $display("INFO %0t a read cut by rst_n after presetn ends invalid", $time);
+    @(posedge pclk);
+    presetn = 1'b0;
+    #40;
+    presetn = 1'b1;
+    write_reg(SB_CMD, {18'd0, 6'h02, 5'd0, 3'd1});
+    wait_status(2, 1'b0);
+    expect_reg(SB_DATA, {4'b1000, sb_entry(1, 6'h02)});
+    @(posedge pclk);
+    presetn = 1'b0;
+    #40;
+    presetn = 1'b1;
+    sb_answer = 1'b0;
+    write_reg(SB_CMD, {18'd0, 6'h03, 5'd0, 3'd2});
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b0;
+    #50;
+    rst_n = 1'b1;
+    sb_answer = 1'b1;
+    wait_status(2, 1'b0);
+    expect_reg(SB_DATA, 32'd0);
 
     if (errors == 0) begin
       $display("BENCH PASS");
