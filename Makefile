@@ -109,19 +109,32 @@ routed-layout-check:
 # ----------------------------------------------------------------------------
 
 # GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
-# each level, with the scan chain description traced from the netlists.
+# each level, with the scan chain description traced from the netlists. The
+# constraints are those written from each level's timing session, and a
+# plain timer reads every delivered file against the delivered netlist.
 HANDOFF := $(BUILD)/handoff
 
 handoff: scan-sim-top top-views
+	$(MAKE) --no-print-directory slice-sdc
+	$(MAKE) --no-print-directory top-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/fse_slice $(HANDOFF)/fse_top
 	cp $(BUILD)/slice/final.gds $(BUILD)/slice/final.v $(BUILD)/slice/final.spef \
 	   $(BUILD)/slice/views/fse_slice.lef $(BUILD)/slice/views/fse_slice_*.lib \
-	   flow/sdc/fse_slice_*.sdc $(HANDOFF)/fse_slice/
+	   $(SLICE_RESOLVED) $(HANDOFF)/fse_slice/
 	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final_*.spef \
 	   $(BUILD)/top/views/fse_top.lef $(BUILD)/top/views/fse_top_*.lib \
-	   flow/sdc/fse_top_*.sdc $(HANDOFF)/fse_top/
+	   $(TOP_RESOLVED) $(HANDOFF)/fse_top/
 	cp $(TOP_SIM_DIR)/fse_top_chains.csv $(TOP_SIM_DIR)/fse_top_chain_cells.csv $(HANDOFF)/fse_top/
 	@ls -l $(HANDOFF)/*
+	@status=0; \
+	$(MAKE) --no-print-directory slice-sdc-check SLICE_CHECK_NETLIST=$(HANDOFF)/fse_slice/final.v \
+	  SLICE_CHECK_SDC="$(addprefix $(HANDOFF)/fse_slice/,$(notdir $(SLICE_RESOLVED)))" \
+	  SLICE_CHECK_WORK=$(BUILD)/handoff_check/fse_slice || status=1; \
+	$(MAKE) --no-print-directory top-sdc-check TOP_CHECK_NETLIST=$(HANDOFF)/fse_top/final.v \
+	  TOP_CHECK_SLICE=$(HANDOFF)/fse_slice/fse_slice_SS.lib \
+	  TOP_CHECK_SDC="$(addprefix $(HANDOFF)/fse_top/,$(notdir $(TOP_RESOLVED)))" \
+	  TOP_CHECK_WORK=$(BUILD)/handoff_check/fse_top || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -10,9 +10,14 @@ Cinclodes-FSE is integrated as one hard block, ``fse_top``, which holds the
 eight placements of the hardened slice ``fse_slice``. Each level is handed
 over with its GDS, abstract, Liberty views for each corner, netlist,
 parasitics and the constraints of the four modes of the specification,
-section 4.4. The top also comes with its scan chain description, traced from
-its netlist. The register stages between the top's logic and the slices are
-inside the block, so they set no obligation on the SoC.
+section 4.4. The constraints of each mode are written from a timing session
+on the routed level and its parasitics. Every port delay names as its
+reference pin the clock pin of the register nearest the mean clock arrival
+at every corner, so the files need no procedure beyond standard SDC and can
+be read with the level's netlist and Liberty views alone. The top also comes
+with its scan chain description, traced from its netlist. The register
+stages between the top's logic and the slices are inside the block, so they
+set no obligation on the SoC.
 
 1. Flash Back End
 =================

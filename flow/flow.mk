@@ -315,6 +315,49 @@ slice-views: $(SLICE_VIEW_DB) $(SLICE_FLOW)/views.tcl $(SLICE_SDCS)
 	@ls -l $(SLICE_BUILD)/views
 
 # ----------------------------------------------------------------------------
+# Constraints for the hand-off
+# ----------------------------------------------------------------------------
+
+# Each mode's SDC as the timer holds it on the routed slice and its
+# parasitics, with every port budget resolved to its reference pin, so the
+# file needs neither the sign-off helper nor the flow. The database is no
+# prerequisite, so that the hand-off never starts the flow. The script stops
+# with a message when it is missing, and each call writes all four modes.
+SLICE_SDC_DB      ?= $(SLICE_BUILD)/final.odb
+SLICE_SDC_OUT     ?= $(SLICE_BUILD)/views
+SLICE_SDC_LOGS    ?= $(SLICE_BUILD)/logs
+SLICE_SDC_THREADS ?= 2
+SLICE_RESOLVED    := $(foreach mode,$(SLICE_MODES),$(SLICE_SDC_OUT)/fse_slice_$(mode).sdc)
+
+.PHONY: slice-sdc slice-sdc-check
+
+slice-sdc:
+	@mkdir -p $(SLICE_SDC_LOGS)
+	@for mode in $(SLICE_MODES); do \
+	  cd $(FLOW_ROOT) && FLOW_ROOT=$(FLOW_ROOT) SLICE_BUILD=$(SLICE_BUILD) SDC_DB=$(SLICE_SDC_DB) SDC_MODE=$$mode \
+	    SDC_OUTPUT=$(SLICE_SDC_OUT)/fse_slice_$$mode.sdc \
+	    openroad -no_init -threads $(SLICE_SDC_THREADS) -exit $(FLOW_ROOT)/flow/common/resolve_sdc_slice.tcl \
+	    > $(SLICE_SDC_LOGS)/sdc_$$mode.log 2>&1 || { tail -5 $(SLICE_SDC_LOGS)/sdc_$$mode.log; exit 1; }; \
+	  if grep -E "STA-[0-9]+\].*(not found|matches no)" $(SLICE_SDC_LOGS)/sdc_$$mode.log; then \
+	    echo "$$mode: unmatched constraint, see $(SLICE_SDC_LOGS)/sdc_$$mode.log"; rm -f $(SLICE_SDC_OUT)/fse_slice_$$mode.sdc; exit 1; fi; \
+	  grep "^wrote " $(SLICE_SDC_LOGS)/sdc_$$mode.log; \
+	done
+
+# A plain timer reads each file against the netlist and the platform's
+# slow Liberty (scripts/check_handoff_sdc.py). The hand-off points it at
+# the delivered files.
+SLICE_CHECK_SDC     ?= $(SLICE_RESOLVED)
+SLICE_CHECK_NETLIST ?= $(SLICE_BUILD)/final.v
+SLICE_CHECK_WORK    ?= $(SLICE_SDC_LOGS)/sdc_check
+SLICE_CHECK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
+                         $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_SS_nldm,$(group)))) \
+                       $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+slice-sdc-check:
+	python3 $(FLOW_ROOT)/scripts/check_handoff_sdc.py --top fse_slice --netlist $(SLICE_CHECK_NETLIST) \
+	  --liberty $(SLICE_CHECK_LIBERTY) --work $(SLICE_CHECK_WORK) $(SLICE_CHECK_SDC)
+
+# ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
 

@@ -202,6 +202,49 @@ $(TOP_BUILD)/views/fse_top.lef: $(TOP_BUILD)/final.odb $(PROJECT_ROOT)/flow/top/
 	done
 
 # ----------------------------------------------------------------------------
+# Constraints for the hand-off
+# ----------------------------------------------------------------------------
+
+# Each mode's SDC as the timer holds it on the routed top, its parasitics
+# and the slice views, with every port budget resolved to its reference
+# pin. The database is no prerequisite, so that the hand-off never starts
+# the flow. The script stops with a message when it is missing, and each
+# call writes all four modes.
+TOP_SDC_DB      ?= $(TOP_BUILD)/final.odb
+TOP_SDC_OUT     ?= $(TOP_BUILD)/views
+TOP_SDC_LOGS    ?= $(TOP_BUILD)
+TOP_SDC_THREADS ?= 2
+TOP_RESOLVED     = $(foreach mode,$(TOP_MODES),$(TOP_SDC_OUT)/fse_top_$(mode).sdc)
+
+.PHONY: top-sdc top-sdc-check
+
+top-sdc:
+	@mkdir -p $(TOP_SDC_LOGS)
+	@for mode in $(TOP_MODES); do \
+	  cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    SDC_DB=$(TOP_SDC_DB) SDC_MODE=$$mode SDC_OUTPUT=$(TOP_SDC_OUT)/fse_top_$$mode.sdc \
+	    openroad -no_init -no_splash -threads $(TOP_SDC_THREADS) -exit flow/common/resolve_sdc_top.tcl \
+	    > $(TOP_SDC_LOGS)/sdc_$$mode.log 2>&1 || { tail -5 $(TOP_SDC_LOGS)/sdc_$$mode.log; exit 1; }; \
+	  if grep -E "STA-[0-9]+\].*(not found|matches no)" $(TOP_SDC_LOGS)/sdc_$$mode.log; then \
+	    echo "$$mode: unmatched constraint, see $(TOP_SDC_LOGS)/sdc_$$mode.log"; rm -f $(TOP_SDC_OUT)/fse_top_$$mode.sdc; exit 1; fi; \
+	  grep "^wrote " $(TOP_SDC_LOGS)/sdc_$$mode.log; \
+	done
+
+# A plain timer reads each file against the netlist, the platform's slow
+# Liberty and the slice's slow view (scripts/check_handoff_sdc.py). The
+# hand-off points it at the delivered files.
+TOP_CHECK_SDC     ?= $(TOP_RESOLVED)
+TOP_CHECK_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_CHECK_SLICE   ?= $(SLICE_VIEWS)/fse_slice_SS.lib
+TOP_CHECK_WORK    ?= $(TOP_SDC_LOGS)/sdc_check
+TOP_CHECK_LIBERTY  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
+                       $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_SS_nldm,$(group)))) $(TOP_CHECK_SLICE)
+
+top-sdc-check:
+	python3 $(PROJECT_ROOT)/scripts/check_handoff_sdc.py --top fse_top --netlist $(TOP_CHECK_NETLIST) \
+	  --liberty $(TOP_CHECK_LIBERTY) --work $(TOP_CHECK_WORK) $(TOP_CHECK_SDC)
+
+# ----------------------------------------------------------------------------
 # Timing per mode and corner
 # ----------------------------------------------------------------------------
 
