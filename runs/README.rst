@@ -719,6 +719,17 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router)
      - die 28,036
+   * - S18
+     - slice
+     - ``make slice-gds`` in an empty build folder with the MBIST select's
+       case analysis corrected in shift, capture and bist; full sign-off
+       (``runs/slice_closure.rst`` section 16)
+     - +24.0 (sign-off)
+     - met
+     - +8.1 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
    * - T24
      - top
      - T20's floorplan; APB pclk registers in an east-band region and the

@@ -17,7 +17,7 @@ fse_slice,period_ns,0.8888
 fse_slice,power_mw,47.5731
 fse_slice,setup_slack_ns,0.02398
 fse_slice,synth_cells,11410
-fse_slice,timed_endpoints,18234
+fse_slice,timed_endpoints,18236
 fse_slice,wire_length_um,256337
 fse_top,bench_aligned_window_cycles,1073.3
 fse_top,bench_backend_slots_peak,8
