@@ -625,11 +625,14 @@ Bits     Field
 =======  ==========
 
 Capture-DR loads a copy of the ``clk`` side's MBIST status. A four-phase
-handshake refreshes the copy continuously while ``tck`` runs, and busy and
-the results are taken in the same ``clk`` cycle, so they always agree. The
-copy can be up to about nine ``tck`` cycles old. The first capture after
-``tck`` has been stopped can therefore show an older status, and so can a
-capture made within that time after a start.
+handshake refreshes the copy continuously while ``tck`` runs and ``rst_n`` is
+high, and busy and the results are taken in the same ``clk`` cycle, so they
+always agree. The copy can be up to about nine ``tck`` cycles old. The first
+capture after ``tck`` has been stopped can therefore show an older status, and
+so can a capture made within that time after a start. A refresh under way
+when ``rst_n`` falls is completed. A capture made while ``rst_n`` is low or in
+the first nine ``tck`` cycles after it rises can show the status from before
+the reset, and every later capture shows the reset state or a newer status.
 
 9. MBIST
 ========

@@ -55,11 +55,17 @@ ctrl-unit: $(foreach test,$(CTRL_TESTS),$(CTRL_BUILD)/$(test)/sim)
 # ----------------------------------------------------------------------------
 
 # Each entry names a bench and one edit that breaks a behaviour it checks.
-CTRL_BREAKS := tap_idcode apb_sequence apb_held apb_snap apb_take apb_cut bist_busy smoke_tag
+CTRL_BREAKS := tap_idcode tap_ack_rst tap_settle apb_sequence apb_held apb_snap apb_take apb_cut bist_busy smoke_tag
 
 CTRL_BREAK_BENCH_tap_idcode   := ctrl_tap
 CTRL_BREAK_FILE_tap_idcode    := top_tap.sv
 CTRL_BREAK_EDIT_tap_idcode    := s/1F5E_0001/1F5E_0003/
+CTRL_BREAK_BENCH_tap_ack_rst  := ctrl_tap
+CTRL_BREAK_FILE_tap_ack_rst   := top_tap.sv
+CTRL_BREAK_EDIT_tap_ack_rst   := s/end else if (!status_req_sync) begin/end else if (!status_req_sync || !rst_sync_n) begin/
+CTRL_BREAK_BENCH_tap_settle   := ctrl_tap
+CTRL_BREAK_FILE_tap_settle    := top_tap.sv
+CTRL_BREAK_EDIT_tap_settle    := /status_held <= status_now;/s/status_now/settled ? status_now : status_held/
 CTRL_BREAK_BENCH_apb_sequence := ctrl_apb
 CTRL_BREAK_FILE_apb_sequence  := top_apb.sv
 CTRL_BREAK_EDIT_apb_sequence  := s/(sb_sequence_held == sb_sequence)/1/

@@ -209,18 +209,26 @@ module top_tap #(
   logic                   status_ack;
   logic                   status_ack_sync;
   logic [STATUS_BITS-1:0] status_held;
+  logic                   status_armed;
 
   // The request runs continuously while tck toggles, so the copy read at
-  // Capture-DR is at most about nine tck cycles old.
+  // Capture-DR is at most about nine tck cycles old. The request first rises
+  // at the second edge after trst_n, because with tck stopped through trst_n
+  // the first stage of the acknowledge synchronizer can still hold a high,
+  // which would load a status_held that was never written.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_req  <= 1'b0;
-      status_copy <= '0;
-    end else if (!status_req && !status_ack_sync) begin
-      status_req <= 1'b1;
-    end else if (status_req && status_ack_sync) begin
-      status_req  <= 1'b0;
-      status_copy <= status_held;
+      status_armed <= 1'b0;
+      status_req   <= 1'b0;
+      status_copy  <= '0;
+    end else begin
+      status_armed <= 1'b1;
+      if (status_armed && !status_req && !status_ack_sync) begin
+        status_req <= 1'b1;
+      end else if (status_req && status_ack_sync) begin
+        status_req  <= 1'b0;
+        status_copy <= status_held;
+      end
     end
   end
 
@@ -232,11 +240,10 @@ module top_tap #(
   );
 
   // ==========================================================================
-  // Handshakes, clk side
+  // MBIST start, clk side
   // ==========================================================================
 
   logic       start_req_sync;
-  logic       status_req_sync;
   logic [1:0] settle;
   logic       settled;
 
@@ -247,41 +254,64 @@ module top_tap #(
     .sync_out   (start_req_sync)
   );
 
-  sync_2ff u_sync_tap_status_req (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .async_in   (status_req),
-    .sync_out   (status_req_sync)
-  );
-
-  // For three cycles after rst_n the acknowledges copy the requests, so a
-  // request that was pending through the reset is answered without acting.
-  // A start is then never issued by the reset, and the held status is not
-  // rewritten while the tck side may be loading it.
+  // For three cycles after rst_n the acknowledge copies the request, so a
+  // start that was pending through the reset is answered without acting and
+  // is never issued by the reset.
   assign settled = (settle == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       settle     <= 2'd0;
       start_ack  <= 1'b0;
-      status_ack <= 1'b0;
       bist_start <= 1'b0;
     end else begin
       if (!settled) begin
         settle <= settle + 2'd1;
       end
       start_ack  <= start_req_sync;
-      status_ack <= status_req_sync;
       bist_start <= settled & start_req_sync & ~start_ack;
     end
   end
 
+  // ==========================================================================
+  // Status refresh, clk side
+  // ==========================================================================
+
+  logic                   status_req_sync;
+  logic                   status_take;
   logic [STATUS_BITS-1:0] status_now;
 
-  assign status_now = {bist_busy, bist_refused, bist_done, bist_fail};
+  assign status_now  = {bist_busy, bist_refused, bist_done, bist_fail};
+  assign status_take = rst_sync_n & status_req_sync & ~status_ack;
+
+  // rst_n leaves this handshake running, so its request synchronizer and
+  // acknowledge have no reset. The tck side copies status_held once, at the
+  // edge after its synchronizer shows the acknowledge, and then drops its
+  // request. status_held is written only as the acknowledge rises, which
+  // takes a new request, so it never changes while that copy can be made. A
+  // reset that cleared the acknowledge would not stop a copy already in the
+  // synchronizer, and the copy could then meet the next write.
+  sync_2ff u_sync_tap_status_req (
+    .clk        (clk),
+    .rst_sync_n (1'b1),
+    .async_in   (status_req),
+    .sync_out   (status_req_sync)
+  );
+
+  // A request waits while rst_sync_n is low, so every value taken after rst_n
+  // falls is the reset state of the results or a later one. The acknowledge
+  // rises only with a take, so an unwritten status_held is never copied, and
+  // falls with the request, which trst_n holds low at power-up.
+  always_ff @(posedge clk) begin
+    if (status_take) begin
+      status_ack <= 1'b1;
+    end else if (!status_req_sync) begin
+      status_ack <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (settled && status_req_sync && !status_ack) begin
+    if (status_take) begin
       status_held <= status_now;
     end
   end
