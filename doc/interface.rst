@@ -401,9 +401,11 @@ window is open, ``flash_rsp_avail[16*c + 2*s + w]`` is high and beats of the
 window are owed on the channel. The beats owed are counted for each channel,
 slice and window: 256 for each request of the window sent on the channel,
 less one for each grant, plus one for each grant answered idle or by a dropped
-beat. A pair ``(c, s)`` is eligible when one of its windows can be granted.
+beat. A grant answered idle, or by a dropped beat, at ``flash_rsp_valid`` in
+cycle ``a`` is owed again from cycle ``a + 3``. A pair ``(c, s)`` is eligible when one of its windows can be granted.
 The top keeps a maximum matching of eligible pairs, so a perfect one is found
-whenever it exists, and pairs may change between any two beats. When both
+whenever it exists, and pairs may change between any two beats. A pair is
+dropped in the cycle in which it stops being eligible. When both
 windows of a matched pair can be granted, the grant names the one with fewer
 beats still to arrive, window 0 on a tie. Eligibility, the end-of-page rule
 below and the priority by beats owed count open windows only. A grant
@@ -427,8 +429,15 @@ the bit by the latency of the specification, section 3.1, and up to two grants
 can follow its fall. The back end answers those with idle cycles. A pair each
 of whose open windows owes fewer than 16 beats on the channel is never taken
 apart by the search, so the next pairing is ready when a page ends. The
-search prefers pairs in which one open window owes 128 beats or more. Both
-rules read each window's count, not the sum of the two.
+search prefers pairs in which one open window owes 128 beats or more, both in
+a slice's choice of channel and in a channel's choice among the slices that
+propose to it. A channel takes a late slice first, then such a pair, then the
+most beats owed by the open windows in steps of 128, and on a tie the first
+slice after the last one that it took. The 16-beat and 128-beat rules read
+each window's count, not the sum of the two.
+
+A slice is late after 512 cycles eligible without a grant, and no eligible
+slice waits more than 1,024 cycles for a grant (specification, section 2.4).
 
 5.3 Flush
 ---------

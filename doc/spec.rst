@@ -154,14 +154,30 @@ only, so a page requested ahead never delays the end of the page before it.
 The scheduler keeps a matching of eligible pairs in which each channel serves
 at most one slice and each slice at most one channel. Pairs that stop being
 eligible are dropped at once. An augmenting-path search then grows the
-matching again, starting from the unmatched slice with the most beats owed, so
-the matching is maximum and perfect whenever a perfect one exists. Every free
-channel can take one slice in a cycle, so several pairs can form in the same
-cycle. A pair is free when neither its channel nor its slice is matched. Pairs can
+matching again, so the matching is maximum and perfect whenever a perfect one
+exists. Each unmatched slice proposes to the next channel on its path, and
+every channel can take one proposer in a cycle, so several pairs can form in
+the same cycle. A channel takes the proposer of highest rank. A late slice
+ranks first, then a pair in which one open window owes 128 beats or more, then
+the most beats owed by the open windows in steps of 128 (three steps at most).
+A tie goes to the first slice, in slice order, after the last one that the
+channel took. A pair is free when neither its channel nor its slice is
+matched. Pairs can
 change between any two beats, because each page slot of a slice has its own
 beat counter. Every matched pair is granted one beat a cycle, and the grant
 names the window. When both windows of the slice are eligible on the channel,
 the grant names the one with fewer beats still to arrive, window 0 on a tie.
+
+A slice is late once it has been eligible for 512 cycles in a row without a
+grant, and stays late until its next grant. A late slice can take a channel
+from any pair except one near its end (each of its open windows owing fewer
+than 16 beats) and, in its first 64 cycles, one that another late slice
+formed. Any other proposer takes a channel from a pair only when the
+displaced slice has a path to another channel. No eligible slice waits more
+than 1,024 cycles for a grant, because it is late after 512 and then waits at
+most for the current pair and for those of six other late slices, 64 cycles
+each, and for the search.
+
 The back end answers each grant at a fixed delay with one beat of that slice
 and window or an idle cycle, so the crossbar select is known in advance and no
 beat waits in the top.
@@ -416,8 +432,10 @@ credit at ``req_credit`` to a request on it at ``req_valid``   2
 credits of each request link                                   6
 request at ``req_valid`` to its answer at ``req_ack_valid``,   5
 no contention
-``flash_rsp_avail`` at the port to the first grant that can    2
-follow it
+``flash_rsp_avail`` at the port to the first grant, pair       2
+already matched through its other window
+``flash_rsp_avail`` at the port to the first grant, pair that  5
+must form, slice and channel free
 grant at ``flash_rsp_grant`` to beat at ``flash_rsp_valid``    2
 beat at ``flash_rsp_valid`` to ``beat_valid`` at the slice     3
 pin
@@ -499,7 +517,7 @@ the period approaches 2 x 1,024 cycles. The slices drift out of phase, so the
 period in this workload depends on the scheduler's priority rule. Before
 request ahead, the reference model gave 1,462 cycles with priority to the
 most beats owed and 1,039 with priority to the fewest, against the plan's
-estimate of 1,550. With request ahead it gives 1,458.8 cycles. The
+estimate of 1,550. With request ahead it gives 1,461.3 cycles. The
 specification bounds the aligned period at 1,550
 cycles, and the sustained workload carries the 1,036-cycle bound.
 
@@ -838,11 +856,11 @@ sustained                               1,034.5     21.0
 sustained, three-cycle read             1,034.0     20.0
 sustained, counts per channel and       1,039.0     21.0
 slice only (design review, row A1)
-aligned                                 1,458.8     71.8
-random                                  1,447.6     330.7
+aligned                                 1,461.3     62.0
+random                                  1,417.3     300.3
 ======================================  ==========  ==========
 
 The aligned and random loops are means of the same events as the sustained
 one, but there the fills wait for channels, so the period no longer follows
 the loop formula. The random period moves by about 50 cycles with the seed
-(1,333.3 to 1,447.6 for seeds 1 to 4).
+(1,310.0 to 1,417.3 for seeds 1 to 4).

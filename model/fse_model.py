@@ -284,11 +284,13 @@ def _augment(slice_index, eligible, weight, channel_owner, locked, visited):
     return False
 
 
-def update_matching(eligible, previous, weight, policy="maximum", kept=None):
+def update_matching(eligible, previous, weight, policy="maximum", kept=None,
+                    order=None):
     """Return channel -> slice (or None) from slice -> channel sets.
 
     kept, when given, holds the pairs that a previous pair may stay on,
     and eligible then holds only the pairs that may be newly formed.
+    order, when given, sorts the free slices in place of the most weight.
     """
     slices = len(eligible)
     channels = len(weight)
@@ -316,7 +318,7 @@ def update_matching(eligible, previous, weight, policy="maximum", kept=None):
     locked = set(matched) if policy == "kept" else set()
 
     free_slices = [s for s in range(slices) if s not in matched and eligible[s]]
-    free_slices.sort(key=lambda s: -max(weight[c][s] for c in eligible[s]))
+    free_slices.sort(key=order or (lambda s: -max(weight[c][s] for c in eligible[s])))
     for s in free_slices:
         _augment(s, eligible, weight, channel_owner, locked, set())
     return channel_owner
@@ -726,6 +728,13 @@ class WindowBackEnd(BackEndChannel):
         return slice_index, window, page
 
 
+# Priority rules of the return scheduler
+WAIT_LIMIT    = 512  # cycles eligible without a grant before a slice is late
+KEEP_CYCLES   = 64   # a late slice's pair is kept from other late slices
+SOON_BEATS    = 16   # a pair each of whose windows owes fewer is never taken
+HEAVY_BEATS   = 128  # a window owing this many makes its pair heavy
+
+
 class WindowScheduler:
 
     def __init__(self, stages, owed_by_window=True):
@@ -738,6 +747,11 @@ class WindowScheduler:
         self.matching = [None] * NUM_CHANNELS
         self.since = [[None] * NUM_SLICES for _ in range(NUM_CHANNELS)]
         self.ending = set()
+        self.waited = [0] * NUM_SLICES
+        self.formed = [0] * NUM_CHANNELS
+        self.late_pair = [False] * NUM_CHANNELS
+        self.turn = [0] * NUM_CHANNELS
+        self.longest_wait = 0
 
     def left(self, c, s, w):
         return self.owed[c][s][w] - self.pending[c][s][w]
@@ -748,6 +762,18 @@ class WindowScheduler:
             return sum(self.left(c, s, w) for w in range(NUM_WINDOWS)
                        if open_seen[s][w])
         return sum(self.left(c, s, w) for w in range(NUM_WINDOWS))
+
+    def key(self, c, s, open_seen):
+        """Rank of a proposer at a channel, turn aside: late, heavy, then
+        the beats owed in steps of 128."""
+        windows = [self.left(c, s, w) for w in range(NUM_WINDOWS) if open_seen[s][w]]
+        heavy = any(beats >= HEAVY_BEATS for beats in windows)
+        return (self.waited[s] >= WAIT_LIMIT, heavy,
+                min(sum(windows) // HEAVY_BEATS, 3))
+
+    def soon(self, c, s, open_seen):
+        return all(self.left(c, s, w) < SOON_BEATS for w in range(NUM_WINDOWS)
+                   if open_seen[s][w])
 
     def step(self, cycle, avail_seen, open_seen, arriving):
 
@@ -790,10 +816,50 @@ class WindowScheduler:
             fresh[s] = {c for c in eligible[s]
                         if c not in blocked_channels
                         and cycle - self.since[c][s] >= self.search}
-        self.matching = update_matching(fresh, self.matching, rank, "maximum",
-                                        kept=eligible)
 
-        # Grants, and the pairs that grant their last counted beat
+        # Free slices go in rank order, and on a tie in the turn of the
+        # channel that each would take first
+        def order(s):
+            first = max(sorted(fresh[s], key=lambda c: (c - s) % NUM_CHANNELS),
+                        key=lambda c: self.key(c, s, open_seen))
+            late, heavy, weight = self.key(first, s, open_seen)
+            return (-late, -heavy, -weight, (s - self.turn[first]) % NUM_SLICES)
+
+        previous = list(self.matching)
+        self.matching = update_matching(fresh, previous, rank, "maximum",
+                                        kept=eligible, order=order)
+
+        # A late slice left free takes a channel from a pair that is not
+        # near its end and is not another late slice's pair in its first
+        # KEEP_CYCLES.
+        late = [s for s in range(NUM_SLICES) if self.waited[s] >= WAIT_LIMIT
+                and s not in self.matching and fresh[s]]
+        for s in sorted(late, key=order):
+            for k in range(NUM_CHANNELS):
+                c = (s + k) % NUM_CHANNELS
+                owner = self.matching[c]
+                if c not in fresh[s] or owner is None:
+                    continue
+                age = cycle - self.formed[c]
+                if (previous[c] == owner
+                        and not self.soon(c, owner, open_seen)
+                        and not (self.late_pair[c] and age < KEEP_CYCLES)):
+                    self.matching[c] = s
+                    break
+
+        # New pairs, waits, grants, and the pairs that grant their last
+        # counted beat
+        for c, s in enumerate(self.matching):
+            if s is not None and previous[c] != s:
+                self.formed[c] = cycle
+                self.late_pair[c] = self.waited[s] >= WAIT_LIMIT
+                self.turn[c] = (s + 1) % NUM_SLICES
+        for s in range(NUM_SLICES):
+            if s in self.matching or not eligible[s]:
+                self.waited[s] = 0
+            else:
+                self.waited[s] += 1
+                self.longest_wait = max(self.longest_wait, self.waited[s])
         grants = []
         self.ending = set()
         for c, s in enumerate(self.matching):
@@ -860,14 +926,18 @@ LOOP_EVENTS = [
 class AheadSystem:
 
     def __init__(self, workload, seed=1, windows=24, stages=None,
-                 owed_by_window=True, page_latency=None):
+                 owed_by_window=True, page_latency=None,
+                 pages=PAGES_PER_WINDOW):
         self.stages = dict(AHEAD_STAGES)
         self.stages.update(stages or {})
         unknown = set(self.stages) - set(AHEAD_STAGES)
         assert not unknown, f"unknown stages {sorted(unknown)}"
         stage = self.stages
 
-        starts_of, self.latency_of = WORKLOADS[workload]
+        if isinstance(workload, str):
+            workload = WORKLOADS[workload]
+        starts_of, self.latency_of = workload
+        self.pages = pages
         if page_latency is not None:
             self.latency_of = lambda rng: page_latency
         self.rng = random.Random(seed)
@@ -970,7 +1040,7 @@ class AheadSystem:
                 self.open_changes.append((arrival, s, window, True))
             if core.commands and self.slices[s].cmd_ready():
                 window = core.issued % NUM_WINDOWS
-                word = encode_command(core.commands.popleft(), PAGES_PER_WINDOW, window)
+                word = encode_command(core.commands.popleft(), self.pages, window)
                 self.slices[s].push_command(word)
                 core.drain_order.append(window)
                 core.issued += 1
@@ -1185,6 +1255,78 @@ def ending_page_case(owed_by_window=True, stages=None, left=20, cycles=120):
     assert len(ending) == left and following, "pages not served"
     assert not any(w == 0 for _, _, w in beats), "closed window granted"
     return {"idle_cycles": following[0] - ending[-1] - 1, "idle_answers": idle}
+
+
+# ------------------------------------------------------------------------------
+# Slices sharing a channel
+# ------------------------------------------------------------------------------
+
+def shared_channel_case(channel, slices, pages=1, cycles=64000, measure=60000):
+    """Every core in slices streams commands of the given page count whose
+    first page maps to channel, with two request slots a slice on each
+    channel and every page ready 8 cycles after its request. Return the
+    fills of each of those slices in the last measure cycles, and the
+    longest wait of a slice."""
+    def starts(s, count, rng):
+        return [channel + 8 * k for k in range(count)] if s in slices else []
+
+    system = AheadSystem((starts, lambda rng: 8), windows=cycles // 128,
+                         stages={"channel_slots": 2 * NUM_SLICES}, pages=pages)
+    for cycle in range(cycles):
+        system.step(cycle)
+    fills = [sum(1 for rise in system.ready_rises[s] if rise >= cycles - measure)
+             for s in sorted(slices)]
+    return fills, system.scheduler.longest_wait
+
+
+def channel_choice_case(channel, first, second, second_left, pause=0, lag=0,
+                        cycles=40):
+    """Slice second's page on channel is granted down to second_left beats,
+    then is not ready for pause cycles. Slice first's page of 256 beats
+    becomes ready, and second's again lag cycles later. Return the slice of
+    the first grant on the channel after that."""
+    stage = dict(AHEAD_STAGES)
+    scheduler = WindowScheduler(stage)
+    channels = [WindowBackEnd(stage["channel_slots"]) for _ in range(NUM_CHANNELS)]
+    open_seen = [[True, True] for _ in range(NUM_SLICES)]
+    arriving = [[0, 0] for _ in range(NUM_SLICES)]
+    avail_pipe = deque([0] * NUM_CHANNELS for _ in range(AVAIL_CYCLES))
+    grants = deque()
+    answers = deque()
+
+    channels[channel].request(second, make_tag(second, 0, 0, 0, 0), 0)
+    scheduler.sent(channel, second, 0)
+    paused = channels[channel].pages[0]
+    resume = None
+    granted = 0
+    cycle = 0
+    while True:
+        while answers and answers[0][0] <= cycle:
+            _, c, s, w, beat = answers.popleft()
+            scheduler.answered(c, s, w, beat)
+        while grants and grants[0][0] <= cycle:
+            _, c, s, w = grants.popleft()
+            channels[c].grant(cycle, s, w)
+        for c, back_end in enumerate(channels):
+            answer = back_end.answer(cycle)
+            if answer is not None:
+                s, w, page = answer
+                answers.append((cycle + stage["top_input"], c, s, w, page is not None))
+        for c, s, w in scheduler.step(cycle, avail_pipe[0], open_seen, arriving):
+            grants.append((cycle + stage["grant"], c, s, w))
+            if resume is not None and c == channel and cycle >= resume:
+                return s
+            if s == second:
+                granted += 1
+        if resume is None and granted >= BEATS_PER_PAGE - second_left:
+            resume = cycle + pause + 8
+            paused.ready_cycle = resume + lag
+            channels[channel].request(first, make_tag(first, 0, 0, 0, 1), resume)
+            scheduler.sent(channel, first, 0)
+        assert resume is None or cycle < resume + cycles, "channel not granted"
+        avail_pipe.popleft()
+        avail_pipe.append([back_end.avail(cycle) for back_end in channels])
+        cycle += 1
 
 
 # ------------------------------------------------------------------------------

@@ -45,6 +45,13 @@ module top_rsp_sched #(
   localparam int OWED_BITS  = 9;
   // A window awaits up to four pages of 256 beats.
   localparam int LEFT_BITS  = 11;
+  // A slice is late after WAIT_LIMIT cycles eligible without a grant. A
+  // pair that a late slice forms is kept from other late slices for
+  // KEEP_CYCLES.
+  localparam int WAIT_LIMIT  = 512;
+  localparam int WAIT_BITS   = 10;
+  localparam int KEEP_CYCLES = 64;
+  localparam int AGE_BITS    = 7;
 
   // First set bit at or after position start, wrapping
   function automatic logic [7:0] first_from(input logic [7:0] vector, input int start);
@@ -140,15 +147,19 @@ module top_rsp_sched #(
   logic [PAIRS-1:0]   pick_win;
   logic [PAIRS-1:0]   soon_q;
   logic [PAIRS-1:0]   heavy_q;
+  logic [2*PAIRS-1:0] weight_q;
   logic [PAIRS-1:0]   match_q;
   logic [PAIRS-1:0]   eligible;
+  logic [PAIRS-1:0]   eligible_t;
   logic [PAIRS-1:0]   live;
-  logic [PAIRS-1:0]   paused;
+  logic [PAIRS-1:0]   live_t;
   logic [PAIRS-1:0]   ending;
   logic [PAIRS-1:0]   staying_t;
   logic [PAIRS-1:0]   spare;
   logic [PAIRS-1:0]   spare_t;
   logic [PAIRS-1:0]   look_match;
+  logic [PAIRS-1:0]   accept;
+  logic [PAIRS-1:0]   accept_t;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_pairs
     for (genvar s = 0; s < SLOTS; s++) begin : g_slice_pairs
@@ -156,11 +167,12 @@ module top_rsp_sched #(
 
       logic [OWED_BITS-1:0] owed_q [2];
 
-      assign pick_win[P]        = ready[2*P + 1] && (!ready[2*P] || fewer_q[s]);
-      assign eligible[P]        = (ready[2*P] || ready[2*P + 1]) && !chan_flush[c];
-      assign live[P]            = match_q[P] && eligible[P];
-      assign paused[P]          = match_q[P] && !(ready[2*P] || ready[2*P + 1]) && (owing[2*P] || owing[2*P + 1]) && !chan_flush[c];
-      assign spare[P]           = eligible[P] && !match_q[P];
+      assign pick_win[P]         = ready[2*P + 1] && (!ready[2*P] || fewer_q[s]);
+      assign eligible[P]         = (ready[2*P] || ready[2*P + 1]) && !chan_flush[c];
+      assign eligible_t[8*s + c] = eligible[P];
+      assign live[P]             = match_q[P] && eligible[P];
+      assign live_t[8*s + c]     = live[P];
+      assign spare[P]            = eligible[P] && !match_q[P];
 
       // A pair ends with the last beat owed by its open windows. Only one
       // window can then owe beats, so the test does not wait for the pick.
@@ -169,7 +181,7 @@ module top_rsp_sched #(
                                    (owing[2*P + 1] && owed_one_q[2*P + 1] && !owing[2*P]));
       assign staying_t[8*s + c] = live[P] && !ending[P];
       assign spare_t[8*s + c]   = spare[P];
-      assign look_match[P]      = match_q[P] && !soon_q[P] && !paused[P];
+      assign look_match[P]      = live[P] && !soon_q[P];
 
       for (genvar w = 0; w < 2; w++) begin : g_win
         localparam int Q = 2*P + w;
@@ -226,15 +238,22 @@ module top_rsp_sched #(
         end
       end
 
+      // Beats owed by the open windows, in steps of 128 up to three
+      logic [OWED_BITS:0] owed_sum;
+
+      assign owed_sum = (open_q[2*s] ? {1'b0, owed_q[0]} : '0) + (open_q[2*s + 1] ? {1'b0, owed_q[1]} : '0);
+
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
-          soon_q[P]  <= 1'b0;
-          heavy_q[P] <= 1'b0;
+          soon_q[P]          <= 1'b0;
+          heavy_q[P]         <= 1'b0;
+          weight_q[2*P +: 2] <= '0;
         end else begin
-          soon_q[P]  <= (!open_q[2*s] || owed_q[0][OWED_BITS-1:SOON_BITS] == '0) &&
-                        (!open_q[2*s + 1] || owed_q[1][OWED_BITS-1:SOON_BITS] == '0);
-          heavy_q[P] <= (open_q[2*s] && owed_q[0][OWED_BITS-1:HEAVY_BITS] != '0) ||
-                        (open_q[2*s + 1] && owed_q[1][OWED_BITS-1:HEAVY_BITS] != '0);
+          soon_q[P]          <= (!open_q[2*s] || owed_q[0][OWED_BITS-1:SOON_BITS] == '0) &&
+                                (!open_q[2*s + 1] || owed_q[1][OWED_BITS-1:SOON_BITS] == '0);
+          heavy_q[P]         <= (open_q[2*s] && owed_q[0][OWED_BITS-1:HEAVY_BITS] != '0) ||
+                                (open_q[2*s + 1] && owed_q[1][OWED_BITS-1:HEAVY_BITS] != '0);
+          weight_q[2*P +: 2] <= owed_sum[OWED_BITS] ? 2'd3 : owed_sum[OWED_BITS-1:HEAVY_BITS];
         end
       end
     end
@@ -247,7 +266,8 @@ module top_rsp_sched #(
   // Bit 8*k + s of reach is set when slice s has an alternating path of at
   // most k + 1 slices to a free channel. Matched pairs close to their end
   // are left out of this graph, so the labels already point past them when
-  // they end.
+  // they end. A slice taken in by a channel loses its path through that
+  // channel at once, so its label never claims that it can move back.
   logic [CHANNELS-1:0]        look_free_chan;
   logic [LEVELS*SLOTS-1:0]    reach_q;
   logic [LEVELS*SLOTS-1:0]    reach_next;
@@ -270,7 +290,7 @@ module top_rsp_sched #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slice_reach
     for (genvar k = 0; k < LEVELS; k++) begin : g_level
-      assign reach_next[8*k + s] = |(spare_t[8*s +: 8] & chan_reach[8*k +: 8]);
+      assign reach_next[8*k + s] = |(spare_t[8*s +: 8] & ~accept_t[8*s +: 8] & chan_reach[8*k +: 8]);
       if (k == 0) begin : g_first
         assign level_t[LEVELS*s + k] = reach_q[8*k + s];
       end else begin : g_next
@@ -280,71 +300,166 @@ module top_rsp_sched #(
   end
 
   // --------------------------------------------------------------------------
+  // Waiting slices
+  // --------------------------------------------------------------------------
+
+  // A slice waits while it is eligible on a channel without a grant, and
+  // the count restarts when it is granted or stops being eligible. A slice
+  // that has waited WAIT_LIMIT cycles is late until its next grant.
+  logic [SLOTS-1:0] late_q;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_wait
+    logic [WAIT_BITS-1:0] wait_q;
+    logic                 waiting;
+
+    assign waiting = (|eligible_t[8*s +: 8]) && !(|live_t[8*s +: 8]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        wait_q    <= '0;
+        late_q[s] <= 1'b0;
+      end else begin
+        wait_q    <= !waiting ? '0 : (late_q[s] ? wait_q : wait_q + WAIT_BITS'(1));
+        late_q[s] <= waiting && (late_q[s] || wait_q == WAIT_BITS'(WAIT_LIMIT - 1));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Channel state
+  // --------------------------------------------------------------------------
+
+  // Each channel counts the cycles since its pair formed, notes whether a
+  // late slice formed it, and points its tie-break at the slice after the
+  // last one it took.
+  logic [CHANNELS-1:0]   formed;
+  logic [CHANNELS-1:0]   late_formed;
+  logic [CHANNELS-1:0]   late_pair_q;
+  logic [CHANNELS-1:0]   kept;
+  logic [3*CHANNELS-1:0] turn_q;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_state
+    logic [AGE_BITS-1:0] age_q;
+
+    assign kept[c] = late_pair_q[c] && age_q < AGE_BITS'(KEEP_CYCLES);
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        age_q            <= '0;
+        late_pair_q[c]   <= 1'b0;
+        turn_q[3*c +: 3] <= '0;
+      end else if (formed[c]) begin
+        age_q            <= '0;
+        late_pair_q[c]   <= late_formed[c];
+        turn_q[3*c +: 3] <= encode(accept[8*c +: 8]) + 3'd1;
+      end else if (age_q != AGE_BITS'(KEEP_CYCLES)) begin
+        age_q            <= age_q + AGE_BITS'(1);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Next hop of each slice
   // --------------------------------------------------------------------------
 
-  logic [PAIRS-1:0] candidate_t;
-  logic [PAIRS-1:0] heavy_candidate_t;
-  logic [PAIRS-1:0] hop_next_t;
-  logic [PAIRS-1:0] hop_t_q;
+  // A late slice with no alternating path heads for a channel whose pair it
+  // may take apart.
+  logic [CHANNELS-1:0] late_open;
+  logic [PAIRS-1:0]    candidate_t;
+  logic [PAIRS-1:0]    heavy_candidate_t;
+  logic [PAIRS-1:0]    late_candidate_t;
+  logic [PAIRS-1:0]    hop_next_t;
+  logic [PAIRS-1:0]    hop_t_q;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_late_open
+    assign late_open[c] = !(|(match_q[8*c +: 8] & soon_q[8*c +: 8])) && !kept[c];
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_hop
     for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
       assign candidate_t[8*s + c]       = spare[8*c + s] && (|(level_t[LEVELS*s +: LEVELS] & chan_reach_t_q[LEVELS*c +: LEVELS]));
       assign heavy_candidate_t[8*s + c] = candidate_t[8*s + c] && heavy_q[8*c + s];
+      assign late_candidate_t[8*s + c]  = late_q[s] && spare[8*c + s] && late_open[c];
     end
-    assign hop_next_t[8*s +: 8] = (|heavy_candidate_t[8*s +: 8]) ? first_from(heavy_candidate_t[8*s +: 8], s)
-                                                                 : first_from(candidate_t[8*s +: 8], s);
+    assign hop_next_t[8*s +: 8] = (|heavy_candidate_t[8*s +: 8]) ? first_from(heavy_candidate_t[8*s +: 8], s) :
+                                  (|candidate_t[8*s +: 8])       ? first_from(candidate_t[8*s +: 8], s)
+                                                                 : first_from(late_candidate_t[8*s +: 8], s);
   end
 
   // --------------------------------------------------------------------------
   // Pushes along the hops
   // --------------------------------------------------------------------------
 
-  // A free slice takes the channel that its hop names and displaces the
-  // partner, which follows its own hop in the next cycle. A partner with few
-  // beats left is not displaced, to avoid leaving short remainders behind.
-  // A pair granting its last beat counts as free already, so that neither
-  // side loses a cycle at the end of a page.
+  // A free slice proposes to the channel that its hop names. The channel
+  // takes the proposer of highest rank: late first, then heavy, then the
+  // beats owed in steps of 128, then its turn. A slice taken in displaces
+  // the partner, which follows its own hop in the next cycle. A pair
+  // granting its last beat counts as free already, so that neither side
+  // loses a cycle at the end of a page.
   //
-  // Hops are one or two cycles old when used. A stale hop only moves the
-  // free slice elsewhere and never shrinks the matching, and the labels
-  // settle within LEVELS cycles once the pairs stop changing.
+  // Hops are one or two cycles old when used, and a stale hop can name a
+  // channel whose pair has just formed. A pair is therefore taken apart
+  // only when its slice has a path of its own or the proposer is late. A
+  // late slice does not displace a pair formed by another late slice within
+  // KEEP_CYCLES. A partner with few beats left is never displaced, to avoid
+  // leaving short remainders behind.
   logic [SLOTS-1:0]    slice_free;
-  logic [SLOTS-1:0]    slice_moving;
-  logic [PAIRS-1:0]    propose_t;
-  logic [CHANNELS-1:0] chan_blocked;
-  logic [CHANNELS-1:0] chan_taken;
+  logic [SLOTS-1:0]    slice_reach;
   logic [PAIRS-1:0]    propose;
-  logic [PAIRS-1:0]    accept;
+  logic [PAIRS-1:0]    allowed;
+  logic [CHANNELS-1:0] chan_blocked;
+  logic [CHANNELS-1:0] chan_held;
+  logic [CHANNELS-1:0] partner_moves;
   logic [PAIRS-1:0]    match_next;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slice_free
-    assign slice_free[s] = !(|staying_t[8*s +: 8]);
+    logic [LEVELS-1:0] levels;
+
+    for (genvar k = 0; k < LEVELS; k++) begin : g_level
+      assign levels[k] = reach_q[8*k + s];
+    end
+    assign slice_free[s]  = !(|staying_t[8*s +: 8]);
+    assign slice_reach[s] = |levels;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_push
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slice
-      assign propose[8*c + s]   = hop_t_q[8*s + c] && slice_free[s] && eligible[8*c + s];
-      assign propose_t[8*s + c] = propose[8*c + s];
-    end
+    logic [7*SLOTS-1:0]     rank;
+    logic [SLOTS*SLOTS-1:0] ahead;
+    logic [SLOTS-1:0]       offer;
+
     assign chan_blocked[c]  = |(live[8*c +: 8] & ~ending[8*c +: 8] & soon_q[8*c +: 8]);
-    assign chan_taken[c]    = (|propose[8*c +: 8]) && !chan_blocked[c];
-    assign accept[8*c +: 8] = chan_blocked[c] ? 8'd0 : first_from(propose[8*c +: 8], c);
+    assign chan_held[c]     = |(live[8*c +: 8] & ~ending[8*c +: 8]);
+    assign partner_moves[c] = |(match_q[8*c +: 8] & slice_reach);
+
+    // Bit 8*j + i of ahead is set when slice i outranks slice j. The ranks
+    // come from flops only.
+    for (genvar s = 0; s < SLOTS; s++) begin : g_rank
+      assign rank[7*s +: 7] = {late_q[s], heavy_q[8*c + s], weight_q[2*(8*c + s) +: 2], ~(3'(s) - turn_q[3*c +: 3])};
+    end
+    for (genvar j = 0; j < SLOTS; j++) begin : g_ahead
+      for (genvar i = 0; i < SLOTS; i++) begin : g_other
+        assign ahead[8*j + i] = rank[7*i +: 7] > rank[7*j +: 7];
+      end
+    end
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slice
+      assign propose[8*c + s]  = hop_t_q[8*s + c] && slice_free[s] && eligible[8*c + s];
+      assign allowed[8*c + s]  = !chan_held[c] || (!chan_blocked[c] && (late_q[s] ? !kept[c] : partner_moves[c]));
+      assign offer[s]          = propose[8*c + s] && allowed[8*c + s];
+      assign accept[8*c + s]   = offer[s] && !(|(offer & ahead[8*s +: 8]));
+      assign accept_t[8*s + c] = accept[8*c + s];
+    end
+
+    assign formed[c]      = |accept[8*c +: 8];
+    assign late_formed[c] = |(accept[8*c +: 8] & late_q);
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slice_moving
-    assign slice_moving[s] = |propose_t[8*s +: 8];
-  end
-
-  // A pair whose channel has no ready beat for the moment is kept but not
-  // granted, so it resumes at once when the next page of the same pair is
-  // ready. Either side may leave it in the meantime.
+  // A pair that stops being eligible is dropped in that cycle.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_match
     for (genvar s = 0; s < SLOTS; s++) begin : g_slice
       localparam int P = 8*c + s;
 
-      assign match_next[P] = accept[P] || (match_q[P] && !ending[P] && !chan_taken[c] && !slice_moving[s] && (eligible[P] || paused[P]));
+      assign match_next[P] = accept[P] || (live[P] && !ending[P] && !formed[c]);
     end
   end
 

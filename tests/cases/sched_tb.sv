@@ -9,6 +9,7 @@ module sched_tb;
   localparam int SETTLE_BOUND = 24;
   localparam int HOLD_CYCLES  = 96;
   localparam int PATTERNS     = 300;
+  localparam int WAIT_BOUND   = 1024;
 
   logic         clk = 1'b0;
   logic         rst_sync_n;
@@ -115,6 +116,7 @@ module sched_tb;
   int           added_at [8][8][2];
   bit           owed_emptied;
   int           to_arrive [8][2];
+  int           to_arrive_seen [8][2];
   bit           open_now [8][2];
   bit           open_hist [8][2][8];
   logic [127:0] avail_history [2];
@@ -201,6 +203,8 @@ module sched_tb;
     window_now  = '0;
 
     if (rst_sync_n) begin
+      // The grant seen now was picked before this cycle's arrivals counted.
+      to_arrive_seen = to_arrive;
       for (int s = 0; s < 8; s++) begin
         if (first_valid[s]) begin
           to_arrive[s][first_win[s]] = 256 * (int'(first_pages[2*s +: 2]) + 1);
@@ -253,11 +257,11 @@ module sched_tb;
               was_open(slice, 0) && was_open(slice, 1) &&
               avail_history[0][16*c + 2*slice] && avail_history[0][16*c + 2*slice + 1] &&
               avail_history[1][16*c + 2*slice] && avail_history[1][16*c + 2*slice + 1] &&
-              (to_arrive[slice][0] - to_arrive[slice][1] > 4 || to_arrive[slice][1] - to_arrive[slice][0] > 4 ||
-               to_arrive[slice][0] == to_arrive[slice][1])) begin
-            if (window != ((to_arrive[slice][1] < to_arrive[slice][0]) ? 1 : 0)) begin
+              (to_arrive_seen[slice][0] - to_arrive_seen[slice][1] > 4 || to_arrive_seen[slice][1] - to_arrive_seen[slice][0] > 4 ||
+               to_arrive_seen[slice][0] == to_arrive_seen[slice][1])) begin
+            if (window != ((to_arrive_seen[slice][1] < to_arrive_seen[slice][0]) ? 1 : 0)) begin
               $display("BENCH FAIL grant c%0d s%0d names window %0d with %0d and %0d beats to arrive at %0t",
-                       c, slice, window, to_arrive[slice][0], to_arrive[slice][1], $time);
+                       c, slice, window, to_arrive_seen[slice][0], to_arrive_seen[slice][1], $time);
               errors++;
             end
           end
@@ -575,6 +579,8 @@ module sched_tb;
   // window there, more than 16 together. Slice 2 then wants channel 0 only,
   // and slice 1 could move to channel 1. Each window owes fewer than 16, so
   // the pair must be granted to its end before slice 2 gets the channel.
+  // The pair stays eligible throughout, since a pair whose ready bits fall
+  // is dropped.
   task automatic test_pair_soon();
     int limit;
     int kept;
@@ -589,19 +595,21 @@ module sched_tb;
     end
     avail = avail_bit(0, 1, 1);
     limit = now + 400;
-    while (owed[0][1][1] > 12 && now < limit) begin
+    while (owed[0][1][1] > 13 && now < limit) begin
       next_cycle();
     end
-    avail = '0;
-    repeat (6) next_cycle();
+    req_sent[1]                = 1'b1;
+    req_sent_slice[3*1 +: 3]   = 3'd1;
+    owed[1][1][0]              += 256;
+    req_sent[0]                = 1'b1;
+    req_sent_slice[3*0 +: 3]   = 3'd2;
+    owed[0][2][0]              += 256;
+    avail = avail_bit(0, 1, 0) | avail_bit(0, 1, 1) | avail_bit(1, 1, 0) | avail_bit(0, 2, 0);
+    rise  = now;
     if (owed[0][1][0] < 8 || owed[0][1][1] < 8 || owed[0][1][0] > 15 || owed[0][1][1] > 15) begin
       $display("BENCH FAIL pair_soon: set-up left %0d and %0d beats owed", owed[0][1][0], owed[0][1][1]);
       errors++;
     end
-    send_page(1, 1, 0);
-    send_page(0, 2, 0);
-    avail = avail_bit(0, 1, 0) | avail_bit(0, 1, 1) | avail_bit(1, 1, 0) | avail_bit(0, 2, 0);
-    rise  = now;
     kept  = 0;
     limit = now + 100;
     while (owed[0][1][0] + owed[0][1][1] > 0 && now < limit) begin
@@ -847,7 +855,8 @@ module sched_tb;
   // Window 0 of slice 3 is closed, its next page is ready on channel 3 and
   // owed, and nothing else runs. No beat may be granted before the release,
   // and the first grant follows the window open by at most four cycles. A
-  // matched pair whose ready bit falls resumes two cycles after it rises.
+  // pair whose ready bit falls is dropped, and it forms again and is granted
+  // five cycles after the bit rises.
   task automatic test_request_ahead();
     int release_cycle;
     int rise_cycle;
@@ -879,9 +888,9 @@ module sched_tb;
     begin
       int grants_before;
       grants_before = grants_of[3][0];
-      repeat (4) begin
+      repeat (7) begin
         next_cycle();
-        if (grants_of[3][0] != grants_before && now - rise_cycle != 2) begin
+        if (grants_of[3][0] != grants_before && now - rise_cycle != 5) begin
           $display("BENCH FAIL request ahead: grant %0d cycles after flash_rsp_avail rose", now - rise_cycle);
           errors++;
           break;
@@ -891,7 +900,7 @@ module sched_tb;
         end
       end
       if (grants_of[3][0] == grants_before) begin
-        $display("BENCH FAIL request ahead: no grant 3 cycles after flash_rsp_avail rose");
+        $display("BENCH FAIL request ahead: no grant 7 cycles after flash_rsp_avail rose");
         errors++;
       end
     end
@@ -996,6 +1005,356 @@ module sched_tb;
     shadow_compare = 1'b0;
     random_idle    = 1'b0;
     $display("closed pages: grants compared in %0d cycles", shadow_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slices sharing a channel
+  // --------------------------------------------------------------------------
+
+  // Every slice in the mask streams commands of PAGES pages whose first page
+  // maps to channel c, alternating windows. A window's next command is
+  // requested ahead 12 cycles after its fill completes, its pages are ready
+  // 8 cycles after their request, and the core's read and release bring the
+  // window open again 276 cycles after the fill. Fills are counted over the
+  // last MEASURE cycles, and the wait is the longest run of cycles in which
+  // a slice has a beat it could be granted and gets none. A hand-over is
+  // short when the slice before held the channel for fewer than 4 cycles
+  // and still owes 16 beats or more there.
+  task automatic stream_channel(input int c, input logic [7:0] slices, input int pages, input int warm, input int measure,
+                                output int fills [8], output int worst_wait, output int handovers, output int short);
+    int  ready_at [8][8][2];
+    int  request_at [8][2];
+    int  release_at [8][2];
+    int  sending [8][2];
+    bit  filling [8][2];
+    int  waited [8];
+    bit  first_used [8];
+    bit  eligible_now;
+    int  start;
+    int  pick;
+    int  channel;
+    int  holder [2];
+    int  held [2];
+    reset_dut();
+    track_arrivals = 1'b1;
+    idle_percent   = 0;
+    worst_wait     = 0;
+    handovers      = 0;
+    short          = 0;
+    holder         = '{-1, -1};
+    held           = '{0, 0};
+    for (int s = 0; s < 8; s++) begin
+      fills[s]  = 0;
+      waited[s] = 0;
+      for (int w = 0; w < 2; w++) begin
+        request_at[s][w] = slices[s] ? w : -1;
+        release_at[s][w] = -1;
+        sending[s][w]    = 0;
+        filling[s][w]    = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          ready_at[k][s][w] = 0;
+        end
+      end
+    end
+    start = now;
+    while (now - start < warm + measure) begin
+
+      // requests, one a channel and one first page a slice each cycle
+      for (int s = 0; s < 8; s++) begin
+        first_used[s] = 1'b0;
+        for (int w = 0; w < 2; w++) begin
+          if (request_at[s][w] >= 0 && now - start >= request_at[s][w]) begin
+            request_at[s][w] = -1;
+            sending[s][w]    = pages;
+          end
+        end
+      end
+      for (int k = 0; k < pages; k++) begin
+        channel = (c + k) % 8;
+        pick    = -1;
+        for (int i = 0; i < 16 && pick < 0; i++) begin
+          if (sending[((now + i) % 16) / 2][(now + i) % 2] == pages - k &&
+              (k > 0 || !first_used[((now + i) % 16) / 2])) begin
+            pick = (now + i) % 16;
+          end
+        end
+        if (pick >= 0) begin
+          req_sent[channel]              = 1'b1;
+          req_sent_slice[3*channel +: 3] = 3'(pick / 2);
+          req_sent_win[channel]          = 1'(pick % 2);
+          owed[channel][pick / 2][pick % 2]    += 256;
+          added_at[channel][pick / 2][pick % 2] = now;
+          ready_at[channel][pick / 2][pick % 2] = now + 8;
+          sending[pick / 2][pick % 2]--;
+          if (k == 0) begin
+            first_used[pick / 2]          = 1'b1;
+            first_valid[pick / 2]         = 1'b1;
+            first_win[pick / 2]           = 1'(pick % 2);
+            first_pages[2*(pick / 2) +: 2] = 2'(pages - 1);
+            filling[pick / 2][pick % 2]   = 1'b1;
+          end
+        end
+      end
+
+      // releases and ready pages
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          if (release_at[s][w] >= 0 && now - start >= release_at[s][w]) begin
+            release_at[s][w]  = -1;
+            win_release[2*s + w] = 1'b1;
+          end
+        end
+      end
+      avail = '0;
+      for (int k = 0; k < 8; k++) begin
+        for (int s = 0; s < 8; s++) begin
+          for (int w = 0; w < 2; w++) begin
+            avail[16*k + 2*s + w] = owed[k][s][w] > 0 && now >= ready_at[k][s][w];
+          end
+        end
+      end
+
+      next_cycle();
+
+      // hand-overs on the shared channels
+      for (int k = 0; k < pages; k++) begin
+        channel = (c + k) % 8;
+        if (grant[channel] && int'(grant_slice[3*channel +: 3]) != holder[k]) begin
+          if (holder[k] >= 0 && now - start > warm) begin
+            handovers++;
+            short += (held[k] < 4 && owed[channel][holder[k]][0] + owed[channel][holder[k]][1] >= 16);
+          end
+          holder[k] = int'(grant_slice[3*channel +: 3]);
+          held[k]   = 0;
+        end
+        held[k] += grant[channel];
+      end
+
+      // fills that completed, and waits
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          if (filling[s][w] && to_arrive[s][w] == 0) begin
+            filling[s][w]    = 1'b0;
+            request_at[s][w] = now - start + 12;
+            release_at[s][w] = now - start + 276;
+            if (now - start > warm) begin
+              fills[s]++;
+            end
+          end
+        end
+        eligible_now = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          for (int w = 0; w < 2; w++) begin
+            if (open_now[s][w] && owed[k][s][w] > 0 && avail_history[1][16*k + 2*s + w]) begin
+              eligible_now = 1'b1;
+            end
+          end
+        end
+        if ((granted_now >> s) & 64'h0101_0101_0101_0101) begin
+          waited[s] = 0;
+        end else if (eligible_now) begin
+          waited[s]++;
+          if (waited[s] > worst_wait && now - start > warm) begin
+            worst_wait = waited[s];
+          end
+        end else begin
+          waited[s] = 0;
+        end
+      end
+    end
+    avail          = '0;
+    track_arrivals = 1'b0;
+    repeat (8) next_cycle();
+  endtask
+
+  // Each slice completes at least half the mean number of fills, waits no
+  // longer than the bound, and few hand-overs are short.
+  task automatic test_shared_channel(input string name, input int c, input logic [7:0] slices, input int pages,
+                                     input int measure);
+    int    fills [8];
+    int    worst_wait;
+    int    handovers;
+    int    short;
+    int    total;
+    int    fewest;
+    string text;
+    stream_channel(c, slices, pages, 4000, measure, fills, worst_wait, handovers, short);
+    total  = 0;
+    fewest = measure;
+    text   = "";
+    for (int s = 0; s < 8; s++) begin
+      if (slices[s]) begin
+        total += fills[s];
+        text   = {text, $sformatf(" %0d", fills[s])};
+        if (fills[s] < fewest) begin
+          fewest = fills[s];
+        end
+      end
+    end
+    $display("%s: fills per slice%s in %0d cycles, longest wait %0d cycles, %0d hand-overs, %0d short",
+             name, text, measure, worst_wait, handovers, short);
+    if (2 * fewest * $countones(slices) < total || total == 0) begin
+      $display("BENCH FAIL %s: a slice completed %0d fills of %0d", name, fewest, total);
+      errors++;
+    end
+    if (worst_wait > WAIT_BOUND) begin
+      $display("BENCH FAIL %s: a slice waited %0d cycles, bound %0d", name, worst_wait, WAIT_BOUND);
+      errors++;
+    end
+    if (4 * short > handovers) begin
+      $display("BENCH FAIL %s: %0d of %0d hand-overs after fewer than 4 cycles", name, short, handovers);
+      errors++;
+    end
+  endtask
+
+  // Slice b is granted part of its page on channel c, whose ready bit then
+  // falls for pause cycles, or is cleared from the channel by a flush. Slice
+  // a then owes 256 beats there and slice b fewer than 128, and the channel
+  // must take slice a first, also when b's bit rises up to two cycles later.
+  task automatic channel_choice(input int c, input int a, input int b, input int left, input int pause, input int lag,
+                                input bit flush, output int first);
+    int limit;
+    reset_dut();
+    send_page(c, b, 0);
+    avail = avail_bit(c, b, 0);
+    limit = now + 400;
+    while (owed[c][b][0] > left && now < limit) begin
+      next_cycle();
+    end
+    avail = '0;
+    repeat (4) next_cycle();
+    if (flush) begin
+      chan_flush[c] = 1'b1;
+      repeat (4) next_cycle();
+      chan_flush[c] = 1'b0;
+    end
+    send_page(c, a, 0);
+    repeat (pause) next_cycle();
+    avail = avail_bit(c, a, 0);
+    if (lag == 0) begin
+      avail |= avail_bit(c, b, 0);
+    end
+    first = -1;
+    for (int i = 0; i < 12 && first < 0; i++) begin
+      next_cycle();
+      if (i + 1 == lag) begin
+        avail |= avail_bit(c, b, 0);
+      end
+      if (grant[c]) begin
+        first = int'(grant_slice[3*c +: 3]);
+      end
+    end
+  endtask
+
+  task automatic test_pause_choice();
+    int c;
+    int a;
+    int b;
+    int first;
+    int wrong;
+    wrong = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      c = $urandom_range(0, 7);
+      a = (c + $urandom_range(1, 7)) % 8;
+      b = (a + $urandom_range(1, 7)) % 8;
+      channel_choice(c, a, b, 256 - $urandom_range(129, 240), (trial == 0) ? 2000 : $urandom_range(40, 200),
+                     trial % 3, 1'b0, first);
+      if (first != a) begin
+        wrong++;
+        if (wrong <= 3) begin
+          $display("BENCH FAIL pause choice: channel %0d first granted to slice %0d, not slice %0d", c, first, a);
+          errors++;
+        end
+      end
+    end
+    $display("pause choice: %0d of 48 first grants to the slice that owes more", 48 - wrong);
+  endtask
+
+  task automatic test_free_choice();
+    int c;
+    int a;
+    int b;
+    int ka;
+    int kb;
+    int first;
+    int wrong;
+    wrong = 0;
+    for (int trial = 0; trial < 72; trial++) begin
+      c  = $urandom_range(0, 7);
+      ka = $urandom_range(2, 7);
+      kb = $urandom_range(1, ka - 1);
+      a  = (c + ka) % 8;
+      b  = (c + kb) % 8;
+      channel_choice(c, a, b, $urandom_range(16, 127), 20, 0, 1'b1, first);
+      if (first != a) begin
+        wrong++;
+        if (wrong <= 3) begin
+          $display("BENCH FAIL free choice: channel %0d first granted to slice %0d, not slice %0d", c, first, a);
+          errors++;
+        end
+      end
+    end
+    $display("free choice: %0d of 72 first grants to the slice that owes more", 72 - wrong);
+  endtask
+
+  // Every slice owes pages of both windows on channel c, and a window that
+  // owes nothing there is given its next page at once, so the matched pair
+  // never ends. Every slice must still be granted within the wait bound.
+  task automatic test_wait_bound(input int c);
+    int  waited [8];
+    int  worst;
+    int  served;
+    bit  eligible_now;
+    int  pick;
+    reset_dut();
+    worst = 0;
+    for (int s = 0; s < 8; s++) begin
+      waited[s] = 0;
+    end
+    for (int cycle = 0; cycle < 30000; cycle++) begin
+      pick = -1;
+      for (int i = 0; i < 16 && pick < 0; i++) begin
+        if (owed[c][((cycle + i) % 16) / 2][(cycle + i) % 2] == 0) begin
+          pick = (cycle + i) % 16;
+        end
+      end
+      if (pick >= 0) begin
+        req_sent[c]              = 1'b1;
+        req_sent_slice[3*c +: 3] = 3'(pick / 2);
+        req_sent_win[c]          = 1'(pick % 2);
+        owed[c][pick / 2][pick % 2]    += 256;
+        added_at[c][pick / 2][pick % 2] = now;
+      end
+      avail = '0;
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          avail[16*c + 2*s + w] = owed[c][s][w] > 0;
+        end
+      end
+      next_cycle();
+      for (int s = 0; s < 8; s++) begin
+        eligible_now = avail_history[1][16*c + 2*s] || avail_history[1][16*c + 2*s + 1];
+        if (granted_now[8*c + s]) begin
+          waited[s] = 0;
+        end else if (eligible_now) begin
+          waited[s]++;
+          if (waited[s] > worst) begin
+            worst = waited[s];
+          end
+        end
+      end
+    end
+    served = 0;
+    for (int s = 0; s < 8; s++) begin
+      served += (grants_of[s][0] + grants_of[s][1] > 0);
+    end
+    avail = '0;
+    repeat (8) next_cycle();
+    $display("wait bound: %0d slices granted, longest wait %0d cycles with a pair that never ends", served, worst);
+    if (served != 8 || worst > WAIT_BOUND) begin
+      $display("BENCH FAIL wait bound: %0d slices granted, a slice waited %0d cycles, bound %0d", served, worst, WAIT_BOUND);
+      errors++;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1125,6 +1484,12 @@ module sched_tb;
     test_closed_pages();
     test_fill(6, 1'b0);
     test_fill(6, 1'b1);
+    test_shared_channel("eight on one channel", 6, 8'hFF, 1, 60000);
+    test_shared_channel("three on one channel", 5, 8'b1100_0001, 1, 40000);
+    test_shared_channel("eight on two channels", 3, 8'hFF, 2, 80000);
+    test_pause_choice();
+    test_free_choice();
+    test_wait_bound(2);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -322,3 +322,35 @@ def test_six_request_slots_cost():
     assert eight.window_period() <= 1036
     assert six.most_pages == 6
     assert six.window_period() >= eight.window_period() + 16
+
+
+# ------------------------------------------------------------------------------
+# Return scheduler: slices sharing a channel
+# ------------------------------------------------------------------------------
+
+WAIT_BOUND = 1024
+
+
+@pytest.mark.parametrize("channel, slices, pages, cycles", [
+    (6, set(range(8)), 1, 30000),
+    (5, {6, 7, 0}, 1, 20000),
+    (3, set(range(8)), 2, 40000),
+])
+def test_shared_channel_serves_every_slice(channel, slices, pages, cycles):
+    fills, longest_wait = fse.shared_channel_case(channel, slices, pages,
+                                                  cycles + 4000, cycles)
+    assert min(fills) * 2 * len(fills) >= sum(fills) > 0, fills
+    assert longest_wait <= WAIT_BOUND
+
+
+@pytest.mark.parametrize("lag", [0, 1, 2])
+@pytest.mark.parametrize("left, pause", [(127, 40), (16, 2000), (60, 300)])
+def test_paused_pair_dropped(lag, left, pause):
+    assert fse.channel_choice_case(2, 6, 3, left, pause, lag) == 6
+
+
+@pytest.mark.parametrize("channel, near, far, left", [
+    (0, 1, 2, 16), (4, 6, 3, 127), (7, 0, 6, 64),
+])
+def test_free_channel_takes_most_owed(channel, near, far, left):
+    assert fse.channel_choice_case(channel, far, near, left) == far
