@@ -8,6 +8,7 @@
   localparam int TRAFFIC_RANDOM   = 3;
   localparam int TRAFFIC_STREAM   = 4;
   localparam int TRAFFIC_ONE      = 5;
+  localparam int TRAFFIC_CHAN     = 6;
 
   localparam int READ_DATA = 1;
   localparam int READ_ZERO = 2;
@@ -22,6 +23,8 @@
   int          traffic_left  [S];
   int          traffic_index [S];
   int          traffic_base;
+  int          traffic_chan  [S];
+  int          traffic_pages;
 
   bit          cmd_valid_out [S];
   logic [63:0] cmd_data_out  [S];
@@ -60,6 +63,7 @@
   int     reads_checked;
   int     cmds_total;
   int     ahead_total;
+  int     fill_count    [S];
 
   // Window loop: last beat of a fill to the first beat of the window's next fill, at the flash port
   longint fill_end      [S][2];
@@ -77,6 +81,7 @@
     reads_checked = 0;
     cmds_total    = 0;
     ahead_total   = 0;
+    traffic_pages = 1;
     cmd_next      = 0;
     check_loop    = 0;
     loop_worst    = 0;
@@ -86,6 +91,8 @@
       traffic_mode[s]   = TRAFFIC_FEED;
       traffic_left[s]   = 0;
       traffic_index[s]  = 0;
+      traffic_chan[s]   = 0;
+      fill_count[s]     = 0;
       cmd_valid_out[s]  = 0;
       cmd_data_out[s]   = '0;
       rd_en_out[s]      = 0;
@@ -131,7 +138,8 @@
   // ==========================================================================
 
   function automatic bit next_command(input int s, output logic [63:0] word);
-    int k;
+    int          k;
+    logic [31:0] offset;
     if (feed[s].size() > 0) begin
       word = feed[s].pop_front();
       return 1;
@@ -145,6 +153,10 @@
       TRAFFIC_RANDOM:   word = command_word(random_range(0, 32'hFFFFF), random_range(1, 4), random_range(0, 1), random_range(0, 15));
       TRAFFIC_STREAM:   word = command_word(random_range(0, 32'hFFFFF), 4, k % 2, 0);
       TRAFFIC_ONE:      word = command_word(8 * k + s, 2, 0, 0);
+      TRAFFIC_CHAN: begin
+        offset = ns_offset_history[version_high % HISTORY][0];
+        word   = command_word(8 * k + int'(3'(traffic_chan[s]) - offset[2:0]), traffic_pages, k % 2, 0);
+      end
       default:      return 0;
     endcase
     return 1;
@@ -160,6 +172,13 @@
 
     word = cmd_data_out[s];
     id   = cmd_next % POOL;
+
+    // A command of a slice that waits long for the channel can still hold
+    // its entry when the numbering comes round, so the next free one is taken.
+    for (int k = 0; k < POOL && cmd_state[id] != CMD_RELEASED; k++) begin
+      cmd_next++;
+      id = cmd_next % POOL;
+    end
     cmd_next++;
     cmds_total++;
     if (cmd_state[id] != CMD_RELEASED) fail("bench: command pool overrun");
@@ -318,6 +337,7 @@
     fill_end[s][w] = cmd_last[id];
     cmd_rise[id]   = cycle;
     cmd_state[id]  = CMD_READY;
+    fill_count[s]++;
     ready_q[s].push_back(id);
     if (trace) note($sformatf("slice %0d command %0d: window %0d ready", s, id, w));
     rise_times[s].push_back(cycle);

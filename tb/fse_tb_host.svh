@@ -30,6 +30,7 @@
   // ==========================================================================
 
   int apb_accesses;
+  bit clk_reads_asked;
 
   // One process drives the bus and the callers hand it their accesses, so
   // that the bus sequence is built once rather than at every call.
@@ -55,8 +56,9 @@
   endtask
 
   initial begin
-    apb_request = 1'b0;
-    apb_answer  = 1'b0;
+    apb_request     = 1'b0;
+    apb_answer      = 1'b0;
+    clk_reads_asked = 1'b0;
     forever begin
       int waits;
       wait (apb_request);
@@ -95,6 +97,7 @@
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_err = 0);
     logic [31:0] rdata;
     bit          err;
+    if (addr == A_SNAP || addr == A_SB_CMD) clk_reads_asked = 1'b1;
     apb_access(1'b1, addr, data, rdata, err);
     if (err !== expect_err) fail($sformatf("APB write %03h = %08h: pslverr %b, expected %b", addr, data, err, expect_err));
   endtask

@@ -1418,6 +1418,13 @@
       "pages_close":      test_pages_close();
       "slice_handover":   test_slice_handover();
       "link_starved":     test_link_starved();
+      "chan_eight":       test_chan_eight();
+      "chan_three":       test_chan_three();
+      "chan_pairs":       test_chan_pairs();
+      "paused_pair":      test_paused_pair();
+      "most_owed":        test_most_owed();
+      "snap_rst":         test_snap_rst();
+      "sb_rst":           test_sb_rst();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1493,7 +1500,8 @@
       else for (int c = 0; c < C; c++) backend_slots[c] = slots;
     end
     watchdog_us = 0.0;
-    foreach (names[k]) watchdog_us += (names[k] inside {"mbist", "mbist_fault", "resets", "regs"}) ? 150.0 : 60.0;
+    foreach (names[k]) watchdog_us += (names[k] inside {"mbist", "mbist_fault", "resets", "regs", "snap_rst", "chan_eight",
+                                                        "chan_pairs"}) ? 150.0 : 60.0;
 
     power_on();
     foreach (names[k]) begin

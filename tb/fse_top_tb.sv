@@ -180,5 +180,7 @@ module fse_top_tb;
   `include "fse_tb_core.svh"
   `include "fse_tb_tests.svh"
   `include "fse_tb_ahead.svh"
+  `include "fse_tb_share.svh"
+  `include "fse_tb_snap.svh"
 
 endmodule

@@ -13,7 +13,9 @@ TB_FAULTS  := +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5
 TB_RUNS    := "+test=workload" "+test=aligned,queue_stream" "+test=random +seed=1" "+test=lockstep,ahead_ending,open_together,owed_window,slice_handover" \
               "+test=backend,idle_answers,idle_last,other_window" "+test=rst_core,rst_ahead,late_page,link_starved" "+test=rst_apb" \
               "+test=mbist" "+test=mbist_fault $(TB_FAULTS)" "+test=resets" \
-              "+test=release,ahead_ready,ahead_filling,release_at_ready,pages_close" "+test=regs,one_window"
+              "+test=release,ahead_ready,ahead_filling,release_at_ready,pages_close" "+test=regs,one_window" \
+              "+test=paused_pair,most_owed,chan_eight,chan_three,chan_pairs" \
+              "+test=snap_rst,sb_rst +verilator+rand+reset+2 +verilator+seed+5"
 
 .PHONY: bench bench-build xcheck
 
