@@ -425,3 +425,67 @@ and model runs that cover each row.
        cover the design as it was before request ahead.
      - ``make model``; reference model table (specification, section
        10)
+
+7. Return Scheduler Rank and Wait Bound
+=======================================
+
+The return scheduler's rank of proposers, its takeover rule and the wait
+bound of 1,024 cycles (specification, section 2.4, and interface
+specification, section 5.2) were reviewed against the RTL by working cases
+in the unit testbench. Eight late slices on one channel behind a pair that
+never ends wait at most 898 cycles, light late slices whose pages end
+without a near-end tail wait 754 to 898 cycles, and the latency rows of 2
+and 5 cycles from ``flash_rsp_avail`` and of 4 cycles from the window open
+hold through the scheduler's registers. The two rows below failed, and both
+fixes are now in the RTL, the reference model and section 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slice 1 holds channel 3 with pages of both windows, topped up as they
+       drain. Slices 0 and 2 to 7 each owe 79 beats of window 0 and 15 of
+       window 1 there, with both windows open. All eight become ready
+       together, slice 1 takes the channel by rank, and the other seven turn
+       late in cycle 515 and take it in turn order from slice 2. After its
+       64 kept cycles each late pair owes fewer than 16 beats in each window,
+       so it cannot be taken and runs to its end, 94 cycles in all. Slice 1
+       is late again 512 cycles after it was displaced and, being heavy,
+       ranks above slice 0. Slice 0 waits 1,144 cycles. The bound of section
+       2.4 counts 64 cycles for each late pair, but a late pair holds its
+       channel for the kept period plus a near-end tail of up to 30 beats
+       (15 in each window) and two cycles of the hop, 96 cycles. Seven such
+       pairs after 512 cycles give 1,184.
+     - moderate
+     - Keep a late slice's pair from other late slices for 32 cycles
+       (``KEEP_CYCLES``) in the RTL, the reference model and section 2.4.
+       A late pair then holds its channel for at most 32 + 30 + 2 = 64
+       cycles, and the bound is 512 + 7 x 64 = 960 cycles plus the five
+       cycles from ``flash_rsp_avail`` to a grant. No slice displaced after
+       the start of a wait can be late again within it. Section 2.4 must
+       name the near-end tail in the bound. With 32 the case waits 718
+       cycles.
+     - unit test ``sched`` (late tails, 718 cycles)
+   * - R2
+     - Slice 1 holds channel 4, and slices 2 and 3 each owe 100 beats of
+       window 0 there. Both turn late in cycle 515, and slice 2 takes the
+       channel. Slice 3's ready bit falls for two cycles inside the 64 kept
+       cycles of slice 2's pair and rises again in cycle 537. Section 2.4
+       says that a late slice stays late until its next grant, so slice 3
+       should take the channel when the kept period ends. The RTL and the
+       reference model clear the late state whenever the slice is not
+       eligible, so slice 3 waits another 512 cycles and is granted in cycle
+       1052. A back end whose ready bit falls briefly can in this way hold a
+       slice beyond the bound.
+     - minor
+     - Clear the late state only on a grant to the slice (in the RTL, late
+       is set by the count and held while the slice has no matched eligible
+       pair), and reset the count in the reference model the same way. With
+       that change slice 3 is granted in cycle 549.
+     - unit test ``sched`` (late gap)

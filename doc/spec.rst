@@ -171,12 +171,13 @@ the grant names the one with fewer beats still to arrive, window 0 on a tie.
 A slice is late once it has been eligible for 512 cycles in a row without a
 grant, and stays late until its next grant. A late slice can take a channel
 from any pair except one near its end (each of its open windows owing fewer
-than 16 beats) and, in its first 64 cycles, one that another late slice
+than 16 beats) and, in its first 32 cycles, one that another late slice
 formed. Any other proposer takes a channel from a pair only when the
-displaced slice has a path to another channel. No eligible slice waits more
-than 1,024 cycles for a grant, because it is late after 512 and then waits at
-most for the current pair and for those of six other late slices, 64 cycles
-each, and for the search.
+displaced slice has a path to another channel. A late pair thus holds its
+channel for at most 64 cycles (32 kept and up to 32 more near its end). No
+eligible slice waits more than 1,024 cycles for a grant, because it is late
+after 512 and then waits at most for the current pair and for those of six
+other late slices, 64 cycles each, and for the search.
 
 The back end answers each grant at a fixed delay with one beat of that slice
 and window or an idle cycle, so the crossbar select is known in advance and no

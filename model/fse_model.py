@@ -730,7 +730,7 @@ class WindowBackEnd(BackEndChannel):
 
 # Priority rules of the return scheduler
 WAIT_LIMIT    = 512  # cycles eligible without a grant before a slice is late
-KEEP_CYCLES   = 64   # a late slice's pair is kept from other late slices
+KEEP_CYCLES   = 32   # a late slice's pair is kept from other late slices
 SOON_BEATS    = 16   # a pair each of whose windows owes fewer is never taken
 HEAVY_BEATS   = 128  # a window owing this many makes its pair heavy
 
@@ -855,8 +855,12 @@ class WindowScheduler:
                 self.late_pair[c] = self.waited[s] >= WAIT_LIMIT
                 self.turn[c] = (s + 1) % NUM_SLICES
         for s in range(NUM_SLICES):
-            if s in self.matching or not eligible[s]:
+            if s in self.matching:
                 self.waited[s] = 0
+            elif not eligible[s]:
+                # A late slice stays late until its next grant
+                if self.waited[s] < WAIT_LIMIT:
+                    self.waited[s] = 0
             else:
                 self.waited[s] += 1
                 self.longest_wait = max(self.longest_wait, self.waited[s])

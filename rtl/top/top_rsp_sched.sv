@@ -50,7 +50,7 @@ module top_rsp_sched #(
   // KEEP_CYCLES.
   localparam int WAIT_LIMIT  = 512;
   localparam int WAIT_BITS   = 10;
-  localparam int KEEP_CYCLES = 64;
+  localparam int KEEP_CYCLES = 32;
   localparam int AGE_BITS    = 7;
 
   // First set bit at or after position start, wrapping
@@ -320,7 +320,7 @@ module top_rsp_sched #(
         late_q[s] <= 1'b0;
       end else begin
         wait_q    <= !waiting ? '0 : (late_q[s] ? wait_q : wait_q + WAIT_BITS'(1));
-        late_q[s] <= waiting && (late_q[s] || wait_q == WAIT_BITS'(WAIT_LIMIT - 1));
+        late_q[s] <= !(|live_t[8*s +: 8]) && (late_q[s] || (waiting && wait_q == WAIT_BITS'(WAIT_LIMIT - 1)));
       end
     end
   end

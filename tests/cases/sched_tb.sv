@@ -1358,6 +1358,162 @@ module sched_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Late slices behind pairs near their end
+  // --------------------------------------------------------------------------
+
+  // Slice blocker holds channel c with pages of both windows, topped up as
+  // they drain. Every other slice first drains its own pages there to
+  // first_left beats of window 0 and second_left of window 1, then all
+  // eight want c together. The seven light slices turn late in the same
+  // cycle and take c in turn order, the victim last. A late pair is kept
+  // for 64 cycles and then owes fewer than 16 beats in each window, so the
+  // next late slice also waits out that tail.
+  task automatic test_late_tail(input int c, input int blocker, input int victim, input int first_left,
+                                input int second_left, output int victim_wait, output int worst);
+    int waited [8];
+    int target [2];
+    int limit;
+    bit eligible_now;
+    reset_dut();
+    target = '{first_left, second_left};
+    for (int s = 0; s < 8; s++) begin
+      waited[s] = 0;
+      if (s != blocker) begin
+        for (int w = 0; w < 2; w++) begin
+          if (target[w] > 0) begin
+            send_page(c, s, w);
+            avail = avail_bit(c, s, w);
+            limit = now + 600;
+            while (owed[c][s][w] > target[w] + 1 && now < limit) begin
+              next_cycle();
+            end
+            avail = '0;
+            repeat (6) next_cycle();
+          end
+        end
+      end
+    end
+    send_page(c, blocker, 0);
+    send_page(c, blocker, 1);
+    victim_wait = 0;
+    worst       = 0;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      for (int w = 0; w < 2; w++) begin
+        if (owed[c][blocker][w] == 0 && !req_sent[c]) begin
+          req_sent[c]              = 1'b1;
+          req_sent_slice[3*c +: 3] = 3'(blocker);
+          req_sent_win[c]          = 1'(w);
+          owed[c][blocker][w]     += 256;
+          added_at[c][blocker][w]  = now;
+        end
+      end
+      avail = '0;
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          avail[16*c + 2*s + w] = owed[c][s][w] > 0;
+        end
+      end
+      next_cycle();
+      for (int s = 0; s < 8; s++) begin
+        eligible_now = avail_history[1][16*c + 2*s] || avail_history[1][16*c + 2*s + 1];
+        if (granted_now[8*c + s]) begin
+          waited[s] = 0;
+        end else if (eligible_now) begin
+          waited[s]++;
+          if (waited[s] > worst) begin
+            worst = waited[s];
+          end
+          if (s == victim && waited[s] > victim_wait) begin
+            victim_wait = waited[s];
+          end
+        end
+      end
+    end
+    avail = '0;
+    repeat (8) next_cycle();
+  endtask
+
+  task automatic test_late_behind_tails();
+    int victim_wait;
+    int worst;
+    test_late_tail(3, 1, 0, 79, 15, victim_wait, worst);
+    $display("late tails: slice 0 waited %0d cycles behind six late pairs owing 79 and 15 beats, longest wait %0d", victim_wait, worst);
+    if (victim_wait > WAIT_BOUND || worst > WAIT_BOUND) begin
+      $display("BENCH FAIL late tails: a slice waited %0d cycles, bound %0d", worst, WAIT_BOUND);
+      errors++;
+    end
+  endtask
+
+  // Slices 2 and 3 each owe 100 beats of window 0 on channel c while
+  // slice 1 holds it with pages of both windows. Both turn late together,
+  // and slice 2 takes c first. Slice 3's ready bit then falls for two
+  // cycles inside the 64 cycles that slice 2's pair is kept. A late slice
+  // stays late until its next grant, so slice 3 must take c once the kept
+  // period ends, well within 128 cycles of its bit rising again.
+  task automatic test_late_gap(input int c, output int formed_at, output int gap_at, output int served_at);
+    int limit;
+    reset_dut();
+    for (int s = 2; s < 4; s++) begin
+      send_page(c, s, 0);
+      avail = avail_bit(c, s, 0);
+      limit = now + 600;
+      while (owed[c][s][0] > 101 && now < limit) begin
+        next_cycle();
+      end
+      avail = '0;
+      repeat (6) next_cycle();
+    end
+    send_page(c, 1, 0);
+    send_page(c, 1, 1);
+    formed_at = -1;
+    gap_at    = -1;
+    served_at = -1;
+    for (int cycle = 0; cycle < 2000 && served_at < 0; cycle++) begin
+      for (int w = 0; w < 2; w++) begin
+        if (owed[c][1][w] == 0 && !req_sent[c]) begin
+          req_sent[c]              = 1'b1;
+          req_sent_slice[3*c +: 3] = 3'd1;
+          req_sent_win[c]          = 1'(w);
+          owed[c][1][w]           += 256;
+          added_at[c][1][w]        = now;
+        end
+      end
+      avail = '0;
+      for (int s = 1; s < 4; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          avail[16*c + 2*s + w] = owed[c][s][w] > 0;
+        end
+      end
+      if (formed_at >= 0 && cycle >= formed_at + 20 && cycle < formed_at + 22) begin
+        avail[16*c + 6] = 1'b0;
+        gap_at          = formed_at + 22;
+      end
+      next_cycle();
+      if (formed_at < 0 && granted_now[8*c + 2]) begin
+        formed_at = cycle;
+      end
+      if (gap_at >= 0 && granted_now[8*c + 3]) begin
+        served_at = cycle;
+      end
+    end
+    avail = '0;
+    repeat (8) next_cycle();
+  endtask
+
+  task automatic test_late_after_gap();
+    int formed_at;
+    int gap_at;
+    int served_at;
+    test_late_gap(4, formed_at, gap_at, served_at);
+    $display("late gap: slice 2 late pair from cycle %0d, slice 3 ready again in cycle %0d and granted in cycle %0d",
+             formed_at, gap_at, served_at);
+    if (formed_at < 0 || served_at < 0 || served_at - gap_at > 128) begin
+      $display("BENCH FAIL late gap: slice 3 granted %0d cycles after its ready bit rose again, bound 128", served_at - gap_at);
+      errors++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Window fill model
   // --------------------------------------------------------------------------
 
@@ -1490,6 +1646,8 @@ module sched_tb;
     test_pause_choice();
     test_free_choice();
     test_wait_bound(2);
+    test_late_behind_tails();
+    test_late_after_gap();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
