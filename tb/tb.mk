@@ -10,12 +10,12 @@ TB_MACROS  := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x28.sv
 TB_CELLS   := tests/cases/ICGx1_ASAP7_75t_R.sv
 TB_PERIOD  := 0.8888
 TB_FAULTS  := +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5].u_slice.u_mem_w1_p2:77:1
-TB_RUNS    := "+test=workload" "+test=aligned,queue_stream" "+test=random +seed=1" "+test=lockstep,ahead_ending,open_together,owed_window,slice_handover" \
-              "+test=backend,idle_answers,idle_last,other_window" "+test=rst_core,rst_ahead,late_page,link_starved" "+test=rst_apb" \
+TB_RUNS    := "+test=workload" "+test=aligned,queue_stream" "+test=random +seed=1" \
+              "+test=lockstep,ahead_ending,open_together,owed_window,slice_handover,paused_pair,most_owed,chan_eight,chan_three,chan_pairs" \
+              "+test=backend,idle_answers,idle_last,other_window" "+test=rst_core,rst_ahead,late_page,link_starved" \
+              "+test=snap_rst,sb_rst,rst_apb +verilator+rand+reset+2 +verilator+seed+5" \
               "+test=mbist" "+test=mbist_fault $(TB_FAULTS)" "+test=resets" \
-              "+test=release,ahead_ready,ahead_filling,release_at_ready,pages_close" "+test=regs,one_window" \
-              "+test=paused_pair,most_owed,chan_eight,chan_three,chan_pairs" \
-              "+test=snap_rst,sb_rst +verilator+rand+reset+2 +verilator+seed+5"
+              "+test=release,ahead_ready,ahead_filling,release_at_ready,pages_close" "+test=regs,one_window"
 
 .PHONY: bench bench-build xcheck
 
