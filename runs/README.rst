@@ -791,6 +791,17 @@ estimate. DRC was not run at this stage.
      - 83
      - 67,499 (pass 2)
      - die 307,151
+   * - T27
+     - top
+     - ``make top-gds`` in an empty build folder (RTL of T25c-F, slice
+       views of S18), three detailed-route passes; the ECO stage crashed
+       in its setup repair (``runs/top_droute.rst`` section 13)
+     - -153.5 (before the ECO)
+     - -37.2
+     - -13.3
+     - 94
+     - 70,895 (pass 2)
+     - die 307,151
    * - T26
      - top
      - T25 with the crossbar fence narrowed to x = 30.6 to 54.9 um; tree,

@@ -623,3 +623,36 @@ The best routed database of the top on this RTL is therefore T25c's
 (67,499 violations after pass 2), which was finished without an ECO
 (T25c-F) and taken through the full sign-off (Run Record: Top Sign-off,
 section 5).
+
+13. The Make Flow in an Empty Build Folder (T27)
+================================================
+
+T27 is ``make top-gds`` (6 threads, ``TOP_DROUTE_END_ITER=2``) in an empty
+build folder on commit ffca4a4, the RTL of T25c-F with the corrected MBIST
+select constraints, reading the views of the rebuilt slice (S18). It
+therefore takes the final slice's abstract, which T25c-F did not. Synthesis
+to the repaired global route took about an hour, and the three passes of the
+detailed route 1 h 57 min.
+
+=====================================  ============  ============
+Figure                                 T25c          T27
+=====================================  ============  ============
+global-route overflow                  83            94
+after the repair on the global route   -260.8 ps     -62.0 ps
+(func SS, TNS, hold)                   -9.7 ns       -4.52 ns
+                                       -4.1 ps       -0.59 ps
+router violations, passes 0 to 2       122,206       125,244
+                                       72,002        73,721
+                                       67,499        70,895
+before the ECO (func SS, TNS, hold)    not run       -153.5 ps
+                                                     -37.2 ns
+                                                     -13.3 ps
+=====================================  ============  ============
+
+The route again levels off in the west band, as in section 12. The ECO
+stage stopped in its setup repair with a segmentation fault inside
+OpenROAD's buffer-removal move (``rsz::Resizer::stitchTrees`` under
+``UnbufferMove``), after RSZ-0075 warnings on the crossbar's repeaters, so
+no final database, GDS or sign-off run was made from T27. The route was not
+judged further, and the scheduler, APB and TAP repairs that came after
+ffca4a4 have not been laid out.

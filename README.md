@@ -13,7 +13,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Top of run T25c-F on the request-ahead RTL, detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t25c_route.png)
 
-The design is **not signed off**. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF OPEN, 21 checks pass (static drop 1.56%, power 441.5 mW among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The latest RTL changes (section RTL freeze) repair the return scheduler, which starved slices that share a channel (each channel now ranks its proposers and no eligible slice waits more than 1,024 cycles for a grant), and the snapshot, scoreboard-read and TAP status crossings, which could complete with stale data across `rst_n`; the MBIST select's case analysis in shift, capture and bist now holds the configuration of the specification, and the hand-off carries resolved constraints of every mode. The slice, whose RTL did not change, was rebuilt by make and signed off again (S18, `runs/slice_closure.rst` section 16): SIGNOFF OPEN on the area goal alone, every mode met. The top has not been laid out on the repaired RTL: every top figure below comes from the RTL before those repairs (T25c-F, and T27, a make build whose ECO stage crashed, `runs/top_droute.rst` section 13). The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF OPEN, 21 checks pass (static drop 1.56%, power 441.5 mW among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -42,11 +42,11 @@ SRAM views and is an estimate.
 | pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds three wires of the unconverged route (`scan_en` and net1973 on M1, net14189 on M2) | S8, T25c-F (`make routed-layout-check`) | keep-out missed |
 | at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch, within 0.4% of their mean (605); the top's 3,962, 3,962 and 3,961 (clk) and 610 (pclk); all 36 shift on the final netlists of T25c-F and S17 (`make scan-sim-top`; the top's route is not converged) | `make scan-sim-slice` on S16a; `make scan-sim-top` on T25c-F with S17 | met |
 | MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles from the TAP and from APB; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make mbist-sim` on the final netlists of T25c-F with S17 (before: S8, T8); bench `mbist`, `mbist_fault` | met |
-| top size (planned 96,000 cells) | 70,842 cells after synthesis on the request-ahead RTL (42,504 logic cells in T3) | CI flow's synthesis, T17 | met |
+| top size (planned 96,000 cells) | 75,631 cells after synthesis with the repaired scheduler (70,842 before it; 42,504 logic cells in T3) | CI flow's synthesis on e91de03, T17 | met |
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis with the read chain registered in every channel (11,003 on the request-ahead RTL of the freeze, 11,969 before it) | slice-synth | met |
-| testbench, coverage 90% | 12 runs holding 28 named tests pass on the request-ahead RTL (e75d472); lines 99.3%, branches 96.2% | `signoff --only bench,coverage` | met |
-| mutants (26 of 30, 14 of 20) | slice 30 of 30 (3 proved equivalent) and 19 of 20, after the slice bench's macro pin monitor (d11e3d4); top 28 of 30 and 20 of 20 (survivors #5, a bypass gate's test enable, and #23, a scheduler case that the interface rules out) | `signoff --only bench,mutants` on d11e3d4; T25c-F's sign-off run | met |
-| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S16a, S14z, S14r, S8 | missed: die area goal |
+| testbench, coverage 90% | 12 runs holding 35 named tests pass on the repaired RTL, the shared-channel, paused-pair, most-owed and reset-crossing tests among them; the coverage check passes (its line and branch figures were not read; 99.3% and 96.2% on e75d472) | `signoff --only bench,coverage` in CI on e91de03 | met |
+| mutants (26 of 30, 14 of 20) | slice 90% and 85% by the design's own bench (survivor #101); top passes with survivors #5, #23, #28 and #31 (#28 and #31 in the repaired scheduler, no killing test yet) | `signoff --only bench,mutants` in CI on e91de03 | met |
+| full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S18 (`make slice-gds` in an empty build folder, select case analysis corrected, `runs/slice_closure.rst` section 16, `--record`): SIGNOFF OPEN, 26 checks pass; setup at SS +24.0 ps func, +42.0 ps capture, +140.9 ps bist; hold +8.1 ps; open: goals (die area). Before it, S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S18, S16a, S14z, S14r, S8 | missed: die area goal |
 | full sign-off of the top | second run on T25c-F with the slice GDS that S16a's run judged (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF OPEN, 21 checks pass (static drop 1.47% VDD and 1.56% VSS against 1.8%, power 441.5 mW with each slice at its run's 47.57 mW, and the rest); open, all in signoff/pending: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), macros (the layout was made with S14g's slice abstract), levels (the slice's run is OPEN). The first run on a rebuilt slice GDS counted no slice power (60.9 mW). Before: T8 (SIGNOFF FAIL; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T25c-F, T8 | missed |
 
 ## Documents
@@ -102,6 +102,9 @@ below.
 | b0b2267, 075eb4f, d114918, 014baa3, 363c960, 2138594, e75d472 | top: one register stage per slice on every path between the west band and the slice (`g_cross[s].u_cross`), the window-open state and beats owed per channel, slice and window in the scheduler, the grant's window on `flash_rsp_grant_win`, `flash_rsp_avail` per slice and window, and the window bit checked against the grant; no request taken in the first cycle of reset (bench run `rst_core`) | as above |
 | 7f68e39, 651f0fe, 0665276 | slice: columns 1 and 0 register their read words in their own channels, and the pair word merges with column 1's word in channel 1 in a module kept through synthesis, so one read word crosses each macro column; outputs unchanged cycle for cycle (3-induction of the old and new `slice_rd` in a Yosys miter) | global-route overflow 7,979 (S13), 2,134 (S14b) |
 | 5be54f7 | top: each slice's channel stage and its port registers get reset-group flops of their own, releasing in the same cycle as the translator's | `rst_group_n[3]` to `g_cross[3].u_cross.req_ack_valid` -429.0 ps (T17) |
+| d8c9e5c | top: the APB unit acknowledges a snapshot only with its capture, and a scoreboard read acknowledged while the `clk` side settles after `rst_n` ends with the valid bit low | bench runs `snap_rst`, `sb_rst` and the APB unit bench (stale snapshot and scoreboard data after `rst_n`) |
+| ae4b56f | top: the TAP's status refresh is not reset by `rst_n`, and its acknowledge rises only with a write of the held status | TAP unit bench (a never-written or pre-reset status after `rst_n`) |
+| d4bce90 | top: the return scheduler drops a pair that stops being eligible, ranks each channel's proposers (late slice, 128 beats owed, beats owed, turn) and bounds an eligible slice's wait at 1,024 cycles | bench runs `chan_eight`, `chan_three`, `chan_pairs`, `paused_pair`, `most_owed` and the scheduler unit bench (slices sharing a channel starved) |
 
 ## Open items
 
@@ -154,4 +157,23 @@ Next in order:
    (MBIST read strobe stuck at 1, which reloads `core_rd_data` with a word
    that a fault-free run leaves at zero), top #5 (a bypass gate's test
    enable stuck at 1, power only) and top #23 (a scheduler case that the
-   interface's ordering rules out).
+   interface's ordering rules out). The repaired scheduler adds two
+   survivors that no test kills yet, top #28 (bit 0 of a window's owed
+   count in the beats-owed sum) and #31 (the accept term in the reach
+   labels); each needs a better test.
+7. The repaired scheduler has not been laid out or timed. It grew from
+   18,964 to 27,321 cells (Yosys, generic cells), and its accept now also
+   feeds the reach labels. The wait bound of 1,024 cycles rests on the
+   derivation in the specification, section 2.4, and on the unit bench's
+   cases (longest wait 898 cycles), not on a proof. With two-page windows
+   on two channels, 277 of 1,314 hand-overs come after fewer than four
+   cycles; the unit bench allows a quarter. The top bench bounds the gap
+   between a slice's completed fills (8,192 cycles), not its wait for a
+   grant.
+8. The top's make build on the RTL before the repairs (T27) reached the
+   detailed route (70,895 violations after three passes) and then stopped
+   in the ECO's setup repair with a segmentation fault inside OpenROAD
+   (`runs/top_droute.rst` section 13). The top must be laid out on the
+   repaired RTL, with the final slice's views, and signed off in every mode
+   again; the hand-off's resolved top constraints have not yet been
+   written from a routed top.
