@@ -84,7 +84,13 @@ set pins_before   [net_pins]
 set places_before [inst_places]
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+# Buffer removal and rebuffering are left out. On the routed top (run T27)
+# OpenROAD's UnbufferMove crashed with a segmentation fault in
+# Resizer::stitchTrees, and with that move skipped the rebuffering stopped
+# with RSZ-0074 (a tree from global routes that reaches one pin of two),
+# after RSZ-0075 warnings on the crossbar's repeaters. Threshold-voltage
+# swaps, sizing, pin swaps and cloning remain.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells are legalized, the rest stay where they are
@@ -134,9 +140,17 @@ global_route -end_incremental
 # Route
 # ----------------------------------------------------------------------------
 
+# TOP_DROUTE_END_ITER bounds the ECO's route as it bounds the first one: on
+# a route that did not converge the router would otherwise work again on
+# every violation left.
+set end_iter {}
+if {[info exists ::env(TOP_DROUTE_END_ITER)] && $::env(TOP_DROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc           $top_build/reports/8_eco_drc.rpt \
-  -verbose              1
+  -verbose              1 \
+  {*}$end_iter
 
 set fill_masters {}
 foreach vt {R L SL} {
