@@ -21,6 +21,9 @@ TOP_MAX_OVERFLOW ?= 4000
 # Passes of the detailed router; empty runs it until it converges
 TOP_DROUTE_END_ITER ?=
 
+# Passes of the ECO's detailed router, the same unless given
+TOP_ECO_DROUTE_END_ITER ?= $(TOP_DROUTE_END_ITER)
+
 # TOP_APB_REGION=1 keeps the APB unit's pclk registers in a region of the
 # east band beside their pins (flow/top/apb_region.tcl); TOP_MOUTH_BLOCKAGE=1
 # keeps global placement out of the middle channel's first 75 um
@@ -51,7 +54,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_OPENROAD = cd $(PROJECT_ROOT) && \
                env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) \
                    SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) TOP_MAX_OVERFLOW=$(TOP_MAX_OVERFLOW) \
-                   TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+                   TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) TOP_ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) \
                    TOP_APB_REGION=$(TOP_APB_REGION) TOP_MOUTH_BLOCKAGE=$(TOP_MOUTH_BLOCKAGE) \
                    TOP_GR_CLOCK_BALANCE=$(TOP_GR_CLOCK_BALANCE) \
                    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -140,12 +140,11 @@ global_route -end_incremental
 # Route
 # ----------------------------------------------------------------------------
 
-# TOP_DROUTE_END_ITER bounds the ECO's route as it bounds the first one: on
-# a route that did not converge the router would otherwise work again on
-# every violation left.
+# TOP_ECO_DROUTE_END_ITER bounds the ECO's route: on a route that did not
+# converge the router would otherwise work again on every violation left.
 set end_iter {}
-if {[info exists ::env(TOP_DROUTE_END_ITER)] && $::env(TOP_DROUTE_END_ITER) ne ""} {
-  set end_iter [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
+if {[info exists ::env(TOP_ECO_DROUTE_END_ITER)] && $::env(TOP_ECO_DROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(TOP_ECO_DROUTE_END_ITER)]
 }
 detailed_route \
   -output_drc           $top_build/reports/8_eco_drc.rpt \
