@@ -19,7 +19,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=aligned,queue_stream", "+test=random +seed=1",
-                 "+test=lockstep,ahead_ending,open_together,owed_window,slice_handover,paused_pair,most_owed,chan_eight,chan_three,chan_pairs",
+                 "+test=lockstep,ahead_ending,open_together,owed_window,slice_handover,paused_pair,most_owed,owed_both,pair_kept,path_eight,chan_eight,chan_three,chan_pairs",
                  "+test=backend,idle_answers,idle_last,other_window", "+test=rst_core,rst_ahead,late_page,link_starved",
                  "+test=snap_rst,sb_rst,rst_apb +verilator+rand+reset+2 +verilator+seed+5", "+test=mbist",
                  "+test=mbist_fault +mem_fault0=g_slice[0].u_slice.u_mem_sb:13:0 +mem_fault1=g_slice[5].u_slice.u_mem_w1_p2:77:1",

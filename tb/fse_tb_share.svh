@@ -287,3 +287,122 @@
     end
     check_counters();
   endtask
+
+  // ==========================================================================
+  // Beats owed by both windows
+  // ==========================================================================
+
+  // Slice a owes x0 beats on window 0 and x1 on window 1 of channel c, and
+  // slice b owes owed_b on one window. The sum for a is a step of 128 above
+  // b, although neither of a's windows alone reaches the next step, and a
+  // formed the last pair on c, so b would win a tie. Both become eligible
+  // in the same cycle, and a must take the channel.
+  task automatic owed_sum_trial(input int c, input int a, input int x0, input int x1, input int b, input int wb,
+                                input int owed_b, input int k);
+    int    got_slice;
+    int    got_win;
+    string what;
+
+    what = $sformatf("channel %0d, slice %0d owing %0d and %0d, slice %0d owing %0d", c, a, x0, x1, b, owed_b);
+    backend_page_cap[b][wb][0] = 256 - owed_b;
+    backend_page_cap[a][0][0]  = 256 - x0;
+    backend_page_cap[a][1][0]  = 256 - x1;
+
+    // b first, so that a is the last slice that c took
+    feed_push(b, page_on(c, k), 1, wb, 0);
+    wait_page_sent(c, b, wb, 256 - owed_b, what);
+    feed_push(a, page_on(c, k + 1), 1, 0, 0);
+    feed_push(a, page_on(c, k + 2), 1, 1, 0);
+    wait_page_sent(c, a, 0, 256 - x0, what);
+    wait_page_sent(c, a, 1, 256 - x1, what);
+    wait_cycles(20);
+    if (owed[c][a][0] != x0 || owed[c][a][1] != x1 || owed[c][b][wb] != owed_b)
+      fail($sformatf("%s: slice %0d owes %0d and %0d and slice %0d owes %0d before the pages resume", what, a,
+                     owed[c][a][0], owed[c][a][1], b, owed[c][b][wb]));
+
+    backend_page_cap[a][0][0]  = 256;
+    backend_page_cap[a][1][0]  = 256;
+    backend_page_cap[b][wb][0] = 256;
+    first_grant_on(c, got_slice, got_win);
+    if (got_slice < 0) fail($sformatf("%s: no grant on channel %0d", what, c));
+    else if (got_slice != a) fail($sformatf("%s: first grant to slice %0d, expected slice %0d", what, got_slice, a));
+    wait_drain(4000, what);
+  endtask
+
+  task automatic test_owed_both();
+    owed_sum_trial(7, 1, 1, 127, 4, 0, 100, 1100);
+    owed_sum_trial(7, 1, 127, 129, 6, 1, 200, 1104);
+    owed_sum_trial(7, 1, 129, 255, 0, 0, 256, 1108);
+    owed_sum_trial(2, 6, 64, 64, 3, 1, 127, 1112);
+    owed_sum_trial(4, 0, 200, 56, 5, 0, 255, 1116);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Pair kept while its slice has no other channel
+  // ==========================================================================
+
+  // Slice a, owing a whole page, and slice b, paused part way through its
+  // page, are eligible on channel c alone, b at most one cycle after a. a
+  // takes the channel. b then proposes with a hop formed while c was still
+  // free, and c must refuse it because a has no other channel to go to.
+  // Every grant on c goes to a until its page has been granted in full.
+  task automatic kept_trial(input int c, input int a, input int wa, input int b, input int wb, input int granted,
+                            input int delay, input int k);
+    int    got_slice;
+    int    got_win;
+    int    given;
+    string what;
+
+    what = $sformatf("channel %0d, slices %0d and %0d offered at cycles 0 and %0d", c, a, b, delay);
+    backend_page_cap[b][wb][0] = granted;
+    backend_page_cap[a][wa][0] = 0;
+    feed_push(b, page_on(c, k), 1, wb, 0);
+    feed_push(a, page_on(c, k + 1), 1, wa, 0);
+    wait_page_sent(c, b, wb, granted, what);
+    wait_page_sent(c, a, wa, 0, what);
+    wait_cycles(20);
+
+    backend_page_cap[a][wa][0] = 256;
+    wait_cycles(delay);
+    backend_page_cap[b][wb][0] = 256;
+    first_grant_on(c, got_slice, got_win);
+    given = 0;
+    if (got_slice < 0) fail($sformatf("%s: no grant on channel %0d", what, c));
+    else if (got_slice != a) fail($sformatf("%s: first grant to slice %0d, expected slice %0d", what, got_slice, a));
+    else given = 1;
+
+    // Grants of a's page in a row
+    for (int t = 0; t < 600 && given > 0 && given < 256; t++) begin
+      @(posedge clk);
+      if (flash_rsp_grant[c] !== 1'b1) continue;
+      if (int'(flash_rsp_grant_slice[3*c +: 3]) == a) begin
+        given++;
+      end else begin
+        fail($sformatf("%s: slice %0d took channel %0d after %0d of the 256 grants of slice %0d, which has no other channel",
+                       what, int'(flash_rsp_grant_slice[3*c +: 3]), c, given, a));
+        given = 0;
+      end
+    end
+    if (given > 0 && given < 256) fail($sformatf("%s: slice %0d granted only %0d of 256 beats", what, a, given));
+    wait_drain(4000, what);
+  endtask
+
+  task automatic test_pair_kept();
+    kept_trial(0, 5, 0, 2, 1, 180, 0, 1130);
+    kept_trial(0, 5, 1, 7, 0, 140, 1, 1132);
+    kept_trial(3, 1, 0, 6, 0, 200, 0, 1134);
+    kept_trial(6, 4, 1, 0, 1, 150, 1, 1136);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Augmenting paths over eight slices
+  // ==========================================================================
+
+  // Each slice heads one path, so every slice stands once at every distance
+  // from the free channel.
+  task automatic test_path_eight();
+    for (int head = 0; head < S; head++) augmenting_path(head, S - 1, (3 * head + 3) % C);
+    check_counters();
+  endtask

@@ -1423,6 +1423,9 @@
       "chan_pairs":       test_chan_pairs();
       "paused_pair":      test_paused_pair();
       "most_owed":        test_most_owed();
+      "owed_both":        test_owed_both();
+      "pair_kept":        test_pair_kept();
+      "path_eight":       test_path_eight();
       "snap_rst":         test_snap_rst();
       "sb_rst":           test_sb_rst();
       default:            fail($sformatf("unknown test %s", name));
