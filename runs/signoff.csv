@@ -1,11 +1,11 @@
 name,figure,value
-fse_slice,bench_aligned_window_cycles,1073.3
+fse_slice,bench_aligned_window_cycles,1089.9
 fse_slice,bench_backend_slots_peak,8
 fse_slice,bench_first_grant_cycles_worst,4
-fse_slice,bench_lockstep_window_cycles,1042.3
+fse_slice,bench_lockstep_window_cycles,1044.8
 fse_slice,bench_loop_cycles,21
 fse_slice,bench_loop_cycles_worst,21
-fse_slice,bench_random_window_cycles,1365.1
+fse_slice,bench_random_window_cycles,1237.7
 fse_slice,bench_window_cycles,1034.6
 fse_slice,cell_area_um2,2201.94
 fse_slice,core_area_um2,27674.3
@@ -14,7 +14,7 @@ fse_slice,excepted_endpoints,12
 fse_slice,exceptions,15
 fse_slice,hold_slack_ns,0.008134
 fse_slice,period_ns,0.8888
-fse_slice,power_mw,47.5731
+fse_slice,power_mw,47.572
 fse_slice,setup_slack_ns,0.02398
 fse_slice,synth_cells,11410
 fse_slice,timed_endpoints,18236
