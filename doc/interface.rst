@@ -402,7 +402,7 @@ window are owed on the channel. The beats owed are counted for each channel,
 slice and window: 256 for each request of the window sent on the channel,
 less one for each grant, plus one for each grant answered idle or by a dropped
 beat. A grant answered idle, or by a dropped beat, at ``flash_rsp_valid`` in
-cycle ``a`` is owed again from cycle ``a + 3``. A pair ``(c, s)`` is eligible when one of its windows can be granted.
+cycle ``a`` can be granted again from cycle ``a + 4``. A pair ``(c, s)`` is eligible when one of its windows can be granted.
 The top keeps a maximum matching of eligible pairs, so a perfect one is found
 whenever it exists, and pairs may change between any two beats. A pair is
 dropped in the cycle in which it stops being eligible. When both
@@ -765,8 +765,8 @@ true:
 
 Counted from the first rising edge of ``clk`` after ``rst_n`` rises at the
 port (edge 1), the clearing is done for a start that reaches the slice pins in
-the cycle that begins at edge 61 or later. A start that the top takes in the
-cycle that begins at edge 59 or later therefore finds every slice idle. When
+the cycle that begins at edge 62 or later. A start that the top takes in the
+cycle that begins at edge 60 or later therefore finds every slice idle. When
 ``rst_n`` rises within the setup or hold window of the synchronizer's first
 stage, each figure can be one cycle later.
 
