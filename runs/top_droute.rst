@@ -656,3 +656,59 @@ OpenROAD's buffer-removal move (``rsz::Resizer::stitchTrees`` under
 no final database, GDS or sign-off run was made from T27. The route was not
 judged further, and the scheduler, APB and TAP repairs that came after
 ffca4a4 have not been laid out.
+
+14. The Repaired RTL Laid Out (T28)
+===================================
+
+T28 is ``make top-gds`` (11 threads, ``TOP_DROUTE_END_ITER=2``) in an empty
+build folder on commit 766f15b: the repaired scheduler, APB and TAP units,
+reading the views of S18. Synthesis gave 75,631 cells. Its ECO stage ran
+with buffer removal and rebuffering left out of the setup repair
+(649fb1d), the two moves in which T27's repair had crashed.
+
+=====================================  ============  ============
+Figure (func SS)                       T27           T28
+=====================================  ============  ============
+after the tree's repair                not read      -73.2 ps
+(setup, TNS, hold)                                   -10.0 ns
+                                                     +7.5 ps
+global-route overflow                  94            12
+global-route demand                    not read      3,801,143
+before the repair on the global route  not read      -269.7 ps
+(setup, TNS, hold)                                   -78.6 ns
+                                                     -32.8 ps
+after the repair on the global route   -62.0 ps      -208.7 ps
+(setup, TNS, hold)                     -4.52 ns      -78.4 ns
+                                       -0.59 ps      -4.4 ps
+router violations, passes 0 to 2       125,244       123,826
+                                       73,721        68,396
+                                       70,895        66,076
+before the ECO, extracted              -153.5 ps     -298.4 ps
+(setup, TNS, hold)                     -37.2 ns      -156.4 ns
+                                       -13.3 ps      -35.5 ps
+=====================================  ============  ============
+
+The repaired scheduler is the top's worst timing class. On the repaired
+global route (timed again in a session of its own, TNS -97.4 ns), the
+failing endpoints fall into these classes: inside ``u_rsp_sched`` 582
+(worst -208.8 ps), ``flash_rsp_data`` into ``u_xbar`` 294 (-102.2 ps),
+inside the translators ``g_xlate`` 262 (-131.2 ps), from the channel stages
+``g_chan`` into ``u_rsp_sched`` 85 (-184.9 ps) and ``flash_rsp_tag`` into
+``u_xbar`` 67. Inside the scheduler the paths start at the window-open
+flops ``open_q``, each of which reaches the pair logic of all eight
+channels (into ``owed_q`` 198 paths, the reach labels 62, ``age_q`` 56 and
+the rank and match registers). The worst, ``open_q[11]`` into
+``g_chan_state[2].age_q[5]``, spends 191 and 141 ps in two BUFx12f stages
+on wires of about 42 fF, and its capture clock arrives 86 ps before its
+launch clock (611.7 against 697.8 ps). A copy of each window's open state
+for each channel, and a registered rank, would shorten these paths; they
+have not been made.
+
+The ECO's setup repair ran to its end on T28's route (on T27's route it
+had taken setup from -153.5 to -88.9 ps and hold from -13.3 to +5.0 ps
+with 2,044 cells): 2,623 new or resized cells, an estimate of -260.2 ps and
+hold +5.0 ps, and 7,082 nets routed again, with 25 GRT-0304 warnings (the
+global router could not restore segments from their guides). The ECO's
+detailed route then rose from 2.19 million to 5.81 million violations at
+70% of its first pass and was stopped, so no ECO database was written.
+The cause of that growth was not traced.
