@@ -5,11 +5,14 @@
 # The setup repair may only swap a cell for its twin of another threshold
 # voltage. The three flavours of a cell share their outline and pin shapes,
 # so no cell moves and no wire changes, and the route is kept as it is.
-# The cells on paths within TOP_ECO_HOLD_GUARD ps of a hold miss at FF are
-# kept as they are, so that no swap makes hold worse. The stage fails when
-# a cell was added, removed, moved or given another outline, when the SLVT
-# share rises above 35% of the logic cells, or when setup is worse after
-# the swaps than before.
+# The repair swaps cells for faster twins, except on paths within
+# TOP_ECO_HOLD_GUARD ps of a hold miss at either corner and in hold
+# buffers, so that no swap makes hold worse; it repairs no hold miss. The
+# stage fails when a cell was added, removed, moved or given another
+# outline, when the SLVT share rises above 35% of the logic cells, or when
+# setup is worse after the swaps than before. Swaps made by hand around
+# the repair (hold misses to the slow twin, or a hold buffer put back)
+# stopped OpenROAD in trials on the placed top, so there are none.
 
 set top_build $::env(TOP_BUILD)
 set top_corners {SS FF}
@@ -74,8 +77,9 @@ proc load_parasitics {name} {
 load_parasitics 8_eco_before
 
 set ::clock_tree_built 1
+# The functional constraints as sign-off reads them, scan_en and scan_mode
+# held: the swaps serve the func paths, and shift paths keep their cells.
 read_sdc flow/sdc/fse_top_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*]
 
 proc report_state {label} {
@@ -156,6 +160,16 @@ foreach path_end $paths {
     dict set guarded [get_full_name [$pin instance]] 1
   }
 }
+# Hold buffers are kept too: the repair counts a BUFx4 of another flavour
+# as a twin of HB4xp67, whose delay the hold repair chose. A trial on the
+# placed top swapped 263 of them, and putting them back by hand after the
+# repair left the timer's graph broken (the session stopped at its next
+# update).
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    dict set guarded [$inst getName] 1
+  }
+}
 foreach name [dict keys $guarded] {
   set_dont_touch [get_cells $name]
 }
@@ -167,28 +181,6 @@ puts [format "hold guard: %d paths within %.1f ps, %d cells kept" [llength $path
 
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_passes 10 \
   -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal
-
-# The repair may still size a cell up in its phases after the sequence. A
-# cell whose outline or function changed gets its former master back, and
-# the count is reported; the checks below then see only flavour swaps.
-set reverted 0
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $state_before $name]} continue
-  set master0 [lindex [dict get $state_before $name] 0]
-  set master1 [[$inst getMaster] getName]
-  if {$master0 eq $master1} continue
-  set base0 [vt_base $master0]
-  set base1 [vt_base $master1]
-  if {$base0 ne {} && $base1 ne {} && [lindex $base0 0] eq [lindex $base1 0]} continue
-  set master [$db findMaster $master0]
-  if {$master eq "NULL" || ![$inst swapMaster $master]} {
-    error "ECO: $name cannot take back $master0 (now $master1)"
-  }
-  incr reverted
-}
-puts "ECO: $reverted cells sized by the repair took back their master"
 
 foreach name [dict keys $guarded] {
   unset_dont_touch [get_cells $name]
