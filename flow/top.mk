@@ -165,18 +165,20 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_repaired.odb $(PROJECT_ROOT)/flow/top/d
 top-eco:   $(TOP_BUILD)/8_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 
-# TOP_ECO names the ECO: vt (flow/top/eco_vt.tcl) swaps cells on setup paths
-# for their faster twins of the same outline and keeps the route as it is;
-# route (flow/top/eco.tcl) repairs setup and hold with sizing and new cells
-# and routes the changed nets again. The route ECO's detailed route grew
-# from 2.19 to 5.81 million violations within its first pass on run T28's
-# unconverged route and was stopped, so vt is the default.
-TOP_ECO ?= vt
-TOP_ECO_SCRIPT = $(if $(filter route,$(TOP_ECO)),eco,$(if $(filter vt,$(TOP_ECO)),eco_vt,$(error TOP_ECO must be vt or route)))
+# TOP_ECO names the ECO: none takes the route as it is; vt
+# (flow/top/eco_vt.tcl) swaps cells on setup paths for their faster twins of
+# the same outline and keeps the route; route (flow/top/eco.tcl) repairs
+# setup and hold with sizing and new cells and routes the changed nets
+# again. On run T28's unconverged route the route ECO's detailed route grew
+# from 2.19 to 5.81 million violations within its first pass and was
+# stopped; on run T29's the vt ECO's setup repair stopped with a
+# segmentation fault inside OpenROAD. Hence none is the default.
+TOP_ECO ?= none
+TOP_ECO_SCRIPT = $(if $(filter route,$(TOP_ECO)),eco,$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if $(filter none,$(TOP_ECO)),,$(error TOP_ECO must be none, vt or route))))
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(PROJECT_ROOT)/flow/top/$(TOP_ECO_SCRIPT).tcl \
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(if $(TOP_ECO_SCRIPT),$(PROJECT_ROOT)/flow/top/$(TOP_ECO_SCRIPT).tcl) \
                         $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
-	$(call top_stage,$(TOP_ECO_SCRIPT),8_eco)
+	$(if $(TOP_ECO_SCRIPT),$(call top_stage,$(TOP_ECO_SCRIPT),8_eco),cp $< $@)
 
 # Also writes final.def, final.v and final_SS.spef, final_TT.spef, final_FF.spef
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb $(PROJECT_ROOT)/flow/top/final.tcl

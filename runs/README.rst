@@ -730,6 +730,17 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router)
      - die 28,036
+   * - S19
+     - slice
+     - ``make slice-gds`` (8 threads) in an empty build folder on ff825fa;
+       sign-off (``--record``) on 439271a: SIGNOFF OPEN on the area goal
+       alone, 26 checks pass, every recorded figure equal to S18's
+     - +24.0 (sign-off)
+     - met
+     - +8.1 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
    * - T24
      - top
      - T20's floorplan; APB pclk registers in an east-band region and the
@@ -801,6 +812,30 @@ estimate. DRC was not run at this stage.
      - -13.3
      - 94
      - 70,895 (pass 2)
+     - die 307,151
+   * - T28
+     - top
+     - ``make top-gds`` in an empty build folder on the repaired RTL
+       (766f15b, slice views of S18), three detailed-route passes; the
+       route ECO's detailed route grew to 5.81 million violations and was
+       stopped (``runs/top_droute.rst`` section 14)
+     - -298.4 (before the ECO)
+     - -156.4
+     - -35.5
+     - 12
+     - 66,076 (pass 2)
+     - die 307,151
+   * - T29
+     - top
+     - ``make top-droute`` in an empty build folder on 439271a (slice views
+       of S19), three detailed-route passes; the flavour-swap ECO stopped
+       with a segmentation fault in its setup repair; not signed off
+       (``runs/top_droute.rst`` section 15)
+     - -318.5 (before the ECO)
+     - -147.5
+     - -1.6 (SS), -11.7 (FF)
+     - 18
+     - 69,304 (pass 2)
      - die 307,151
    * - T26
      - top

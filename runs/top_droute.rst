@@ -712,3 +712,50 @@ global router could not restore segments from their guides). The ECO's
 detailed route then rose from 2.19 million to 5.81 million violations at
 70% of its first pass and was stopped, so no ECO database was written.
 The cause of that growth was not traced.
+
+15. The Make Flow Again, With the Flavour-Swap ECO (T29)
+========================================================
+
+T29 is ``make top-droute`` (11 threads, ``TOP_DROUTE_END_ITER=2``) in an
+empty build folder on commit 439271a, the RTL and flow of T28, reading the
+views of S19 (the slice rebuilt by make, whose sign-off figures equal
+S18's), followed by the ECO stage with the flavour-swap ECO of 0cf7bb2
+(``flow/top/eco_vt.tcl``). Synthesis (75,631 cells) and the tree stage's
+figures equal T28's; the global route does not, so the run does not repeat
+T28 from there.
+
+=====================================  ============  ============
+Figure (func SS)                       T28           T29
+=====================================  ============  ============
+after the tree's repair                -73.2 ps      -73.2 ps
+(setup, TNS, hold)                     -10.0 ns      -10.0 ns
+                                       +7.5 ps       +7.5 ps
+global-route overflow                  12            18
+global-route demand                    3,801,143     3,797,596
+before the repair on the global route  -269.7 ps     -317.3 ps
+(setup, TNS, hold)                     -78.6 ns      -73.9 ns
+                                       -32.8 ps      -54.7 ps
+after the repair on the global route   -208.7 ps     -253.1 ps
+(setup, TNS, hold)                     -78.4 ns      -72.7 ns
+                                       -4.4 ps       -6.4 ps
+router violations, passes 0 to 2       123,826       131,764
+                                       68,396        71,455
+                                       66,076        69,304
+before the ECO, extracted              -298.4 ps     -318.5 ps
+(setup, TNS, hold)                     -156.4 ns     -147.5 ns
+                                       -35.5 ps      -1.6 ps
+=====================================  ============  ============
+
+Before the ECO, T29 reads -24.2 ps of setup and -11.7 ps of hold at FF in
+the ECO's own session (both corners loaded, one extraction), with 2,270
+failing endpoints at SS. The ECO kept 6,968 cells on 1,875 paths within
+15 ps of a hold miss, and its setup repair, restricted to flavour swaps,
+then stopped with a segmentation fault inside OpenROAD
+(``rsz::RepairSetup::repairSetup_Legacy``). The same stage had run to its
+end on the placed top of this build, with the placement estimate (2,874
+swaps, -473.6 to -398.4 ps), so the fault comes with the extracted
+parasitics of the routed top; it was not traced further. Both ECOs have
+now failed on an unconverged route of the top, so the flow's default
+became no ECO (``TOP_ECO=none``), which finishes the route as it is, as
+T25c-F was. T29's final stage and GDS were started from its route at the
+end of the session and were not judged; no sign-off run was made on T29.
