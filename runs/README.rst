@@ -829,11 +829,12 @@ estimate. DRC was not run at this stage.
      - top
      - ``make top-droute`` in an empty build folder on 439271a (slice views
        of S19), three detailed-route passes; the flavour-swap ECO stopped
-       with a segmentation fault in its setup repair; not signed off
-       (``runs/top_droute.rst`` section 15)
-     - -318.5 (before the ECO)
-     - -147.5
-     - -1.6 (SS), -11.7 (FF)
+       with a segmentation fault in its setup repair; route finished
+       without an ECO, partial sign-off (``runs/top_droute.rst`` section
+       15, ``runs/signoff_top.rst`` section 6)
+     - -318.5 (sign-off)
+     - -147.2
+     - -11.7 (sign-off, FF)
      - 18
      - 69,304 (pass 2)
      - die 307,151

@@ -324,3 +324,38 @@ merged again from it:
 Power is 441.5 mW and the static drop 1.47% on VDD and 1.56% on VSS (limit
 1.8%). Every other figure is that of the first run. Its figures replace the
 first run's in ``runs/signoff.csv`` (``--record``).
+
+6. Partial Run on T29, the Repaired RTL
+=======================================
+
+T29's route (three passes, 69,304 violations) was finished without an ECO
+(``TOP_ECO=none``): extraction, netlist and GDS by ``make top-gds`` on
+560ff7c. The run ``signoff run signoff/fse_top.toml --only
+crossings,slack,clocks,electrical -j 12`` was made in a separate checkout
+at ce89d05; routing, DRC, LVS, IR, power, gate simulation and the other
+checks were not run on it, for time. Its lines, as the tool printed them:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 99 s
+   OPEN  electrical   13 of 25 items passed, 712 s
+   OPEN  slack        50 of 78 items passed, 713 s
+
+   fail setup/func/SS: -0.3185 ns (at least 0), u_rsp_sched.open_q[11]$_SDFF_PN1_/QN to u_rsp_sched.g_chan_state[1].age_q[3]$_SDFFE_PP0N_/D; 2120 of 27416 endpoints miss, by 147.2 ns in all
+   fail setup/func/TT: -0.10708 ns (at least 0), req_enable$_SDFF_PN0_/QN to slice_req_enable[3]$_SDFF_PN0_/D; 241 of 27416 endpoints miss, by 13.38 ns in all
+   fail setup/func/FF: -0.024195 ns (at least 0), req_enable$_SDFF_PN0_/QN to slice_req_enable[3]$_SDFF_PN0_/D; 2 of 27416 endpoints miss
+   fail output_setup/func/SS: -0.021515 ns (at least 0), u_rsp_sched.flash_rsp_grant_slice[6]$_SDFF_PN0_/QN to flash_rsp_grant_slice[6]; 4 of 1507 endpoints miss
+   fail hold/func/SS: -0.001619 ns (at least 0), g_slice[6].u_slice/req_data[29] to g_cross[6].u_cross.band_req_data[29]$_DFF_P_/D; 1 of 27439 endpoints miss
+   fail hold/func/FF: -0.011673 ns (at least 0), g_slice[0].u_slice/req_data[37] to g_cross[0].u_cross.band_req_data[37]$_DFF_P_/D; 18 of 27439 endpoints miss
+   fail recovery/func/SS: -0.080258 ns (at least 0), u_reset_sync_clk.stage[1]$_DFF_PN0_/QN to rst_group_n[34]$_DFF_PN0_/RESETN; 4 of 254 endpoints miss
+   fail recovery/capture/SS: -0.15336 ns (at least 0), rst_n to rst_group_n[34]$_DFF_PN0_/RESETN; 10 of 254 endpoints miss
+   fail slew/func/SS: 7912 pins over; worst g_xlate[1].u_xlate.link_data_q[0][72]$_DFFE_PP_/SI 1.223 ns (at most 0.32)
+   fail slew/func/TT: 3476 pins over
+   fail slew/func/FF: 2701 pins over
+
+The crossings check passes on the changed APB and TAP units. The worst
+setup path is the return scheduler's window-open flop into a channel's
+age counter, the class of Run Record: Top Detailed Route, section 14.
+Against T25c-F (section 5), on the RTL before the repairs: setup at SS
+-318.5 ps against -181.3 ps (2,120 failing endpoints against 1,072), hold
+at FF -11.7 ps against -20.9 ps, slew pins at SS 7,912 against 7,267.

@@ -757,5 +757,7 @@ swaps, -473.6 to -398.4 ps), so the fault comes with the extracted
 parasitics of the routed top; it was not traced further. Both ECOs have
 now failed on an unconverged route of the top, so the flow's default
 became no ECO (``TOP_ECO=none``), which finishes the route as it is, as
-T25c-F was. T29's final stage and GDS were started from its route at the
-end of the session and were not judged; no sign-off run was made on T29.
+T25c-F was. T29's route was then finished so by ``make top-gds`` (560ff7c)
+and taken through part of the sign-off (Run Record: Top Sign-off,
+section 6): setup -318.5 ps at SS, hold -11.7 ps at FF, 7,912 slew pins
+at SS, crossings pass.

@@ -13,7 +13,7 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Top of run T25c-F on the request-ahead RTL, detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t25c_route.png)
 
-The design is **not signed off**. The latest RTL changes (section RTL freeze) repair the return scheduler, which starved slices that share a channel (each channel now ranks its proposers and no eligible slice waits more than 1,024 cycles for a grant), and the snapshot, scoreboard-read and TAP status crossings, which could complete with stale data across `rst_n`; the MBIST select's case analysis in shift, capture and bist now holds the configuration of the specification, and the hand-off carries resolved constraints of every mode. The slice, whose RTL did not change, was rebuilt by make and signed off again (S18, and S19 with equal figures, `runs/slice_closure.rst` section 16): SIGNOFF OPEN on the area goal alone, every mode met. The top was laid out on the repaired RTL by make twice (T28 and T29, `runs/top_droute.rst` sections 14 and 15): three detailed-route passes leave 66,076 and 69,304 violations, setup before the ECO reads -298.4 and -318.5 ps at SS, and the return scheduler's window-open fan-out is the worst timing class; neither ECO finished (the route ECO's detailed route grew to 5.81 million violations on T28, the flavour-swap ECO stopped with a segmentation fault inside OpenROAD on T29), and no top on the repaired RTL has been run through sign-off. The top's sign-off figures below are T25c-F's, on the RTL before the repairs. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF OPEN, 21 checks pass (static drop 1.56%, power 441.5 mW among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
+The design is **not signed off**. The latest RTL changes (section RTL freeze) repair the return scheduler, which starved slices that share a channel (each channel now ranks its proposers and no eligible slice waits more than 1,024 cycles for a grant), and the snapshot, scoreboard-read and TAP status crossings, which could complete with stale data across `rst_n`; the MBIST select's case analysis in shift, capture and bist now holds the configuration of the specification, and the hand-off carries resolved constraints of every mode. The slice, whose RTL did not change, was rebuilt by make and signed off again (S18, and S19 with equal figures, `runs/slice_closure.rst` section 16): SIGNOFF OPEN on the area goal alone, every mode met. The top was laid out on the repaired RTL by make twice (T28 and T29, `runs/top_droute.rst` sections 14 and 15): three detailed-route passes leave 66,076 and 69,304 violations, setup before the ECO reads -298.4 and -318.5 ps at SS, and the return scheduler's window-open fan-out is the worst timing class; neither ECO finished (the route ECO's detailed route grew to 5.81 million violations on T28, the flavour-swap ECO stopped with a segmentation fault inside OpenROAD on T29), so T29's route was finished without one (`TOP_ECO=none`). A partial sign-off run on it (crossings, slack, clocks, electrical; `runs/signoff_top.rst` section 6) passes crossings on the changed APB and TAP units and reads setup -318.5 ps at SS (2,120 endpoints), hold -11.7 ps at FF and 7,912 slew pins at SS; the top's full sign-off figures below are T25c-F's, on the RTL before the repairs. The RTL requests a window's pages ahead of its release and registers every path between the west band and a slice once, in a vertical channel, so the request round trip has left the window loop (section RTL freeze; the change is in `doc/spec.rst`, `doc/interface.rst` and `doc/integration.rst`, and its review in `doc/design_review.rst`, section 6). The bench's sustained window period is 1034.6 cycles against 1,040. Since the freeze, the slice's read chain registers each column's word in its own pin channel and merges the pair word with column 1's in channel 1, so one read word crosses each macro column, and each slice's channel stage and port registers have reset groups of their own (section RTL freeze). The request-ahead slice has been routed, repaired in three ECO rounds and run through sign-off (run S14k, `runs/slice_closure.rst` section 10): SIGNOFF OPEN, with 24 checks passing, DRC and LVS among them; setup -228.2 ps at SS on one column hop, hold -33.7 ps at one scan input, 307 slew pins, port skew and the area goal stay open. With each scan chain's head kept off the channel registers and the scoreboard macro's gate on the register tree (run S14r), the slice was SIGNOFF OPEN on setup (-90.3 ps), 288 slew pins, capture's port skew (55.4 ps) and the area goal. With a column repeater for each macro row, strong drivers on the nets across a macro column, bypass clock trees whose gates take their own buffers, repeaters halfway along routed detours and a fourth ECO round (run S14z, full sign-off run, `--record`, `runs/slice_closure.rst` section 12), slack passes in every mode and corner (setup +23.9 ps, hold +8.4 ps) and so do the clocks; 3 slew pins at SS (worst 331 ps against 320 ps, on one write-data trunk) and the area goal remained. A final ECO on S14z's routed database that puts repeaters on the seven nets within 10 ps of the slew limit and routes only the nets it changes (run S16a, `flow/slice/eco_final.tcl`, full sign-off run, `--record`, `runs/slice_closure.rst` section 13) leaves the slice SIGNOFF OPEN on the area goal alone: 27 checks pass, setup +24.0 ps, hold +8.1 ps, no slew pin over. `make slice-final` from S16a's placement, with that stage in the flow, gives a final DEF and netlist byte for byte equal to S16a's (run S17, `runs/slice_closure.rst` section 15). The top on this RTL reads -443.1 ps after its global route with the views of the routed request-ahead slice (T19) and -239.1 ps after the new repair on the global route (T20); its detailed route did not converge (78,548 violations after two passes, `runs/top_droute.rst` section 6). With the middle channel's mouth kept free of cells (T25, now the default), global-route overflow is 83, TNS after the repair -9.7 ns (worst -260.8 ps), and the first detailed-route pass leaves 122,206 violations, 92% of the router's report now in the west band (`runs/top_droute.rst` section 10). Past its third pass the top's router does not converge: 50,706 violations after pass 3 and 49,207 halfway through pass 4 (T25d, against the slice's fall from 533 to 27 at pass 3), so the band's crowding is the cause and more passes do not remove it (`runs/top_droute.rst` section 12). T25c's route (three passes, 67,499 violations), finished without an ECO (T25c-F), is the top's best routed database on this RTL and was run through the full sign-off (`runs/signoff_top.rst` section 5): SIGNOFF OPEN, 21 checks pass (static drop 1.56%, power 441.5 mW among them), setup -181.3 ps and hold -20.9 ps, 7,267 slew pins at SS, and routing, DRC and LVS fail on the router's violations. The older routed layouts are the slice of run S8 (setup -117.1 ps at SS, on the freeze's RTL) and the dirty top of run T8. The table gives the
 measured figures, each with the run that made it (run names as in
 `runs/README.rst`; bench figures from `make bench` and `signoff run --only
 bench`). Every figure that includes an SRAM path rests on the typical-only
@@ -48,7 +48,7 @@ SRAM views and is an estimate.
 | testbench, coverage 90% | 12 runs holding 38 named tests pass on the repaired RTL, the shared-channel, paused-pair, most-owed, owed-both, pair-kept, eight-slice path and reset-crossing tests among them; the coverage check passes (its line and branch figures were not read; 99.3% and 96.2% on e75d472) | `signoff --only bench,coverage` in CI on 94ece35 | met |
 | mutants (26 of 30, 14 of 20) | slice 90% and 85% by the design's own bench (survivor #101); top: all-modules draw 28 caught with survivors #5 and #23, control draw 20 of 20 (the scheduler's #28 and #31 caught by owed_both, pair_kept and path_eight) | `signoff --only bench,mutants` on a56f479 and in CI on 94ece35; slice in S19's run | met |
 | full sign-off of the slice: DRC, LVS, routing, equivalence, crossings, gate simulation, power, timing in every mode at SS and FF, static IR | S18 (`make slice-gds` in an empty build folder, select case analysis corrected, `runs/slice_closure.rst` section 16, `--record`): SIGNOFF OPEN, 26 checks pass; setup at SS +24.0 ps func, +42.0 ps capture, +140.9 ps bist; hold +8.1 ps; open: goals (die area). Before it, S16a (`runs/slice_closure.rst` section 13, `--record`): SIGNOFF OPEN, 27 checks pass, electrical among them (no slew pin over; setup +24.0 ps, hold +8.1 ps, power 47.57 mW); open: goals (die area 28,036 um2 against 26,300). Before it, S14z (section 12, `--record`): SIGNOFF OPEN, 26 checks pass (slack: setup +23.9 ps, hold +8.4 ps; clocks: capture port skew 37.1 ps; DRC, LVS, routing, IR 0.35%, power 47.58 mW, equivalence, crossings, gate simulation, bench, coverage, mutants and the rest); open: electrical (3 slew pins at SS, worst 331 ps against 320 ps), goals (die area). S14r before it: setup -90.3 ps, 288 slew pins, capture port skew 55.4 ps. S8 on the freeze's RTL: slack -117.1 ps, 76 slew pins | S18, S16a, S14z, S14r, S8 | missed: die area goal |
-| full sign-off of the top | second run on T25c-F with the slice GDS that S16a's run judged (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF OPEN, 21 checks pass (static drop 1.47% VDD and 1.56% VSS against 1.8%, power 441.5 mW with each slice at its run's 47.57 mW, and the rest); open, all in signoff/pending: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), macros (the layout was made with S14g's slice abstract), levels (the slice's run is OPEN). The first run on a rebuilt slice GDS counted no slice power (60.9 mW). Before: T8 (SIGNOFF FAIL; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T25c-F, T8 | missed |
+| full sign-off of the top | partial run on T29, the repaired RTL finished without an ECO (`--only crossings,slack,clocks,electrical`, `runs/signoff_top.rst` section 6): crossings pass; slack open (setup -318.5 ps func SS, 2,120 of 27,416 endpoints, TNS -147.2 ns; hold -11.7 ps at FF, 18 endpoints; recovery -153.4 ps in capture); electrical open (7,912 slew pins at SS); routing, DRC, LVS and the rest not run. Full: second run on T25c-F with the slice GDS that S16a's run judged (`runs/signoff_top.rst` section 5, `--record`): SIGNOFF OPEN, 21 checks pass (static drop 1.47% VDD and 1.56% VSS against 1.8%, power 441.5 mW with each slice at its run's 47.57 mW, and the rest); open, all in signoff/pending: slack (setup -181.3 ps, hold -20.9 ps), electrical (7,267 slew pins at SS), clocks (one clock pin at 77.3 ps of slew at TT), routing (58,828 router violations), DRC (16 of 19 judged items), LVS (1,418 shorts), macros (the layout was made with S14g's slice abstract), levels (the slice's run is OPEN). The first run on a rebuilt slice GDS counted no slice power (60.9 mW). Before: T8 (SIGNOFF FAIL; setup -1,250.5 ps, 6,311 slew pins, VSS drop 3.40%) | T29, T25c-F, T8 | missed |
 
 ## Documents
 
@@ -174,13 +174,14 @@ Next in order:
    four cycles; the unit bench allows a quarter. The top bench bounds the
    gap between a slice's completed fills (8,192 cycles), not its wait for
    a grant.
-8. No top on the repaired RTL has a finished, judged database. T28 and
-   T29 reached three detailed-route passes; the route ECO's detailed route
+8. No top on the repaired RTL has had a full sign-off run. T28 and T29
+   reached three detailed-route passes; the route ECO's detailed route
    grew to 5.81 million violations on T28, and the flavour-swap ECO
    (`flow/top/eco_vt.tcl`) stopped with a segmentation fault inside
    OpenROAD's setup repair on T29's extracted route, after it had run to
    its end on the placed top (`runs/top_droute.rst` sections 14 and 15).
-   With `TOP_ECO=none` the route is finished as it is. The top must be
-   signed off in every mode on the repaired RTL, the crossings check run
-   on the changed APB and TAP units, and the hand-off's resolved top
-   constraints written from a routed top (`make top-sdc`).
+   With `TOP_ECO=none` the route is finished as it is; T29 so finished
+   passes the crossings check and misses slack and slew (section 6 of
+   `runs/signoff_top.rst`). The full sign-off on the repaired RTL and the
+   hand-off's resolved top constraints from a routed top (`make top-sdc`)
+   are still to be made.
