@@ -333,7 +333,9 @@ T29's route (three passes, 69,304 violations) was finished without an ECO
 560ff7c. The run ``signoff run signoff/fse_top.toml --only
 crossings,slack,clocks,electrical -j 12`` was made in a separate checkout
 at ce89d05; routing, DRC, LVS, IR, power, gate simulation and the other
-checks were not run on it, for time. Its lines, as the tool printed them:
+checks were not run on it, for time, and the clocks check had not
+printed its line 38 minutes into the run, when this record was written.
+The lines that it had printed:
 
 .. code-block:: text
 
