@@ -19,24 +19,30 @@ fse_slice,setup_slack_ns,0.02398
 fse_slice,synth_cells,11410
 fse_slice,timed_endpoints,18236
 fse_slice,wire_length_um,256337
-fse_top,bench_aligned_window_cycles,1073.3
+fse_top,bench_aligned_window_cycles,1089.9
 fse_top,bench_backend_slots_peak,8
+fse_top,bench_chan_eight_fills_least,29
+fse_top,bench_chan_eight_gap_worst,3757
+fse_top,bench_chan_pairs_fills_least,35
+fse_top,bench_chan_pairs_gap_worst,5426
+fse_top,bench_chan_three_fills_least,52
+fse_top,bench_chan_three_gap_worst,1285
 fse_top,bench_first_grant_cycles_worst,4
-fse_top,bench_lockstep_window_cycles,1042.3
+fse_top,bench_lockstep_window_cycles,1044.8
 fse_top,bench_loop_cycles,21
 fse_top,bench_loop_cycles_worst,21
-fse_top,bench_random_window_cycles,1365.1
+fse_top,bench_random_window_cycles,1237.7
 fse_top,bench_window_cycles,1034.6
-fse_top,cell_area_um2,13851.2
+fse_top,cell_area_um2,14361.1
 fse_top,core_area_um2,305858
 fse_top,die_area_um2,307151
-fse_top,excepted_endpoints,8064
+fse_top,excepted_endpoints,8080
 fse_top,exceptions,46
-fse_top,hold_slack_ns,-0.020885
+fse_top,hold_slack_ns,-0.011673
 fse_top,max_delays_ns,50.8888
 fse_top,period_ns,0.8888
-fse_top,power_mw,441.498
-fse_top,setup_slack_ns,-0.181281
-fse_top,synth_cells,70708
-fse_top,timed_endpoints,114340
-fse_top,wire_length_um,2.14563e+06
+fse_top,power_mw,442.13
+fse_top,setup_slack_ns,-0.3185
+fse_top,synth_cells,75623
+fse_top,timed_endpoints,116776
+fse_top,wire_length_um,2.2013e+06
