@@ -223,10 +223,10 @@ simulation shifts with ``rst_n`` and ``presetn`` high and ``trst_n`` low.
 The chain description gives, for each chain, its ports, its length, its
 flops and lockup latches, its shift cycles, its clock and whether it
 inverts, and lists its cells in order. It is traced from the delivered
-netlist and replaces any earlier figure. On the final netlists of runs S17
-and T25c-F, each slice's chains hold 605, 603, 606 and 606 flops and a
-lockup latch, the top's chains hold 3,962, 3,962 and 3,961 flops on ``clk``
-and 610 on ``pclk``, and all 36 chains shift in the netlist simulation.
+netlist and replaces any earlier figure. On the final netlists of runs S19
+and T29, each slice's chains hold 605, 603, 606 and 606 flops and a
+lockup latch, the top's chains hold 4,063 flops each on ``clk`` and 610 on
+``pclk``, and all 36 chains shift in the netlist simulation.
 
 4.4 MBIST on the tester
 -----------------------
@@ -252,8 +252,8 @@ The run passes when the bits read as section 9.4 of the interface
 specification gives, and each fail bit that is set names its slice and macro.
 From APB, the same run is started by writing 1 to ``CTRL[0]``. After the same
 wait, a write to ``SNAP`` and a read of ``STATUS`` until bit 1 is low make
-``BIST`` and ``FAIL0`` to ``FAIL2`` current. The netlist simulation of runs S17
-and T25c-F started MBIST from both interfaces and read the results through the
+``BIST`` and ``FAIL0`` to ``FAIL2`` current. The netlist simulation of runs S19
+and T29 started MBIST from both interfaces and read the results through the
 TAP and APB.
 
 5. Open Items
@@ -263,15 +263,13 @@ The design is not signed off. The open items of the project's README list
 what remains, and its table gives the latest measured figure of each target
 with the run that made it. The items below bear on integration.
 
-- The slice meets setup and hold in every mode and corner (run S16a). The
-  top misses setup at the slow corner by 181.3 ps and hold by up to 20.9 ps
-  at the slice request ports (run T25c-F).
-- The top's detailed route has not converged (67,499 router violations after
-  its third pass), so its routing, DRC and LVS checks fail (run T25c-F).
-- The top has 7,267 pins over the slew limit at the slow corner (run T25c-F).
+- The slice meets setup and hold in every mode and corner (run S19). The
+  top misses setup at the slow corner by 318.5 ps, in the return scheduler,
+  and hold by up to 11.7 ps at the slice request ports (run T29).
+- The top's detailed route has not converged (69,304 router violations after
+  its third pass), so its routing, DRC and LVS checks fail (run T29).
+- The top has 7,912 pins over the slew limit at the slow corner (run T29).
   Static drop is within budget at both levels.
-- The top's layout was made with an earlier abstract of the slice, whose
-  obstructions on the implant layers differ from those of the final slice.
 - The slice misses its area goal (28,036 um2 against 26,300 um2).
 - The macro views are typical only, so every figure that includes a macro
   path is an estimate (specification, section 4.1).

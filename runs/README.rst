@@ -830,8 +830,11 @@ estimate. DRC was not run at this stage.
      - ``make top-droute`` in an empty build folder on 439271a (slice views
        of S19), three detailed-route passes; the flavour-swap ECO stopped
        with a segmentation fault in its setup repair; route finished
-       without an ECO, partial sign-off (``runs/top_droute.rst`` section
-       15, ``runs/signoff_top.rst`` section 6)
+       without an ECO, full sign-off: SIGNOFF FAIL on the stale macros row
+       alone, open on routing, DRC, LVS, slack, clocks, electrical and
+       levels; 61,571 router violations in the routing check
+       (``runs/top_droute.rst`` section 15, ``runs/signoff_top.rst``
+       sections 6 and 7)
      - -318.5 (sign-off)
      - -147.2
      - -11.7 (sign-off, FF)
@@ -1034,6 +1037,8 @@ placed top (T2), ``slice_route.png`` the routed slice (S5),
 ``top_cts_congestion.png`` the top's global-route congestion (T4),
 ``top_route.png`` the top of T8 after two passes of detailed routing,
 ``top_t25c_route.png`` the top of T25c-F (detailed route stopped after pass 2),
+``top_t29_route.png`` the finished top of T29 (``make top-image
+TOP_STAGE=final``, scaled to 1,400 pixels),
 ``top_tree.png`` the top of T11b after its tree, ``top_band.png`` the top of
 T14 after its tree, ``top_stage.png`` the top of T17 after placement,
 ``slice_goal_outline.png`` the placed slice of S9a at the goal outline,

@@ -361,3 +361,142 @@ age counter, the class of Run Record: Top Detailed Route, section 14.
 Against T25c-F (section 5), on the RTL before the repairs: setup at SS
 -318.5 ps against -181.3 ps (2,120 failing endpoints against 1,072), hold
 at FF -11.7 ps against -20.9 ps, slew pins at SS 7,912 against 7,267.
+
+7. Full Run on T29
+==================
+
+``signoff run signoff/fse_top.toml -j 8 --record`` on T29's finished route
+(the database of section 6), in a separate checkout at 751ad47, with the
+slice views and GDS of S19. It took 5,450 s. The lines as the tool printed
+them:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  bench        17 of 17 items passed, 139 s
+   PASS  grid         7 of 7 items passed, 158 s
+   PASS  coverage     3 of 3 items passed, 371 s
+   FAIL  macros       7 of 8 items passed, 394 s
+   PASS  crossings    13 of 13 items passed, 398 s
+   PASS  gatesim      24 of 24 items passed, 875 s
+   PASS  power        5 of 5 items passed, 960 s
+   PASS  parasitics   3 of 3 items passed, 1146 s
+   OPEN  electrical   13 of 25 items passed, 1150 s
+   OPEN  slack        50 of 78 items passed, 1153 s
+   PASS  corners      17 of 17 items passed, 1153 s
+   PASS  rtl          6 of 6 items passed, 1292 s
+   PASS  ir           2 of 2 items passed, 1496 s
+   PASS  mutants      2 of 2 items passed, 3247 s
+   OPEN  lvs          6 of 7 items passed, 3772 s
+   OPEN  routing      4 of 41 items passed, 5143 s
+   OPEN  clocks       40 of 44 items passed, 5432 s
+   PASS  constrained  33 of 33 items passed, 5433 s
+   PASS  exceptions   3 of 3 items passed, 5433 s
+   PASS  sdc          40 of 40 items passed, 5438 s
+   OPEN  drc          3 of 19 items passed, 5450 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL fse_top (not signed off): 20 passed; failed: macros; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   fail pending/*: nothing fails under the pending row fse_top:macros: remove the row
+   fail setup/func/SS: -0.3185 ns (at least 0), u_rsp_sched.open_q[11]$_SDFF_PN1_/QN to u_rsp_sched.g_chan_state[1].age_q[3]$_SDFFE_PP0N_/D; 2120 of 27416 endpoints miss, by 147.2 ns in all
+   fail hold/func/FF: -0.011673 ns (at least 0), g_slice[0].u_slice/req_data[37] to g_cross[0].u_cross.band_req_data[37]$_DFF_P_/D; 18 of 27439 endpoints miss, by 0.1286 ns in all
+   fail recovery/capture/SS: -0.15336 ns (at least 0), rst_n to rst_group_n[34]$_DFF_PN0_/RESETN; 10 of 254 endpoints miss, by 0.6446 ns in all
+   fail slew/func/TT: 79.172 ps (at most 60), u_apb.sb_rd_valid[7]$_SDFF_PN0_/CLK; 2 of 13057 pins over
+   fail shorts: 1664 shorts: VDD to VSS to _000004_ to _000036_, _019690_ to _019729_, ...
+   fail rule/M4.S.2: 2988 of 'Min. horizontal spacing between M4 : 40nm' at (9.03, 227.48) in fse_top, ...
+   fail fse_slice: /var/cache/fse/build/signoff_slice/report.json says OPEN
+
+The only failed check is ``macros``, and it fails on the project's own
+list: T29 was laid out with the views of S19, the slice that the run
+judges, so the pending row kept from T25c-F (laid out with S14g's
+abstract) has nothing left to cover and was removed (4502160). Every
+other miss is open under its pending row, each row now with T29's
+figures. The table compares the run with the one on T25c-F (section 5),
+on the RTL before the scheduler, snapshot and select repairs.
+
+==========================  ========================  ========================
+Check                       T25c-F                    T29
+==========================  ========================  ========================
+setup, func SS              -181.3 ps, 1,072 ends     -318.5 ps, 2,120 ends
+setup TNS, func SS          -38.9 ns                  -147.2 ns
+setup at TT, FF             not read                  -107.1 ps, -24.2 ps
+setup, shift SS             not read                  +190.9 ps
+hold (worst corner)         -20.9 ps (FF)             -11.7 ps (FF)
+recovery, capture SS        -38.2 ps                  -153.4 ps
+slew pins at SS             7,267 (worst 972 ps)      7,912 (worst 1,223 ps)
+clock pins over 60 ps, TT   1 (77.3 ps)               2 (79.2 ps)
+port register spread, clk   33.7 ps                   36.9 ps
+power                       441.5 mW                  442.1 mW
+static drop                 1.56% (VSS)               1.56%
+router violations (check)   58,828                    61,571
+LVS shorts                  1,418                     1,664
+routing rule items failing  36 of 40                  37 of 41
+DRC deck items failing      16 of 19                  16 of 19 (7,593 markers)
+mutants                     pass                      pass (93.3%, control 100%)
+coverage                    pass                      pass (99.5% lines, 96.8% branches)
+==========================  ========================  ========================
+
+Diagnosis:
+
+- slack: the worst class is the return scheduler's window-open state. In
+  the worst path the launch flop ``open_q[11]`` drives three stacked
+  buffers (47, 214 and 203 ps, most of it wire) before the first gate, and
+  the path then needs 584 ps of logic through the pair logic to channel
+  1's age counter; the launch tap (west 1) also arrives 96.5 ps after the
+  capture tap (west 0). The data path is 1,118 ps against the 889 ps
+  period. The scheduler's cells spread over 94 x 165 um of the west band
+  (x = 3 to 97 um, y = 19 to 184 um on the repaired global route). A copy
+  of the window-open state beside each channel's pair logic would remove
+  most of the 464 ps of buffered wire; it is not in the RTL (README,
+  open items). The capture and bist modes share func's worst path, so
+  the select's case analysis (section 4.4 of the specification) leaves
+  their worst paths unchanged.
+- hold misses only at the slices' request data into their channel
+  stages, by up to 11.7 ps at FF, in every mode.
+- recovery: the reset group flop ``rst_group_n[34]`` of a channel stage is
+  reached through eight repeaters from the reset synchronizer in the
+  middle channel (func, 80.3 ps) and from the ``rst_n`` port in capture, where the
+  synchronizer is bypassed (153.4 ps).
+- routing, LVS and DRC fail on the router's own violations: 58,387 of the
+  61,571 in the routing check's list (94.8%) lie at x below 100 um, in
+  the west band, and 1,776 more in the middle channel up to x = 250 um.
+  One DRC spot (M3.W.1 at 292.6, 196.8 um) lies in the east band.
+- electrical: no repair ran after the detailed route. The worst pin is a
+  translator link register's scan input (1,223 ps).
+
+The project's own checks on the same databases (own-checks of ``make
+signoff``, run one by one in the same checkout):
+
+============================  =============================================
+Check                         Result
+============================  =============================================
+``make netlist-sim``          cell models pass; scan shift through all 36
+                              chains passes (slice chains 603 to 606 flops,
+                              the top's three clk chains 4,063 each and the
+                              pclk chain 610); MBIST from the TAP and from
+                              APB in 21,127 cycles, 72 pass and 8 done bits,
+                              and one stuck bit flags exactly its macro
+                              (slice 6, macro 3)
+``make flat-timing``          FAIL in all eight sessions: func SS setup
+                              -318.5 ps (TNS -145.0 ns), hold -20.6 ps at SS
+                              and -21.8 ps at FF (slice request and MBIST
+                              result outputs into the top); shift setup met
+                              (+163.2 ps at SS)
+``make routed-layout-check``  slice FAIL on utilization (49.5% of
+                              27,674 um2 against 51 to 53%, the area goal's
+                              miss); top FAIL on the keep-out (net1970 on
+                              M1, net14221 on M2 of the unconverged route),
+                              every other item passes (SLVT 16.5%, 36
+                              chains, channels at most 12 um)
+``make handoff``              GDS, LEF, Liberty per corner, netlist, SPEF
+                              and resolved SDC of both levels written; each
+                              delivered SDC (four modes a level, no source
+                              line and no helper call) read by a plain timer
+                              against the delivered netlist: SDC CHECK PASS
+                              at both levels
+============================  =============================================
