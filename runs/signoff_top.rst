@@ -414,9 +414,13 @@ them:
 The only failed check is ``macros``, and it fails on the project's own
 list: T29 was laid out with the views of S19, the slice that the run
 judges, so the pending row kept from T25c-F (laid out with S14g's
-abstract) has nothing left to cover and was removed (4502160). Every
-other miss is open under its pending row, each row now with T29's
-figures. The table compares the run with the one on T25c-F (section 5),
+abstract) has nothing left to cover and was removed (4502160). A run
+at that commit with ``--only macros,levels,goals -j 4`` then printed
+``PASS  macros  7 of 7 items passed`` and levels open as before; its goals
+check ended in an error, since that run measured neither goal figure
+(bench and size were not in it), so the choice of checks, not the design,
+made it. Every other miss is open under its pending row, each row now with
+T29's figures. The table compares the run with the one on T25c-F (section 5),
 on the RTL before the scheduler, snapshot and select repairs.
 
 ==========================  ========================  ========================
