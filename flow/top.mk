@@ -166,19 +166,21 @@ top-eco:   $(TOP_BUILD)/8_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 
 # TOP_ECO names the ECO: none takes the route as it is; vt
-# (flow/top/eco_vt.tcl) swaps cells on setup paths for their faster twins of
-# the same outline and keeps the route; route (flow/top/eco.tcl) repairs
-# setup and hold with sizing and new cells and routes the changed nets
-# again. On run T28's unconverged route the route ECO's detailed route grew
-# from 2.19 to 5.81 million violations within its first pass and was
-# stopped; on run T29's the vt ECO's setup repair stopped with a
-# segmentation fault inside OpenROAD. Hence none is the default.
+# (flow/top/eco_vt.tcl, then eco_vt_apply.tcl in a session of its own)
+# swaps cells on setup paths for their faster twins of the same outline and
+# keeps the route; route (flow/top/eco.tcl) repairs setup and hold with
+# sizing and new cells and routes the changed nets again. On run T28's
+# unconverged route the route ECO's detailed route grew from 2.19 to 5.81
+# million violations within its first pass and was stopped, so none is the
+# default.
 TOP_ECO ?= none
 TOP_ECO_SCRIPT = $(if $(filter route,$(TOP_ECO)),eco,$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if $(filter none,$(TOP_ECO)),,$(error TOP_ECO must be none, vt or route))))
+TOP_ECO_FILES  = $(if $(filter route,$(TOP_ECO)),eco.tcl,$(if $(filter vt,$(TOP_ECO)),eco_vt.tcl eco_vt_apply.tcl eco_vt_common.tcl))
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(if $(TOP_ECO_SCRIPT),$(PROJECT_ROOT)/flow/top/$(TOP_ECO_SCRIPT).tcl) \
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb $(addprefix $(PROJECT_ROOT)/flow/top/,$(TOP_ECO_FILES)) \
                         $(PROJECT_ROOT)/flow/sdc/fse_top_func.sdc
-	$(if $(TOP_ECO_SCRIPT),$(call top_stage,$(TOP_ECO_SCRIPT),8_eco),cp $< $@)
+	$(if $(TOP_ECO_SCRIPT),$(call top_stage,$(TOP_ECO_SCRIPT),$(if $(filter vt,$(TOP_ECO)),8_eco_choose,8_eco)),cp $< $@)
+	$(if $(filter vt,$(TOP_ECO)),$(call top_stage,eco_vt_apply,8_eco))
 
 # Also writes final.def, final.v and final_SS.spef, final_TT.spef, final_FF.spef
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb $(PROJECT_ROOT)/flow/top/final.tcl
