@@ -171,9 +171,9 @@ top-final: $(TOP_BUILD)/final.odb
 # keeps the route; route (flow/top/eco.tcl) repairs setup and hold with
 # sizing and new cells and routes the changed nets again. On run T28's
 # unconverged route the route ECO's detailed route grew from 2.19 to 5.81
-# million violations within its first pass and was stopped, so none is the
-# default.
-TOP_ECO ?= none
+# million violations within its first pass and was stopped, so vt, which
+# changes no wire, is the default.
+TOP_ECO ?= vt
 TOP_ECO_SCRIPT = $(if $(filter route,$(TOP_ECO)),eco,$(if $(filter vt,$(TOP_ECO)),eco_vt,$(if $(filter none,$(TOP_ECO)),,$(error TOP_ECO must be none, vt or route))))
 TOP_ECO_FILES  = $(if $(filter route,$(TOP_ECO)),eco.tcl,$(if $(filter vt,$(TOP_ECO)),eco_vt.tcl eco_vt_apply.tcl eco_vt_common.tcl))
 

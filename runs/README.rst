@@ -841,6 +841,19 @@ estimate. DRC was not run at this stage.
      - 18
      - 69,304 (pass 2)
      - die 307,151
+   * - T29-V
+     - top
+     - T29's route with the flavour-swap ECO in two sessions (3,333
+       swaps, no wire changed; 0af37ab), final stage and GDS; full
+       sign-off: SIGNOFF OPEN on routing, DRC, LVS, slack, clocks,
+       electrical and levels (``runs/top_droute.rst`` section 16,
+       ``runs/signoff_top.rst`` section 8)
+     - -318.8 (sign-off)
+     - -80.0
+     - -11.7 (sign-off, FF)
+     - 18
+     - 69,304 (pass 2)
+     - die 307,151
    * - T26
      - top
      - T25 with the crossbar fence narrowed to x = 30.6 to 54.9 um; tree,

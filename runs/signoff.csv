@@ -41,8 +41,8 @@ fse_top,exceptions,46
 fse_top,hold_slack_ns,-0.011673
 fse_top,max_delays_ns,50.8888
 fse_top,period_ns,0.8888
-fse_top,power_mw,442.13
-fse_top,setup_slack_ns,-0.3185
+fse_top,power_mw,442.322
+fse_top,setup_slack_ns,-0.318798
 fse_top,synth_cells,75623
 fse_top,timed_endpoints,116776
 fse_top,wire_length_um,2.2013e+06

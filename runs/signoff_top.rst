@@ -504,3 +504,57 @@ Check                         Result
                               against the delivered netlist: SDC CHECK PASS
                               at both levels
 ============================  =============================================
+
+8. Full Run on T29-V
+====================
+
+``signoff run signoff/fse_top.toml -j 12 --record`` on T29-V, T29's route
+with the flavour-swap ECO (Run Record: Top Detailed Route, section 16),
+in a separate checkout at 0af37ab, with the slice views and GDS of S19.
+It took 5,594 s. The lines that differ from section 7:
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed, 858 s
+   OPEN  electrical   13 of 25 items passed, 1239 s
+   OPEN  slack        53 of 78 items passed, 1243 s
+   SIGNOFF OPEN fse_top (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   fail setup/func/SS: -0.3188 ns (at least 0), u_rsp_sched.open_q[11]$_SDFF_PN1_/QN to u_rsp_sched.g_chan_state[1].age_q[3]$_SDFFE_PP0N_/D; 845 of 27416 endpoints miss, by 80.02 ns in all
+   fail output_setup/func/SS: -0.001984 ns (at least 0), u_rsp_sched.flash_rsp_grant_slice[2]$_SDFF_PN0_/QN to flash_rsp_grant_slice[2]; 1 of 1507 endpoints miss
+   fail recovery/capture/SS: -0.072421 ns (at least 0), rst_n to rst_group_n[34]$_DFF_PN0_/RESETN; 8 of 254 endpoints miss
+   fail slew/func/SS: 7542 pins over; worst g_xlate[1].u_xlate.link_data_q[0][72]$_DFFE_PP_/SI 1.223 ns (at most 0.32)
+
+The run is SIGNOFF OPEN: no check fails, and every open one is under its
+pending row, now with T29-V's figures. Routing, DRC, LVS and the clocks
+check read exactly as on T29, since the ECO changed no wire.
+
+==========================  ========================  ========================
+Check                       T29                       T29-V
+==========================  ========================  ========================
+setup, func SS              -318.5 ps, 2,120 ends     -318.8 ps, 845 ends
+setup TNS, func SS          -147.2 ns                 -80.0 ns
+setup at TT, FF             -107.1 ps, -24.2 ps       -107.1 ps, -24.2 ps
+output setup, SS            -21.5 ps, 4 ends          -2.0 ps, 1 end
+hold (worst corner)         -11.7 ps (FF)             -11.7 ps (FF)
+recovery, func SS           -80.3 ps                  met
+recovery, capture SS        -153.4 ps                 -72.4 ps
+slew pins at SS             7,912                     7,542
+power                       442.1 mW                  442.3 mW
+static drop                 1.56%                     1.56%
+SLVT share (layout check)   16.5%                     19.9%
+router violations (check)   61,571                    61,571
+LVS shorts                  1,664                     1,664
+==========================  ========================  ========================
+
+The own checks on T29-V, in the same checkout: ``make netlist-sim``
+passes as on T29 (36 chains shift, MBIST from the TAP and APB with 72
+pass bits, the stuck bit flags slice 6, macro 3); ``make flat-timing``
+reads func SS -318.8 ps (TNS -79.6 ns) and hold -20.6 ps at SS and -21.8 ps
+at FF, failing in all eight sessions; the top's routed-layout check fails
+only on the keep-out's two wires. The top's views (``flow/top/views.tcl``,
+one session a corner) and resolved SDCs (``make top-sdc``) were written
+again from T29-V, and ``make top-sdc-check`` passes on all four modes.
+These were run by hand or as single make targets without prerequisites,
+since make, which compares dates, would have rebuilt both levels in a
+checkout newer than the databases.

@@ -761,3 +761,67 @@ T25c-F was. T29's route was then finished so by ``make top-gds`` (560ff7c)
 and taken through part of the sign-off (Run Record: Top Sign-off,
 section 6): setup -318.5 ps at SS, hold -11.7 ps at FF, 7,912 slew pins
 at SS, crossings pass.
+
+16. The Flavour-Swap ECO on T29's Route (T29-V)
+===============================================
+
+The segmentation fault of section 15 lies in the global router's callback
+of each swap, as OpenROAD's own trace shows:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+Three trials on T29's routed database (4 threads, a scratch build folder)
+found the cause and the fix:
+
+- Clearing every net's route guides before the repair left the fault as
+  it was, so the guides do not set it off.
+- With the router in incremental mode (``global_route
+  -start_incremental``) the repair ran to its end, but the router then
+  destroyed the detailed wires of every net that a swap touched: 92,154
+  of 100,223 routed nets kept a wire, and the extracted timing without
+  those wires (-228.4 ps, hold -54.7 ps) meant nothing. The ECO's old
+  check had printed "no wire changed" without testing it; a check of
+  every net's wire length and entry count caught the loss (``routed
+  nets: 100223 before, 92154 after``).
+- ``swapMaster`` in a session that holds only the database, with no router
+  or resizer state, made the same 3,327 swaps with every wire unchanged.
+
+The ECO is therefore two sessions (0af37ab): ``flow/top/eco_vt.tcl``
+chooses the swaps with the router in incremental mode and writes them to
+``8_eco_swaps.txt``, and ``flow/top/eco_vt_apply.tcl`` makes them on the
+routed database, checks cells and wires, writes the database ahead of its
+extraction (which rewrites each wire's encoding in connection order) and
+keeps it only if setup is no worse. A swap list that turns an inverter
+into a buffer was seen to fail the apply session's check (``cell _071607_
+changed function or size``).
+
+T29-V is that ECO on T29's ``7_route.odb`` (8 threads), then the final
+stage and the GDS with the commands of ``make top-gds TOP_ECO=vt``. The
+stages were run by hand in the same checkout, since make, which compares
+dates, would have rebuilt the whole top in a checkout newer than its
+database.
+
+=====================================  ============  ============
+Figure (extracted)                     T29           T29-V
+=====================================  ============  ============
+setup at SS                            -318.5 ps     -318.8 ps
+TNS at SS                              -147.7 ns     -80.2 ns
+failing endpoints at SS (repair)       2,276         958
+setup at FF                            -24.2 ps      -24.2 ps
+hold at SS, FF                         -1.6, -11.7   -1.6, -11.7
+cells swapped                          none          3,333
+SLVT share of logic cells              16.5%         20.0%
+=====================================  ============  ============
+
+The worst path's cells were already SLVT, so its slack did not improve,
+and it lost 0.3 ps to the input capacitance of neighbours that became
+SLVT; the apply check allows up to 1 ps there with no loss of TNS. Half
+of the total negative slack is gone, and 6,968 cells on paths within
+15 ps of a hold miss kept their flavour, so hold did not change.

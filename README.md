@@ -11,17 +11,17 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 ![Routed request-ahead slice (run S16a): logic column on the west, two rows of four window macros, bus strip between them](runs/slice_s16a_route.png)
 
-![Top of run T29 on the repaired RTL, detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t29_route.png)
+![Top of run T29 on the repaired RTL (the layout of T29-V), detailed route stopped after three passes: west band, two rows of four slices, east test band and keep-out](runs/top_t29_route.png)
 
 The design is **not signed off**. The slice is SIGNOFF OPEN on its area goal
 alone: every mode meets timing at SS and FF, and DRC, LVS, routing, IR and the
-rest pass (runs S18 and S19). The top on the present RTL (run T29) is routed
-with three detailed-route passes and finished without an ECO. Its full
-sign-off run is SIGNOFF FAIL on one stale pending row (since removed) and open
-on routing, DRC and LVS, where the router's 61,571 remaining violations lie
-almost all in the west band, on slack (setup -318.5 ps at SS, hold -11.7 ps at
-FF), on 7,912 slew pins and two clock pins, and on the slice's open verdict
-(`runs/signoff_top.rst` section 7). Power, static IR drop, equivalence,
+rest pass (runs S18 and S19). The top on the present RTL is routed with three
+detailed-route passes (run T29) and finished with a flavour-swap ECO that
+changes no wire (run T29-V). Its full sign-off run is SIGNOFF OPEN on routing,
+DRC and LVS, where the router's 61,571 remaining violations lie almost all in
+the west band, on slack (setup -318.8 ps at SS with 845 failing endpoints, hold
+-11.7 ps at FF), on 7,542 slew pins and two clock pins, and on the slice's open
+verdict (`runs/signoff_top.rst` sections 7 and 8). Power, static IR drop, equivalence,
 crossings, gate simulation, the bench, coverage, mutants and the constraint
 checks pass. The hand-off views of both levels, with each mode's constraints
 resolved from the routed databases, are built by `make handoff` and read back
@@ -36,25 +36,25 @@ are in `runs/`.
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV, every mode at SS and FF | slice, sign-off: setup at SS +24.0 ps func, +42.0 ps capture, +140.9 ps bist; hold +8.1 ps; every mode met | S18, S19 | met (slice) |
-| | top, sign-off: setup -318.5 ps at SS in func, capture and bist (2,120 of 27,416 endpoints, TNS -147.2 ns; the return scheduler's window-open flops into every channel's pair logic), -107.1 ps at TT, -24.2 ps at FF; shift +190.9 ps; hold -1.6 ps at SS and -11.7 ps at FF (18 endpoints, slice request data into the channel stages); recovery -153.4 ps in capture | T29 | missed |
-| | flat, both levels, extracted: func -318.5 ps at SS (TNS -145.0 ns), hold -20.6 ps at SS and -21.8 ps at FF (slice outputs into the top); every mode fails | T29 with S19, `make flat-timing` | missed |
+| | top, sign-off: setup -318.8 ps at SS in func, capture and bist (845 of 27,416 endpoints, TNS -80.0 ns; the return scheduler's window-open flops into every channel's pair logic), -107.1 ps at TT, -24.2 ps at FF; shift met; hold -1.6 ps at SS and -11.7 ps at FF (18 endpoints, slice request data into the channel stages); recovery -72.4 ps in capture. Before the ECO (T29): -318.5 ps, 2,120 endpoints, TNS -147.2 ns | T29-V, T29 | missed |
+| | flat, both levels, extracted: func -318.8 ps at SS (TNS -79.6 ns), hold -20.6 ps at SS and -21.8 ps at FF (slice outputs into the top); every mode fails | T29-V with S19, `make flat-timing` | missed |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
-| SLVT at most 35% of cells | slice 11.4%, top 16.5% (routed) | S19, T29 (`make routed-layout-check`) | met |
+| SLVT at most 35% of cells | slice 11.4%, top 19.9% (routed, after the flavour-swap ECO) | S19, T29-V (`make routed-layout-check`) | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8, S19 | met |
 | slice utilization 52% (locked goal: die at most 26,300 um2) | 49.5% routed, die 28,036 um2; three floorplans at the goal tried to global route: S9a (26,208 um2, overflow 6,678), S10 (26,956 um2, overflow 3,552), S9d (grid failed) | S19, S9a, S10, S9d, `runs/slice_closure.rst` | missed: 375 nets cross the busiest macro column and need a 10.7 um strip where the goal leaves 8.256 um |
 | slice routing M1 to M5 | no router violation; sign-off routing, DRC and LVS pass; nothing above M5 | S18, S19 | met |
 | top: two equal rows, channels at most 12 um, routing to M7 | 795.522 x 386.1 um, channels 11.952 and 11.832 um, die 307,151 um2 against the locked ceiling of 307,200; global-route overflow 18; 131,764, 71,455 and 69,304 router violations after passes 0 to 2; sign-off's routing check reads 61,571 violations and 16,531 shorts, 94.8% at x below 100 um (west band); earlier, 50,706 after pass 3 and 49,207 halfway through pass 4 (T25d) | T29, T25d, `runs/top_droute.rst` | routing missed |
-| pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1970 on M1, net14221 on M2) | S19, T29 (`make routed-layout-check`) | keep-out missed |
-| static IR drop at most 3% at 1.25 times workload power (0.6% slice, 1.8% top) | top 1.56% at 442.1 mW, each slice counted at its run's 47.57 mW; slice 0.36% | T29, S19 | met |
-| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch, within 0.4% of their mean; the top's 4,063, 4,063 and 4,063 (clk) and 610 (pclk); all 36 shift on the final netlists | `make netlist-sim` on T29 with S19 | met |
-| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles from the TAP and from APB; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make netlist-sim` on T29 with S19; bench `mbist`, `mbist_fault` | met |
+| pins by side; fuse keep-out 40 x 60 um | pins by side met at both levels (routed); the top's keep-out holds two wires of the unconverged route (net1970 on M1, net14221 on M2) | S19, T29-V (`make routed-layout-check`) | keep-out missed |
+| static IR drop at most 3% at 1.25 times workload power (0.6% slice, 1.8% top) | top 1.56% at 442.3 mW, each slice counted at its run's 47.57 mW; slice 0.36% | T29-V, S19 | met |
+| at most 36 scan chains, slice chains within 2% | 36 chains: each slice 605, 603, 606 and 606 flops and a lockup latch, within 0.4% of their mean; the top's 4,063, 4,063 and 4,063 (clk) and 610 (pclk); all 36 shift on the final netlists | `make netlist-sim` on T29 and T29-V with S19 | met |
+| MBIST of 72 macros, March C-, from TAP and APB | 21,127 cycles from the TAP and from APB; 72 pass and 8 done bits read through the TAP; one stuck bit flags exactly its macro | `make netlist-sim` on T29 and T29-V with S19; bench `mbist`, `mbist_fault` | met |
 | top size (planned 96,000 cells) | 75,623 cells in sign-off's synthesis (75,631 in the flow's), 97,604 placed and routed | T29 | met |
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis | S19 | met |
 | testbench, coverage 90% | 12 runs holding 38 named tests pass on the RTL; top lines 99.5% and branches 96.8%, slice 100% and 100% | S19, T29 sign-off runs | met |
 | mutants (26 of 30, 14 of 20) | slice 100% of the all-modules draw and 95% of the control draw; top 93.3% of the all-modules draw (survivors #5 and #23) and 100% of the control draw | S19, T29 sign-off runs | met |
 | full sign-off of the slice | SIGNOFF OPEN, 26 checks pass; open: goals (die area) | S18, S19 (`runs/slice_closure.rst` section 16) | missed: die area goal |
-| full sign-off of the top | SIGNOFF FAIL: 20 checks pass (power, IR, equivalence, crossings, gate simulation, bench, coverage, mutants, constraints among them); failed: macros, on a pending row that no longer applied and was removed; open, all in signoff/pending: routing, DRC (16 of 19 judged items), LVS (1,664 shorts), slack, clocks (two clock pins at 79.2 ps of slew at TT), electrical (7,912 slew pins at SS), levels (the slice's run is OPEN) | T29 (`runs/signoff_top.rst` section 7, `--record`) | missed |
-| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | both levels written by `make handoff`; each mode's resolved SDC read by a plain timer against the delivered netlist: pass at both levels | S19, T29 | met |
+| full sign-off of the top | SIGNOFF OPEN: 21 checks pass (power, IR, macros, equivalence, crossings, gate simulation, bench, coverage, mutants, constraints among them); open, all in signoff/pending: routing (61,571 router violations), DRC (16 of 19 judged items), LVS (1,664 shorts), slack, clocks (two clock pins at 79.2 ps of slew at TT), electrical (7,542 slew pins at SS), levels (the slice's run is OPEN). T29 before the ECO: SIGNOFF FAIL on a stale macros row, since removed | T29-V (`runs/signoff_top.rst` section 8, `--record`), T29 (section 7) | missed |
+| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | both levels written by `make handoff` (T29); the top's views and resolved SDCs written again from T29-V; each mode's resolved SDC read by a plain timer against the netlist: pass at both levels | S19, T29, T29-V | met |
 
 ## Documents
 
@@ -83,7 +83,7 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 | `make xcheck` | the four-state reset simulation (Icarus) |
 | `make model` | the Murphi models (outside CI) |
 | `make slice-final`, `make slice-gds`, `make slice-views` | the slice through routing, ECO, fill and extraction, its GDS, and its abstract and Liberty views (one session a corner) |
-| `make top-place`, `make top-groute`, `make top-final`, `make top-gds` | the top through placement, global route, its final database and GDS; `TOP_ECO` picks the ECO on the route: `none` (the default), `vt` (flavour swaps, no routing change) or `route` (sizing, new cells and a route of the changed nets) |
+| `make top-place`, `make top-groute`, `make top-final`, `make top-gds` | the top through placement, global route, its final database and GDS; `TOP_ECO` picks the ECO on the route: `vt` (the default: flavour swaps chosen in one session and made in another, no routing change), `none` or `route` (sizing, new cells and a route of the changed nets) |
 | `make netlist-sim` | scan shift through every chain and MBIST from the TAP and APB, on the final netlists |
 | `make flat-timing` | both levels' netlists timed flat in `sta`, every mode at SS and FF |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks |
@@ -132,20 +132,21 @@ Next in order:
    so the band needs more room or fewer wires: a floorplan or RTL change,
    not yet made. Routing, DRC, LVS, the slew pins (none repaired after the
    route) and the keep-out's two wires all follow from it.
-2. The return scheduler is the top's worst timing class (setup -318.5 ps
-   at SS on T29, `runs/signoff_top.rst` section 7). Each window-open flop
+2. The return scheduler is the top's worst timing class (setup -318.8 ps
+   at SS on T29-V, `runs/signoff_top.rst` sections 7 and 8), and the
+   flavour-swap ECO cannot help it, since its cells are already SLVT. Each window-open flop
    reaches the pair logic of all eight channels through about 464 ps of
    buffered wire, since the scheduler's cells spread over 94 x 165 um of
    the west band, and the launch and capture taps of the band differ by
    96.5 ps. A copy of the open state beside each channel's pair logic and a
    registered rank would shorten these paths; neither has been made.
-3. No ECO finishes on the unconverged top route: the route ECO's detailed
-   route grew to 5.81 million violations on T28, and the flavour-swap ECO
-   (`flow/top/eco_vt.tcl`, `TOP_ECO=vt`) stopped with a segmentation fault
-   inside OpenROAD's setup repair on T29's extracted route, after it had
-   run to its end on the placed top (`runs/top_droute.rst` sections 14 and
-   15). Neither cause was traced. The default, `TOP_ECO=none`, finishes the
-   route as it is.
+3. The route ECO does not finish on the unconverged top route: its
+   detailed route grew to 5.81 million violations on T28
+   (`runs/top_droute.rst` section 14), and the cause was not traced. The
+   flavour-swap ECO (`TOP_ECO=vt`, the default) runs in two sessions,
+   since OpenROAD's setup repair either stops in the global router's
+   callback or, with the router in incremental mode, destroys the wires of
+   the nets it touches (section 16). It repairs no hold miss.
 4. Hold on the flash inputs: about 2,200 delay cells after the lower tree
    of T14 (was 8,004 buffers in T11), since the 5% derates still act on
    about 680 ps of clock path (`runs/top_floorplan.rst`, section 8).
