@@ -91,6 +91,7 @@ module top_rsp_sched #(
   // window open with nothing left to arrive stays open. Idle answers and
   // dropped beats do not arrive, so their beats are still awaited.
   logic [2*SLOTS-1:0] open_q;
+  logic [2*SLOTS-1:0] open_next;
   logic [SLOTS-1:0]   fewer_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_window
@@ -107,6 +108,7 @@ module top_rsp_sched #(
       assign last   = arrive && (left_q[w] == LEFT_BITS'(1));
 
       assign left_next[w] = load ? {3'(first_pages[2*s +: 2]) + 3'd1, 8'd0} : left_q[w] - LEFT_BITS'(arrive);
+      assign open_next[2*s + w] = win_release[2*s + w] || (open_q[2*s + w] && !last);
 
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
@@ -114,7 +116,7 @@ module top_rsp_sched #(
           open_q[2*s + w] <= 1'b1;
         end else begin
           left_q[w]       <= left_next[w];
-          open_q[2*s + w] <= win_release[2*s + w] || (open_q[2*s + w] && !last);
+          open_q[2*s + w] <= open_next[2*s + w];
         end
       end
     end
@@ -138,22 +140,35 @@ module top_rsp_sched #(
   // (suffix _t) 8*slice + channel. Beats owed are kept for each window,
   // indexed 16*channel + 2*slice + window like flash_rsp_avail, and only
   // the open windows count toward a pair.
-  logic [2*PAIRS-1:0] avail_q;
+  //
+  // The pushes of a cycle read only flops of their own pair and the inputs
+  // of their channel. Whether a window is ready, whether the pair is live and
+  // how it ends are each formed a cycle ahead, from the next state of the
+  // window-open, beats owed, availability and match flops, so no window-open
+  // flop feeds the pairs of all eight channels within the cycle.
   logic [2*PAIRS-1:0] owed_nz_q;
-  logic [2*PAIRS-1:0] owed_one_q;
-  logic [2*PAIRS-1:0] ready;
-  logic [2*PAIRS-1:0] owing;
-  logic [2*PAIRS-1:0] gain;
+  logic [2*PAIRS-1:0] ready_q;
+  logic [2*PAIRS-1:0] ready_next;
+  logic [2*PAIRS-1:0] owing_next;
+  logic [2*PAIRS-1:0] owed_one_next;
+  logic [2*PAIRS-1:0] touch;
+  logic [PAIRS-1:0]   pair_ready_q;
+  logic [PAIRS-1:0]   live_q;
+  logic [PAIRS-1:0]   stay_q;
+  logic [PAIRS-1:0]   last0_q;
+  logic [PAIRS-1:0]   last1_q;
+  logic [PAIRS-1:0]   last_open_q;
   logic [PAIRS-1:0]   pick_win;
   logic [PAIRS-1:0]   soon_q;
   logic [PAIRS-1:0]   heavy_q;
   logic [2*PAIRS-1:0] weight_q;
   logic [PAIRS-1:0]   match_q;
+  logic [PAIRS-1:0]   match_next;
   logic [PAIRS-1:0]   eligible;
   logic [PAIRS-1:0]   eligible_t;
   logic [PAIRS-1:0]   live;
   logic [PAIRS-1:0]   live_t;
-  logic [PAIRS-1:0]   ending;
+  logic [PAIRS-1:0]   staying;
   logic [PAIRS-1:0]   staying_t;
   logic [PAIRS-1:0]   spare;
   logic [PAIRS-1:0]   spare_t;
@@ -167,21 +182,31 @@ module top_rsp_sched #(
 
       logic [OWED_BITS-1:0] owed_q [2];
 
-      assign pick_win[P]         = ready[2*P + 1] && (!ready[2*P] || fewer_q[s]);
-      assign eligible[P]         = (ready[2*P] || ready[2*P + 1]) && !chan_flush[c];
+      // A window is ready when it is open, owes beats and its channel has
+      // one available; it owes beats when it is open and owes any.
+      assign pick_win[P]         = ready_q[2*P + 1] && (!ready_q[2*P] || fewer_q[s]);
+      assign eligible[P]         = pair_ready_q[P] && !chan_flush[c];
       assign eligible_t[8*s + c] = eligible[P];
-      assign live[P]             = match_q[P] && eligible[P];
+      assign live[P]             = live_q[P] && !chan_flush[c];
       assign live_t[8*s + c]     = live[P];
       assign spare[P]            = eligible[P] && !match_q[P];
+      assign spare_t[8*s + c]    = spare[P];
+      assign look_match[P]       = live[P] && !soon_q[P];
 
       // A pair ends with the last beat owed by its open windows. Only one
       // window can then owe beats, so the test does not wait for the pick.
-      assign ending[P]          = live[P] && !gain[2*P] && !gain[2*P + 1] &&
-                                  ((owing[2*P] && owed_one_q[2*P] && !owing[2*P + 1]) ||
-                                   (owing[2*P + 1] && owed_one_q[2*P + 1] && !owing[2*P]));
-      assign staying_t[8*s + c] = live[P] && !ending[P];
-      assign spare_t[8*s + c]   = spare[P];
-      assign look_match[P]      = live[P] && !soon_q[P];
+      // A page sent or a beat given back on an open window in the same
+      // cycle keeps the pair. The flags, set only for a matched pair with a
+      // ready window, name the cases: more than the last beat owed (stay_q),
+      // the last beat owed on window 0 with window 1 closed (last0_q) or the
+      // reverse (last1_q), and the last beat owed on one window with the
+      // other open and owing none (last_open_q).
+      assign staying[P]         = !chan_flush[c] &&
+                                  (stay_q[P] ||
+                                   (last0_q[P] && touch[2*P]) ||
+                                   (last1_q[P] && touch[2*P + 1]) ||
+                                   (last_open_q[P] && (touch[2*P] || touch[2*P + 1])));
+      assign staying_t[8*s + c] = staying[P];
 
       for (genvar w = 0; w < 2; w++) begin : g_win
         localparam int Q = 2*P + w;
@@ -189,17 +214,14 @@ module top_rsp_sched #(
         logic [OWED_BITS-1:0] owed_step;
         logic [OWED_BITS-1:0] owed_next;
         logic                 owed_nz_next;
-        logic                 owed_one_next;
         logic                 add;
         logic                 back;
         logic                 grant;
 
-        assign add   = req_sent[c] && (req_sent_slice[3*c +: 3] == 3'(s)) && (req_sent_win[c] == 1'(w));
-        assign back  = idle_valid[c] && (idle_slice[3*c +: 3] == 3'(s)) && (idle_win[c] == 1'(w));
-        assign grant = live[P] && (pick_win[P] == 1'(w));
-        assign ready[Q] = open_q[2*s + w] && avail_q[Q] && owed_nz_q[Q];
-        assign owing[Q] = open_q[2*s + w] && owed_nz_q[Q];
-        assign gain[Q]  = open_q[2*s + w] && (add || back);
+        assign add      = req_sent[c] && (req_sent_slice[3*c +: 3] == 3'(s)) && (req_sent_win[c] == 1'(w));
+        assign back     = idle_valid[c] && (idle_slice[3*c +: 3] == 3'(s)) && (idle_win[c] == 1'(w));
+        assign grant    = live[P] && (pick_win[P] == 1'(w));
+        assign touch[Q] = add || back;
 
         // The zero and one flags have their own flops, predicted from the
         // adder inputs, because the push logic cannot wait for the sum. One
@@ -217,24 +239,53 @@ module top_rsp_sched #(
           endcase
         end
 
-        assign owed_next     = owed_q[w] + owed_step;
-        assign owed_nz_next  = grant ? !(owed_q[w] == OWED_BITS'(1) && !add && !back)
-                                     : (owed_nz_q[Q] || add || back);
-        assign owed_one_next = grant ? ((owed_q[w] == OWED_BITS'(2) && !add && !back) || (owed_q[w] == OWED_BITS'(1) && !add && back))
-                                     : ((owed_q[w] == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[Q] && !add && back));
+        assign owed_next        = owed_q[w] + owed_step;
+        assign owed_nz_next     = grant ? !(owed_q[w] == OWED_BITS'(1) && !add && !back)
+                                        : (owed_nz_q[Q] || add || back);
+        assign owed_one_next[Q] = grant ? ((owed_q[w] == OWED_BITS'(2) && !add && !back) || (owed_q[w] == OWED_BITS'(1) && !add && back))
+                                        : ((owed_q[w] == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[Q] && !add && back));
+        assign owing_next[Q]    = open_next[2*s + w] && owed_nz_next;
+        assign ready_next[Q]    = owing_next[Q] && (s < NUM_SLICES) && flash_rsp_avail[Q];
 
         always_ff @(posedge clk) begin
           if (!rst_sync_n) begin
-            owed_q[w]     <= '0;
-            owed_nz_q[Q]  <= 1'b0;
-            owed_one_q[Q] <= 1'b0;
-            avail_q[Q]    <= 1'b0;
+            owed_q[w]    <= '0;
+            owed_nz_q[Q] <= 1'b0;
+            ready_q[Q]   <= 1'b0;
           end else begin
-            owed_q[w]     <= owed_next;
-            owed_nz_q[Q]  <= owed_nz_next;
-            owed_one_q[Q] <= owed_one_next;
-            avail_q[Q]    <= (s < NUM_SLICES) && flash_rsp_avail[Q];
+            owed_q[w]    <= owed_next;
+            owed_nz_q[Q] <= owed_nz_next;
+            ready_q[Q]   <= ready_next[Q];
           end
+        end
+      end
+
+      // The pair's flags of the next cycle
+      logic pair_ready_next;
+      logic live_next;
+      logic last_w0;
+      logic last_w1;
+
+      assign pair_ready_next = ready_next[2*P] || ready_next[2*P + 1];
+      assign live_next       = match_next[P] && pair_ready_next;
+      assign last_w0         = owing_next[2*P] && owed_one_next[2*P] && !owing_next[2*P + 1];
+      assign last_w1         = owing_next[2*P + 1] && owed_one_next[2*P + 1] && !owing_next[2*P];
+
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+          pair_ready_q[P] <= 1'b0;
+          live_q[P]       <= 1'b0;
+          stay_q[P]       <= 1'b0;
+          last0_q[P]      <= 1'b0;
+          last1_q[P]      <= 1'b0;
+          last_open_q[P]  <= 1'b0;
+        end else begin
+          pair_ready_q[P] <= pair_ready_next;
+          live_q[P]       <= live_next;
+          stay_q[P]       <= live_next && !last_w0 && !last_w1;
+          last0_q[P]      <= live_next && last_w0 && !open_next[2*s + 1];
+          last1_q[P]      <= live_next && last_w1 && !open_next[2*s];
+          last_open_q[P]  <= live_next && ((last_w0 && open_next[2*s + 1]) || (last_w1 && open_next[2*s]));
         end
       end
 
@@ -410,16 +461,14 @@ module top_rsp_sched #(
   logic [CHANNELS-1:0] chan_blocked;
   logic [CHANNELS-1:0] chan_held;
   logic [CHANNELS-1:0] partner_moves;
-  logic [PAIRS-1:0]    match_next;
 
+  // A slice's label set at one level is set at every level above it: this
+  // holds after reset, when all are clear, and a channel's reach at a level
+  // then includes its reach at the level below, so the next labels keep it.
+  // The top level therefore tells whether the slice has any path.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slice_free
-    logic [LEVELS-1:0] levels;
-
-    for (genvar k = 0; k < LEVELS; k++) begin : g_level
-      assign levels[k] = reach_q[8*k + s];
-    end
     assign slice_free[s]  = !(|staying_t[8*s +: 8]);
-    assign slice_reach[s] = |levels;
+    assign slice_reach[s] = reach_q[8*(LEVELS-1) + s];
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_push
@@ -427,8 +476,8 @@ module top_rsp_sched #(
     logic [SLOTS*SLOTS-1:0] ahead;
     logic [SLOTS-1:0]       offer;
 
-    assign chan_blocked[c]  = |(live[8*c +: 8] & ~ending[8*c +: 8] & soon_q[8*c +: 8]);
-    assign chan_held[c]     = |(live[8*c +: 8] & ~ending[8*c +: 8]);
+    assign chan_blocked[c]  = |(staying[8*c +: 8] & soon_q[8*c +: 8]);
+    assign chan_held[c]     = |staying[8*c +: 8];
     assign partner_moves[c] = |(match_q[8*c +: 8] & slice_reach);
 
     // Bit 8*j + i of ahead is set when slice i outranks slice j. The ranks
@@ -450,7 +499,9 @@ module top_rsp_sched #(
       assign accept_t[8*s + c] = accept[8*c + s];
     end
 
-    assign formed[c]      = |accept[8*c +: 8];
+    // The ranks of a channel differ in their turn field, so one offer is
+    // always accepted when there is any.
+    assign formed[c]      = |offer;
     assign late_formed[c] = |(accept[8*c +: 8] & late_q);
   end
 
@@ -459,7 +510,7 @@ module top_rsp_sched #(
     for (genvar s = 0; s < SLOTS; s++) begin : g_slice
       localparam int P = 8*c + s;
 
-      assign match_next[P] = accept[P] || (live[P] && !ending[P] && !formed[c]);
+      assign match_next[P] = accept[P] || (staying[P] && !formed[c]);
     end
   end
 
