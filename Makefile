@@ -56,7 +56,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-tests: rtl-unit top-unit ctrl-unit xcheck ci-model
+ci-tests: rtl-unit top-unit ctrl-unit xcheck ci-model sched-timing
 
 ci-model:
 	python3 -m pytest -q tests/cases/test_model.py

@@ -335,3 +335,44 @@ ci-top: $(TOP_BUILD)/synth/fse_top.v
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.log \
 	  $(TOP_BUILD)/final.* $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.png $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/slice_ports*
+
+# ----------------------------------------------------------------------------
+# Return scheduler timing budget
+# ----------------------------------------------------------------------------
+
+# The return scheduler alone, synthesized on the SLVT cells at SS with the
+# flow's speed script (flow/sched/synth.tcl) and timed without wires at the
+# core clock's period, uncertainty and derates (flow/sched/timing.tcl). Its
+# latest register-to-register arrival must stay within SCHED_BUDGET_PS, 54%
+# of the period; the rest is left for the wires across the west band, the
+# skew between its clock taps, the uncertainty and the setup time. The same
+# netlist is timed once more against SCHED_BUDGET_LOW_PS, below its figure,
+# and that run must fail, so the check is seen to fail each time it runs.
+SCHED_BUILD         ?= $(PROJECT_ROOT)/build/sched
+SCHED_BUDGET_PS     ?= 480
+SCHED_BUDGET_LOW_PS ?= 400
+SCHED_LIBS          := $(foreach kind,AO_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 OA_SLVT_SS_nldm_211120 SIMPLE_SLVT_SS_nldm_211120,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz)
+SCHED_SEQ_LIB       := $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+.PHONY: sched-timing
+
+$(SCHED_BUILD)/top_rsp_sched.v: $(PROJECT_ROOT)/rtl/top/top_rsp_sched.sv $(PROJECT_ROOT)/flow/sched/synth.tcl
+	rm -rf $(SCHED_BUILD) && mkdir -p $(SCHED_BUILD)/lib
+	for lib in $(SCHED_LIBS); do zcat $$lib > $(SCHED_BUILD)/lib/$$(basename $$lib .gz) || exit 1; done
+	cp $(SCHED_SEQ_LIB) $(SCHED_BUILD)/lib/
+	env PROJECT_ROOT=$(PROJECT_ROOT) SCHED_BUILD=$(SCHED_BUILD) SCHED_LIB_DIR=$(SCHED_BUILD)/lib FLOW_HOME=$(FLOW_HOME) \
+	  yosys -q -l $(SCHED_BUILD)/synth.log -c $(PROJECT_ROOT)/flow/sched/synth.tcl > /dev/null 2>&1 || { tail -20 $(SCHED_BUILD)/synth.log; exit 1; }
+
+sched-timing: $(SCHED_BUILD)/top_rsp_sched.v $(PROJECT_ROOT)/flow/sched/timing.tcl
+	@env SCHED_BUILD=$(SCHED_BUILD) SCHED_LIB_DIR=$(SCHED_BUILD)/lib SCHED_BUDGET_PS=$(SCHED_BUDGET_LOW_PS) \
+	  sta -no_init -exit $(PROJECT_ROOT)/flow/sched/timing.tcl > $(SCHED_BUILD)/timing_low.log 2>&1; \
+	if grep -q '^SCHED TIMING FAIL: worst' $(SCHED_BUILD)/timing_low.log; then \
+	  echo "sched-timing: fails at $(SCHED_BUDGET_LOW_PS) ps, as it must"; \
+	else \
+	  echo "sched-timing: the run at $(SCHED_BUDGET_LOW_PS) ps did not fail"; tail -5 $(SCHED_BUILD)/timing_low.log; exit 1; \
+	fi
+	@env SCHED_BUILD=$(SCHED_BUILD) SCHED_LIB_DIR=$(SCHED_BUILD)/lib SCHED_BUDGET_PS=$(SCHED_BUDGET_PS) \
+	  sta -no_init -exit $(PROJECT_ROOT)/flow/sched/timing.tcl > $(SCHED_BUILD)/timing.log 2>&1; status=$$?; \
+	grep '^SCHED TIMING' $(SCHED_BUILD)/timing.log || { echo "sched-timing: no verdict"; tail -5 $(SCHED_BUILD)/timing.log; exit 1; }; \
+	head -6 $(SCHED_BUILD)/timing.txt; \
+	test $$status -eq 0 && grep -q '^SCHED TIMING PASS' $(SCHED_BUILD)/timing.log
