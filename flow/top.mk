@@ -65,7 +65,7 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
+.PHONY: top-sched-paths top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
         top-gds top-views top-report top-exceptions top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
@@ -283,6 +283,23 @@ $(TOP_BUILD)/reports/$(TOP_STAGE)_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT
 	  TOP_STAGE=$(TOP_STAGE) TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads 1 -exit flow/top/report_modes.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+# The return scheduler's paths on the TOP_STAGE database, every mode and
+# corner: the worst setup and hold slack of the paths that end at one of its
+# registers and of those that start at one, with their failing endpoints
+# (flow/top/sched_paths.tcl)
+top-sched-paths: $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_STAGE)_sched_$(mode)_$(corner).rpt))
+	@grep -H '^scheduler ' $^
+
+$(TOP_BUILD)/reports/$(TOP_STAGE)_sched_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(PROJECT_ROOT)/flow/top/sched_paths.tcl \
+                                               $(PROJECT_ROOT)/flow/top/clock_report.tcl $(SLICE_PORTS) \
+                                               $(wildcard $(PROJECT_ROOT)/flow/sdc/fse_top_*.sdc)
+	mkdir -p $(dir $@)
+	cd $(PROJECT_ROOT) && env TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_LATENCY=$(SLICE_CLOCK_LATENCY) \
+	  TOP_STAGE=$(TOP_STAGE) TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads 1 -exit flow/top/sched_paths.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@test $$(grep -c '^scheduler \(to\|from\), \(max\|min\): worst slack' $@) -eq 4 || { echo "$@: scheduler figures missing"; exit 1; }
 
 # The exceptions of each mode by class, with the endpoints that each reaches
 # on the TOP_STAGE database and its written reason (flow/top/exceptions.tcl)

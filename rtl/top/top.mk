@@ -37,3 +37,29 @@ top-unit-reset:
 	iverilog -g2012 -o $(TOP_UNIT_DIR)/reset/datapath_reset_tb $(TOP_RESET_SOURCES)
 	timeout 60 vvp -n $(TOP_UNIT_DIR)/reset/datapath_reset_tb > $(TOP_UNIT_DIR)/reset/run.log 2>&1; status=$$?; cat $(TOP_UNIT_DIR)/reset/run.log; test $$status -eq 0
 	@! grep -q 'BENCH FAIL' $(TOP_UNIT_DIR)/reset/run.log && grep -v 'finish called' $(TOP_UNIT_DIR)/reset/run.log | tail -1 | grep -qx 'BENCH PASS' || (echo "top-unit-reset: FAIL"; false)
+
+# The scheduler against its version before the retiming of e1dc2e2, taken
+# from the repository's history, on random inputs with eight seeds
+# (tests/cases/sched_equiv_tb.sv). Outside make ci, since it needs the
+# history. SCHED_EQUIV_REF names another reference commit.
+SCHED_EQUIV_REF ?= e1dc2e2^
+SCHED_EQUIV_DIR := build/sched_equiv
+
+.PHONY: sched-equiv
+
+sched-equiv:
+	@rm -rf $(SCHED_EQUIV_DIR) && mkdir -p $(SCHED_EQUIV_DIR)
+	git show $(SCHED_EQUIV_REF):rtl/top/top_rsp_sched.sv \
+	  | sed 's/^module top_rsp_sched /module top_rsp_sched_ref /' > $(SCHED_EQUIV_DIR)/top_rsp_sched_ref.sv
+	grep -q '^module top_rsp_sched_ref ' $(SCHED_EQUIV_DIR)/top_rsp_sched_ref.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module sched_equiv_tb \
+	  --Mdir $(SCHED_EQUIV_DIR)/obj -o sched_equiv_tb tests/cases/sched_equiv_tb.sv \
+	  $(SCHED_EQUIV_DIR)/top_rsp_sched_ref.sv rtl/top/top_rsp_sched.sv > $(SCHED_EQUIV_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SCHED_EQUIV_DIR)/build.log; exit 1; }
+	@status=0; \
+	for seed in 1 2 3 4 5 6 7 8; do \
+	  timeout 600 $(SCHED_EQUIV_DIR)/obj/sched_equiv_tb +seed=$$seed > $(SCHED_EQUIV_DIR)/run_$$seed.log 2>&1; \
+	  grep -E '^(seed|mismatch)' $(SCHED_EQUIV_DIR)/run_$$seed.log; \
+	  grep -qx 'BENCH PASS' $(SCHED_EQUIV_DIR)/run_$$seed.log || { echo "sched-equiv: seed $$seed FAIL"; status=1; }; \
+	done; \
+	exit $$status
