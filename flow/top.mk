@@ -359,9 +359,10 @@ top-clean:
 
 # The return scheduler alone, synthesized on the SLVT cells at SS with the
 # flow's speed script (flow/sched/synth.tcl) and timed without wires at the
-# core clock's period, uncertainty and derates (flow/sched/timing.tcl). Its
-# latest register-to-register arrival must stay within SCHED_BUDGET_PS, 54%
-# of the period; the rest is left for the wires across the west band, the
+# core clock's period, uncertainty and derates (flow/sched/timing.tcl). The
+# latest arrival at its registers, from its own registers and from
+# flash_rsp_avail at the interface's 445 ps, must stay within
+# SCHED_BUDGET_PS, 54% of the period; the rest is left for the wires across the west band, the
 # skew between its clock taps, the uncertainty and the setup time. The same
 # netlist is timed once more against SCHED_BUDGET_LOW_PS, below its figure,
 # and that run must fail, so the check is seen to fail each time it runs.
