@@ -854,6 +854,28 @@ estimate. DRC was not run at this stage.
      - 18
      - 69,304 (pass 2)
      - die 307,151
+   * - T30
+     - top
+     - the stages of ``make top-gds`` from synthesis on e1dc2e2 (return
+       scheduler retimed), 12 threads; stopped in the repair on the global
+       route, after ``flash_rsp_avail`` was found folded into the
+       scheduler's flags (``runs/top_droute.rst`` section 17)
+     - -54.4 (tree)
+     - -4.07
+     - -28.0 (tree)
+     - 15
+     - not run
+     - die 307,151
+   * - T31
+     - top
+     - as T30 on 9011828 (``flash_rsp_avail`` registered at the input
+       again); recorded through its clock tree (``runs/top_droute.rst`` section 17)
+     - -52.2 (tree)
+     - -1.68
+     - -37.6 (tree)
+     - not read
+     - not run
+     - die 307,151
    * - T26
      - top
      - T25 with the crossbar fence narrowed to x = 30.6 to 54.9 um; tree,

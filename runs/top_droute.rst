@@ -825,3 +825,66 @@ and it lost 0.3 ps to the input capacitance of neighbours that became
 SLVT; the apply check allows up to 1 ps there with no loss of TNS. Half
 of the total negative slack is gone, and 6,968 cells on paths within
 15 ps of a hold miss kept their flavour, so hold did not change.
+
+17. The Return Scheduler Retimed (T30, T31)
+===========================================
+
+Commit e1dc2e2 retimes the return scheduler so that the pushes of a cycle
+start from flops of their own pair: whether each window owes beats and how
+a matched pair ends are formed a cycle ahead from the next state, so no
+window-open flop feeds the pair logic of all eight channels within the
+cycle. Grants are unchanged cycle for cycle (the unit bench prints the
+same figures line for line; ``make sched-equiv`` compares the two
+versions on random inputs). Alone at SS without wires (``make
+sched-timing``), the latest arrival at a register from its own registers
+goes from 522.6 ps to 465.5 ps.
+
+T30 is the top from synthesis on e1dc2e2 with the stages of ``make
+top-gds`` run by hand in a separate checkout (12 threads), reading S19's
+views. Its placement was better than T29's (table), but on its tree the
+scheduler's worst path came from the pins: e1dc2e2 had folded
+``flash_rsp_avail``, which arrives 445 ps after the clock, into the next
+state of each window's readiness and each pair's flags, so that input
+reached those flags through six gates (``flash_rsp_avail[125]`` to
+``last_open_q[62]``, -54.1 ps, with hold buffers on the same pins).
+Commit 9011828 registers ``flash_rsp_avail`` at the input again, as before
+e1dc2e2, and the budget check now times the paths from that input as well;
+e1dc2e2 fails it at 568.7 ps. T30 was stopped in its repair on the global
+route. Its global route had overflow 15 (T29: 18); before that repair its
+worst path was ``req_enable`` to ``slice_req_enable[3]`` (-318.7 ps over
+unbuffered wire; T29 -317.3 ps at the same point), and the scheduler's
+worst -183.4 ps (``flash_flush`` of channel 4, whose fan-out was not yet
+repaired).
+
+T31 is the same on 9011828 (started 14:21, 12 threads). The scheduler's
+paths are read with ``make top-sched-paths`` (``flow/top/sched_paths.tcl``):
+the worst setup slack of the paths that end at one of its registers
+("into") and of those that start at one ("out of").
+
+=====================================  ============  ============  ============
+Figure (func SS)                       T29           T30           T31
+=====================================  ============  ============  ============
+synthesis, cells                       75,631        77,307        77,294
+placement, after its repair            -80.6 ps      -67.6 ps      -77.6 ps
+(setup, TNS)                           -11.26 ns     -0.48 ns      -0.74 ns
+scheduler at placement, into           not read      -21.9 ps      +1.6 ps
+scheduler at placement, out of         not read      +20.1 ps      +8.1 ps
+after the tree's repair                -73.2 ps      -54.4 ps      -52.2 ps
+(setup, TNS, hold)                     -10.0 ns      -4.07 ns      -1.68 ns
+                                       +7.5 ps       -28.0 ps      -37.6 ps
+scheduler on the tree, into            not read      -54.1 ps      -18.5 ps
+scheduler on the tree, out of          not read      +7.7 ps       +7.7 ps
+=====================================  ============  ============  ============
+
+On T31's tree every path out of the scheduler's registers meets at SS
+(+7.7 ps) and at FF, and no scheduler path misses hold at either corner.
+The worst path into its registers, -18.5 ps at SS, is
+``flash_rsp_avail[91]`` to ``avail_q[91]`` through two hold buffers of
+101.0 and 130.7 ps, which the flash inputs' hold repair added (open item 4
+of the project's README); it passes through no scheduler logic. The paths from the request channels into the
+scheduler's pair flags, the worst into it at T30's placement (-21.9 ps),
+meet at T31's placement.
+
+T31's global route, detailed route, ECO and final stage had not ended
+when this record was written; its sign-off and that of the slice on the
+present RTL have not been run.

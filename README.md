@@ -15,9 +15,14 @@ access is an IEEE 1149.1 TAP with MBIST of all 72 macros.
 
 The design is **not signed off**. The slice is SIGNOFF OPEN on its area goal
 alone: every mode meets timing at SS and FF, and DRC, LVS, routing, IR and the
-rest pass (runs S18 and S19). The top on the present RTL is routed with three
-detailed-route passes (run T29) and finished with a flavour-swap ECO that
-changes no wire (run T29-V). Its full sign-off run is SIGNOFF OPEN on routing,
+rest pass (runs S18 and S19). The top was last routed and signed off on the
+RTL before commit e1dc2e2, which retimes the return scheduler and leaves its
+grants unchanged cycle for cycle: three detailed-route passes (run T29) and a
+flavour-swap ECO that changes no wire (run T29-V). The present RTL's top, run
+T31, is recorded through its clock tree only; it has not been routed in
+detail or signed off (open item 2), so the top's layout and sign-off figures
+below, but for T31's row, are those of the RTL before e1dc2e2. T29-V's full
+sign-off run is SIGNOFF OPEN on routing,
 DRC and LVS, where the router's 61,571 remaining violations lie almost all in
 the west band, on slack (setup -318.8 ps at SS with 845 failing endpoints, hold
 -11.7 ps at FF), on 7,542 slew pins and two clock pins, and on the slice's open
@@ -36,8 +41,10 @@ are in `runs/`.
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV, every mode at SS and FF | slice, sign-off: setup at SS +24.0 ps func, +42.0 ps capture, +140.9 ps bist; hold +8.1 ps; every mode met | S18, S19 | met (slice) |
-| | top, sign-off: setup -318.8 ps at SS in func, capture and bist (845 of 27,416 endpoints, TNS -80.0 ns; the return scheduler's window-open flops into every channel's pair logic), -107.1 ps at TT, -24.2 ps at FF; shift met; hold -1.6 ps at SS and -11.7 ps at FF (18 endpoints, slice request data into the channel stages); recovery -72.4 ps in capture. Before the ECO (T29): -318.5 ps, 2,120 endpoints, TNS -147.2 ns | T29-V, T29 | missed |
-| | flat, both levels, extracted: func -318.8 ps at SS (TNS -79.6 ns), hold -20.6 ps at SS and -21.8 ps at FF (slice outputs into the top); every mode fails | T29-V with S19, `make flat-timing` | missed |
+| | top on the RTL before e1dc2e2, sign-off: setup -318.8 ps at SS in func, capture and bist (845 of 27,416 endpoints, TNS -80.0 ns; the return scheduler's window-open flops into every channel's pair logic), -107.1 ps at TT, -24.2 ps at FF; shift met; hold -1.6 ps at SS and -11.7 ps at FF (18 endpoints, slice request data into the channel stages); recovery -72.4 ps in capture. Before the ECO (T29): -318.5 ps, 2,120 endpoints, TNS -147.2 ns | T29-V, T29 | missed |
+| | flat, both levels, extracted (RTL before e1dc2e2): func -318.8 ps at SS (TNS -79.6 ns), hold -20.6 ps at SS and -21.8 ps at FF (slice outputs into the top); every mode fails | T29-V with S19, `make flat-timing` | missed |
+| | top on the present RTL (9011828), on its clock tree: setup -52.2 ps at SS (TNS -1.68 ns; T29 -73.2 ps, -10.0 ns), hold -37.6 ps before the global route's hold repair; the paths out of the return scheduler's registers meet (+7.7 ps), the worst into them is `flash_rsp_avail` through two hold buffers (-18.5 ps); not routed in detail, not signed off | T31 (`runs/top_droute.rst` section 17) | open |
+| | return scheduler alone at SS, no wires: latest arrival at its registers 460.1 ps (`flash_rsp_avail` at 445 ps; 454.4 ps from its own registers) against its budget of 480 ps; 522.6 ps before e1dc2e2 and 568.7 ps at e1dc2e2 | `make sched-timing` | met (budget) |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 11.4%, top 19.9% (routed, after the flavour-swap ECO) | S19, T29-V (`make routed-layout-check`) | met |
 | slice aspect 1:1.2 | 152.93 x 183.33 um (1.1988) | S8, S19 | met |
@@ -51,7 +58,7 @@ are in `runs/`.
 | top size (planned 96,000 cells) | 75,623 cells in sign-off's synthesis (75,631 in the flow's), 97,604 placed and routed | T29 | met |
 | slice size (limit 1.5 x 48,000) | 11,410 cells after synthesis | S19 | met |
 | testbench, coverage 90% | 12 runs holding 38 named tests pass on the RTL; top lines 99.5% and branches 96.8%, slice 100% and 100% | S19, T29 sign-off runs | met |
-| mutants (26 of 30, 14 of 20) | slice 100% of the all-modules draw and 95% of the control draw; top 93.3% of the all-modules draw (survivors #5 and #23) and 100% of the control draw | S19, T29 sign-off runs | met |
+| mutants (26 of 30, 14 of 20) | slice 100% of the all-modules draw and 95% of the control draw; top 93.3% of the all-modules draw (survivors #5 and #24) and 100% of the control draw | S19; top: `make ci` on 9011828 | met |
 | full sign-off of the slice | SIGNOFF OPEN, 26 checks pass; open: goals (die area) | S18, S19 (`runs/slice_closure.rst` section 16) | missed: die area goal |
 | full sign-off of the top | SIGNOFF OPEN: 21 checks pass (power, IR, macros, equivalence, crossings, gate simulation, bench, coverage, mutants, constraints among them); open, all in signoff/pending: routing (61,571 router violations), DRC (16 of 19 judged items), LVS (1,664 shorts), slack, clocks (two clock pins at 79.2 ps of slew at TT), electrical (7,542 slew pins at SS), levels (the slice's run is OPEN). T29 before the ECO: SIGNOFF FAIL on a stale macros row, since removed | T29-V (`runs/signoff_top.rst` section 8, `--record`), T29 (section 7) | missed |
 | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | both levels written by `make handoff` (T29); the top's views and resolved SDCs written again from T29-V; each mode's resolved SDC read by a plain timer against the netlist: pass at both levels | S19, T29, T29-V | met |
@@ -84,6 +91,8 @@ and Python 3.11 with pytest. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make slice-final`, `make slice-gds`, `make slice-views` | the slice through routing, ECO, fill and extraction, its GDS, and its abstract and Liberty views (one session a corner) |
 | `make top-place`, `make top-groute`, `make top-final`, `make top-gds` | the top through placement, global route, its final database and GDS; `TOP_ECO` picks the ECO on the route: `vt` (the default: flavour swaps chosen in one session and made in another, no routing change), `none` or `route` (sizing, new cells and a route of the changed nets) |
+| `make sched-timing` | the return scheduler synthesized alone and timed at SS without wires against its budget (in `make ci`) |
+| `make top-sched-paths` | the scheduler's worst paths on the top database that `TOP_STAGE` names, every mode at SS and FF |
 | `make netlist-sim` | scan shift through every chain and MBIST from the TAP and APB, on the final netlists |
 | `make flat-timing` | both levels' netlists timed flat in `sta`, every mode at SS and FF |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks |
@@ -112,6 +121,7 @@ below.
 | d8c9e5c | top: the APB unit acknowledges a snapshot only with its capture, and a scoreboard read acknowledged while the `clk` side settles after `rst_n` ends with the valid bit low | bench runs `snap_rst`, `sb_rst` and the APB unit bench (stale snapshot and scoreboard data after `rst_n`) |
 | ae4b56f | top: the TAP's status refresh is not reset by `rst_n`, and its acknowledge rises only with a write of the held status | TAP unit bench (a never-written or pre-reset status after `rst_n`) |
 | d4bce90 | top: the return scheduler drops a pair that stops being eligible, ranks each channel's proposers (late slice, 128 beats owed, beats owed, turn) and bounds an eligible slice's wait at 1,024 cycles | bench runs `chan_eight`, `chan_three`, `chan_pairs`, `paused_pair`, `most_owed` and the scheduler unit bench (slices sharing a channel starved) |
+| e1dc2e2, 9011828 | top: the return scheduler's pushes start from flops of their own pair; whether each window is ready, whether a pair is matched and ready, and how it ends are formed a cycle ahead from the next state, so no window-open flop feeds the eight channels' pair logic within the cycle; `flash_rsp_avail` stays registered at the input (9011828); grants unchanged cycle for cycle (unit bench line for line, and a co-simulation of both versions on random inputs) | `u_rsp_sched.open_q[11]` to `u_rsp_sched.g_chan_state[1].age_q[3]` -318.8 ps at SS (T29-V); the scheduler alone 522.6 ps against its budget of 480 ps (`make sched-timing`) |
 
 ## Open items
 
@@ -132,14 +142,17 @@ Next in order:
    so the band needs more room or fewer wires: a floorplan or RTL change,
    not yet made. Routing, DRC, LVS, the slew pins (none repaired after the
    route) and the keep-out's two wires all follow from it.
-2. The return scheduler is the top's worst timing class (setup -318.8 ps
-   at SS on T29-V, `runs/signoff_top.rst` sections 7 and 8), and the
-   flavour-swap ECO cannot help it, since its cells are already SLVT. Each window-open flop
-   reaches the pair logic of all eight channels through about 464 ps of
-   buffered wire, since the scheduler's cells spread over 94 x 165 um of
-   the west band, and the launch and capture taps of the band differ by
-   96.5 ps. A copy of the open state beside each channel's pair logic and a
-   registered rank would shorten these paths; neither has been made.
+2. Before commit e1dc2e2 the return scheduler was the top's worst timing
+   class (setup -318.8 ps at SS on T29-V, `runs/signoff_top.rst` sections
+   7 and 8): each window-open flop reached the pair logic of all eight
+   channels within the cycle, through about 464 ps of buffered wire across
+   the scheduler's 94 x 165 um of the west band. Since e1dc2e2 the pair
+   logic reads flops of its own pair. On T31's clock tree (9011828) every
+   path out of the scheduler's registers meets (+7.7 ps at SS), and the
+   worst path into them is `flash_rsp_avail` through two hold buffers
+   (-18.5 ps, item 4). T31 has not been routed in detail, so the layout,
+   the sign-off of both levels and the flat timing of the present RTL are
+   still to be run.
 3. The route ECO does not finish on the unconverged top route: its
    detailed route grew to 5.81 million violations on T28
    (`runs/top_droute.rst` section 14), and the cause was not traced. The
@@ -164,10 +177,15 @@ Next in order:
 7. Mutant survivors with no test the specification supports: slice #101
    (MBIST read strobe stuck at 1, which reloads `core_rd_data` with a word
    that a fault-free run leaves at zero), top #5 (a bypass gate's test
-   enable stuck at 1, power only) and top #23 (a scheduler case that the
-   interface's ordering rules out). The tests that catch the scheduler's
-   #28 and #31 catch each only on the trials of its exact slice and
-   channel pair, and pair_kept rests on the scheduler's hop latency.
+   enable stuck at 1, power only) and top #24 (the scheduler's count of
+   beats owed by one window takes a page sent in the cycle that grants the
+   window's last owed beat on that channel as owing none; the interface
+   requests a window's next command only once every beat of its fill has
+   arrived, so no test the specification supports sends it then; draw of
+   `make ci` on 9011828). In the draw on the RTL before e1dc2e2, the tests
+   that caught the scheduler's #28 and #31 caught each only on the trials
+   of its exact slice and channel pair, and pair_kept rests on the
+   scheduler's hop latency.
 8. The scheduler's wait bound of 1,024 cycles rests on the derivation in
    the specification, section 2.4, and on the unit bench's cases (longest
    wait 898 cycles), not on a proof. With two-page windows on two channels,
