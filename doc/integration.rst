@@ -267,8 +267,9 @@ with the run that made it. The items below bear on integration.
   top, laid out from the RTL before the return scheduler's retiming,
   misses setup at the slow corner by 318.8 ps, in the return scheduler,
   and hold by up to 11.7 ps at the slice request ports (run T29-V). The
-  present RTL's top has been laid out only through its clock tree (run
-  T31), where setup at the slow corner misses by 52.2 ps.
+  present RTL's top has been laid out only through its global route (run
+  T31), where setup at the slow corner misses by 52.2 ps on the clock
+  tree and by 465.4 ps on the global route before its repair.
 - The top's detailed route has not converged (69,304 router violations after
   its third pass), so its routing, DRC and LVS checks fail (run T29).
 - The top has 7,542 pins over the slew limit at the slow corner (run T29-V).

@@ -869,11 +869,12 @@ estimate. DRC was not run at this stage.
    * - T31
      - top
      - as T30 on 9011828 (``flash_rsp_avail`` registered at the input
-       again); recorded through its clock tree (``runs/top_droute.rst`` section 17)
-     - -52.2 (tree)
-     - -1.68
-     - -37.6 (tree)
-     - not read
+       again); recorded through its global route, before that route's
+       repair (``runs/top_droute.rst`` section 17)
+     - -465.4 (global route)
+     - -70.0
+     - -65.8 (global route)
+     - 21
      - not run
      - die 307,151
    * - T26

@@ -874,6 +874,12 @@ after the tree's repair                -73.2 ps      -54.4 ps      -52.2 ps
                                        +7.5 ps       -28.0 ps      -37.6 ps
 scheduler on the tree, into            not read      -54.1 ps      -18.5 ps
 scheduler on the tree, out of          not read      +7.7 ps       +7.7 ps
+global-route overflow                  18            15            21
+before the repair on the global route  -317.3 ps     -318.7 ps     -465.4 ps
+(setup, TNS, hold)                     -73.9 ns      -94.5 ns      -70.0 ns
+                                       -54.7 ps      -56.6 ps      -65.8 ps
+scheduler there, into                  not read      -183.4 ps     -465.4 ps
+scheduler there, out of                not read      -54.8 ps      -464.7 ps
 =====================================  ============  ============  ============
 
 On T31's tree every path out of the scheduler's registers meets at SS
@@ -885,6 +891,15 @@ of the project's README); it passes through no scheduler logic. The paths from t
 scheduler's pair flags, the worst into it at T30's placement (-21.9 ps),
 meet at T31's placement.
 
-T31's global route, detailed route, ECO and final stage had not ended
-when this record was written; its sign-off and that of the slice on the
-present RTL have not been run.
+On T31's global route, before its repair, the scheduler is again the
+worst class: 642 failing endpoints into its registers and 219 out of
+them. The worst path, ``flash_flush`` of channel 4 to
+``last_open_q[39]``, is 13 gates, but two of its placement buffers each
+drive one long route, of 279.9 and 384.9 ps, so the global routes of the
+west band run far longer than the placement estimated. T30's worst path
+at this point was not the scheduler's but ``req_enable`` to a slice copy.
+Whether the repair on the global route and the detailed route bring
+the scheduler's paths back had not been seen when this record was
+written: T31's repair, detailed route, ECO and final stage were still to
+run, and its sign-off and that of the slice on the present RTL have not
+been run.

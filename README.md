@@ -19,8 +19,8 @@ rest pass (runs S18 and S19). The top was last routed and signed off on the
 RTL before commit e1dc2e2, which retimes the return scheduler and leaves its
 grants unchanged cycle for cycle: three detailed-route passes (run T29) and a
 flavour-swap ECO that changes no wire (run T29-V). The present RTL's top, run
-T31, is recorded through its clock tree only; it has not been routed in
-detail or signed off (open item 2), so the top's layout and sign-off figures
+T31, is recorded through its global route, before that route's repair; it
+has not been routed in detail or signed off (open item 2), so the top's layout and sign-off figures
 below, but for T31's row, are those of the RTL before e1dc2e2. T29-V's full
 sign-off run is SIGNOFF OPEN on routing,
 DRC and LVS, where the router's 61,571 remaining violations lie almost all in
@@ -43,7 +43,7 @@ are in `runs/`.
 | core clock 1.125 GHz at SS, 27 ps setup uncertainty, 5% OCV, every mode at SS and FF | slice, sign-off: setup at SS +24.0 ps func, +42.0 ps capture, +140.9 ps bist; hold +8.1 ps; every mode met | S18, S19 | met (slice) |
 | | top on the RTL before e1dc2e2, sign-off: setup -318.8 ps at SS in func, capture and bist (845 of 27,416 endpoints, TNS -80.0 ns; the return scheduler's window-open flops into every channel's pair logic), -107.1 ps at TT, -24.2 ps at FF; shift met; hold -1.6 ps at SS and -11.7 ps at FF (18 endpoints, slice request data into the channel stages); recovery -72.4 ps in capture. Before the ECO (T29): -318.5 ps, 2,120 endpoints, TNS -147.2 ns | T29-V, T29 | missed |
 | | flat, both levels, extracted (RTL before e1dc2e2): func -318.8 ps at SS (TNS -79.6 ns), hold -20.6 ps at SS and -21.8 ps at FF (slice outputs into the top); every mode fails | T29-V with S19, `make flat-timing` | missed |
-| | top on the present RTL (9011828), on its clock tree: setup -52.2 ps at SS (TNS -1.68 ns; T29 -73.2 ps, -10.0 ns), hold -37.6 ps before the global route's hold repair; the paths out of the return scheduler's registers meet (+7.7 ps), the worst into them is `flash_rsp_avail` through two hold buffers (-18.5 ps); not routed in detail, not signed off | T31 (`runs/top_droute.rst` section 17) | open |
+| | top on the present RTL (9011828), on its clock tree: setup -52.2 ps at SS (TNS -1.68 ns; T29 -73.2 ps, -10.0 ns), hold -37.6 ps before the global route's hold repair; the paths out of the return scheduler's registers meet (+7.7 ps), the worst into them is `flash_rsp_avail` through two hold buffers (-18.5 ps). On its global route, before the repair: -465.4 ps (TNS -70.0 ns; T29 -317.3 ps, -73.9 ns), the scheduler again the worst class (642 endpoints into its registers), with single routes of up to 384.9 ps in the west band; not routed in detail, not signed off | T31 (`runs/top_droute.rst` section 17) | open |
 | | return scheduler alone at SS, no wires: latest arrival at its registers 460.1 ps (`flash_rsp_avail` at 445 ps; 454.4 ps from its own registers) against its budget of 480 ps; 522.6 ps before e1dc2e2 and 568.7 ps at e1dc2e2 | `make sched-timing` | met (budget) |
 | window every 1,040 cycles or less (sustained workload) | 1034.6 cycles (bench, request ahead); 1034.5 (model, loop 21 cycles) | bench `workload`; `model/fse_model.py --table` | met |
 | SLVT at most 35% of cells | slice 11.4%, top 19.9% (routed, after the flavour-swap ECO) | S19, T29-V (`make routed-layout-check`) | met |
@@ -150,9 +150,13 @@ Next in order:
    logic reads flops of its own pair. On T31's clock tree (9011828) every
    path out of the scheduler's registers meets (+7.7 ps at SS), and the
    worst path into them is `flash_rsp_avail` through two hold buffers
-   (-18.5 ps, item 4). T31 has not been routed in detail, so the layout,
-   the sign-off of both levels and the flat timing of the present RTL are
-   still to be run.
+   (-18.5 ps, item 4). On T31's global route, before its repair, the
+   scheduler is the worst class again (-465.4 ps, 642 endpoints into its
+   registers), because single routes in the west band, of up to 384.9 ps,
+   run far longer than the placement estimated (item 1). The repair, the
+   detailed route, the sign-off of both levels and the flat timing of the
+   present RTL are still to be run, so whether the retiming makes the
+   scheduler meet on the laid-out top is not yet known.
 3. The route ECO does not finish on the unconverged top route: its
    detailed route grew to 5.81 million violations on T28
    (`runs/top_droute.rst` section 14), and the cause was not traced. The
