@@ -880,6 +880,11 @@ before the repair on the global route  -317.3 ps     -318.7 ps     -465.4 ps
                                        -54.7 ps      -56.6 ps      -65.8 ps
 scheduler there, into                  not read      -183.4 ps     -465.4 ps
 scheduler there, out of                not read      -54.8 ps      -464.7 ps
+after the repair on the global route   -253.1 ps     not run       -210.9 ps
+(setup, TNS, hold)                     -72.7 ns                    -14.5 ns
+                                       -6.4 ps                     -15.2 ps
+scheduler there, into                  not read                    -85.7 ps
+scheduler there, out of                not read                    -85.7 ps
 =====================================  ============  ============  ============
 
 On T31's tree every path out of the scheduler's registers meets at SS
@@ -898,8 +903,12 @@ them. The worst path, ``flash_flush`` of channel 4 to
 drive one long route, of 279.9 and 384.9 ps, so the global routes of the
 west band run far longer than the placement estimated. T30's worst path
 at this point was not the scheduler's but ``req_enable`` to a slice copy.
-Whether the repair on the global route and the detailed route bring
-the scheduler's paths back had not been seen when this record was
-written: T31's repair, detailed route, ECO and final stage were still to
-run, and its sign-off and that of the slice on the present RTL have not
-been run.
+After the repair on the global route T31's worst path is
+``slice_req_enable[7]`` (-210.9 ps), no longer the scheduler's, and its
+TNS is a fifth of T29's. The scheduler still misses: -85.7 ps at SS, 390
+failing endpoints into its registers and 27 out of them, worst
+``avail_q[78]`` to ``last_open_q[39]``, inside the scheduler (T28, on the
+RTL before e1dc2e2: 582 failing endpoints inside it, worst -208.8 ps, at
+the same point). T31's detailed route, ECO and final stage were still to
+run when this record was written, and its sign-off and that of the slice
+on the present RTL have not been run.

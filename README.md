@@ -153,10 +153,12 @@ Next in order:
    (-18.5 ps, item 4). On T31's global route, before its repair, the
    scheduler is the worst class again (-465.4 ps, 642 endpoints into its
    registers), because single routes in the west band, of up to 384.9 ps,
-   run far longer than the placement estimated (item 1). The repair, the
-   detailed route, the sign-off of both levels and the flat timing of the
-   present RTL are still to be run, so whether the retiming makes the
-   scheduler meet on the laid-out top is not yet known.
+   run far longer than the placement estimated (item 1). After that
+   repair the top's worst path is `slice_req_enable[7]` (-210.9 ps, TNS
+   -14.5 ns; T29 -253.1 ps, -72.7 ns) and the scheduler misses by 85.7 ps
+   (390 endpoints into its registers, worst `avail_q[78]` to
+   `last_open_q[39]`). The detailed route, the sign-off of both levels and
+   the flat timing of the present RTL are still to be run.
 3. The route ECO does not finish on the unconverged top route: its
    detailed route grew to 5.81 million violations on T28
    (`runs/top_droute.rst` section 14), and the cause was not traced. The
