@@ -94,7 +94,7 @@ signoff:
 # The project's own checks on the final databases and netlists
 own-checks:
 	@status=0; \
-	for check in xcheck netlist-sim flat-timing routed-layout-check; do \
+	for check in xcheck netlist-sim flat-timing routed-layout-check top-sched-check; do \
 	  echo "==== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "==== $$check: FAIL"; status=1; }; \
 	done; \

@@ -402,7 +402,7 @@ window are owed on the channel. The beats owed are counted for each channel,
 slice and window: 256 for each request of the window sent on the channel,
 less one for each grant, plus one for each grant answered idle or by a dropped
 beat. A grant answered idle, or by a dropped beat, at ``flash_rsp_valid`` in
-cycle ``a`` can be granted again from cycle ``a + 4``. A pair ``(c, s)`` is eligible when one of its windows can be granted.
+cycle ``a`` can be granted again from cycle ``a + 5``. A pair ``(c, s)`` is eligible when one of its windows can be granted.
 The top keeps a maximum matching of eligible pairs, so a perfect one is found
 whenever it exists, and pairs may change between any two beats. A pair is
 dropped in the cycle in which it stops being eligible. When both
@@ -424,9 +424,9 @@ that drop, so a stale beat uses up the grant it answered and the page it was
 owed to never completes. A back end that keeps the rules of this section
 never sends one.
 
-The scheduler sees ``flash_rsp_avail`` through a register, so a grant follows
-the bit by the latency of the specification, section 3.1, and up to two grants
-can follow its fall. The back end answers those with idle cycles. A pair each
+The scheduler sees ``flash_rsp_avail`` through two registers, so a grant
+follows the bit by the latency of the specification, section 3.1, and up to
+three grants can follow its fall. The back end answers those with idle cycles. A pair each
 of whose open windows owes fewer than 16 beats on the channel is never taken
 apart by the search, so the next pairing is ready when a page ends. The
 search prefers pairs in which one open window owes 128 beats or more, both in

@@ -433,9 +433,9 @@ credit at ``req_credit`` to a request on it at ``req_valid``   2
 credits of each request link                                   6
 request at ``req_valid`` to its answer at ``req_ack_valid``,   5
 no contention
-``flash_rsp_avail`` at the port to the first grant, pair       2
+``flash_rsp_avail`` at the port to the first grant, pair       3
 already matched through its other window
-``flash_rsp_avail`` at the port to the first grant, pair that  5
+``flash_rsp_avail`` at the port to the first grant, pair that  6
 must form, slice and channel free
 grant at ``flash_rsp_grant`` to beat at ``flash_rsp_valid``    2
 beat at ``flash_rsp_valid`` to ``beat_valid`` at the slice     3

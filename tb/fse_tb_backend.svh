@@ -66,7 +66,7 @@
   bit           drive_avail  [C][S][2];
 
   // Offers as they stood at the port, by cycle
-  bit           avail_at     [4][C][S][2];
+  bit           avail_at     [8][C][S][2];
 
   // Error injection and the counts that the design must report
   int inject_late           [C];
@@ -175,7 +175,7 @@
         for (int w = 0; w < 2; w++) begin
           drive_avail[c][s][w] = 0;
           owed[c][s][w]        = 0;
-          for (int k = 0; k < 4; k++) avail_at[k][c][s][w] = 0;
+          for (int k = 0; k < 8; k++) avail_at[k][c][s][w] = 0;
         end
       for (int k = 0; k < PAGE_SLOTS; k++) begin
         page_used[c][k]     = 0;
@@ -469,8 +469,8 @@
     int k;
     int other;
     grants_total++;
-    if (!avail_at[(cycle + 2) % 4][c][s][w])
-      fail($sformatf("grant of channel %0d to slice %0d window %0d, which flash_rsp_avail did not offer two cycles before",
+    if (!avail_at[(cycle + 5) % 8][c][s][w])
+      fail($sformatf("grant of channel %0d to slice %0d window %0d, which flash_rsp_avail did not offer three cycles before",
                      c, s, w));
     if (owed[c][s][w] <= 0) fail($sformatf("grant of channel %0d to slice %0d window %0d, which is owed no beat", c, s, w));
     if (!window_open(s, w, cycle))
@@ -677,7 +677,7 @@
         for (int t = 0; t < S; t++)
           for (int v = 0; v < 2; v++) begin
             drive_avail[c][t][v] = 0;
-            for (int k = 0; k < 4; k++) avail_at[k][c][t][v] = 0;
+            for (int k = 0; k < 8; k++) avail_at[k][c][t][v] = 0;
           end
         continue;
       end
@@ -736,7 +736,7 @@
           for (int v = 0; v < 2; v++) drive_avail[c][t][v] = 0;
       end
       for (int t = 0; t < S; t++)
-        for (int v = 0; v < 2; v++) avail_at[(cycle + 1) % 4][c][t][v] = drive_avail[c][t][v];
+        for (int v = 0; v < 2; v++) avail_at[(cycle + 1) % 8][c][t][v] = drive_avail[c][t][v];
     end
     if (count_full_grants && grant_count == C) full_grant_cycles++;
   endfunction

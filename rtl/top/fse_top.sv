@@ -115,6 +115,7 @@ module fse_top #(
   // ==========================================================================
 
   logic [CHANNELS-1:0] chan_flushed;
+  logic [CHANNELS-1:0] chan_flush_next;
   logic                ns_loaded;
   logic                req_enable;
 
@@ -364,6 +365,7 @@ module fse_top #(
       .flash_req_data   (flash_req_data[48*c +: 48]),
       .flash_req_credit (flash_req_credit[c]),
       .flash_flush      (flash_flush[c]),
+      .flush_next       (chan_flush_next[c]),
       .flash_flush_done (flash_flush_done[c]),
       .flushed          (chan_flushed[c]),
       .sent_valid       (chan_sent_valid[c]),
@@ -389,7 +391,7 @@ module fse_top #(
     .clk                   (clk),
     .rst_sync_n            (rst_group_n[RESET_SCHED]),
     .flash_rsp_avail       (flash_rsp_avail),
-    .chan_flush            (flash_flush),
+    .chan_flush_next       (chan_flush_next),
     .req_sent              (chan_sent_valid),
     .req_sent_slice        (chan_sent_slice),
     .req_sent_win          (chan_sent_win),

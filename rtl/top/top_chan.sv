@@ -17,6 +17,7 @@ module top_chan #(
   output logic [47:0]                flash_req_data,
   input  logic                       flash_req_credit,
   output logic                       flash_flush,
+  output logic                       flush_next,
   input  logic                       flash_flush_done,
 
   output logic                       flushed,
@@ -151,6 +152,7 @@ module top_chan #(
   end
 
   assign flash_flush = flushing_q;
+  assign flush_next  = !rst_sync_n || (flushing_q && !flush_done_q);
   assign flushed     = !flushing_q;
 
 endmodule

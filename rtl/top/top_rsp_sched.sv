@@ -9,7 +9,7 @@ module top_rsp_sched #(
   input  logic         rst_sync_n,
 
   input  logic [127:0] flash_rsp_avail,
-  input  logic [7:0]   chan_flush,
+  input  logic [7:0]   chan_flush_next,
 
   input  logic [7:0]   req_sent,
   input  logic [23:0]  req_sent_slice,
@@ -141,20 +141,21 @@ module top_rsp_sched #(
   // indexed 16*channel + 2*slice + window like flash_rsp_avail, and only
   // the open windows count toward a pair.
   //
-  // The pushes of a cycle read only flops of their own pair and the inputs
-  // of their channel. Whether a window owes beats and how a matched pair
-  // ends are formed a cycle ahead, from the next state of the window-open,
-  // beats owed and match flops, so no window-open flop feeds the pairs of
-  // all eight channels within the cycle. flash_rsp_avail is registered at
-  // the input as it arrives.
+  // The pushes of a cycle start from flops of their own pair and the pages
+  // sent and beats given back on their channel. Whether a pair is eligible
+  // and how a matched, eligible pair would end are formed a cycle ahead from
+  // the next state of the window-open, beats owed, match and channel flush
+  // flops. flash_rsp_avail is registered at the input, and readiness is
+  // formed from the registered availability, so it reaches the grants a
+  // cycle later than it arrives.
   logic [2*PAIRS-1:0] avail_q;
   logic [2*PAIRS-1:0] owed_nz_q;
-  logic [2*PAIRS-1:0] owing_q;
   logic [2*PAIRS-1:0] owing_next;
   logic [2*PAIRS-1:0] owed_one_next;
-  logic [2*PAIRS-1:0] ready;
+  logic [2*PAIRS-1:0] ready_q;
+  logic [2*PAIRS-1:0] ready_next;
   logic [2*PAIRS-1:0] touch;
-  logic [PAIRS-1:0]   pair_ready;
+  logic [PAIRS-1:0]   eligible_q;
   logic [PAIRS-1:0]   stay_q;
   logic [PAIRS-1:0]   last0_q;
   logic [PAIRS-1:0]   last1_q;
@@ -185,9 +186,8 @@ module top_rsp_sched #(
 
       // A window is ready when it is open, owes beats and its channel has
       // one available; it owes beats when it is open and owes any.
-      assign pair_ready[P]       = ready[2*P] || ready[2*P + 1];
-      assign pick_win[P]         = ready[2*P + 1] && (!ready[2*P] || fewer_q[s]);
-      assign eligible[P]         = pair_ready[P] && !chan_flush[c];
+      assign pick_win[P]         = ready_q[2*P + 1] && (!ready_q[2*P] || fewer_q[s]);
+      assign eligible[P]         = eligible_q[P];
       assign eligible_t[8*s + c] = eligible[P];
       assign live[P]             = match_q[P] && eligible[P];
       assign live_t[8*s + c]     = live[P];
@@ -195,19 +195,18 @@ module top_rsp_sched #(
       assign spare_t[8*s + c]    = spare[P];
       assign look_match[P]       = live[P] && !soon_q[P];
 
-      // A pair ends with the last beat owed by its open windows. Only one
-      // window can then owe beats, so the test does not wait for the pick.
-      // A page sent or a beat given back on an open window in the same
-      // cycle keeps the pair. The flags, set only for a matched pair, name
-      // the cases: more than the last beat owed (stay_q),
-      // the last beat owed on window 0 with window 1 closed (last0_q) or the
-      // reverse (last1_q), and the last beat owed on one window with the
-      // other open and owing none (last_open_q).
-      assign staying[P]         = eligible[P] &&
-                                  (stay_q[P] ||
-                                   (last0_q[P] && touch[2*P]) ||
-                                   (last1_q[P] && touch[2*P + 1]) ||
-                                   (last_open_q[P] && (touch[2*P] || touch[2*P + 1])));
+      // A matched pair stays unless it grants the last beat owed by its
+      // open windows. Only one window can then owe beats, so the test does
+      // not wait for the pick. A page sent or a beat given back on an open
+      // window in the same cycle keeps the pair. The flags, set only for a
+      // matched and eligible pair, name the cases: more than the last beat
+      // owed (stay_q), the last beat owed on window 0 with window 1 closed
+      // (last0_q) or the reverse (last1_q), and the last beat owed on one
+      // window with the other open and owing none (last_open_q).
+      assign staying[P]         = stay_q[P] ||
+                                  (last0_q[P] && touch[2*P]) ||
+                                  (last1_q[P] && touch[2*P + 1]) ||
+                                  (last_open_q[P] && (touch[2*P] || touch[2*P + 1]));
       assign staying_t[8*s + c] = staying[P];
 
       for (genvar w = 0; w < 2; w++) begin : g_win
@@ -247,41 +246,47 @@ module top_rsp_sched #(
         assign owed_one_next[Q] = grant ? ((owed_q[w] == OWED_BITS'(2) && !add && !back) || (owed_q[w] == OWED_BITS'(1) && !add && back))
                                         : ((owed_q[w] == OWED_BITS'(1) && !add && !back) || (!owed_nz_q[Q] && !add && back));
         assign owing_next[Q]    = open_next[2*s + w] && owed_nz_next;
-        assign ready[Q]         = owing_q[Q] && avail_q[Q];
+        assign ready_next[Q]    = owing_next[Q] && avail_q[Q];
 
         always_ff @(posedge clk) begin
           if (!rst_sync_n) begin
+            avail_q[Q]   <= 1'b0;
             owed_q[w]    <= '0;
             owed_nz_q[Q] <= 1'b0;
-            owing_q[Q]   <= 1'b0;
-            avail_q[Q]   <= 1'b0;
+            ready_q[Q]   <= 1'b0;
           end else begin
+            avail_q[Q]   <= (s < NUM_SLICES) && flash_rsp_avail[Q];
             owed_q[w]    <= owed_next;
             owed_nz_q[Q] <= owed_nz_next;
-            owing_q[Q]   <= owing_next[Q];
-            avail_q[Q]   <= (s < NUM_SLICES) && flash_rsp_avail[Q];
+            ready_q[Q]   <= ready_next[Q];
           end
         end
       end
 
-      // The pair's flags of the next cycle
+      // The pair's eligibility and flags of the next cycle
       logic last_w0;
       logic last_w1;
+      logic eligible_next;
+      logic kept_next;
 
-      assign last_w0 = owing_next[2*P] && owed_one_next[2*P] && !owing_next[2*P + 1];
-      assign last_w1 = owing_next[2*P + 1] && owed_one_next[2*P + 1] && !owing_next[2*P];
+      assign last_w0       = owing_next[2*P] && owed_one_next[2*P] && !owing_next[2*P + 1];
+      assign last_w1       = owing_next[2*P + 1] && owed_one_next[2*P + 1] && !owing_next[2*P];
+      assign eligible_next = (ready_next[2*P] || ready_next[2*P + 1]) && !chan_flush_next[c];
+      assign kept_next     = match_next[P] && eligible_next;
 
       always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
-          stay_q[P]      <= 1'b0;
-          last0_q[P]     <= 1'b0;
-          last1_q[P]     <= 1'b0;
-          last_open_q[P] <= 1'b0;
+          eligible_q[P] <= 1'b0;
+          stay_q[P]       <= 1'b0;
+          last0_q[P]      <= 1'b0;
+          last1_q[P]      <= 1'b0;
+          last_open_q[P]  <= 1'b0;
         end else begin
-          stay_q[P]      <= match_next[P] && !last_w0 && !last_w1;
-          last0_q[P]     <= match_next[P] && last_w0 && !open_next[2*s + 1];
-          last1_q[P]     <= match_next[P] && last_w1 && !open_next[2*s];
-          last_open_q[P] <= match_next[P] && ((last_w0 && open_next[2*s + 1]) || (last_w1 && open_next[2*s]));
+          eligible_q[P] <= eligible_next;
+          stay_q[P]       <= kept_next && !last_w0 && !last_w1;
+          last0_q[P]      <= kept_next && last_w0 && !open_next[2*s + 1];
+          last1_q[P]      <= kept_next && last_w1 && !open_next[2*s];
+          last_open_q[P]  <= kept_next && ((last_w0 && open_next[2*s + 1]) || (last_w1 && open_next[2*s]));
         end
       end
 

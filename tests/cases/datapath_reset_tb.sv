@@ -105,7 +105,7 @@ module datapath_reset_tb;
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
     .flash_rsp_avail       (128'bx),
-    .chan_flush            (8'bx),
+    .chan_flush_next       (8'bx),
     .req_sent              (8'bx),
     .req_sent_slice        (24'bx),
     .req_sent_win          (8'bx),

@@ -5,6 +5,11 @@
 //
 // Both versions take the same random inputs, with resets among them, and
 // their grants, grant slices and grant windows are compared in every cycle.
+// The present scheduler registers flash_rsp_avail before it forms
+// readiness from it, so the reference takes that input through a register
+// that clears with the scheduler's reset. The present scheduler takes the
+// channel flush of the next cycle, which the reference gets through a plain
+// register.
 // The inputs follow no protocol, since the retiming must hold for any input.
 // make sched-equiv extracts the reference from the repository's history and
 // names it top_rsp_sched_ref. Late slices and kept pairs are rare on such
@@ -33,6 +38,8 @@ module sched_equiv_tb;
   logic [15:0]  first_pages;
   logic [7:0]   arrive_valid;
   logic [7:0]   arrive_win;
+  logic [7:0]   flush_q;
+  logic [127:0] avail_q;
   logic [7:0]   grant [2];
   logic [23:0]  grant_slice [2];
   logic [7:0]   grant_win [2];
@@ -40,7 +47,7 @@ module sched_equiv_tb;
   always #0.5 clk = ~clk;
 
   top_rsp_sched #(.NUM_SLICES (8)) dut (
-    .clk (clk), .rst_sync_n (rst_sync_n), .flash_rsp_avail (avail), .chan_flush (flush),
+    .clk (clk), .rst_sync_n (rst_sync_n), .flash_rsp_avail (avail), .chan_flush_next (flush),
     .req_sent (sent), .req_sent_slice (sent_slice), .req_sent_win (sent_win),
     .idle_valid (idle_valid), .idle_slice (idle_slice), .idle_win (idle_win),
     .win_release (release_win), .first_valid (first_valid), .first_win (first_win),
@@ -48,8 +55,21 @@ module sched_equiv_tb;
     .flash_rsp_grant (grant[0]), .flash_rsp_grant_slice (grant_slice[0]), .flash_rsp_grant_win (grant_win[0])
   );
 
+  // Inputs registered for the reference
+  always @(posedge clk) begin
+    flush_q <= flush;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      avail_q <= '0;
+    end else begin
+      avail_q <= avail;
+    end
+  end
+
   top_rsp_sched_ref #(.NUM_SLICES (8)) ref_sched (
-    .clk (clk), .rst_sync_n (rst_sync_n), .flash_rsp_avail (avail), .chan_flush (flush),
+    .clk (clk), .rst_sync_n (rst_sync_n), .flash_rsp_avail (avail_q), .chan_flush (flush_q),
     .req_sent (sent), .req_sent_slice (sent_slice), .req_sent_win (sent_win),
     .idle_valid (idle_valid), .idle_slice (idle_slice), .idle_win (idle_win),
     .win_release (release_win), .first_valid (first_valid), .first_win (first_win),

@@ -51,7 +51,7 @@ module sched_tb;
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
     .flash_rsp_avail       (avail),
-    .chan_flush            (chan_flush),
+    .chan_flush_next       (chan_flush),
     .req_sent              (req_sent),
     .req_sent_slice        (req_sent_slice),
     .req_sent_win          (req_sent_win),
@@ -87,7 +87,7 @@ module sched_tb;
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
     .flash_rsp_avail       (avail | avail_extra),
-    .chan_flush            (chan_flush),
+    .chan_flush_next       (chan_flush),
     .req_sent              (shadow_sent),
     .req_sent_slice        (shadow_slice),
     .req_sent_win          (shadow_win),
@@ -119,7 +119,8 @@ module sched_tb;
   int           to_arrive_seen [8][2];
   bit           open_now [8][2];
   bit           open_hist [8][2][8];
-  logic [127:0] avail_history [2];
+  logic [127:0] avail_history [3];
+  logic [7:0]   flush_history [2];
   logic [63:0]  grant_history [4];
   int           errors;
   int           now;
@@ -186,8 +187,9 @@ module sched_tb;
   // --------------------------------------------------------------------------
 
   // Inputs change just after the falling edge, and outputs are read on it.
-  // A grant seen here was decided from the avail of two edges before and
-  // the flush of one edge before. The window events on the inputs now are
+  // A grant seen here was decided from the avail of three edges before and
+  // the flush of two edges before, which the scheduler takes a cycle ahead
+  // on chan_flush_next. The window events on the inputs now are
   // those of the cycle before, and take effect in this cycle.
   always @(negedge clk) begin
     logic [7:0] slices_seen;
@@ -244,7 +246,7 @@ module sched_tb;
             errors++;
           end
           slices_seen[slice] = 1'b1;
-          if (!avail_history[0][16*c + 2*slice + window] || chan_flush[c]) begin
+          if (!avail_history[1][16*c + 2*slice + window] || flush_history[0][c]) begin
             $display("BENCH FAIL grant c%0d s%0d w%0d not eligible at %0t", c, slice, window, $time);
             errors++;
           end
@@ -255,8 +257,8 @@ module sched_tb;
           // both windows ready on the pair: fewer beats to arrive, window 0 on a tie
           if (owed[c][slice][0] > 3 && owed[c][slice][1] > 3 && now - added_at[c][slice][0] > 2 && now - added_at[c][slice][1] > 2 &&
               was_open(slice, 0) && was_open(slice, 1) &&
-              avail_history[0][16*c + 2*slice] && avail_history[0][16*c + 2*slice + 1] &&
               avail_history[1][16*c + 2*slice] && avail_history[1][16*c + 2*slice + 1] &&
+              avail_history[2][16*c + 2*slice] && avail_history[2][16*c + 2*slice + 1] &&
               (to_arrive_seen[slice][0] - to_arrive_seen[slice][1] > 4 || to_arrive_seen[slice][1] - to_arrive_seen[slice][0] > 4 ||
                to_arrive_seen[slice][0] == to_arrive_seen[slice][1])) begin
             if (window != ((to_arrive_seen[slice][1] < to_arrive_seen[slice][0]) ? 1 : 0)) begin
@@ -306,6 +308,9 @@ module sched_tb;
     grant_history[2] = grant_history[1];
     grant_history[1] = grant_history[0];
     grant_history[0] = granted_now;
+    flush_history[1] = flush_history[0];
+    flush_history[0] = chan_flush;
+    avail_history[2] = avail_history[1];
     avail_history[1] = avail_history[0];
     avail_history[0] = avail;
 
@@ -356,6 +361,7 @@ module sched_tb;
     avail          = '0;
     avail_extra    = '0;
     chan_flush     = '0;
+    flush_history  = '{default: '0};
     random_idle    = 1'b0;
     track_arrivals = 1'b0;
     shadow_compare = 1'b0;
@@ -752,7 +758,7 @@ module sched_tb;
         next_cycle();
         // A pair whose beats owed ran out, even for a cycle before an idle
         // answer gave one back, has stopped being eligible.
-        pairs = eligible_set(avail_history[1], chan_flush);
+        pairs = eligible_set(avail_history[2], flush_history[1]);
         if (pairs != last || owed_emptied) begin
           settled = 0;
           reached = -1;
@@ -890,7 +896,7 @@ module sched_tb;
       grants_before = grants_of[3][0];
       repeat (7) begin
         next_cycle();
-        if (grants_of[3][0] != grants_before && now - rise_cycle != 5) begin
+        if (grants_of[3][0] != grants_before && now - rise_cycle != 6) begin
           $display("BENCH FAIL request ahead: grant %0d cycles after flash_rsp_avail rose", now - rise_cycle);
           errors++;
           break;
@@ -1145,7 +1151,7 @@ module sched_tb;
         eligible_now = 1'b0;
         for (int k = 0; k < 8; k++) begin
           for (int w = 0; w < 2; w++) begin
-            if (open_now[s][w] && owed[k][s][w] > 0 && avail_history[1][16*k + 2*s + w]) begin
+            if (open_now[s][w] && owed[k][s][w] > 0 && avail_history[2][16*k + 2*s + w]) begin
               eligible_now = 1'b1;
             end
           end
@@ -1333,7 +1339,7 @@ module sched_tb;
       end
       next_cycle();
       for (int s = 0; s < 8; s++) begin
-        eligible_now = avail_history[1][16*c + 2*s] || avail_history[1][16*c + 2*s + 1];
+        eligible_now = avail_history[2][16*c + 2*s] || avail_history[2][16*c + 2*s + 1];
         if (granted_now[8*c + s]) begin
           waited[s] = 0;
         end else if (eligible_now) begin
@@ -1415,7 +1421,7 @@ module sched_tb;
       end
       next_cycle();
       for (int s = 0; s < 8; s++) begin
-        eligible_now = avail_history[1][16*c + 2*s] || avail_history[1][16*c + 2*s + 1];
+        eligible_now = avail_history[2][16*c + 2*s] || avail_history[2][16*c + 2*s + 1];
         if (granted_now[8*c + s]) begin
           waited[s] = 0;
         end else if (eligible_now) begin
