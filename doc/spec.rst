@@ -855,13 +855,13 @@ Workload                                Period      Loop
 ======================================  ==========  ==========
 sustained                               1,034.5     21.0
 sustained, three-cycle read             1,034.0     20.0
-sustained, counts per channel and       1,039.0     21.0
+sustained, counts per channel and       1,039.0     18.0
 slice only (design review, row A1)
 aligned                                 1,461.3     62.0
-random                                  1,417.3     300.3
+random                                  1,430.8     315.7
 ======================================  ==========  ==========
 
 The aligned and random loops are means of the same events as the sustained
 one, but there the fills wait for channels, so the period no longer follows
 the loop formula. The random period moves by about 50 cycles with the seed
-(1,310.0 to 1,417.3 for seeds 1 to 4).
+(1,345.6 to 1,430.8 for seeds 1 to 4).

@@ -28,7 +28,7 @@ MAX_CREDITS      = 63
 
 SLICE_REQ_CYCLES  = 2   # command or release transfer to req_valid
 TOP_REQ_CYCLES    = 4   # req_valid to flash_req_valid, no contention
-AVAIL_CYCLES      = 2   # back-end output register and top input register
+AVAIL_CYCLES      = 3   # back-end output, top input and readiness registers
 GRANT_BEAT_CYCLES = 2   # flash_rsp_grant to flash_rsp_valid
 TOP_BEAT_CYCLES   = 2   # flash_rsp_data to beat_valid
 READY_CYCLES      = 6   # last beat_valid to core_win_ready, worst case
