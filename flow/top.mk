@@ -65,7 +65,7 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: top-sched-check top-sched-paths top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
+.PHONY: top-sched-check top-sched-verdict top-sched-paths top-synth top-floorplan top-pdn top-place top-slice-ports top-cts top-groute top-groute-repair top-droute top-eco top-final \
         top-gds top-views top-report top-exceptions top-image top-early ci-top top-clean
 
 # ----------------------------------------------------------------------------
@@ -302,14 +302,19 @@ $(TOP_BUILD)/reports/$(TOP_STAGE)_sched_%.rpt: $(TOP_BUILD)/$(TOP_STAGE).odb $(P
 	@test $$(grep -c '^scheduler \(to\|from\), \(max\|min\): worst slack' $@) -eq 4 || { echo "$@: scheduler figures missing"; exit 1; }
 
 # The scheduler's paths must meet at SS and FF in every mode on the laid-out
-# top, the final database by default. Each of the eight reports must give
-# four figures, a missing or unreadable one fails, and so does any negative
-# slack into or out of the scheduler's registers.
-TOP_SCHED_STAGE ?= final
-TOP_SCHED_JOBS  ?= 8
+# top, the final database by default. top-sched-verdict reads the eight
+# reports alone: each must give four figures, a missing report or an
+# unreadable figure fails, and so does any negative slack into or out of
+# the scheduler's registers.
+TOP_SCHED_STAGE   ?= final
+TOP_SCHED_JOBS    ?= 8
+TOP_SCHED_REPORTS  = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_SCHED_STAGE)_sched_$(mode)_$(corner).rpt))
 
 top-sched-check:
 	$(MAKE) --no-print-directory -j $(TOP_SCHED_JOBS) top-sched-paths TOP_STAGE=$(TOP_SCHED_STAGE)
+	$(MAKE) --no-print-directory top-sched-verdict TOP_SCHED_STAGE=$(TOP_SCHED_STAGE)
+
+top-sched-verdict:
 	@awk 'FNR == 1 { files++ } \
 	  /^scheduler (to|from), (max|min): worst slack/ { \
 	    lines++; value = $$6; \
@@ -317,8 +322,7 @@ top-sched-check:
 	    if (value + 0 < 0) { print FILENAME ": MISS " $$0; bad++ } } \
 	  END { if (files != 8 || lines != 32) { print "sched-check: " files " reports, " lines " figures, expected 8 and 32"; exit 1 } \
 	        if (bad) { print "sched-check: FAIL, " bad " of 32 figures miss or are unread on $(TOP_SCHED_STAGE)"; exit 1 } \
-	        print "sched-check: PASS, every scheduler path meets on $(TOP_SCHED_STAGE)" }' \
-	  $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_SCHED_STAGE)_sched_$(mode)_$(corner).rpt))
+	        print "sched-check: PASS, every scheduler path meets on $(TOP_SCHED_STAGE)" }' $(TOP_SCHED_REPORTS)
 
 # The exceptions of each mode by class, with the endpoints that each reaches
 # on the TOP_STAGE database and its written reason (flow/top/exceptions.tcl)
