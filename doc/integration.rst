@@ -263,15 +263,16 @@ The design is not signed off. The open items of the project's README list
 what remains, and its table gives the latest measured figure of each target
 with the run that made it. The items below bear on integration.
 
-- The slice meets setup and hold in every mode and corner (run S19). The
-  top, laid out from the RTL before the return scheduler's retiming,
-  misses setup at the slow corner by 318.8 ps, in the return scheduler,
-  and hold by up to 11.7 ps at the slice request ports (run T29-V). The
-  present RTL's top has been laid out only through its global route (run
-  T31), where setup at the slow corner misses by 52.2 ps on the clock
-  tree and by 465.4 ps on the global route before its repair.
-- The top's detailed route has not converged (69,304 router violations after
-  its third pass), so its routing, DRC and LVS checks fail (run T29).
+- The slice meets setup and hold in every mode and corner (runs S19 and
+  S20). The present RTL's top (run T32), of which only part has been
+  signed off, misses setup at the slow corner by 314.5 ps (by 170.0 ps in
+  the return scheduler) and hold by 20.2 ps at the fast corner, at the
+  slices' MBIST results. The top laid out from the RTL before the
+  return scheduler's retiming missed setup at the slow corner by 318.8 ps
+  and hold by up to 11.7 ps at the slice request ports (run T29-V).
+- The top's detailed route has not converged (75,370 router violations
+  after two passes on T32, 69,304 after three on T29), so its routing, DRC
+  and LVS checks fail (run T29).
 - The top has 7,542 pins over the slew limit at the slow corner (run T29-V).
   Static drop is within budget at both levels.
 - The slice misses its area goal (28,036 um2 against 26,300 um2).

@@ -741,6 +741,19 @@ estimate. DRC was not run at this stage.
      - not read
      - 0 (router)
      - die 28,036
+   * - S20
+     - slice
+     - ``make slice-gds`` and ``make slice-views`` (8 threads) in an empty
+       build folder on a new machine, at 37b7c5b; sign-off (``--record``)
+       on 5e7a0e0: SIGNOFF OPEN on the area goal alone, 27 checks pass,
+       every recorded figure equal to S19's but the bench's aligned,
+       random and lockstep window periods
+     - +24.0 (sign-off)
+     - met
+     - +8.1 (sign-off)
+     - not read
+     - 0 (router)
+     - die 28,036
    * - T24
      - top
      - T20's floorplan; APB pclk registers in an east-band region and the
@@ -875,6 +888,19 @@ estimate. DRC was not run at this stage.
      - -70.0
      - -65.8 (global route)
      - 21
+     - not run
+     - die 307,151
+   * - T32
+     - top
+     - ``make top-gds`` on 5e7a0e0 (eligibility and pair flags
+       registered, 6611492): two detailed-route passes (130,065 and 75,370
+       violations), no ECO, final stage and GDS; the scheduler misses by
+       170.0 ps at SS and 3.5 ps of hold at FF on the final database
+       (``runs/top_droute.rst`` section 18)
+     - -275.3 (after the repair on the global route)
+     - -60.0
+     - -8.1 (global route)
+     - 102
      - not run
      - die 307,151
    * - T26

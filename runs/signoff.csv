@@ -1,11 +1,11 @@
 name,figure,value
-fse_slice,bench_aligned_window_cycles,1089.9
+fse_slice,bench_aligned_window_cycles,1057.7
 fse_slice,bench_backend_slots_peak,8
 fse_slice,bench_first_grant_cycles_worst,4
-fse_slice,bench_lockstep_window_cycles,1044.8
+fse_slice,bench_lockstep_window_cycles,1045.3
 fse_slice,bench_loop_cycles,21
 fse_slice,bench_loop_cycles_worst,21
-fse_slice,bench_random_window_cycles,1237.7
+fse_slice,bench_random_window_cycles,1232.7
 fse_slice,bench_window_cycles,1034.6
 fse_slice,cell_area_um2,2201.94
 fse_slice,core_area_um2,27674.3
